@@ -1,0 +1,247 @@
+Syrma-LAP design review
+=======================
+
+The plan was reviewed before design work by reading alone, against the
+requirements, with each fault shown by a concrete case worked through the
+plan. Nothing was simulated or laid out for the review. The table keeps each
+finding with its fix and the test or run that covers it. R15 to R17 were
+found later, while the specification was written from the fixed plan, and
+were worked through the same way.
+
+Budgets that were recomputed and hold: the core near 195 by 122 um, the
+table-macro row of 165.9 um and the tracker pairs inside it, pins on every
+edge, SR at about 700 ps of 1,152 and the pick loop at about 800 ps (both
+estimates on the typical-only SRAM views), the port stages and the 7-cycle
+latency. Four lookups a cycle is a peak that needs four distinct banks.
+Random PCs average about 2.7, so the throughput run uses conflict-free PCs
+after warming the tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R1
+     - With the tracker bank taken from ROB[1:0], picks 0x10 and 0x14 both
+       write bank 0 in one cycle, and AGU results for 0x20, 0x24 and 0x28 all
+       need bank 0's one read port. One address is then never stored or never
+       compared, so a wrong launch escapes or a right one is flushed. Random
+       IDs put three results in three banks only 24 times in 64.
+     - high
+     - Bank is the XOR of the four 2-bit fields of ROB[7:0], row ROB[7:2]. Each
+       bank has a two-entry write buffer, searched by validations, and PK
+       masks a bank whose buffer could overflow. Each bank has a two-entry
+       validation queue with one read a cycle, and a full queue flushes,
+       never releases. The flush deadline is fixed and stated.
+     - ``+test=banks`` (two launches to one bank in all right and wrong
+       combinations, three results on one bank, ROB strides of 4, 5 and 16
+       with ``el_ready`` toggled); ``+test=workload`` (two launches and three
+       validations a cycle); wrapper assertion of one read and one write per
+       bank a cycle
+   * - R2
+     - A load whose address is ready early reaches the AGU 1 to 6 cycles after
+       rename. In cycles 1 to 4 nothing compares and the load launches later
+       with no tracker entry. In cycle 5 A1 races PK, and in cycle 6 A1 reads
+       the valid flop before the launch sets it. The register keeps data from
+       a wrong address, and the stale valid bit later flushes an unrelated
+       load that reuses the ROB ID.
+     - high
+     - A 256-bit address-seen vector, set at A1 and cleared at rename, keeps a
+       load out of EQ and PK. A1 compares against the PK picks and the launch
+       registers with their addresses, so a launch that still goes out is
+       validated.
+     - ``+test=agu_sweep`` (AGU 1 to 12 cycles after rename, right and wrong,
+       queue empty and backed up; each case ends with no launch, or one
+       launch and one outcome)
+   * - R3
+     - With the last address written only by training, which reaches SR about
+       12 cycles after rename, a stride-8 loop renamed once a cycle was
+       predicted 88 bytes behind on every instance, while training saw a
+       perfect stride and kept the counter high. Every launch flushed.
+     - high
+     - Speculative last-address table of 16 entries in flops, advanced at SR
+       by every instance in lane order, also for lanes that lost their bank,
+       and stopped by a kill that covers its newest instance (see R16 for its
+       re-seeding).
+     - ``+test=stride_loops`` (one, two and four instances a cycle, AGU 5 to 8
+       cycles after rename; after warm-up the launched addresses equal the
+       real ones with no flushes, and a recovery mid-loop causes at most one
+       flush)
+   * - R4
+     - Training read at RN and wrote the write buffer at CR, so two requests
+       for one entry less than three cycles apart both read the old entry.
+       Deltas of 2s and 3s then cleared the counter and left a wrong stride.
+     - high
+     - The new stride entry is formed at SR and enters the write buffer at
+       the end of SR. Context entries are bypassed CR to CR. Write-buffer
+       entries for one row merge.
+     - ``+test=stride_loops`` (one AGU result a cycle for one PC with stride
+       8; after threshold + 2 instances the entry holds stride 8 and a
+       confident counter, and the next lookup launches the right address)
+   * - R5
+     - With one training slot a cycle against three AGU results, dropped
+       instances make the next trained delta 2s or 3s, which clears a
+       resetting counter, so three interleaved strided loads never become
+       confident. Results of one cycle also entered in port order.
+     - medium
+     - Requests for one PC merge with an instance count k, and training checks
+       R - L = k x S. Results of one cycle enter in program order. A mismatch
+       that raised a flush always trains, through a reserved slot.
+     - ``+test=workload`` (three strided loads at three AGU results a cycle on
+       rotating ports; after warm-up all three launch, and ``TRAIN_DROPS`` is
+       read and reported)
+   * - R6
+     - A recovery in cycle 3 for a load renamed in cycle 0 reached the queue
+       in cycle 4 or 5 while the load was still in CA. The load enqueued
+       after the sweep and launched into a freed register. Up to 20
+       predictions between RN and EQ, and both launch registers, were
+       exposed.
+     - high
+     - Checkpoint IDs travel with every load. The registered recovery, and
+       the block's own flush, act on every stage from RN to the flush
+       register and on the speculative table. No squashed load is on
+       ``el_*`` after cycle r + 1, and a kill wins over a tracker valid bit
+       set in the same cycle.
+     - ``+test=recovery`` (recovery at every offset 0 to 9 cycles after the
+       rename of a confident load, with ``el_ready`` high and low and with
+       ``recover_all``; no squashed ROB ID launches after the stated cycle,
+       and reuse of the ROB ID raises no flush)
+   * - R7
+     - ``rst_n`` alone in mid-traffic cleared the tracker while a wrong launch
+       was outstanding. Its AGU result then found no valid bit and the wrong
+       value committed, and the flush port cannot name all launches before a
+       reset.
+     - medium
+     - The specification states that ``rst_n`` is asserted only with the
+       core's own pipeline reset, which discards every load in flight, and
+       the testbench's core model discards the earlier launches.
+     - ``+test=reset_core`` (core reset in mid-traffic with a wrong launch
+       outstanding and a flush in each stage, then an AGU result and a rename
+       in the first cycle after the walk); ``+test=reset_cfg`` (the same for
+       ``cfg_rst_n`` with AXI traffic)
+   * - R8
+     - The flush was chosen each cycle with no memory. A wrong launch at
+       checkpoint 3 and a younger one at checkpoint 5 one cycle later raised a
+       flush to 3 and then a flush to 5, for a load the first flush had
+       already squashed.
+     - medium
+     - The last flushed or recovered checkpoint is held for eight cycles. A
+       mismatch at or younger than it raises no flush and an older one
+       replaces it. Flushes are chosen by ROB age.
+     - ``+test=flush_filter`` (two wrong launches with AGU results 0 to 4
+       cycles apart in both age orders, with and without a recovery between
+       them; exactly the flushes the specification lists)
+   * - R9
+     - Event counters on ``cfg_clk`` sampled one-cycle pulses from ``clk`` only
+       on every second edge, so half the events were lost and three drops in
+       one cycle counted once. Static timing still passed.
+     - medium
+     - The counters live on ``clk`` and are read over the synchronous path,
+       and each counts up to four events a cycle.
+     - ``+test=counters`` (training queue full with three AGU results every
+       cycle for 100 cycles, and single drops on alternate cycles; the AXI
+       read equals the model's count)
+   * - R10
+     - With the macro pairs at a 41.44 um pitch and a uniform M7 strap pair
+       every 5.4 um, the strap phase moves by 0.94 um from one channel to the
+       next (41.44 mod 2.7), and no single offset put both a VDD and a VSS
+       strap over the row segment of all four channels. Cells there sat on a
+       floating rail.
+     - medium
+     - The M7 pitch is derived from the pair pitch (41.472 / 8 = 5.184 um),
+       so every channel, and every tracker channel below a context channel,
+       has the same phase with one strap of each net. Added straps count in
+       the reported track share.
+     - CI floorplan run: the power-grid check of VDD and VSS, and the
+       placed-design check that every row segment reaches both nets
+   * - R11
+     - The context index was a hash of the last two addresses, but a 64-bit
+       stride entry (40-bit last address and a counter) has no room for a
+       second address.
+     - medium
+     - The stride field holds the last delta, so the address before the last
+       is last - stride. Fields are tag 9, last 40, stride 11, counter 4.
+     - ``+test=random`` (the reference model forms each context index from PC,
+       last and last - stride, so two loads with the same last address and
+       different strides use different rows)
+   * - R12
+     - ``el_ready`` meaning "free next cycle" had to reach the one-cycle pick
+       loop from a port with a 625 ps input delay.
+     - medium
+     - ``el_ready[p]`` in cycle t allows a launch on port p in cycle t + 2,
+       and it is registered at the pin.
+     - ``+test=el_ready`` (each bit toggled at random; no launch on a port two
+       cycles after it was low)
+   * - R13
+     - Interface gaps gave a wrong value from a right address: an older store
+       to the predicted address executing after the launch, the size and
+       sign of the load, and a predicted address that faults or points at
+       device memory.
+     - medium
+     - The interface document states the core's duties: its store-to-load
+       check covers an early-launched load from its launch cycle, the load
+       pipe takes size and extension by ``el_rob``, and a predicted address
+       raises no fault and never reaches device memory.
+     - Interface document, and the testbench's core model, which follows
+       these rules and checks them where the block can see them
+   * - R14
+     - The plan cited section 1 of "Dynamic Hammock Predication for
+       Non-predicated Instruction Set Architectures" for the counter rule,
+       but that section only names the estimator of Jacobsen et al.
+     - low
+     - The specification cites the paper for the choice of estimator and
+       states the update rule as our own.
+     - Specification wording (Confidence and training)
+   * - R15
+     - The plan masks a tracker bank at PK when its write buffer is full, by a
+       mask registered one cycle early. Read as occupancy alone, six queued
+       loads of bank 0 (ROB 0x00, 0x05, 0x0A, 0x0F, 0x11, 0x14) launch two a
+       cycle for three cycles. The buffer holds 1, then 2 entries, and the
+       mask seen by the third pick still shows 1, so the third pair makes 3
+       entries in a two-entry buffer. A launched address is lost, and its
+       validation compares against nothing.
+     - high
+     - The mask counts the launches already picked. A bank is eligible at PK
+       in cycle t only if its buffer holds at most one entry at the end of t,
+       after the picks of t - 1 are written.
+     - ``+test=banks`` (the six-load case above, with the wrapper assertion
+       on buffer overflow and the one-outcome check of the scoreboard)
+   * - R16
+     - The plan re-seeds the speculative table from the stride table after a
+       kill and launches nothing until the PC's in-flight count drains. Take
+       a stride-8 loop renamed once a cycle with AGU results six cycles
+       later. Its stride entry exists only after the first instance trains,
+       about nine cycles on, so the first speculative entry starts from a
+       last address about nine instances old. Training sees a perfect stride
+       and the counter rises, so every launch is wrong and flushes. After the
+       flush about six instances are always in flight, so the count never
+       drains while the loop runs, and if it is miscounted it drains early
+       and re-seeds from the same lagging table.
+     - high
+     - Each speculative entry takes the first instance after allocation, a
+       kill or a stride change as its anchor and launches nothing until the
+       anchor's AGU result arrives. Its last address is then the anchor's
+       real address plus one stride for every later instance, which does not
+       depend on training latency.
+     - ``+test=stride_loops`` (a cold loop at one, two and four instances a
+       cycle launches right addresses after the anchor resolves, and a
+       recovery mid-loop causes at most one flush)
+   * - R17
+     - The core was to send one AGU result per renamed load. A load with ROB
+       ID 0x40 squashed by a recovery in cycle r gets its result late, in
+       cycle r + 9, after a new-path load took ROB 0x40 in cycle r + 1 and
+       launched in cycle r + 8. The old result validates the new launch. When
+       the two addresses match it is released, the new load's own result then
+       finds no tracker entry, and a wrong value can commit.
+     - high
+     - The interface document states that a squashed load gets no AGU result
+       after the cycle of the recovery or flush that squashed it. The block
+       cannot tell an old result from a new one, so the duty sits with the
+       core.
+     - ``+test=recovery`` (the core model reuses squashed ROB IDs in the next
+       cycle and sends no result for squashed loads; reuse raises no flush
+       and every new launch gets its own outcome)

@@ -1,0 +1,532 @@
+Syrma-LAP interface
+===================
+
+The block sits beside the core's rename stage and load pipe. It takes up to
+four loads a cycle from rename, launches up to two predicted loads a cycle to
+the L1 early-issue ports, takes up to three AGU results a cycle for
+validation, and raises a flush to a checkpoint when a launched address was
+wrong. An AXI4-Lite slave on the configuration clock holds the control
+registers and the event counters.
+
+Conventions
+-----------
+
+- Every port is sampled and driven on the rising edge of its clock and is
+  registered at the pin inside the block.
+- Lane i of a packed port is bits [i*W +: W], so lane 0 is bits [W-1:0].
+  Rename lanes are in program order, with lane 0 the oldest.
+- PCs are carried as PC[39:2] (38 bits). Addresses are 40 bits.
+- ROB IDs are 9 bits, an index over 256 entries and a wrap bit. ROB ID a is
+  older than b when (b - a) mod 512 is in 1 to 255 (``lap_pkg::rob_older``).
+- Checkpoint IDs are 5 bits, an index over 16 checkpoints and a wrap bit. ID is
+  at or younger than C when (ID - C) mod 32 < 16
+  (``lap_pkg::ckpt_at_or_younger``).
+- Cycle numbers below count ``clk`` cycles at the pins.
+
+Ports
+-----
+
+The budget is the external delay of the port. The rest of the period, less
+40 ps of setup uncertainty, is left inside the block. Inputs are driven by
+``BUFx4_ASAP7_75t_L`` and outputs load 5 fF. In ``shift`` every port has 50% of
+the 10 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 5 6 8 6 10 48
+
+   * - name
+     - dir
+     - width
+     - clock
+     - edge
+     - budget
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - north
+     - 
+     - core clock, 1.25 ns
+   * - ``cfg_clk``
+     - in
+     - 1
+     - 
+     - north
+     - 
+     - configuration clock, 2.5 ns, ``clk`` divided by two outside the block,
+       rising edges aligned
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - 625 ps
+     - core reset, active low, synchronous
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - ``cfg_clk``
+     - north
+     - 1,250 ps
+     - configuration reset, active low, synchronous
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - north
+     - 50%
+     - scan shift enable, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 16
+     - chain's
+     - north
+     - 50%
+     - scan chain inputs, one chain per bit, each chain in one clock domain
+   * - ``scan_out``
+     - out
+     - 16
+     - chain's
+     - north
+     - 50%
+     - scan chain outputs (QN flops, so each chain inverts)
+   * - ``ren_valid``
+     - in
+     - 4
+     - ``clk``
+     - west
+     - 600 ps
+     - a load in lane i
+   * - ``ren_pc``
+     - in
+     - 4 x 38
+     - ``clk``
+     - west
+     - 600 ps
+     - PC[39:2] of each lane's load
+   * - ``ren_prd``
+     - in
+     - 4 x 9
+     - ``clk``
+     - west
+     - 600 ps
+     - physical destination register
+   * - ``ren_rob``
+     - in
+     - 4 x 9
+     - ``clk``
+     - west
+     - 600 ps
+     - ROB ID with wrap bit
+   * - ``ren_ckpt``
+     - in
+     - 4 x 5
+     - ``clk``
+     - west
+     - 600 ps
+     - newest checkpoint at or before the load, with wrap bit
+   * - ``ren_recover_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - 600 ps
+     - core recovery to ``ren_recover_ckpt`` this cycle
+   * - ``ren_recover_all``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - 600 ps
+     - with ``ren_recover_valid``, the recovery squashes every load
+   * - ``ren_recover_ckpt``
+     - in
+     - 5
+     - ``clk``
+     - west
+     - 600 ps
+     - checkpoint recovered to; loads at or younger than it are squashed
+   * - ``ren_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - 625 ps
+     - the block takes loads this cycle (register output)
+   * - ``flush_valid``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - 625 ps
+     - a flush this cycle, one cycle per flush
+   * - ``flush_ckpt``
+     - out
+     - 5
+     - ``clk``
+     - west
+     - 625 ps
+     - checkpoint of the mismatching load
+   * - ``flush_rob``
+     - out
+     - 9
+     - ``clk``
+     - west
+     - 625 ps
+     - ROB ID of the mismatching load
+   * - ``el_valid``
+     - out
+     - 2
+     - ``clk``
+     - east
+     - 550 ps
+     - a launch on port p this cycle
+   * - ``el_addr``
+     - out
+     - 2 x 40
+     - ``clk``
+     - east
+     - 550 ps
+     - predicted address
+   * - ``el_prd``
+     - out
+     - 2 x 9
+     - ``clk``
+     - east
+     - 550 ps
+     - destination register to write
+   * - ``el_rob``
+     - out
+     - 2 x 9
+     - ``clk``
+     - east
+     - 550 ps
+     - ROB ID of the launched load
+   * - ``el_ready``
+     - in
+     - 2
+     - ``clk``
+     - east
+     - 625 ps
+     - high in cycle t lets port p carry a launch in cycle t + 2
+   * - ``agu_valid``
+     - in
+     - 3
+     - ``clk``
+     - south
+     - 500 ps
+     - an AGU result on port i
+   * - ``agu_rob``
+     - in
+     - 3 x 9
+     - ``clk``
+     - south
+     - 500 ps
+     - ROB ID of the load
+   * - ``agu_addr``
+     - in
+     - 3 x 40
+     - ``clk``
+     - south
+     - 500 ps
+     - real address
+   * - ``agu_pc``
+     - in
+     - 3 x 38
+     - ``clk``
+     - south
+     - 500 ps
+     - PC[39:2] of the load
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``
+     - 
+     - 
+     - ``cfg_clk``
+     - north
+     - 1,000 ps
+     - AXI4-Lite write channels: ``awvalid``, ``awready``, ``awaddr`` (12),
+       ``wvalid``, ``wready``, ``wdata`` (32), ``wstrb`` (4), ``bvalid``,
+       ``bready``, ``bresp`` (2)
+   * - ``axi_ar*``, ``axi_r*``
+     - 
+     - 
+     - ``cfg_clk``
+     - north
+     - 1,000 ps
+     - AXI4-Lite read channels: ``arvalid``, ``arready``, ``araddr`` (12),
+       ``rvalid``, ``rready``, ``rdata`` (32), ``rresp`` (2)
+
+Rename
+------
+
+Lane i transfers in a cycle when ``ren_valid[i]`` and ``ren_ready`` are both
+high. The core need not hold a lane that was not taken, and such a load is
+simply not predicted. ``ren_ready`` is a register output. It is low during core
+reset and during the 256-cycle table clear that follows, and high otherwise.
+
+A load taken in cycle 0 is on ``el_*`` in cycle 7 when no older prediction
+waits in the queue, and later by the time it waits behind older entries. Only
+confident predictions launch. A load can also be dropped by a stride bank
+conflict with a lower lane, by a full queue, or because its AGU result came
+first.
+
+A recovery in cycle r (``ren_recover_valid``) squashes every load whose
+checkpoint is at or younger than ``ren_recover_ckpt``, or every load with
+``ren_recover_all``. Loads on ``ren_*`` in cycle r are squashed too if they
+match. Loads from cycle r + 1 on are new-path loads and are not affected.
+
+Early launch
+------------
+
+``el_valid[p]`` is high for one cycle per launch, with the load on lane p of
+``el_addr``, ``el_prd`` and ``el_rob``. There is no handshake on the launch
+itself. ``el_ready[p]`` high in cycle t allows a launch on port p in cycle
+t + 2, and ``el_ready[p]`` low in cycle t guarantees ``el_valid[p]`` low in cycle
+t + 2. When both ports carry a launch, port 0 has the older load unless only
+port 1 was allowed.
+
+A launch is speculative. The block validates it against the load's AGU result
+and either releases it, which shows as no flush for it, or raises a flush that
+covers its checkpoint. Every launch that no recovery or flush squashes gets
+one of the two, once. A correct prediction is flushed only when its tracker
+bank's validation queue was full.
+
+AGU validation
+--------------
+
+``agu_valid[i]`` carries one AGU result with the load's ROB ID, real address
+and PC. Up to three results a cycle are accepted in any mix of tracker banks.
+Every result is also a training request.
+
+Flush
+-----
+
+``flush_valid`` is high for one cycle per flush, with the checkpoint and ROB ID
+of the mismatching load. At most one flush is raised a cycle. Among
+mismatches found in one cycle the oldest ROB ID wins, and the younger ones are
+covered by it.
+
+- A flush owed to an AGU result in cycle a is on ``flush_*`` no later than
+  cycle a + 8.
+- After a flush in cycle f, or a recovery in cycle r, that checkpoint is held
+  until cycle f + 8 (r + 8). A mismatch of a load at or younger than it raises
+  no flush, and an older mismatch raises one and replaces it. After
+  ``ren_recover_all`` nothing is flushed in the window.
+- From cycle f + 1 the block treats its own flush as a recovery in cycle f to
+  ``flush_ckpt``. A core recovery that repeats it is allowed and has no
+  further effect.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - two or more lanes on one stride bank in one cycle
+     - The lowest lane gets the bank and a lane on the winner's row shares
+       its read. Lanes on other rows are not predicted and count in
+       ``BANK_DROPS``.
+   * - two or more lanes on one context bank at CA
+     - The lowest lane gets the bank and a lane on the winner's row shares
+       its read. A lane that loses keeps its stride guess.
+   * - a training request and a lookup on one stride bank
+     - The lookup wins. Training uses only a bank that no lane uses in that
+       cycle.
+   * - a lookup and a training write on one table row
+     - A write happens only in a bank cycle that no lookup takes, and lookups
+       read through the write buffer. A lookup at SR in cycle t sees every
+       stride entry formed at SR before cycle t and none formed in cycle t. A
+       context lookup at CR sees entries formed at CR in earlier cycles.
+   * - two launches on one tracker bank in one cycle
+     - One is written to the macro or both go to the bank's write buffer, in
+       either order, and validations find both. The arbiter does not pick for
+       a bank whose buffer could overflow.
+   * - three AGU results on one tracker bank in one cycle
+     - Each result that needs a bank read enters the bank's two-entry
+       validation queue, served one read a cycle. A result that finds the
+       queue full raises a flush to its checkpoint and is not released.
+   * - a flush and a recovery in one cycle
+     - One kill at the older of the two checkpoints (everything with
+       ``ren_recover_all``) acts from the next cycle. The flush on the port
+       stands. The order in which the core handles them is free.
+   * - an AXI read and write of one register accepted in one cycle
+     - The read returns the value before the write.
+
+The outcome for an AGU result in cycle a and a launch of the same ROB ID on
+``el_*`` in cycle L:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - relation
+     - outcome
+   * - a <= L - 3
+     - Cannot happen. The address-seen bit set at A1 (cycle a + 1) stops the
+       pick, so the load is never on ``el_*`` after cycle a + 2. The result only
+       trains.
+   * - a = L - 2
+     - A1 meets the pick in cycle L - 1, compares against it, and the launch
+       in cycle L is validated against this result.
+   * - a = L - 1
+     - A1 meets the launch registers in cycle L and validates the launch.
+   * - a >= L
+     - The tracker entry was written in cycle L and the result validates it,
+       from the write buffer or from the macro.
+
+In every row a launch gets one release or one flush, and the flush deadline
+counts from cycle a.
+
+Kills
+-----
+
+A recovery in cycle r acts from cycle r + 1. A launch on ``el_*`` in cycle r or
+r + 1 may still carry a load that the recovery squashed. From cycle r + 2 no
+squashed load is launched. The block's own flush in cycle f acts in the same
+way, so launches in cycles f and f + 1 may carry loads it squashed. A squashed
+load's launch is never validated, in whatever cycle it was launched, so it
+gets neither a release nor a flush.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+- Core reset: while ``rst_n`` is low and during the table clear that follows
+  it, ``ren_ready`` is low, ``el_valid`` and ``flush_valid`` are low, and AGU
+  results and recoveries are ignored. The configuration registers keep their
+  values, the event counters are cleared and ``STATUS.ready`` reads 0.
+- Configuration reset: while ``cfg_rst_n`` is low, ``axi_awready``,
+  ``axi_wready`` and ``axi_arready`` are low, and ``axi_bvalid`` and
+  ``axi_rvalid`` are low. The registers return to their defaults, which the
+  core side uses at once, and prediction goes on.
+
+Duties of the core
+------------------
+
+The block relies on the core for the following.
+
+- Its store-to-load ordering check covers an early-launched load from the
+  cycle of its launch, so an older store to the predicted address that
+  executes after the launch is caught.
+- The load pipe takes the access size and sign or zero extension of a launch
+  from its own record of ``el_rob``.
+- A predicted address is speculative. It raises no fault and never reaches
+  device memory.
+- Every load taken on ``ren_*`` that is not squashed gets one AGU result, at
+  least one cycle after the cycle it was taken. A squashed load gets no AGU
+  result after the cycle of the recovery or flush that squashed it, because
+  its ROB ID can then belong to a new load.
+- A launch in cycle r or r + 1 of a load that a recovery in cycle r squashed
+  is ignored, and the same holds for the block's own flush.
+- An early-launched load retires only after the flush deadline of its AGU
+  result has passed.
+- ``rst_n`` is asserted only together with the core's own pipeline reset, which
+  discards every load in flight.
+- A ROB ID is not reused before its old load retires, and no more than 16
+  checkpoints are live.
+
+Configuration port
+------------------
+
+The AXI4-Lite slave runs on ``cfg_clk`` with a 12-bit address and 32-bit data.
+
+- One write and one read can be outstanding. AW and W are taken together:
+  ``axi_awready`` and ``axi_wready`` are high in the same cycle, when both
+  valid signals are high and no write response is pending.
+- Responses are OKAY (0), or SLVERR (2) for an unmapped address or a write to
+  a read-only register, which then has no effect.
+- ``axi_wstrb`` is honoured per byte for read-write registers.
+- Event counters count on ``clk``, up to four events a cycle, wrap at 32 bits
+  and are cleared by core reset and by ``CLEAR_COUNTERS``. A read returns the
+  count as of the ``cfg_clk`` edge that samples it.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 9 18 8 12 53
+
+   * - offset
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4C415001
+     - block identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0xF
+     - bit 0 ``predict_enable``, bit 1 ``launch_enable``, bit 2
+       ``context_enable``, bit 3 ``train_enable``
+   * - 0x008
+     - ``THRESHOLD``
+     - RW
+     - 0x3
+     - bits 3:0, confidence threshold
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 
+     - bit 0 ``ready``: clear walk done and not in core reset
+   * - 0x010
+     - ``CLEAR_COUNTERS``
+     - WO
+     - 
+     - writing 1 to bit 0 clears every event counter; reads return 0 (OKAY)
+   * - 0x020
+     - ``LOOKUPS``
+     - RO
+     - 0
+     - stride-table lookups made
+   * - 0x024
+     - ``BANK_DROPS``
+     - RO
+     - 0
+     - lanes dropped by a stride bank conflict
+   * - 0x028
+     - ``PREDICTIONS``
+     - RO
+     - 0
+     - confident predictions leaving CR
+   * - 0x02C
+     - ``QUEUE_DROPS``
+     - RO
+     - 0
+     - predictions dropped by a full queue
+   * - 0x030
+     - ``LAUNCHES``
+     - RO
+     - 0
+     - launches on ``el_*``
+   * - 0x034
+     - ``VALIDATIONS``
+     - RO
+     - 0
+     - AGU results taken, all of them
+   * - 0x038
+     - ``RELEASES``
+     - RO
+     - 0
+     - launches released
+   * - 0x03C
+     - ``FLUSHES``
+     - RO
+     - 0
+     - flushes raised
+   * - 0x040
+     - ``TRAIN_REQUESTS``
+     - RO
+     - 0
+     - training requests entering the queue
+   * - 0x044
+     - ``TRAIN_DROPS``
+     - RO
+     - 0
+     - training requests dropped by a full queue

@@ -1,0 +1,720 @@
+Syrma-LAP specification
+=======================
+
+Syrma-LAP predicts the address of a load at rename and sends the confident
+predictions to the L1 before the load's own address is computed, so that the
+load pipe can write the destination register early. Every early launch is
+checked later against the AGU result. A correct launch is released and a wrong
+one raises a flush to the load's checkpoint. Each core of the 64-core server
+processor carries one instance.
+
+We close the block flat, as one level named ``lap`` (top module ``lap``), on
+ASAP7 with the metal stack cut to M7, at 800 MHz at SS (0.63 V, 100 C). It
+holds about 50,000 cells (an estimate until the first synthesis) and 12 SRAM
+macros. One flat level keeps the west-to-east lookup traverse inside one
+timing graph.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - quantity
+     - target
+     - note
+   * - lookups per cycle
+     - 4
+     - peak, needs four distinct stride banks
+   * - launches per cycle
+     - 2
+     - two L1 early-issue ports
+   * - validations per cycle
+     - 3
+     - three AGU results
+   * - rename to launch
+     - at most 9 cycles
+     - 7 planned, without contention
+   * - early-launch queue depth
+     - 16 planned
+     - accepted 8 to 24 after trial synthesis
+
+The port-level rules, the register map and the duties of the core are given in
+the interface document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - unit
+     - module
+     - contents
+   * - rename
+     - ``lap_rename``
+     - input registers for four lanes, PC hash, ``ren_ready``, core reset
+       register, clear walk, recovery register and the kill broadcast
+   * - stride table
+     - ``lap_stride``
+     - four ``lap_sram_256x64`` banks, bank arbitration for four lanes and one
+       training slot, tag compare, write-buffer forward, speculative
+       last-address table, stride guess, context index
+   * - context table
+     - ``lap_context``
+     - four ``lap_sram_256x64`` banks, bank arbitration, tag compare,
+       confidence, override of the stride guess
+   * - early-launch queue
+     - ``lap_launch_queue``, ``lap_launch_arbiter``
+     - ``LAUNCH_QUEUE_DEPTH`` entries, age matrix, pick of the two oldest with
+       dequeue in the same cycle, kill by checkpoint, launch registers
+   * - in-flight tracker
+     - ``lap_tracker``
+     - four ``lap_regfile_64x64`` banks, valid bits, checkpoint IDs and
+       address-seen bits in flops, write buffers, validation queues, AGU
+       compare, flush choice, held checkpoint, flush register
+   * - training
+     - ``lap_train``
+     - request queue with merging by PC, reserved slot for a flushing
+       mismatch, one request a cycle to the stride table's training slot
+   * - configuration
+     - ``lap_config``
+     - AXI4-Lite slave and registers on ``cfg_clk``, event counters on ``clk``
+   * - wrappers
+     - ``lap_sram_256x64``, ``lap_regfile_64x64``, ``lap_clock_gate``
+     - the only modules that name kit macros or cells
+
+The early-launch queue with its arbiter is the hardest unit, because the
+pick-two-oldest and dequeue loop must close in one cycle and the queue depth
+sets most of the logic area. The stride table comes next, since its read must
+finish the tag compare in the cycle the data arrives.
+
+Pipeline
+--------
+
+A load presented on ``ren_*`` in cycle 0 is on ``el_*`` in cycle 7 when nothing
+waits in the queue. The two cycles left against the limit of 9 are kept for
+registers that placement may need on the traverse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - port
+     - load on ``ren_*``, captured at the end of the cycle
+   * - 1
+     - RN
+     - PC hash gives stride bank, row and tag; bank arbitration; stride SRAM
+       address and enable captured by the macro at the end of the cycle;
+       address-seen bit of the ROB ID cleared
+   * - 2
+     - SR
+     - SRAM data, write-buffer forward, tag compare, speculative-table lookup
+       and advance, stride guess, context index from PC, base and base minus
+       stride
+   * - 3
+     - CA
+     - context bank arbitration; context SRAM address captured at the end
+   * - 4
+     - CR
+     - context data, tag compare, confidence, override; only confident
+       predictions are registered
+   * - 5
+     - EQ
+     - enqueue of up to four predictions
+   * - 6
+     - PK
+     - pick of the two oldest eligible entries, dequeue, launch registers
+       loaded
+   * - 7
+     - port
+     - launch on ``el_*``; tracker write
+
+When the queue holds older entries the latency grows by the wait. At two
+launches a cycle a load that finds N eligible entries ahead of it waits about
+N/2 cycles, so a full queue of 16 gives about 15 cycles. That case counts as
+contention.
+
+Stride banks are chosen by the PC hash. When two or more lanes need one bank,
+the lowest lane wins it, and a lane on the winner's row shares the read
+because it needs the same word. Lanes on other rows of that bank are dropped,
+which means they are not predicted, and are counted in ``BANK_DROPS``. The
+training slot takes a bank that no lane uses in that cycle, so lookups always
+win over training.
+
+Memories and entry fields
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 56
+
+   * - memory
+     - macro
+     - count
+     - organisation
+   * - stride table
+     - ``fakeram_256x64``
+     - 4
+     - bank = hash[1:0], row = hash[9:2] of the PC hash
+   * - context table
+     - ``fakeram_256x64``
+     - 4
+     - bank = h[1:0], row = h[9:2] of the context hash
+   * - tracker
+     - ``fakeregfile_64x64``
+     - 4
+     - bank = ROB[1:0] ^ ROB[3:2] ^ ROB[5:4] ^ ROB[7:6], row = ROB[7:2]
+
+The hash functions are in ``lap_pkg``. PC bits are numbered within the 38-bit
+field that carries byte-address bits 39 to 2.
+
+- Stride hash: PC[9:0] ^ PC[19:10] ^ PC[29:20]. Stride tag: PC[18:10] ^
+  PC[37:29].
+- Context hash: PC[9:0] ^ base[12:3] ^ {previous[7:3], previous[12:8]}, where
+  previous is base minus stride. Context tag: PC[18:10] ^ base[21:13].
+
+.. list-table:: Stride entry (64 bits)
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - tag
+     - 9
+     - partial tag of the PC
+   * - last
+     - 40
+     - last trained address
+   * - stride
+     - 11
+     - last delta, signed
+   * - counter
+     - 4
+     - resetting confidence counter
+
+.. list-table:: Context entry (37 of 64 bits used)
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - tag
+     - 9
+     - partial tag of PC and base
+   * - delta
+     - 24
+     - next-address delta from base, signed
+   * - counter
+     - 4
+     - resetting confidence counter
+
+A tracker entry holds the predicted address (40 bits) of a launched load.
+
+Each table macro does one access a cycle and the register file one read and
+one write. Read data is valid only in the cycle after the read. SRAM content
+is random at power-up, so the eight table banks are cleared by a walk of 256
+cycles after core reset. The kit's simulation model of ``fakeregfile_64x64``
+has the wrong ports and its ``fakeram_256x64`` model ORs each write into the
+old word, under which the clear walk would clear nothing. We simulate with our
+own models of both macros, written from their LEF and Liberty views. Our
+register-file model returns an unknown word when a row is read in the cycle it
+is written, so the tracker must never do that.
+
+Prediction
+----------
+
+The stride lookup forms a base address for the load, which is the address the
+previous instance of its PC is expected to use. The base comes from a live
+entry of the speculative table when the PC has one, and otherwise from the
+stride table's last address. From it:
+
+- the stride guess is base + stride;
+- the context guess is base + delta, from the context row indexed by PC, base
+  and base minus stride.
+
+A prediction is confident when its counter is at or above the ``THRESHOLD``
+register (default 3). A confident context hit overrides the stride guess and
+launches the context guess. Otherwise a confident stride hit launches the
+stride guess. Otherwise nothing is launched. ``CONTROL.predict_enable`` gates
+all predictions and ``CONTROL.context_enable`` gates the override.
+
+Confidence and training
+-----------------------
+
+The counters are resetting counters: a correct outcome adds one, saturating at
+15, and a wrong outcome clears the counter. We adopt the estimator that
+"Dynamic Hammock Predication for Non-predicated Instruction Set
+Architectures" (Klauser, Austin, Grunwald and Calder, PACT 1998) uses in
+section 1, after Jacobsen et al. That paper names the estimator without its
+update rule, so the rule above is our own.
+
+Every AGU result becomes a training request with its PC and real address.
+Results of one cycle enter the request queue in program order (ROB age).
+Requests for one PC merge into one, which keeps the newest address and an
+instance count k of up to 3. The queue holds 8 requests. A full queue drops
+the newest request and counts it in ``TRAIN_DROPS``, except that a mismatch
+that raised a flush always trains, through a reserved slot.
+
+Stride training of a request with k instances and real address R, on an entry
+with last address L and stride S:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - new entry
+   * - tag miss
+     - tag, last = R, stride = 0, counter = 0
+   * - tag hit, R - L = k x S
+     - counter + 1, last = R
+   * - tag hit, otherwise
+     - counter = 0, last = R, stride = R - L if k = 1 and it fits 11 signed
+       bits, else 0
+
+A new stride loop is therefore confident after threshold + 2 trained
+instances: the first allocates, the second sets the stride and each later one
+adds one to the counter.
+
+Context training runs on the same request when k = 1, and merged requests skip
+it. The row is indexed from the entry's history before the update (PC, L and
+L - S). A tag hit with R - L equal to the delta adds one to the counter.
+Anything else writes the tag, delta = R - L (0 when it does not fit 24 signed
+bits) and a cleared counter.
+
+A request takes the training slot at RN in a bank that no lookup lane uses and
+reads both tables like a lookup. The new stride entry is formed at SR and
+enters the write buffer at the end of SR, so the next cycle's SR sees it.
+Context entries are bypassed from CR to the next CR. The write buffer merges
+entries for one row and writes in bank cycles that no lookup takes, and
+lookups read through it. With four conflict-free lookups in every cycle no
+training happens, so the throughput run warms the tables first.
+
+Speculative last-address table
+------------------------------
+
+A loop load has several instances between rename and its AGU result, so stride
+prediction cannot wait for training. A table of 16 entries in flops, fully
+associative on stride bank, row and tag, holds a speculative last address for
+each hot PC.
+
+- Allocation: at SR, the oldest lane whose PC hits the stride table and misses
+  here allocates an entry, one a cycle. A free entry is taken first, then an
+  idle one (no instance in flight, none at SR, no anchor waiting), and
+  otherwise nothing is allocated.
+- Anchor: a new entry is not yet live. Its first instance becomes the anchor
+  (the entry keeps its ROB ID) and the entry counts the instances renamed
+  after it. While an entry is not live its PC launches nothing.
+- Resolution: when the anchor's AGU result arrives, the entry becomes live
+  with last = anchor address + stride x (instances since the anchor). This
+  does not depend on how long training takes. One anchor resolves a cycle, and
+  another anchor matched in the same cycle is dropped and taken again by the
+  PC's next instance.
+- Prediction: the lanes of a live entry's PC predict, in lane order, last +
+  stride, last + 2 x stride and so on, and the entry keeps the newest lane's
+  address. A lane whose stride lookup returns a stride other than the
+  entry's does not predict, and the entry starts again from a new anchor.
+- Kills: a flush or recovery that covers the entry's newest instance makes the
+  entry not live and drops its anchor, and its next instance becomes the new
+  anchor.
+- A PC with no entry predicts from the stride table alone, as table last +
+  stride for its oldest lane.
+
+The entry also keeps an in-flight count, one up for each instance and one down
+for each AGU result of the PC, and the checkpoint of its newest instance. The
+count serves replacement only.
+
+Early-launch queue and arbiter
+------------------------------
+
+EQ writes up to four predictions into the queue. A prediction is not written
+when its address-seen bit is set or when a kill covers it. When the queue
+cannot take all of them, the youngest by ROB age are dropped and counted in
+``QUEUE_DROPS``.
+
+An age matrix orders the entries. PK picks the two oldest eligible entries,
+dequeues them in the same cycle and loads the launch registers. The oldest
+goes to the lowest-numbered port that is allowed. An entry is eligible when it
+is valid, not killed, its address-seen bit is clear and its tracker bank can
+take a write (below). Port p is allowed in cycle t when ``el_ready[p]`` was high
+in cycle t - 1 at the pin, which it is registered from, so ``el_ready`` stays
+out of the pick loop.
+
+Validation and flush
+--------------------
+
+AGU results arrive on the south edge and pass three stages.
+
+- A1 (cycle a + 1): results registered. The valid, checkpoint and
+  address-seen flops are read and the address-seen bit is set. A load with a
+  valid tracker entry queues a bank read. A1 also compares against this
+  cycle's PK picks and the launch registers, with their addresses.
+- A2: the stored address is compared with the real one.
+- A3: a release or a flush is chosen.
+
+Two launches can write one tracker bank in one cycle. Each bank therefore has
+a two-entry write buffer in flops, which drains one entry a cycle into the
+macro and which validations search. PK leaves out the entries of a bank whose
+buffer could overflow, by a mask registered one cycle early. The mask must
+count the launches already picked. A bank is eligible at PK in cycle t only if
+its buffer will hold at most one entry at the end of cycle t, after the
+launches picked in cycle t - 1 are written, and the mask register is loaded at
+the end of t - 1 from the occupancy and the picks of that cycle. Two more
+launches in cycle t + 1 then leave at most two entries.
+
+Each bank has a validation queue of two entries in flops, served by one read a
+cycle. A validation that finds its queue full raises a flush to its
+checkpoint. It is never released, so a correct prediction is flushed only in
+this case.
+
+The 256-bit address-seen vector, indexed by ROB[7:0], is set at A1 and cleared
+when the ROB ID is renamed. A load whose bit is set is not enqueued and not
+picked. A launch whose AGU result reached A1 before the tracker entry existed
+is still validated once, through the A1 compare against the picks and launch
+registers.
+
+Flush choice:
+
+- One flush per cycle. Among mismatches of one cycle the oldest ROB wins, and
+  the younger ones are covered by it.
+- After a flush on ``flush_*`` in cycle f, or a recovery on
+  ``ren_recover_*`` in cycle r, the checkpoint is held until cycle f + 8
+  (r + 8). A mismatch at or younger than it raises no flush. An older
+  mismatch raises one and replaces the held checkpoint. ``ren_recover_all``
+  holds everything for the window.
+- A flush owed to an AGU result in cycle a is on ``flush_*`` no later than
+  cycle a + 8.
+
+Recovery and kills
+------------------
+
+A core recovery in cycle r and the block's own flush in cycle f are registered
+once and act from the next cycle, in the same way, on every place that holds a
+load: RN, SR, CA, CR, EQ, the queue, PK, the tracker write of the launch
+registers, the tracker valid bits, A1 to A3, the flush register and the
+speculative table. Checkpoint IDs travel with every load for this. A load is
+killed when its checkpoint is at or younger than the kill checkpoint, or by
+``ren_recover_all``. A kill wins over a tracker valid bit set in the same
+cycle, so a launch in the cycle the kill acts leaves no tracker entry.
+
+A killed load is never on ``el_*`` later than cycle r + 1 (f + 1). Loads on
+``ren_*`` in cycle r are killed too if they match, because the core presents
+new-path loads from r + 1.
+
+Resets
+------
+
+Both resets are active low, synchronous to their own clock and registered once
+at the input before fan-out. Every flop resets synchronously, because ASAP7
+scan flops have no asynchronous reset.
+
+Core reset (``rst_n``) alone:
+
+- clears the pipeline, queue, arbiter, tracker valid, checkpoint and seen
+  state, the speculative table, training state and event counters;
+- holds ``ren_ready`` low and suppresses ``el_valid`` and ``flush_valid``;
+- ignores AGU results and recoveries;
+- leaves the configuration registers as they are.
+
+After ``rst_n`` rises the clear walk writes zero to all 256 rows of the eight
+table banks, one row of every bank a cycle. ``ren_ready`` stays low and AGU
+results stay ignored until the walk ends. ``rst_n`` is asserted only together
+with the core's own pipeline reset, which discards every load in flight, so no
+validation is owed across it.
+
+Configuration reset (``cfg_rst_n``) alone returns the registers to their
+defaults and holds the AXI ready and response-valid signals low. The core side
+sees the defaults at once and prediction goes on.
+
+Clocks, modes, scan and clock gating
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+   * - ``cfg_clk``
+     - 2.5 ns, divided by two from ``clk`` outside the block, rising edges
+       aligned
+     - 10 ns
+
+``cfg_clk`` arrives on its own port, so the AXI4-Lite port has its clock at the
+boundary. The two clocks have a fixed phase, so paths between them are timed
+as single-cycle paths of one ``clk`` period and need no synchronizer. The two
+clock trees are balanced to each other. Event counters live on ``clk`` and are
+read over that path.
+
+The modes are ``func`` and ``shift``. Every flop is a scan flop (``SDFHx*``,
+QN output only, so the chains invert). The flow stitches 16 chains, each in
+one clock domain, on ``scan_in[15:0]`` and ``scan_out[15:0]``. Clock gates are
+``ICGx*`` cells behind ``lap_clock_gate`` with the test enable on ``scan_en``.
+In ``shift`` ``scan_en`` is 1 by case analysis and both clocks run at 10 ns.
+
+Timing budgets
+--------------
+
+The ``clk`` period is 1,250 ps. Setup uncertainty of 40 ps leaves 1,210 ps, and
+5% OCV on cells and nets leaves 1,210 / 1.05 = 1,152 ps of logic and wire at
+SS. The derate on the clock paths costs a further 10% of the clock latency that
+launch and capture do not share.
+
+The macros have a typical view only, so we derate them by 10% and treat every
+figure that rests on them as an estimate.
+
+.. list-table:: Macro timing (typical view, derated)
+   :header-rows: 1
+
+   * - figure
+     - view
+     - derated by 10%
+   * - clock to read data
+     - 218 ps
+     - 240 ps
+   * - setup of address, data and enables
+     - 50 ps
+     - 55 ps
+
+SR is the tightest stage. In one cycle it takes 240 ps of SRAM output (derated),
+about 80 ps of wire from the pin channel, a 4:1 lane select, the write-buffer
+forward, a partial-tag compare and a 40-bit add. We estimate it at about
+700 ps of the 1,152.
+
+The pick loop (age-matrix select of two, dequeue, kill and eligibility
+masking) is estimated at about 800 ps of 1,152.
+
+Every port is registered at the pin. The time left inside the block is the
+period less the external delay and the setup uncertainty, and then less 5%
+OCV.
+
+.. list-table:: Port stages
+   :header-rows: 1
+
+   * - port group
+     - external delay
+     - left in the block
+     - after OCV
+   * - ``ren_*`` input
+     - 600 ps
+     - 610 ps to the first flop
+     - 581 ps
+   * - ``agu_*`` input
+     - 500 ps
+     - 710 ps to the first flop
+     - 676 ps
+   * - ``el_*`` output
+     - 550 ps
+     - 660 ps from the last flop
+     - 629 ps
+   * - ``flush_*`` output
+     - 625 ps
+     - 585 ps from the last flop
+     - 557 ps
+   * - ``el_ready``, ``rst_n`` and other ``clk`` ports
+     - 625 ps (50%)
+     - 585 ps
+     - 557 ps
+   * - ``axi_*`` on ``cfg_clk``
+     - 1,000 ps
+     - 1,460 ps
+     - 1,390 ps
+   * - ``cfg_rst_n``
+     - 1,250 ps (50%)
+     - 1,210 ps
+     - 1,152 ps
+   * - every port in ``shift``
+     - 5,000 ps (50%)
+     - 4,960 ps
+     - 4,724 ps
+
+Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF. Hold uses
+8 ps of uncertainty and is met at SS and at FF.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as it is tall, sized so that the
+standard cells after scan and the macros fill 53% of the core, and it is
+fixed at RTL freeze.
+
+- Macros: 8 x (16.72 x 42.0) + 4 x (8.36 x 28.0) = 5,618 + 936 = 6,554 um2.
+- Cells: about 50,000 at about 0.12 um2 after scan, 6,000 um2 (estimate until
+  the first synthesis).
+- Core area: (6,000 + 6,554) / 0.53 = 23,690 um2, so the height is
+  sqrt(23,690 / 1.6) = 121.7 um and the width 194.7 um.
+- On the row grid (0.27 um rows, 0.054 um sites) that is 451 rows by 3,608
+  sites, 121.77 x 194.83 um, at 52.9% (planned; the first synthesis sets the
+  cell area).
+
+.. list-table:: Macro placement (planned)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - group
+     - placement
+   * - table row
+     - Eight ``fakeram_256x64`` in one row along the north edge, flush with the
+       core: stride banks 0 to 3 in the west half, context banks 0 to 3 in
+       the east half.
+   * - facing pairs
+     - Each pair is an ``MY`` macro beside an ``R0`` macro, so that both pin
+       edges face a shared channel. The read-data pins sit in the lowest 18 um
+       of each macro in both orientations, next to the logic below.
+   * - pair pitch
+     - Channel 8.032 um, pair width 2 x 16.72 + 8.032 = 41.472 um, which is
+       768 sites and 648 M7 pitches. The four pairs abut back to back
+       (165.89 um), leaving 14.47 um at each end of the row.
+   * - tracker pairs
+     - Four ``fakeregfile_64x64`` in two facing pairs along the south edge in
+       the east half, each pair 2 x 8.36 + 8.032 = 24.752 um wide, with its
+       channel centred under the channel of a context pair (x = 118.15 and
+       159.62 um).
+   * - keep-out
+     - 1.0 um around every macro, so the cell rows in a channel are 6.03 um
+       wide.
+
+Logic follows the data from west to east under the macro row. Rename and the
+stride arbitration sit at the west edge, the stride results under the stride
+pairs, the context logic under the context pairs, and the launch queue and
+arbiter at the east edge. Training sits between the AGU pins and the tables.
+The tracker sits near its macros, and configuration in the north-east corner.
+The flush path crosses the die from the tracker to the flush register at the
+west pins.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - west
+     - ``ren_*``, ``flush_*``
+     - 271
+   * - east
+     - ``el_*``
+     - 120
+   * - south
+     - ``agu_*``, west of the tracker pairs
+     - 264
+   * - north
+     - ``axi_*`` above the north-east corner, clocks, resets, scan
+     - 143
+
+Power grid and IR model
+-----------------------
+
+The grid uses the M1 cell rails and straps on M6 and M7. M8, M9, V7 and V8 carry
+no shapes. M6 runs parallel to the rails, so a row segment in a macro channel
+is fed only where an M7 strap of each net crosses it. The M7 pitch is
+therefore derived from the macro pair pitch.
+
+- M7 straps (planned): 0.54 um wide, one per net every 41.472 / 8 = 5.184 um
+  (81 M7 pitches). In every pair channel a VDD strap sits 1.28 um west of the
+  channel centre and a VSS strap 1.28 um east of it (40 pitches apart), and
+  the pattern repeats from there across the core. Both straps lie inside the 6.03 um row segment
+  with about 1.5 um to spare, and the phase is the same in every channel
+  because the pair pitch is a whole number of strap periods.
+- Tracker macros are 8.36 um wide, so each is crossed by at least two
+  neighbouring straps, one of each net. Their channels sit on the same phase
+  as the table channels.
+- M6 straps (planned): 0.54 um wide, one per net every 5.4 um (20 rows), the
+  two nets 10 rows apart. They join the M7 straps into a mesh over the macros
+  as well.
+- Via stacks join the M1 rails to every M7 strap that crosses them, and the
+  macros' M4 supply stripes to the M7 straps above them.
+
+The straps take about 2 x 0.54 / 5.184 = 21% of M7 and 2 x 0.54 / 5.4 = 20% of
+M6 (planned). The measured share of each layer's tracks is reported beside the
+IR result and is kept as small as the drop allows.
+
+The static drop is at most 3% per rail, which is 18.9 mV at the SS supply of
+0.63 V. The block is one level, so that figure is measured from its own feed
+points on M7. The model:
+
+- macros at 2.0 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``,
+  22 mW in all;
+- standard cells at the power of the workload run's activity;
+- each net fed on a 50 um grid of the parent's bump array, the VSS grid offset
+  by 25 um in x and y from the VDD grid, centred on the block (planned): VDD
+  at x = 47.4, 97.4, 147.4 um and y = 10.9, 60.9, 110.9 um (nine points),
+  VSS at x = 22.4, 72.4, 122.4, 172.4 um and y = 35.9, 85.9 um (eight
+  points), each moved to the nearest M7 strap of its net.
+
+No cell is then more than 54 um from a VDD feed point or 44 um from a VSS
+feed point. The strap width above is a first estimate and is set by the grid
+run.
+
+Verification
+------------
+
+The launch, validation and recovery rules are the ordering and replay rules of
+the block's memory pipeline. They are model-checked in Murphi before the
+tracker and queue RTL, with ``make model`` outside CI. The message model
+covers rename, launch, AGU result, flush, recovery and ROB ID reuse at two ROB
+entries and two checkpoints. Each counterexample becomes a testbench case.
+
+The self-checking testbench is written from this document and the interface
+document by an engineer other than the RTL's author, with its own scoreboard
+and a model of the core that keeps the core's duties. The scoreboard checks
+that every launch gets one release or flush, or none when a kill covered it,
+and that no launch is on a port two cycles after its ``el_ready`` was low.
+Wrapper assertions check one read and one write per tracker bank and one access
+per table bank a cycle.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - covers
+   * - ``+test=workload``
+     - sustained traffic after warming the tables with conflict-free PCs;
+       prints ``FIGURE lookups_per_cycle``, ``FIGURE launches_per_cycle`` and
+       ``FIGURE validations_per_cycle`` against 4, 2 and 3, and gives the
+       activity for power
+   * - ``+test=latency``
+     - a contention-free load; prints ``FIGURE rename_to_launch_cycles``
+       (7 planned, at most 9)
+   * - ``+test=reset_core``
+     - ``rst_n`` alone in mid-traffic, with a wrong launch outstanding and a
+       flush in each stage, then a rename and an AGU result in the first
+       cycle after the walk
+   * - ``+test=reset_cfg``
+     - ``cfg_rst_n`` alone during AXI traffic and prediction, then an access in
+       the first cycle after it ends
+   * - ``+test=banks``
+     - two launches to one tracker bank, three AGU results on one bank, ROB
+       strides of 4, 5 and 16 with ``el_ready`` dropped and raised
+   * - ``+test=agu_sweep``
+     - AGU result 1 to 12 cycles after rename, right and wrong, queue empty
+       and backed up
+   * - ``+test=stride_loops``
+     - strided loops at one, two and four instances a cycle with AGU results 5
+       to 8 cycles after rename, a recovery mid-loop, and the training path
+       for one PC
+   * - ``+test=recovery``
+     - recovery at every offset 0 to 9 cycles after rename of a confident
+       load, with ``el_ready`` high and low and with ``recover_all``
+   * - ``+test=flush_filter``
+     - two wrong launches with AGU results 0 to 4 cycles apart in both age
+       orders, with and without a recovery between them
+   * - ``+test=counters``
+     - every event counter against the model's count, including three events
+       in one cycle and single events on alternate cycles
+   * - ``+test=el_ready``
+     - each ``el_ready`` bit toggled at random
+   * - ``+test=random``
+     - random traffic on every port, checked against the reference model
+
+CI runs the lock, design and bench checks of the sign-off on every landing,
+then the flow through global placement and an equivalence check of that
+netlist against the RTL. A short script in CI holds the placed design to this
+floorplan and to the scan plan (utilization, keep-outs, pin sides, macro
+orientation, chains, routing layers), and the floorplan run checks the power
+grid of both nets.
