@@ -1,0 +1,82 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[power]
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeregfile_64x64 = 1.5
+
+[[timing.clock]]
+name = ["clk", "cfg_clk"]
+modes = ["shift"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = ["cfg_clk"]
+modes = ["func"]
+period_ns = 2.5
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.25
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.port]]
+name = ["ren_*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["el_*"]
+modes = ["func"]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["agu_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["flush_*"]
+modes = ["func"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_ns = [0.0, 1.000]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[goal]]
+figure = "bench_lookups_per_cycle"
+min = 4.0
+
+[[goal]]
+figure = "bench_launches_per_cycle"
+min = 2.0
+
+[[goal]]
+figure = "bench_validations_per_cycle"
+min = 3.0
+
+[[goal]]
+figure = "bench_rename_to_launch_cycles"
+max = 9
