@@ -114,47 +114,54 @@ module lap_context
   assign train_read = ca_train_valid & context_enable & ~init_active & train_bank_free & train_room;
 
   // WRITE BUFFER DRAIN
-  logic [WB-1:0]             drain_ok;
-  logic                      drain_valid;
-  logic [$clog2(WB)-1:0]     drain_entry;
-  logic [1:0]                drain_bank;
-  logic [7:0]                drain_row;
+  // Each bank writes its lowest buffered entry in a cycle that no lookup or training read takes it.
+  // The choice depends on buffer flops alone, so the macro's write data is settled early; the entry that this cycle's training merges into waits.
+  logic [WB-1:0]             drained;
+  logic [BANKS-1:0]          bank_write;
+  logic [$clog2(WB)-1:0]     drain_entry [BANKS];
 
-  for (genvar entry = 0; entry < WB; entry++) begin : g_drain_ok
-    assign drain_ok[entry] = wb_valid[entry]
-                           & ~bank_used[wb_index[entry][1:0]]
-                           & ~(train_read & (ca_train_bank == wb_index[entry][1:0]))
-                           & ~(cr_train_valid & (cr_train_index == wb_index[entry]))
-                           & ~init_active;
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_drain
+    logic [WB-1:0] candidate;
+
+    for (genvar entry = 0; entry < WB; entry++) begin : g_candidate
+      assign candidate[entry] = wb_valid[entry]
+                              & (wb_index[entry][1:0] == 2'(bank))
+                              & ~(cr_train_valid & (cr_train_index == wb_index[entry]));
+    end
+
+    always_comb begin
+      drain_entry[bank] = '0;
+      for (int entry = WB - 1; entry >= 0; entry--) begin
+        if (candidate[entry]) begin
+          drain_entry[bank] = $clog2(WB)'(entry);
+        end
+      end
+    end
+
+    assign bank_write[bank] = (|candidate) & ~bank_used[bank] & ~(train_read & (ca_train_bank == 2'(bank))) & ~init_active;
   end
 
   always_comb begin
-    drain_entry = '0;
-    for (int entry = WB - 1; entry >= 0; entry--) begin
-      if (drain_ok[entry]) begin
-        drain_entry = $clog2(WB)'(entry);
+    drained = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (bank_write[bank]) begin
+        drained[drain_entry[bank]] = 1'b1;
       end
     end
   end
-
-  assign drain_valid = |drain_ok;
-  assign drain_bank = wb_index[drain_entry][1:0];
-  assign drain_row = wb_index[drain_entry][9:2];
 
   // CONTEXT BANKS
   logic [63:0]               bank_read_data [BANKS];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic       train_here;
-    logic       drain_here;
     logic       enable;
     logic       write;
     logic [7:0] address;
 
     assign train_here = train_read & (ca_train_bank == 2'(bank));
-    assign drain_here = drain_valid & (drain_bank == 2'(bank));
-    assign enable = init_active | bank_used[bank] | train_here | drain_here;
-    assign write = init_active | (~bank_used[bank] & ~train_here & drain_here);
+    assign enable = init_active | bank_used[bank] | train_here | bank_write[bank];
+    assign write = init_active | bank_write[bank];
 
     always_comb begin
       if (init_active) begin
@@ -164,7 +171,7 @@ module lap_context
       end else if (train_here) begin
         address = ca_train_row;
       end else begin
-        address = drain_row;
+        address = wb_index[drain_entry[bank]][9:2];
       end
     end
 
@@ -173,7 +180,7 @@ module lap_context
       .enable    (enable),
       .write     (write),
       .address   (address),
-      .write_data(init_active ? 64'd0 : wb_data[drain_entry]),
+      .write_data(init_active ? 64'd0 : wb_data[drain_entry[bank]]),
       .read_data (bank_read_data[bank])
     );
   end
@@ -332,7 +339,7 @@ module lap_context
       if (reset) begin
         wb_valid[entry] <= 1'b0;
       end else begin
-        wb_valid[entry] <= (wb_valid[entry] & ~(drain_valid & (drain_entry == $clog2(WB)'(entry)))) | insert_here[entry];
+        wb_valid[entry] <= (wb_valid[entry] & ~drained[entry]) | insert_here[entry];
       end
     end
 

@@ -159,48 +159,54 @@ module lap_stride
   assign train_accept = train_valid & ~init_active & train_bank_free & train_room;
 
   // WRITE BUFFER DRAIN
-  // One entry a cycle is written, into a bank that no lookup or training read takes. The entry that SR merges into this cycle waits.
-  logic [WB-1:0]             drain_ok;
-  logic                      drain_valid;
-  logic [$clog2(WB)-1:0]     drain_entry;
-  logic [1:0]                drain_bank;
-  logic [7:0]                drain_row;
+  // Each bank writes its lowest buffered entry in a cycle that no lookup or training read takes it.
+  // The choice depends on buffer flops alone, so the macro's write data is settled early; the entry that this cycle's training merges into waits.
+  logic [WB-1:0]             drained;
+  logic [BANKS-1:0]          bank_write;
+  logic [$clog2(WB)-1:0]     drain_entry [BANKS];
 
-  for (genvar entry = 0; entry < WB; entry++) begin : g_drain_ok
-    assign drain_ok[entry] = wb_valid[entry]
-                           & ~bank_used[wb_index[entry][1:0]]
-                           & ~(train_accept & (train_bank == wb_index[entry][1:0]))
-                           & ~(sr_train_valid & (sr_train_index == wb_index[entry]))
-                           & ~init_active;
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_drain
+    logic [WB-1:0] candidate;
+
+    for (genvar entry = 0; entry < WB; entry++) begin : g_candidate
+      assign candidate[entry] = wb_valid[entry]
+                              & (wb_index[entry][1:0] == 2'(bank))
+                              & ~(sr_train_valid & (sr_train_index == wb_index[entry]));
+    end
+
+    always_comb begin
+      drain_entry[bank] = '0;
+      for (int entry = WB - 1; entry >= 0; entry--) begin
+        if (candidate[entry]) begin
+          drain_entry[bank] = $clog2(WB)'(entry);
+        end
+      end
+    end
+
+    assign bank_write[bank] = (|candidate) & ~bank_used[bank] & ~(train_accept & (train_bank == 2'(bank))) & ~init_active;
   end
 
   always_comb begin
-    drain_entry = '0;
-    for (int entry = WB - 1; entry >= 0; entry--) begin
-      if (drain_ok[entry]) begin
-        drain_entry = $clog2(WB)'(entry);
+    drained = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (bank_write[bank]) begin
+        drained[drain_entry[bank]] = 1'b1;
       end
     end
   end
-
-  assign drain_valid = |drain_ok;
-  assign drain_bank = wb_index[drain_entry][1:0];
-  assign drain_row = wb_index[drain_entry][9:2];
 
   // STRIDE BANKS
   logic [63:0]               bank_read_data [BANKS];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic       train_here;
-    logic       drain_here;
     logic       enable;
     logic       write;
     logic [7:0] address;
 
     assign train_here = train_accept & (train_bank == 2'(bank));
-    assign drain_here = drain_valid & (drain_bank == 2'(bank));
-    assign enable = init_active | bank_used[bank] | train_here | drain_here;
-    assign write = init_active | (~bank_used[bank] & ~train_here & drain_here);
+    assign enable = init_active | bank_used[bank] | train_here | bank_write[bank];
+    assign write = init_active | bank_write[bank];
 
     always_comb begin
       if (init_active) begin
@@ -210,7 +216,7 @@ module lap_stride
       end else if (train_here) begin
         address = train_row;
       end else begin
-        address = drain_row;
+        address = wb_index[drain_entry[bank]][9:2];
       end
     end
 
@@ -219,7 +225,7 @@ module lap_stride
       .enable    (enable),
       .write     (write),
       .address   (address),
-      .write_data(init_active ? 64'd0 : wb_data[drain_entry]),
+      .write_data(init_active ? 64'd0 : wb_data[drain_entry[bank]]),
       .read_data (bank_read_data[bank])
     );
   end
@@ -351,6 +357,7 @@ module lap_stride
   logic [INFLIGHT_BITS-1:0]  spec_since [SE];
 
   // SPECULATIVE TABLE LOOKUP
+  // The match is registered at RN, which keeps the 16-way compare out of SR.
   logic [SE-1:0]             spec_hit [LANES];
   logic [LANES-1:0]          lane_spec_any;
   logic [LANES-1:0]          lane_spec_live;
@@ -358,10 +365,6 @@ module lap_stride
   logic [STRIDE_BITS-1:0]    spec_stride_lane [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_spec_lookup
-    for (genvar entry = 0; entry < SE; entry++) begin : g_match
-      assign spec_hit[lane][entry] = spec_valid[entry] & (spec_key[entry] == sr_key[lane]);
-    end
-
     assign lane_spec_any[lane] = |spec_hit[lane];
     assign lane_spec_live[lane] = |(spec_hit[lane] & spec_live);
 
@@ -568,6 +571,25 @@ module lap_stride
   end
 
   assign alloc_valid = (|alloc_candidate) & ((|victim_free) | (|victim_idle));
+
+  // SPECULATIVE TABLE MATCH AT RN
+  // Keys change only by allocation, so the entry allocated at the end of this cycle is matched against the allocating lane's key.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_rn_match
+    logic [LANES-1:0] same_as_sr;
+    logic [SE-1:0]    hit_next;
+
+    for (genvar other = 0; other < LANES; other++) begin : g_same
+      assign same_as_sr[other] = rn_lane_key[lane] == sr_key[other];
+    end
+
+    for (genvar entry = 0; entry < SE; entry++) begin : g_match
+      assign hit_next[entry] = (alloc_valid && victim == $clog2(SE)'(entry)) ? same_as_sr[alloc_lane] : (spec_valid[entry] & (spec_key[entry] == rn_lane_key[lane]));
+    end
+
+    always_ff @(posedge clk) begin
+      spec_hit[lane] <= hit_next;
+    end
+  end
 
   // SPECULATIVE TABLE UPDATE
   for (genvar entry = 0; entry < SE; entry++) begin : g_spec_entry
@@ -841,7 +863,7 @@ module lap_stride
       if (reset) begin
         wb_valid[entry] <= 1'b0;
       end else begin
-        wb_valid[entry] <= (wb_valid[entry] & ~(drain_valid & (drain_entry == $clog2(WB)'(entry)))) | insert_here[entry];
+        wb_valid[entry] <= (wb_valid[entry] & ~drained[entry]) | insert_here[entry];
       end
     end
 
