@@ -68,7 +68,7 @@ module lap_stride
 
   // EVENTS
   output logic [2:0]                     lookup_count,
-  output logic [2:0]                     drop_count
+  output logic [2:0]                     bank_drop_count
 );
 
   localparam int WB = WRITE_BUFFER_DEPTH;
@@ -895,12 +895,12 @@ module lap_stride
       ca_valid <= '0;
       ca_train_valid <= 1'b0;
       lookup_count <= '0;
-      drop_count <= '0;
+      bank_drop_count <= '0;
     end else begin
       ca_valid <= lane_predict;
       ca_train_valid <= sr_train_valid & train_tag_hit & (sr_train_count == 2'd1) & ~sr_train_clear;
       lookup_count <= 3'($countones(rn_valid & rn_has_data));
-      drop_count <= 3'($countones(rn_valid & ~rn_has_data));
+      bank_drop_count <= 3'($countones(rn_valid & ~rn_has_data));
     end
   end
 

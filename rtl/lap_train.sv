@@ -39,8 +39,8 @@ module lap_train
   output logic [AGU_PORTS*ADDR_BITS-1:0] spec_agu_address,
 
   // EVENTS
-  output logic [2:0]                     request_count,
-  output logic [2:0]                     drop_count
+  output logic [2:0]                     train_request_count,
+  output logic [2:0]                     train_drop_count
 );
 
   localparam int QD = TRAIN_QUEUE_DEPTH;
@@ -423,11 +423,11 @@ module lap_train
   // EVENTS
   always_ff @(posedge clk) begin
     if (reset) begin
-      request_count <= '0;
-      drop_count <= '0;
+      train_request_count <= '0;
+      train_drop_count <= '0;
     end else begin
-      request_count <= 3'($countones(request));
-      drop_count <= dropped_instances + 3'(mismatch_dropped);
+      train_request_count <= 3'($countones(request));
+      train_drop_count <= dropped_instances + 3'(mismatch_dropped);
     end
   end
 
