@@ -4,9 +4,9 @@ Syrma-LAP design review
 The plan was reviewed before design work by reading alone, against the
 requirements, with each fault shown by a concrete case worked through the
 plan. Nothing was simulated or laid out for the review. The table keeps each
-finding with its fix and the test or run that covers it. R15 to R17 were
-found later, while the specification was written from the fixed plan, and
-were worked through the same way.
+finding with its fix and the test or run that covers it. R15 to R19 were
+found later, while the specification was written from the fixed plan and the
+first RTL, and were worked through the same way.
 
 Budgets that were recomputed and hold: the core near 195 by 122 um, the
 table-macro row of 165.9 um and the tracker pairs inside it, pins on every
@@ -90,7 +90,8 @@ after warming the tables.
      - medium
      - Requests for one PC merge with an instance count k, and training checks
        R - L = k x S. Results of one cycle enter in program order. A mismatch
-       that raised a flush always trains, through a reserved slot.
+       that raised a flush trains with a clear flag, which clears the
+       counter, through the queued request of its PC or a reserved slot.
      - ``+test=workload`` (three strided loads at three AGU results a cycle on
        rotating ports; after warm-up all three launch, and ``TRAIN_DROPS`` is
        read and reported)
@@ -245,3 +246,31 @@ after warming the tables.
      - ``+test=recovery`` (the core model reuses squashed ROB IDs in the next
        cycle and sends no result for squashed loads; reuse raises no flush
        and every new launch gets its own outcome)
+   * - R18
+     - Three strided loads with one AGU result each in every cycle share one
+       training issue a cycle, so from the second cycle the third load's
+       results merge into its queued request, which then carries k = 2 and
+       later k = 3. Its first request allocates the entry with stride 0. If a
+       new stride is learned only from a request with k = 1, every later
+       request finds R - L = 3s, not 0, clears the counter and keeps stride
+       0, and the load never becomes confident.
+     - medium
+     - A mismatching request sets the stride to (R - L) / k when the division
+       is exact and fits 11 signed bits.
+     - ``+test=workload`` (the three-load case of R5; after warm-up all three
+       launch)
+   * - R19
+     - A PC without a speculative entry predicts from the stride table. Take
+       a loop of 20 strided loads renamed four a cycle, so each PC is renamed
+       every five cycles, with AGU results six cycles after rename. Each hot PC
+       always has an instance in flight, so no entry is ever free for
+       replacement and four PCs get none. Training reaches the table for loads
+       renamed three cycles after the AGU result, so those four predict the
+       previous instance's address. Each launch is wrong, each flush clears
+       the counter, and the counter is confident again three requests later,
+       so each of the four PCs flushes about once every four iterations.
+     - medium
+     - Open. Proposed: a lane launches only from a live speculative entry, so
+       a PC without one trains but launches nothing.
+     - ``+test=stride_loops`` (a loop with more strided loads than speculative
+       entries; no flushes after warm-up)

@@ -264,6 +264,8 @@ Lane i transfers in a cycle when ``ren_valid[i]`` and ``ren_ready`` are both
 high. The core need not hold a lane that was not taken, and such a load is
 simply not predicted. ``ren_ready`` is a register output. It is low during core
 reset and during the 256-cycle table clear that follows, and high otherwise.
+If cycle t is the first cycle in which ``rst_n`` is high after a reset,
+``ren_ready`` is high from cycle t + 257.
 
 A load taken in cycle 0 is on ``el_*`` in cycle 7 when no older prediction
 waits in the queue, and later by the time it waits behind older entries. Only
@@ -340,7 +342,9 @@ Where requests meet
      - A write happens only in a bank cycle that no lookup takes, and lookups
        read through the write buffer. A lookup at SR in cycle t sees every
        stride entry formed at SR before cycle t and none formed in cycle t. A
-       context lookup at CR sees entries formed at CR in earlier cycles.
+       context lookup at CR sees entries formed at CR in earlier cycles. For
+       an AGU result in cycle a, loads on ``ren_*`` from cycle a + 3 see its
+       training at the earliest.
    * - two launches on one tracker bank in one cycle
      - One is written to the macro or both go to the bank's write buffer, in
        either order, and validations find both. The arbiter does not pick for
@@ -397,8 +401,10 @@ Resets
 No port accepts a transfer while the logic behind it is in reset.
 
 - Core reset: while ``rst_n`` is low and during the table clear that follows
-  it, ``ren_ready`` is low, ``el_valid`` and ``flush_valid`` are low, and AGU
-  results and recoveries are ignored. The configuration registers keep their
+  it (up to cycle t + 256, with t the first cycle in which ``rst_n`` is high),
+  ``ren_ready`` is low, ``el_valid`` and ``flush_valid`` are low, and AGU
+  results and recoveries are ignored. The first cycle that takes loads,
+  AGU results and recoveries is t + 257. The configuration registers keep their
   values, the event counters are cleared and ``STATUS.ready`` reads 0.
 - Configuration reset: while ``cfg_rst_n`` is low, ``axi_awready``,
   ``axi_wready`` and ``axi_arready`` are low, and ``axi_bvalid`` and
@@ -484,17 +490,18 @@ The AXI4-Lite slave runs on ``cfg_clk`` with a 12-bit address and 32-bit data.
      - ``LOOKUPS``
      - RO
      - 0
-     - stride-table lookups made
+     - lanes that got stride-table data, shared reads included (up to 4 a
+       cycle)
    * - 0x024
      - ``BANK_DROPS``
      - RO
      - 0
-     - lanes dropped by a stride bank conflict
+     - lanes dropped by a stride bank conflict on another row
    * - 0x028
      - ``PREDICTIONS``
      - RO
      - 0
-     - confident predictions leaving CR
+     - confident predictions registered at the end of CR
    * - 0x02C
      - ``QUEUE_DROPS``
      - RO
@@ -524,9 +531,10 @@ The AXI4-Lite slave runs on ``cfg_clk`` with a 12-bit address and 32-bit data.
      - ``TRAIN_REQUESTS``
      - RO
      - 0
-     - training requests entering the queue
+     - AGU results that became training requests
    * - 0x044
      - ``TRAIN_DROPS``
      - RO
      - 0
-     - training requests dropped by a full queue
+     - training instances dropped by a full queue, plus one for each
+       dropped flushing mismatch

@@ -137,12 +137,13 @@ launches a cycle a load that finds N eligible entries ahead of it waits about
 N/2 cycles, so a full queue of 16 gives about 15 cycles. That case counts as
 contention.
 
-Stride banks are chosen by the PC hash. When two or more lanes need one bank,
-the lowest lane wins it, and a lane on the winner's row shares the read
-because it needs the same word. Lanes on other rows of that bank are dropped,
-which means they are not predicted, and are counted in ``BANK_DROPS``. The
-training slot takes a bank that no lane uses in that cycle, so lookups always
-win over training.
+Each table bank serves, in this order: the clear walk, the lowest lane that
+wants the bank, a training read, and a write-buffer drain. A lane on the
+winner's row shares its read because it needs the same word, and a training
+read may share it too. Lanes on other rows of that bank are dropped, which
+means they are not predicted, and are counted in ``BANK_DROPS``. Lookups
+therefore always win over training. Stride banks are arbitrated at RN and
+context banks at CA by the same rule.
 
 Memories and entry fields
 -------------------------
@@ -172,43 +173,47 @@ The hash functions are in ``lap_pkg``. PC bits are numbered within the 38-bit
 field that carries byte-address bits 39 to 2.
 
 - Stride hash: PC[9:0] ^ PC[19:10] ^ PC[29:20]. Stride tag: PC[18:10] ^
-  PC[37:29].
+  PC[37:29]. Bank, row and tag together form the 19-bit key of a load.
 - Context hash: PC[9:0] ^ base[12:3] ^ {previous[7:3], previous[12:8]}, where
-  previous is base minus stride. Context tag: PC[18:10] ^ base[21:13].
+  previous is base minus stride. Context tag: PC[18:10] ^ base[21:13]. Only
+  PC[20:2] is carried past RN for these.
 
-.. list-table:: Stride entry (64 bits)
+.. list-table:: Stride entry
    :header-rows: 1
 
-   * - field
-     - bits
+   * - bits
+     - field
      - meaning
-   * - tag
-     - 9
+   * - 63:55
+     - tag
      - partial tag of the PC
-   * - last
-     - 40
+   * - 54:15
+     - last
      - last trained address
-   * - stride
-     - 11
-     - last delta, signed
-   * - counter
-     - 4
+   * - 14:4
+     - stride
+     - signed stride
+   * - 3:0
+     - counter
      - resetting confidence counter
 
-.. list-table:: Context entry (37 of 64 bits used)
+.. list-table:: Context entry
    :header-rows: 1
 
-   * - field
-     - bits
+   * - bits
+     - field
      - meaning
-   * - tag
-     - 9
+   * - 63:55
+     - tag
      - partial tag of PC and base
-   * - delta
-     - 24
-     - next-address delta from base, signed
-   * - counter
-     - 4
+   * - 54:28
+     - 
+     - zero
+   * - 27:4
+     - delta
+     - signed next-address delta from base
+   * - 3:0
+     - counter
      - resetting confidence counter
 
 A tracker entry holds the predicted address (40 bits) of a launched load.
@@ -216,30 +221,49 @@ A tracker entry holds the predicted address (40 bits) of a launched load.
 Each table macro does one access a cycle and the register file one read and
 one write. Read data is valid only in the cycle after the read. SRAM content
 is random at power-up, so the eight table banks are cleared by a walk of 256
-cycles after core reset. The kit's simulation model of ``fakeregfile_64x64``
-has the wrong ports and its ``fakeram_256x64`` model ORs each write into the
-old word, under which the clear walk would clear nothing. We simulate with our
-own models of both macros, written from their LEF and Liberty views. Our
-register-file model returns an unknown word when a row is read in the cycle it
-is written, so the tracker must never do that.
+cycles after core reset. A cleared entry has tag 0 and counter 0, so a PC
+whose tag is 0 finds a fresh entry, which is harmless. The kit's simulation
+model of ``fakeregfile_64x64`` has the wrong ports and its ``fakeram_256x64``
+model ORs each write into the old word, under which the clear walk would clear
+nothing. We simulate with our own models of both macros, written from their
+LEF and Liberty views. Our register-file model returns an unknown word when a
+row is read in the cycle it is written, so the tracker must never do that.
+
+Each table has a write buffer of four entries in flops, each holding bank,
+row and a 64-bit word.
+
+- A training operation forms its word at SR (stride) or CR (context) and
+  writes it into the buffer at the end of that cycle. A word for an index
+  already in the buffer replaces that entry's word, so an index is held at
+  most once.
+- Lookups and training operations compare their index with every valid entry
+  in the cycle their data returns, and a hit takes the buffered word in place
+  of the macro output.
+- Each bank drains at most one entry a cycle, the lowest-numbered entry for
+  that bank, and only in a cycle that the bank does not serve otherwise. The
+  entry that this cycle's training operation merges into is not drained in
+  that cycle.
 
 Prediction
 ----------
 
-The stride lookup forms a base address for the load, which is the address the
-previous instance of its PC is expected to use. The base comes from a live
-entry of the speculative table when the PC has one, and otherwise from the
-stride table's last address. From it:
+The stride lookup forms a base address for the load, which is the address
+that the previous instance of its PC is expected to use. The base comes from a
+live entry of the speculative table when the PC has one, and otherwise from
+the stride table's last address (below). From it:
 
 - the stride guess is base + stride;
 - the context guess is base + delta, from the context row indexed by PC, base
   and base minus stride.
 
-A prediction is confident when its counter is at or above the ``THRESHOLD``
-register (default 3). A confident context hit overrides the stride guess and
-launches the context guess. Otherwise a confident stride hit launches the
-stride guess. Otherwise nothing is launched. ``CONTROL.predict_enable`` gates
-all predictions and ``CONTROL.context_enable`` gates the override.
+A lane can predict only when its stride lookup hits the tag, the speculative
+table does not hold it back, and ``CONTROL.predict_enable`` is set. A
+prediction is confident when its counter is at or above the ``THRESHOLD``
+register (default 3). A confident context hit, read only with
+``CONTROL.context_enable`` set, overrides the stride guess and launches the
+context guess. Otherwise a confident stride hit launches the stride guess.
+Otherwise nothing is launched. Up to four confident predictions are registered
+at the end of CR and enter the queue at EQ.
 
 Confidence and training
 -----------------------
@@ -251,15 +275,31 @@ Architectures" (Klauser, Austin, Grunwald and Calder, PACT 1998) uses in
 section 1, after Jacobsen et al. That paper names the estimator without its
 update rule, so the rule above is our own.
 
-Every AGU result becomes a training request with its PC and real address.
-Results of one cycle enter the request queue in program order (ROB age).
-Requests for one PC merge into one, which keeps the newest address and an
-instance count k of up to 3. The queue holds 8 requests. A full queue drops
-the newest request and counts it in ``TRAIN_DROPS``, except that a mismatch
-that raised a flush always trains, through a reserved slot.
+Every AGU result becomes a training request with its PC and real address,
+while ``CONTROL.train_enable`` is set.
+
+- Intake (cycle a + 1): the results are registered and put in program order
+  by ROB age.
+- Insert (a + 2): results of one key in the cycle form a group, which carries
+  its youngest address and an instance count k equal to its size. A group
+  merges into the newest queued request of its key when the sum of the counts
+  stays at 3 or less and that request is not being issued, keeping the younger
+  address. Otherwise it is appended. Appends that do not fit the 8-entry queue
+  are dropped youngest first, and their instances are counted in
+  ``TRAIN_DROPS``.
+- Mismatch: a mismatch that raised a flush sets the clear flag on every queued
+  request of its key that is not being issued. With none, it takes the
+  reserved slot if the slot is free or is being issued. Otherwise it is
+  dropped and counted, unless the slot already holds that key.
+- Issue: the reserved slot first, then the queue head, one request a cycle,
+  when the stride unit accepts it.
+
+A request is accepted at RN when a bank is free for its read, or the winner's
+row is its own, and the stride write buffer has two free entries, or one with
+no training operation at SR. It then reads both tables like a lookup.
 
 Stride training of a request with k instances and real address R, on an entry
-with last address L and stride S:
+with last address L, stride S and counter C:
 
 .. list-table::
    :header-rows: 1
@@ -269,62 +309,78 @@ with last address L and stride S:
    * - tag miss
      - tag, last = R, stride = 0, counter = 0
    * - tag hit, R - L = k x S
-     - counter + 1, last = R
+     - C + 1, saturating at 15 (0 when the clear flag is set)
+   * - tag hit, clear flag and R = L
+     - C = 0 only (the request of that load already trained)
    * - tag hit, otherwise
-     - counter = 0, last = R, stride = R - L if k = 1 and it fits 11 signed
+     - C = 0, S = (R - L) / k when the division is exact and fits 11 signed
        bits, else 0
 
-A new stride loop is therefore confident after threshold + 2 trained
-instances: the first allocates, the second sets the stride and each later one
-adds one to the counter.
+The last address becomes R in every case. Division by 3 is done as a multiply
+by 2,731 modulo 2^13 with a range check. A new stride loop is therefore
+confident after threshold + 2 training requests: the first allocates, the
+second sets the stride and each later one adds one to the counter.
 
-Context training runs on the same request when k = 1, and merged requests skip
-it. The row is indexed from the entry's history before the update (PC, L and
-L - S). A tag hit with R - L equal to the delta adds one to the counter.
-Anything else writes the tag, delta = R - L (0 when it does not fit 24 signed
-bits) and a cleared counter.
+Context training runs on the same request when k = 1, the clear flag is not
+set and the stride tag hits. The row is indexed from the entry's history
+before the update (PC, L and L - S). A tag hit with R - L equal to the delta
+adds one to the counter. Anything else writes the tag, delta = R - L (0 when it
+does not fit 24 signed bits) and a cleared counter. The context read happens
+at CA under the same bank and buffer rules, and when they fail the context
+update is dropped.
 
-A request takes the training slot at RN in a bank that no lookup lane uses and
-reads both tables like a lookup. The new stride entry is formed at SR and
-enters the write buffer at the end of SR, so the next cycle's SR sees it.
-Context entries are bypassed from CR to the next CR. The write buffer merges
-entries for one row and writes in bank cycles that no lookup takes, and
-lookups read through it. With four conflict-free lookups in every cycle no
-training happens, so the throughput run warms the tables first.
+A stride training operation at SR in cycle t is seen by every lookup at SR from
+cycle t + 1, and a lookup at SR in cycle t reads the old entry. A context
+operation at CR is seen by lookups at CR from the next cycle. For an AGU result
+in cycle a that goes straight through, loads on ``ren_*`` from cycle a + 3 see
+the update.
+
+Training has no priority over lookups. With four lookups on four different
+rows in every cycle no training happens, so the throughput run warms the
+tables first. A bank that lanes take with other rows in every cycle does not
+train, and its buffered words wait until it is idle.
 
 Speculative last-address table
 ------------------------------
 
 A loop load has several instances between rename and its AGU result, so stride
 prediction cannot wait for training. A table of 16 entries in flops, fully
-associative on stride bank, row and tag, holds a speculative last address for
-each hot PC.
+associative on the key, holds a speculative last address for each hot PC.
+Each entry holds valid, live, key, last address, stride, an in-flight count
+(6 bits, saturating), the checkpoint of its newest instance, an anchor (valid
+and ROB ID) and the count of instances since the anchor (6 bits).
 
-- Allocation: at SR, the oldest lane whose PC hits the stride table and misses
-  here allocates an entry, one a cycle. A free entry is taken first, then an
-  idle one (no instance in flight, none at SR, no anchor waiting), and
-  otherwise nothing is allocated.
-- Anchor: a new entry is not yet live. Its first instance becomes the anchor
-  (the entry keeps its ROB ID) and the entry counts the instances renamed
-  after it. While an entry is not live its PC launches nothing.
-- Resolution: when the anchor's AGU result arrives, the entry becomes live
-  with last = anchor address + stride x (instances since the anchor). This
-  does not depend on how long training takes. One anchor resolves a cycle, and
-  another anchor matched in the same cycle is dropped and taken again by the
-  PC's next instance.
-- Prediction: the lanes of a live entry's PC predict, in lane order, last +
-  stride, last + 2 x stride and so on, and the entry keeps the newest lane's
-  address. A lane whose stride lookup returns a stride other than the
-  entry's does not predict, and the entry starts again from a new anchor.
-- Kills: a flush or recovery that covers the entry's newest instance makes the
-  entry not live and drops its anchor, and its next instance becomes the new
-  anchor.
-- A PC with no entry predicts from the stride table alone, as table last +
-  stride for its oldest lane.
-
-The entry also keeps an in-flight count, one up for each instance and one down
-for each AGU result of the PC, and the checkpoint of its newest instance. The
-count serves replacement only.
+- Live hit: a lane's base is last + rank x stride and its guess last + (rank +
+  1) x stride, where rank is the number of older lanes of the same key in the
+  group. Lanes that lost their bank still advance the entry. At the end of SR
+  the entry keeps the guess of the newest lane of its key.
+- Miss: the lane predicts from the stride table, as table last + (rank + 1) x
+  table stride. This guess lags when instances of the PC are in flight
+  without an entry.
+- Resync: an entry that is not live predicts nothing. Neither does a lane
+  whose table stride differs from the entry's. That entry goes to resync and
+  takes the new stride.
+- Allocation: at most one a cycle, for the oldest live lane that leads its
+  key, misses here and hits the stride table. The victim is the
+  lowest-numbered free entry, else the lowest-numbered entry with in-flight
+  count 0 that this cycle does not touch, kill or resolve, else none. A new
+  entry starts in resync, anchored on that lane.
+- Anchor: one instance whose real address will come back. Later instances
+  count in the since count. When the anchor's AGU result arrives (key and ROB
+  match), last = anchor address + (since + lanes this cycle) x stride and the
+  entry goes live. The value is exact while older instances are still in
+  flight, whatever the training latency. An anchor result in cycle a matches at
+  a + 2 and resolves at a + 3, so loads on ``ren_*`` from cycle a + 2 predict
+  from the live entry.
+- One anchor resolves a cycle, from the lowest AGU port. An anchor matched on
+  another port in that cycle is dropped, and so is one whose since count
+  passes 63. The next instance then becomes the anchor.
+- Kill: an entry whose newest checkpoint is at or younger than a kill goes to
+  resync, and its anchor, since count and in-flight count are cleared. The next
+  surviving instance becomes the anchor.
+- The in-flight count goes up by one for each instance at SR and down by one
+  for each AGU result of the key, saturating at 0 and 63. It serves
+  replacement only.
 
 Early-launch queue and arbiter
 ------------------------------
@@ -399,6 +455,13 @@ killed when its checkpoint is at or younger than the kill checkpoint, or by
 ``ren_recover_all``. A kill wins over a tracker valid bit set in the same
 cycle, so a launch in the cycle the kill acts leaves no tracker entry.
 
+A recovery and a flush in the same cycle become one kill at the older of the
+two checkpoints, which covers both, and ``ren_recover_all`` covers everything.
+Lanes of one rename group are in program order, so a kill removes a suffix
+of the group. The predictions registered at the end of CR in the cycle before
+the kill are on the queue input in the kill cycle, so EQ applies the same kill
+to them.
+
 A killed load is never on ``el_*`` later than cycle r + 1 (f + 1). Loads on
 ``ren_*`` in cycle r are killed too if they match, because the core presents
 new-path loads from r + 1.
@@ -418,9 +481,12 @@ Core reset (``rst_n``) alone:
 - ignores AGU results and recoveries;
 - leaves the configuration registers as they are.
 
-After ``rst_n`` rises the clear walk writes zero to all 256 rows of the eight
-table banks, one row of every bank a cycle. ``ren_ready`` stays low and AGU
-results stay ignored until the walk ends. ``rst_n`` is asserted only together
+The clear walk writes zero to rows 0 to 255 of the eight table banks, one row
+of every bank a cycle, in the 256 cycles after the registered reset falls.
+If cycle t is the first cycle in which ``rst_n`` is high, the walk runs from
+t + 1 to t + 256 and ``ren_ready`` is high from cycle t + 257. AGU results are
+dropped at the intake until the walk ends, and a recovery is ignored while
+``ren_ready`` is low. ``rst_n`` is asserted only together
 with the core's own pipeline reset, which discards every load in flight, so no
 validation is owed across it.
 
