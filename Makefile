@@ -1,0 +1,138 @@
+BUILD ?= build/lap
+THREADS ?= 8
+PYTHON ?= python3
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+KIT := $(BUILD)/kit
+LAYER_MAP := $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+
+# KIT VIEWS
+VT := LVT
+vt_tag = $(patsubst %VT,%,$(VT))
+cell_libs = $(foreach group,AO_$(VT)_$(1)_nldm_211120.lib.gz INVBUF_$(VT)_$(1)_nldm_220122.lib.gz \
+	OA_$(VT)_$(1)_nldm_211120.lib.gz SEQ_$(VT)_$(1)_nldm_220123.lib SIMPLE_$(VT)_$(1)_nldm_211120.lib.gz, \
+	$(LIB_DIR)/asap7sc7p5t_$(group))
+MACROS := fakeram_256x64 fakeregfile_64x64
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt_tag)_1x_220121a.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt_tag)_220121a.gds
+LIBS_SLOW := $(call cell_libs,SS) $(MACRO_LIBS)
+LIBS_FAST := $(call cell_libs,FF) $(MACRO_LIBS)
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the sums of its files change, so that the stages behind it
+# follow content rather than dates.
+content_stamp = $(BUILD)/stamps/$(1).sha256
+$(BUILD)/stamps/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_FILES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
+include tools/tools.mk
+
+# The layout reads synthesis's netlist unless another is named.
+NETLIST ?= $(SYNTH_NETLIST)
+
+export BUILD THREADS KIT LIBS_SLOW LIBS_FAST CELL_LEFS MACRO_LEFS SDC_FUNC NETLIST
+export FLOW_DIR := $(CURDIR)/flow
+
+.PHONY: kit floorplan scan pdn place cts route final check picture test
+.DELETE_ON_ERROR:
+
+# Runs a stage's Tcl on the database of the one before; the log stays beside the results.
+define run_stage
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
+	@mkdir -p $(BUILD)/$(1)
+	@echo "== $(1)"
+	@STAGE_DIR=$(abspath $(BUILD)/$(1)) FLOORPLAN_DIR=$(abspath $(BUILD)/floorplan) \
+		$(if $(2),STAGE_INPUT=$(abspath $(BUILD)/$(2)/lap.odb)) \
+		$(PNR) flow/stages/$(1).tcl > $(BUILD)/$(1)/log.txt 2>&1 \
+		|| { tail -40 $(BUILD)/$(1)/log.txt; exit 1; }
+endef
+
+# KIT
+STAMP_FILES_kit := flow/kit/cut_stack.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/setRC.tcl \
+	$(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(KIT)/tech.lef: $(call content_stamp,kit)
+	$(PYTHON) flow/kit/cut_stack.py --platform $(PLATFORM_DIR) --tech-lef lef/asap7_tech_1x_201209.lef \
+		--top M7 --lef $(CELL_LEFS) $(MACRO_LEFS) --out $(KIT)
+
+kit: $(KIT)/tech.lef
+
+# FLOORPLAN
+STAMP_FILES_floorplan = $(call content_stamp,kit) $(NETLIST) $(SDC_FUNC) flow/floorplan.toml flow/floorplan/plan.py \
+	flow/settings.tcl flow/stages/common.tcl flow/stages/floorplan.tcl
+$(call content_stamp,floorplan): $(KIT)/tech.lef $(NETLIST)
+
+$(BUILD)/floorplan/lap.odb: $(call content_stamp,floorplan)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/floorplan/plan.py --netlist $(NETLIST) --settings flow/floorplan.toml \
+		--lef $(CELL_LEFS) $(MACRO_LEFS) --tcl $(@D)/plan.tcl --grid-tcl $(@D)/grid.tcl --json $(@D)/plan.json
+	$(call run_stage,floorplan)
+
+floorplan: $(BUILD)/floorplan/lap.odb
+
+# SCAN
+STAMP_FILES_scan = $(call content_stamp,floorplan) flow/scan/swap.tcl flow/scan/stitch.tcl flow/stages/scan.tcl
+$(call content_stamp,scan): $(BUILD)/floorplan/lap.odb
+
+$(BUILD)/scan/lap.odb: $(call content_stamp,scan)
+	$(call run_stage,scan,floorplan)
+
+scan: $(BUILD)/scan/lap.odb
+
+# POWER GRID
+STAMP_FILES_pdn = $(call content_stamp,scan) flow/stages/pdn.tcl flow/grid/m6_straps.tcl flow/grid/track_share.py
+$(call content_stamp,pdn): $(BUILD)/scan/lap.odb
+
+$(BUILD)/pdn/lap.odb: $(call content_stamp,pdn)
+	$(call run_stage,pdn,scan)
+	$(PYTHON) flow/grid/track_share.py $(BUILD)/pdn/lap.def --lef $(KIT)/tech.lef | tee $(BUILD)/pdn/track_share.txt
+
+pdn: $(BUILD)/pdn/lap.odb
+
+# PLACEMENT
+STAMP_FILES_place = $(call content_stamp,pdn) flow/stages/place.tcl
+$(call content_stamp,place): $(BUILD)/pdn/lap.odb
+
+$(BUILD)/place/lap.odb: $(call content_stamp,place)
+	@rm -f $(BUILD)/place/reports/timing.txt
+	$(call run_stage,place,pdn)
+	@cat $(BUILD)/place/reports/timing.txt
+
+place: $(BUILD)/place/lap.odb check
+
+# PLACED-DESIGN CHECK
+check: $(BUILD)/place/lap.odb
+	$(PYTHON) flow/check_floorplan.py --settings flow/floorplan.toml --flow-settings flow/settings.tcl \
+		--lef $(KIT)/tech.lef $(CELL_LEFS) $(MACRO_LEFS) --floorplan-def $(BUILD)/floorplan/lap.def $(BUILD)/place/lap.def
+
+test:
+	$(PYTHON) tests/test_kit.py
+	$(PYTHON) tests/test_check_floorplan.py
+
+# CLOCK TREE
+STAMP_FILES_cts = $(call content_stamp,place) flow/stages/cts.tcl
+$(call content_stamp,cts): $(BUILD)/place/lap.odb
+
+$(BUILD)/cts/lap.odb: $(call content_stamp,cts)
+	$(call run_stage,cts,place)
+
+cts: $(BUILD)/cts/lap.odb
+
+# ROUTING
+STAMP_FILES_route = $(call content_stamp,cts) flow/stages/route.tcl
+$(call content_stamp,route): $(BUILD)/cts/lap.odb
+
+$(BUILD)/route/lap.odb: $(call content_stamp,route)
+	$(call run_stage,route,cts)
+
+route: $(BUILD)/route/lap.odb

@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+
+def lef_rules(path, layers):
+    rules = {}
+    layer = None
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["LAYER"] and len(words) == 2:
+            layer = words[1]
+        elif layer in layers and words[:1] == ["PITCH"]:
+            rules.setdefault(layer, {})["pitch"] = float(words[1])
+        elif layer in layers and words[:1] == ["WIDTH"] and len(words) == 3:
+            rules.setdefault(layer, {})["width"] = float(words[1])
+        elif layer in layers and words[:2] == ["WIDTH", "0.033"]:
+            rules[layer]["wide_spacing"] = float(words[2])
+        elif layer in layers and words[:1] == ["DIRECTION"]:
+            rules.setdefault(layer, {})["direction"] = words[1]
+    return rules
+
+
+def read_def(path, layers):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if not section:
+        sys.exit("track_share: the DEF has no special nets")
+    straps = []
+    for match in re.finditer(r"(?:ROUTED|NEW) (\w+) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)",
+                             section.group(1)):
+        layer, width, x1, y1, x2, y2 = match.groups()
+        if layer not in layers:
+            continue
+        x2 = x1 if x2 == "*" else x2
+        y2 = y1 if y2 == "*" else y2
+        straps.append((layer, int(width), int(x1), int(y1), int(x2), int(y2)))
+    return units, die, straps
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--layers", nargs="+", default=["M6", "M7"])
+    args = parser.parse_args()
+
+    rules = lef_rules(args.lef, args.layers)
+    units, die, straps = read_def(args.def_file, args.layers)
+    print("layer  straps  width share  track share")
+    for layer in args.layers:
+        rule = rules[layer]
+        vertical = rule["direction"] == "VERTICAL"
+        span = (die[2] - die[0]) if vertical else (die[3] - die[1])
+        length = (die[3] - die[1]) if vertical else (die[2] - die[0])
+        own = [s for s in straps if s[0] == layer]
+        if not own:
+            sys.exit(f"track_share: no straps on {layer}")
+
+        # A track is lost where its wire would sit closer to a strap than the wide-wire spacing.
+        keep_out = rule["wide_spacing"] + rule["width"] / 2
+        covered = 0.0
+        blocked = 0.0
+        for _, width, x1, y1, x2, y2 in own:
+            run = (abs(y2 - y1) if vertical else abs(x2 - x1)) / units
+            covered += width / units * run
+            blocked += (width / units + 2 * keep_out) * run
+        area = span * length / units / units
+        width_share = covered / area
+        track_share = min(1.0, blocked / area)
+        print(f"{layer:<6} {len(own):>6}  {100 * width_share:10.1f}%  {100 * track_share:10.1f}%")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,31 @@
+# CELLS
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* ICG*}
+set tap_master TAPCELL_ASAP7_75t_L
+set fill_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# LAYERS
+# M1 carries cell pins and rails only, so signals start on M2.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set max_fanout 24
+
+# SCAN
+set scan_chains 16
+set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$}
+set scan_flop_twin {SDFHx\1_ASAP7_75t_\2}
+
+# PLACEMENT
+set first_place_density 0.60
+set place_density 0.62
+set setup_margin 15
+set hold_margin 10
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set max_skew 30
+set macro_clock_pins {clk rclk wclk}
+
+# ROUTING
+set grt_adjustment 0.25
+set detail_route_iterations 64

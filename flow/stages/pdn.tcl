@@ -1,0 +1,29 @@
+source $::env(FLOW_DIR)/stages/common.tcl
+source $::env(FLOORPLAN_DIR)/grid.tcl
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# M1 rails meet the M7 straps through full via stacks.
+define_pdn_grid -name core -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width $grid_m7_width -spacing $grid_m7_spacing \
+    -pitch $grid_m7_pitch -offset $grid_m7_offset -starts_with POWER -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M7}
+
+# MACROS
+# Table and tracker supplies are M4 stripes; the M7 straps above them reach down by via stacks.
+define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_64x64} -halo {0 0 0 0}
+add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+source $::env(FLOW_DIR)/grid/m6_straps.tcl
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(STAGE_DIR)/lap.odb
+write_def $::env(STAGE_DIR)/lap.def
