@@ -1,0 +1,1966 @@
+`timescale 1ns/1ps
+
+module lap_tb;
+
+  import lap_pkg::*;
+  import lap_model::*;
+
+  // RUN SETTINGS
+  string test_name;
+  int seed;
+  real period_ns;
+  int cycle_limit = 40000;
+
+  // CLOCKS
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // DUT
+  logic         rst_n = 1'b0;
+  logic         cfg_rst_n = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+  logic [3:0]   ren_valid = '0;
+  logic [151:0] ren_pc = '0;
+  logic [35:0]  ren_prd = '0;
+  logic [35:0]  ren_rob = '0;
+  logic [19:0]  ren_ckpt = '0;
+  logic         ren_recover_valid = 1'b0;
+  logic         ren_recover_all = 1'b0;
+  logic [4:0]   ren_recover_ckpt = '0;
+  logic         ren_ready;
+  logic         flush_valid;
+  logic [4:0]   flush_ckpt;
+  logic [8:0]   flush_rob;
+  logic [1:0]   el_valid;
+  logic [79:0]  el_addr;
+  logic [17:0]  el_prd;
+  logic [17:0]  el_rob;
+  logic [1:0]   el_ready = 2'b11;
+  logic [2:0]   agu_valid = '0;
+  logic [26:0]  agu_rob = '0;
+  logic [119:0] agu_addr = '0;
+  logic [113:0] agu_pc = '0;
+  logic         axi_awvalid = 1'b0;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr = '0;
+  logic         axi_wvalid = 1'b0;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata = '0;
+  logic [3:0]   axi_wstrb = '0;
+  logic         axi_bvalid;
+  logic         axi_bready = 1'b0;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid = 1'b0;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr = '0;
+  logic         axi_rvalid;
+  logic         axi_rready = 1'b0;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+
+  lap dut (.*);
+
+  // BENCH STATE
+  lap_reference model = new();
+  int now;
+  int bench_errors;
+  event cycle_done;
+  longint launch_total;
+
+  typedef struct {
+    int cycle;
+    bit [CKPT_BITS-1:0] ckpt;
+    bit [ROB_BITS-1:0] rob;
+  } flush_event_t;
+  flush_event_t flush_log[$];
+
+  function automatic void bench_fail(string message);
+    bench_errors++;
+    if (bench_errors <= 40) $error("cycle %0d: %s", now, message);
+  endfunction
+
+  // RANDOM NUMBERS
+  // A local generator keeps both simulators on the same stimulus for one seed.
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // CORE MODEL
+  class core_load;
+    bit [PC_BITS-1:0] pc;
+    bit [ADDR_BITS-1:0] address;
+    int agu_delay = 8;
+    int agu_rank;
+    bit agu_hold;
+    int rob_skip;
+    bit same_tracker_bank;
+    bit other_tracker_bank;
+    bit new_ckpt;
+    int expect_launch;
+    bit exact_latency;
+
+    bit presented;
+    bit accepted;
+    bit killed;
+    bit agu_sent;
+    int serial;
+    bit [ROB_BITS-1:0] rob;
+    bit [CKPT_BITS-1:0] ckpt;
+    bit [PRD_BITS-1:0] prd;
+    int rename_cycle;
+    int agu_due;
+    int agu_cycle;
+    lap_load record;
+  endclass
+
+  class core_group;
+    core_load lane[LANES];
+    bit recover;
+    bit recover_all;
+    core_load recover_load;
+    bit [CKPT_BITS-1:0] recover_ckpt;
+    bit force_present;
+  endclass
+
+  typedef struct {
+    bit [ROB_BITS-1:0] rob;
+    bit [ADDR_BITS-1:0] address;
+    bit [PC_BITS-1:0] pc;
+  } raw_agu_t;
+
+  core_group plan[$];
+  core_load pending[$];
+  core_load live[$];
+  core_load slot_owner[256];
+  raw_agu_t raw_agu[$];
+  bit [ROB_BITS-1:0] next_rob;
+  bit [CKPT_BITS-1:0] current_ckpt;
+  bit [PRD_BITS-1:0] next_prd;
+  int load_sequence;
+  int agu_limit = AGU_PORTS;
+  bit agu_spread_banks;
+  int core_reset_left = 6;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_FIXED = 2;
+  localparam int READY_PATTERN = 3;
+  int ready_mode = READY_ALWAYS;
+  int ready_percent = 70;
+  bit [1:0] ready_value = 2'b11;
+
+  core_load drive_lane[LANES];
+  core_load drive_agu[AGU_PORTS];
+  raw_agu_t drive_raw[$];
+  bit drive_recover;
+  bit drive_recover_all;
+  bit [CKPT_BITS-1:0] drive_recover_ckpt;
+
+  function automatic core_load make_load(bit [PC_BITS-1:0] pc, bit [ADDR_BITS-1:0] address, int agu_delay);
+    core_load load = new();
+    load.pc = pc;
+    load.address = address;
+    load.agu_delay = agu_delay;
+    return load;
+  endfunction
+
+  function automatic core_group make_group();
+    core_group group = new();
+    return group;
+  endfunction
+
+  function automatic bit slot_free(bit [7:0] slot);
+    core_load owner = slot_owner[slot];
+    if (owner == null || owner.killed) return 1;
+    return owner.agu_sent && now >= owner.agu_cycle + FLUSH_DEADLINE + 1;
+  endfunction
+
+  // Live checkpoints stay within 14 of the newest, so age order by checkpoint holds.
+  function automatic bit ckpt_can_advance(bit [CKPT_BITS-1:0] ckpt);
+    bit [CKPT_BITS-1:0] next_ckpt = ckpt + 1'b1;
+    foreach (live[i]) begin
+      bit [CKPT_BITS-1:0] distance = next_ckpt - live[i].ckpt;
+      if (distance > 13) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit allocate(core_group group);
+    bit [ROB_BITS-1:0] rob = next_rob;
+    bit [CKPT_BITS-1:0] ckpt = current_ckpt;
+    bit [1:0] previous_bank;
+    bit have_previous;
+    bit [ROB_BITS-1:0] robs[LANES];
+    bit [CKPT_BITS-1:0] ckpts[LANES];
+
+    for (int i = 0; i < LANES; i++) begin
+      core_load load = group.lane[i];
+      if (load == null) continue;
+      if (load.new_ckpt) begin
+        if (!ckpt_can_advance(ckpt)) return 0;
+        ckpt = ckpt + 1'b1;
+      end
+      rob = rob + ROB_BITS'(load.rob_skip);
+      if (have_previous && load.same_tracker_bank)
+        while (tracker_bank(rob) != previous_bank) rob = rob + 1'b1;
+      if (have_previous && load.other_tracker_bank)
+        while (tracker_bank(rob) == previous_bank) rob = rob + 1'b1;
+      if (!slot_free(rob[7:0])) return 0;
+      robs[i] = rob;
+      ckpts[i] = ckpt;
+      previous_bank = tracker_bank(rob);
+      have_previous = 1;
+      rob = rob + 1'b1;
+    end
+
+    for (int i = 0; i < LANES; i++) begin
+      core_load load = group.lane[i];
+      if (load == null) continue;
+      load.rob = robs[i];
+      load.ckpt = ckpts[i];
+      load.prd = next_prd;
+      next_prd = next_prd + 9'd7;
+    end
+    next_rob = rob;
+    current_ckpt = ckpt;
+    return 1;
+  endfunction
+
+  function automatic void present(core_group group);
+    for (int i = 0; i < LANES; i++) begin
+      core_load load = group.lane[i];
+      if (load == null) continue;
+      ren_valid[i] = 1'b1;
+      ren_pc[i*PC_BITS +: PC_BITS] = load.pc;
+      ren_prd[i*PRD_BITS +: PRD_BITS] = load.prd;
+      ren_rob[i*ROB_BITS +: ROB_BITS] = load.rob;
+      ren_ckpt[i*CKPT_BITS +: CKPT_BITS] = load.ckpt;
+      load.presented = 1;
+      drive_lane[i] = load;
+    end
+    if (group.recover) begin
+      drive_recover = 1;
+      drive_recover_all = group.recover_all;
+      drive_recover_ckpt = group.recover_load != null ? group.recover_load.ckpt : group.recover_ckpt;
+      ren_recover_valid = 1'b1;
+      ren_recover_all = group.recover_all;
+      ren_recover_ckpt = drive_recover_ckpt;
+    end
+  endfunction
+
+  function automatic bit better(core_load a, core_load b);
+    if (b == null) return 1;
+    if (a.agu_rank != b.agu_rank) return a.agu_rank < b.agu_rank;
+    if (a.agu_due != b.agu_due) return a.agu_due < b.agu_due;
+    return a.serial < b.serial;
+  endfunction
+
+  function automatic void schedule_agu();
+    int port_count = 0;
+    bit [3:0] banks_used;
+    core_load picks[$];
+
+    while (raw_agu.size() > 0 && port_count < AGU_PORTS) begin
+      raw_agu_t entry = raw_agu.pop_front();
+      int port = (now + port_count) % AGU_PORTS;
+      agu_valid[port] = 1'b1;
+      agu_rob[port*ROB_BITS +: ROB_BITS] = entry.rob;
+      agu_addr[port*ADDR_BITS +: ADDR_BITS] = entry.address;
+      agu_pc[port*PC_BITS +: PC_BITS] = entry.pc;
+      drive_raw.push_back(entry);
+      port_count++;
+    end
+
+    while (port_count + picks.size() < AGU_PORTS && picks.size() < agu_limit) begin
+      int best = -1;
+      for (int pass = 0; pass < 2 && best < 0; pass++) begin
+        foreach (pending[i]) begin
+          core_load load = pending[i];
+          if (load.agu_hold || load.agu_due > now) continue;
+          if (pass == 0 && agu_spread_banks && banks_used[tracker_bank(load.rob)]) continue;
+          if (best < 0 || better(load, pending[best])) best = i;
+        end
+        if (!agu_spread_banks) break;
+      end
+      if (best < 0) break;
+      banks_used[tracker_bank(pending[best].rob)] = 1'b1;
+      picks.push_back(pending[best]);
+      pending.delete(best);
+    end
+
+    foreach (picks[k]) begin
+      core_load load = picks[k];
+      int port = (now + port_count + k) % AGU_PORTS;
+      agu_valid[port] = 1'b1;
+      agu_rob[port*ROB_BITS +: ROB_BITS] = load.rob;
+      agu_addr[port*ADDR_BITS +: ADDR_BITS] = load.address;
+      agu_pc[port*PC_BITS +: PC_BITS] = load.pc;
+      load.agu_sent = 1;
+      load.agu_cycle = now;
+      drive_agu[port] = load;
+    end
+  endfunction
+
+  function automatic bit [1:0] next_el_ready();
+    case (ready_mode)
+      READY_RANDOM: return {chance(ready_percent), chance(ready_percent)};
+      READY_FIXED: return ready_value;
+      READY_PATTERN: return {(now % 5) >= 2, (now % 7) >= 3};
+      default: return 2'b11;
+    endcase
+  endfunction
+
+  function automatic void core_clear();
+    pending.delete();
+    live.delete();
+    foreach (slot_owner[i]) slot_owner[i] = null;
+    next_rob = '0;
+    current_ckpt = '0;
+  endfunction
+
+  // CORE DRIVE, MID-CYCLE
+  always @(negedge clk) core_drive();
+
+  function automatic void core_drive();
+    ren_valid = '0;
+    ren_pc = '0;
+    ren_prd = '0;
+    ren_rob = '0;
+    ren_ckpt = '0;
+    ren_recover_valid = 1'b0;
+    ren_recover_all = 1'b0;
+    ren_recover_ckpt = '0;
+    agu_valid = '0;
+    agu_rob = '0;
+    agu_addr = '0;
+    agu_pc = '0;
+    drive_recover = 0;
+    drive_raw.delete();
+    foreach (drive_lane[i]) drive_lane[i] = null;
+    foreach (drive_agu[i]) drive_agu[i] = null;
+    el_ready = next_el_ready();
+
+    if (core_reset_left > 0) begin
+      rst_n = 1'b0;
+      core_reset_left--;
+      core_clear();
+    end else begin
+      rst_n = 1'b1;
+      if (plan.size() > 0) begin
+        core_group group = plan[0];
+        if (group.force_present || ren_ready === 1'b1) begin
+          if (allocate(group)) begin
+            void'(plan.pop_front());
+            present(group);
+          end
+        end
+      end
+      schedule_agu();
+    end
+  endfunction
+
+  // CORE KILL ON RECOVERY OR FLUSH
+  function automatic void core_kill(bit all, bit [CKPT_BITS-1:0] ckpt);
+    core_load survivors[$];
+    core_load waiting[$];
+    int oldest = -1;
+    bit [ROB_BITS-1:0] rollback;
+    foreach (live[i]) begin
+      core_load load = live[i];
+      if (load.rename_cycle <= now && (all || ckpt_at_or_younger(load.ckpt, ckpt))) begin
+        bit [ROB_BITS-1:0] distance = next_rob - load.rob;
+        load.killed = 1;
+        if (int'(distance) > oldest) begin
+          oldest = int'(distance);
+          rollback = load.rob;
+        end
+      end else begin
+        survivors.push_back(load);
+      end
+    end
+    live = survivors;
+    foreach (pending[i]) if (!pending[i].killed) waiting.push_back(pending[i]);
+    pending = waiting;
+    if (oldest >= 0) next_rob = rollback;
+    if (!all && ckpt_at_or_younger(current_ckpt, ckpt)) current_ckpt = ckpt;
+  endfunction
+
+  function automatic void core_retire();
+    core_load keep[$];
+    foreach (live[i]) begin
+      if (live[i].agu_sent && now >= live[i].agu_cycle + FLUSH_DEADLINE + 1) continue;
+      keep.push_back(live[i]);
+    end
+    live = keep;
+  endfunction
+
+  // MONITOR, AT THE CLOCK EDGE
+  bit powered_up;
+  bit [ROB_BITS-1:0] dropped_rob;
+
+  always @(posedge clk) begin
+    monitor_sample();
+    -> cycle_done;
+  end
+
+  function automatic void monitor_sample();
+    bit dropped;
+    model.begin_cycle(now, rst_n !== 1'b1, ren_ready, el_ready);
+
+    if (model.powered && (!model.in_reset || now >= model.reset_cycle + RESET_LAG)) begin
+      if ($isunknown(ren_ready) || $isunknown(el_valid) || $isunknown(flush_valid))
+        bench_fail($sformatf("control output unknown: ren_ready %b el_valid %b flush_valid %b",
+                             ren_ready, el_valid, flush_valid));
+    end
+
+    // renames
+    dropped = 0;
+    for (int i = 0; i < LANES; i++) begin
+      core_load load = drive_lane[i];
+      if (load == null) continue;
+      if (rst_n === 1'b1 && ren_ready === 1'b1) begin
+        load.accepted = 1;
+        load.rename_cycle = now;
+        load.serial = load_sequence++;
+        load.agu_due = now + load.agu_delay;
+        load.record = model.rename(i, load.rob, load.pc, load.prd, load.ckpt, load.address);
+        load.record.expect_launch = load.expect_launch;
+        load.record.exact_latency = load.exact_latency;
+        pending.push_back(load);
+        live.push_back(load);
+        slot_owner[load.rob[7:0]] = load;
+      end else if (!dropped) begin
+        dropped = 1;
+        dropped_rob = load.rob;
+      end
+    end
+    if (dropped) next_rob = dropped_rob;
+
+    // AGU results
+    foreach (drive_raw[i]) model.agu(drive_raw[i].rob, drive_raw[i].address);
+    for (int p = 0; p < AGU_PORTS; p++)
+      if (drive_agu[p] != null) model.agu(drive_agu[p].rob, drive_agu[p].address);
+
+    // launches
+    for (int p = 0; p < LAUNCH_PORTS; p++) begin
+      if (el_valid[p] === 1'b1) begin
+        lap_load launched;
+        if ($isunknown({el_addr[p*ADDR_BITS +: ADDR_BITS], el_rob[p*ROB_BITS +: ROB_BITS], el_prd[p*PRD_BITS +: PRD_BITS]}))
+          bench_fail($sformatf("launch on port %0d with unknown bits", p));
+        launch_total++;
+        launched = model.launch(p, el_rob[p*ROB_BITS +: ROB_BITS], el_prd[p*PRD_BITS +: PRD_BITS],
+                                el_addr[p*ADDR_BITS +: ADDR_BITS]);
+      end
+    end
+
+    if (el_valid === 2'b11) model.launch_order(el_rob[ROB_BITS-1:0], el_rob[2*ROB_BITS-1:ROB_BITS]);
+
+    // flush
+    if (flush_valid === 1'b1) begin
+      flush_event_t event_record;
+      if ($isunknown({flush_ckpt, flush_rob})) bench_fail("flush with unknown checkpoint or ROB");
+      model.flush(flush_ckpt, flush_rob);
+      event_record.cycle = now;
+      event_record.ckpt = flush_ckpt;
+      event_record.rob = flush_rob;
+      flush_log.push_back(event_record);
+      if (model.accepting()) core_kill(1'b0, flush_ckpt);
+    end
+
+    // recovery
+    if (drive_recover) begin
+      model.recovery(drive_recover_all, drive_recover_ckpt);
+      core_kill(drive_recover_all, drive_recover_ckpt);
+    end
+
+    model.end_cycle();
+    core_retire();
+
+    now++;
+    if (now > cycle_limit) begin
+      bench_fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+      finish_run();
+    end
+  endfunction
+
+  // AXI4-LITE MASTER ON CFG_CLK
+  // Inputs change half a clk period after the cfg_clk edge, away from both clocks' edges.
+  int cfg_cycle;
+  int axi_timeout = 64;
+  int ar_cycle;                 // clk cycle of the last read address handshake
+
+  task automatic cfg_step();
+    @(posedge cfg_clk);
+    @(negedge clk);
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output bit done);
+    int waited = 0;
+    done = 0;
+    response = 2'bxx;
+    cfg_step();
+    axi_awvalid = 1'b1;
+    axi_awaddr = address;
+    axi_wvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_bready = 1'b1;
+    forever begin
+      @(posedge cfg_clk);
+      if (cfg_rst_n !== 1'b1) begin
+        @(negedge clk);
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_bready = 1'b0;
+        return;
+      end
+      if (axi_awready === 1'b1 && axi_wready === 1'b1) break;
+      if (axi_awready === 1'b1 || axi_wready === 1'b1)
+        bench_fail($sformatf("write to %03h: awready and wready not taken together", address));
+      if (++waited > axi_timeout) begin
+        bench_fail($sformatf("write to %03h not accepted", address));
+        @(negedge clk);
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_bready = 1'b0;
+        return;
+      end
+    end
+    @(negedge clk);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (cfg_rst_n !== 1'b1) break;
+      if (axi_bvalid === 1'b1) begin
+        response = axi_bresp;
+        done = 1;
+        break;
+      end
+      if (++waited > axi_timeout) begin
+        bench_fail($sformatf("write to %03h got no response", address));
+        break;
+      end
+    end
+    @(negedge clk);
+    axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data,
+                          output logic [1:0] response, output bit done);
+    int waited = 0;
+    done = 0;
+    data = 'x;
+    response = 2'bxx;
+    cfg_step();
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    axi_rready = 1'b1;
+    forever begin
+      @(posedge cfg_clk);
+      if (cfg_rst_n !== 1'b1) begin
+        @(negedge clk);
+        axi_arvalid = 1'b0;
+        axi_rready = 1'b0;
+        return;
+      end
+      if (axi_arready === 1'b1) break;
+      if (++waited > axi_timeout) begin
+        bench_fail($sformatf("read of %03h not accepted", address));
+        @(negedge clk);
+        axi_arvalid = 1'b0;
+        axi_rready = 1'b0;
+        return;
+      end
+    end
+    ar_cycle = now;
+    @(negedge clk);
+    axi_arvalid = 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (cfg_rst_n !== 1'b1) break;
+      if (axi_rvalid === 1'b1) begin
+        data = axi_rdata;
+        response = axi_rresp;
+        done = 1;
+        break;
+      end
+      if (++waited > axi_timeout) begin
+        bench_fail($sformatf("read of %03h got no data", address));
+        break;
+      end
+    end
+    @(negedge clk);
+    axi_rready = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    bit done;
+    axi_write(address, data, 4'hF, response, done);
+    if (!done || response !== RESP_OKAY)
+      bench_fail($sformatf("write of %08h to %03h: response %b", data, address, response));
+    if (address == REG_CONTROL) model.set_control(data[3:0]);
+    if (address == REG_THRESHOLD) model.set_threshold(data[3:0]);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit done;
+    axi_read(address, data, response, done);
+    if (!done || response !== RESP_OKAY)
+      bench_fail($sformatf("read of %03h: response %b", address, response));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (value & mask))
+      bench_fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, data, value, mask));
+  endtask
+
+  task automatic cfg_reset(int cycles);
+    cfg_step();
+    cfg_rst_n = 1'b0;
+    model.set_control(CONTROL_DEFAULT);
+    model.set_threshold(THRESHOLD_DEFAULT);
+    repeat (cycles) @(posedge cfg_clk);
+    @(negedge clk);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // AXI MONITOR
+  int cfg_reset_cycle = 0;
+  bit cfg_in_reset = 1'b1;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_n !== 1'b1) begin
+      if (!cfg_in_reset) cfg_reset_cycle = cfg_cycle;
+      cfg_in_reset = 1'b1;
+      if (cfg_cycle >= cfg_reset_cycle + RESET_LAG && {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
+        bench_fail($sformatf("AXI handshake signals %b during configuration reset",
+                             {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}));
+    end else begin
+      cfg_in_reset = 1'b0;
+      if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
+        bench_fail("AXI handshake signal unknown after configuration reset");
+    end
+    cfg_cycle++;
+  end
+
+  // WAITING
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(cycle_done);
+  endtask
+
+  task automatic wait_plan();
+    int start = now;
+    while (plan.size() > 0) begin
+      @(cycle_done);
+      if (now - start > 5000) begin
+        bench_fail("rename plan did not drain");
+        plan.delete();
+      end
+    end
+  endtask
+
+  task automatic drain(int settle = 24);
+    int start;
+    wait_plan();
+    start = now;
+    while (pending.size() > 0) begin
+      @(cycle_done);
+      if (now - start > 5000) begin
+        bench_fail("AGU results did not drain");
+        pending.delete();
+      end
+    end
+    wait_cycles(settle);
+  endtask
+
+  task automatic wait_ready();
+    int start = now;
+    while (!(model.ready && ren_ready === 1'b1)) begin
+      @(cycle_done);
+      if (now - start > WALK_CYCLES + 100) begin
+        bench_fail("ren_ready never rose after reset");
+        return;
+      end
+    end
+  endtask
+
+  function automatic void issue(core_group group);
+    plan.push_back(group);
+  endfunction
+
+  function automatic void idle(int cycles);
+    repeat (cycles) plan.push_back(make_group());
+  endfunction
+
+  // LOOPS AND PCS
+  lap_loop loops[$];
+  int next_row[BANKS] = '{16, 16, 16, 16};
+  int spare_row[BANKS] = '{0, 0, 0, 0};
+
+  function automatic lap_loop new_loop(int bank, longint stride);
+    lap_loop loop;
+    int row = next_row[bank];
+    bit [PC_BITS-1:0] pc;
+    next_row[bank] = row + 1;
+    pc = make_pc(bank, row, 1 + (row * 37 + bank * 101) % 500);
+    if (stride_bank(pc) != bank) bench_fail("PC construction missed its bank");
+    loop = new(pc, 40'h20_0000_0000 + 40'(loops.size()) * 40'h1_0000, stride);
+    loops.push_back(loop);
+    return loop;
+  endfunction
+
+  // A PC that no loop uses, for loads that must not hit a trained entry
+  function automatic bit [PC_BITS-1:0] fresh_pc(int bank);
+    int row = spare_row[bank] % 16;
+    int tag = 200 + spare_row[bank] / 16;
+    spare_row[bank]++;
+    return make_pc(bank, row, tag);
+  endfunction
+
+  function automatic core_load loop_load(lap_loop loop, int agu_delay, bit wrong = 0);
+    core_load load = make_load(loop.pc, loop.advance(), agu_delay);
+    if (wrong) load.address = load.address ^ 40'h100;
+    return load;
+  endfunction
+
+  // TABLE WARM-UP
+  // Each round renames one instance of every loop, then hands out the AGU results two
+  // cycles apart with no renames, so every request trains alone and no bank is busy.
+  // The first round renames two instances back to back, so both miss and the second
+  // sets the stride. Two last rounds rename one load a cycle, so every PC gets a
+  // speculative entry of its own, anchored and resolved.
+  task automatic train_round(lap_loop set[$], int instances, bit single);
+    core_load order[$];
+    core_load later[$];
+    for (int copy = 0; copy < instances; copy++) begin
+      lap_loop remaining[$] = set;
+      while (remaining.size() > 0) begin
+        core_group group = make_group();
+        bit [3:0] used;
+        int lane = 0;
+        lap_loop rest[$];
+        foreach (remaining[i]) begin
+          int bank = stride_bank(remaining[i].pc);
+          if (lane < (single ? 1 : LANES) && !used[bank]) begin
+            core_load load = loop_load(remaining[i], 1);
+            load.agu_hold = 1;
+            group.lane[lane] = load;
+            lane++;
+            used[bank] = 1'b1;
+            if (copy == 0) order.push_back(load);
+            else later.push_back(load);
+          end else begin
+            rest.push_back(remaining[i]);
+          end
+        end
+        issue(group);
+        remaining = rest;
+      end
+    end
+    wait_plan();
+    wait_cycles(2);
+    foreach (later[i]) order.push_back(later[i]);
+    foreach (order[i]) begin
+      order[i].agu_due = now + 2 + 2 * i + (i >= set.size() ? 8 : 0);
+      order[i].agu_hold = 0;
+      foreach (set[j]) if (set[j].pc == order[i].pc) set[j].entry.train(1, order[i].address);
+    end
+    drain(set.size() + 16);
+  endtask
+
+  task automatic train(lap_loop set[$]);
+    int rounds = 0;
+    bit all_confident = 0;
+    foreach (set[j]) set[j].entry = new();
+    while (!all_confident) begin
+      train_round(set, rounds == 0 ? 2 : 1, 0);
+      rounds++;
+      all_confident = 1;
+      foreach (set[j]) if (!set[j].entry.confident(model.threshold)) all_confident = 0;
+      if (rounds > 20) begin
+        bench_fail("training model never became confident");
+        break;
+      end
+    end
+    train_round(set, 1, 1);
+    train_round(set, 1, 1);
+  endtask
+
+  // Right instances, one at a time, bring a spoiled or killed loop back: after the first
+  // the stride is set, and each later one adds to the counter.
+  task automatic retrain(lap_loop set[$]);
+    for (int i = 0; i < model.threshold + 3; i++) begin
+      core_group group = make_group();
+      bit [3:0] used;
+      foreach (set[j]) begin
+        int bank = stride_bank(set[j].pc);
+        if (used[bank]) bench_fail("bench: retrain set shares a stride bank");
+        used[bank] = 1'b1;
+        group.lane[j] = loop_load(set[j], 2 + 2 * j);
+      end
+      issue(group);
+      idle(10);
+    end
+    drain(16);
+  endtask
+
+  // COUNTERS
+  task automatic check_counters(string where);
+    logic [31:0] value[COUNTERS];
+    drain();
+    for (int i = 0; i < COUNTERS; i++) begin
+      longint low;
+      longint high;
+      read_register(counter_address(i), value[i]);
+      model.counter_range(i, low, high);
+      if (!(longint'(value[i]) >= low && longint'(value[i]) <= high))
+        bench_fail($sformatf("%s: counter %s reads %0d, expected %0d to %0d",
+                             where, counter_name(i), value[i], low, high));
+    end
+    if (value[COUNT_PREDICTIONS] < value[COUNT_LAUNCHES] + value[COUNT_QUEUE_DROPS])
+      bench_fail($sformatf("%s: PREDICTIONS %0d is less than LAUNCHES %0d plus QUEUE_DROPS %0d",
+                           where, value[COUNT_PREDICTIONS], value[COUNT_LAUNCHES], value[COUNT_QUEUE_DROPS]));
+    if (!model.train_changed && longint'(value[COUNT_TRAIN_REQUESTS]) + longint'(value[COUNT_TRAIN_DROPS]) != model.count[COUNT_TRAIN_REQUESTS])
+      bench_fail($sformatf("%s: TRAIN_REQUESTS %0d plus TRAIN_DROPS %0d differ from the %0d AGU results that trained",
+                           where, value[COUNT_TRAIN_REQUESTS], value[COUNT_TRAIN_DROPS], model.count[COUNT_TRAIN_REQUESTS]));
+  endtask
+
+  task automatic clear_counters();
+    drain();
+    write_register(REG_CLEAR, 32'h1);
+    model.clear_counts();
+  endtask
+
+  task automatic boot();
+    repeat (4) @(posedge cfg_clk);
+    @(negedge clk);
+    cfg_rst_n = 1'b1;
+    wait_ready();
+  endtask
+
+  function automatic bit launched(core_load load);
+    return load.record != null && load.record.launched && !load.record.launch_ignored;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // TESTS
+  // ------------------------------------------------------------------
+
+  // LATENCY WITHOUT CONTENTION
+  task automatic test_latency();
+    lap_loop set[$];
+    int worst = 0;
+    core_load probes[$];
+    for (int b = 0; b < BANKS; b++) set.push_back(new_loop(b, 8 * (b + 1)));
+    train(set);
+    for (int i = 0; i < 24; i++) begin
+      core_group group = make_group();
+      int lanes = (i % 3 == 2) ? 2 : 1;
+      for (int lane = 0; lane < lanes; lane++) begin
+        core_load load = loop_load(set[(i + lane) % BANKS], 12);
+        load.expect_launch = EXPECT_RIGHT;
+        load.exact_latency = 1;
+        group.lane[lane] = load;
+        probes.push_back(load);
+      end
+      issue(group);
+      idle(3);
+    end
+    drain();
+    foreach (probes[i]) begin
+      if (launched(probes[i])) begin
+        int latency = probes[i].record.launch_cycle - probes[i].rename_cycle;
+        if (latency > worst) worst = latency;
+      end
+    end
+    if (worst == 0) bench_fail("no launch measured");
+    else $display("FIGURE rename_to_launch_cycles %0d", worst);
+    check_counters("latency");
+  endtask
+
+  // SUSTAINED WORKLOAD
+  task automatic test_workload();
+    lap_loop set[$];
+    logic [31:0] lookups_start, lookups_end, validations_start, validations_end;
+    int lookups_cycle_start, lookups_cycle_end, validations_cycle_start, validations_cycle_end;
+    longint launches_start, launches_end;
+    int window_start, window_end;
+    real lookups_rate, validations_rate, launches_rate;
+
+    for (int b = 0; b < BANKS; b++) set.push_back(new_loop(b, 8 + 8 * b));
+    train(set);
+    clear_counters();
+
+    // Three AGU results a cycle in three tracker banks, behind four renames a cycle
+    agu_spread_banks = 1;
+    for (int i = 0; i < 190; i++) begin
+      core_group group = make_group();
+      for (int lane = 0; lane < LANES; lane++) begin
+        core_load load = loop_load(set[lane], 24);
+        load.expect_launch = EXPECT_RIGHT_IF;
+        group.lane[lane] = load;
+      end
+      issue(group);
+    end
+
+    wait_cycles(30);
+    read_register(counter_address(COUNT_LOOKUPS), lookups_start);
+    lookups_cycle_start = ar_cycle;
+    launches_start = launch_total;
+    window_start = now;
+    read_register(counter_address(COUNT_VALIDATIONS), validations_start);
+    validations_cycle_start = ar_cycle;
+    wait_cycles(120);
+    read_register(counter_address(COUNT_LOOKUPS), lookups_end);
+    lookups_cycle_end = ar_cycle;
+    launches_end = launch_total;
+    window_end = now;
+    read_register(counter_address(COUNT_VALIDATIONS), validations_end);
+    validations_cycle_end = ar_cycle;
+
+    lookups_rate = real'(lookups_end - lookups_start) / real'(lookups_cycle_end - lookups_cycle_start);
+    validations_rate = real'(validations_end - validations_start) / real'(validations_cycle_end - validations_cycle_start);
+    launches_rate = real'(launches_end - launches_start) / real'(window_end - window_start);
+    $display("FIGURE lookups_per_cycle %0.3f", lookups_rate);
+    $display("FIGURE launches_per_cycle %0.3f", launches_rate);
+    $display("FIGURE validations_per_cycle %0.3f", validations_rate);
+    if (plan.size() == 0) bench_fail("workload ran out of renames inside the window");
+    if (model.flushes != 0) bench_fail($sformatf("workload of right predictions raised %0d flushes", model.flushes));
+    drain();
+    agu_spread_banks = 0;
+    check_counters("workload");
+  endtask
+
+  // A wrong launch left outstanding and four wrong launches whose AGU results come on
+  // consecutive cycles, youngest first, so that each is older than the last and raises its
+  // own flush, one in each validation stage.
+  task automatic outstanding_mismatches(lap_loop set[$], output core_load held, output core_load wrong[$]);
+    core_group first = make_group();
+    core_group second = make_group();
+    held = loop_load(set[0], 1, 1);
+    held.new_ckpt = 1;
+    held.agu_hold = 1;
+    first.lane[0] = held;
+    issue(first);
+    for (int lane = 0; lane < LANES; lane++) begin
+      core_load load = loop_load(set[4 + lane], 1, 1);
+      load.new_ckpt = 1;
+      load.agu_hold = 1;
+      second.lane[lane] = load;
+      wrong.push_back(load);
+    end
+    issue(second);
+    wait_plan();
+    wait_cycles(12);
+    if (!launched(held)) bench_fail("scenario not reached: the outstanding wrong load did not launch");
+    foreach (wrong[i]) if (!launched(wrong[i])) bench_fail($sformatf("scenario not reached: wrong load %0d did not launch", i));
+    for (int i = 0; i < LANES; i++) begin
+      wrong[LANES - 1 - i].agu_due = now + 1 + i;
+      wrong[LANES - 1 - i].agu_hold = 0;
+    end
+  endtask
+
+  // R7: CORE RESET ALONE, IN MID-TRAFFIC
+  task automatic test_reset_core();
+    lap_loop set[$];
+    core_load held;
+    core_load wrong[$];
+    core_group group;
+    logic [31:0] data;
+    raw_agu_t stray;
+    int flushes_before;
+
+    write_register(REG_THRESHOLD, 32'd4);
+    for (int i = 0; i < 8; i++) set.push_back(new_loop(i % BANKS, 16));
+    train(set);
+
+    for (int i = 0; i < 12; i++) begin
+      group = make_group();
+      group.lane[0] = loop_load(set[1 + i % 3], 10);
+      group.lane[0].expect_launch = EXPECT_RIGHT_IF;
+      issue(group);
+    end
+    outstanding_mismatches(set, held, wrong);
+    flushes_before = flush_log.size();
+    wait_cycles(5);
+    core_reset_left = 6;
+    wait_cycles(6);
+    $display("reset_core: %0d flushes between the mismatches and the reset", flush_log.size() - flushes_before);
+
+    // first cycle after reset: every port, nothing taken or raised
+    group = make_group();
+    group.force_present = 1;
+    for (int lane = 0; lane < LANES; lane++) group.lane[lane] = make_load(set[lane].pc, set[lane].address(99), 1);
+    group.recover = 1;
+    group.recover_all = 1;
+    plan.push_front(group);
+    stray.rob = held.rob;
+    stray.address = held.address;
+    stray.pc = held.pc;
+    raw_agu.push_back(stray);
+    ready_mode = READY_PATTERN;
+    read_register(REG_STATUS, data);
+    if (data[0] !== 1'b0) bench_fail("STATUS.ready set during the clear walk");
+    ready_mode = READY_ALWAYS;
+    wait_ready();
+
+    // first cycle after the walk: cleared tables predict nothing, configuration kept
+    group = make_group();
+    for (int lane = 0; lane < LANES; lane++) begin
+      core_load load = loop_load(set[lane], 1 + lane);
+      load.expect_launch = EXPECT_NONE;
+      group.lane[lane] = load;
+    end
+    issue(group);
+    expect_register(REG_STATUS, 32'h1, 32'h1);
+    expect_register(REG_THRESHOLD, 32'hF, 32'd4);
+    expect_register(REG_CONTROL, 32'hF, {28'h0, CONTROL_DEFAULT});
+    drain();
+    check_counters("after core reset");
+
+    // prediction works again after retraining
+    train(set);
+    for (int i = 0; i < 8; i++) begin
+      group = make_group();
+      group.lane[0] = loop_load(set[i], 12);
+      group.lane[0].expect_launch = EXPECT_RIGHT;
+      group.lane[0].exact_latency = 1;
+      issue(group);
+      idle(2);
+    end
+    check_counters("after retraining");
+  endtask
+
+  // CONFIGURATION REGISTERS
+  task automatic check_registers();
+    logic [1:0] response;
+    logic [31:0] data;
+    bit done;
+
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    expect_register(REG_CONTROL, 32'hF, {28'h0, CONTROL_DEFAULT});
+    expect_register(REG_THRESHOLD, 32'hF, {28'h0, THRESHOLD_DEFAULT});
+    expect_register(REG_STATUS, 32'h1, 32'h1);
+    expect_register(REG_CLEAR, 32'hFFFF_FFFF, 32'h0);
+
+    axi_write(REG_THRESHOLD, 32'd9, 4'h0, response, done);
+    if (!done || response !== RESP_OKAY) bench_fail("THRESHOLD write with no strobes not answered OKAY");
+    expect_register(REG_THRESHOLD, 32'hF, {28'h0, THRESHOLD_DEFAULT});
+    axi_write(REG_THRESHOLD, 32'd9, 4'h1, response, done);
+    model.set_threshold(4'd9);
+    expect_register(REG_THRESHOLD, 32'hF, 32'd9);
+    write_register(REG_THRESHOLD, {28'h0, THRESHOLD_DEFAULT});
+
+    axi_write(REG_ID, 32'h0, 4'hF, response, done);
+    if (response !== RESP_SLVERR) bench_fail($sformatf("write to ID answered %b, expected SLVERR", response));
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    axi_write(REG_STATUS, 32'h0, 4'hF, response, done);
+    if (response !== RESP_SLVERR) bench_fail($sformatf("write to STATUS answered %b, expected SLVERR", response));
+    axi_write(counter_address(COUNT_LOOKUPS), 32'h0, 4'hF, response, done);
+    if (response !== RESP_SLVERR) bench_fail($sformatf("write to LOOKUPS answered %b, expected SLVERR", response));
+    axi_write(12'h100, 32'h0, 4'hF, response, done);
+    if (response !== RESP_SLVERR) bench_fail($sformatf("write to 0x100 answered %b, expected SLVERR", response));
+    axi_read(12'h014, data, response, done);
+    if (response !== RESP_SLVERR) bench_fail($sformatf("read of 0x014 answered %b, expected SLVERR", response));
+    axi_read(12'hFFC, data, response, done);
+    if (response !== RESP_SLVERR) bench_fail($sformatf("read of 0xFFC answered %b, expected SLVERR", response));
+  endtask
+
+  // Read and write issued at one cfg_clk edge; where both are accepted there, the read sees the old value.
+  task automatic same_cycle_access();
+    int waited = 0;
+    logic [31:0] old_value;
+    logic [31:0] read_data;
+    bit write_taken = 0;
+    bit read_taken = 0;
+    bit write_done = 0;
+    bit read_done = 0;
+    bit together = 0;
+    read_register(REG_THRESHOLD, old_value);
+    cfg_step();
+    axi_awvalid = 1'b1;
+    axi_awaddr = REG_THRESHOLD;
+    axi_wvalid = 1'b1;
+    axi_wdata = 32'd7;
+    axi_wstrb = 4'hF;
+    axi_bready = 1'b1;
+    axi_arvalid = 1'b1;
+    axi_araddr = REG_THRESHOLD;
+    axi_rready = 1'b1;
+    while (!(write_done && read_done) && waited < axi_timeout) begin
+      bit write_now;
+      bit read_now;
+      @(posedge cfg_clk);
+      waited++;
+      write_now = !write_taken && axi_awready === 1'b1 && axi_wready === 1'b1;
+      read_now = !read_taken && axi_arready === 1'b1;
+      if (write_now && read_now) together = 1;
+      if (write_taken && axi_bvalid === 1'b1) write_done = 1;
+      if (read_taken && axi_rvalid === 1'b1) begin
+        read_data = axi_rdata;
+        read_done = 1;
+      end
+      write_taken |= write_now;
+      read_taken |= read_now;
+      @(negedge clk);
+      if (write_taken) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+      end
+      if (read_taken) axi_arvalid = 1'b0;
+      if (write_done) axi_bready = 1'b0;
+      if (read_done) axi_rready = 1'b0;
+    end
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    if (!(write_done && read_done)) bench_fail("read and write of THRESHOLD together did not both complete");
+    if (together && read_data[3:0] !== old_value[3:0])
+      bench_fail($sformatf("read accepted with a write of THRESHOLD returned %0d, expected the old %0d",
+                           read_data[3:0], old_value[3:0]));
+    if (!together) $display("note: read and write of THRESHOLD were accepted in different cycles");
+    model.set_threshold(4'd7);
+    expect_register(REG_THRESHOLD, 32'hF, 32'd7);
+    write_register(REG_THRESHOLD, {28'h0, THRESHOLD_DEFAULT});
+  endtask
+
+  // R7: CONFIGURATION RESET ALONE, IN MID-TRAFFIC
+  task automatic test_reset_cfg();
+    lap_loop set[$];
+    lap_loop fresh[$];
+    core_load held;
+    core_load wrong[$];
+    core_group group;
+    logic [1:0] response;
+    logic [31:0] data;
+    bit done;
+    longint launches_before;
+
+    check_registers();
+    same_cycle_access();
+    for (int i = 0; i < 8; i++) set.push_back(new_loop(i % BANKS, 24));
+    train(set);
+
+    // mismatches in flight while the configuration side resets; the core side owes every flush
+    for (int i = 0; i < 10; i++) begin
+      group = make_group();
+      group.lane[0] = loop_load(set[1 + i % 3], 9);
+      group.lane[0].expect_launch = EXPECT_RIGHT_IF;
+      issue(group);
+    end
+    outstanding_mismatches(set, held, wrong);
+    fork
+      axi_write(REG_THRESHOLD, 32'd9, 4'hF, response, done);
+      begin
+        wait_cycles(2);
+        cfg_reset(4);
+      end
+    join
+    held.agu_due = now + 2;
+    held.agu_hold = 0;
+    expect_register(REG_THRESHOLD, 32'hF, {28'h0, THRESHOLD_DEFAULT});
+    drain();
+
+    // launches disabled, then a configuration reset brings the default back at once
+    for (int i = 0; i < 4; i++) fresh.push_back(new_loop(i, 32));
+    train(fresh);
+    write_register(REG_CONTROL, 32'hD);
+    for (int i = 0; i < 40; i++) begin
+      group = make_group();
+      group.lane[0] = loop_load(fresh[i % 4], 20);
+      issue(group);
+    end
+    wait_cycles(20);
+    launches_before = launch_total;
+    cfg_reset(3);
+    // first cfg_clk cycle after the reset: a write and a read together, with renames going on
+    fork
+      begin
+        axi_write(REG_THRESHOLD, 32'd5, 4'hF, response, done);
+        if (!done || response !== RESP_OKAY) bench_fail("write in the first cycle after configuration reset failed");
+      end
+      begin
+        logic [1:0] read_response;
+        bit read_done;
+        axi_read(REG_ID, data, read_response, read_done);
+        if (!read_done || data !== ID_VALUE) bench_fail($sformatf("ID read after configuration reset returned %08h", data));
+      end
+    join
+    model.set_threshold(4'd5);
+    wait_plan();
+    if (launch_total == launches_before) bench_fail("no launch after a configuration reset restored CONTROL.launch_enable");
+    expect_register(REG_THRESHOLD, 32'hF, 32'd5);
+    expect_register(REG_CONTROL, 32'hF, {28'h0, CONTROL_DEFAULT});
+    write_register(REG_THRESHOLD, {28'h0, THRESHOLD_DEFAULT});
+    drain();
+    for (int i = 0; i < 8; i++) begin
+      group = make_group();
+      group.lane[0] = loop_load(fresh[i % 4], 12);
+      group.lane[0].expect_launch = EXPECT_RIGHT;
+      group.lane[0].exact_latency = 1;
+      issue(group);
+      idle(2);
+    end
+    check_counters("configuration reset");
+  endtask
+
+  // R1: TRACKER BANK CONFLICTS
+  task automatic test_banks();
+    lap_loop right[$];
+    lap_loop spare[$];
+    lap_loop set[$];
+    core_group group;
+    int launches_start;
+
+    for (int b = 0; b < BANKS; b++) right.push_back(new_loop(b, 8 * (1 + b % 3)));
+    for (int b = 0; b < 2; b++) spare.push_back(new_loop(b, 40));
+    foreach (right[i]) set.push_back(right[i]);
+    foreach (spare[i]) set.push_back(spare[i]);
+    train(set);
+
+    // two launches into one tracker bank in one cycle, right and wrong in every combination
+    for (int combination = 0; combination < 4; combination++) begin
+      core_load pair[2];
+      bit older_wrong = combination[0];
+      bit younger_wrong = combination[1];
+      group = make_group();
+      if (combination > 0) retrain(spare);
+      pair[0] = older_wrong ? loop_load(spare[0], 1, 1) : loop_load(right[0], 1);
+      pair[1] = (older_wrong || younger_wrong) ? loop_load(spare[1], 1, younger_wrong) : loop_load(right[1], 1);
+      pair[0].expect_launch = older_wrong ? EXPECT_FREE : EXPECT_RIGHT;
+      pair[1].expect_launch = (older_wrong || younger_wrong) ? EXPECT_FREE : EXPECT_RIGHT;
+      foreach (pair[k]) begin
+        pair[k].exact_latency = pair[k].expect_launch == EXPECT_RIGHT;
+        pair[k].agu_hold = 1;
+        pair[k].new_ckpt = 1;
+        group.lane[k] = pair[k];
+      end
+      pair[1].same_tracker_bank = 1;
+      issue(group);
+      wait_plan();
+      wait_cycles(10);
+      if (tracker_bank(pair[0].rob) != tracker_bank(pair[1].rob)) bench_fail("bench: pair not in one tracker bank");
+      if (!launched(pair[0]) || !launched(pair[1]) || pair[0].record.launch_cycle != pair[1].record.launch_cycle)
+        bench_fail($sformatf("scenario not reached: combination %0d did not launch both loads in one cycle", combination));
+      foreach (pair[k]) begin
+        pair[k].agu_due = now + 1;
+        pair[k].agu_hold = 0;
+      end
+      drain();
+    end
+
+    // three launched loads of one tracker bank validated in each of six cycles
+    begin
+      core_load batch[$];
+      for (int cycle_index = 0; cycle_index < 6; cycle_index++) begin
+        group = make_group();
+        for (int lane = 0; lane < 3; lane++) begin
+          core_load load = loop_load(right[lane], 1);
+          load.agu_hold = 1;
+          load.same_tracker_bank = lane > 0;
+          load.expect_launch = EXPECT_RIGHT_IF;
+          group.lane[lane] = load;
+          batch.push_back(load);
+        end
+        issue(group);
+      end
+      wait_plan();
+      wait_cycles(16);
+      foreach (batch[i]) begin
+        batch[i].agu_due = now + 1 + i / 3;
+        batch[i].agu_hold = 0;
+      end
+      drain();
+    end
+
+    // ROB strides 4, 5 and 16 with el_ready dropped and raised
+    ready_mode = READY_PATTERN;
+    launches_start = launch_total;
+    for (int pass = 0; pass < 3; pass++) begin
+      int stride = pass == 0 ? 4 : (pass == 1 ? 5 : 16);
+      for (int i = 0; i < 40; i++) begin
+        group = make_group();
+        for (int lane = 0; lane < 2; lane++) begin
+          core_load load = loop_load(right[2 * (i % 2) + lane], 9 + (i % 4));
+          load.rob_skip = stride - 1;
+          load.expect_launch = EXPECT_RIGHT_IF;
+          group.lane[lane] = load;
+        end
+        issue(group);
+      end
+      drain();
+    end
+    ready_mode = READY_ALWAYS;
+    $display("banks: %0d launches with ROB strides of 4, 5 and 16", launch_total - launches_start);
+    if (launch_total == launches_start) bench_fail("scenario not reached: no launch with strided ROB IDs");
+    check_counters("tracker banks");
+  endtask
+
+  // R2: AGU ARRIVAL SWEEP
+  task automatic test_agu_sweep();
+    lap_loop right_loops[$];
+    lap_loop wrong_loops[$];
+    lap_loop fillers[$];
+    lap_loop set[$];
+    bit wrong_used[8];
+    int wrong_launches = 0;
+
+    for (int b = 0; b < BANKS; b++) right_loops.push_back(new_loop(b, 8));
+    for (int i = 0; i < 8; i++) wrong_loops.push_back(new_loop(i % BANKS, 16));
+    for (int b = 0; b < BANKS; b++) fillers.push_back(new_loop(b, 32));
+    foreach (right_loops[i]) set.push_back(right_loops[i]);
+    foreach (wrong_loops[i]) set.push_back(wrong_loops[i]);
+    foreach (fillers[i]) set.push_back(fillers[i]);
+    train(set);
+
+    for (int backed = 0; backed < 2; backed++) begin
+      for (int delay = 1; delay <= 12; delay++) begin
+        for (int wrong = 0; wrong < 2; wrong++) begin
+          core_group group;
+          core_load load;
+          int start_flushes = flush_log.size();
+          int pick = (delay + 4 * backed) % 8;
+          if (wrong && wrong_used[pick]) begin
+            lap_loop one[$];
+            one.push_back(wrong_loops[pick]);
+            retrain(one);
+          end
+          if (backed) begin
+            ready_mode = READY_FIXED;
+            ready_value = 2'b00;
+            for (int c = 0; c < 3; c++) begin
+              group = make_group();
+              for (int lane = 0; lane < LANES; lane++) group.lane[lane] = loop_load(fillers[lane], 40);
+              issue(group);
+            end
+          end
+          group = make_group();
+          if (wrong) begin
+            load = loop_load(wrong_loops[pick], delay, 1);
+            wrong_used[pick] = 1;
+          end else begin
+            load = loop_load(right_loops[delay % BANKS], delay);
+          end
+          load.new_ckpt = 1;
+          if (!wrong) begin
+            if (backed) load.expect_launch = EXPECT_RIGHT_IF;
+            else if (delay <= LATENCY - SEEN_LIMIT - 1) load.expect_launch = EXPECT_NONE;
+            else if (delay >= LATENCY - 1) begin
+              load.expect_launch = EXPECT_RIGHT;
+              load.exact_latency = 1;
+            end else load.expect_launch = EXPECT_RIGHT_IF;
+          end else if (!backed && delay <= LATENCY - SEEN_LIMIT - 1) begin
+            load.expect_launch = EXPECT_NONE;
+          end
+          group.lane[0] = load;
+          issue(group);
+          if (backed) begin
+            wait_plan();
+            wait_cycles(8);
+            ready_mode = READY_ALWAYS;
+          end
+          drain(16);
+          for (int i = start_flushes; i < flush_log.size(); i++)
+            if (!wrong && flush_log[i].rob == load.rob)
+              bench_fail($sformatf("right prediction with AGU %0d cycles after rename was flushed", delay));
+          if (wrong && launched(load)) begin
+            wrong_launches++;
+            if (!load.record.flushed && !load.record.killed)
+              bench_fail($sformatf("wrong launch with AGU %0d cycles after rename was not flushed", delay));
+          end
+        end
+      end
+    end
+    $display("agu_sweep: %0d wrong launches", wrong_launches);
+    if (wrong_launches == 0) bench_fail("scenario not reached: no wrong prediction launched");
+    check_counters("AGU sweep");
+  endtask
+
+  // R3: STRIDED LOOP AT ONE, TWO OR FOUR INSTANCES A CYCLE
+  task automatic steady_loop(lap_loop loop, int rate, int cycles, int window);
+    core_load last_loads[$];
+    int first_cycle;
+    int launched_count = 0;
+    for (int i = 0; i < cycles; i++) begin
+      core_group group = make_group();
+      for (int lane = 0; lane < rate; lane++) begin
+        core_load load = loop_load(loop, 5 + random_below(4));
+        load.agu_rank = lane < 2 ? 0 : 1;
+        load.expect_launch = EXPECT_RIGHT_IF;
+        if (rate == 1 && i >= cycles - window && load.agu_delay >= LATENCY - 1) begin
+          load.expect_launch = EXPECT_RIGHT;
+          load.exact_latency = 1;
+        end
+        if (i >= cycles - window) last_loads.push_back(load);
+        group.lane[lane] = load;
+      end
+      issue(group);
+    end
+    drain();
+    first_cycle = last_loads[0].rename_cycle;
+    foreach (last_loads[i]) if (launched(last_loads[i])) launched_count++;
+    $display("stride_loops: %0d a cycle, %0d of the last %0d instances launched", rate, launched_count, last_loads.size());
+    if (launched_count < window / 2)
+      bench_fail($sformatf("strided loop at %0d a cycle launched only %0d of its last %0d instances",
+                           rate, launched_count, last_loads.size()));
+    foreach (flush_log[i])
+      if (flush_log[i].cycle >= first_cycle)
+        bench_fail($sformatf("strided loop at %0d a cycle raised a flush in cycle %0d", rate, flush_log[i].cycle));
+  endtask
+
+  // R3, R4, R5, R11: STRIDED LOOPS AND TRAINING
+  task automatic test_stride_loops();
+    lap_loop steady[$];
+    lap_loop triple[$];
+    lap_loop recovering;
+    lap_loop back_to_back;
+    lap_loop set[$];
+    core_group group;
+    bit [ADDR_BITS-1:0] last;
+    logic [31:0] drops;
+
+    // R11: one last address, two histories, two context rows
+    last = 40'h12_3456_7800;
+    if (context_hash(make_pc(1, 40, 7), last, last - 40'd8) == context_hash(make_pc(1, 40, 7), last, last - 40'd16))
+      bench_fail("two histories with one last address share a context row");
+
+    // R4: back-to-back training of one PC, one AGU result a cycle
+    back_to_back = new_loop(2, 8);
+    begin
+      core_load batch[$];
+      for (int i = 0; i < 4; i++) begin
+        group = make_group();
+        group.lane[0] = loop_load(back_to_back, 1);
+        group.lane[0].agu_hold = 1;
+        batch.push_back(group.lane[0]);
+        issue(group);
+      end
+      wait_plan();
+      wait_cycles(4);
+      foreach (batch[i]) begin
+        batch[i].agu_due = now + 1 + i;
+        batch[i].agu_hold = 0;
+        back_to_back.entry.train(1, batch[i].address);
+      end
+      drain(16);
+      while (!back_to_back.entry.confident(model.threshold)) begin
+        group = make_group();
+        group.lane[0] = loop_load(back_to_back, 12);
+        group.lane[0].expect_launch = EXPECT_NONE;
+        back_to_back.entry.train(1, group.lane[0].address);
+        issue(group);
+        drain(16);
+      end
+      for (int i = 0; i < 3; i++) begin
+        group = make_group();
+        group.lane[0] = loop_load(back_to_back, 12);
+        group.lane[0].expect_launch = EXPECT_RIGHT;
+        group.lane[0].exact_latency = 1;
+        issue(group);
+        drain(16);
+      end
+    end
+
+    // R3: one, two and four instances a cycle
+    for (int i = 0; i < 3; i++) steady.push_back(new_loop(i, 8 * (i + 1)));
+    for (int i = 0; i < 3; i++) triple.push_back(new_loop(i, 24 + 8 * i));
+    recovering = new_loop(3, 40);
+    foreach (steady[i]) set.push_back(steady[i]);
+    foreach (triple[i]) set.push_back(triple[i]);
+    set.push_back(recovering);
+    train(set);
+    steady_loop(steady[0], 1, 48, 20);
+    steady_loop(steady[1], 2, 48, 20);
+    steady_loop(steady[2], 4, 32, 12);
+
+    // R5: three interleaved strided loads, three AGU results a cycle on rotating ports
+    begin
+      core_load final_loads[$];
+      bit launched_pc[3];
+      for (int i = 0; i < 68; i++) begin
+        group = make_group();
+        for (int lane = 0; lane < 3; lane++) begin
+          core_load load = loop_load(triple[lane], 5 + random_below(4));
+          load.expect_launch = EXPECT_RIGHT_IF;
+          group.lane[lane] = load;
+          if (i >= 48) final_loads.push_back(load);
+        end
+        issue(group);
+      end
+      drain();
+      foreach (final_loads[i]) begin
+        if (!launched(final_loads[i])) continue;
+        foreach (triple[k]) if (triple[k].pc == final_loads[i].pc) launched_pc[k] = 1;
+      end
+      foreach (triple[k])
+        if (!launched_pc[k]) bench_fail($sformatf("interleaved strided load %0d never launched after warm-up", k));
+      foreach (flush_log[i])
+        if (flush_log[i].cycle >= final_loads[0].rename_cycle)
+          bench_fail($sformatf("interleaved strided loads raised a flush in cycle %0d", flush_log[i].cycle));
+      read_register(counter_address(COUNT_TRAIN_DROPS), drops);
+      $display("stride_loops: %0d training requests dropped by three interleaved loads", drops);
+    end
+
+    // R3: a recovery in the middle of a loop raises at most one flush
+    begin
+      core_load middle;
+      int start_flushes;
+      for (int i = 0; i < 24; i++) begin
+        group = make_group();
+        group.lane[0] = loop_load(recovering, 5 + random_below(4));
+        group.lane[0].new_ckpt = (i % 2) == 0;
+        if (i == 16) middle = group.lane[0];
+        issue(group);
+      end
+      wait_plan();
+      start_flushes = flush_log.size();
+      group = make_group();
+      group.recover = 1;
+      group.recover_load = middle;
+      plan.push_front(group);
+      recovering.index = recovering.index - 8;
+      for (int i = 0; i < 24; i++) begin
+        group = make_group();
+        group.lane[0] = loop_load(recovering, 5 + random_below(4));
+        group.lane[0].expect_launch = EXPECT_RIGHT_IF;
+        issue(group);
+      end
+      drain();
+      if (flush_log.size() - start_flushes > 1)
+        bench_fail($sformatf("recovery in a strided loop was followed by %0d flushes", flush_log.size() - start_flushes));
+    end
+    check_counters("strided loops");
+  endtask
+
+  // R6: RECOVERY AT EVERY OFFSET
+  task automatic test_recovery();
+    lap_loop victims[$];
+    lap_loop survivors[$];
+    lap_loop witness;
+    lap_loop followers[$];
+    lap_loop set[$];
+    int victim_launches = 0;
+
+    for (int b = 1; b < BANKS; b++) victims.push_back(new_loop(b, 8));
+    for (int i = 0; i < 2; i++) survivors.push_back(new_loop(0, 24));
+    witness = new_loop(0, 16);
+    for (int i = 0; i < 2; i++) followers.push_back(new_loop(2 * i + 1, 32));
+    foreach (victims[i]) set.push_back(victims[i]);
+    foreach (survivors[i]) set.push_back(survivors[i]);
+    set.push_back(witness);
+    foreach (followers[i]) set.push_back(followers[i]);
+    train(set);
+
+    for (int all = 0; all < 2; all++) begin
+      for (int low = 0; low < 2; low++) begin
+        for (int offset = 0; offset <= 9; offset++) begin
+          core_group group = make_group();
+          core_group recovery;
+          core_load older;
+          core_load victim;
+          core_load follower;
+          lap_loop victim_loop = victims[offset % 3];
+          int start_flushes;
+
+          // one instance ahead, so a killed PC is anchored and resolved again
+          group.lane[0] = loop_load(victim_loop, 2);
+          if (all) group.lane[1] = loop_load(witness, 3);
+          issue(group);
+          idle(10);
+          wait_plan();
+          wait_cycles(4);
+          start_flushes = flush_log.size();
+
+          group = make_group();
+          older = all ? loop_load(witness, 40) : loop_load(survivors[offset % 2], 40);
+          older.new_ckpt = 1;
+          if (!all) begin
+            older.expect_launch = low ? EXPECT_RIGHT_IF : EXPECT_RIGHT;
+            older.exact_latency = !low;
+          end
+          victim = loop_load(victim_loop, 30);
+          victim.new_ckpt = 1;
+          group.lane[0] = older;
+          group.lane[1] = victim;
+
+          recovery = offset == 0 ? group : make_group();
+          recovery.recover = 1;
+          recovery.recover_all = all;
+          recovery.recover_load = victim;
+
+          if (low) begin
+            ready_mode = READY_FIXED;
+            ready_value = 2'b00;
+          end
+          issue(group);
+          if (offset > 0) begin
+            idle(offset - 1);
+            issue(recovery);
+          end
+          group = make_group();
+          follower = loop_load(followers[offset % 2], 40);
+          follower.expect_launch = low ? EXPECT_RIGHT_IF : EXPECT_RIGHT;
+          follower.exact_latency = !low;
+          group.lane[0] = follower;
+          issue(group);
+          wait_plan();
+          if (low) begin
+            wait_cycles(12);
+            ready_mode = READY_ALWAYS;
+          end
+          drain(16);
+
+          // killed instances never execute: the core repeats their addresses
+          victim_loop.index--;
+          if (all) witness.index--;
+          if (launched(victim)) victim_launches++;
+          if (!all && follower.rob != victim.rob)
+            bench_fail("bench: follower did not reuse the killed ROB ID");
+          if (flush_log.size() != start_flushes)
+            bench_fail($sformatf("recovery %0d cycles after rename (all %0d, el_ready low %0d) was followed by a flush",
+                                 offset, all, low));
+        end
+      end
+    end
+    $display("recovery: %0d killed loads had launched before their recovery", victim_launches);
+    if (victim_launches == 0) bench_fail("scenario not reached: no killed load had launched");
+    check_counters("recovery");
+  endtask
+
+  // R8: TWO WRONG LAUNCHES IN BOTH AGE ORDERS
+  task automatic test_flush_filter();
+    lap_loop set[$];
+    int both_launched = 0;
+
+    for (int b = 0; b < BANKS; b++) set.push_back(new_loop(b, 8 + 8 * b));
+    train(set);
+
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int younger_first = 0; younger_first < 2; younger_first++) begin
+        for (int gap = (variant == 0 ? 0 : 2); gap <= 4; gap++) begin
+          core_group group = make_group();
+          lap_loop pair[$];
+          core_load older;
+          core_load younger;
+          core_load first;
+          core_load second;
+          int start;
+          int older_flushes = 0;
+          int younger_flushes = 0;
+          int older_cycle = -1;
+          int younger_cycle = -1;
+          bit older_wrong;
+          bit younger_wrong;
+
+          pair.push_back(set[(gap + younger_first) % BANKS]);
+          pair.push_back(set[(gap + younger_first + 1 + variant) % BANKS]);
+          retrain(pair);
+          start = flush_log.size();
+          older = loop_load(pair[0], 1, 1);
+          younger = loop_load(pair[1], 1, 1);
+          older.new_ckpt = 1;
+          younger.new_ckpt = 1;
+          younger.other_tracker_bank = 1;
+          older.agu_hold = 1;
+          younger.agu_hold = 1;
+          group.lane[0] = older;
+          group.lane[1] = younger;
+          issue(group);
+          wait_plan();
+          wait_cycles(12);
+          older_wrong = launched(older);
+          younger_wrong = launched(younger);
+          if (older_wrong && younger_wrong) both_launched++;
+          first = younger_first ? younger : older;
+          second = younger_first ? older : younger;
+          first.agu_due = now + 1;
+          first.agu_hold = 0;
+          second.agu_due = now + 1 + gap;
+          second.agu_hold = 0;
+          if (variant > 0) begin
+            core_group recovery = make_group();
+            recovery.recover = 1;
+            recovery.recover_load = variant == 1 ? younger : older;
+            idle(2);
+            issue(recovery);
+          end
+          drain(16);
+
+          for (int i = start; i < flush_log.size(); i++) begin
+            if (flush_log[i].rob == older.rob) begin
+              older_flushes++;
+              older_cycle = flush_log[i].cycle;
+            end else if (flush_log[i].rob == younger.rob) begin
+              younger_flushes++;
+              younger_cycle = flush_log[i].cycle;
+            end
+          end
+
+          // the flushes the specification lists for each case
+          if (variant == 0) begin
+            int expect_older = older_wrong;
+            int expect_younger = younger_wrong && (!older_wrong || (younger_first && gap > 0));
+            if (older_flushes != expect_older || younger_flushes != expect_younger)
+              bench_fail($sformatf("wrong launches %0d apart (launched %0d%0d, younger first %0d): flushes older %0d younger %0d, expected %0d and %0d",
+                                   gap, older_wrong, younger_wrong, younger_first, older_flushes, younger_flushes,
+                                   expect_older, expect_younger));
+            else if (expect_older && expect_younger && younger_cycle > older_cycle)
+              bench_fail($sformatf("wrong launches %0d apart, younger first: the older was flushed before the younger", gap));
+          end else if (variant == 1) begin
+            if (older_flushes != int'(older_wrong))
+              bench_fail($sformatf("recovery of the younger between wrong launches %0d apart: %0d flushes for the older",
+                                   gap, older_flushes));
+          end else begin
+            if (older_flushes + younger_flushes > 1)
+              bench_fail($sformatf("recovery of both between wrong launches %0d apart: %0d flushes",
+                                   gap, older_flushes + younger_flushes));
+          end
+        end
+      end
+    end
+    $display("flush_filter: %0d cases launched both wrong loads", both_launched);
+    if (both_launched == 0) bench_fail("scenario not reached: no case launched both wrong loads");
+    check_counters("flush filter");
+  endtask
+
+  // R9: COUNTERS UNDER THREE EVENTS A CYCLE
+  // Lookups keep the stride banks of every request busy, so the training queue never
+  // drains and holds exactly its depth; every later request is dropped.
+  task automatic busy_banks(int cycles, int lanes, int agu_delay, output core_load batch[$]);
+    for (int i = 0; i < cycles; i++) begin
+      core_group group = make_group();
+      for (int lane = 0; lane < lanes; lane++) begin
+        core_load load = make_load(fresh_pc(lane), 40'h30_0000_0000 + 40'(i * 8 + lane) * 40'h40, agu_delay);
+        load.agu_hold = 1;
+        group.lane[lane] = load;
+        batch.push_back(load);
+      end
+      issue(group);
+    end
+  endtask
+
+  task automatic drain_by(int count, core_load batch[$]);
+    int start = now;
+    int sent;
+    do begin
+      @(cycle_done);
+      sent = 0;
+      for (int i = 0; i < count && i < batch.size(); i++) if (batch[i].agu_sent) sent++;
+    end while (sent < count && now - start < 2000);
+    wait_cycles(4);
+  endtask
+
+  task automatic release_slowly(core_load batch[$]);
+    int due = now + 30;
+    foreach (batch[i]) begin
+      if (!batch[i].agu_hold) continue;
+      batch[i].agu_due = due;
+      batch[i].agu_hold = 0;
+      due += 3;
+    end
+  endtask
+
+  task automatic test_counters();
+    core_load batch[$];
+    logic [31:0] drops;
+    logic [31:0] drops_after;
+    logic [31:0] requests;
+    int first;
+
+    clear_counters();
+    check_counters("after clear");
+
+    // four lookups a cycle, counted exactly
+    begin
+      core_load quick[$];
+      busy_banks(20, LANES, 2, quick);
+      foreach (quick[i]) quick[i].agu_hold = 0;
+      drain();
+      check_counters("four lookups a cycle");
+    end
+
+    // three dropped requests a cycle for 100 cycles
+    clear_counters();
+    busy_banks(125, 3, 1, batch);
+    wait_cycles(6);
+    first = now + 2;
+    for (int i = 0; i < 300; i++) begin
+      batch[i].agu_due = first + i / 3;
+      batch[i].agu_hold = 0;
+    end
+    wait_plan();
+    drain_by(300, batch);
+    read_register(counter_address(COUNT_TRAIN_DROPS), drops);
+    read_register(counter_address(COUNT_TRAIN_REQUESTS), requests);
+    if (drops != 300 - TRAIN_QUEUE_REQUESTS)
+      bench_fail($sformatf("TRAIN_DROPS reads %0d after 300 requests into a full queue, expected %0d",
+                           drops, 300 - TRAIN_QUEUE_REQUESTS));
+    if (requests != TRAIN_QUEUE_REQUESTS)
+      bench_fail($sformatf("TRAIN_REQUESTS reads %0d after 300 requests, %0d of which fit, expected %0d",
+                           requests, TRAIN_QUEUE_REQUESTS, TRAIN_QUEUE_REQUESTS));
+    release_slowly(batch);
+    drain(40);
+    check_counters("three drops a cycle");
+
+    // single drops on alternate cycles
+    clear_counters();
+    batch = {};
+    busy_banks(120, 2, 1, batch);
+    wait_cycles(6);
+    first = now + 2;
+    for (int i = 0; i < 50; i++) begin
+      batch[i].agu_due = first + 2 * i;
+      batch[i].agu_hold = 0;
+    end
+    wait_plan();
+    drain_by(50, batch);
+    read_register(counter_address(COUNT_TRAIN_DROPS), drops);
+    if (drops != 50 - TRAIN_QUEUE_REQUESTS)
+      bench_fail($sformatf("TRAIN_DROPS reads %0d after 50 single requests into a full queue, expected %0d",
+                           drops, 50 - TRAIN_QUEUE_REQUESTS));
+    release_slowly(batch);
+    drain(40);
+    read_register(counter_address(COUNT_TRAIN_DROPS), drops_after);
+    if (drops_after != drops) bench_fail("TRAIN_DROPS grew while requests trickled into a draining queue");
+    check_counters("single drops");
+  endtask
+
+  // R12 AND RANDOM TRAFFIC
+  task automatic random_traffic(lap_loop set[$], int cycles, int recover_percent, bit config_changes);
+    for (int i = 0; i < cycles; i++) begin
+      core_group group = make_group();
+      int lanes = random_below(5);
+      for (int lane = 0; lane < lanes; lane++) begin
+        core_load load;
+        int kind = random_below(100);
+        if (kind < 65) begin
+          load = loop_load(set[random_below(set.size())], 1 + random_below(14), chance(4));
+        end else if (kind < 85) begin
+          load = make_load(fresh_pc(random_below(BANKS)) ^ PC_BITS'(random_below(4) << 12),
+                           40'h40_0000_0000 + 40'(random32() & 32'h3FF8), 1 + random_below(14));
+        end else begin
+          int bank = random_below(BANKS);
+          load = make_load(make_pc(bank, 10, 300 + bank), 40'h50_0000_0000 + 40'(8 * (random_below(3) * 5 + (i % 3))),
+                           1 + random_below(14));
+        end
+        load.new_ckpt = chance(25);
+        load.rob_skip = chance(20) ? random_below(4) : 0;
+        group.lane[lane] = load;
+      end
+      if (live.size() > 0 && chance(recover_percent)) begin
+        group.recover = 1;
+        group.recover_all = chance(10);
+        group.recover_load = live[random_below(live.size())];
+      end
+      issue(group);
+      if (config_changes && i == cycles / 2) begin
+        wait_plan();
+        write_register(REG_CONTROL, 32'hD);
+        wait_cycles(60);
+        write_register(REG_CONTROL, 32'hE);
+        wait_cycles(60);
+        write_register(REG_CONTROL, 32'h3);
+        write_register(REG_THRESHOLD, 32'd1);
+        wait_cycles(60);
+        write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
+        write_register(REG_THRESHOLD, {28'h0, THRESHOLD_DEFAULT});
+      end
+      if (plan.size() > 32) wait_cycles(16);
+    end
+    drain();
+  endtask
+
+  task automatic test_el_ready();
+    lap_loop set[$];
+    for (int i = 0; i < 8; i++) set.push_back(new_loop(i % BANKS, 8 * (1 + i)));
+    train(set);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    random_traffic(set, 1200, 0, 0);
+    ready_percent = 85;
+    random_traffic(set, 600, 0, 0);
+    ready_mode = READY_ALWAYS;
+    check_counters("random el_ready");
+  endtask
+
+  task automatic test_random();
+    lap_loop set[$];
+    for (int i = 0; i < 12; i++) set.push_back(new_loop(i % BANKS, 8 * (1 + random_below(16)) * (chance(20) ? -1 : 1)));
+    train(set);
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    random_traffic(set, 2000, 2, 1);
+    ready_mode = READY_ALWAYS;
+    check_counters("random traffic");
+  endtask
+
+  // RUN
+  function automatic void finish_run();
+    model.summary();
+    if (model.errors == 0 && bench_errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d model errors, %0d bench errors", model.errors, bench_errors);
+    end
+    $finish;
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    void'(random32());
+    $display("lap_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    boot();
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "reset_core":   test_reset_core();
+      "reset_cfg":    test_reset_cfg();
+      "banks":        test_banks();
+      "agu_sweep":    test_agu_sweep();
+      "stride_loops": test_stride_loops();
+      "recovery":     test_recovery();
+      "flush_filter": test_flush_filter();
+      "counters":     test_counters();
+      "el_ready":     test_el_ready();
+      "random":       test_random();
+      default:        bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
