@@ -136,3 +136,24 @@ $(BUILD)/route/lap.odb: $(call content_stamp,route)
 	$(call run_stage,route,cts)
 
 route: $(BUILD)/route/lap.odb
+
+# FILL, NETLIST AND GDS
+STAMP_FILES_final = $(call content_stamp,route) flow/stages/final.tcl flow/final/merge_gds.py flow/kit/check_gds_layers.py
+$(call content_stamp,final): $(BUILD)/route/lap.odb
+
+# Macros without a layout are the kit's abstract-only memories.
+$(BUILD)/final/lap.gds: $(call content_stamp,final)
+	$(call run_stage,final,route)
+	$(PYTHON) flow/final/merge_gds.py $(BUILD)/final/lap.def --tech $(KIT)/asap7.lyt --gds $(CELL_GDS) \
+		--allow-empty 'fakeram*' 'fakeregfile*' -o $@
+	$(PYTHON) flow/kit/check_gds_layers.py $@ --layermap $(LAYER_MAP) --removed $(KIT)/removed_layers.txt
+
+final: $(BUILD)/final/lap.gds
+
+# PICTURES
+picture: $(BUILD)/place/lap.odb
+	KIT=$(KIT) PICTURE_DEF=$(BUILD)/place/lap.def PICTURE_ROUTING=0 PICTURE_RESOLUTION=0.15 \
+		PICTURE_PNG=$(BUILD)/place/lap.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
+	@if [ -f $(BUILD)/route/lap.def ]; then \
+		KIT=$(KIT) PICTURE_DEF=$(BUILD)/route/lap.def PICTURE_ROUTING=1 PICTURE_RESOLUTION=0.15 \
+		PICTURE_PNG=$(BUILD)/route/lap.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl; fi
