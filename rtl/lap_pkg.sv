@@ -84,20 +84,4 @@ package lap_pkg;
   localparam int CONTEXT_TAG_LSB = 55;
   localparam int CONTEXT_DELTA_LSB = 4;
 
-  // KILL COVERAGE FOR THE LAUNCH QUEUE AND TRACKER
-
-  // Registered recovery or own flush covers a load at checkpoint ckpt
-  function automatic logic kill_covers(input logic [CKPT_BITS-1:0] ckpt,
-                                       input logic                 recover_valid,
-                                       input logic                 recover_all,
-                                       input logic [CKPT_BITS-1:0] recover_ckpt,
-                                       input logic                 flush_valid,
-                                       input logic [CKPT_BITS-1:0] flush_ckpt);
-    logic by_recover;
-    logic by_flush;
-    by_recover = recover_valid & (recover_all | ckpt_at_or_younger(ckpt, recover_ckpt));
-    by_flush = flush_valid & ckpt_at_or_younger(ckpt, flush_ckpt);
-    return by_recover | by_flush;
-  endfunction
-
 endpackage
