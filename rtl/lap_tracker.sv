@@ -436,8 +436,8 @@ module lap_tracker
   validation_t          stage_next [STAGES][AGU_PORTS];
   logic [AGU_PORTS-1:0] stage_load [STAGES];
 
-  // A1 to S2
   always_comb begin
+    // A1 to S2
     for (int k = 0; k < AGU_PORTS; k++) begin
       validation_t entry;
       logic        port;
@@ -456,10 +456,8 @@ module lap_tracker
       stage_valid_next[0][k] = a1_valid_q[k] & (|launch_hit[k] | |pick_hit[k] | request[k]);
     end
     stage_load[0] = a1_valid_q;
-  end
 
-  // S2 to S3: a prediction picked at A1 is now in its launch register
-  always_comb begin
+    // S2 to S3: a prediction picked at A1 is now in its launch register
     for (int k = 0; k < AGU_PORTS; k++) begin
       validation_t entry;
       entry = stage[0][k];
@@ -469,14 +467,11 @@ module lap_tracker
         entry.pick = 1'b0;
       end
       stage_next[1][k] = entry;
-      stage_valid_next[1][k] = stage_valid[0][k]
-                             & ~killed(entry.ckpt);
+      stage_valid_next[1][k] = stage_valid[0][k] & ~killed(entry.ckpt);
     end
     stage_load[1] = stage_valid[0];
-  end
 
-  // S3 to S4 and S4 to A3: stored addresses from the first and second read
-  always_comb begin
+    // S3 to S4 and S4 to A3: stored addresses from the first and second read
     for (int stage_index = 1; stage_index < 3; stage_index++) begin
       for (int k = 0; k < AGU_PORTS; k++) begin
         validation_t entry;
@@ -486,8 +481,7 @@ module lap_tracker
           entry.waiting = 1'b0;
         end
         stage_next[stage_index+1][k] = entry;
-        stage_valid_next[stage_index+1][k] = stage_valid[stage_index][k]
-                                           & ~killed(entry.ckpt);
+        stage_valid_next[stage_index+1][k] = stage_valid[stage_index][k] & ~killed(entry.ckpt);
       end
       stage_load[stage_index+1] = stage_valid[stage_index];
     end
@@ -607,16 +601,22 @@ module lap_tracker
     end
   end
 
+  // The port fields are reset so that flush_* is never unknown after reset
   lap_clock_gate u_flush_gate (
     .clk         (clk),
-    .enable      (|candidate),
+    .enable      (|candidate | reset),
     .test_enable (scan_en),
     .gated_clk   (flush_clk)
   );
 
   always_ff @(posedge flush_clk) begin
-    flush_ckpt_q <= chosen.ckpt;
-    flush_rob_q <= chosen.rob;
+    if (reset) begin
+      flush_ckpt_q <= '0;
+      flush_rob_q <= '0;
+    end else begin
+      flush_ckpt_q <= chosen.ckpt;
+      flush_rob_q <= chosen.rob;
+    end
     flush_pc_q <= chosen.pc;
     flush_addr_q <= chosen.addr;
   end
