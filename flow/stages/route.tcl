@@ -25,6 +25,11 @@ global_route -end_incremental -congestion_report_file $reports/congestion_increm
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -droute_end_iter $detail_route_iterations -verbose 0
+
+# REPAIR ON EXTRACTED WIRES
+repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $::env(KIT)/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 check_wiring
 
 write_db $::env(STAGE_DIR)/lap.odb
