@@ -2,7 +2,6 @@ BUILD ?= build/lap
 THREADS ?= 8
 PYTHON ?= python3
 OPENROAD ?= openroad
-KLAYOUT ?= klayout
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
