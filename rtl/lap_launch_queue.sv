@@ -107,8 +107,7 @@ module lap_launch_queue
   // Only entries free at the start of the cycle are used, to keep the pick out
   // of this path.
   // Free entries are counted by a log-depth prefix of saturating thermometer
-  // codes (bit k set: more than k free entries), because a running count over
-  // the queue set the EQ path.
+  // codes (bit k set: more than k free entries) to keep the EQ path short.
   logic [DEPTH-1:0]   entry_free;
   logic [3:0]         free_prefix [DEPTH];   // free entries at or below e
   logic [3:0]         free_below [DEPTH];

@@ -520,8 +520,8 @@ module lap_tracker
 
   // A3 FLUSH SELECT
 
-  // The held checkpoint keeps a second flush for loads that the last flush or
-  // recovery already covers, until the kill has reached every stage.
+  // The held checkpoint holds back a second flush for loads that the last flush
+  // or kill already covers, until that kill has reached every stage.
   logic                 held_all;
   logic [CKPT_BITS-1:0] held_ckpt;
   logic [3:0]           held_timer;
@@ -630,9 +630,9 @@ module lap_tracker
 
   // WRITE-BUFFER FULL MASK
 
-  // Picks of cycle t write their buffer in t+1, so the mask for t+1 counts the
-  // buffer after this cycle's writes, one drain, and this cycle's picks. Two
-  // picks can go to one bank, so a bank is full when that leaves under two slots.
+  // Picks of cycle t write their buffer in t+1. The mask for t+1 adds this
+  // cycle's picks to what is left after this cycle's writes and one drain; two
+  // or more would leave no room for two picks to one bank in t+1.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       logic [1:0] picks;
