@@ -10,11 +10,9 @@ package lap_pkg;
   localparam int PRD_BITS = 9;
   localparam int ROB_BITS = 9;      // 8 index bits and a wrap bit
   localparam int CKPT_BITS = 5;     // 4 index bits and a wrap bit
-  localparam int SCAN_CHAINS = 16;
 
   // TABLE GEOMETRY
   localparam int BANKS = 4;
-  localparam int TABLE_ROWS = 256;
   localparam int TRACKER_ROWS = 64;
   localparam int TAG_BITS = 9;
   localparam int STRIDE_BITS = 11;
