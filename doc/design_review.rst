@@ -36,7 +36,8 @@ after warming the tables.
        bank has a two-entry write buffer, searched by validations, and PK
        masks a bank whose buffer could overflow. Each bank has a two-entry
        validation queue with one read a cycle, and a full queue flushes,
-       never releases. The flush deadline is fixed and stated.
+       never releases. Every flush owed to an AGU result in cycle a is on
+       the port in cycle a + 6.
      - ``+test=banks`` (two launches to one bank in all right and wrong
        combinations, three results on one bank, ROB strides of 4, 5 and 16
        with ``el_ready`` toggled); ``+test=workload`` (two launches and three
@@ -206,9 +207,10 @@ after warming the tables.
        entries in a two-entry buffer. A launched address is lost, and its
        validation compares against nothing.
      - high
-     - The mask counts the launches already picked. A bank is eligible at PK
-       in cycle t only if its buffer holds at most one entry at the end of t,
-       after the picks of t - 1 are written.
+     - The mask counts the launches already picked. The flop for cycle t is
+       high when the buffer would hold two or more entries at the end of t,
+       counting the launch registers, one drain and the picks of t - 1, so two
+       picks in t still find room.
      - ``+test=banks`` (the six-load case above, with the wrapper assertion
        on buffer overflow and the one-outcome check of the scoreboard)
    * - R16
@@ -270,7 +272,8 @@ after warming the tables.
        the counter, and the counter is confident again three requests later,
        so each of the four PCs flushes about once every four iterations.
      - medium
-     - Open. Proposed: a lane launches only from a live speculative entry, so
-       a PC without one trains but launches nothing.
+     - None. Kept as a known limitation, because it costs performance only
+       and every wrong launch is flushed. The alternative was to launch only
+       from a live speculative entry.
      - ``+test=stride_loops`` (a loop with more strided loads than speculative
        entries; no flushes after warm-up)

@@ -285,8 +285,8 @@ Early launch
 ``el_addr``, ``el_prd`` and ``el_rob``. There is no handshake on the launch
 itself. ``el_ready[p]`` high in cycle t allows a launch on port p in cycle
 t + 2, and ``el_ready[p]`` low in cycle t guarantees ``el_valid[p]`` low in cycle
-t + 2. When both ports carry a launch, port 0 has the older load unless only
-port 1 was allowed.
+t + 2. When both ports carry a launch, port 0 has the older load. When only one
+port is allowed, it carries the oldest eligible load.
 
 A launch is speculative. The block validates it against the load's AGU result
 and either releases it, which shows as no flush for it, or raises a flush that
@@ -309,12 +309,15 @@ of the mismatching load. At most one flush is raised a cycle. Among
 mismatches found in one cycle the oldest ROB ID wins, and the younger ones are
 covered by it.
 
-- A flush owed to an AGU result in cycle a is on ``flush_*`` no later than
-  cycle a + 8.
-- After a flush in cycle f, or a recovery in cycle r, that checkpoint is held
-  until cycle f + 8 (r + 8). A mismatch of a load at or younger than it raises
-  no flush, and an older mismatch raises one and replaces it. After
-  ``ren_recover_all`` nothing is flushed in the window.
+- A flush owed to an AGU result in cycle a is on ``flush_*`` in exactly cycle
+  a + 6.
+- After a flush in cycle f, no flush names a load at or younger than
+  ``flush_ckpt`` in cycles f + 1 to f + 8. An older mismatch raises a flush and
+  its checkpoint takes over.
+- After a recovery in cycle r, no flush names a load at or younger than
+  ``ren_recover_ckpt`` in cycles r + 2 to r + 8, and none at all after
+  ``ren_recover_all``. The flush in cycle r + 1, if any, was chosen before the
+  recovery reached the block and can name a load it squashed.
 - From cycle f + 1 the block treats its own flush as a recovery in cycle f to
   ``flush_ckpt``. A core recovery that repeats it is allowed and has no
   further effect.
@@ -346,17 +349,21 @@ Where requests meet
        an AGU result in cycle a, loads on ``ren_*`` from cycle a + 3 see its
        training at the earliest.
    * - two launches on one tracker bank in one cycle
-     - One is written to the macro or both go to the bank's write buffer, in
-       either order, and validations find both. The arbiter does not pick for
-       a bank whose buffer could overflow.
+     - Both enter the bank's two-slot write buffer in port order and drain one
+       a cycle into the macro. Validations search the buffer by row before
+       the macro, so both are found. The arbiter does not pick for a bank
+       whose buffer could overflow.
    * - three AGU results on one tracker bank in one cycle
-     - Each result that needs a bank read enters the bank's two-entry
-       validation queue, served one read a cycle. A result that finds the
-       queue full raises a flush to its checkpoint and is not released.
+     - Results that need a bank read are admitted to the bank's two-place
+       validation queue in AGU port order, two when its second place is free
+       after that cycle's read, otherwise one. A result that finds no room
+       raises a flush to its checkpoint in cycle a + 6 and is not released,
+       even when its prediction was right.
    * - a flush and a recovery in one cycle
      - One kill at the older of the two checkpoints (everything with
-       ``ren_recover_all``) acts from the next cycle. The flush on the port
-       stands. The order in which the core handles them is free.
+       ``ren_recover_all``) acts from the next cycle and is held as above.
+       The flush on the port stands. The order in which the core handles
+       them is free.
    * - an AXI read and write of one register accepted in one cycle
      - The read returns the value before the write.
 
@@ -374,26 +381,29 @@ The outcome for an AGU result in cycle a and a launch of the same ROB ID on
        pick, so the load is never on ``el_*`` after cycle a + 2. The result only
        trains.
    * - a = L - 2
-     - A1 meets the pick in cycle L - 1, compares against it, and the launch
-       in cycle L is validated against this result.
+     - A1 in cycle L - 1 meets the pick. The launch goes out in cycle L
+       without a tracker entry, and its address is compared in cycle L from
+       the launch register.
    * - a = L - 1
-     - A1 meets the launch registers in cycle L and validates the launch.
+     - A1 in cycle L meets the launch registers and compares the address. The
+       launch makes no tracker entry.
    * - a >= L
-     - The tracker entry was written in cycle L and the result validates it,
-       from the write buffer or from the macro.
+     - The launch wrote its tracker entry in cycle L, and the result validates
+       it from the write buffer or from the macro.
 
-In every row a launch gets one release or one flush, and the flush deadline
-counts from cycle a.
+In every row the launch gets one release or one flush, and a flush is on
+``flush_*`` in cycle a + 6.
 
 Kills
 -----
 
 A recovery in cycle r acts from cycle r + 1. A launch on ``el_*`` in cycle r or
-r + 1 may still carry a load that the recovery squashed. From cycle r + 2 no
-squashed load is launched. The block's own flush in cycle f acts in the same
-way, so launches in cycles f and f + 1 may carry loads it squashed. A squashed
-load's launch is never validated, in whatever cycle it was launched, so it
-gets neither a release nor a flush.
+r + 1 may still carry a load that the recovery squashed, and so may a flush on
+``flush_*`` in cycle r + 1. From cycle r + 2 no squashed load is launched or
+flushed. The block's own flush in cycle f acts in the same way, so launches
+in cycles f and f + 1 may carry loads it squashed. A squashed load's launch is
+not validated, in whatever cycle it was launched, so it gets neither a
+release nor a flush.
 
 Resets
 ------
@@ -429,8 +439,10 @@ The block relies on the core for the following.
   its ROB ID can then belong to a new load.
 - A launch in cycle r or r + 1 of a load that a recovery in cycle r squashed
   is ignored, and the same holds for the block's own flush.
-- An early-launched load retires only after the flush deadline of its AGU
-  result has passed.
+- A flush in cycle r + 1 that names a load the recovery in cycle r squashed is
+  ignored.
+- An early-launched load with its AGU result in cycle a retires no earlier
+  than cycle a + 7, after the cycle in which its flush would appear.
 - ``rst_n`` is asserted only together with the core's own pipeline reset, which
   discards every load in flight.
 - A ROB ID is not reused before its old load retires, and no more than 16
@@ -506,7 +518,8 @@ The AXI4-Lite slave runs on ``cfg_clk`` with a 12-bit address and 32-bit data.
      - ``QUEUE_DROPS``
      - RO
      - 0
-     - predictions dropped by a full queue
+     - predictions dropped for lack of free entries at EQ (killed and seen
+       predictions are not counted)
    * - 0x030
      - ``LAUNCHES``
      - RO
@@ -516,17 +529,17 @@ The AXI4-Lite slave runs on ``cfg_clk`` with a 12-bit address and 32-bit data.
      - ``VALIDATIONS``
      - RO
      - 0
-     - AGU results taken, all of them
+     - AGU results taken at A1, all of them
    * - 0x038
      - ``RELEASES``
      - RO
      - 0
-     - launches released
+     - launches released at A3 (compared equal and not killed)
    * - 0x03C
      - ``FLUSHES``
      - RO
      - 0
-     - flushes raised
+     - flushes on ``flush_*``
    * - 0x040
      - ``TRAIN_REQUESTS``
      - RO

@@ -385,63 +385,125 @@ and ROB ID) and the count of instances since the anchor (6 bits).
 Early-launch queue and arbiter
 ------------------------------
 
-EQ writes up to four predictions into the queue. A prediction is not written
-when its address-seen bit is set or when a kill covers it. When the queue
-cannot take all of them, the youngest by ROB age are dropped and counted in
-``QUEUE_DROPS``.
+The queue holds ``LAUNCH_QUEUE_DEPTH`` entries (16 planned, tested at 8, 16 and
+24). EQ fills only entries that are free at the start of the cycle, so an
+entry dequeued at PK is reused from the next cycle and the pick stays out of
+the allocation path.
 
-An age matrix orders the entries. PK picks the two oldest eligible entries,
-dequeues them in the same cycle and loads the launch registers. The oldest
-goes to the lowest-numbered port that is allowed. An entry is eligible when it
-is valid, not killed, its address-seen bit is clear and its tracker bank can
-take a write (below). Port p is allowed in cycle t when ``el_ready[p]`` was high
-in cycle t - 1 at the pin, which it is registered from, so ``el_ready`` stays
-out of the pick loop.
+- A prediction at EQ survives when it is not killed, its address-seen bit is
+  clear and no AGU result for its ROB ID is at A1 in that cycle. Surviving
+  lanes take the free entries in lane order, which is program order, and the
+  rest are dropped as the youngest and counted in ``QUEUE_DROPS``. Predictions
+  filtered by a kill or an AGU result are not counted.
+- An entry is removed at the end of the cycle in which its AGU result is at A1,
+  by a compare of its ROB ID with the three A1 registers. A pick in that same
+  cycle goes out and is validated by the tracker.
+- An entry is eligible at PK when it is valid, not covered by this cycle's
+  kill, and the ``bank_full`` flop of its tracker bank is low.
+- Age is a half matrix with one flop per pair, and entries written in one
+  cycle are ordered by lane. Both picks come from one count of older eligible
+  entries, so the second pick does not wait for the first.
+- Port p is allowed in cycle t + 2 when ``el_ready[p]`` was high at the pin in
+  cycle t, and ``CONTROL.launch_enable`` is registered with it. The oldest pick
+  goes to port 0 if it is allowed, else to port 1, and the second oldest goes
+  to port 1 only when both ports are allowed.
+- ``CONTROL.launch_enable`` low stops enqueue at once and launches two cycles
+  later.
+
+The launch registers drive ``el_*`` and the tracker write in the next cycle. A
+launch in the cycle a kill acts can carry a killed load. It goes out on
+``el_*`` but makes no tracker entry.
 
 Validation and flush
 --------------------
 
-AGU results arrive on the south edge and pass three stages.
+AGU results arrive on the south edge and follow a fixed pipeline, so every
+flush that an AGU result in cycle a raises is on ``flush_*`` in exactly cycle
+a + 6.
 
-- A1 (cycle a + 1): results registered. The valid, checkpoint and
-  address-seen flops are read and the address-seen bit is set. A load with a
-  valid tracker entry queues a bank read. A1 also compares against this
-  cycle's PK picks and the launch registers, with their addresses.
-- A2: the stored address is compared with the real one.
-- A3: a release or a flush is chosen.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - cycle
+     - stage
+     - work
+   * - a
+     - port
+     - ``agu_*``
+   * - a + 1
+     - A1
+     - results registered; valid, checkpoint and address-seen bits read; seen
+       bit set and valid bit cleared; compare with the launch registers
+       (addresses compared now) and with this cycle's picks; admission to the
+       bank's validation queue
+   * - a + 2
+     - S2
+     - bank read for the first place of the queue; a pick of cycle a + 1 is
+       now in its launch register and its address is compared
+   * - a + 3
+     - S3
+     - address of the first place compared; bank read for the second place
+   * - a + 4
+     - S4
+     - address of the second place compared
+   * - a + 5
+     - A3
+     - held-checkpoint filter, kill, choice of the oldest ROB; flush register
+       loaded at the end
+   * - a + 6
+     - port
+     - ``flush_*``, and the flushing PC and address to the training slot
+
+The tracker keeps a valid bit, a checkpoint and an address-seen bit for each of
+the 256 ROB indices in flops, and the predicted address in the register-file
+word (bits 39:0, with 63:40 written as zero).
+
+- A launch in cycle L sets its valid bit and writes its checkpoint and address
+  only if no kill covers it in L, its seen bit is clear and no A1 result in L
+  has its ROB ID. The other launches are validated from the launch registers
+  or the picks, so no stale valid bit is left for a later load with that ROB
+  ID.
+- A1 clears the valid bit of every ROB ID it sees, and a kill clears every
+  valid bit whose checkpoint it covers.
+- The seen bit is set at A1 and cleared when the ROB ID is at RN. The clear
+  wins, because an AGU result always comes after its own rename.
 
 Two launches can write one tracker bank in one cycle. Each bank therefore has
-a two-entry write buffer in flops, which drains one entry a cycle into the
-macro and which validations search. PK leaves out the entries of a bank whose
-buffer could overflow, by a mask registered one cycle early. The mask must
-count the launches already picked. A bank is eligible at PK in cycle t only if
-its buffer will hold at most one entry at the end of cycle t, after the
-launches picked in cycle t - 1 are written, and the mask register is loaded at
-the end of t - 1 from the occupancy and the picks of that cycle. Two more
-launches in cycle t + 1 then leave at most two entries.
+a two-slot write buffer, written in launch-port order and drained one slot a
+cycle into the macro from the next cycle. A validation's bank read first
+searches its bank's two slots by row. A hit supplies the address and
+suppresses the macro read, which also keeps the tracker from reading a row in
+the cycle it is written. The ``bank_full`` flop for cycle t is loaded at the end
+of t - 1. It is high when the buffer would hold two or more entries at the end
+of t, counting the launches in the launch registers, one drain in t and the
+picks of t - 1 to that bank. Two picks to the bank in t then still find room
+in t + 1.
 
-Each bank has a validation queue of two entries in flops, served by one read a
-cycle. A validation that finds its queue full raises a flush to its
-checkpoint. It is never released, so a correct prediction is flushed only in
-this case.
-
-The 256-bit address-seen vector, indexed by ROB[7:0], is set at A1 and cleared
-when the ROB ID is renamed. A load whose bit is set is not enqueued and not
-picked. A launch whose AGU result reached A1 before the tracker entry existed
-is still validated once, through the A1 compare against the picks and launch
-registers.
+Each bank has a validation queue of two places holding rows, and its head is
+read every cycle, so the queue never stalls. In one cycle it admits two
+requests when its second place is free after that cycle's read, otherwise
+one. Requests to one bank in one cycle are admitted in AGU port order. A
+request that finds no room is marked as a mismatch at A1, so it becomes a
+flush to its checkpoint at a + 6 and is never released. A correct prediction
+is flushed only in this case.
 
 Flush choice:
 
-- One flush per cycle. Among mismatches of one cycle the oldest ROB wins, and
-  the younger ones are covered by it.
-- After a flush on ``flush_*`` in cycle f, or a recovery on
-  ``ren_recover_*`` in cycle r, the checkpoint is held until cycle f + 8
-  (r + 8). A mismatch at or younger than it raises no flush. An older
-  mismatch raises one and replaces the held checkpoint. ``ren_recover_all``
-  holds everything for the window.
-- A flush owed to an AGU result in cycle a is on ``flush_*`` no later than
-  cycle a + 8.
+- One flush per cycle. Among unfiltered mismatches at A3 the oldest ROB wins,
+  and the others are covered by it.
+- A new flush loads the held checkpoint with a window over A3 in cycles f to
+  f + 7, so it filters flushes that would appear in f + 1 to f + 8. A mismatch
+  at or younger than the held checkpoint raises no flush, and an older one
+  raises a flush and replaces it.
+- A kill at or older than the held checkpoint, or any kill when none is held,
+  replaces it with a window of six cycles after the kill cycle, and the kill
+  removes the loads at A3 in its own cycle. For a recovery in cycle r this
+  filters flushes that would appear in r + 2 to r + 8. A flush on ``flush_*``
+  in cycle r + 1 was chosen before the recovery was registered and can name a
+  load the recovery squashed. ``kill_all`` holds everything for its window.
+- A mismatch that the held checkpoint filters is neither a release nor a
+  flush.
 
 Recovery and kills
 ------------------
@@ -449,11 +511,13 @@ Recovery and kills
 A core recovery in cycle r and the block's own flush in cycle f are registered
 once and act from the next cycle, in the same way, on every place that holds a
 load: RN, SR, CA, CR, EQ, the queue, PK, the tracker write of the launch
-registers, the tracker valid bits, A1 to A3, the flush register and the
+registers, the tracker valid bits, the validation stages A1 to A3 and the
 speculative table. Checkpoint IDs travel with every load for this. A load is
 killed when its checkpoint is at or younger than the kill checkpoint, or by
 ``ren_recover_all``. A kill wins over a tracker valid bit set in the same
-cycle, so a launch in the cycle the kill acts leaves no tracker entry.
+cycle, so a launch in the cycle the kill acts leaves no tracker entry. The
+flush register loaded in the cycle before the kill is already on the port and
+is not withdrawn.
 
 A recovery and a flush in the same cycle become one kill at the older of the
 two checkpoints, which covers both, and ``ren_recover_all`` covers everything.
@@ -462,7 +526,8 @@ of the group. The predictions registered at the end of CR in the cycle before
 the kill are on the queue input in the kill cycle, so EQ applies the same kill
 to them.
 
-A killed load is never on ``el_*`` later than cycle r + 1 (f + 1). Loads on
+A killed load is never on ``el_*`` or ``flush_*`` later than cycle r + 1
+(f + 1). Loads on
 ``ren_*`` in cycle r are killed too if they match, because the core presents
 new-path loads from r + 1.
 
