@@ -155,9 +155,9 @@ after warming the tables.
        floating rail.
      - medium
      - The M7 pitch is derived from the pair pitch (41.472 / 8 = 5.184 um),
-       so every channel, and every tracker channel below a context channel,
-       has the same phase with one strap of each net. Added straps count in
-       the reported track share.
+       so every table channel has the same phase, with a VDD and a VSS strap
+       1.296 um either side of its centre. The tracker pairs are placed in
+       step with that phase. Added straps count in the reported track share.
      - CI floorplan run: the power-grid check of VDD and VSS, and the
        placed-design check that every row segment reaches both nets
    * - R11

@@ -582,11 +582,16 @@ as single-cycle paths of one ``clk`` period and need no synchronizer. The two
 clock trees are balanced to each other. Event counters live on ``clk`` and are
 read over that path.
 
-The modes are ``func`` and ``shift``. Every flop is a scan flop (``SDFHx*``,
-QN output only, so the chains invert). The flow stitches 16 chains, each in
-one clock domain, on ``scan_in[15:0]`` and ``scan_out[15:0]``. Clock gates are
-``ICGx*`` cells behind ``lap_clock_gate`` with the test enable on ``scan_en``.
-In ``shift`` ``scan_en`` is 1 by case analysis and both clocks run at 10 ns.
+The modes are ``func`` and ``shift``. Every flop is a scan flop. Synthesis maps
+registers to ``DFFHQNx1`` to ``DFFHQNx3`` only, and after the floorplan the
+flow swaps each for the ``SDFHx`` flop of the same size, pin for pin (QN
+output only, so the chains invert). It then stitches 16 chains by location
+after a first global placement, 15 on ``clk`` and one on ``cfg_clk``, on
+``scan_in[15:0]`` and ``scan_out[15:0]``. Clock gates are ``ICGx*`` cells behind
+``lap_clock_gate`` with the test enable on ``scan_en``. In ``func`` ``scan_en`` is
+left free and timed at 50% of the period, so its buffer tree and the scan
+paths are timed and repaired at 1,250 ps. In ``shift`` ``scan_en`` is 1 by case
+analysis and both clocks run at 10 ns.
 
 Timing budgets
 --------------
@@ -670,71 +675,80 @@ Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF. Hold uses
 Floorplan
 ---------
 
-The outline is a rectangle 1.6 times as wide as it is tall, sized so that the
-standard cells after scan and the macros fill 53% of the core, and it is
-fixed at RTL freeze.
+The outline is a rectangle 1.6 times as wide as it is tall, core and die
+alike, sized so that the standard cells after scan and the macros fill 53% of
+the core. The floorplan script computes it from the synthesized netlist, with
+every flop counted at the size of its scan twin, and the row count is frozen
+at RTL freeze.
 
 - Macros: 8 x (16.72 x 42.0) + 4 x (8.36 x 28.0) = 5,618 + 936 = 6,554 um2.
 - Cells: about 50,000 at about 0.12 um2 after scan, 6,000 um2 (estimate until
-  the first synthesis).
+  the first synthesis of the whole block).
 - Core area: (6,000 + 6,554) / 0.53 = 23,690 um2, so the height is
-  sqrt(23,690 / 1.6) = 121.7 um and the width 194.7 um.
-- On the row grid (0.27 um rows, 0.054 um sites) that is 451 rows by 3,608
-  sites, 121.77 x 194.83 um, at 52.9% (planned; the first synthesis sets the
-  cell area).
+  sqrt(23,690 / 1.6) = 121.7 um.
+- Rows of 0.27 um are taken in multiples of 8, which keeps the core corners and
+  the macros on the 0.048 um pin grid. The estimate gives 448 rows, a core of
+  193.54 x 120.96 um at 53.6% (planned).
+- The die adds 8 rows (2.16 um) to the north and south and 3.456 um to the
+  east and west, so it keeps the ratio: 200.45 x 125.28 um (planned).
 
-.. list-table:: Macro placement (planned)
+.. list-table:: Macro placement
    :header-rows: 1
    :widths: 20 80
 
    * - group
      - placement
    * - table row
-     - Eight ``fakeram_256x64`` in one row along the north edge, flush with the
-       core: stride banks 0 to 3 in the west half, context banks 0 to 3 in
-       the east half.
+     - Eight ``fakeram_256x64`` in one row along the north edge, top edges on
+       the core edge, from the west edge of the core: stride banks 0 to 3, then
+       context banks 0 to 3. The east end of the row leaves 27.6 um of the
+       core free for configuration.
    * - facing pairs
      - Each pair is an ``MY`` macro beside an ``R0`` macro, so that both pin
-       edges face a shared channel. The read-data pins sit in the lowest 18 um
-       of each macro in both orientations, next to the logic below.
+       edges face a shared channel of 8.032 um. The read-data pins sit in the
+       lowest 18 um of each macro in both orientations, next to the logic
+       below.
    * - pair pitch
-     - Channel 8.032 um, pair width 2 x 16.72 + 8.032 = 41.472 um, which is
-       768 sites and 648 M7 pitches. The four pairs abut back to back
-       (165.89 um), leaving 14.47 um at each end of the row.
+     - 2 x 16.72 + 8.032 = 41.472 um, which is 768 sites and 648 M7 pitches.
+       The four pairs abut, so the row is 165.89 um long.
    * - tracker pairs
-     - Four ``fakeregfile_64x64`` in two facing pairs along the south edge in
-       the east half, each pair 2 x 8.36 + 8.032 = 24.752 um wide, with its
-       channel centred under the channel of a context pair (x = 118.15 and
-       159.62 um).
-   * - keep-out
-     - 1.0 um around every macro, so the cell rows in a channel are 6.03 um
-       wide.
+     - Four ``fakeregfile_64x64`` in two facing pairs (2 x 8.36 + 8.032 =
+       24.752 um each) on the south edge, centred in the east half and then
+       shifted by less than half a strap period so that their channel centres
+       are in step with the M7 straps. With the planned core they span 125.9
+       to 175.4 um of the die.
+   * - halo
+     - 1.0 um around every macro holds no rows, so the rows in a channel are
+       6.032 um wide.
 
 Logic follows the data from west to east under the macro row. Rename and the
 stride arbitration sit at the west edge, the stride results under the stride
 pairs, the context logic under the context pairs, and the launch queue and
-arbiter at the east edge. Training sits between the AGU pins and the tables.
-The tracker sits near its macros, and configuration in the north-east corner.
-The flush path crosses the die from the tracker to the flush register at the
-west pins.
+arbiter at the east edge. Training sits between the AGU pins and the tables,
+the tracker near its macros, and configuration in the north-east corner
+beside the table row. The flush path crosses the die from the tracker to the
+flush register at the west pins.
 
-.. list-table:: Pin edges
+.. list-table:: Pins (M4 on west and east, M5 on north and south)
    :header-rows: 1
+   :widths: 12 58 10
 
    * - edge
-     - ports
+     - ports and place
      - pins
    * - west
-     - ``ren_*``, ``flush_*``
+     - ``flush_*`` then ``ren_*`` by lane, spread between the core's south edge
+       and the macro row
      - 271
    * - east
-     - ``el_*``
+     - ``el_*`` by port, in the same span
      - 120
    * - south
-     - ``agu_*``, west of the tracker pairs
+     - ``agu_*`` by port, across the edge
      - 264
    * - north
-     - ``axi_*`` above the north-east corner, clocks, resets, scan
+     - ``axi_*``, clocks and resets in the north-east corner beside the table
+       row; ``scan_*`` above the table row
      - 143
 
 Power grid and IR model
@@ -745,24 +759,28 @@ no shapes. M6 runs parallel to the rails, so a row segment in a macro channel
 is fed only where an M7 strap of each net crosses it. The M7 pitch is
 therefore derived from the macro pair pitch.
 
-- M7 straps (planned): 0.54 um wide, one per net every 41.472 / 8 = 5.184 um
-  (81 M7 pitches). In every pair channel a VDD strap sits 1.28 um west of the
-  channel centre and a VSS strap 1.28 um east of it (40 pitches apart), and
-  the pattern repeats from there across the core. Both straps lie inside the 6.03 um row segment
-  with about 1.5 um to spare, and the phase is the same in every channel
-  because the pair pitch is a whole number of strap periods.
+- M7 straps: 0.544 um wide, one per net every 41.472 / 8 = 5.184 um, the two
+  nets half a period (2.592 um) apart. In every pair channel a VDD strap is
+  centred 1.296 um west of the channel centre and a VSS strap 1.296 um east
+  of it. Both lie inside the 6.032 um row segment with about 1.4 um to spare,
+  and the phase is the same in every channel, because the pair pitch is a
+  whole number of strap periods. Tracker channels are placed in step with
+  the same phase.
 - Tracker macros are 8.36 um wide, so each is crossed by at least two
-  neighbouring straps, one of each net. Their channels sit on the same phase
-  as the table channels.
-- M6 straps (planned): 0.54 um wide, one per net every 5.4 um (20 rows), the
-  two nets 10 rows apart. They join the M7 straps into a mesh over the macros
-  as well.
-- Via stacks join the M1 rails to every M7 strap that crosses them, and the
-  macros' M4 supply stripes to the M7 straps above them.
+  neighbouring straps, one of each net.
+- M6 straps: 0.288 um wide, one per net every 22 rows (5.94 um), each centred
+  on a rail of its own net (VDD one row above the core edge, VSS 11 rows above
+  that). They stay over the rows and stop 0.5 um short of the macros, whose
+  M4 supply stripes alternate too finely for a strap to cross their via
+  stacks.
+- Via stacks join the M1 rails to every M7 strap that crosses them, and they
+  also join the M6 straps that lie on those rails. The macros' M4 supply
+  stripes reach the M7 straps above them by via stacks.
 
-The straps take about 2 x 0.54 / 5.184 = 21% of M7 and 2 x 0.54 / 5.4 = 20% of
-M6 (planned). The measured share of each layer's tracks is reported beside the
-IR result and is kept as small as the drop allows.
+By width the straps take 2 x 0.544 / 5.184 = 21% of M7 and 2 x 0.288 / 5.94 =
+9.7% of M6 (planned). The share of each layer's tracks, which also counts the
+spacing around each strap, is measured on the layout and reported beside the
+IR result, and is kept as small as the drop allows.
 
 The static drop is at most 3% per rail, which is 18.9 mV at the SS supply of
 0.63 V. The block is one level, so that figure is measured from its own feed
@@ -772,14 +790,14 @@ points on M7. The model:
   22 mW in all;
 - standard cells at the power of the workload run's activity;
 - each net fed on a 50 um grid of the parent's bump array, the VSS grid offset
-  by 25 um in x and y from the VDD grid, centred on the block (planned): VDD
-  at x = 47.4, 97.4, 147.4 um and y = 10.9, 60.9, 110.9 um (nine points),
-  VSS at x = 22.4, 72.4, 122.4, 172.4 um and y = 35.9, 85.9 um (eight
-  points), each moved to the nearest M7 strap of its net.
+  by 25 um in x and y from the VDD grid, centred on the core (planned). With
+  the planned outline, in die coordinates, VDD is fed at x = 50.2, 100.2,
+  150.2 um and y = 12.6, 62.6, 112.6 um (nine points) and VSS at x = 25.2,
+  75.2, 125.2, 175.2 um and y = 37.6, 87.6 um (eight points), each moved to
+  the nearest M7 strap of its net.
 
-No cell is then more than 54 um from a VDD feed point or 44 um from a VSS
-feed point. The strap width above is a first estimate and is set by the grid
-run.
+No cell is then more than 53 um from a VDD feed point or 44 um from a VSS feed
+point.
 
 Verification
 ------------
