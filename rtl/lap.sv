@@ -1,6 +1,6 @@
 // Load-address predictor and register-file prefetch block.
 module lap #(
-  parameter int LAUNCH_QUEUE_DEPTH = 16
+  parameter int LAUNCH_QUEUE_DEPTH = 8
 ) (
   // CLOCKS, RESETS, TEST
   input  logic         clk,

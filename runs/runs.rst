@@ -1,0 +1,40 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at SS in ``func`` unless the row says
+otherwise. WNS, TNS and hold are in ps; area is standard-cell area in um2 (macros excluded).
+Each run names the commit that made it and the record that explains it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis, queue depth 16
+     - caa3c86
+     - placement
+     - +36.3
+     - 0
+     - -11.7 (ideal clocks)
+     - not routed
+     - not routed
+     - 17,908
+     - `queue-depth.rst <queue-depth.rst>`_
+   * - queue depth 8
+     - see record
+     - placement
+     - +9.1
+     - 0
+     - -11.7 (ideal clocks)
+     - not routed
+     - not routed
+     - 17,159
+     - `queue-depth.rst <queue-depth.rst>`_
