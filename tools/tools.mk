@@ -29,8 +29,8 @@ synth: $(SYNTH_NETLIST)
 
 # EQUIVALENCE
 # The reference leaves scan_out out, and so does a copy of the netlist, because the chains
-# are stitched after synthesis. Where the reference holds an x or an undriven net, as its
-# findings list them, any value of the netlist passes there, as in the sign-off RTL check. The checker refuses paths through links and inputs in its
+# are stitched after synthesis. The x and undriven findings of the reference are printed,
+# because an x of the RTL must still be matched by the netlist here (golden_x free). The checker refuses paths through links and inputs in its
 # working folder, so it runs in the real folder with its inputs one level below.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR = $(BUILD)/equiv/$(notdir $(patsubst %/,%,$(dir $(EQUIV_NETLIST))))
@@ -51,8 +51,7 @@ equiv: $(BUILD)/equiv/reference/lap.v $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	cp $(BUILD)/equiv/reference/lap.v.boxes $(EQUIV_DIR)/in/reference.v.boxes
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	$(PYTHON) tools/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v --top lap --port scan_out
-	golden_x=free; \
-	if grep -E '^(x|undriven|full_case|parallel_case) ' $(BUILD)/equiv/reference/findings.txt; then golden_x=dont_care; fi; \
+	-grep -E '^(x|undriven|full_case|parallel_case) ' $(BUILD)/equiv/reference/findings.txt
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
@@ -60,7 +59,7 @@ equiv: $(BUILD)/equiv/reference/lap.v $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  echo "verilog_design2_top: 'lap'"; \
 	  echo "liberty_files: [$(subst ' ','$(comma) ',$(patsubst %,'%',$(EQUIV_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: $$golden_x"; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'cfg_clk']"; \
 	  echo "control_rule: off"; \
