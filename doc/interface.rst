@@ -451,17 +451,65 @@ The block relies on the core for the following.
 Configuration port
 ------------------
 
-The AXI4-Lite slave runs on ``cfg_clk`` with a 12-bit address and 32-bit data.
+The AXI4-Lite slave runs on ``cfg_clk`` with a 12-bit byte address and 32-bit
+data. Address bits 1:0 are ignored, so any byte address inside a word selects
+that word. Below, cycle n of ``cfg_clk`` follows its rising edge n.
 
-- One write and one read can be outstanding. AW and W are taken together:
-  ``axi_awready`` and ``axi_wready`` are high in the same cycle, when both
-  valid signals are high and no write response is pending.
-- Responses are OKAY (0), or SLVERR (2) for an unmapped address or a write to
-  a read-only register, which then has no effect.
-- ``axi_wstrb`` is honoured per byte for read-write registers.
-- Event counters count on ``clk``, up to four events a cycle, wrap at 32 bits
-  and are cleared by core reset and by ``CLEAR_COUNTERS``. A read returns the
-  count as of the ``cfg_clk`` edge that samples it.
+- The write and read channels are independent, and each has one transfer
+  outstanding. AW and W are taken together.
+- ``axi_awready`` and ``axi_wready`` are registered and rise together for one
+  cycle. They rise in cycle n + 1 when edge n + 1 sees both valid signals high
+  and no write response is pending, or the pending one is taken at that edge.
+  A master that raises both valid signals in cycle n therefore sees the
+  handshake at edge n + 2 and ``axi_bvalid`` from cycle n + 2 until
+  ``axi_bready``. Back-to-back writes are taken at most every second edge.
+- ``axi_arready`` is registered in the same way. A read raised in cycle n is
+  taken at edge n + 2, where ``axi_rdata`` and ``axi_rresp`` are loaded, and
+  ``axi_rvalid`` is high from cycle n + 2 until ``axi_rready``. Data and response
+  hold while they wait.
+- A register changes at its write handshake edge, and the core logic first
+  uses the new value at the ``clk`` edge that follows.
+- Every field lies in byte 0, so CONTROL and THRESHOLD are written only when
+  ``axi_wstrb[0]`` is 1. A write with ``axi_wstrb[0]`` low gets OKAY and changes
+  nothing.
+- A write to ``ID``, ``STATUS``, a counter or an unmapped word gets SLVERR (2)
+  and has no effect. Every mapped word reads with OKAY (0). An unmapped word
+  (0x014 to 0x01C, and 0x048 upwards) reads 0 with SLVERR.
+- A read and a write taken at the same edge to the same register: the read
+  returns the value before the write.
+
+Event counters:
+
+- Each counter is 32 bits on ``clk``, wraps, and adds the events of each
+  ``clk`` cycle at the edge that ends it (up to four a cycle).
+- A read returns the count held just before its handshake edge, which includes
+  every ``clk`` cycle that ended before that edge.
+- A ``CLEAR_COUNTERS`` write with ``axi_wdata[0]`` and ``axi_wstrb[0]`` both 1,
+  taken at edge T, clears every counter once, at the ``clk`` edge one ``clk``
+  period after T. The events of the ``clk`` cycle ending there are dropped, and
+  from then on each counter holds exactly the events of the cycles that end
+  after that edge. A read taken at edge T returns the count before the clear,
+  and a read taken at a later edge sees the cleared count. A write with bit 0
+  or strobe 0 clear gets OKAY and does nothing.
+- At every ``clk`` edge at which the registered core reset is high, every
+  counter is set to zero and that cycle's events are dropped. Counting resumes
+  with the ``clk`` cycle that ends at the first edge with the registered reset
+  low.
+
+Resets at this port:
+
+- If edge k is the first to see ``cfg_rst_n`` low, ``axi_awready``,
+  ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low from
+  cycle k until ``cfg_rst_n`` is high again, and a pending response is dropped.
+  A write taken at edge k is undone by the reset and gets no response.
+- At edge k + 1 CONTROL returns to 0xF and THRESHOLD to 3, and the core side
+  uses the defaults from that edge while prediction goes on. The counters are
+  not touched, and a clear taken before edge k still clears once.
+- If edge m is the first to see ``cfg_rst_n`` high again, a master that raises
+  a valid signal in cycle m sees its handshake at edge m + 2.
+- The port keeps working through a core reset. ``STATUS.ready`` reads 0 while
+  the core is in reset or the table clear runs, and CONTROL and THRESHOLD keep
+  their values.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -481,8 +529,10 @@ The AXI4-Lite slave runs on ``cfg_clk`` with a 12-bit address and 32-bit data.
      - ``CONTROL``
      - RW
      - 0xF
-     - bit 0 ``predict_enable``, bit 1 ``launch_enable``, bit 2
-       ``context_enable``, bit 3 ``train_enable``
+     - bit 0 ``predict_enable``: lanes may predict; bit 1 ``launch_enable``:
+       when low, no prediction is enqueued and, two cycles later, none is
+       launched; bit 2 ``context_enable``: context reads and override; bit 3
+       ``train_enable``: AGU results become training requests
    * - 0x008
      - ``THRESHOLD``
      - RW
@@ -492,12 +542,13 @@ The AXI4-Lite slave runs on ``cfg_clk`` with a 12-bit address and 32-bit data.
      - ``STATUS``
      - RO
      - 
-     - bit 0 ``ready``: clear walk done and not in core reset
+     - bit 0 ``ready``: clear walk done and not in core reset, as just before
+       the read's handshake edge
    * - 0x010
      - ``CLEAR_COUNTERS``
      - WO
      - 
-     - writing 1 to bit 0 clears every event counter; reads return 0 (OKAY)
+     - writing 1 to bit 0 clears every event counter; reads 0
    * - 0x020
      - ``LOOKUPS``
      - RO

@@ -555,9 +555,11 @@ dropped at the intake until the walk ends, and a recovery is ignored while
 with the core's own pipeline reset, which discards every load in flight, so no
 validation is owed across it.
 
-Configuration reset (``cfg_rst_n``) alone returns the registers to their
-defaults and holds the AXI ready and response-valid signals low. The core side
-sees the defaults at once and prediction goes on.
+Configuration reset (``cfg_rst_n``) alone holds the AXI ready and
+response-valid signals low from the first ``cfg_clk`` cycle that sees it low,
+drops any pending response, and returns CONTROL and THRESHOLD to their
+defaults at the next edge. The core side uses the defaults from that edge and
+prediction goes on. The event counters live on ``clk`` and are not touched.
 
 Clocks, modes, scan and clock gating
 ------------------------------------
