@@ -93,9 +93,9 @@ after warming the tables.
        R - L = k x S. Results of one cycle enter in program order. A mismatch
        that raised a flush trains with a clear flag, which clears the
        counter, through the queued request of its PC or a reserved slot.
-     - ``+test=workload`` (three strided loads at three AGU results a cycle on
-       rotating ports; after warm-up all three launch, and ``TRAIN_DROPS`` is
-       read and reported)
+     - ``+test=stride_loops`` (three interleaved strided loads at three AGU
+       results a cycle on rotating ports; after warm-up all three launch
+       without a flush, and ``TRAIN_DROPS`` is read and reported)
    * - R6
      - A recovery in cycle 3 for a load renamed in cycle 0 reached the queue
        in cycle 4 or 5 while the load was still in CA. The load enqueued
@@ -167,9 +167,8 @@ after warming the tables.
      - medium
      - The stride field holds the last delta, so the address before the last
        is last - stride. Fields are tag 9, last 40, stride 11, counter 4.
-     - ``+test=random`` (the reference model forms each context index from PC,
-       last and last - stride, so two loads with the same last address and
-       different strides use different rows)
+     - ``+test=stride_loops`` (one last address with two histories reaches two
+       context rows); ``+test=random`` against the reference model
    * - R12
      - ``el_ready`` meaning "free next cycle" had to reach the one-cycle pick
        loop from a port with a 625 ps input delay.
@@ -211,8 +210,9 @@ after warming the tables.
        high when the buffer would hold two or more entries at the end of t,
        counting the launch registers, one drain and the picks of t - 1, so two
        picks in t still find room.
-     - ``+test=banks`` (the six-load case above, with the wrapper assertion
-       on buffer overflow and the one-outcome check of the scoreboard)
+     - ``+test=banks`` (ROB stride 5 puts 0x00, 0x05, 0x0A, 0x0F and 0x14 in
+       bank 0, launched two a cycle with ``el_ready`` dropped and raised; the
+       scoreboard's one-outcome check fails if an address is lost)
    * - R16
      - The plan re-seeds the speculative table from the stride table after a
        kill and launches nothing until the PC's in-flight count drains. Take
@@ -259,8 +259,8 @@ after warming the tables.
      - medium
      - A mismatching request sets the stride to (R - L) / k when the division
        is exact and fits 11 signed bits.
-     - ``+test=workload`` (the three-load case of R5; after warm-up all three
-       launch)
+     - ``+test=stride_loops`` (the three-load case of R5; after warm-up all
+       three launch)
    * - R19
      - A PC without a speculative entry predicts from the stride table. Take
        a loop of 20 strided loads renamed four a cycle, so each PC is renamed
@@ -275,5 +275,4 @@ after warming the tables.
      - None. Kept as a known limitation, because it costs performance only
        and every wrong launch is flushed. The alternative was to launch only
        from a live speculative entry.
-     - ``+test=stride_loops`` (a loop with more strided loads than speculative
-       entries; no flushes after warm-up)
+     - None; the specification states the limitation

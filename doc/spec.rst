@@ -356,7 +356,10 @@ and ROB ID) and the count of instances since the anchor (6 bits).
   the entry keeps the guess of the newest lane of its key.
 - Miss: the lane predicts from the stride table, as table last + (rank + 1) x
   table stride. This guess lags when instances of the PC are in flight
-  without an entry.
+  without an entry. With more hot strided PCs than entries, a PC left without
+  one launches wrong addresses, and since each flush clears its counter it
+  flushes about once every threshold + 1 training requests. We accept this as
+  a performance limit.
 - Resync: an entry that is not live predicts nothing. Neither does a lane
   whose table stride differs from the entry's. That entry goes to resync and
   takes the new stride.
