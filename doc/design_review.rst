@@ -41,8 +41,8 @@ after warming the tables.
      - ``+test=banks`` (two launches to one bank in all right and wrong
        combinations, three results on one bank, ROB strides of 4, 5 and 16
        with ``el_ready`` toggled); ``+test=workload`` (two launches and three
-       validations a cycle); wrapper assertion of one read and one write per
-       bank a cycle
+       validations a cycle). The wrapper assertion of one read and one write
+       per bank a cycle is not written yet.
    * - R2
      - A load whose address is ready early reaches the AGU 1 to 6 cycles after
        rename. In cycles 1 to 4 nothing compares and the load launches later

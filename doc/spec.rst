@@ -817,9 +817,10 @@ The self-checking testbench is written from this document and the interface
 document by an engineer other than the RTL's author, with its own scoreboard
 and a model of the core that keeps the core's duties. The scoreboard checks
 that every launch gets one release or flush, or none when a kill covered it,
-and that no launch is on a port two cycles after its ``el_ready`` was low.
-Wrapper assertions check one read and one write per tracker bank and one access
-per table bank a cycle.
+and that no launch is on a port two cycles after its ``el_ready`` was low. Our
+macro models return an unknown word for a register-file row read in its write
+cycle and for a table read after a write or an idle cycle, so the four-state
+runs show a misuse of either macro.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -828,8 +829,9 @@ per table bank a cycle.
    * - run
      - covers
    * - ``+test=workload``
-     - sustained traffic after warming the tables with conflict-free PCs;
-       prints ``FIGURE lookups_per_cycle``, ``FIGURE launches_per_cycle`` and
+     - sustained traffic after warming the tables: four conflict-free renames
+       and three AGU results in three tracker banks a cycle; prints
+       ``FIGURE lookups_per_cycle``, ``FIGURE launches_per_cycle`` and
        ``FIGURE validations_per_cycle`` against 4, 2 and 3, and gives the
        activity for power
    * - ``+test=latency``
@@ -837,30 +839,34 @@ per table bank a cycle.
        (7 planned, at most 9)
    * - ``+test=reset_core``
      - ``rst_n`` alone in mid-traffic, with a wrong launch outstanding and a
-       flush in each stage, then a rename and an AGU result in the first
-       cycle after the walk
+       flush in each stage; every port in the first cycle after the reset and
+       after the walk; a read and a write of one register at one edge
    * - ``+test=reset_cfg``
-     - ``cfg_rst_n`` alone during AXI traffic and prediction, then an access in
-       the first cycle after it ends
+     - ``cfg_rst_n`` alone with mismatches in flight, with launches disabled
+       before it, and a write and a read together in its first cycle after,
+       while renames go on
    * - ``+test=banks``
-     - two launches to one tracker bank, three AGU results on one bank, ROB
-       strides of 4, 5 and 16 with ``el_ready`` dropped and raised
+     - two launches into one tracker bank in every right and wrong
+       combination, three launched loads of one bank validated in each of six
+       cycles, ROB strides of 4, 5 and 16 with ``el_ready`` dropped and raised
    * - ``+test=agu_sweep``
      - AGU result 1 to 12 cycles after rename, right and wrong, queue empty
        and backed up
    * - ``+test=stride_loops``
      - strided loops at one, two and four instances a cycle with AGU results 5
-       to 8 cycles after rename, a recovery mid-loop, and the training path
-       for one PC
+       to 8 cycles after rename, back-to-back training of one PC, three
+       interleaved strided loads, one last address with two histories, and a
+       recovery mid-loop
    * - ``+test=recovery``
      - recovery at every offset 0 to 9 cycles after rename of a confident
-       load, with ``el_ready`` high and low and with ``recover_all``
+       load, with ``el_ready`` high and low and with ``recover_all``; squashed
+       loads never execute and their ROB IDs are reused at once
    * - ``+test=flush_filter``
      - two wrong launches with AGU results 0 to 4 cycles apart in both age
        orders, with and without a recovery between them
    * - ``+test=counters``
-     - every event counter against the model's count, including three events
-       in one cycle and single events on alternate cycles
+     - four lookups a cycle counted exactly, three dropped training requests
+       a cycle for 100 cycles, single drops on alternate cycles
    * - ``+test=el_ready``
      - each ``el_ready`` bit toggled at random
    * - ``+test=random``
