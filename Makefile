@@ -54,7 +54,13 @@ define run_stage
 		$(if $(2),STAGE_INPUT=$(abspath $(BUILD)/$(2)/lap.odb)) \
 		$(PNR) flow/stages/$(1).tcl > $(BUILD)/$(1)/log.txt 2>&1 \
 		|| { tail -40 $(BUILD)/$(1)/log.txt; exit 1; }
+	@! grep -E '$(CONSTRAINT_FAULTS)' $(BUILD)/$(1)/log.txt \
+		|| { echo "$(1): a constraint matches nothing or leaves an endpoint unconstrained"; exit 1; }
 endef
+
+# Messages of the timer that a stage must not print: an object that a constraint names and
+# the design lacks, an exception that covers nothing, and the findings of check_setup.
+CONSTRAINT_FAULTS := STA-0366|STA-0363|STA-0364|STA-0365|STA-0471|^Warning: There (is|are) [0-9]+[[:space:]]
 
 # KIT
 STAMP_FILES_kit := flow/kit/cut_stack.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/setRC.tcl \
@@ -156,3 +162,25 @@ picture: $(BUILD)/place/lap.odb
 	@if [ -f $(BUILD)/route/lap.def ]; then \
 		KIT=$(KIT) PICTURE_DEF=$(BUILD)/route/lap.def PICTURE_ROUTING=1 PICTURE_RESOLUTION=0.15 \
 		PICTURE_PNG=$(BUILD)/route/lap.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl; fi
+
+# VERIFICATION OUTSIDE SIGN-OFF
+.PHONY: model sim
+model:
+	model/protocol/run
+
+sim:
+	tb/run
+
+# CONTINUOUS INTEGRATION
+# Function checks of the sign-off command, the flow through placement with its floorplan and
+# scan check, equivalence of the placed netlist with the RTL, and the constraints of the placed
+# design against the limits.
+SIGNOFF ?= signoff
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci
+ci: test
+	$(SIGNOFF) run signoff/lap.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-function
+	$(MAKE) place
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/lap.v
+	$(SIGNOFF) run signoff/lap.toml --early $(BUILD)/place/lap.def --out $(BUILD)/signoff-early

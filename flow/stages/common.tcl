@@ -25,6 +25,10 @@ if {[info exists ::env(STAGE_INPUT)]} {
 # CONSTRAINTS
 read_sdc $::env(SDC_FUNC)
 set_max_fanout $max_fanout [current_design]
+
+# Unclocked or unconstrained endpoints and missing port delays are printed here, and the
+# Makefile fails the stage on them.
+check_setup -verbose
 source $::env(KIT)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
