@@ -268,10 +268,11 @@ If cycle t is the first cycle in which ``rst_n`` is high after a reset,
 ``ren_ready`` is high from cycle t + 257.
 
 A load taken in cycle 0 is on ``el_*`` in cycle 7 when no older prediction
-waits in the queue, and later by the time it waits behind older entries. Only
+waits in the queue and ``el_ready`` allows it, and later by the time it
+waits. Only
 confident predictions launch. A load can also be dropped by a stride bank
-conflict with a lower lane, by a full queue, or because its AGU result came
-first.
+conflict with a lower lane on another row, by a full queue, or because its AGU
+result came first.
 
 A recovery in cycle r (``ren_recover_valid``) squashes every load whose
 checkpoint is at or younger than ``ren_recover_ckpt``, or every load with
@@ -401,9 +402,10 @@ A recovery in cycle r acts from cycle r + 1. A launch on ``el_*`` in cycle r or
 r + 1 may still carry a load that the recovery squashed, and so may a flush on
 ``flush_*`` in cycle r + 1. From cycle r + 2 no squashed load is launched or
 flushed. The block's own flush in cycle f acts in the same way, so launches
-in cycles f and f + 1 may carry loads it squashed. A squashed load's launch is
-not validated, in whatever cycle it was launched, so it gets neither a
-release nor a flush.
+in cycles f and f + 1 may carry loads it squashed. Once a kill acts, the
+tracker entries and validation stages of the loads it covers are cleared, so
+their launches get neither a release nor a flush. An outcome given before the
+kill acts stands.
 
 Resets
 ------
@@ -416,10 +418,11 @@ No port accepts a transfer while the logic behind it is in reset.
   results and recoveries are ignored. The first cycle that takes loads,
   AGU results and recoveries is t + 257. The configuration registers keep their
   values, the event counters are cleared and ``STATUS.ready`` reads 0.
-- Configuration reset: while ``cfg_rst_n`` is low, ``axi_awready``,
-  ``axi_wready`` and ``axi_arready`` are low, and ``axi_bvalid`` and
-  ``axi_rvalid`` are low. The registers return to their defaults, which the
-  core side uses at once, and prediction goes on.
+- Configuration reset: from the first ``cfg_clk`` cycle that sees ``cfg_rst_n``
+  low until it is high again, ``axi_awready``, ``axi_wready``, ``axi_arready``,
+  ``axi_bvalid`` and ``axi_rvalid`` are low. The registers return to their
+  defaults one edge later, the core side uses them from that edge, and
+  prediction goes on. The exact edges are given with the configuration port.
 
 Duties of the core
 ------------------
@@ -445,8 +448,8 @@ The block relies on the core for the following.
   than cycle a + 7, after the cycle in which its flush would appear.
 - ``rst_n`` is asserted only together with the core's own pipeline reset, which
   discards every load in flight.
-- A ROB ID is not reused before its old load retires, and no more than 16
-  checkpoints are live.
+- A ROB ID is not reused while its old load is in flight and not squashed,
+  and no more than 16 checkpoints are live.
 
 Configuration port
 ------------------
