@@ -29,7 +29,7 @@ synth: $(SYNTH_NETLIST)
 
 # EQUIVALENCE
 # The reference leaves scan_out out, and so does a copy of the netlist, because the chains
-# are stitched after synthesis. The x and undriven findings of the reference are printed,
+# are stitched after synthesis. The copy also loses the layout's taps and fill. The x and undriven findings of the reference are printed,
 # because an x of the RTL must still be matched by the netlist here (golden_x free). The checker refuses paths through links and inputs in its
 # working folder, so it runs in the real folder with its inputs one level below.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
@@ -50,8 +50,8 @@ equiv: $(BUILD)/equiv/reference/lap.v $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	cp $(BUILD)/equiv/reference/lap.v $(EQUIV_DIR)/in/reference.v
 	cp $(BUILD)/equiv/reference/lap.v.boxes $(EQUIV_DIR)/in/reference.v.boxes
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
-	$(PYTHON) tools/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v --top lap --port scan_out
-	-grep -E '^(x|undriven|full_case|parallel_case) ' $(BUILD)/equiv/reference/findings.txt
+	$(PYTHON) tools/equiv_copy.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v --top lap --port scan_out
+	grep -E '^(x|undriven|full_case|parallel_case) ' $(BUILD)/equiv/reference/findings.txt || true
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
