@@ -384,15 +384,14 @@ end;
 -- The ruleset chooses this cycle's inputs: a renamed load and whether it
 -- opens a checkpoint, the AGU result of each ROB row (0 none, 1 right, 2
 -- wrong), the recovery (0 none, 1 the oldest live checkpoint, 2 the next, 3
--- all) and el_ready[0]. el_ready[1] stays high, el_ready[0] drops only with
--- work in EQ or the queue, and every load in CR is confident. A wrong address
--- is offered only to a load with a prediction past CR, since no other load
--- can launch.
+-- all) and el_ready of both ports. el_ready drops only with work in EQ or the
+-- queue, and every load in CR is confident. A wrong address is offered only
+-- to a load with a prediction past CR, since no other load can launch.
 ruleset renamed: 0..1; opens: boolean; agu0: 0..2; agu1: 0..2;
-        recover: 0..3; ready0: boolean do
+        recover: 0..3; ready_in: boolean do
 rule "cycle"
   (renamed = 0 -> !opens)
-  & (!ready0 -> queue[0].valid | queue[1].valid | enqueue_stage.valid)
+  & (!ready_in -> queue[0].valid | queue[1].valid | enqueue_stage.valid)
   & (renamed > 0 -> rob_count() + renamed <= ROB_ENTRIES
                     & ((opens & ckpt_count() < CKPT_ENTRIES) | (!opens & ckpt_count() > 0)))
   & (agu0 > 0 -> rob_live(slot_rob(0)) & !loads[0].fresh & !loads[0].executed)
@@ -991,8 +990,8 @@ begin
   for i: 0..1 do
     choose_stage[i] := next_choose[i];
   end;
-  ready[0] := ready0;
-  ready[1] := true;
+  ready[0] := ready_in;
+  ready[1] := ready_in;
 end;
 end;
 
