@@ -14,7 +14,9 @@ edge, SR at about 700 ps of 1,152 and the pick loop at about 800 ps (both
 estimates on the typical-only SRAM views), the port stages and the 7-cycle
 latency. Four lookups a cycle is a peak that needs four distinct banks.
 Random PCs average about 2.7, so the throughput run uses conflict-free PCs
-after warming the tables.
+after warming the tables. The area budget rested on the estimate of 50,000
+cells. The first synthesis later gave 66,220 at queue depth 8, which grew the
+outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
 
 .. list-table::
    :header-rows: 1

@@ -10,9 +10,9 @@ processor carries one instance.
 
 We close the block flat, as one level named ``lap`` (top module ``lap``), on
 ASAP7 with the metal stack cut to M7, at 800 MHz at SS (0.63 V, 100 C). It
-holds about 50,000 cells (an estimate until the first synthesis) and 12 SRAM
-macros. One flat level keeps the west-to-east lookup traverse inside one
-timing graph.
+holds 12 SRAM macros and, in the first synthesis, 66,220 cells with 10,653
+flops, about a third over the 50,000 cells first estimated. One flat level
+keeps the west-to-east lookup traverse inside one timing graph.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -33,8 +33,8 @@ timing graph.
      - at most 9 cycles
      - 7 planned, without contention
    * - early-launch queue depth
-     - 16 planned
-     - accepted 8 to 24 after trial synthesis
+     - 8 to 24
+     - set to 8 after the first synthesis
 
 The port-level rules, the register map and the duties of the core are given in
 the interface document.
@@ -134,7 +134,7 @@ registers that placement may need on the traverse.
 
 When the queue holds older entries the latency grows by the wait. At two
 launches a cycle a load that finds N eligible entries ahead of it waits about
-N/2 cycles, so a full queue of 16 gives about 15 cycles. That case counts as
+N/2 cycles, so a full queue of 8 gives about 11 cycles. That case counts as
 contention.
 
 Each table bank serves, in this order: the clear walk, the lowest lane that
@@ -388,8 +388,10 @@ and ROB ID) and the count of instances since the anchor (6 bits).
 Early-launch queue and arbiter
 ------------------------------
 
-The queue holds ``LAUNCH_QUEUE_DEPTH`` entries (16 planned, tested at 8, 16 and
-24). EQ fills only entries that are free at the start of the cycle, so an
+The queue holds ``LAUNCH_QUEUE_DEPTH`` entries. The accepted range is 8 to 24,
+and we set 8, the value nearest the cell estimate, because the first
+synthesis came out a third over it at every depth (66,220 cells at 8 against
+69,529 at 16). The queue was unit-tested at 8, 16 and 24. EQ fills only entries that are free at the start of the cycle, so an
 entry dequeued at PK is reused from the next cycle and the pick stays out of
 the allocation path.
 
@@ -687,15 +689,19 @@ every flop counted at the size of its scan twin, and the row count is frozen
 at RTL freeze.
 
 - Macros: 8 x (16.72 x 42.0) + 4 x (8.36 x 28.0) = 5,618 + 936 = 6,554 um2.
-- Cells: about 50,000 at about 0.12 um2 after scan, 6,000 um2 (estimate until
-  the first synthesis of the whole block).
-- Core area: (6,000 + 6,554) / 0.53 = 23,690 um2, so the height is
-  sqrt(23,690 / 1.6) = 121.7 um.
+- Cells: the first synthesis at queue depth 8 has 9,302 um2 of standard
+  cells, and 10,079 um2 once the 10,653 flops are counted as scan flops.
+- Core area: (10,079 + 6,554) / 0.53 = 31,383 um2, so the height is
+  sqrt(31,383 / 1.6) = 140.1 um.
 - Rows of 0.27 um are taken in multiples of 8, which keeps the core corners and
-  the macros on the 0.048 um pin grid. The estimate gives 448 rows, a core of
-  193.54 x 120.96 um at 53.6% (planned).
+  the macros on the 0.048 um pin grid: 520 rows, a core of 224.64 x 140.40 um
+  at 52.7%.
 - The die adds 8 rows (2.16 um) to the north and south and 3.456 um to the
-  east and west, so it keeps the ratio: 200.45 x 125.28 um (planned).
+  east and west, so it keeps the ratio: 231.55 x 144.72 um.
+
+The estimate of 50,000 cells at 0.12 um2 would have given 448 rows
+(193.54 x 120.96 um). These figures follow the current netlist until the row
+count is frozen at RTL freeze.
 
 .. list-table:: Macro placement
    :header-rows: 1
@@ -706,8 +712,8 @@ at RTL freeze.
    * - table row
      - Eight ``fakeram_256x64`` in one row along the north edge, top edges on
        the core edge, from the west edge of the core: stride banks 0 to 3, then
-       context banks 0 to 3. The east end of the row leaves 27.6 um of the
-       core free for configuration.
+       context banks 0 to 3. The row ends at x = 169.3 um of the die and
+       leaves 58.8 um of the core to the east for configuration.
    * - facing pairs
      - Each pair is an ``MY`` macro beside an ``R0`` macro, so that both pin
        edges face a shared channel of 8.032 um. The read-data pins sit in the
@@ -720,8 +726,8 @@ at RTL freeze.
      - Four ``fakeregfile_64x64`` in two facing pairs (2 x 8.36 + 8.032 =
        24.752 um each) on the south edge, centred in the east half and then
        shifted by less than half a strap period so that their channel centres
-       are in step with the M7 straps. With the planned core they span 125.9
-       to 175.4 um of the die.
+       are in step with the M7 straps. In the current outline they span
+       146.6 to 196.1 um of the die.
    * - halo
      - 1.0 um around every macro holds no rows, so the rows in a channel are
        6.032 um wide.
@@ -794,24 +800,131 @@ points on M7. The model:
 - macros at 2.0 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``,
   22 mW in all;
 - standard cells at the power of the workload run's activity;
-- each net fed on a 50 um grid of the parent's bump array, the VSS grid offset
-  by 25 um in x and y from the VDD grid, centred on the core (planned). With
-  the planned outline, in die coordinates, VDD is fed at x = 50.2, 100.2,
-  150.2 um and y = 12.6, 62.6, 112.6 um (nine points) and VSS at x = 25.2,
-  75.2, 125.2, 175.2 um and y = 37.6, 87.6 um (eight points), each moved to
-  the nearest M7 strap of its net.
+- each net fed on a 50 um grid of the parent's bump array, the two grids
+  offset from each other by 25 um in x and y and placed symmetrically about
+  the core centre (planned). In the current outline, in die coordinates, VDD
+  is fed at x = 53.3, 103.3, 153.3, 203.3 um and y = 9.9, 59.9, 109.9 um, and
+  VSS at x = 28.3, 78.3, 128.3, 178.3 um and y = 34.9, 84.9, 134.9 um, twelve
+  points each, every point moved to the nearest M7 strap of its net.
 
-No cell is then more than 53 um from a VDD feed point or 44 um from a VSS feed
-point.
+No cell is then more than 60 um from a feed point of either net.
 
 Verification
 ------------
 
+Protocol models
+~~~~~~~~~~~~~~~
+
 The launch, validation and recovery rules are the ordering and replay rules of
-the block's memory pipeline. They are model-checked in Murphi before the
-tracker and queue RTL, with ``make model`` outside CI. The message model
-covers rename, launch, AGU result, flush, recovery and ROB ID reuse at two ROB
-entries and two checkpoints. Each counterexample becomes a testbench case.
+the block's memory pipeline, so we model-checked them in Murphi before the
+queue and tracker RTL. ``make model`` runs both models outside CI, each under a
+five-minute limit, and fails on an error, a crash, a missing tool, a time-out
+or a run that does not end with ``No error found``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 10 10
+
+   * - model
+     - contents
+     - sizes
+     - states
+     - time
+   * - ``messages.m``
+     - untimed messages between core and block: rename, launch, AGU result,
+       flush, recovery, ROB ID reuse
+     - 2 ROB entries, 2 checkpoints, queue 2, 2 launch ports, one validation
+       place per bank
+     - 1,199,008
+     - 27 s
+   * - ``pipeline.m``
+     - the block cycle by cycle (queue, tracker, write buffer, validation
+       queue, address-seen bits, one speculative entry, held checkpoint) and
+       a core model that checks its outputs
+     - 2 ROB entries, 2 checkpoints, queue 2, one tracker bank of two rows,
+       write buffer 2, validation queue 1, one PC
+     - 2,041,616
+     - 208 s
+
+Times are on two threads. The models check ownership (a valid tracker row or
+an eligible queue entry belongs to a live instance), data (no wrong launched
+value retires, and a right launch is flushed only through a full validation
+queue), order (no launch or flush that the core does not expect, no launch
+after a + 2, one outcome per launch, no write-buffer overflow) and deadlock
+(the ROB empties once renames stop).
+
+.. list-table:: Counterexamples
+   :header-rows: 1
+   :widths: 6 47 47
+
+   * - id
+     - failing case
+     - rule in the RTL
+   * - M1
+     - A queue entry whose seen bit was set stayed in the queue. When the ROB
+       ID was renamed again the bit was cleared, and the entry launched for a
+       load that was not in flight.
+     - The entry is removed at the end of the cycle its AGU result is at A1,
+       and EQ skips a load whose result is at A1 in that cycle.
+   * - M2
+     - The held checkpoint suppressed the mismatch of a new-path load that
+       reused its checkpoint ID.
+     - The hold windows end before a new-path load can reach A3 (below).
+   * - P1
+     - After a kill the speculative in-flight count never drained, because
+       squashed loads return no AGU result, and the PC never launched again.
+     - A kill clears the count and the entry waits for a new anchor. The
+       model uses its own rule here, which frees the entry.
+   * - P2
+     - An AGU decrement in the cycle of the allocating advance was lost, and
+       the count stayed up after the load retired.
+     - The count serves replacement only, and the allocating instance's own
+       result reaches the table at least a cycle after its SR.
+   * - P3
+     - A recovery during a ``recover_all`` hold restarted the window, which then
+       suppressed a new-path mismatch.
+     - A kill younger than the held checkpoint leaves it and its window
+       alone.
+   * - P4
+     - A flush chosen in the recovery cycle was on the port in r + 1, for a
+       load the core had squashed.
+     - The flush is not gated. The interface lists it as a flush the core
+       ignores.
+   * - P5
+     - A flush gated by a recovery still set the hold, and the hold reached a
+       new-path load.
+     - No gate, and the windows end before a new-path load reaches A3.
+
+The windows are safe by timing. A load renamed after a recovery in cycle r is
+on ``ren_*`` in r + 1 at the earliest and launches no earlier than r + 8, so its
+AGU result is no earlier than r + 6 (a launch follows its AGU result by at most
+two cycles) and its A3 no earlier than r + 11. The held windows cover A3 up to
+r + 7 after a recovery and up to f + 7 after a flush in cycle f.
+
+The models were written to the plan before the RTL and differ from it in
+places, so the RTL's own timing is covered by the testbench. The pipeline
+model raises a flush at a + 5 and sends a full validation queue straight to A3
+at a + 2, where the RTL raises every flush at a + 6. It lets a pick matched at
+A1 write the tracker and clears the row at A3, where the RTL does not write
+it. What the models leave out:
+
+- ``messages.m``: all timing (the hold ends before any fresh load is
+  validated, as an assumption), addresses beyond a right or wrong bit,
+  training, tables and confidence.
+- ``pipeline.m``: more than one rename lane, so bank conflicts and lane order
+  in the speculative table are not covered (the two-lane model did not finish
+  in five minutes); loads that are not confident; ``el_ready`` on one port
+  alone; more than one tracker bank, so the write-buffer mask is never set;
+  a validation queue of two; training, table contents, the clear walk,
+  resets, configuration and recoveries that repeat a flush.
+
+Each check was seen to fail once on a planted change in a scratch copy. The
+counterexamples are not yet separate testbench cases. The nearest runs are
+``+test=agu_sweep`` for M1 without the ROB reuse, ``+test=flush_filter`` and
+``+test=recovery`` for M2 and P3 to P5, and ``+test=stride_loops`` for P1.
+
+Testbench
+~~~~~~~~~
 
 The self-checking testbench is written from this document and the interface
 document by an engineer other than the RTL's author, with its own scoreboard
@@ -871,6 +984,9 @@ runs show a misuse of either macro.
      - each ``el_ready`` bit toggled at random
    * - ``+test=random``
      - random traffic on every port, checked against the reference model
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
 
 CI runs the lock, design and bench checks of the sign-off on every landing,
 then the flow through global placement and an equivalence check of that
