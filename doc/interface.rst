@@ -74,23 +74,24 @@ the 10 ns period.
    * - ``scan_en``
      - in
      - 1
-     - both
+     - ``clk``
      - north
-     - 50%
-     - scan shift enable, 0 in ``func``
+     - 625 ps
+     - scan shift enable, held 0 by the core in ``func``
    * - ``scan_in``
      - in
      - 16
-     - chain's
+     - ``clk``
      - north
-     - 50%
-     - scan chain inputs, one chain per bit, each chain in one clock domain
+     - 625 ps
+     - scan chain inputs, one chain per bit, 15 chains on ``clk`` and one on
+       ``cfg_clk``, numbered by their place from west to east
    * - ``scan_out``
      - out
      - 16
-     - chain's
+     - ``clk``
      - north
-     - 50%
+     - 625 ps
      - scan chain outputs (QN flops, so each chain inverts)
    * - ``ren_valid``
      - in

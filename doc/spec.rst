@@ -391,9 +391,11 @@ Early-launch queue and arbiter
 The queue holds ``LAUNCH_QUEUE_DEPTH`` entries. The accepted range is 8 to 24,
 and we set 8, the value nearest the cell estimate, because the first
 synthesis came out a third over it at every depth (66,220 cells at 8 against
-69,529 at 16). The queue was unit-tested at 8, 16 and 24. EQ fills only entries that are free at the start of the cycle, so an
-entry dequeued at PK is reused from the next cycle and the pick stays out of
-the allocation path.
+69,529 at 16). The queue was unit-tested at 8, 16 and 24.
+
+EQ fills only entries that are free at the start of the cycle, so an entry
+dequeued at PK is reused from the next cycle and the pick stays out of the
+allocation path.
 
 - A prediction at EQ survives when it is not killed, its address-seen bit is
   clear and no AGU result for its ROB ID is at A1 in that cycle. Surviving
@@ -532,9 +534,8 @@ the kill are on the queue input in the kill cycle, so EQ applies the same kill
 to them.
 
 A killed load is never on ``el_*`` or ``flush_*`` later than cycle r + 1
-(f + 1). Loads on
-``ren_*`` in cycle r are killed too if they match, because the core presents
-new-path loads from r + 1.
+(f + 1). Loads on ``ren_*`` in cycle r are killed too if they match, because
+the core presents new-path loads from r + 1.
 
 Resets
 ------
@@ -556,9 +557,9 @@ of every bank a cycle, in the 256 cycles after the registered reset falls.
 If cycle t is the first cycle in which ``rst_n`` is high, the walk runs from
 t + 1 to t + 256 and ``ren_ready`` is high from cycle t + 257. AGU results are
 dropped at the intake until the walk ends, and a recovery is ignored while
-``ren_ready`` is low. ``rst_n`` is asserted only together
-with the core's own pipeline reset, which discards every load in flight, so no
-validation is owed across it.
+``ren_ready`` is low. ``rst_n`` is asserted only together with the core's own
+pipeline reset, which discards every load in flight, so no validation is owed
+across it.
 
 Configuration reset (``cfg_rst_n``) alone holds the AXI ready and
 response-valid signals low from the first ``cfg_clk`` cycle that sees it low,
@@ -629,8 +630,13 @@ about 80 ps of wire from the pin channel, a 4:1 lane select, the write-buffer
 forward, a partial-tag compare and a 40-bit add. We estimate it at about
 700 ps of the 1,152.
 
-The pick loop (age-matrix select of two, dequeue, kill and eligibility
-masking) is estimated at about 800 ps of 1,152.
+The pick loop (entry checkpoint through the kill, eligibility, pick of two
+and the data multiplexer into the launch register) took about 950 ps at 24
+entries, and less at 16, when the queue alone was synthesized against a
+1,000 ps clock. The first synthesis of the whole block at queue depth 8 met
+1,250 ps in its own wire estimate with 1 ps to spare, on an SR path into the
+stride guess. Both figures rest on the typical-only SRAM views and are
+estimates until the routed timing.
 
 Every port is registered at the pin. The time left inside the block is the
 period less the external delay and the setup uncertainty, and then less 5%
