@@ -861,45 +861,57 @@ after a + 2, one outcome per launch, no write-buffer overflow) and deadlock
 
 .. list-table:: Counterexamples
    :header-rows: 1
-   :widths: 6 47 47
+   :widths: 6 32 31 31
 
    * - id
      - failing case
      - rule in the RTL
+     - testbench case
    * - M1
      - A queue entry whose seen bit was set stayed in the queue. When the ROB
        ID was renamed again the bit was cleared, and the entry launched for a
        load that was not in flight.
      - The entry is removed at the end of the cycle its AGU result is at A1,
        and EQ skips a load whose result is at A1 in that cycle.
+     - AGU result 1 to 6 cycles after rename (4 meets EQ), right and wrong,
+       then reuse of the ROB ID; no launch of the old instance
    * - M2
      - The held checkpoint suppressed the mismatch of a new-path load that
        reused its checkpoint ID.
      - The hold windows end before a new-path load can reach A3 (below).
-   * - P1
+     - as P5
+   * - P1, P2
      - After a kill the speculative in-flight count never drained, because
        squashed loads return no AGU result, and the PC never launched again.
+       A decrement in the cycle of the allocating advance was also lost.
      - A kill clears the count and the entry waits for a new anchor. The
-       model uses its own rule here, which frees the entry.
-   * - P2
-     - An AGU decrement in the cycle of the allocating advance was lost, and
-       the count stayed up after the load retired.
-     - The count serves replacement only, and the allocating instance's own
-       result reaches the table at least a cycle after its SR.
+       count serves replacement only, and the allocating instance's own
+       result reaches the table at least a cycle after its SR. The model
+       uses its own rule here, which frees the entry.
+     - recovery 2 to 9 cycles after the rename of a confident strided load,
+       and an AGU result one cycle after rename on an empty entry; the PC
+       predicts again after the loop restarts
    * - P3
      - A recovery during a ``recover_all`` hold restarted the window, which then
        suppressed a new-path mismatch.
      - A kill younger than the held checkpoint leaves it and its window
        alone.
+     - ``recover_all`` and, within 8 cycles, a recovery to a younger
+       checkpoint with a wrong launch on the new path; its flush is raised
    * - P4
      - A flush chosen in the recovery cycle was on the port in r + 1, for a
        load the core had squashed.
      - The flush is not gated. The interface lists it as a flush the core
        ignores.
+     - a recovery in the A3 cycle of a mismatch it covers; the expected
+       ``flush_*`` in r + 1 follows the interface document
    * - P5
      - A flush gated by a recovery still set the hold, and the hold reached a
        new-path load.
      - No gate, and the windows end before a new-path load reaches A3.
+     - a new-path load reusing the checkpoint ID launches wrong 7 cycles after
+       the recovery, with a second AGU result that fills the validation
+       queue; its flush is raised
 
 The windows are safe by timing. A load renamed after a recovery in cycle r is
 on ``ren_*`` in r + 1 at the earliest and launches no earlier than r + 8, so its
@@ -924,9 +936,11 @@ it. What the models leave out:
   a validation queue of two; training, table contents, the clear walk,
   resets, configuration and recoveries that repeat a flush.
 
-Each check was seen to fail once on a planted change in a scratch copy. The
-counterexamples are not yet separate testbench cases. The nearest runs are
-``+test=agu_sweep`` for M1 without the ROB reuse, ``+test=flush_filter`` and
+Each check was seen to fail on a planted change in a scratch copy, with one
+exception: the pipeline model does not catch A3 flushing the younger of two
+mismatches, which the testbench's ``+test=flush_filter`` covers. The cases in
+the table above are not yet in the testbench. Until they are, the nearest runs
+are ``+test=agu_sweep`` for M1 without the ROB reuse, ``+test=flush_filter`` and
 ``+test=recovery`` for M2 and P3 to P5, and ``+test=stride_loops`` for P1.
 
 Testbench
