@@ -485,7 +485,8 @@ that word. Below, cycle n of ``cfg_clk`` follows its rising edge n.
 Event counters:
 
 - Each counter is 32 bits on ``clk``, wraps, and adds the events of each
-  ``clk`` cycle at the edge that ends it (up to four a cycle).
+  ``clk`` cycle at the edge that ends it (up to four a cycle). The register
+  table gives the cycle in which each event is counted.
 - A read returns the count held just before its handshake edge, which includes
   every ``clk`` cycle that ended before that edge.
 - A ``CLEAR_COUNTERS`` write with ``axi_wdata[0]`` and ``axi_wstrb[0]`` both 1,
@@ -557,52 +558,53 @@ Resets at this port:
      - ``LOOKUPS``
      - RO
      - 0
-     - lanes that got stride-table data, shared reads included (up to 4 a
-       cycle)
+     - lanes that got stride-table data, shared reads included; counted in
+       cycle 2 for a load on ``ren_*`` in cycle 0
    * - 0x024
      - ``BANK_DROPS``
      - RO
      - 0
-     - lanes dropped by a stride bank conflict on another row
+     - lanes dropped by a stride bank conflict on another row; cycle 2
    * - 0x028
      - ``PREDICTIONS``
      - RO
      - 0
-     - confident predictions registered at the end of CR
+     - confident predictions registered at the end of CR; cycle 5
    * - 0x02C
      - ``QUEUE_DROPS``
      - RO
      - 0
      - predictions dropped for lack of free entries at EQ (killed and seen
-       predictions are not counted)
+       predictions are not counted); cycle 6
    * - 0x030
      - ``LAUNCHES``
      - RO
      - 0
-     - launches on ``el_*``
+     - launches on ``el_*``; the launch cycle
    * - 0x034
      - ``VALIDATIONS``
      - RO
      - 0
-     - AGU results taken at A1, all of them
+     - AGU results taken at A1, all of them; cycle a + 1 for a result in
+       cycle a
    * - 0x038
      - ``RELEASES``
      - RO
      - 0
-     - launches released at A3 (compared equal and not killed)
+     - launches released at A3 (compared equal and not killed); a + 5
    * - 0x03C
      - ``FLUSHES``
      - RO
      - 0
-     - flushes on ``flush_*``
+     - flushes on ``flush_*``; the flush cycle, a + 6
    * - 0x040
      - ``TRAIN_REQUESTS``
      - RO
      - 0
-     - AGU results that became training requests
+     - AGU results that became training requests; a + 3
    * - 0x044
      - ``TRAIN_DROPS``
      - RO
      - 0
      - training instances dropped by a full queue, plus one for each
-       dropped flushing mismatch
+       dropped flushing mismatch; a + 3 for dropped instances
