@@ -601,10 +601,13 @@ Resets at this port:
      - ``TRAIN_REQUESTS``
      - RO
      - 0
-     - AGU results that became training requests; a + 3
+     - AGU results taken for training while ``train_enable`` is set, each
+       counted once whether it was queued, merged or later dropped; a + 3
    * - 0x044
      - ``TRAIN_DROPS``
      - RO
      - 0
-     - training instances dropped by a full queue, plus one for each
-       dropped flushing mismatch; a + 3 for dropped instances
+     - of the results counted in ``TRAIN_REQUESTS``, those dropped by a full
+       queue (a merged group counts its size), plus one for each dropped
+       flushing mismatch, which ``TRAIN_REQUESTS`` does not count; a + 3 for
+       dropped instances
