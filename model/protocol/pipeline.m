@@ -409,10 +409,8 @@ var
   agu_before: array [row] of boolean;
   valid_before: array [row] of boolean;
   ckpt_before: array [row] of ckpt_id;
-  owner_before: array [row] of owner;
   picks: array [port] of item;
   entry: check;
-  candidate: check;
   next_flush: flush_register;
   next_choose: array [0..1] of check;
   survivors: array [0..1] of check;
@@ -424,7 +422,6 @@ var
   youngest: 0..2;
   decrements: 0..2;
   r: row;
-  c: ckpt_id;
   id: rob_id;
   ready_load: boolean;
   any_load: boolean;
@@ -458,10 +455,8 @@ begin
     valid_before[r2] := tracker_valid[r2];
     if tracker_valid[r2] then
       ckpt_before[r2] := tracker_ckpt[r2];
-      owner_before[r2] := tracker_owner[r2];
     else
       undefine ckpt_before[r2];
-      undefine owner_before[r2];
     end;
   end;
 
@@ -723,7 +718,6 @@ begin
       elsif !queue[1].valid then
         queue[1] := enqueue_stage;
       else
-        youngest := 0;
         if rob_older(queue[1].rob, queue[0].rob) then
           youngest := 0;
         else
