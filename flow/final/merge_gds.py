@@ -26,15 +26,21 @@ def main():
     top = layout.cell(args.top)
     if top is None:
         sys.exit(f"merge_gds: no cell {args.top} in {args.def_file}")
+    # Only cells that a library draws are emptied: via cells keep the geometry the DEF gave them.
+    drawn = set()
+    for library in args.gds:
+        scratch = kdb.Layout()
+        scratch.read(library)
+        drawn |= {cell.name for cell in scratch.each_cell()}
     placed = {layout.cell(index).name for index in top.each_child_cell()}
     for cell in layout.each_cell():
-        if cell.cell_index() != top.cell_index() and cell.name in placed:
+        if cell.cell_index() != top.cell_index() and cell.name in placed and cell.name in drawn:
             cell.clear()
     for library in args.gds:
         layout.read(library)
 
     empty = sorted(name for name in placed
-                   if layout.cell(name).is_empty() and not layout.cell(name).name.startswith("VIA")
+                   if layout.cell(name).is_empty()
                    and not any(fnmatch.fnmatchcase(name, p) for p in args.allow_empty))
     if empty:
         sys.exit(f"merge_gds: no layout for {' '.join(empty[:10])}")
