@@ -15,6 +15,10 @@ proc report_stage {name} {
     close $out
 }
 
+# PORT BUFFERS
+# Every switching port gets its own buffer, so that the port sees one known load and driver.
+buffer_ports -inputs -outputs
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 report_stage global_placement
