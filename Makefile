@@ -161,7 +161,8 @@ picture: $(BUILD)/place/lap.odb
 		PICTURE_PNG=$(BUILD)/place/lap.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
 	@if [ -f $(BUILD)/route/lap.def ]; then \
 		KIT=$(KIT) PICTURE_DEF=$(BUILD)/route/lap.def PICTURE_ROUTING=1 PICTURE_RESOLUTION=0.15 \
-		PICTURE_PNG=$(BUILD)/route/lap.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl; fi
+		PICTURE_PNG=$(BUILD)/route/lap.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl; \
+		convert $(BUILD)/route/lap.png -resize 640x -colors 128 doc/images/lap-routed.png; fi
 
 # VERIFICATION OUTSIDE SIGN-OFF
 .PHONY: model sim
