@@ -5,11 +5,12 @@ package lap_model;
   // TIMING RULES
   localparam int LATENCY = 7;                 // rename to launch without contention
   localparam int FLUSH_DEADLINE = 8;          // flush no later than AGU cycle + 8
+  localparam int FLUSH_CYCLE = 6;             // and exactly in AGU cycle + 6
+  localparam int HOLD_CYCLES = 8;
   localparam int SEEN_LIMIT = 2;              // no launch later than AGU cycle + 2
   localparam int KILL_WINDOW = 1;             // killed load may launch in the cycle after the kill
   localparam int RESET_LAG = 2;               // reset registered once, outputs registered
-  localparam int WALK_CYCLES = 256;
-  localparam int WALK_SLACK = 6;
+  localparam int READY_AFTER_RESET = 257;     // first cycle with rst_n high + 257
   localparam int VALIDATION_QUEUE_DEPTH = 2;
   localparam int TRAIN_QUEUE_REQUESTS = 8;
   localparam int CONFIG_SETTLE = 6;           // clk cycles from a write response to the core side
@@ -193,6 +194,10 @@ package lap_model;
     int next_id;
 
     lap_load active[$];
+    int hold_cycle[$];                        // flushes and recoveries, for the held checkpoint
+    bit hold_all[$];
+    bit [CKPT_BITS-1:0] hold_ckpt[$];
+    bit hold_recovery[$];
     lap_load by_rob[1 << ROB_BITS][$];
     bit [LAUNCH_PORTS-1:0] ready_log[8];
     int ready_logged;
@@ -291,15 +296,15 @@ package lap_model;
         fail($sformatf("ren_ready is %b during core reset", ren_ready));
       if (walking) begin
         if (ren_ready === 1'b1) begin
-          if (t - release_cycle < WALK_CYCLES || t - release_cycle > WALK_CYCLES + WALK_SLACK)
-            fail($sformatf("ren_ready rose %0d cycles after reset ended, expected %0d to %0d",
-                           t - release_cycle, WALK_CYCLES, WALK_CYCLES + WALK_SLACK));
+          if (t - release_cycle != READY_AFTER_RESET)
+            fail($sformatf("ren_ready rose %0d cycles after the first cycle with rst_n high, expected %0d",
+                           t - release_cycle, READY_AFTER_RESET));
           walking = 0;
           ready = 1;
           ready_cycle = t;
         end else if (ren_ready !== 1'b0) begin
           fail($sformatf("ren_ready is %b during the clear walk", ren_ready));
-        end else if (t - release_cycle > WALK_CYCLES + WALK_SLACK) begin
+        end else if (t - release_cycle > READY_AFTER_RESET) begin
           fail($sformatf("ren_ready still low %0d cycles after reset ended", t - release_cycle));
           walking = 0;
           ready = 1;
@@ -319,6 +324,10 @@ package lap_model;
 
     function void discard_all();
       active.delete();
+      hold_cycle.delete();
+      hold_all.delete();
+      hold_ckpt.delete();
+      hold_recovery.delete();
       foreach (by_rob[i]) by_rob[i].delete();
     endfunction
 
@@ -365,6 +374,7 @@ package lap_model;
     // CORE RECOVERY
     function void recovery(bit all, bit [CKPT_BITS-1:0] ckpt);
       if (!accepting()) return;
+      hold(1, all, ckpt);
       kill(KILL_RECOVERY, all, ckpt);
     endfunction
 
@@ -516,9 +526,9 @@ package lap_model;
                          rob, ckpt, load.ckpt));
         if (cycle <= load.agu_cycle)
           fail($sformatf("flush for ROB %03h before its AGU result", rob));
-        if (cycle > load.agu_cycle + FLUSH_DEADLINE)
-          fail($sformatf("flush for ROB %03h in cycle %0d, later than AGU cycle %0d + %0d",
-                         rob, cycle, load.agu_cycle, FLUSH_DEADLINE));
+        if (cycle != load.agu_cycle + FLUSH_CYCLE)
+          fail($sformatf("flush for ROB %03h in cycle %0d, its AGU result was in cycle %0d, expected the flush in cycle %0d",
+                         rob, cycle, load.agu_cycle, load.agu_cycle + FLUSH_CYCLE));
         if (!load.wrong() && !overflow_possible(load))
           fail($sformatf("flush for ROB %03h whose launch was right and whose validation queue was not full", rob));
         if (load.killed && load.kill_kind == KILL_RECOVERY && cycle > load.kill_cycle + KILL_WINDOW)
@@ -528,7 +538,30 @@ package lap_model;
         load.flushed = 1;
         load.flush_cycle = cycle;
       end
+
+      // held checkpoint: no flush at or younger than a recent flush or recovery
+      for (int i = 0; i < hold_cycle.size(); i++) begin
+        int first = hold_cycle[i] + (hold_recovery[i] ? 2 : 1);
+        if (cycle >= first && cycle <= hold_cycle[i] + HOLD_CYCLES &&
+            (hold_all[i] || ckpt_at_or_younger(ckpt, hold_ckpt[i])))
+          fail($sformatf("flush to checkpoint %02h in cycle %0d, inside the hold of the %s to %02h in cycle %0d",
+                         ckpt, cycle, hold_recovery[i] ? "recovery" : "flush", hold_ckpt[i], hold_cycle[i]));
+      end
+      hold(0, 0, ckpt);
       kill(KILL_FLUSH, 0, ckpt);
+    endfunction
+
+    function void hold(bit recovery, bit all, bit [CKPT_BITS-1:0] ckpt);
+      while (hold_cycle.size() > 0 && hold_cycle[0] < cycle - HOLD_CYCLES) begin
+        void'(hold_cycle.pop_front());
+        void'(hold_all.pop_front());
+        void'(hold_ckpt.pop_front());
+        void'(hold_recovery.pop_front());
+      end
+      hold_cycle.push_back(cycle);
+      hold_all.push_back(all);
+      hold_ckpt.push_back(ckpt);
+      hold_recovery.push_back(recovery);
     endfunction
 
     // KILL BY RECOVERY OR FLUSH

@@ -10,6 +10,7 @@ module lap_tb;
   int seed;
   real period_ns;
   int cycle_limit = 40000;
+  bit trace;
 
   // CLOCKS
   logic clk = 1'b0;
@@ -119,6 +120,8 @@ module lap_tb;
     int agu_rank;
     bit agu_hold;
     int rob_skip;
+    bit force_rob;
+    bit [ROB_BITS-1:0] forced_rob;
     bit same_tracker_bank;
     bit other_tracker_bank;
     bit new_ckpt;
@@ -226,7 +229,7 @@ module lap_tb;
         if (!ckpt_can_advance(ckpt)) return 0;
         ckpt = ckpt + 1'b1;
       end
-      rob = rob + ROB_BITS'(load.rob_skip);
+      rob = load.force_rob ? load.forced_rob : rob + ROB_BITS'(load.rob_skip);
       if (have_previous && load.same_tracker_bank)
         while (tracker_bank(rob) != previous_bank) rob = rob + 1'b1;
       if (have_previous && load.other_tracker_bank)
@@ -329,7 +332,12 @@ module lap_tb;
 
   function automatic bit [1:0] next_el_ready();
     case (ready_mode)
-      READY_RANDOM: return {chance(ready_percent), chance(ready_percent)};
+      READY_RANDOM: begin
+        bit [1:0] value;
+        value[0] = chance(ready_percent);
+        value[1] = chance(ready_percent);
+        return value;
+      end
       READY_FIXED: return ready_value;
       READY_PATTERN: return {(now % 5) >= 2, (now % 7) >= 3};
       default: return 2'b11;
@@ -450,6 +458,8 @@ module lap_tb;
         load.serial = load_sequence++;
         load.agu_due = now + load.agu_delay;
         load.record = model.rename(i, load.rob, load.pc, load.prd, load.ckpt, load.address);
+        if (trace) $display("trace %0d: rename lane %0d rob %03h ckpt %02h pc %010h address %010h agu in %0d",
+                            now, i, load.rob, load.ckpt, load.pc, load.address, load.agu_delay);
         load.record.expect_launch = load.expect_launch;
         load.record.exact_latency = load.exact_latency;
         pending.push_back(load);
@@ -465,7 +475,10 @@ module lap_tb;
     // AGU results
     foreach (drive_raw[i]) model.agu(drive_raw[i].rob, drive_raw[i].address);
     for (int p = 0; p < AGU_PORTS; p++)
-      if (drive_agu[p] != null) model.agu(drive_agu[p].rob, drive_agu[p].address);
+      if (drive_agu[p] != null) begin
+        model.agu(drive_agu[p].rob, drive_agu[p].address);
+        if (trace) $display("trace %0d: agu port %0d rob %03h address %010h", now, p, drive_agu[p].rob, drive_agu[p].address);
+      end
 
     // launches
     for (int p = 0; p < LAUNCH_PORTS; p++) begin
@@ -474,6 +487,8 @@ module lap_tb;
         if ($isunknown({el_addr[p*ADDR_BITS +: ADDR_BITS], el_rob[p*ROB_BITS +: ROB_BITS], el_prd[p*PRD_BITS +: PRD_BITS]}))
           bench_fail($sformatf("launch on port %0d with unknown bits", p));
         launch_total++;
+        if (trace) $display("trace %0d: launch port %0d rob %03h address %010h", now, p,
+                            el_rob[p*ROB_BITS +: ROB_BITS], el_addr[p*ADDR_BITS +: ADDR_BITS]);
         launched = model.launch(p, el_rob[p*ROB_BITS +: ROB_BITS], el_prd[p*PRD_BITS +: PRD_BITS],
                                 el_addr[p*ADDR_BITS +: ADDR_BITS]);
       end
@@ -485,6 +500,7 @@ module lap_tb;
     if (flush_valid === 1'b1) begin
       flush_event_t event_record;
       if ($isunknown({flush_ckpt, flush_rob})) bench_fail("flush with unknown checkpoint or ROB");
+      if (trace) $display("trace %0d: flush checkpoint %02h rob %03h", now, flush_ckpt, flush_rob);
       model.flush(flush_ckpt, flush_rob);
       event_record.cycle = now;
       event_record.ckpt = flush_ckpt;
@@ -495,6 +511,7 @@ module lap_tb;
 
     // recovery
     if (drive_recover) begin
+      if (trace) $display("trace %0d: recovery all %0d checkpoint %02h", now, drive_recover_all, drive_recover_ckpt);
       model.recovery(drive_recover_all, drive_recover_ckpt);
       core_kill(drive_recover_all, drive_recover_ckpt);
     end
@@ -541,7 +558,12 @@ module lap_tb;
         axi_bready = 1'b0;
         return;
       end
-      if (axi_awready === 1'b1 && axi_wready === 1'b1) break;
+      if (axi_awready === 1'b1 && axi_wready === 1'b1) begin
+        if (waited + 1 != 2)
+          bench_fail($sformatf("write to %03h taken at the %0d. edge after its valid signals rose, expected the 2.",
+                               address, waited + 1));
+        break;
+      end
       if (axi_awready === 1'b1 || axi_wready === 1'b1)
         bench_fail($sformatf("write to %03h: awready and wready not taken together", address));
       if (++waited > axi_timeout) begin
@@ -563,6 +585,7 @@ module lap_tb;
       if (axi_bvalid === 1'b1) begin
         response = axi_bresp;
         done = 1;
+        if (waited != 0) bench_fail($sformatf("write to %03h: bvalid came %0d cycles after the handshake", address, waited + 1));
         break;
       end
       if (++waited > axi_timeout) begin
@@ -592,7 +615,12 @@ module lap_tb;
         axi_rready = 1'b0;
         return;
       end
-      if (axi_arready === 1'b1) break;
+      if (axi_arready === 1'b1) begin
+        if (waited + 1 != 2)
+          bench_fail($sformatf("read of %03h taken at the %0d. edge after arvalid rose, expected the 2.",
+                               address, waited + 1));
+        break;
+      end
       if (++waited > axi_timeout) begin
         bench_fail($sformatf("read of %03h not accepted", address));
         @(negedge clk);
@@ -612,6 +640,7 @@ module lap_tb;
         data = axi_rdata;
         response = axi_rresp;
         done = 1;
+        if (waited != 0) bench_fail($sformatf("read of %03h: rvalid came %0d cycles after the handshake", address, waited + 1));
         break;
       end
       if (++waited > axi_timeout) begin
@@ -659,21 +688,18 @@ module lap_tb;
   endtask
 
   // AXI MONITOR
-  int cfg_reset_cycle = 0;
-  bit cfg_in_reset = 1'b1;
+  // An edge that sees cfg_rst_n low holds the handshake signals low from the next cycle on.
+  bit cfg_seen_low = 1'b0;
+  bit cfg_started = 1'b0;
 
   always @(posedge cfg_clk) begin
-    if (cfg_rst_n !== 1'b1) begin
-      if (!cfg_in_reset) cfg_reset_cycle = cfg_cycle;
-      cfg_in_reset = 1'b1;
-      if (cfg_cycle >= cfg_reset_cycle + RESET_LAG && {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
-        bench_fail($sformatf("AXI handshake signals %b during configuration reset",
-                             {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}));
-    end else begin
-      cfg_in_reset = 1'b0;
-      if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
-        bench_fail("AXI handshake signal unknown after configuration reset");
-    end
+    if (cfg_seen_low && cfg_started && {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
+      bench_fail($sformatf("AXI handshake signals %b in a cycle after an edge that saw cfg_rst_n low",
+                           {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}));
+    if (!cfg_seen_low && cfg_started && $isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
+      bench_fail("AXI handshake signal unknown after configuration reset");
+    if (cfg_seen_low) cfg_started = 1'b1;
+    cfg_seen_low = cfg_rst_n !== 1'b1;
     cfg_cycle++;
   end
 
@@ -711,7 +737,7 @@ module lap_tb;
     int start = now;
     while (!(model.ready && ren_ready === 1'b1)) begin
       @(cycle_done);
-      if (now - start > WALK_CYCLES + 100) begin
+      if (now - start > READY_AFTER_RESET + 100) begin
         bench_fail("ren_ready never rose after reset");
         return;
       end
@@ -838,6 +864,18 @@ module lap_tb;
     drain(16);
   endtask
 
+  // A kill may leave a PC's speculative entry waiting for a new anchor, so one instance of
+  // each loop is renamed and validated before loads that must launch.
+  task automatic warm(lap_loop set[$]);
+    foreach (set[j]) begin
+      core_group group = make_group();
+      group.lane[0] = loop_load(set[j], 2);
+      issue(group);
+    end
+    idle(4);
+    drain(8);
+  endtask
+
   // COUNTERS
   task automatic check_counters(string where);
     logic [31:0] value[COUNTERS];
@@ -927,24 +965,24 @@ module lap_tb;
 
     // Three AGU results a cycle in three tracker banks, behind four renames a cycle
     agu_spread_banks = 1;
-    for (int i = 0; i < 190; i++) begin
+    for (int i = 0; i < 160; i++) begin
       core_group group = make_group();
       for (int lane = 0; lane < LANES; lane++) begin
-        core_load load = loop_load(set[lane], 24);
+        core_load load = loop_load(set[lane], 16);
         load.expect_launch = EXPECT_RIGHT_IF;
         group.lane[lane] = load;
       end
       issue(group);
     end
 
-    wait_cycles(30);
+    wait_cycles(20);
     read_register(counter_address(COUNT_LOOKUPS), lookups_start);
     lookups_cycle_start = ar_cycle;
     launches_start = launch_total;
     window_start = now;
     read_register(counter_address(COUNT_VALIDATIONS), validations_start);
     validations_cycle_start = ar_cycle;
-    wait_cycles(120);
+    wait_cycles(100);
     read_register(counter_address(COUNT_LOOKUPS), lookups_end);
     lookups_cycle_end = ar_cycle;
     launches_end = launch_total;
@@ -960,6 +998,7 @@ module lap_tb;
     $display("FIGURE validations_per_cycle %0.3f", validations_rate);
     if (plan.size() == 0) bench_fail("workload ran out of renames inside the window");
     if (model.flushes != 0) bench_fail($sformatf("workload of right predictions raised %0d flushes", model.flushes));
+    if (launches_end == launches_start) bench_fail("scenario not reached: no launch in the workload window");
     drain();
     agu_spread_banks = 0;
     check_counters("workload");
@@ -1256,8 +1295,14 @@ module lap_tb;
       core_load pair[2];
       bit older_wrong = combination[0];
       bit younger_wrong = combination[1];
+      if (combination > 0) begin
+        lap_loop pair_loops[$];
+        retrain(spare);
+        pair_loops.push_back(right[0]);
+        pair_loops.push_back(right[1]);
+        warm(pair_loops);
+      end
       group = make_group();
-      if (combination > 0) retrain(spare);
       pair[0] = older_wrong ? loop_load(spare[0], 1, 1) : loop_load(right[0], 1);
       pair[1] = (older_wrong || younger_wrong) ? loop_load(spare[1], 1, younger_wrong) : loop_load(right[1], 1);
       pair[0].expect_launch = older_wrong ? EXPECT_FREE : EXPECT_RIGHT;
@@ -1351,12 +1396,18 @@ module lap_tb;
         for (int wrong = 0; wrong < 2; wrong++) begin
           core_group group;
           core_load load;
+          core_load reuse;
           int start_flushes = flush_log.size();
           int pick = (delay + 4 * backed) % 8;
           if (wrong && wrong_used[pick]) begin
             lap_loop one[$];
             one.push_back(wrong_loops[pick]);
             retrain(one);
+          end
+          if (!wrong) begin
+            lap_loop one[$];
+            one.push_back(right_loops[delay % BANKS]);
+            warm(one);
           end
           if (backed) begin
             ready_mode = READY_FIXED;
@@ -1387,6 +1438,19 @@ module lap_tb;
           end
           group.lane[0] = load;
           issue(group);
+          // protocol model case M1: the ROB row comes back within 10 cycles of the AGU
+          // result, and the old instance must not launch under the new ID
+          reuse = null;
+          if (!backed && delay <= LATENCY - 1) begin
+            reuse = make_load(fresh_pc(3), 40'h60_0000_0000 + 40'(delay * 8), 3);
+            reuse.force_rob = 1;
+            reuse.expect_launch = EXPECT_NONE;
+            group = make_group();
+            group.lane[0] = reuse;
+            wait_plan();
+            reuse.forced_rob = load.rob ^ 9'h100;
+            issue(group);
+          end
           if (backed) begin
             wait_plan();
             wait_cycles(8);
@@ -1396,6 +1460,8 @@ module lap_tb;
           for (int i = start_flushes; i < flush_log.size(); i++)
             if (!wrong && flush_log[i].rob == load.rob)
               bench_fail($sformatf("right prediction with AGU %0d cycles after rename was flushed", delay));
+          if (reuse != null && reuse.rename_cycle - load.agu_cycle > 10)
+            bench_fail($sformatf("bench: ROB row reused %0d cycles after the AGU result", reuse.rename_cycle - load.agu_cycle));
           if (wrong && launched(load)) begin
             wrong_launches++;
             if (!load.record.flushed && !load.record.killed)
@@ -1595,16 +1661,15 @@ module lap_tb;
           lap_loop victim_loop = victims[offset % 3];
           int start_flushes;
 
-          // one instance ahead, so a killed PC is anchored and resolved again
-          group.lane[0] = loop_load(victim_loop, 2);
-          if (all) group.lane[1] = loop_load(witness, 3);
-          issue(group);
-          idle(10);
-          wait_plan();
-          wait_cycles(4);
+          begin
+            lap_loop ahead[$];
+            ahead.push_back(victim_loop);
+            ahead.push_back(all ? witness : survivors[offset % 2]);
+            ahead.push_back(followers[offset % 2]);
+            warm(ahead);
+          end
           start_flushes = flush_log.size();
 
-          group = make_group();
           older = all ? loop_load(witness, 40) : loop_load(survivors[offset % 2], 40);
           older.new_ckpt = 1;
           if (!all) begin
@@ -1631,9 +1696,10 @@ module lap_tb;
             issue(recovery);
           end
           group = make_group();
+          // after recover_all the follower's own entry may wait for a new anchor
           follower = loop_load(followers[offset % 2], 40);
-          follower.expect_launch = low ? EXPECT_RIGHT_IF : EXPECT_RIGHT;
-          follower.exact_latency = !low;
+          follower.expect_launch = (low || all) ? EXPECT_RIGHT_IF : EXPECT_RIGHT;
+          follower.exact_latency = !low && !all;
           group.lane[0] = follower;
           issue(group);
           wait_plan();
@@ -1655,6 +1721,24 @@ module lap_tb;
         end
       end
     end
+    // protocol model cases P1 and P2: a killed loop predicts again, also after an anchor
+    // whose AGU result came one cycle after its rename
+    foreach (victims[i]) begin
+      core_group group = make_group();
+      group.lane[0] = loop_load(victims[i], 1);
+      issue(group);
+      idle(6);
+    end
+    warm(victims);
+    foreach (victims[i]) begin
+      core_group group = make_group();
+      group.lane[0] = loop_load(victims[i], 12);
+      group.lane[0].expect_launch = EXPECT_RIGHT;
+      group.lane[0].exact_latency = 1;
+      issue(group);
+      idle(3);
+    end
+    drain();
     $display("recovery: %0d killed loads had launched before their recovery", victim_launches);
     if (victim_launches == 0) bench_fail("scenario not reached: no killed load had launched");
     check_counters("recovery");
@@ -1751,6 +1835,86 @@ module lap_tb;
         end
       end
     end
+    // protocol model case P3: recover_all, then within 8 cycles a recovery to a younger
+    // checkpoint, with a wrong launch on the new path; its flush is owed
+    begin
+      core_group group;
+      core_load anchor;
+      core_load fresh_load;
+      core_load wrong_load;
+      int start;
+      retrain(set);
+      group = make_group();
+      anchor = loop_load(set[0], 30);
+      anchor.new_ckpt = 1;
+      group.lane[0] = anchor;
+      issue(group);
+      group = make_group();
+      group.recover = 1;
+      group.recover_all = 1;
+      issue(group);
+      // recover_all leaves every speculative entry waiting for an anchor
+      group = make_group();
+      group.lane[0] = loop_load(set[1], 1);
+      issue(group);
+      idle(3);
+      group = make_group();
+      wrong_load = loop_load(set[1], 9, 1);
+      wrong_load.new_ckpt = 1;
+      group.lane[0] = wrong_load;
+      fresh_load = loop_load(set[2], 9);
+      fresh_load.new_ckpt = 1;
+      group.lane[1] = fresh_load;
+      issue(group);
+      group = make_group();
+      group.recover = 1;
+      group.recover_load = fresh_load;
+      issue(group);
+      start = flush_log.size();
+      drain(16);
+      set[0].index--;
+      set[2].index--;
+      if (launched(wrong_load) && (flush_log.size() == start || flush_log[start].rob != wrong_load.rob))
+        bench_fail("wrong new-path launch after recover_all and a younger recovery was not flushed");
+      $display("flush_filter: P3 wrong new-path load launched %0d", launched(wrong_load));
+    end
+
+    // protocol model case P5: a recovery in the A3 cycle of a covered mismatch, then a
+    // new-path load on the reused checkpoint that launches wrong with its AGU result two
+    // cycles before the launch; its flush is owed
+    begin
+      core_group group;
+      core_load covered;
+      core_load reused;
+      int start;
+      retrain(set);
+      group = make_group();
+      covered = loop_load(set[0], 1, 1);
+      covered.new_ckpt = 1;
+      covered.agu_hold = 1;
+      group.lane[0] = covered;
+      issue(group);
+      wait_plan();
+      wait_cycles(10);
+      covered.agu_due = now + 1;
+      covered.agu_hold = 0;
+      idle(4);
+      group = make_group();
+      group.recover = 1;
+      group.recover_load = covered;
+      issue(group);
+      group = make_group();
+      reused = loop_load(set[1], LATENCY - SEEN_LIMIT, 1);
+      group.lane[0] = reused;
+      issue(group);
+      start = flush_log.size();
+      drain(16);
+      if (reused.ckpt != covered.ckpt) bench_fail("bench: new-path load did not reuse the recovered checkpoint");
+      if (launched(reused) && !reused.record.flushed)
+        bench_fail("wrong launch on a reused checkpoint after a recovery in the A3 cycle was not flushed");
+      $display("flush_filter: P5 wrong load on the reused checkpoint launched %0d", launched(reused));
+    end
+
     $display("flush_filter: %0d cases launched both wrong loads", both_launched);
     if (both_launched == 0) bench_fail("scenario not reached: no case launched both wrong loads");
     check_counters("flush filter");
@@ -1864,20 +2028,24 @@ module lap_tb;
       core_group group = make_group();
       int lanes = random_below(5);
       for (int lane = 0; lane < lanes; lane++) begin
+        // one draw a statement, so that both simulators draw in the same order
         core_load load;
         int kind = random_below(100);
+        int pick = random_below(1 << 16);
+        int delay = 1 + random_below(14);
+        int flip = random_below(4);
+        bit spoil = chance(4);
+        bit [31:0] bits = random32();
         if (kind < 65) begin
-          load = loop_load(set[random_below(set.size())], 1 + random_below(14), chance(4));
+          load = loop_load(set[pick % set.size()], delay, spoil);
         end else if (kind < 85) begin
-          load = make_load(fresh_pc(random_below(BANKS)) ^ PC_BITS'(random_below(4) << 12),
-                           40'h40_0000_0000 + 40'(random32() & 32'h3FF8), 1 + random_below(14));
+          load = make_load(fresh_pc(pick % BANKS) ^ PC_BITS'(flip << 12), 40'h40_0000_0000 + 40'(bits & 32'h3FF8), delay);
         end else begin
-          int bank = random_below(BANKS);
-          load = make_load(make_pc(bank, 10, 300 + bank), 40'h50_0000_0000 + 40'(8 * (random_below(3) * 5 + (i % 3))),
-                           1 + random_below(14));
+          load = make_load(make_pc(pick % BANKS, 10, 300 + pick % BANKS),
+                           40'h50_0000_0000 + 40'(8 * ((flip % 3) * 5 + (i % 3))), delay);
         end
         load.new_ckpt = chance(25);
-        load.rob_skip = chance(20) ? random_below(4) : 0;
+        if (chance(20)) load.rob_skip = random_below(4);
         group.lane[lane] = load;
       end
       if (live.size() > 0 && chance(recover_percent)) begin
@@ -1918,7 +2086,11 @@ module lap_tb;
 
   task automatic test_random();
     lap_loop set[$];
-    for (int i = 0; i < 12; i++) set.push_back(new_loop(i % BANKS, 8 * (1 + random_below(16)) * (chance(20) ? -1 : 1)));
+    for (int i = 0; i < 12; i++) begin
+      int size = 8 * (1 + random_below(16));
+      bit down = chance(20);
+      set.push_back(new_loop(i % BANKS, down ? -size : size));
+    end
     train(set);
     ready_mode = READY_RANDOM;
     ready_percent = 75;
@@ -1941,6 +2113,7 @@ module lap_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     void'(random32());
     $display("lap_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
