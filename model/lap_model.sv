@@ -223,7 +223,9 @@ package lap_model;
     longint count[COUNTERS];
     longint releases_open;
     longint lookups_open;                     // lanes killed in their rename cycle
-    bit train_changed;                        // CONTROL.train_enable changed since the clear
+    longint train_slack_low;                  // results near a train_enable change
+    longint train_slack_high;
+    int agu_history[8];                       // AGU results taken in each recent cycle
 
     // statistics
     int loads;
@@ -253,12 +255,20 @@ package lap_model;
       foreach (count[i]) count[i] = 0;
       releases_open = 0;
       lookups_open = 0;
-      train_changed = 0;
+      train_slack_low = 0;
+      train_slack_high = 0;
     endfunction
 
+    // The core side switches train_enable a few cycles before the bench learns of the
+    // write, so results of those cycles may fall on either side of the change.
     function void set_control(bit [3:0] value);
       if (value != control) control_cycle = cycle;
-      if (value[3] != control[3]) train_changed = 1;
+      if (value[3] != control[3]) begin
+        longint recent = 0;
+        for (int back = 0; back <= CONFIG_SETTLE; back++) recent += agu_history[(cycle - back + 8) % 8];
+        if (value[3]) train_slack_high += recent;
+        else train_slack_low += recent;
+      end
       control = value;
     endfunction
 
@@ -274,6 +284,7 @@ package lap_model;
     function void begin_cycle(int t, bit core_reset, logic ren_ready, bit [LAUNCH_PORTS-1:0] el_ready);
       cycle = t;
       banks_taken = '0;
+      agu_history[t % 8] = 0;
       for (int b = 0; b < BANKS; b++) arrivals[t % 256][b] = 0;
 
       if (core_reset) begin
@@ -383,7 +394,8 @@ package lap_model;
       lap_load load;
       if (!accepting()) return;
       count[COUNT_VALIDATIONS]++;
-      if (control[3]) count[COUNT_TRAIN_REQUESTS]++;   // entering or dropped
+      agu_history[cycle % 8]++;
+      if (control[3]) count[COUNT_TRAIN_REQUESTS]++;   // queued, merged or dropped
       for (int i = by_rob[rob].size() - 1; i >= 0; i--) begin
         if (!by_rob[rob][i].agu_done) begin
           load = by_rob[rob][i];
@@ -664,12 +676,13 @@ package lap_model;
         end
         COUNT_RELEASES: high = count[COUNT_RELEASES] + releases_open;
         COUNT_TRAIN_REQUESTS: begin
-          low = 0;
-          high = count[COUNT_VALIDATIONS];
+          low = count[COUNT_TRAIN_REQUESTS] - train_slack_low;
+          high = count[COUNT_TRAIN_REQUESTS] + train_slack_high;
         end
+        // dropped instances, and flushing mismatches that found the reserved slot taken
         COUNT_TRAIN_DROPS: begin
           low = 0;
-          high = count[COUNT_VALIDATIONS];
+          high = count[COUNT_TRAIN_REQUESTS] + train_slack_high + count[COUNT_FLUSHES];
         end
         default: ;
       endcase

@@ -892,9 +892,9 @@ module lap_tb;
     if (value[COUNT_PREDICTIONS] < value[COUNT_LAUNCHES] + value[COUNT_QUEUE_DROPS])
       bench_fail($sformatf("%s: PREDICTIONS %0d is less than LAUNCHES %0d plus QUEUE_DROPS %0d",
                            where, value[COUNT_PREDICTIONS], value[COUNT_LAUNCHES], value[COUNT_QUEUE_DROPS]));
-    if (!model.train_changed && longint'(value[COUNT_TRAIN_REQUESTS]) + longint'(value[COUNT_TRAIN_DROPS]) != model.count[COUNT_TRAIN_REQUESTS])
-      bench_fail($sformatf("%s: TRAIN_REQUESTS %0d plus TRAIN_DROPS %0d differ from the %0d AGU results that trained",
-                           where, value[COUNT_TRAIN_REQUESTS], value[COUNT_TRAIN_DROPS], model.count[COUNT_TRAIN_REQUESTS]));
+    if (value[COUNT_TRAIN_DROPS] > value[COUNT_TRAIN_REQUESTS] + value[COUNT_FLUSHES])
+      bench_fail($sformatf("%s: TRAIN_DROPS %0d is more than TRAIN_REQUESTS %0d plus FLUSHES %0d",
+                           where, value[COUNT_TRAIN_DROPS], value[COUNT_TRAIN_REQUESTS], value[COUNT_FLUSHES]));
   endtask
 
   task automatic clear_counters();
@@ -922,6 +922,7 @@ module lap_tb;
   task automatic test_latency();
     lap_loop set[$];
     int worst = 0;
+    logic [31:0] drops;
     core_load probes[$];
     for (int b = 0; b < BANKS; b++) set.push_back(new_loop(b, 8 * (b + 1)));
     train(set);
@@ -948,6 +949,10 @@ module lap_tb;
     if (worst == 0) bench_fail("no launch measured");
     else $display("FIGURE rename_to_launch_cycles %0d", worst);
     check_counters("latency");
+
+    // at most one request every second cycle on idle banks never fills the training queue
+    read_register(counter_address(COUNT_TRAIN_DROPS), drops);
+    if (drops != 0) bench_fail($sformatf("TRAIN_DROPS reads %0d after light training, expected 0", drops));
   endtask
 
   // SUSTAINED WORKLOAD
@@ -1922,12 +1927,18 @@ module lap_tb;
 
   // R9: COUNTERS UNDER THREE EVENTS A CYCLE
   // Lookups keep the stride banks of every request busy, so the training queue never
-  // drains and holds exactly its depth; every later request is dropped.
+  // drains and holds exactly its depth; every later request is dropped. A request may
+  // share the read of a lookup on its own row, so every cycle renames a new row.
+  int busy_row;
+
   task automatic busy_banks(int cycles, int lanes, int agu_delay, output core_load batch[$]);
     for (int i = 0; i < cycles; i++) begin
       core_group group = make_group();
+      int row = busy_row % 256;
+      busy_row++;
       for (int lane = 0; lane < lanes; lane++) begin
-        core_load load = make_load(fresh_pc(lane), 40'h30_0000_0000 + 40'(i * 8 + lane) * 40'h40, agu_delay);
+        bit [PC_BITS-1:0] pc = make_pc(lane, row, 450 + busy_row / 256);
+        core_load load = make_load(pc, 40'h30_0000_0000 + 40'(i * 8 + lane) * 40'h40, agu_delay);
         load.agu_hold = 1;
         group.lane[lane] = load;
         batch.push_back(load);
@@ -1992,9 +2003,8 @@ module lap_tb;
     if (drops != 300 - TRAIN_QUEUE_REQUESTS)
       bench_fail($sformatf("TRAIN_DROPS reads %0d after 300 requests into a full queue, expected %0d",
                            drops, 300 - TRAIN_QUEUE_REQUESTS));
-    if (requests != TRAIN_QUEUE_REQUESTS)
-      bench_fail($sformatf("TRAIN_REQUESTS reads %0d after 300 requests, %0d of which fit, expected %0d",
-                           requests, TRAIN_QUEUE_REQUESTS, TRAIN_QUEUE_REQUESTS));
+    if (requests != 300)
+      bench_fail($sformatf("TRAIN_REQUESTS reads %0d after 300 requests, queued or dropped, expected 300", requests));
     release_slowly(batch);
     drain(40);
     check_counters("three drops a cycle");
