@@ -72,3 +72,8 @@ equiv: $(BUILD)/equiv/reference/lap.v $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	cd -P $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1 \
 		|| { tail -20 run.log; exit 1; }
 	grep "Verdict" $(EQUIV_DIR)/run.log
+
+# BENCH RUNS
+# A bench from a file list, in four states from X. Netlists run without their specify
+# blocks, and files without a time unit get 1 ns.
+sim_bench = $(SIM) --timescale 1ns/1ps -nospecify --seed 1 -f $(1) --top $(2)
