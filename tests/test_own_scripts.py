@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import pathlib
+import shlex
+import subprocess
+import sys
+import tempfile
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+SCRIPTS = ROOT / "signoff/scripts"
+CASES = ROOT / "tests/cases"
+LIBERTY = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
+CELL_LIBS = [LIBERTY / f"asap7sc7p5t_{group}_{flavour}_SS_nldm_{date}"
+             for flavour in ("LVT", "SLVT")
+             for group, date in (("INVBUF", "220122.lib.gz"), ("SIMPLE", "211120.lib.gz"), ("SEQ", "220123.lib"))]
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--simulate", required=True, help="simulator command with {files} and {top}")
+options = parser.parse_args()
+
+results = []
+
+
+def check(name, condition, run=None):
+    results.append(condition)
+    print(f"{'PASS' if condition else 'FAIL'}: {name}")
+    if run is not None and not condition:
+        print((run.stdout + run.stderr).strip()[-1500:])
+
+
+def script(name, *arguments):
+    return subprocess.run([sys.executable, SCRIPTS / name, *map(str, arguments)], capture_output=True, text=True)
+
+
+with tempfile.TemporaryDirectory() as work:
+    work = pathlib.Path(work)
+
+    # SCAN SHIFT
+    settings = work / "scan.toml"
+    settings.write_text('[scan]\nchains = 2\nclocks = ["clk", "cfg_clk"]\n')
+    good, broken, slvt = work / "good.v", work / "broken.v", work / "slvt.v"
+    subprocess.run([sys.executable, CASES / "scan_netlist.py", good], check=True)
+    subprocess.run([sys.executable, CASES / "scan_netlist.py", broken, "--broken"], check=True)
+    subprocess.run([sys.executable, CASES / "scan_netlist.py", slvt, "--slvt"], check=True)
+
+    def shift(netlist, simulate, *extra):
+        return script("scan_shift.py", "--netlist", netlist, "--liberty", *CELL_LIBS, "--settings", settings,
+                      "--work", work / "scan", "--simulate", simulate, "--result", work / "scan.txt", *extra)
+
+    run = shift(good, options.simulate)
+    check("two short chains shift with their lengths and inversions", run.returncode == 0
+          and "2 chains (1 on cfg_clk, 1 on clk) of 2 to 2 flops" in run.stdout, run)
+    run = shift(broken, options.simulate)
+    check("a net that feeds two scan inputs fails the trace", run.returncode == 1
+          and "chain 0 reaches 2 scan inputs after 1 flops" in run.stdout, run)
+    run = shift(good, f"{shlex.quote(sys.executable)} {CASES / 'shift_log.py'} {{files}}")
+    check("outputs known before the chain length fail the comparison", run.returncode == 1
+          and "first known scan_out after 1 cycles, traced length 2" in run.stdout, run)
+    run = shift(good, "sleep 30", "--timeout", "1")
+    check("a simulation past its time-out fails", run.returncode == 1 and "ran past 1 s" in run.stdout, run)
+    run = shift(good, "false")
+    check("a simulator that exits 1 fails", run.returncode == 1 and "exited with 1" in run.stdout, run)
+    run = shift(work / "none.v", options.simulate)
+    check("a missing netlist fails", run.returncode == 1 and "no netlist" in run.stdout, run)
+
+    # FOUR-STATE RESET RUN
+    subprocess.run([sys.executable, CASES / "x_scan_out_rtl.py", work / "rtl"], check=True)
+    simulate = options.simulate.format(files=work / "rtl/files.f", top="lap_reset_x_tb")
+    run = script("record.py", "reset_x", "--result", work / "reset_x.txt", "--figure", "RESET_X", "X-FAULT",
+                 "--pass", "^RESET_X PASS", "--", *shlex.split(simulate))
+    check("scan_out unknown after reset fails the reset run", run.returncode == 1
+          and "X-FAULT" in run.stdout and "scan_out" in run.stdout, run)
+    run = script("record.py", "reset_x", "--result", work / "reset_x.txt", "--figure", "RESET_X",
+                 "--pass", "^RESET_X PASS", "--timeout", "1", "--", "sleep", "30")
+    check("a reset run past its time-out fails", run.returncode == 1 and "ran past 1 s" in run.stdout, run)
+
+    # SLVT SHARE
+    run = script("vt_share.py", slvt, "--max-pct", "25", "--result", work / "vt.txt")
+    check("a netlist with 3 of 9 cells in SLVT fails", run.returncode == 1 and "33.33% SLVT" in run.stdout, run)
+    run = script("vt_share.py", good, "--max-pct", "25", "--result", work / "vt.txt")
+    check("the same netlist in LVT passes", run.returncode == 0, run)
+
+    # CLOCK TREES
+    run = script("clock_tree.py", "--router", "false", "--db", work / "none.odb", "--spef", work / "none.spef",
+                 "--sdc", ROOT / "constraints/lap_func.sdc", "--slow-libs", *CELL_LIBS[:3], "--fast-libs", *CELL_LIBS[:3],
+                 "--work", work / "clock", "--result", work / "clock.txt")
+    check("a missing routed database fails the clock report", run.returncode == 1 and "missing input" in run.stdout, run)
+
+    # IR DROP AND TRACKS
+    report = work / "report.json"
+    report.write_text(json.dumps({"figures": {}, "checks": {"ir": {"status": "error", "items": [], "figures": {}}}}))
+    grid = work / "grid.def"
+    grid.write_text("VERSION 5.8 ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 10000 10000 ) ;\nSPECIALNETS 1 ;\n"
+                    "- VDD ( * VDD ) + ROUTED M6 544 + SHAPE STRIPE ( 0 5000 ) ( 10000 5000 )\n"
+                    "  NEW M7 544 + SHAPE STRIPE ( 5000 0 ) ( 5000 10000 ) ;\nEND SPECIALNETS\nEND DESIGN\n")
+    tech = LIBERTY.parent.parent / "lef/asap7_tech_1x_201209.lef"
+    run = script("ir_tracks.py", "--report", report, "--def", grid, "--lef", tech, "--result", work / "ir.txt")
+    check("a sign-off report without an IR figure fails", run.returncode == 1 and "gave no ir_drop_pct" in run.stdout
+          and "grid tracks M6" in run.stdout, run)
+
+    # SUMMARY
+    run = script("summary.py", "--results", work, "--keys", "scan_shift", "absent", "--pending", work / "pending")
+    check("a script that left no result fails the summary", run.returncode == 1 and "no result in" in run.stdout, run)
+
+failures = results.count(False)
+print(f"{len(results) - failures} passed, {failures} failed")
+sys.exit(1 if failures else 0)
