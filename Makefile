@@ -116,13 +116,16 @@ $(BUILD)/place/lap.odb: $(call content_stamp,place)
 place: $(BUILD)/place/lap.odb check
 
 # PLACED-DESIGN CHECK
+CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --settings flow/floorplan.toml --flow-settings flow/settings.tcl \
+	--lef $(KIT)/tech.lef $(CELL_LEFS) $(MACRO_LEFS) --floorplan-def $(BUILD)/floorplan/lap.def $(BUILD)/place/lap.def
+
 check: $(BUILD)/place/lap.odb
-	$(PYTHON) flow/check_floorplan.py --settings flow/floorplan.toml --flow-settings flow/settings.tcl \
-		--lef $(KIT)/tech.lef $(CELL_LEFS) $(MACRO_LEFS) --floorplan-def $(BUILD)/floorplan/lap.def $(BUILD)/place/lap.def
+	$(CHECK_FLOORPLAN)
 
 test:
 	$(PYTHON) tests/test_kit.py
 	$(PYTHON) tests/test_check_floorplan.py
+	$(PYTHON) tests/test_own_scripts.py --simulate '$(call sim_bench,{files},{top})'
 
 # CLOCK TREE
 STAMP_FILES_cts = $(call content_stamp,place) flow/stages/cts.tcl
@@ -185,3 +188,46 @@ ci: test
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/lap.v
 	$(SIGNOFF) run signoff/lap.toml --early $(BUILD)/place/lap.def --out $(BUILD)/signoff-early
+
+# SIGN-OFF
+# The whole flow to GDS, the whole sign-off run, then the project's own scripts. The run takes
+# about 40 minutes and up to 36 GB, so the scripts wait for it rather than run beside it.
+SIGNOFF_OUT = $(BUILD)/signoff
+OWN = $(BUILD)/own
+OWN_SCRIPTS := signoff/scripts
+OWN_KEYS := floorplan scan_shift reset_x slvt_share clock_tree ir_track_share gds_layers
+SLVT_MAX_PCT := 25
+MACRO_MODELS := $(foreach macro,$(MACROS),model/$(macro).sv)
+SIM_CELL_LIBS := $(sort $(LIBS_SLOW) $(subst _LVT_,_SLVT_,$(call cell_libs,SS)))
+RECORD = $(PYTHON) $(OWN_SCRIPTS)/record.py
+
+.PHONY: signoff own-scripts
+signoff:
+	$(MAKE) final
+	-$(SIGNOFF) run signoff/lap.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log
+	-$(MAKE) own-scripts
+	$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(BUILD)/signoff.log --results $(OWN) --keys $(OWN_KEYS)
+
+# Each script reads what is built and writes one result line to $(OWN); none rebuilds anything.
+own-scripts:
+	@mkdir -p $(OWN)
+	-$(RECORD) floorplan --result $(OWN)/floorplan.txt --figure 'utilization' 'aspect' '^(PASS|FAIL): [0-9]+ of' \
+		-- $(CHECK_FLOORPLAN)
+	-$(PYTHON) $(OWN_SCRIPTS)/scan_shift.py --netlist $(BUILD)/final/lap.v --liberty $(SIM_CELL_LIBS) \
+		--black-box $(MACROS) --settings flow/floorplan.toml --work $(OWN)/scan --files $(MACRO_MODELS) \
+		--simulate '$(call sim_bench,{files},{top})' --result $(OWN)/scan_shift.txt
+	@mkdir -p $(OWN)/reset_x
+	printf '%s\n' $(RTL_FILES) model/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) tb/lap_reset_x_tb.sv > $(OWN)/reset_x/files.f
+	-$(RECORD) reset_x --result $(OWN)/reset_x.txt --figure 'RESET_X' 'X-FAULT' --pass '^RESET_X PASS' --timeout 600 \
+		-- $(call sim_bench,$(OWN)/reset_x/files.f,lap_reset_x_tb)
+	-$(PYTHON) $(OWN_SCRIPTS)/vt_share.py $(BUILD)/final/lap.v --black-box $(MACROS) --max-pct $(SLVT_MAX_PCT) \
+		--result $(OWN)/slvt_share.txt
+	-$(PYTHON) $(OWN_SCRIPTS)/clock_tree.py --router '$(PNR)' --db $(BUILD)/final/lap.odb --spef $(BUILD)/final/lap.spef \
+		--sdc $(SDC_FUNC) --slow-libs $(LIBS_SLOW) --fast-libs $(LIBS_FAST) --work $(OWN)/clock \
+		--result $(OWN)/clock_tree.txt
+	-$(PYTHON) $(OWN_SCRIPTS)/ir_tracks.py --report $(SIGNOFF_OUT)/report.json --def $(BUILD)/final/lap.def \
+		--lef $(KIT)/tech.lef --result $(OWN)/ir_track_share.txt
+	-$(RECORD) gds_layers --result $(OWN)/gds_layers.txt --figure '^(PASS|FAIL): ' \
+		-- $(PYTHON) flow/kit/check_gds_layers.py $(BUILD)/final/lap.gds --layermap $(LAYER_MAP) \
+		--removed $(KIT)/removed_layers.txt
+	$(PYTHON) $(OWN_SCRIPTS)/summary.py --results $(OWN) --keys $(OWN_KEYS)
