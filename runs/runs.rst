@@ -29,7 +29,7 @@ Each run names the commit that made it and the record that explains it.
      - 17,908
      - `queue-depth.rst <queue-depth.rst>`_
    * - queue depth 8
-     - see record
+     - 1bde089
      - placement
      - +9.1
      - 0
@@ -38,3 +38,13 @@ Each run names the commit that made it and the record that explains it.
      - not routed
      - 17,159
      - `queue-depth.rst <queue-depth.rst>`_
+   * - first whole sign-off run
+     - 1bde089
+     - GDS
+     - +60.1
+     - 0
+     - +10.5 (FF)
+     - 0 after detailed routing
+     - see record (merge fault)
+     - 11,738
+     - `signoff-run1.rst <signoff-run1.rst>`_
