@@ -259,10 +259,17 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        request finds R - L = 3s, not 0, clears the counter and keeps stride
        0, and the load never becomes confident.
      - medium
-     - A mismatching request sets the stride to (R - L) / k when the division
-       is exact and fits 11 signed bits.
-     - ``+test=stride_loops`` (the three-load case of R5; after warm-up all
-       three launch)
+     - Open. The first fix set the stride to (R - L) / k. It was withdrawn,
+       because AGU results arrive out of order and merged results can skip
+       an instance: a stride-24 loop at four loads a cycle gave k = 3 with
+       R - L = 96 and learned 32. Training now learns a stride only from a
+       single result and counts a request correct when R - L is 1 to 15
+       strides ahead, so once a stride is known merged requests confirm it.
+       A load whose results merge from its second request on still never
+       learns one.
+     - ``+test=stride_loops`` (the three-load case of R5, with AGU results 5
+       to 8 cycles after rename; after warm-up all three launch). No run has
+       the strictly regular case.
    * - R19
      - A PC without a speculative entry predicts from the stride table. Take
        a loop of 20 strided loads renamed four a cycle, so each PC is renamed

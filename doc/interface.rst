@@ -341,8 +341,9 @@ Where requests meet
      - The lowest lane gets the bank and a lane on the winner's row shares
        its read. A lane that loses keeps its stride guess.
    * - a training request and a lookup on one stride bank
-     - The lookup wins. Training uses only a bank that no lane uses in that
-       cycle.
+     - The lookup wins. A training read takes a bank that no lane uses in
+       that cycle, or shares the read of the winning lane when it is on the
+       same row.
    * - a lookup and a training write on one table row
      - A write happens only in a bank cycle that no lookup takes, and lookups
        read through the write buffer. A lookup at SR in cycle t sees every
