@@ -108,8 +108,8 @@ module lap #(
   logic [1:0] ca_train_bank;
   logic [7:0] ca_train_row;
   logic [TAG_BITS-1:0] ca_train_tag;
-  logic [ADDR_BITS-1:0] ca_train_last;
-  logic [ADDR_BITS-1:0] ca_train_address;
+  logic [DELTA_BITS-1:0] ca_train_delta;
+  logic ca_train_fits;
 
   logic [LANES-1:0] pred_valid;
   logic [LANES*ADDR_BITS-1:0] pred_addr;
@@ -232,8 +232,8 @@ module lap #(
     .ca_train_bank      (ca_train_bank),
     .ca_train_row       (ca_train_row),
     .ca_train_tag       (ca_train_tag),
-    .ca_train_last      (ca_train_last),
-    .ca_train_address   (ca_train_address),
+    .ca_train_delta     (ca_train_delta),
+    .ca_train_fits      (ca_train_fits),
     .lookup_count       (lookup_count),
     .bank_drop_count    (bank_drop_count)
   );
@@ -264,8 +264,8 @@ module lap #(
     .ca_train_bank     (ca_train_bank),
     .ca_train_row      (ca_train_row),
     .ca_train_tag      (ca_train_tag),
-    .ca_train_last     (ca_train_last),
-    .ca_train_address  (ca_train_address),
+    .ca_train_delta    (ca_train_delta),
+    .ca_train_fits     (ca_train_fits),
     .pred_valid        (pred_valid),
     .pred_addr         (pred_addr),
     .pred_prd          (pred_prd),

@@ -36,8 +36,8 @@ module lap_context
   input  logic [1:0]                     ca_train_bank,
   input  logic [7:0]                     ca_train_row,
   input  logic [TAG_BITS-1:0]            ca_train_tag,
-  input  logic [ADDR_BITS-1:0]           ca_train_last,
-  input  logic [ADDR_BITS-1:0]           ca_train_address,
+  input  logic [DELTA_BITS-1:0]          ca_train_delta,
+  input  logic                           ca_train_fits,
 
   // PREDICTIONS, REGISTERED AT THE END OF CR
   output logic [LANES-1:0]               pred_valid,
@@ -200,9 +200,6 @@ module lap_context
   logic [TAG_BITS-1:0]       cr_train_tag;
   logic [DELTA_BITS-1:0]     cr_train_delta;
   logic                      cr_train_fits;
-  logic [ADDR_BITS-1:0]      ca_train_difference;
-
-  assign ca_train_difference = ca_train_address - ca_train_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -228,8 +225,8 @@ module lap_context
     end
     cr_train_index <= {ca_train_row, ca_train_bank};
     cr_train_tag <= ca_train_tag;
-    cr_train_delta <= ca_train_difference[DELTA_BITS-1:0];
-    cr_train_fits <= (ca_train_difference[ADDR_BITS-1:DELTA_BITS-1] == '0) | (ca_train_difference[ADDR_BITS-1:DELTA_BITS-1] == '1);
+    cr_train_delta <= ca_train_delta;
+    cr_train_fits <= ca_train_fits;
   end
 
   // CR LOOKUP AND OVERRIDE

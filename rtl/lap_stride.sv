@@ -63,8 +63,8 @@ module lap_stride
   output logic [1:0]                     ca_train_bank,
   output logic [7:0]                     ca_train_row,
   output logic [TAG_BITS-1:0]            ca_train_tag,
-  output logic [ADDR_BITS-1:0]           ca_train_last,
-  output logic [ADDR_BITS-1:0]           ca_train_address,
+  output logic [DELTA_BITS-1:0]          ca_train_delta,     // R - L, low bits
+  output logic                           ca_train_fits,      // R - L fits the delta field
 
   // EVENTS
   output logic [2:0]                     lookup_count,
@@ -756,9 +756,15 @@ module lap_stride
   logic [STRIDE_BITS-1:0]    train_stride;
   logic [COUNTER_BITS-1:0]   train_counter;
   logic [ADDR_BITS-1:0]      train_difference;
-  logic                      train_correct;
   logic                      train_repeat;
-  logic [12:0]               third;
+  logic                      train_near;
+  logic [14:0]               train_distance;
+  logic [STRIDE_BITS-1:0]    stride_size;
+  logic [14:0]               stride_multiple [1:15];
+  logic [15:1]               step_match;
+  logic                      train_multiple;
+  logic                      train_ahead;
+  logic                      train_behind;
   logic                      quotient_valid;
   logic [STRIDE_BITS-1:0]    quotient;
   logic [COUNTER_BITS-1:0]   new_counter;
@@ -779,51 +785,64 @@ module lap_stride
   assign train_stride = train_word[STRIDE_STRIDE_LSB +: STRIDE_BITS];
   assign train_counter = train_word[COUNTER_BITS-1:0];
   assign train_difference = sr_train_address - train_last;
-  assign train_correct = train_difference == stride_times(train_stride, 7'(sr_train_count));
   assign train_repeat = train_difference == '0;
 
-  // STRIDE FROM A MERGED REQUEST
-  // Requests of a load renamed several times a cycle always merge, so the stride is learned as (R - L) / k.
-  // Division by three is exact multiplication by its inverse modulo 2^13 (2731), checked by range.
-  assign third = 13'(train_difference[12:0] * 13'd2731);
+  // ORDER-FREE STRIDE CHECK
+  // AGU results reach training in any order, so k merged results need not be the k instances after the last one trained.
+  // A request a whole number of strides ahead, up to 15, counts as correct. One behind, or on the last address, is older than
+  // the last trained instance and changes nothing. With stride 0 only the last address itself is correct.
+  assign train_near = (train_difference[ADDR_BITS-1:14] == '0) | (train_difference[ADDR_BITS-1:14] == '1);
+  assign train_distance = train_difference[ADDR_BITS-1] ? 15'(-train_difference[14:0]) : train_difference[14:0];
+  assign stride_size = train_stride[STRIDE_BITS-1] ? -train_stride : train_stride;
 
-  always_comb begin
-    case (sr_train_count)
-      2'd2: begin
-        quotient = train_difference[STRIDE_BITS:1];
-        quotient_valid = ~train_difference[0]
-                       & ((train_difference[ADDR_BITS-1:STRIDE_BITS] == '0) | (train_difference[ADDR_BITS-1:STRIDE_BITS] == '1));
-      end
-      2'd3: begin
-        quotient = third[STRIDE_BITS-1:0];
-        quotient_valid = ((train_difference[ADDR_BITS-1:12] == '0) | (train_difference[ADDR_BITS-1:12] == '1))
-                       & ((third[12:STRIDE_BITS-1] == '0) | (third[12:STRIDE_BITS-1] == '1));
-      end
-      default: begin
-        quotient = train_difference[STRIDE_BITS-1:0];
-        quotient_valid = (train_difference[ADDR_BITS-1:STRIDE_BITS-1] == '0) | (train_difference[ADDR_BITS-1:STRIDE_BITS-1] == '1);
-      end
-    endcase
+  // Even multiples are shifts of smaller ones, so each odd multiple costs one adder.
+  assign stride_multiple[1] = 15'(stride_size);
+  assign stride_multiple[3] = stride_multiple[2] + stride_multiple[1];
+  assign stride_multiple[5] = stride_multiple[4] + stride_multiple[1];
+  assign stride_multiple[7] = stride_multiple[8] - stride_multiple[1];
+  assign stride_multiple[9] = stride_multiple[8] + stride_multiple[1];
+  assign stride_multiple[11] = stride_multiple[8] + stride_multiple[3];
+  assign stride_multiple[13] = stride_multiple[8] + stride_multiple[5];
+  assign stride_multiple[15] = (stride_multiple[1] << 4) - stride_multiple[1];
+
+  for (genvar steps = 2; steps <= 14; steps += 2) begin : g_even
+    assign stride_multiple[steps] = stride_multiple[steps/2] << 1;
   end
+
+  for (genvar steps = 1; steps <= 15; steps++) begin : g_steps
+    assign step_match[steps] = train_distance == stride_multiple[steps];
+  end
+
+  assign train_multiple = train_near & (|step_match);
+  assign train_ahead = train_multiple & (train_difference[ADDR_BITS-1] == train_stride[STRIDE_BITS-1]);
+  assign train_behind = ~train_ahead & (train_multiple | train_repeat);
+
+  // NEW STRIDE
+  // Only a single result learns a stride. Merged results need not be consecutive instances, so (R - L) / k could learn a wrong one.
+  assign quotient = train_difference[STRIDE_BITS-1:0];
+  assign quotient_valid = (sr_train_count == 2'd1)
+                        & ((train_difference[ADDR_BITS-1:STRIDE_BITS-1] == '0) | (train_difference[ADDR_BITS-1:STRIDE_BITS-1] == '1));
 
   always_comb begin
     if (sr_train_clear) begin
       new_counter = '0;
-    end else if (train_correct && train_counter != '1) begin
+    end else if (train_ahead && train_counter != '1) begin
       new_counter = train_counter + 4'd1;
-    end else if (train_correct) begin
+    end else if (train_ahead || train_behind) begin
       new_counter = train_counter;
     end else begin
       new_counter = '0;
     end
-    if (train_correct || (sr_train_clear && train_repeat)) begin
+    if (train_ahead || train_behind) begin
       new_stride = train_stride;
     end else if (quotient_valid) begin
       new_stride = quotient;
     end else begin
       new_stride = '0;
     end
-    if (train_tag_hit) begin
+    if (train_tag_hit && train_behind) begin
+      new_word = {sr_train_tag, train_last, new_stride, new_counter};
+    end else if (train_tag_hit) begin
       new_word = {sr_train_tag, sr_train_address, new_stride, new_counter};
     end else begin
       new_word = {sr_train_tag, sr_train_address, 11'd0, 4'd0};
@@ -898,7 +917,7 @@ module lap_stride
       bank_drop_count <= '0;
     end else begin
       ca_valid <= lane_predict;
-      ca_train_valid <= sr_train_valid & train_tag_hit & (sr_train_count == 2'd1) & ~sr_train_clear;
+      ca_train_valid <= sr_train_valid & train_tag_hit & (sr_train_count == 2'd1) & ~sr_train_clear & ~train_behind;
       lookup_count <= 3'($countones(rn_valid & rn_has_data));
       bank_drop_count <= 3'($countones(rn_valid & ~rn_has_data));
     end
@@ -919,8 +938,8 @@ module lap_stride
     ca_train_bank <= train_context_index[1:0];
     ca_train_row <= train_context_index[9:2];
     ca_train_tag <= context_tag({19'd0, sr_train_pc_low}, train_last);
-    ca_train_last <= train_last;
-    ca_train_address <= sr_train_address;
+    ca_train_delta <= train_difference[DELTA_BITS-1:0];
+    ca_train_fits <= (train_difference[ADDR_BITS-1:DELTA_BITS-1] == '0) | (train_difference[ADDR_BITS-1:DELTA_BITS-1] == '1);
   end
 
 endmodule
