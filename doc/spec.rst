@@ -299,7 +299,10 @@ row is its own, and the stride write buffer has two free entries, or one with
 no training operation at SR. It then reads both tables like a lookup.
 
 Stride training of a request with k instances and real address R, on an entry
-with last address L, stride S and counter C:
+with last address L, stride S and counter C. AGU results arrive in any order,
+so the k merged results need not be the k instances after the one that set L,
+and a request can also be older than that instance. A request is therefore
+judged by the number of whole strides from L to R, up to 15 either way:
 
 .. list-table::
    :header-rows: 1
@@ -308,26 +311,32 @@ with last address L, stride S and counter C:
      - new entry
    * - tag miss
      - tag, last = R, stride = 0, counter = 0
-   * - tag hit, R - L = k x S
-     - C + 1, saturating at 15 (0 when the clear flag is set)
-   * - tag hit, clear flag and R = L
-     - C = 0 only (the request of that load already trained)
+   * - tag hit, R - L is 1 to 15 strides in the direction of S (with S = 0,
+       R = L)
+     - last = R, C + 1 saturating at 15
+   * - tag hit, R - L is 0 to 15 strides against the direction of S (behind)
+     - unchanged
    * - tag hit, otherwise
-     - C = 0, S = (R - L) / k when the division is exact and fits 11 signed
-       bits, else 0
+     - last = R, C = 0, S = R - L when k = 1 and it fits 11 signed bits, else 0
 
-The last address becomes R in every case. Division by 3 is done as a multiply
-by 2,731 modulo 2^13 with a range check. A new stride loop is therefore
+The clear flag of a flushing mismatch sets C = 0 in every case. A request
+behind L is older than the last instance trained, so it changes nothing else.
+The window of 15 strides covers the reordering of the testbench's loops, which
+reach 14 strides at four loads a cycle. It also bounds how long a stride of the
+wrong sign, learned from one late result, can hold an entry. We learn a stride
+only from a single result, because (R - L) / k is wrong when the merged
+results skip an instance that arrives later. A load whose results always merge
+therefore keeps the stride it has. A new stride loop with single results is
 confident after threshold + 2 training requests: the first allocates, the
 second sets the stride and each later one adds one to the counter.
 
 Context training runs on the same request when k = 1, the clear flag is not
-set and the stride tag hits. The row is indexed from the entry's history
-before the update (PC, L and L - S). A tag hit with R - L equal to the delta
-adds one to the counter. Anything else writes the tag, delta = R - L (0 when it
-does not fit 24 signed bits) and a cleared counter. The context read happens
-at CA under the same bank and buffer rules, and when they fail the context
-update is dropped.
+set, the stride tag hits and the request is not behind L. The row is indexed
+from the entry's history before the update (PC, L and L - S). A tag hit with
+R - L equal to the delta adds one to the counter. Anything else writes the tag,
+delta = R - L (0 when it does not fit 24 signed bits) and a cleared counter.
+The context read happens at CA under the same bank and buffer rules, and when
+they fail the context update is dropped.
 
 A stride training operation at SR in cycle t is seen by every lookup at SR from
 cycle t + 1, and a lookup at SR in cycle t reads the old entry. A context
