@@ -10,9 +10,10 @@ first RTL, and were worked through the same way.
 
 Budgets that were recomputed and hold: the core near 195 by 122 um, the
 table-macro row of 165.9 um and the tracker pairs inside it, pins on every
-edge, SR at about 700 ps of 1,152 and the pick loop at about 800 ps (both
-estimates on the typical-only SRAM views), the port stages and the 7-cycle
-latency. Four lookups a cycle is a peak that needs four distinct banks.
+edge, SR at about 700 ps of 1,152 (an estimate on the typical-only SRAM
+views) and the pick loop at about 800 ps, the port stages and the 7-cycle
+latency. The queue's own synthesis later put the pick loop near 950 ps at 24
+entries. Four lookups a cycle is a peak that needs four distinct banks.
 Random PCs average about 2.7, so the throughput run uses conflict-free PCs
 after warming the tables. The area budget rested on the estimate of 50,000
 cells. The first synthesis later gave 66,220 at queue depth 8, which grew the
@@ -91,10 +92,12 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        resetting counter, so three interleaved strided loads never become
        confident. Results of one cycle also entered in port order.
      - medium
-     - Requests for one PC merge with an instance count k, and training checks
-       R - L = k x S. Results of one cycle enter in program order. A mismatch
-       that raised a flush trains with a clear flag, which clears the
-       counter, through the queued request of its PC or a reserved slot.
+     - Requests for one PC merge with an instance count k, and a request
+       counts as correct when R - L is 1 to 15 strides ahead, so merged or
+       reordered results keep the counter. Results of one cycle enter in
+       program order. A mismatch that raised a flush trains with a clear
+       flag, which clears the counter, through the queued request of its PC
+       or a reserved slot.
      - ``+test=stride_loops`` (three interleaved strided loads at three AGU
        results a cycle on rotating ports; after warm-up all three launch
        without a flush, and ``TRAIN_DROPS`` is read and reported)
