@@ -94,17 +94,24 @@ package lap_model;
     longint stride;
     int counter;
 
+    // Results arrive in any order, so a request is judged by its whole strides from last.
     function void train(int instances, bit [ADDR_BITS-1:0] real_address);
       longint delta;
+      longint steps;
+      bit whole;
       delta = longint'(real_address) - longint'(last);
+      whole = stride != 0 && delta % stride == 0;
+      steps = whole ? delta / stride : 0;
       if (!valid) begin
         valid = 1;
         last = real_address;
         stride = 0;
         counter = 0;
-      end else if (delta == instances * stride) begin
+      end else if ((stride == 0 && delta == 0) || (whole && steps >= 1 && steps <= 15)) begin
         if (counter < 15) counter++;
         last = real_address;
+      end else if (whole && steps >= -15 && steps <= 0) begin
+        // older than the last instance trained
       end else begin
         counter = 0;
         last = real_address;
