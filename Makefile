@@ -95,7 +95,8 @@ $(BUILD)/scan/lap.odb: $(call content_stamp,scan)
 scan: $(BUILD)/scan/lap.odb
 
 # POWER GRID
-STAMP_FILES_pdn = $(call content_stamp,scan) flow/stages/pdn.tcl flow/grid/m6_straps.tcl flow/grid/track_share.py
+STAMP_FILES_pdn = $(call content_stamp,scan) flow/stages/pdn.tcl flow/grid/m6_straps.tcl flow/grid/m2_caps.tcl \
+	flow/grid/track_share.py
 $(call content_stamp,pdn): $(BUILD)/scan/lap.odb
 
 $(BUILD)/pdn/lap.odb: $(call content_stamp,pdn)

@@ -8,12 +8,14 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
-# M1 rails meet the M7 straps through full via stacks.
+# M1 rails meet the M7 straps through full via stacks. The stack's cut pitch is widened to
+# 0.078 um because the default V6 array under a strap puts its cuts 34 nm apart, and the kit's
+# DRC deck asks for 45 nm between V6 cuts.
 define_pdn_grid -name core -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width $grid_m7_width -spacing $grid_m7_spacing \
     -pitch $grid_m7_pitch -offset $grid_m7_offset -starts_with POWER -extend_to_boundary
-add_pdn_connect -grid core -layers {M1 M7}
+add_pdn_connect -grid core -layers {M1 M7} -cut_pitch {0.078 0.078}
 
 # MACROS
 # Table and tracker supplies are M4 stripes; the M7 straps above them reach down by via stacks.
@@ -22,6 +24,7 @@ add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 source $::env(FLOW_DIR)/grid/m6_straps.tcl
+source $::env(FLOW_DIR)/grid/m2_caps.tcl
 check_power_grid -net VDD
 check_power_grid -net VSS
 
