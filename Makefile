@@ -129,7 +129,7 @@ test:
 	$(PYTHON) tests/test_own_scripts.py --simulate '$(call sim_bench,{files},{top})'
 
 # CLOCK TREE
-STAMP_FILES_cts = $(call content_stamp,place) flow/stages/cts.tcl
+STAMP_FILES_cts = $(call content_stamp,place) flow/stages/cts.tcl flow/clock/balance.tcl
 $(call content_stamp,cts): $(BUILD)/place/lap.odb
 
 $(BUILD)/cts/lap.odb: $(call content_stamp,cts)

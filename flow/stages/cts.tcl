@@ -88,6 +88,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 repair_clock_tree -max_skew $max_skew
+
+# CLOCKS BALANCED TO EACH OTHER
+source $::env(FLOW_DIR)/clock/balance.tcl
+
 report_clock_skew > $reports/skew.txt
 report_clock_latency > $reports/latency.txt
 
