@@ -42,7 +42,7 @@ NETLIST ?= $(SYNTH_NETLIST)
 export BUILD THREADS KIT LIBS_SLOW LIBS_FAST CELL_LEFS MACRO_LEFS SDC_FUNC NETLIST
 export FLOW_DIR := $(CURDIR)/flow
 
-.PHONY: kit floorplan scan pdn place cts route final check picture test
+.PHONY: kit floorplan scan pdn place cts route eco final check picture test
 .DELETE_ON_ERROR:
 
 # Runs a stage's Tcl on the database of the one before; the log stays beside the results.
@@ -146,13 +146,36 @@ $(BUILD)/route/lap.odb: $(call content_stamp,route)
 
 route: $(BUILD)/route/lap.odb
 
+# ECO
+# Timing repair on the routed database. ECO_PARASITICS may name the parasitics folder of a
+# sign-off run on this build's final layout (SS.spef and FF.spef); without it the routed
+# database is extracted here.
+ECO_PARASITICS ?=
+ECO_SPEF_SLOW = $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef,$(BUILD)/eco/route.spef)
+ECO_SPEF_FAST = $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/FF.spef,$(BUILD)/eco/route.spef)
+STAMP_FILES_eco = $(call content_stamp,route) flow/stages/eco.tcl flow/stages/eco_parasitics.tcl flow/clock/balance.tcl \
+	$(if $(ECO_PARASITICS),$(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
+$(call content_stamp,eco): $(BUILD)/route/lap.odb
+
+$(BUILD)/eco/lap.odb: export ECO_SPEF_SLOW := $(abspath $(ECO_SPEF_SLOW))
+$(BUILD)/eco/lap.odb: export ECO_SPEF_FAST := $(abspath $(ECO_SPEF_FAST))
+$(BUILD)/eco/lap.odb: $(call content_stamp,eco)
+	@mkdir -p $(@D)
+	@if [ -z "$(ECO_PARASITICS)" ]; then echo "== eco parasitics"; \
+		STAGE_DIR=$(abspath $(@D)) STAGE_INPUT=$(abspath $(BUILD)/route/lap.odb) $(PNR) flow/stages/eco_parasitics.tcl \
+		> $(@D)/parasitics.log 2>&1 || { tail -20 $(@D)/parasitics.log; exit 1; }; fi
+	$(call run_stage,eco,route)
+	@cat $(@D)/reports/eco.txt | head -4
+
+eco: $(BUILD)/eco/lap.odb
+
 # FILL, NETLIST AND GDS
-STAMP_FILES_final = $(call content_stamp,route) flow/stages/final.tcl flow/final/merge_gds.py flow/kit/check_gds_layers.py
-$(call content_stamp,final): $(BUILD)/route/lap.odb
+STAMP_FILES_final = $(call content_stamp,eco) flow/stages/final.tcl flow/final/merge_gds.py flow/kit/check_gds_layers.py
+$(call content_stamp,final): $(BUILD)/eco/lap.odb
 
 # Macros without a layout are the kit's abstract-only memories.
 $(BUILD)/final/lap.gds: $(call content_stamp,final)
-	$(call run_stage,final,route)
+	$(call run_stage,final,eco)
 	$(PYTHON) flow/final/merge_gds.py $(BUILD)/final/lap.def --tech $(KIT)/asap7.lyt --gds $(CELL_GDS) \
 		--allow-empty 'fakeram*' 'fakeregfile*' -o $@
 	$(PYTHON) flow/kit/check_gds_layers.py $@ --layermap $(LAYER_MAP) --removed $(KIT)/removed_layers.txt

@@ -29,3 +29,8 @@ set macro_clock_pins {clk rclk wclk}
 # ROUTING
 set grt_adjustment 0.25
 set detail_route_iterations 64
+
+# ECO
+# The ECO times on extracted wires and mends only what misses, so its margins are small.
+set eco_setup_margin 5
+set eco_hold_margin 5
