@@ -105,6 +105,12 @@ $(BUILD)/pdn/lap.odb: $(call content_stamp,pdn)
 
 pdn: $(BUILD)/pdn/lap.odb
 
+# IR FEED POINTS
+# The parent's bumps reach the block on its M7 straps; sign-off's IR check feeds each rail there.
+.PHONY: power-sources
+power-sources: $(BUILD)/pdn/lap.odb
+	$(PYTHON) flow/grid/power_sources.py $(BUILD)/pdn/lap.def --out signoff/lap.power.toml
+
 # PLACEMENT
 STAMP_FILES_place = $(call content_stamp,pdn) flow/stages/place.tcl
 $(call content_stamp,place): $(BUILD)/pdn/lap.odb

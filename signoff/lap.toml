@@ -1,4 +1,4 @@
-include = "signoff/lap.limits.toml"
+include = ["signoff/lap.limits.toml", "signoff/lap.power.toml"]
 design = "design.json"
 
 related_clocks = [["clk", "cfg_clk"]]
