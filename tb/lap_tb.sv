@@ -1512,11 +1512,90 @@ module lap_tb;
         bench_fail($sformatf("strided loop at %0d a cycle raised a flush in cycle %0d", rate, flush_log[i].cycle));
   endtask
 
+  // R11: ONE LAST ADDRESS REACHED FROM TWO HISTORIES
+  // Sixteen loads with their AGU results held fill the speculative table, so the probe PC
+  // gets no entry and predicts from the stride table. Every step of its path is a wrong
+  // stride, so its counter stays at 0 and only the context table can launch it.
+  task automatic context_histories();
+    core_group group;
+    core_load blockers[$];
+    core_load probes[$];
+    int launches = 0;
+    bit [PC_BITS-1:0] blocker_pc[16];
+    bit [PC_BITS-1:0] pc = make_pc(1, 60, 77);
+    bit [ADDR_BITS-1:0] middle = 40'h20_0070_0000;
+    bit [ADDR_BITS-1:0] path[6];
+
+    path = '{middle - 40'd240, middle, middle + 40'd120, middle + 40'd72, middle, middle - 40'd352};
+    for (int step = 0; step < 6; step++)
+      for (int other = 0; other < step; other++)
+        if (context_hash(pc, path[(step + 5) % 6], path[(step + 4) % 6]) ==
+            context_hash(pc, path[(other + 5) % 6], path[(other + 4) % 6]))
+          bench_fail("bench: two steps of the context path share a row");
+
+    for (int i = 0; i < 16; i++) begin
+      blocker_pc[i] = fresh_pc(i % BANKS);
+      group = make_group();
+      group.lane[0] = make_load(blocker_pc[i], 40'h70_0000_0000 + 40'(i * 64), 2);
+      issue(group);
+      idle(2);
+    end
+    drain(8);
+    for (int i = 0; i < 16; i++) begin
+      group = make_group();
+      group.lane[0] = make_load(blocker_pc[i], 40'h70_0000_0000 + 40'(i * 64), 2);
+      group.lane[0].agu_hold = 1;
+      blockers.push_back(group.lane[0]);
+      issue(group);
+    end
+    wait_plan();
+
+    // confident from the fifth visit of a row; the last period runs with context_enable clear
+    for (int period = 0; period < 9; period++) begin
+      // drain() would wait for the held blockers
+      if (period == 8) begin
+        wait_plan();
+        wait_cycles(16);
+        write_register(REG_CONTROL, 32'hB);
+      end
+      for (int step = 0; step < 6; step++) begin
+        core_load load = make_load(pc, path[step], 9);
+        load.new_ckpt = period == 0 && step == 0;
+        if (period < 6) begin
+          load.expect_launch = EXPECT_RIGHT_IF;
+        end else if (period < 8) begin
+          load.expect_launch = EXPECT_RIGHT;
+          load.exact_latency = 1;
+        end else begin
+          load.expect_launch = EXPECT_NONE;
+        end
+        group = make_group();
+        group.lane[0] = load;
+        probes.push_back(load);
+        issue(group);
+        idle(13);
+      end
+    end
+    wait_plan();
+    wait_cycles(16);
+    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
+
+    foreach (blockers[i]) begin
+      blockers[i].agu_due = now + 1 + i;
+      blockers[i].agu_hold = 0;
+    end
+    drain();
+    foreach (probes[i]) if (launched(probes[i])) launches++;
+    $display("stride_loops: %0d of %0d loads on the two-history path launched", launches, probes.size());
+    if (launches == 0) bench_fail("scenario not reached: no context launch");
+  endtask
+
   // R3, R4, R5, R11: STRIDED LOOPS AND TRAINING
   task automatic test_stride_loops();
     lap_loop steady[$];
     lap_loop triple[$];
     lap_loop recovering;
+    lap_loop still;
     lap_loop back_to_back;
     lap_loop set[$];
     core_group group;
@@ -1569,13 +1648,41 @@ module lap_tb;
     for (int i = 0; i < 3; i++) steady.push_back(new_loop(i, 8 * (i + 1)));
     for (int i = 0; i < 3; i++) triple.push_back(new_loop(i, 24 + 8 * i));
     recovering = new_loop(3, 40);
+    still = new_loop(3, 0);
     foreach (steady[i]) set.push_back(steady[i]);
     foreach (triple[i]) set.push_back(triple[i]);
     set.push_back(recovering);
+    set.push_back(still);
     train(set);
     steady_loop(steady[0], 1, 48, 20);
     steady_loop(steady[1], 2, 48, 20);
     steady_loop(steady[2], 4, 32, 12);
+
+    // one address every cycle: both tables train one row while lookups hold its banks
+    steady_loop(still, 1, 40, 16);
+
+    // more than 63 instances of one loop in flight
+    begin
+      core_load held[$];
+      for (int i = 0; i < 17; i++) begin
+        group = make_group();
+        for (int lane = 0; lane < LANES; lane++) begin
+          core_load load = loop_load(steady[0], 1);
+          load.agu_hold = 1;
+          load.expect_launch = EXPECT_RIGHT_IF;
+          group.lane[lane] = load;
+          held.push_back(load);
+        end
+        issue(group);
+      end
+      wait_plan();
+      wait_cycles(4);
+      foreach (held[i]) begin
+        held[i].agu_due = now + 1 + i / 3;
+        held[i].agu_hold = 0;
+      end
+      drain();
+    end
 
     // R5: three interleaved strided loads, three AGU results a cycle on rotating ports
     begin
@@ -1633,6 +1740,7 @@ module lap_tb;
       if (flush_log.size() - start_flushes > 1)
         bench_fail($sformatf("recovery in a strided loop was followed by %0d flushes", flush_log.size() - start_flushes));
     end
+    context_histories();
     check_counters("strided loops");
   endtask
 
