@@ -815,14 +815,15 @@ points on M7. The model:
 - macros at 2.0 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``,
   22 mW in all;
 - standard cells at the power of the workload run's activity;
-- each net fed on a 50 um grid of the parent's bump array, the two grids
-  offset from each other by 25 um in x and y and placed symmetrically about
-  the core centre (planned). In the current outline, in die coordinates, VDD
-  is fed at x = 53.3, 103.3, 153.3, 203.3 um and y = 9.9, 59.9, 109.9 um, and
-  VSS at x = 28.3, 78.3, 128.3, 178.3 um and y = 34.9, 84.9, 134.9 um, twelve
-  points each, every point moved to the nearest M7 strap of its net.
+- each rail fed on a 50 um grid of the parent's bumps, VDD sites at
+  (25 + 50i, 25 + 50j) um from the die's lower-left corner and VSS sites half
+  a pitch away at (50 + 50i, 50 + 50j) um. Each site feeds the nearest M7
+  strap of its net at the site's height. In the current die that is 15 VDD
+  and 8 VSS feed points, which the power-grid stage writes for the sign-off
+  (``make power-sources``).
 
-No cell is then more than 60 um from a feed point of either net.
+No cell is then more than 36 um from a VDD feed point or 68 um from a VSS feed
+point, so VSS sets the drop.
 
 Verification
 ------------
