@@ -823,7 +823,7 @@ points on M7. The model:
   (``make power-sources``).
 
 No cell is then more than 36 um from a VDD feed point or 68 um from a VSS feed
-point, so VSS sets the drop.
+point, so we expect the larger drop on VSS.
 
 Verification
 ------------
