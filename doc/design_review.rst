@@ -4,7 +4,7 @@ Syrma-LAP design review
 The plan was reviewed before design work by reading alone, against the
 requirements, with each fault shown by a concrete case worked through the
 plan. Nothing was simulated or laid out for the review. The table keeps each
-finding with its fix and the test or run that covers it. R15 to R19 were
+finding with its fix and the test or run that covers it. R15 to R20 were
 found later, while the specification was written from the fixed plan and the
 first RTL, and were worked through the same way.
 
@@ -288,3 +288,19 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        and every wrong launch is flushed. The alternative was to launch only
        from a live speculative entry.
      - None; the specification states the limitation
+   * - R20
+     - Under the order-free training rule a request 0 to 15 strides behind L
+       changes nothing. A trained stride-8 loop that walks the same 8
+       addresses again and again restarts 7 strides behind L, so every
+       request of a new pass is behind and L stays at the array's end. The
+       first flush clears the counter and no later request is ever ahead of
+       L, so the counter never rises again. A scratch run launched 8 of 8 in
+       the first pass, 3 with one flush in the second and none in passes 3
+       to 8. Any walk of 16 or fewer elements repeated by an outer loop
+       loses prediction after its first pass, and context training, which
+       skips requests behind L, cannot take over.
+     - medium
+     - Open. The rule needs a way for a restart behind L to retrain, for
+       example by treating a request behind L as a restart once the counter
+       has been cleared.
+     - None yet; the case needs a run of its own

@@ -330,6 +330,10 @@ therefore keeps the stride it has. A new stride loop with single results is
 confident after threshold + 2 training requests: the first allocates, the
 second sets the stride and each later one adds one to the counter.
 
+The rule has a known limit. A walk over 16 or fewer elements that an outer
+loop repeats restarts behind L on every pass, so once a flush has cleared its
+counter, no later request raises it again and the load stops launching.
+
 Context training runs on the same request when k = 1, the clear flag is not
 set, the stride tag hits and the request is not behind L. The row is indexed
 from the entry's history before the update (PC, L and L - S). A tag hit with
