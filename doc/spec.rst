@@ -599,8 +599,10 @@ Clocks, modes, scan and clock gating
 
 ``cfg_clk`` arrives on its own port, so the AXI4-Lite port has its clock at the
 boundary. The two clocks have a fixed phase, so paths between them are timed
-as single-cycle paths of one ``clk`` period and need no synchronizer. The two
-clock trees are balanced to each other. Event counters live on ``clk`` and are
+as single-cycle paths of one ``clk`` period and need no synchronizer. The tree
+builder balances each clock alone, so after the tree the flow adds sized
+buffers at the root of whichever clock arrives earlier until the mean
+arrivals of the two agree at SS. Event counters live on ``clk`` and are
 read over that path.
 
 The modes are ``func`` and ``shift``. Every flop is a scan flop. Synthesis maps
@@ -805,7 +807,11 @@ therefore derived from the macro pair pitch.
   stacks.
 - Via stacks join the M1 rails to every M7 strap that crosses them, and they
   also join the M6 straps that lie on those rails. The macros' M4 supply
-  stripes reach the M7 straps above them by via stacks.
+  stripes reach the M7 straps above them by via stacks. Every stack uses a
+  0.078 um cut pitch, because the kit's deck wants more V6 spacing than the
+  default stack gives. An M2 cap as long as the strap is wide sits over each
+  rail stack, so that a router V1 on the next M2 track meets the end-cut rule
+  with a cap.
 
 By width the straps take 2 x 0.544 / 5.184 = 21% of M7 and 2 x 0.288 / 5.94 =
 9.7% of M6 (planned). The share of each layer's tracks, which also counts the
