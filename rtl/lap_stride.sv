@@ -765,6 +765,7 @@ module lap_stride
   logic                      train_multiple;
   logic                      train_ahead;
   logic                      train_behind;
+  logic                      train_restart;
   logic                      quotient_valid;
   logic [STRIDE_BITS-1:0]    quotient;
   logic [COUNTER_BITS-1:0]   new_counter;
@@ -817,6 +818,10 @@ module lap_stride
   assign train_ahead = train_multiple & (train_difference[ADDR_BITS-1] == train_stride[STRIDE_BITS-1]);
   assign train_behind = ~train_ahead & (train_multiple | train_repeat);
 
+  // A walk that starts again behind the last address would otherwise never retrain, so once the counter is clear, or the
+  // request is the flushing mismatch, a result behind the last address becomes the new last address.
+  assign train_restart = train_behind & (sr_train_clear | (train_counter == '0));
+
   // NEW STRIDE
   // Only a single result learns a stride. Merged results need not be consecutive instances, so (R - L) / k could learn a wrong one.
   assign quotient = train_difference[STRIDE_BITS-1:0];
@@ -840,7 +845,7 @@ module lap_stride
     end else begin
       new_stride = '0;
     end
-    if (train_tag_hit && train_behind) begin
+    if (train_tag_hit && train_behind && !train_restart) begin
       new_word = {sr_train_tag, train_last, new_stride, new_counter};
     end else if (train_tag_hit) begin
       new_word = {sr_train_tag, sr_train_address, new_stride, new_counter};
