@@ -300,7 +300,8 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        loses prediction after its first pass, and context training, which
        skips requests behind L, cannot take over.
      - medium
-     - Open. The rule needs a way for a restart behind L to retrain, for
-       example by treating a request behind L as a restart once the counter
-       has been cleared.
-     - None yet; the case needs a run of its own
+     - Fixed. A request behind L with a clear counter, or the flushing
+       mismatch itself, is a restart and becomes the new last address, so the
+       next pass trains ahead of it again.
+     - Not yet covered: the repeated short walk still needs a case of its own
+       in +test=stride_loops

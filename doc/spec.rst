@@ -314,13 +314,18 @@ judged by the number of whole strides from L to R, up to 15 either way:
    * - tag hit, R - L is 1 to 15 strides in the direction of S (with S = 0,
        R = L)
      - last = R, C + 1 saturating at 15
-   * - tag hit, R - L is 0 to 15 strides against the direction of S (behind)
+   * - tag hit, R - L is 0 to 15 strides against the direction of S (behind),
+       C > 0 and no clear flag
      - unchanged
+   * - tag hit, behind L, with C = 0 or the clear flag (a restart)
+     - last = R, C = 0
    * - tag hit, otherwise
      - last = R, C = 0, S = R - L when k = 1 and it fits 11 signed bits, else 0
 
 The clear flag of a flushing mismatch sets C = 0 in every case. A request
-behind L is older than the last instance trained, so it changes nothing else.
+behind L is normally older than the last instance trained, so it changes
+nothing else. Once C is clear, or with the clear flag, it is taken as a
+restart of the walk and becomes the new last address.
 The window of 15 strides covers the reordering of the testbench's loops, which
 reach 14 strides at four loads a cycle. It also bounds how long a stride of the
 wrong sign, learned from one late result, can hold an entry. We learn a stride
@@ -330,9 +335,11 @@ therefore keeps the stride it has. A new stride loop with single results is
 confident after threshold + 2 training requests: the first allocates, the
 second sets the stride and each later one adds one to the counter.
 
-The rule has a known limit. A walk over 16 or fewer elements that an outer
-loop repeats restarts behind L on every pass, so once a flush has cleared its
-counter, no later request raises it again and the load stops launching.
+A walk over 16 or fewer elements that an outer loop repeats restarts behind L
+on every pass. Its first wrong launch of a pass flushes, and the flushing
+mismatch moves L back to the start of the walk, so the later instances of the
+pass train ahead of it again and the load is confident after threshold more
+instances. Without the restart rule such a load would stop launching for good.
 
 Context training runs on the same request when k = 1, the clear flag is not
 set, the stride tag hits and the request is not behind L. The row is indexed
