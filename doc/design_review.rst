@@ -304,4 +304,4 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        mismatch itself, is a restart and becomes the new last address, so the
        next pass trains ahead of it again.
      - Not yet covered: the repeated short walk still needs a case of its own
-       in +test=stride_loops
+       in ``+test=stride_loops``
