@@ -48,3 +48,13 @@ Each run names the commit that made it and the record that explains it.
      - see record (merge fault)
      - 11,738
      - `signoff-run1.rst <signoff-run1.rst>`_
+   * - RTL freeze, outline held
+     - 2fb5f22
+     - placement
+     - +34.4
+     - 0
+     - -12.1 (ideal clocks)
+     - not routed
+     - not routed
+     - 17,386
+     - `rtl-freeze.rst <rtl-freeze.rst>`_

@@ -1,0 +1,31 @@
+RTL freeze
+==========
+
+The RTL is frozen at the commit that adds this record. The testbench passed every run on it, and
+line and branch coverage passed the 90% bar (``signoff run signoff/lap.toml --only
+lock,design,bench,coverage``, out folder ``build/verif-signoff``). From here on an RTL change
+needs a reason from a report, a review finding or a failing test, named in its commit.
+
+The outline is held from now on by ``core_rows = 520`` in ``flow/floorplan.toml``. It came from
+the synthesis of commit 2fb5f22 (67,185 cells, 10,142 um2 of standard cells after scan and
+6,554 um2 of macros) at 53% starting utilization and an aspect of 1.6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 224.640
+     - 140.400
+     - 31,539.5
+   * - die
+     - 231.552
+     - 144.720
+     - 33,510.2
+
+Starting utilization with this netlist is 52.9% (the floorplan check of CI). One RTL change
+followed the freeze, with its reason: review finding R20 (a repeated short array walk stopped
+launching under the order-free training rule), fixed in ``lap_stride`` by the restart rule.
