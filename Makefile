@@ -210,11 +210,12 @@ sim:
 # scan check, equivalence of the placed netlist with the RTL, and the constraints of the placed
 # design against the limits.
 SIGNOFF ?= signoff
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS ?= 12
 
 .PHONY: ci
 ci: test
-	$(SIGNOFF) run signoff/lap.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-function
+	$(SIGNOFF) run signoff/lap.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/lap.v
 	$(SIGNOFF) run signoff/lap.toml --early $(BUILD)/place/lap.def --out $(BUILD)/signoff-early
