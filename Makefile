@@ -231,11 +231,13 @@ SLVT_MAX_PCT := 25
 MACRO_MODELS := $(foreach macro,$(MACROS),model/$(macro).sv)
 SIM_CELL_LIBS := $(sort $(LIBS_SLOW) $(subst _LVT_,_SLVT_,$(call cell_libs,SS)))
 RECORD = $(PYTHON) $(OWN_SCRIPTS)/record.py
+# The whole run writes its figures to runs/signoff.csv, which is then committed.
+SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff own-scripts
 signoff:
 	$(MAKE) final
-	-$(SIGNOFF) run signoff/lap.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log
+	-$(SIGNOFF) run signoff/lap.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log
 	-$(MAKE) own-scripts
 	$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(BUILD)/signoff.log --results $(OWN) --keys $(OWN_KEYS)
 
