@@ -35,13 +35,18 @@ foreach line [split $annotation "\n"] {
     if {$net eq "NULL"} {
         continue
     }
+    set loads 0
     foreach other [$net getITerms] {
         if {[$other isInputSignal]} {
-            incr unannotated
-            break
+            incr loads
         }
     }
-    if {[llength [$net getBTerms]] > 0} {
+    foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "OUTPUT"} {
+            incr loads
+        }
+    }
+    if {$loads > 0} {
         incr unannotated
     }
 }
