@@ -12,6 +12,7 @@ package lap_model;
   localparam int RESET_LAG = 2;               // reset registered once, outputs registered
   localparam int READY_AFTER_RESET = 257;     // first cycle with rst_n high + 257
   localparam int VALIDATION_QUEUE_DEPTH = 2;
+  localparam int LAUNCH_QUEUE_ENTRIES = 8;    // the specification's queue depth
   localparam int TRAIN_QUEUE_REQUESTS = 8;
   localparam int CONFIG_SETTLE = 6;           // clk cycles from a write response to the core side
 

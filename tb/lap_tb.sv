@@ -1129,6 +1129,12 @@ module lap_tb;
     expect_register(REG_THRESHOLD, 32'hF, 32'd9);
     write_register(REG_THRESHOLD, {28'h0, THRESHOLD_DEFAULT});
 
+    for (int value = 0; value < 16; value += 5) begin
+      write_register(REG_CONTROL, value);
+      expect_register(REG_CONTROL, 32'hF, value);
+    end
+    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
+
     axi_write(REG_ID, 32'h0, 4'hF, response, done);
     if (response !== RESP_SLVERR) bench_fail($sformatf("write to ID answered %b, expected SLVERR", response));
     expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
@@ -1295,12 +1301,16 @@ module lap_tb;
     foreach (spare[i]) set.push_back(spare[i]);
     train(set);
 
-    // two launches into one tracker bank in one cycle, right and wrong in every combination
-    for (int combination = 0; combination < 4; combination++) begin
+    // two launches into one tracker bank in one cycle, right and wrong in every combination,
+    // with the AGU results starting on each port, so each port takes the second place
+    for (int case_index = 0; case_index < 12; case_index++) begin
       core_load pair[2];
+      int combination = case_index % 4;
+      int first_port = case_index / 4;
       bit older_wrong = combination[0];
       bit younger_wrong = combination[1];
-      if (combination > 0) begin
+      int due;
+      if (case_index > 0) begin
         lap_loop pair_loops[$];
         retrain(spare);
         pair_loops.push_back(right[0]);
@@ -1325,8 +1335,10 @@ module lap_tb;
       if (tracker_bank(pair[0].rob) != tracker_bank(pair[1].rob)) bench_fail("bench: pair not in one tracker bank");
       if (!launched(pair[0]) || !launched(pair[1]) || pair[0].record.launch_cycle != pair[1].record.launch_cycle)
         bench_fail($sformatf("scenario not reached: combination %0d did not launch both loads in one cycle", combination));
+      due = now + 1;
+      while (due % AGU_PORTS != first_port) due++;
       foreach (pair[k]) begin
-        pair[k].agu_due = now + 1;
+        pair[k].agu_due = due;
         pair[k].agu_hold = 0;
       end
       drain();
@@ -1376,7 +1388,131 @@ module lap_tb;
     ready_mode = READY_ALWAYS;
     $display("banks: %0d launches with ROB strides of 4, 5 and 16", launch_total - launches_start);
     if (launch_total == launches_start) bench_fail("scenario not reached: no launch with strided ROB IDs");
+    late_port_zero(right, spare);
+    tracker_rows(right[0]);
+    tracker_kills(right[1]);
     check_counters("tracker banks");
+  endtask
+
+  // Two right results fill one bank's validation queue, and in the next cycle a wrong one on
+  // AGU port 0 takes the second place
+  task automatic late_port_zero(lap_loop right[$], lap_loop spare[$]);
+    lap_loop pair_loops[$];
+    core_load loads[3];
+    core_group group = make_group();
+    int due;
+    retrain(spare);
+    pair_loops.push_back(right[2]);
+    pair_loops.push_back(right[3]);
+    warm(pair_loops);
+    loads[0] = loop_load(right[2], 1);
+    loads[1] = loop_load(right[3], 1);
+    loads[2] = loop_load(spare[0], 1, 1);
+    foreach (loads[k]) begin
+      loads[k].agu_hold = 1;
+      loads[k].new_ckpt = k == 2;
+      loads[k].same_tracker_bank = k > 0;
+      group.lane[k] = loads[k];
+    end
+    loads[0].expect_launch = EXPECT_RIGHT;
+    loads[1].expect_launch = EXPECT_RIGHT;
+    issue(group);
+    wait_plan();
+    wait_cycles(10);
+    if (!launched(loads[2])) bench_fail("scenario not reached: the wrong load for the second place did not launch");
+    due = now + 1;
+    while (due % AGU_PORTS != AGU_PORTS - 1) due++;
+    loads[0].agu_due = due;
+    loads[1].agu_due = due;
+    loads[2].agu_due = due + 1;
+    foreach (loads[k]) loads[k].agu_hold = 0;
+    drain();
+    if (!loads[2].record.flushed) bench_fail("wrong launch validated in the second place from AGU port 0 was not flushed");
+  endtask
+
+  // Every ROB index: a launched load killed by a recovery before its AGU result, and the ROB
+  // ID taken at once by the loop's next instance at another address, which anchors and does
+  // not launch. Its AGU result must find no tracker entry. The context table is off, because
+  // the trained addresses step by two strides and would teach it a delta of two.
+  task automatic tracker_kills(lap_loop loop);
+    lap_loop one[$];
+    one.push_back(loop);
+    write_register(REG_CONTROL, 32'hB);
+    warm(one);
+    for (int i = 0; i < 256; i++) begin
+      core_group group = make_group();
+      core_group recovery = make_group();
+      core_load load = loop_load(loop, 40);
+      core_load anchor;
+      load.new_ckpt = 1;
+      load.expect_launch = EXPECT_RIGHT;
+      load.exact_latency = 1;
+      group.lane[0] = load;
+      issue(group);
+      idle(8);
+      recovery.recover = 1;
+      recovery.recover_load = load;
+      issue(recovery);
+      group = make_group();
+      anchor = loop_load(loop, 2);
+      anchor.expect_launch = EXPECT_NONE;
+      group.lane[0] = anchor;
+      issue(group);
+      drain(4);
+      if (anchor.rob != load.rob) bench_fail("bench: the anchor did not reuse the killed ROB ID");
+    end
+    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
+  endtask
+
+  // Every tracker checkpoint row takes a right and a wrong launch in one cycle, the wrong one
+  // a checkpoint younger. Every fourth row has the older one wrong instead and a recovery to
+  // the younger from two cycles before to one cycle after their AGU results. Training is off,
+  // so the loop stays confident through its flushes.
+  task automatic tracker_rows(lap_loop loop);
+    lap_loop one[$];
+    int pairs = 0;
+    one.push_back(loop);
+    write_register(REG_CONTROL, 32'h7);
+    for (int row = 0; row < 64; row++) begin
+      core_group group = make_group();
+      core_load older;
+      core_load younger;
+      bit recover = row % 4 == 3;
+      int offset = (row / 4) % 4 - 2;
+      int target = 4 * row + row % 3;
+      warm(one);
+      older = loop_load(loop, 12, recover);
+      younger = loop_load(loop, 12, !recover);
+      older.rob_skip = (target - int'(next_rob[7:0]) + 256) % 256;
+      older.new_ckpt = 1;
+      younger.new_ckpt = 1;
+      older.expect_launch = recover ? EXPECT_FREE : EXPECT_RIGHT;
+      older.exact_latency = !recover;
+      older.agu_hold = 1;
+      younger.agu_hold = 1;
+      group.lane[0] = older;
+      group.lane[1] = younger;
+      issue(group);
+      wait_plan();
+      wait_cycles(9);
+      if (older.rob[7:0] != target) bench_fail("bench: tracker row pair not on its row");
+      if (launched(older) && launched(younger) && older.record.launch_cycle == younger.record.launch_cycle) pairs++;
+      older.agu_due = now + 2;
+      older.agu_hold = 0;
+      younger.agu_due = now + 2;
+      younger.agu_hold = 0;
+      if (recover) begin
+        core_group recovery = make_group();
+        recovery.recover = 1;
+        recovery.recover_load = younger;
+        idle(2 + offset);
+        issue(recovery);
+      end
+      drain(16);
+    end
+    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
+    $display("banks: %0d of 64 tracker rows took two launches in one cycle", pairs);
+    if (pairs < 60) bench_fail("scenario not reached: tracker row pairs did not launch together");
   endtask
 
   // R2: AGU ARRIVAL SWEEP
@@ -1513,25 +1649,26 @@ module lap_tb;
   endtask
 
   // R11: ONE LAST ADDRESS REACHED FROM TWO HISTORIES
-  // Sixteen loads with their AGU results held fill the speculative table, so the probe PC
-  // gets no entry and predicts from the stride table. Every step of its path is a wrong
-  // stride, so its counter stays at 0 and only the context table can launch it.
+  // Sixteen loads with their AGU results held fill the speculative table, so the two probe
+  // PCs get no entry and predict from the stride table. Every step of their path is a wrong
+  // stride, so their counters stay at 0 and only the context table can launch them.
   task automatic context_histories();
     core_group group;
     core_load blockers[$];
     core_load probes[$];
     int launches = 0;
     bit [PC_BITS-1:0] blocker_pc[16];
-    bit [PC_BITS-1:0] pc = make_pc(1, 60, 77);
+    bit [PC_BITS-1:0] pc[2];
     bit [ADDR_BITS-1:0] middle = 40'h20_0070_0000;
     bit [ADDR_BITS-1:0] path[6];
 
     path = '{middle - 40'd240, middle, middle + 40'd120, middle + 40'd72, middle, middle - 40'd352};
-    for (int step = 0; step < 6; step++)
+    pc = '{make_pc(1, 60, 77), make_pc(2, 61, 81)};
+    for (int step = 0; step < 12; step++)
       for (int other = 0; other < step; other++)
-        if (context_hash(pc, path[(step + 5) % 6], path[(step + 4) % 6]) ==
-            context_hash(pc, path[(other + 5) % 6], path[(other + 4) % 6]))
-          bench_fail("bench: two steps of the context path share a row");
+        if (context_hash(pc[step / 6], path[(step + 5) % 6], path[(step + 4) % 6]) ==
+            context_hash(pc[other / 6], path[(other + 5) % 6], path[(other + 4) % 6]))
+          bench_fail("bench: two steps of the context paths share a row");
 
     for (int i = 0; i < 16; i++) begin
       blocker_pc[i] = fresh_pc(i % BANKS);
@@ -1559,21 +1696,24 @@ module lap_tb;
         write_register(REG_CONTROL, 32'hB);
       end
       for (int step = 0; step < 6; step++) begin
-        core_load load = make_load(pc, path[step], 9);
-        load.new_ckpt = period == 0 && step == 0;
-        if (period < 6) begin
-          load.expect_launch = EXPECT_RIGHT_IF;
-        end else if (period < 8) begin
-          load.expect_launch = EXPECT_RIGHT;
-          load.exact_latency = 1;
-        end else begin
-          load.expect_launch = EXPECT_NONE;
+        // the second path trains two cycles behind the first, in other context banks
+        for (int probe = 0; probe < 2; probe++) begin
+          core_load load = make_load(pc[probe], path[step] + 40'(probe * 'h1_0000), 9);
+          load.new_ckpt = period == 0 && step == 0 && probe == 0;
+          if (period < 6) begin
+            load.expect_launch = EXPECT_RIGHT_IF;
+          end else if (period < 8) begin
+            load.expect_launch = EXPECT_RIGHT;
+            load.exact_latency = 1;
+          end else begin
+            load.expect_launch = EXPECT_NONE;
+          end
+          group = make_group();
+          group.lane[0] = load;
+          probes.push_back(load);
+          issue(group);
+          idle(probe == 0 ? 1 : 11);
         end
-        group = make_group();
-        group.lane[0] = load;
-        probes.push_back(load);
-        issue(group);
-        idle(13);
       end
     end
     wait_plan();
@@ -1588,6 +1728,65 @@ module lap_tb;
     foreach (probes[i]) if (launched(probes[i])) launches++;
     $display("stride_loops: %0d of %0d loads on the two-history path launched", launches, probes.size());
     if (launches == 0) bench_fail("scenario not reached: no context launch");
+  endtask
+
+  // CONTEXT WORD FORWARDED FROM THE WRITE BUFFER
+  // Two PCs that differ only above PC[20:2] share one context row. One of them trains that
+  // row, and the other, newly allocated with its counter at 0, launches only through the
+  // override. Its own training keeps the row's word in the write buffer while its lookups
+  // hold the bank, behind the words of up to three loads whose lookups hold other banks, so
+  // the word is forwarded from each buffer entry in turn.
+  task automatic context_forwarding(int holders);
+    bit [PC_BITS-1:0] pc = make_pc(0, 90 + holders, 95 + holders);
+    bit [ADDR_BITS-1:0] address = 40'h20_0080_0000 + 40'(holders * 'h1000);
+    lap_loop alias_loop = new(pc | (PC_BITS'(1) << 25), address, 0);
+    lap_loop probe = new(pc, address, 0);
+    lap_loop holder[$];
+    lap_loop set[$];
+    core_load held[$];
+    core_group group;
+
+    if (stride_bank(alias_loop.pc) != 0 || pc_hash(alias_loop.pc) == pc_hash(pc))
+      bench_fail("bench: the aliasing PC does not have a stride entry of its own");
+    set.push_back(alias_loop);
+    for (int k = 0; k < holders; k++) begin
+      lap_loop loop = new_loop(k + 1, 0);
+      while (context_hash(pc, address, address) % 4 == context_hash(loop.pc, loop.base, loop.base) % 4)
+        loop.base = loop.base + 40'd8;
+      holder.push_back(loop);
+      set.push_back(loop);
+    end
+    train(set);
+    retrain(set);
+
+    // the probe gets a stride entry with counter 0
+    group = make_group();
+    group.lane[0] = loop_load(probe, 2);
+    issue(group);
+    drain(8);
+
+    // the holders' words enter the buffer first; their later AGU results are held
+    for (int i = 0; i < 36; i++) begin
+      group = make_group();
+      foreach (holder[k]) begin
+        core_load load = loop_load(holder[k], 3);
+        load.agu_hold = i > 0;
+        if (i > 0) held.push_back(load);
+        group.lane[k + 1] = load;
+      end
+      if (i >= 12) begin
+        core_load lead = loop_load(probe, 8);
+        lead.expect_launch = i >= 22 ? EXPECT_RIGHT : EXPECT_RIGHT_IF;
+        group.lane[0] = lead;
+      end
+      issue(group);
+    end
+    wait_plan();
+    foreach (held[i]) begin
+      held[i].agu_due = now + 1 + i / 3;
+      held[i].agu_hold = 0;
+    end
+    drain();
   endtask
 
   // R3, R4, R5, R11: STRIDED LOOPS AND TRAINING
@@ -1741,6 +1940,7 @@ module lap_tb;
         bench_fail($sformatf("recovery in a strided loop was followed by %0d flushes", flush_log.size() - start_flushes));
     end
     context_histories();
+    for (int holders = 0; holders < LANES; holders++) context_forwarding(holders);
     check_counters("strided loops");
   endtask
 
@@ -1750,6 +1950,8 @@ module lap_tb;
     lap_loop survivors[$];
     lap_loop witness;
     lap_loop followers[$];
+    lap_loop quad[$];
+    lap_loop extra[$];
     lap_loop set[$];
     int victim_launches = 0;
 
@@ -1757,10 +1959,14 @@ module lap_tb;
     for (int i = 0; i < 2; i++) survivors.push_back(new_loop(0, 24));
     witness = new_loop(0, 16);
     for (int i = 0; i < 2; i++) followers.push_back(new_loop(2 * i + 1, 32));
+    for (int b = 0; b < BANKS; b++) quad.push_back(new_loop(b, 40 + 8 * b));
+    for (int b = 0; b < BANKS; b++) extra.push_back(new_loop(b, 16 + 8 * b));
     foreach (victims[i]) set.push_back(victims[i]);
     foreach (survivors[i]) set.push_back(survivors[i]);
     set.push_back(witness);
     foreach (followers[i]) set.push_back(followers[i]);
+    foreach (quad[i]) set.push_back(quad[i]);
+    foreach (extra[i]) set.push_back(extra[i]);
     train(set);
 
     for (int all = 0; all < 2; all++) begin
@@ -1854,7 +2060,114 @@ module lap_tb;
     drain();
     $display("recovery: %0d killed loads had launched before their recovery", victim_launches);
     if (victim_launches == 0) bench_fail("scenario not reached: no killed load had launched");
+    recovery_lanes(quad);
+    recovery_entries(set);
     check_counters("recovery");
+  endtask
+
+  // R6: a recovery that splits a four-lane group after each lane, 0 to 9 cycles after rename
+  task automatic recovery_lanes(lap_loop quad[$]);
+    for (int split = 1; split < LANES; split++) begin
+      for (int offset = 0; offset <= 9; offset++) begin
+        core_group group = make_group();
+        core_group recovery;
+        core_load lanes[LANES];
+        int start_flushes;
+        warm(quad);
+        start_flushes = flush_log.size();
+        for (int lane = 0; lane < LANES; lane++) begin
+          lanes[lane] = loop_load(quad[lane], 30);
+          lanes[lane].new_ckpt = lane == 0 || lane == split;
+          if (lane < split) lanes[lane].expect_launch = EXPECT_RIGHT;
+          group.lane[lane] = lanes[lane];
+        end
+        recovery = offset == 0 ? group : make_group();
+        recovery.recover = 1;
+        recovery.recover_load = lanes[split];
+        issue(group);
+        if (offset > 0) begin
+          idle(offset - 1);
+          issue(recovery);
+        end
+        drain(16);
+        for (int lane = split; lane < LANES; lane++) quad[lane].index--;
+        if (flush_log.size() != start_flushes)
+          bench_fail($sformatf("recovery after lane %0d, %0d cycles after rename, was followed by a flush", split - 1, offset));
+      end
+    end
+  endtask
+
+  // Every speculative entry is killed at its newest instance, once with each value of the
+  // checkpoint's wrap bit. The resumed instance must not launch from the killed advance,
+  // the loop launches again once re-anchored, and the previous loop's entry stays live.
+  task automatic recovery_entries(lap_loop every[$]);
+    int count = every.size();
+    warm(every);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < count; i++) begin
+        lap_loop loop = every[i];
+        lap_loop one[$];
+        core_group group;
+        core_load kept;
+        core_load dropped;
+        core_load load;
+        one.push_back(loop);
+        warm(one);
+
+        group = make_group();
+        kept = loop_load(loop, 12);
+        kept.new_ckpt = 1;
+        kept.expect_launch = EXPECT_RIGHT;
+        kept.exact_latency = 1;
+        group.lane[0] = kept;
+        issue(group);
+        group = make_group();
+        dropped = loop_load(loop, 12);
+        dropped.new_ckpt = 1;
+        group.lane[0] = dropped;
+        issue(group);
+        idle(2);
+        group = make_group();
+        group.recover = 1;
+        group.recover_load = dropped;
+        issue(group);
+        loop.index--;
+
+        group = make_group();
+        load = loop_load(loop, 3);
+        load.expect_launch = EXPECT_RIGHT_IF;
+        group.lane[0] = load;
+        issue(group);
+        idle(8);
+        group = make_group();
+        load = loop_load(loop, 12);
+        load.expect_launch = EXPECT_RIGHT;
+        load.exact_latency = 1;
+        group.lane[0] = load;
+        issue(group);
+        idle(2);
+        // The previous loop's newest checkpoint is two behind the kill. The first loop of the
+        // second pass follows sixteen new checkpoints, so its compare may wrap.
+        group = make_group();
+        load = loop_load(every[(i + count - 1) % count], 12);
+        load.expect_launch = pass == 1 && i == 0 ? EXPECT_RIGHT_IF : EXPECT_RIGHT;
+        load.exact_latency = load.expect_launch == EXPECT_RIGHT;
+        group.lane[0] = load;
+        issue(group);
+        drain(16);
+      end
+
+      // sixteen more checkpoints, so the second pass kills at the other wrap bit
+      for (int step = 0; step < 4; step++) begin
+        core_group group = make_group();
+        for (int lane = 0; lane < LANES; lane++) begin
+          group.lane[lane] = make_load(fresh_pc(lane), 40'h68_0000_0000 + 40'(step * 256 + lane * 64), 2);
+          group.lane[lane].new_ckpt = 1;
+        end
+        issue(group);
+        drain(4);
+      end
+    end
   endtask
 
   // R8: TWO WRONG LAUNCHES IN BOTH AGE ORDERS
@@ -2138,6 +2451,44 @@ module lap_tb;
     read_register(counter_address(COUNT_TRAIN_DROPS), drops_after);
     if (drops_after != drops) bench_fail("TRAIN_DROPS grew while requests trickled into a draining queue");
     check_counters("single drops");
+
+    // four confident predictions a cycle with both launch ports held off: the queue keeps
+    // its depth and drops the rest
+    begin
+      lap_loop set[$];
+      logic [31:0] predictions;
+      logic [31:0] queue_drops;
+      logic [31:0] launches;
+      for (int b = 0; b < BANKS; b++) set.push_back(new_loop(b, 8 * (b + 1)));
+      train(set);
+      clear_counters();
+      ready_mode = READY_FIXED;
+      ready_value = 2'b00;
+      for (int i = 0; i < 10; i++) begin
+        core_group group = make_group();
+        for (int lane = 0; lane < LANES; lane++) begin
+          core_load load = loop_load(set[lane], 80);
+          load.expect_launch = EXPECT_RIGHT_IF;
+          group.lane[lane] = load;
+        end
+        issue(group);
+      end
+      wait_plan();
+      wait_cycles(8);
+      read_register(counter_address(COUNT_PREDICTIONS), predictions);
+      read_register(counter_address(COUNT_QUEUE_DROPS), queue_drops);
+      read_register(counter_address(COUNT_LAUNCHES), launches);
+      if (predictions != 40 || queue_drops != 40 - LAUNCH_QUEUE_ENTRIES || launches != 0)
+        bench_fail($sformatf("launch ports held off: PREDICTIONS %0d, QUEUE_DROPS %0d, LAUNCHES %0d, expected 40, %0d and 0",
+                             predictions, queue_drops, launches, 40 - LAUNCH_QUEUE_ENTRIES));
+      ready_mode = READY_ALWAYS;
+      drain();
+      read_register(counter_address(COUNT_LAUNCHES), launches);
+      if (launches != LAUNCH_QUEUE_ENTRIES)
+        bench_fail($sformatf("LAUNCHES reads %0d after the ports opened on a full queue, expected %0d",
+                             launches, LAUNCH_QUEUE_ENTRIES));
+      check_counters("queue drops");
+    end
   endtask
 
   // R12 AND RANDOM TRAFFIC
