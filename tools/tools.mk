@@ -1,6 +1,8 @@
 # TOOL COMMANDS
 SYNTH := gatesyn
 PNR := laypnr -exit -no_init -no_splash -threads $(THREADS)
+# Steps of the layout stages that use the router's own commands
+export PNR_HOOKS := $(CURDIR)/tools/hooks
 SIM := poppy sim --threads $(THREADS) --build-threads $(THREADS)
 EQUIV := eqcheck
 
