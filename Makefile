@@ -135,7 +135,7 @@ test:
 	$(PYTHON) tests/test_own_scripts.py --simulate '$(call sim_bench,{files},{top})'
 
 # CLOCK TREE
-STAMP_FILES_cts = $(call content_stamp,place) flow/stages/cts.tcl flow/clock/balance.tcl
+STAMP_FILES_cts = $(call content_stamp,place) flow/stages/cts.tcl flow/clock/balance.tcl tools/hooks/clock_tree_repair.tcl
 $(call content_stamp,cts): $(BUILD)/place/lap.odb
 
 $(BUILD)/cts/lap.odb: $(call content_stamp,cts)
@@ -144,7 +144,7 @@ $(BUILD)/cts/lap.odb: $(call content_stamp,cts)
 cts: $(BUILD)/cts/lap.odb
 
 # ROUTING
-STAMP_FILES_route = $(call content_stamp,cts) flow/stages/route.tcl
+STAMP_FILES_route = $(call content_stamp,cts) flow/stages/route.tcl tools/hooks/routed_repair.tcl
 $(call content_stamp,route): $(BUILD)/cts/lap.odb
 
 $(BUILD)/route/lap.odb: $(call content_stamp,route)

@@ -87,7 +87,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
-repair_clock_tree -max_skew $max_skew
+source $::env(PNR_HOOKS)/clock_tree_repair.tcl
 
 # CLOCKS BALANCED TO EACH OTHER
 source $::env(FLOW_DIR)/clock/balance.tcl

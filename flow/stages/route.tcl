@@ -27,10 +27,7 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routin
     -droute_end_iter $detail_route_iterations -verbose 0
 
 # REPAIR ON EXTRACTED WIRES
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $::env(KIT)/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
-check_wiring
+source $::env(PNR_HOOKS)/routed_repair.tcl
 
 write_db $::env(STAGE_DIR)/lap.odb
 write_def $::env(STAGE_DIR)/lap.def
