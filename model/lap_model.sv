@@ -96,7 +96,7 @@ package lap_model;
     int counter;
 
     // Results arrive in any order, so a request is judged by its whole strides from last.
-    function void train(int instances, bit [ADDR_BITS-1:0] real_address);
+    function void train(int instances, bit [ADDR_BITS-1:0] real_address, bit clear = 0);
       longint delta;
       longint steps;
       bit whole;
@@ -109,10 +109,16 @@ package lap_model;
         stride = 0;
         counter = 0;
       end else if ((stride == 0 && delta == 0) || (whole && steps >= 1 && steps <= 15)) begin
-        if (counter < 15) counter++;
+        if (clear) counter = 0;
+        else if (counter < 15) counter++;
         last = real_address;
       end else if (whole && steps >= -15 && steps <= 0) begin
-        // older than the last instance trained
+        // A request behind last is normally older than the last instance trained. With a
+        // clear counter or the clear flag it is a restart of the walk and becomes last.
+        if (clear || counter == 0) begin
+          counter = 0;
+          last = real_address;
+        end
       end else begin
         counter = 0;
         last = real_address;
