@@ -1789,6 +1789,52 @@ module lap_tb;
     drain();
   endtask
 
+  // R20: A SHORT ARRAY WALK REPEATED BY AN OUTER LOOP
+  // Each pass walks the same 8 addresses, one load every 16 cycles, so every result has
+  // trained before the next rename. From the second pass on, the restart launches last +
+  // stride and flushes, which moves last back to the start with a clear counter. The load
+  // must then launch again once the counter reaches the threshold within the pass.
+  task automatic short_walk();
+    lap_loop walk = new_loop(1, 8);
+    lap_loop set[$];
+    set.push_back(walk);
+    train(set);
+    walk.base = walk.address(walk.index);
+
+    for (int pass = 0; pass < 8; pass++) begin
+      core_load loads[$];
+      int start_flushes = flush_log.size();
+      int expected = 0;
+      int launches = 0;
+      walk.index = 0;
+      for (int k = 0; k < 8; k++) begin
+        core_group group = make_group();
+        core_load load = loop_load(walk, 8);
+        bit confident = walk.entry.confident(model.threshold);
+        bit right = walk.entry.guess() == load.address;
+        if (confident && right) begin
+          load.expect_launch = EXPECT_RIGHT;
+          expected++;
+        end else begin
+          load.expect_launch = confident ? EXPECT_FREE : EXPECT_RIGHT_IF;
+        end
+        walk.entry.train(1, load.address, confident && !right);
+        group.lane[0] = load;
+        loads.push_back(load);
+        issue(group);
+        idle(15);
+      end
+      drain();
+      foreach (loads[i]) if (launched(loads[i]) && !loads[i].record.wrong()) launches++;
+      $display("stride_loops: short walk pass %0d, %0d of 8 launched right, %0d flushes",
+               pass, launches, flush_log.size() - start_flushes);
+      if (expected < 8 - model.threshold - 1)
+        bench_fail($sformatf("short walk pass %0d: the training model expects only %0d launches", pass, expected));
+      if (flush_log.size() - start_flushes > (pass == 0 ? 0 : 1))
+        bench_fail($sformatf("short walk pass %0d raised %0d flushes", pass, flush_log.size() - start_flushes));
+    end
+  endtask
+
   // R3, R4, R5, R11: STRIDED LOOPS AND TRAINING
   task automatic test_stride_loops();
     lap_loop steady[$];
@@ -1941,6 +1987,7 @@ module lap_tb;
     end
     context_histories();
     for (int holders = 0; holders < LANES; holders++) context_forwarding(holders);
+    short_walk();
     check_counters("strided loops");
   endtask
 
