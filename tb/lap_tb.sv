@@ -1789,6 +1789,83 @@ module lap_tb;
     drain();
   endtask
 
+  // CONTEXT WORD FORWARDED TO LANE 0
+  // A PC that differs from the probe in PC[22] has another stride entry but the same context
+  // row and tag, and trains that row to a high counter. The probe's stride counter stays
+  // below the threshold, because all but one of its AGU results are held, so it launches only
+  // through the context override. That one result writes the row's word into the buffer,
+  // after the words of up to three holders, whose own lookups hold their banks as the probe's
+  // lookups hold the row's bank. The word therefore waits in entry 0, 1, 2 or 3.
+  // The other PC's warm-up and the probe's second result leave the row's counter at 11 in the
+  // macro, and the probe result that is not held raises it to 12 in the buffer. THRESHOLD is set to
+  // 12 for the case, so only the buffered word can launch the probe.
+  task automatic context_lane_zero(int holders);
+    bit [PC_BITS-1:0] probe_pc = make_pc(0, 110 + holders, 130 + holders);
+    bit [ADDR_BITS-1:0] address = 40'h20_0090_0000 + 40'(holders * 'h1000);
+    lap_loop trainer = new(probe_pc ^ (PC_BITS'(1) << 20), address, 0);
+    lap_loop probe = new(probe_pc, address, 0);
+    lap_loop holder[$];
+    lap_loop set[$];
+    core_load held[$];
+    core_group group;
+    bit [3:0] context_banks;
+    int launches = 0;
+
+    if (stride_bank(trainer.pc) == stride_bank(probe_pc))
+      bench_fail("bench: the training PC shares the probe's stride bank");
+    context_banks[context_hash(probe_pc, address, address) % 4] = 1'b1;
+    set.push_back(trainer);
+    for (int k = 0; k < holders; k++) begin
+      lap_loop loop = new_loop(1 + k, 0);
+      while (context_banks[context_hash(loop.pc, loop.base, loop.base) % 4]) loop.base = loop.base + 40'd8;
+      context_banks[context_hash(loop.pc, loop.base, loop.base) % 4] = 1'b1;
+      holder.push_back(loop);
+    end
+    train(set);
+    retrain(set);
+    if (holders > 0) begin
+      train(holder);
+      retrain(holder);
+    end
+
+    // the first probe allocates its stride entry, the second a live speculative entry, counter 1
+    for (int i = 0; i < 2; i++) begin
+      group = make_group();
+      group.lane[0] = loop_load(probe, 2);
+      issue(group);
+      drain(8);
+    end
+    write_register(REG_THRESHOLD, 32'd12);
+    wait_cycles(8);
+
+    for (int i = 0; i < 32; i++) begin
+      core_load load = loop_load(probe, 8);
+      load.agu_hold = i > 0;
+      load.expect_launch = i >= 16 ? EXPECT_RIGHT : EXPECT_RIGHT_IF;
+      if (i > 0) held.push_back(load);
+      group = make_group();
+      group.lane[0] = load;
+      foreach (holder[k]) begin
+        core_load other = loop_load(holder[k], 1);
+        other.agu_hold = i > 0;
+        if (i > 0) held.push_back(other);
+        group.lane[k + 1] = other;
+      end
+      issue(group);
+    end
+    wait_plan();
+    wait_cycles(4);
+    foreach (held[i]) begin
+      held[i].agu_due = now + 1 + i / 2;
+      held[i].agu_hold = 0;
+    end
+    drain();
+    write_register(REG_THRESHOLD, {28'h0, THRESHOLD_DEFAULT});
+    foreach (held[i]) if (held[i].pc == probe_pc && launched(held[i])) launches++;
+    $display("stride_loops: %0d of 31 loads launched through a context word forwarded to lane 0, %0d holders",
+             launches, holders);
+  endtask
+
   // R20: A SHORT ARRAY WALK REPEATED BY AN OUTER LOOP
   // Each pass walks the same 8 addresses, one load every 16 cycles, so every result has
   // trained before the next rename. From the second pass on, the restart launches last +
@@ -1987,6 +2064,7 @@ module lap_tb;
     end
     context_histories();
     for (int holders = 0; holders < LANES; holders++) context_forwarding(holders);
+    for (int holders = 0; holders < LANES; holders++) context_lane_zero(holders);
     short_walk();
     check_counters("strided loops");
   endtask
