@@ -58,6 +58,8 @@ def main():
         result.fail(f"{args.report} has no ir check; {tracks}")
     figures = dict(report.get("figures", {}))
     figures.update(check.get("figures", {}))
+    # A recorded figure comes as a table with its value
+    figures = {name: figure.get("value") if isinstance(figure, dict) else figure for name, figure in figures.items()}
     if "ir_drop_pct" not in figures:
         items = "; ".join(item.get("text", "") for item in check.get("items", []))[:300]
         result.fail(f"sign-off's ir check ({check.get('status')}) gave no ir_drop_pct: {items}; {tracks}")
