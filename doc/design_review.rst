@@ -303,5 +303,6 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
      - Fixed. A request behind L with a clear counter, or the flushing
        mismatch itself, is a restart and becomes the new last address, so the
        next pass trains ahead of it again.
-     - Not yet covered: the repeated short walk still needs a case of its own
-       in ``+test=stride_loops``
+     - ``+test=stride_loops``: a trained stride-8 loop walks the same 8
+       addresses for 8 passes; every pass after the first flushes at most
+       once at its restart and then launches the right addresses again

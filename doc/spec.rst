@@ -807,8 +807,12 @@ therefore derived from the macro pair pitch.
   the same phase.
 - Tracker macros are 8.36 um wide, so each is crossed by at least two
   neighbouring straps, one of each net.
-- M6 straps: 0.288 um wide, one per net every 22 rows (5.94 um), each centred
-  on a rail of its own net (VDD one row above the core edge, VSS 11 rows above
+- Over the tracker columns a second set of M7 straps runs midway between the
+  grid's straps, from the westmost to the eastmost tracker, because the
+  trackers draw the most current for their area and stand furthest from the
+  feed points.
+- M6 straps: 0.288 um wide, one per net every 10 rows (2.7 um), each centred
+  on a rail of its own net (VDD one row above the core edge, VSS 5 rows above
   that). They stay over the rows and stop 0.5 um short of the macros, whose
   M4 supply stripes alternate too finely for a strap to cross their via
   stacks.
@@ -820,8 +824,8 @@ therefore derived from the macro pair pitch.
   rail stack, so that a router V1 on the next M2 track meets the end-cut rule
   with a cap.
 
-By width the straps take 2 x 0.544 / 5.184 = 21% of M7 and 2 x 0.288 / 5.94 =
-9.7% of M6 (planned). The share of each layer's tracks, which also counts the
+By width the regular straps take 2 x 0.544 / 5.184 = 21% of M7 and
+2 x 0.288 / 2.7 = 21% of M6, before the tracker straps. The share of each layer's tracks, which also counts the
 spacing around each strap, is measured on the layout and reported beside the
 IR result, and is kept as small as the drop allows.
 
