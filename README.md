@@ -10,51 +10,53 @@ cut to M7, at 800 MHz at the slow corner.
 
 <img src="doc/images/lap-routed.png" width="480" alt="Routed layout of the block">
 
-The picture is the routed block (`make picture`): table macros along the north edge, tracker
-macros in the south-east, rename and flush pins on the west edge, launch pins on the east.
+The picture is the routed block of commit c9b81b4 (`make picture`): table macros along the
+north edge, tracker macros in the south-east, rename and flush pins on the west edge, launch pins
+on the east.
 
 ## Status
 
-The block is **not signed off**. The whole flow runs from the RTL to a GDS, and the first whole
-sign-off run on it passed timing in both modes at SS and FF, but the testbench, coverage,
-mutants, power, IR drop, DRC and LVS are still open (see below and `signoff/pending`).
+The block is **not signed off**. The last whole sign-off run (`make signoff` on a clean checkout
+of commit c9b81b4, recorded in `runs/signoff.csv` and `runs/signoff-run2.rst`) passed 26 checks,
+timing in both modes at SS, TT and FF among them, and failed two: static IR drop and mutants.
+Both stand in `signoff/pending` with their figures. The RTL is frozen (`runs/rtl-freeze.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS, `func` | 800 MHz (1.25 ns) | setup slack +60 ps at SS, hold slack +10.5 ps at FF | sign-off run 1 |
-| modes and corners | `func`, `shift` at SS and FF | setup and hold met in both modes at SS, TT and FF | sign-off run 1 |
-| configuration clock | 400 MHz | met, timed with `clk` | sign-off run 1 |
-| cells | about 50,000 | 66,220 at queue depth 8 (the smallest accepted depth) | first synthesis |
-| early-launch queue depth | 8 to 24 | 8 | first synthesis |
-| SRAM macros | 12 | 8 x `fakeram_256x64`, 4 x `fakeregfile_64x64` | |
-| starting utilization | 53% | 52.7% | floorplan check |
-| outline | 1.6:1 rectangle | 1.6:1, die 231.6 x 144.7 um, core 224.6 x 140.4 um | sign-off run 1 |
-| grid tracks taken | reported | M6 10.8%, M7 25.5% (with spacing) | power-grid stage |
-| layers | M1 to M7 only | no shapes on M8, M9, V7, V8 | GDS layer check |
-| static IR drop | at most 3% per rail | not measured yet | |
-| SLVT share | at most 25% | 0% (LVT only) | synthesis |
-| lookups, launches, validations per cycle | 4, 2, 3 | not measured yet | |
-| rename to launch | at most 9 cycles | 7 planned | |
+| clock, `func` | 800 MHz at SS | setup slack +64.0 ps at SS | run 2 |
+| hold | met at FF, 8 ps uncertainty | hold slack +6.3 ps at FF | run 2 |
+| modes and corners | `func`, `shift` at SS and FF | setup and hold met in both modes at SS, TT and FF | run 2 |
+| configuration clock | 400 MHz, related to `clk` | met; trees 7 ps apart at SS, 5 ps at FF | run 2, own clock script |
+| lookups per cycle | 4 | 4.0 | run 2, workload |
+| launches per cycle | 2 | 2.0 | run 2, workload |
+| validations per cycle | 3 | 3.0 | run 2, workload |
+| rename to launch | at most 9 cycles | 7 | run 2, latency |
+| static IR drop | at most 3% per rail | VDD 13.1%, VSS 23.6% (missed) | run 2 |
+| grid tracks taken | reported beside IR | M6 10.8%, M7 25.6% | run 2, own track script |
+| cells | about 50,000 | 66,305 logic cells at queue depth 8 (missed) | run 2 |
+| early-launch queue depth | 8 to 24 | 8, nearest the cell estimate | `runs/queue-depth.rst` |
+| starting utilization | 53% | 52.9% | run 2, floorplan check |
+| outline | 1.6:1 rectangle, fixed at RTL freeze | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um | run 2 |
+| layers | signals M1 to M7, no M8, M9, V7, V8 | none above M7 | run 2, GDS layer check |
+| SLVT share | at most 25% | 0% | run 2, own Vt script |
+| scan | full scan, 16 chains | 16 chains of 48 to 704 flops, each shifted in simulation | run 2, scan shift script |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass (72 of 360 windows drawn by the deck) | run 2 |
+| mutants | 26 of 30, 14 of 20 in control | 17 of 30, 12 of 20 (missed) | run 2 |
+| coverage | 90% of lines and branches | pass | run 2 |
 
-Sign-off run 1 is `signoff run signoff/lap.toml` on the layout of commit 1bde089. Each row names
-where its figure comes from; rows without a run have no figure yet.
-
-### Closed
-
-- Floorplan, macro and pin placement, power grid, scan-flop swap and stitching (16 chains),
-  placement, clock tree, routing on M1 to M7, fill, GDS merge.
-- Timing (setup, hold, pulse width) in `func` and `shift` at SS, TT and FF, constraints,
-  exceptions, crossings, equivalence of the final netlist to the synthesized one and to the RTL,
-  macro views, grid connectivity, placement legality and routing rules, as sign-off checks.
+"Run 2" is the second whole sign-off run above. After it, commit 91e2ef0 doubled the M7 straps
+over the tracker columns and drew the M6 straps every 10 rows; its IR figures come from a
+sign-off `power,ir` run on that layout alone and are given in `runs/ir-grid.rst`. The bench
+cases added after run 2 are measured in `runs/mutants.rst`.
 
 ### Open
 
-- Testbench: the self-checking bench does not pass every run yet, so coverage, mutants, the
-  gate-level runs and the workload that gives power and IR drop are open.
-- DRC and LVS: run 1 read a GDS whose via cells had been emptied by the merge; the merge is
-  fixed and both are being rerun.
-- Port buffers on 43 ports (fixed in the flow, not yet signed off).
-- Cell count about a third over the estimate at the smallest queue depth.
+- Static IR drop misses 3% on both rails. The tracker macros are the worst points; the grid
+  needs more sideways paths near them, and the sign-off adds the specification's per-macro power
+  to each macro's own Liberty power, so macros count 58 mW where the specification assumes 22.
+- Mutants: the bench misses the bar of the general draw.
+- The cell count is about a third over the estimate with the queue at its smallest depth.
+- A load whose training requests always merge learns no new stride (review R18, open).
 
 ## Use
 
@@ -64,15 +66,16 @@ KLayout, Verilator, Yosys, rumur for the protocol models) and the four team tool
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: own script tests, sign-off function checks, the flow through placement, equivalence of the placed netlist, early sign-off of the placed design |
-| `make place` | synthesis, floorplan, scan, power grid and placement, with the floorplan and scan check |
-| `make final` | clock tree, routing, fill, final netlist, DEF and GDS |
+| `make ci` | the test command: own script tests, sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement with its floorplan and scan check, equivalence of the placed netlist with the RTL, early sign-off of the placed design |
+| `make place` | synthesis, floorplan, scan, power grid and placement |
+| `make final` | clock tree, routing, ECO, fill, final netlist, DEF, SPEF and GDS |
+| `make signoff` | `make final`, the whole sign-off run (recorded in `runs/signoff.csv`) and the own scripts |
 | `make picture` | layout pictures of the placed and routed block |
 | `make sim` | every testbench run in both simulators |
 | `make model` | the protocol models (outside CI) |
-| `signoff run signoff/lap.toml` | the whole sign-off of the block |
 
 Build results go to `build/lap`. Stages are redone when the content of their inputs changes.
+The block is one flat level, so there is no flat timing across a hierarchy to merge.
 
 ## Layout of the repository
 
@@ -81,9 +84,9 @@ Build results go to `build/lap`. Stages are redone when the content of their inp
 | `rtl/` | the block's RTL, one module per file |
 | `tb/`, `model/` | testbench, reference model, macro models, protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | kit preparation, floorplan, scan, grid, placement, clock tree, routing and final stages |
-| `tools/` | synthesis script and the tool commands |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `flow/` | kit preparation, floorplan, scan, grid, placement, clock tree, routing, ECO and final stages |
+| `tools/` | synthesis script, tool commands and router hooks |
+| `signoff/` | sign-off configuration, locked limits, pending list and own sign-off scripts |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of runs and their records |
 | `tests/` | tests of the project's own scripts and their inputs |
