@@ -58,3 +58,13 @@ Each run names the commit that made it and the record that explains it.
      - not routed
      - 17,386
      - `rtl-freeze.rst <rtl-freeze.rst>`_
+   * - second whole sign-off run (``make signoff``)
+     - c9b81b4
+     - GDS, signed-off checks
+     - +64.0
+     - 0
+     - +6.3 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows)
+     - 12,159
+     - `signoff-run2.rst <signoff-run2.rst>`_
