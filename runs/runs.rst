@@ -68,3 +68,13 @@ Each run names the commit that made it and the record that explains it.
      - 0 (72 windows)
      - 12,159
      - `signoff-run2.rst <signoff-run2.rst>`_
+   * - function checks on the final bench
+     - 7ff64f3
+     - sign-off function checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `mutants.rst <mutants.rst>`_
