@@ -78,3 +78,13 @@ Each run names the commit that made it and the record that explains it.
      - 
      - 
      - `mutants.rst <mutants.rst>`_
+   * - denser grid, power and IR only
+     - 91e2ef0
+     - GDS; power, ir, drc, lvs
+     - +41.4 (flow)
+     - 0
+     - +10.9 (flow)
+     - 0 after detailed routing
+     - 0 (72 windows)
+     - 
+     - `ir-grid.rst <ir-grid.rst>`_

@@ -31,8 +31,8 @@ Both stand in `signoff/pending` with their figures. The RTL is frozen (`runs/rtl
 | launches per cycle | 2 | 2.0 | run 2, workload |
 | validations per cycle | 3 | 3.0 | run 2, workload |
 | rename to launch | at most 9 cycles | 7 | run 2, latency |
-| static IR drop | at most 3% per rail | VDD 13.1%, VSS 23.6% (missed) | run 2 |
-| grid tracks taken | reported beside IR | M6 10.8%, M7 25.6% | run 2, own track script |
+| static IR drop | at most 3% per rail | VDD 13.1%, VSS 23.6% (missed); 8.5% and 10.7% with the grid of 91e2ef0 | run 2; `runs/ir-grid.rst` |
+| grid tracks taken | reported beside IR | M6 10.8%, M7 25.6%; 23.6% and 31.3% with the grid of 91e2ef0 | run 2, own track script |
 | cells | about 50,000 | 66,305 logic cells at queue depth 8 (missed) | run 2 |
 | early-launch queue depth | 8 to 24 | 8, nearest the cell estimate | `runs/queue-depth.rst` |
 | starting utilization | 53% | 52.9% | run 2, floorplan check |
