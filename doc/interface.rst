@@ -321,8 +321,13 @@ covered by it.
   ``ren_recover_all``. The flush in cycle r + 1, if any, was chosen before the
   recovery reached the block and can name a load it squashed.
 - From cycle f + 1 the block treats its own flush as a recovery in cycle f to
-  ``flush_ckpt``. A core recovery that repeats it is allowed and has no
-  further effect.
+  ``flush_ckpt``. The core then answers the flush with a recovery to
+  ``flush_ckpt`` (see the core's duties), which squashes the loads taken
+  since and marks where the new path starts.
+- After a flush whose load found its validation queue full, the block
+  launches nothing under ``flush_ckpt`` from the core's answering recovery
+  until rename passes to another checkpoint, so that the renamed loads retire
+  without meeting the full queue again.
 
 Where requests meet
 -------------------
@@ -446,6 +451,11 @@ The block relies on the core for the following.
   is ignored, and the same holds for the block's own flush.
 - A flush in cycle r + 1 that names a load the recovery in cycle r squashed is
   ignored.
+- Every flush on ``flush_*`` in cycle f is answered by a recovery to
+  ``flush_ckpt`` in cycle f or later, or by a recovery to an older checkpoint
+  or ``ren_recover_all`` that the core owes for another reason. Loads taken on
+  ``ren_*`` from f + 1 up to that recovery are old-path loads, which it
+  squashes, and a flush that names one of them is ignored.
 - An early-launched load with its AGU result in cycle a retires no earlier
   than cycle a + 7, after the cycle in which its flush would appear.
 - ``rst_n`` is asserted only together with the core's own pipeline reset, which
@@ -576,7 +586,8 @@ Resets at this port:
      - RO
      - 0
      - predictions dropped for lack of free entries at EQ (killed and seen
-       predictions are not counted); cycle 6
+       predictions, and those from a base that a context redirect made
+       stale, are not counted); cycle 6
    * - 0x030
      - ``LAUNCHES``
      - RO

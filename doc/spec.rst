@@ -368,7 +368,8 @@ prediction cannot wait for training. A table of 16 entries in flops, fully
 associative on the key, holds a speculative last address for each hot PC.
 Each entry holds valid, live, key, last address, stride, an in-flight count
 (6 bits, saturating), the checkpoint of its newest instance, an anchor (valid
-and ROB ID) and the count of instances since the anchor (6 bits).
+and ROB ID), the count of instances since the anchor (6 bits), an epoch (2
+bits) and a context flag.
 
 - Live hit: a lane's base is last + rank x stride and its guess last + (rank +
   1) x stride, where rank is the number of older lanes of the same key in the
@@ -404,6 +405,45 @@ and ROB ID) and the count of instances since the anchor (6 bits).
 - The in-flight count goes up by one for each instance at SR and down by one
   for each AGU result of the key, saturating at 0 and 63. It serves
   replacement only.
+- Redirect: the entry advances by the stride at SR, but a confident context
+  hit at CR can launch another address. A lane that predicts from a live entry
+  therefore carries the entry's number, its epoch (below) and a newest flag
+  (it is the entry's newest lane in its group) to EQ. Its prediction is a
+  redirect when it launches the context guess and the context delta differs
+  from the stride. A redirect at EQ in cycle e, of a lane that was at SR in
+  e - 3, acts on its entry when the entry is live, is not killed in e and
+  still has the lane's epoch:
+
+  - Write-back: when no younger instance of the key has passed SR (the lane
+    was its group's newest, and no lane of the key is at SR in e - 2, e - 1
+    or e), the entry's last address becomes the redirected address at the end
+    of e. The next instance, at SR from e + 1, takes it as its base, so it
+    indexes the context table with the history that the launch followed.
+  - Conflict: otherwise the younger instances already took a base that the
+    redirect has made stale, and their predictions are dropped at EQ. The
+    entry goes to resync, its context flag is set and its epoch advances.
+    The oldest lane of the key at SR in that cycle, or else the next
+    instance, becomes its anchor, and later instances predict nothing until
+    the entry re-seeds.
+
+  A context PC therefore chains its predictions when its instances pass SR at
+  least four cycles apart, however many are in flight. Denser instances of a
+  context PC stop predicting until a re-seed; we accept this as a performance
+  limit, since chaining them would need one context lookup a cycle.
+- Epoch: two bits that advance whenever the entry stops being live (kill,
+  stride change, conflict) and when it is allocated. A prediction at EQ is
+  dropped when its lane took a live entry at SR whose epoch has since moved
+  while the entry's context flag is set, or when an older lane of its group
+  at EQ redirects on the same entry. Such drops are not counted in
+  ``QUEUE_DROPS``; the predictions are still counted in ``PREDICTIONS``.
+- Context flag: set by a conflict, cleared at allocation and by a re-seed.
+  While it is set, the anchor rule re-seeds only exactly: an anchor result
+  that resolves with later instances counted (since + lanes this cycle
+  greater than 0) is dropped, and the oldest lane of the key at SR in that
+  cycle, or else the next instance, becomes the anchor. One that resolves
+  with none sets last to the anchor's real address, clears the flag and
+  makes the entry live. A stride formula would give a wrong base
+  for a history that is not strided.
 
 Early-launch queue and arbiter
 ------------------------------
@@ -418,10 +458,11 @@ dequeued at PK is reused from the next cycle and the pick stays out of the
 allocation path.
 
 - A prediction at EQ survives when it is not killed, its address-seen bit is
-  clear and no AGU result for its ROB ID is at A1 in that cycle. Surviving
-  lanes take the free entries in lane order, which is program order, and the
-  rest are dropped as the youngest and counted in ``QUEUE_DROPS``. Predictions
-  filtered by a kill or an AGU result are not counted.
+  clear, no AGU result for its ROB ID is at A1 in that cycle and its base is
+  not stale (see the speculative table's redirect rule). Surviving lanes take
+  the free entries in lane order, which is program order, and the rest are
+  dropped as the youngest and counted in ``QUEUE_DROPS``. Predictions
+  filtered by a kill, an AGU result or a stale base are not counted.
 - An entry is removed at the end of the cycle in which its AGU result is at A1,
   by a compare of its ROB ID with the three A1 registers. A pick in that same
   cycle goes out and is validated by the tracker.
@@ -505,7 +546,10 @@ the cycle it is written. The ``bank_full`` flop for cycle t is loaded at the end
 of t - 1. It is high when the buffer would hold two or more entries at the end
 of t, counting the launches in the launch registers, one drain in t and the
 picks of t - 1 to that bank. Two picks to the bank in t then still find room
-in t + 1.
+in t + 1. Because the mask counts the picks of the cycle before it is used,
+it never lags the buffer: a buffer never holds more than two entries in any
+sequence of picks, and the testbench checks that every launch's address
+reaches its bank in every cycle of every run.
 
 Each bank has a validation queue of two places holding rows, and its head is
 read every cycle, so the queue never stalls. In one cycle it admits two
@@ -514,6 +558,29 @@ one. Requests to one bank in one cycle are admitted in AGU port order. A
 request that finds no room is marked as a mismatch at A1, so it becomes a
 flush to its checkpoint at a + 6 and is never released. A correct prediction
 is flushed only in this case.
+
+Launch bar after a full-queue flush. A flush whose load found its validation
+queue full (its winner at A3 carries no address mismatch) may name a right
+prediction, so nothing is untrained by it. The core answers it by restoring
+the checkpoint and renaming the same loads, which can meet the same queue
+with the same timing and flush again without end. The block therefore
+launches nothing under that checkpoint on the new path:
+
+- Such a flush on ``flush_*`` in cycle f sets a pending bar on ``flush_ckpt``,
+  replacing any bar.
+- A recovery to exactly that checkpoint, the core's answer, makes the bar
+  active from the cycle the recovery acts. A recovery to an older checkpoint,
+  or ``ren_recover_all``, clears a pending or active bar; a recovery to a
+  younger checkpoint leaves it.
+- While the bar is active, a load at RN that carries the barred checkpoint is
+  looked up and advances its speculative entry as usual, but predicts
+  nothing.
+- The first load taken at RN with another checkpoint ends an active bar,
+  because rename has then passed the barred checkpoint's loads.
+
+Loads under the barred checkpoint then need no validation and can retire. A
+later full queue flushes a younger checkpoint, so every such flush lets the
+core make progress.
 
 Flush choice:
 
@@ -529,6 +596,12 @@ Flush choice:
   filters flushes that would appear in r + 2 to r + 8. A flush on ``flush_*``
   in cycle r + 1 was chosen before the recovery was registered and can name a
   load the recovery squashed. ``kill_all`` holds everything for its window.
+- The held checkpoint ends with its window, and that is enough. A load taken
+  on ``ren_*`` in cycle n raises no flush before cycle n + 11: it is picked at
+  n + 6 at the earliest and validated from an AGU result at A1 no earlier
+  than its pick. Loads on the new path after a recovery in cycle r are taken
+  from r + 1, so their flushes come from r + 12, after the window, even when
+  they carry a checkpoint at or younger than the held one.
 - A mismatch that the held checkpoint filters is neither a release nor a
   flush.
 
