@@ -78,6 +78,8 @@ module lap #(
   logic [LANES*PRD_BITS-1:0] rn_prd;
   logic [LANES*ROB_BITS-1:0] rn_rob;
   logic [LANES*CKPT_BITS-1:0] rn_ckpt;
+  logic [LANES-1:0] rn_barred;
+  logic flush_overflow;
   logic [LANES-1:0] rn_rob_valid;
 
   logic train_valid;
@@ -104,6 +106,11 @@ module lap #(
   logic [LANES*2-1:0] ca_context_bank;
   logic [LANES*8-1:0] ca_context_row;
   logic [LANES*TAG_BITS-1:0] ca_context_tag;
+  logic [LANES-1:0] ca_spec_live;
+  logic [LANES-1:0] ca_spec_newest;
+  logic [LANES*4-1:0] ca_spec_entry;
+  logic [LANES*2-1:0] ca_spec_epoch;
+  logic [LANES*STRIDE_BITS-1:0] ca_stride;
   logic ca_train_valid;
   logic [1:0] ca_train_bank;
   logic [7:0] ca_train_row;
@@ -116,6 +123,12 @@ module lap #(
   logic [LANES*PRD_BITS-1:0] pred_prd;
   logic [LANES*ROB_BITS-1:0] pred_rob;
   logic [LANES*CKPT_BITS-1:0] pred_ckpt;
+  logic [LANES-1:0] pred_redirect;
+  logic [LANES-1:0] pred_spec_live;
+  logic [LANES-1:0] pred_spec_newest;
+  logic [LANES*4-1:0] pred_spec_entry;
+  logic [LANES*2-1:0] pred_spec_epoch;
+  logic [LANES-1:0] pred_stale;
 
   logic [255:0] seen;
   logic [AGU_PORTS-1:0] a1_valid;
@@ -168,6 +181,7 @@ module lap #(
     .ren_ready        (ren_ready),
     .flush_valid      (flush_valid),
     .flush_ckpt       (flush_ckpt),
+    .flush_overflow   (flush_overflow),
     .reset            (reset),
     .init_active      (init_active),
     .init_row         (init_row),
@@ -182,6 +196,7 @@ module lap #(
     .rn_prd           (rn_prd),
     .rn_rob           (rn_rob),
     .rn_ckpt          (rn_ckpt),
+    .rn_barred        (rn_barred),
     .rn_rob_valid     (rn_rob_valid)
   );
 
@@ -205,6 +220,7 @@ module lap #(
     .rn_prd             (rn_prd),
     .rn_rob             (rn_rob),
     .rn_ckpt            (rn_ckpt),
+    .rn_barred          (rn_barred),
     .train_valid        (train_valid),
     .train_bank         (train_bank),
     .train_row          (train_row),
@@ -228,6 +244,19 @@ module lap #(
     .ca_context_bank    (ca_context_bank),
     .ca_context_row     (ca_context_row),
     .ca_context_tag     (ca_context_tag),
+    .ca_spec_live       (ca_spec_live),
+    .ca_spec_newest     (ca_spec_newest),
+    .ca_spec_entry      (ca_spec_entry),
+    .ca_spec_epoch      (ca_spec_epoch),
+    .ca_stride          (ca_stride),
+    .eq_valid           (pred_valid),
+    .eq_redirect        (pred_redirect),
+    .eq_spec_live       (pred_spec_live),
+    .eq_spec_newest     (pred_spec_newest),
+    .eq_spec_entry      (pred_spec_entry),
+    .eq_spec_epoch      (pred_spec_epoch),
+    .eq_addr            (pred_addr),
+    .eq_stale           (pred_stale),
     .ca_train_valid     (ca_train_valid),
     .ca_train_bank      (ca_train_bank),
     .ca_train_row       (ca_train_row),
@@ -260,6 +289,11 @@ module lap #(
     .ca_context_bank   (ca_context_bank),
     .ca_context_row    (ca_context_row),
     .ca_context_tag    (ca_context_tag),
+    .ca_spec_live      (ca_spec_live),
+    .ca_spec_newest    (ca_spec_newest),
+    .ca_spec_entry     (ca_spec_entry),
+    .ca_spec_epoch     (ca_spec_epoch),
+    .ca_stride         (ca_stride),
     .ca_train_valid    (ca_train_valid),
     .ca_train_bank     (ca_train_bank),
     .ca_train_row      (ca_train_row),
@@ -271,6 +305,11 @@ module lap #(
     .pred_prd          (pred_prd),
     .pred_rob          (pred_rob),
     .pred_ckpt         (pred_ckpt),
+    .pred_redirect     (pred_redirect),
+    .pred_spec_live    (pred_spec_live),
+    .pred_spec_newest  (pred_spec_newest),
+    .pred_spec_entry   (pred_spec_entry),
+    .pred_spec_epoch   (pred_spec_epoch),
     .prediction_count  (prediction_count)
   );
 
@@ -318,6 +357,7 @@ module lap #(
     .eq_prd            (pred_prd),
     .eq_rob            (pred_rob),
     .eq_ckpt           (pred_ckpt),
+    .eq_stale          (pred_stale),
     .kill_valid        (kill_valid),
     .kill_all          (kill_all),
     .kill_ckpt         (kill_ckpt),
@@ -370,6 +410,7 @@ module lap #(
     .flush_valid       (flush_valid),
     .flush_ckpt        (flush_ckpt),
     .flush_rob         (flush_rob),
+    .flush_overflow    (flush_overflow),
     .train_flush_valid (train_flush_valid),
     .train_flush_pc    (train_flush_pc),
     .train_flush_addr  (train_flush_addr),

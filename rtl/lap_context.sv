@@ -30,6 +30,11 @@ module lap_context
   input  logic [LANES*2-1:0]             ca_context_bank,
   input  logic [LANES*8-1:0]             ca_context_row,
   input  logic [LANES*TAG_BITS-1:0]      ca_context_tag,
+  input  logic [LANES-1:0]               ca_spec_live,
+  input  logic [LANES-1:0]               ca_spec_newest,
+  input  logic [LANES*4-1:0]             ca_spec_entry,
+  input  logic [LANES*2-1:0]             ca_spec_epoch,
+  input  logic [LANES*STRIDE_BITS-1:0]   ca_stride,
 
   // CA TRAINING
   input  logic                           ca_train_valid,
@@ -45,6 +50,11 @@ module lap_context
   output logic [LANES*PRD_BITS-1:0]      pred_prd,
   output logic [LANES*ROB_BITS-1:0]      pred_rob,
   output logic [LANES*CKPT_BITS-1:0]     pred_ckpt,
+  output logic [LANES-1:0]               pred_redirect,  // context guess off the stride
+  output logic [LANES-1:0]               pred_spec_live,
+  output logic [LANES-1:0]               pred_spec_newest,
+  output logic [LANES*4-1:0]             pred_spec_entry,
+  output logic [LANES*2-1:0]             pred_spec_epoch,
 
   // EVENTS
   output logic [2:0]                     prediction_count
@@ -197,6 +207,11 @@ module lap_context
   logic [PRD_BITS-1:0]       cr_prd [LANES];
   logic [ROB_BITS-1:0]       cr_rob [LANES];
   logic [CKPT_BITS-1:0]      cr_ckpt [LANES];
+  logic [LANES-1:0]          cr_spec_live;
+  logic [LANES-1:0]          cr_spec_newest;
+  logic [3:0]                cr_spec_entry [LANES];
+  logic [1:0]                cr_spec_epoch [LANES];
+  logic [STRIDE_BITS-1:0]    cr_stride [LANES];
   logic [TAG_BITS-1:0]       cr_train_tag;
   logic [DELTA_BITS-1:0]     cr_train_delta;
   logic                      cr_train_fits;
@@ -214,7 +229,12 @@ module lap_context
   always_ff @(posedge clk) begin
     cr_has_data <= ca_has_data;
     cr_confident <= ca_confident;
+    cr_spec_live <= ca_spec_live;
+    cr_spec_newest <= ca_spec_newest;
     for (int lane = 0; lane < LANES; lane++) begin
+      cr_spec_entry[lane] <= ca_spec_entry[lane*4 +: 4];
+      cr_spec_epoch[lane] <= ca_spec_epoch[lane*2 +: 2];
+      cr_stride[lane] <= ca_stride[lane*STRIDE_BITS +: STRIDE_BITS];
       cr_index[lane] <= {ca_lane_row[lane], ca_lane_bank[lane]};
       cr_tag[lane] <= ca_context_tag[lane*TAG_BITS +: TAG_BITS];
       cr_base[lane] <= ca_base[lane*ADDR_BITS +: ADDR_BITS];
@@ -232,6 +252,7 @@ module lap_context
   // CR LOOKUP AND OVERRIDE
   logic [LANES-1:0]          cr_alive;
   logic [LANES-1:0]          cr_override;
+  logic [LANES-1:0]          cr_redirect;
   logic [ADDR_BITS-1:0]      cr_address [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_cr_lane
@@ -267,6 +288,7 @@ module lap_context
     assign cr_override[lane] = tag_hit & (word_counter >= threshold);
     assign context_guess = cr_base[lane] + ADDR_BITS'($signed(word_delta));
     assign cr_address[lane] = cr_override[lane] ? context_guess : cr_guess[lane];
+    assign cr_redirect[lane] = cr_override[lane] & (word_delta != DELTA_BITS'($signed(cr_stride[lane])));
     assign cr_alive[lane] = cr_valid[lane] & ~(kill_valid & (kill_all | ckpt_at_or_younger(cr_ckpt[lane], kill_ckpt)));
   end
 
@@ -375,7 +397,12 @@ module lap_context
       pred_prd[lane*PRD_BITS +: PRD_BITS] <= cr_prd[lane];
       pred_rob[lane*ROB_BITS +: ROB_BITS] <= cr_rob[lane];
       pred_ckpt[lane*CKPT_BITS +: CKPT_BITS] <= cr_ckpt[lane];
+      pred_spec_entry[lane*4 +: 4] <= cr_spec_entry[lane];
+      pred_spec_epoch[lane*2 +: 2] <= cr_spec_epoch[lane];
     end
+    pred_redirect <= cr_redirect;
+    pred_spec_live <= cr_spec_live;
+    pred_spec_newest <= cr_spec_newest;
   end
 
   assign prediction_count = 3'($countones(pred_valid));

@@ -15,6 +15,7 @@ module lap_launch_queue
   input  logic [35:0]  eq_prd,
   input  logic [35:0]  eq_rob,
   input  logic [19:0]  eq_ckpt,
+  input  logic [3:0]   eq_stale,       // predicted from a base that a redirect made stale
 
   // KILL BROADCAST
   input  logic         kill_valid,
@@ -96,7 +97,7 @@ module lap_launch_queue
         lane_seen = lane_seen | (a1_valid[k] & (agu_rob[k] == lane_rob[lane]));
       end
       lane_killed = killed(lane_ckpt[lane]);
-      lane_ok[lane] = eq_valid[lane] & launch_enable & ~lane_seen & ~lane_killed;
+      lane_ok[lane] = eq_valid[lane] & ~eq_stale[lane] & launch_enable & ~lane_seen & ~lane_killed;
     end
   end
 

@@ -19,6 +19,7 @@ module lap_rename
 
   // OWN FLUSH
   input  logic                           flush_valid,
+  input  logic                           flush_overflow,
   input  logic [CKPT_BITS-1:0]           flush_ckpt,
 
   // RESET AND CLEAR WALK
@@ -40,6 +41,7 @@ module lap_rename
   output logic [LANES*PRD_BITS-1:0]      rn_prd,
   output logic [LANES*ROB_BITS-1:0]      rn_rob,
   output logic [LANES*CKPT_BITS-1:0]     rn_ckpt,
+  output logic [LANES-1:0]               rn_barred,      // predicts nothing
 
   // ADDRESS-SEEN CLEAR
   output logic [LANES-1:0]               rn_rob_valid    // taken, killed or not
@@ -56,6 +58,9 @@ module lap_rename
   logic                           recover;
   logic                           flush_older;
   logic [CKPT_BITS-1:0]           kill_ckpt_next;
+  logic                           bar_pending;
+  logic                           bar_active;
+  logic [CKPT_BITS-1:0]           bar_ckpt;
 
   // CORE RESET
   always_ff @(posedge clk) begin
@@ -125,6 +130,7 @@ module lap_rename
     assign rn_prd[lane*PRD_BITS +: PRD_BITS] = lane_prd[lane];
     assign rn_rob[lane*ROB_BITS +: ROB_BITS] = lane_rob[lane];
     assign rn_ckpt[lane*CKPT_BITS +: CKPT_BITS] = lane_ckpt[lane];
+    assign rn_barred[lane] = bar_active & (lane_ckpt[lane] == bar_ckpt);
   end
 
   assign rn_rob_valid = lane_valid;
@@ -147,6 +153,52 @@ module lap_rename
 
   always_ff @(posedge clk) begin
     kill_ckpt <= kill_ckpt_next;
+  end
+
+  // LAUNCH BAR
+  // A flush for a full validation queue can name right predictions. Renamed
+  // under the same checkpoint they would meet the same queue again, so after
+  // the core's recovery to it they predict nothing until rename moves on.
+  logic                 bar_pending_next;
+  logic                 bar_active_next;
+  logic [CKPT_BITS-1:0] bar_ckpt_next;
+  logic                 bar_passed;
+
+  always_comb begin
+    bar_passed = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      bar_passed = bar_passed | (rn_valid[lane] & (lane_ckpt[lane] != bar_ckpt));
+    end
+
+    bar_pending_next = bar_pending;
+    bar_active_next = bar_active & ~bar_passed;
+    bar_ckpt_next = bar_ckpt;
+    if (flush_valid && flush_overflow) begin
+      bar_pending_next = 1'b1;
+      bar_active_next = 1'b0;
+      bar_ckpt_next = flush_ckpt;
+    end
+
+    if (recover && (bar_pending_next || bar_active_next)) begin
+      if (ren_recover_all || !ckpt_at_or_younger(ren_recover_ckpt, bar_ckpt_next)) begin
+        bar_pending_next = 1'b0;
+        bar_active_next = 1'b0;
+      end else if (ren_recover_ckpt == bar_ckpt_next) begin
+        bar_pending_next = 1'b0;
+        bar_active_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bar_pending <= 1'b0;
+      bar_active <= 1'b0;
+    end else begin
+      bar_pending <= bar_pending_next;
+      bar_active <= bar_active_next;
+    end
+    bar_ckpt <= bar_ckpt_next;
   end
 
 endmodule

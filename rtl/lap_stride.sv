@@ -28,6 +28,7 @@ module lap_stride
   input  logic [LANES*PRD_BITS-1:0]      rn_prd,
   input  logic [LANES*ROB_BITS-1:0]      rn_rob,
   input  logic [LANES*CKPT_BITS-1:0]     rn_ckpt,
+  input  logic [LANES-1:0]               rn_barred,
 
   // TRAINING SLOT AT RN
   input  logic                           train_valid,
@@ -57,6 +58,21 @@ module lap_stride
   output logic [LANES*2-1:0]             ca_context_bank,
   output logic [LANES*8-1:0]             ca_context_row,
   output logic [LANES*TAG_BITS-1:0]      ca_context_tag,
+  output logic [LANES-1:0]               ca_spec_live,
+  output logic [LANES-1:0]               ca_spec_newest,
+  output logic [LANES*4-1:0]             ca_spec_entry,
+  output logic [LANES*2-1:0]             ca_spec_epoch,
+  output logic [LANES*STRIDE_BITS-1:0]   ca_stride,
+
+  // EQ REDIRECTS
+  input  logic [LANES-1:0]               eq_valid,
+  input  logic [LANES-1:0]               eq_redirect,
+  input  logic [LANES-1:0]               eq_spec_live,
+  input  logic [LANES-1:0]               eq_spec_newest,
+  input  logic [LANES*4-1:0]             eq_spec_entry,
+  input  logic [LANES*2-1:0]             eq_spec_epoch,
+  input  logic [LANES*ADDR_BITS-1:0]     eq_addr,
+  output logic [LANES-1:0]               eq_stale,
 
   // CA TRAINING
   output logic                           ca_train_valid,
@@ -239,6 +255,7 @@ module lap_stride
   logic [ROB_BITS-1:0]       sr_rob [LANES];
   logic [CKPT_BITS-1:0]      sr_ckpt [LANES];
   logic [1:0]                sr_rank [LANES];
+  logic [LANES-1:0]          sr_barred;
   logic [5:0]                sr_same;
   logic [TAG_BITS-1:0]       sr_train_tag;
   logic [PC_LOW_BITS-1:0]    sr_train_pc_low;
@@ -258,6 +275,7 @@ module lap_stride
 
   always_ff @(posedge clk) begin
     sr_has_data <= rn_has_data;
+    sr_barred <= rn_barred;
     sr_same <= rn_same;
     for (int lane = 0; lane < LANES; lane++) begin
       sr_key[lane] <= rn_lane_key[lane];
@@ -344,6 +362,20 @@ module lap_stride
     end
   end
 
+  // NEWEST LANE OF A KEY
+  logic [LANES-1:0]          lane_newest;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_newest[lane] = 1'b1;
+      for (int younger = lane + 1; younger < LANES; younger++) begin
+        if (sr_alive[younger] && same_key[lane][younger]) begin
+          lane_newest[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
   // SPECULATIVE TABLE STATE
   logic [SE-1:0]             spec_valid;
   logic [SE-1:0]             spec_live;
@@ -355,6 +387,10 @@ module lap_stride
   logic [CKPT_BITS-1:0]      spec_ckpt [SE];
   logic [ROB_BITS-1:0]       spec_anchor_rob [SE];
   logic [INFLIGHT_BITS-1:0]  spec_since [SE];
+  logic [1:0]                spec_epoch [SE];
+  logic [SE-1:0]             spec_ctx;         // re-seed exactly
+  logic [SE-1:0]             touch_q1;         // an instance at SR one and two cycles ago
+  logic [SE-1:0]             touch_q2;
 
   // SPECULATIVE TABLE LOOKUP
   // The match is registered at RN, which keeps the 16-way compare out of SR.
@@ -363,6 +399,8 @@ module lap_stride
   logic [LANES-1:0]          lane_spec_live;
   logic [ADDR_BITS-1:0]      spec_last_lane [LANES];
   logic [STRIDE_BITS-1:0]    spec_stride_lane [LANES];
+  logic [3:0]                spec_entry_lane [LANES];
+  logic [1:0]                spec_epoch_lane [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_spec_lookup
     assign lane_spec_any[lane] = |spec_hit[lane];
@@ -371,10 +409,14 @@ module lap_stride
     always_comb begin
       spec_last_lane[lane] = '0;
       spec_stride_lane[lane] = '0;
+      spec_entry_lane[lane] = '0;
+      spec_epoch_lane[lane] = '0;
       for (int entry = 0; entry < SE; entry++) begin
         if (spec_hit[lane][entry]) begin
           spec_last_lane[lane] = spec_last_lane[lane] | spec_last[entry];
           spec_stride_lane[lane] = spec_stride_lane[lane] | spec_stride[entry];
+          spec_entry_lane[lane] = spec_entry_lane[lane] | 4'(entry);
+          spec_epoch_lane[lane] = spec_epoch_lane[lane] | spec_epoch[entry];
         end
       end
     end
@@ -390,6 +432,7 @@ module lap_stride
   logic [1:0]                lane_context_bank [LANES];
   logic [7:0]                lane_context_row [LANES];
   logic [TAG_BITS-1:0]       lane_context_tag [LANES];
+  logic [STRIDE_BITS-1:0]    lane_stride [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_guess
     logic [ADDR_BITS-1:0]   spec_base;
@@ -416,9 +459,10 @@ module lap_stride
     assign lane_context_row[lane] = context_index[9:2];
     assign lane_context_tag[lane] = context_tag({19'd0, sr_pc_low[lane]}, lane_base[lane]);
 
+    assign lane_stride[lane] = stride;
     assign resync_hit = lane_spec_any[lane] & ~lane_spec_live[lane];
     assign stride_changed = lane_spec_live[lane] & (table_stride[lane] != spec_stride_lane[lane]);
-    assign lane_predict[lane] = sr_alive[lane] & sr_tag_hit[lane] & ~resync_hit & ~stride_changed & predict_enable;
+    assign lane_predict[lane] = sr_alive[lane] & sr_tag_hit[lane] & ~resync_hit & ~stride_changed & ~sr_barred[lane] & predict_enable;
     assign lane_confident[lane] = table_counter[lane] >= threshold;
   end
 
@@ -513,6 +557,63 @@ module lap_stride
     end
 
     assign entry_killed[entry] = spec_valid[entry] & kill_valid & (kill_all | ckpt_at_or_younger(spec_ckpt[entry], kill_ckpt));
+  end
+
+  // EQ REDIRECTS
+  // A redirect from the lane that was at SR three cycles ago corrects its entry
+  // when no younger instance has read the entry since; otherwise those
+  // instances used a stale base, and the entry goes to resync.
+  logic [SE-1:0]             redirect_here;
+  logic [SE-1:0]             redirect_conflict;
+  logic [ADDR_BITS-1:0]      redirect_address [SE];
+  logic [3:0]                eq_lane_entry [LANES];
+  logic [1:0]                eq_lane_epoch [LANES];
+  logic [LANES-1:0]          eq_lane_redirect;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      eq_lane_entry[lane] = eq_spec_entry[lane*4 +: 4];
+      eq_lane_epoch[lane] = eq_spec_epoch[lane*2 +: 2];
+      eq_lane_redirect[lane] = eq_valid[lane] & eq_redirect[lane] & eq_spec_live[lane];
+    end
+
+    for (int entry = 0; entry < SE; entry++) begin
+      logic hit;
+      logic older_lane;
+      hit = 1'b0;
+      older_lane = 1'b0;
+      redirect_address[entry] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (eq_lane_redirect[lane] && eq_lane_entry[lane] == 4'(entry) && eq_lane_epoch[lane] == spec_epoch[entry]) begin
+          hit = 1'b1;
+          older_lane = older_lane | ~eq_spec_newest[lane];
+          redirect_address[entry] = redirect_address[entry] | eq_addr[lane*ADDR_BITS +: ADDR_BITS];
+        end
+      end
+      redirect_here[entry] = hit & spec_valid[entry] & spec_live[entry] & ~entry_killed[entry];
+      redirect_conflict[entry] = older_lane | touch_q1[entry] | touch_q2[entry] | (|entry_lanes[entry]);
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      eq_stale[lane] = eq_spec_live[lane] & spec_ctx[eq_lane_entry[lane]] & (eq_lane_epoch[lane] != spec_epoch[eq_lane_entry[lane]]);
+      for (int older = 0; older < lane; older++) begin
+        if (eq_lane_redirect[older] && eq_spec_live[lane] && eq_lane_entry[older] == eq_lane_entry[lane]) begin
+          eq_stale[lane] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      touch_q1 <= '0;
+      touch_q2 <= '0;
+    end else begin
+      for (int entry = 0; entry < SE; entry++) begin
+        touch_q1[entry] <= |entry_lanes[entry];
+      end
+      touch_q2 <= touch_q1;
+    end
   end
 
   // ANCHOR RESOLUTION
@@ -612,6 +713,8 @@ module lap_stride
     logic [CKPT_BITS-1:0]     ckpt_next;
     logic [ROB_BITS-1:0]      anchor_rob_next;
     logic [INFLIGHT_BITS-1:0] since_next;
+    logic [1:0]               epoch_next;
+    logic                     ctx_next;
     logic                     entry_clk;
     logic [KEY_BITS-1:0]      key_q;
     logic [ADDR_BITS-1:0]     last_q;
@@ -620,6 +723,7 @@ module lap_stride
     logic [CKPT_BITS-1:0]     ckpt_q;
     logic [ROB_BITS-1:0]      anchor_rob_q;
     logic [INFLIGHT_BITS-1:0] since_q;
+    logic [1:0]               epoch_q;
 
     assign alloc_here = alloc_valid & (victim == $clog2(SE)'(entry));
     assign resolve_here = resolve_valid & (pending_entry == $clog2(SE)'(entry));
@@ -641,15 +745,20 @@ module lap_stride
       ckpt_next = spec_ckpt[entry];
       anchor_rob_next = spec_anchor_rob[entry];
       since_next = spec_since[entry];
+      epoch_next = spec_epoch[entry];
+      ctx_next = spec_ctx[entry];
 
       if (entry_killed[entry]) begin
         live_next = 1'b0;
         anchor_valid_next = 1'b0;
         count_next = '0;
         since_next = '0;
+        epoch_next = spec_epoch[entry] + 2'd1;
       end else if (alloc_here) begin
         valid_next = 1'b1;
         live_next = 1'b0;
+        epoch_next = spec_epoch[entry] + 2'd1;
+        ctx_next = 1'b0;
         anchor_valid_next = 1'b1;
         key_next = sr_key[alloc_lane];
         stride_next = table_stride[alloc_lane];
@@ -670,20 +779,41 @@ module lap_stride
         end
 
         if (spec_live[entry]) begin
-          if (any_lane && leader_tag_hit && leader_stride != spec_stride[entry]) begin
+          if (redirect_here[entry] && redirect_conflict[entry]) begin
+            live_next = 1'b0;
+            anchor_valid_next = any_lane;
+            anchor_rob_next = leader_rob;
+            since_next = any_lane ? INFLIGHT_BITS'(entry_lane_count[entry] - 3'd1) : '0;
+            epoch_next = spec_epoch[entry] + 2'd1;
+            ctx_next = 1'b1;
+            if (any_lane && leader_tag_hit) begin
+              stride_next = leader_stride;
+            end
+          end else if (any_lane && leader_tag_hit && leader_stride != spec_stride[entry]) begin
             live_next = 1'b0;
             stride_next = leader_stride;
             anchor_valid_next = 1'b1;
             anchor_rob_next = leader_rob;
             since_next = INFLIGHT_BITS'(entry_lane_count[entry] - 3'd1);
+            epoch_next = spec_epoch[entry] + 2'd1;
+          end else if (redirect_here[entry]) begin
+            last_next = redirect_address[entry];
           end else if (any_lane) begin
             last_next = spec_guess[entry_newest[entry]];
+          end
+        end else if (resolve_here && spec_ctx[entry] && resolve_instances != '0) begin
+          anchor_valid_next = any_lane;
+          anchor_rob_next = leader_rob;
+          since_next = any_lane ? INFLIGHT_BITS'(entry_lane_count[entry] - 3'd1) : '0;
+          if (any_lane && leader_tag_hit) begin
+            stride_next = leader_stride;
           end
         end else if (resolve_here) begin
           live_next = 1'b1;
           last_next = resolve_last;
           anchor_valid_next = 1'b0;
           since_next = '0;
+          ctx_next = 1'b0;
         end else begin
           if (any_lane && leader_tag_hit) begin
             stride_next = leader_stride;
@@ -706,6 +836,7 @@ module lap_stride
     assign write = entry_killed[entry]
                  | alloc_here
                  | resolve_here
+                 | redirect_here[entry]
                  | any_lane
                  | anchor_drop[entry]
                  | (agu_decrement[entry] != 2'd0);
@@ -715,10 +846,14 @@ module lap_stride
         spec_valid[entry] <= 1'b0;
         spec_live[entry] <= 1'b0;
         spec_anchor_valid[entry] <= 1'b0;
+        spec_ctx[entry] <= 1'b0;
+        epoch_q <= '0;
       end else begin
         spec_valid[entry] <= valid_next;
         spec_live[entry] <= live_next;
         spec_anchor_valid[entry] <= anchor_valid_next;
+        spec_ctx[entry] <= ctx_next;
+        epoch_q <= epoch_next;
       end
     end
 
@@ -746,6 +881,7 @@ module lap_stride
     assign spec_ckpt[entry] = ckpt_q;
     assign spec_anchor_rob[entry] = anchor_rob_q;
     assign spec_since[entry] = since_q;
+    assign spec_epoch[entry] = epoch_q;
   end
 
   // SR TRAINING
@@ -930,7 +1066,12 @@ module lap_stride
 
   always_ff @(posedge clk) begin
     ca_confident <= lane_confident;
+    ca_spec_live <= lane_spec_live;
+    ca_spec_newest <= lane_newest;
     for (int lane = 0; lane < LANES; lane++) begin
+      ca_spec_entry[lane*4 +: 4] <= spec_entry_lane[lane];
+      ca_spec_epoch[lane*2 +: 2] <= spec_epoch_lane[lane];
+      ca_stride[lane*STRIDE_BITS +: STRIDE_BITS] <= lane_stride[lane];
       ca_prd[lane*PRD_BITS +: PRD_BITS] <= sr_prd[lane];
       ca_rob[lane*ROB_BITS +: ROB_BITS] <= sr_rob[lane];
       ca_ckpt[lane*CKPT_BITS +: CKPT_BITS] <= sr_ckpt[lane];

@@ -41,6 +41,7 @@ module lap_tracker
   output logic         flush_valid,
   output logic [4:0]   flush_ckpt,
   output logic [8:0]   flush_rob,
+  output logic         flush_overflow,       // the flushed load found its validation queue full
 
   // FLUSHING MISMATCH TO TRAINING
   output logic         train_flush_valid,
@@ -71,6 +72,7 @@ module lap_tracker
     logic                 late;              // second in its bank's validation queue
     logic [1:0]           bank;
     logic                 mismatch;
+    logic                 overflow;          // no room in the validation queue
     logic [ROB_BITS-1:0]  rob;
     logic [CKPT_BITS-1:0] ckpt;
     logic [ADDR_BITS-1:0] addr;
@@ -448,6 +450,7 @@ module lap_tracker
       entry.late = admitted_late[k];
       entry.bank = a1_bank[k];
       entry.mismatch = |launch_hit[k] ? (launch_addr[port] != a1_addr_q[k]) : ~admitted[k];
+      entry.overflow = request[k] & ~admitted[k];
       entry.rob = a1_rob_q[k];
       entry.ckpt = |launch_hit[k] ? launch_ckpt[port] : tracked_ckpt[k];
       entry.addr = a1_addr_q[k];
@@ -588,6 +591,7 @@ module lap_tracker
   // FLUSH REGISTER
   logic                 flush_clk;
   logic                 flush_valid_q;
+  logic                 flush_overflow_q;
   logic [CKPT_BITS-1:0] flush_ckpt_q;
   logic [ROB_BITS-1:0]  flush_rob_q;
   logic [PC_BITS-1:0]   flush_pc_q;
@@ -596,8 +600,10 @@ module lap_tracker
   always_ff @(posedge clk) begin
     if (reset) begin
       flush_valid_q <= 1'b0;
+      flush_overflow_q <= 1'b0;
     end else begin
       flush_valid_q <= |candidate;
+      flush_overflow_q <= |candidate & chosen.overflow;
     end
   end
 
@@ -622,6 +628,7 @@ module lap_tracker
   end
 
   assign flush_valid = flush_valid_q;
+  assign flush_overflow = flush_overflow_q;
   assign flush_ckpt = flush_ckpt_q;
   assign flush_rob = flush_rob_q;
   assign train_flush_valid = flush_valid_q;
