@@ -70,6 +70,11 @@ package lap_model;
 
   typedef enum int {KILL_RECOVERY, KILL_FLUSH} kill_t;
 
+  // LAUNCH BAR AFTER A FULL-QUEUE FLUSH
+  localparam int BAR_NONE = 0;
+  localparam int BAR_SURE = 1;
+  localparam int BAR_MAYBE = 2;
+
   // PC WITH A CHOSEN STRIDE BANK, ROW AND TAG
   // PC[37:19] stay zero, so the hash is PC[9:0] ^ {0, tag} and the tag is PC[18:10].
   function automatic logic [PC_BITS-1:0] make_pc(int bank, int row, int tag);
@@ -174,6 +179,7 @@ package lap_model;
     int lane;
     bit lost_bank;
     bit predict_off;
+    int barred;                               // BAR_NONE, BAR_SURE or BAR_MAYBE
 
     bit launched;
     int launch_cycle;
@@ -240,6 +246,15 @@ package lap_model;
     longint train_slack_low;                  // results near a train_enable change
     longint train_slack_high;
     int agu_history[8];                       // AGU results taken in each recent cycle
+
+    // launch bar
+    bit bar_pending;
+    bit bar_active;
+    bit bar_unsure;                           // a case the rules leave open touched the bar
+    int bar_from;                             // first RN cycle of an active bar
+    bit [CKPT_BITS-1:0] bar_ckpt;
+    int bars_set;
+    int bars_activated;
 
     // statistics
     int loads;
@@ -348,6 +363,9 @@ package lap_model;
     endfunction
 
     function void discard_all();
+      bar_pending = 0;
+      bar_active = 0;
+      bar_unsure = 0;
       active.delete();
       hold_cycle.delete();
       hold_all.delete();
@@ -385,6 +403,16 @@ package lap_model;
       if (load.lost_bank) count[COUNT_BANK_DROPS]++;
       else count[COUNT_LOOKUPS]++;
 
+      // the load is at RN in the next cycle; another checkpoint there ends an active bar
+      if (bar_active && cycle + 1 >= bar_from) begin
+        if (ckpt == bar_ckpt) begin
+          load.barred = bar_unsure ? BAR_MAYBE : BAR_SURE;
+        end else begin
+          bar_active = 0;
+          bar_unsure = 0;
+        end
+      end
+
       for (int i = 0; i < by_rob[rob].size(); i++) begin
         if (!by_rob[rob][i].killed && !by_rob[rob][i].agu_done)
           fail($sformatf("bench: ROB %03h renamed again before the AGU result of its load", rob));
@@ -399,6 +427,21 @@ package lap_model;
     // CORE RECOVERY
     function void recovery(bit all, bit [CKPT_BITS-1:0] ckpt);
       if (!accepting()) return;
+      if (bar_pending || bar_active) begin
+        if (all || (ckpt_at_or_younger(bar_ckpt, ckpt) && ckpt != bar_ckpt)) begin
+          bar_pending = 0;
+          bar_active = 0;
+          bar_unsure = 0;
+        end else if (ckpt == bar_ckpt) begin
+          // loads on ren_* in this cycle reach RN when the bar acts
+          foreach (active[i])
+            if (active[i].rename_cycle == cycle && active[i].ckpt != ckpt) bar_unsure = 1;
+          if (!bar_active) bar_from = cycle + 1;
+          bar_pending = 0;
+          bar_active = 1;
+          bars_activated++;
+        end
+      end
       hold(1, all, ckpt);
       kill(KILL_RECOVERY, all, ckpt);
     endfunction
@@ -508,6 +551,8 @@ package lap_model;
       if (load.wrong()) wrong_launches++;
       if (load.expect_launch == EXPECT_NONE)
         fail($sformatf("launch of ROB %03h, which the specification says cannot launch", rob));
+      if (load.barred == BAR_SURE)
+        fail($sformatf("launch of ROB %03h, renamed under the launch bar on checkpoint %02h", rob, load.ckpt));
       if ((load.expect_launch == EXPECT_RIGHT || load.expect_launch == EXPECT_RIGHT_IF) && load.wrong())
         fail($sformatf("trained load ROB %03h launched address %010h, expected %010h",
                        rob, address, load.address));
@@ -572,6 +617,23 @@ package lap_model;
             (hold_all[i] || ckpt_at_or_younger(ckpt, hold_ckpt[i])))
           fail($sformatf("flush to checkpoint %02h in cycle %0d, inside the hold of the %s to %02h in cycle %0d",
                          ckpt, cycle, hold_recovery[i] ? "recovery" : "flush", hold_ckpt[i], hold_cycle[i]));
+      end
+      // A right launch is flushed only from a full validation queue, which sets a bar. A wrong
+      // one that met a full queue may set one too, and a mismatch flush at or older than the
+      // barred checkpoint is not named by the bar rules.
+      if (load != null && !load.wrong()) begin
+        bar_pending = 1;
+        bar_active = 0;
+        bar_unsure = 0;
+        bar_ckpt = ckpt;
+        bars_set++;
+      end else if (load != null && overflow_possible(load)) begin
+        bar_pending = 1;
+        bar_active = 0;
+        bar_unsure = 1;
+        bar_ckpt = ckpt;
+      end else if ((bar_pending || bar_active) && ckpt_at_or_younger(bar_ckpt, ckpt)) begin
+        bar_unsure = 1;
       end
       hold(0, 0, ckpt);
       kill(KILL_FLUSH, 0, ckpt);
@@ -705,6 +767,7 @@ package lap_model;
     function void summary();
       $display("model: %0d loads, %0d launches (%0d wrong, %0d ignored after a kill), %0d flushes, %0d releases, longest latency %0d",
                loads, launches, wrong_launches, ignored_launches, flushes, releases, max_latency);
+      if (bars_set > 0) $display("model: %0d launch bars set, %0d made active", bars_set, bars_activated);
     endfunction
   endclass
 
