@@ -41,7 +41,11 @@
       "+test=flush_filter",
       "+test=counters",
       "+test=el_ready",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=held_end",
+      "+test=overflow_bar",
+      "+test=buffer_mask",
+      "+test=context_chain"
     ]
   },
   "spec": "doc/spec.rst",

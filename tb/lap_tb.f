@@ -4,4 +4,5 @@ model/lap_model.sv
 -y model
 +libext+.sv
 rtl/lap.sv
+tb/lap_buffer_check.sv
 tb/lap_tb.sv

@@ -74,6 +74,8 @@ module lap_tb;
 
   lap dut (.*);
 
+  lap_buffer_check buffer_check (.clk(clk), .rst_n(rst_n));
+
   // BENCH STATE
   lap_reference model = new();
   int now;
@@ -462,6 +464,9 @@ module lap_tb;
                             now, i, load.rob, load.ckpt, load.pc, load.address, load.agu_delay);
         load.record.expect_launch = load.expect_launch;
         load.record.exact_latency = load.exact_latency;
+        if (load.record.barred != BAR_NONE && (load.expect_launch == EXPECT_RIGHT || load.expect_launch == EXPECT_ANY))
+          bench_fail($sformatf("bench: ROB %03h (checkpoint %02h) must launch, but it is renamed under a launch bar",
+                               load.rob, load.ckpt));
         pending.push_back(load);
         live.push_back(load);
         slot_owner[load.rob[7:0]] = load;
@@ -2693,13 +2698,603 @@ module lap_tb;
     check_counters("random traffic");
   endtask
 
+  // NEW-PATH FLUSHES AFTER THE HELD CHECKPOINT
+  task automatic wait_until(int cycle);
+    while (now < cycle) @(cycle_done);
+  endtask
+
+  // A load under checkpoint C meets a flush (wrong launch) or a core recovery. The core
+  // recovers to C the given number of cycles after the flush cycle a + 6 and renames one
+  // new-path load at once, under C or C + 1, which launches a wrong address. Its flush is
+  // owed however close it comes to the held window.
+  task automatic held_end_case(lap_loop cause, lap_loop probe, int delay, bit from_flush, bit same_ckpt, int agu_delay);
+    lap_loop pair[$];
+    core_group group = make_group();
+    core_group recovery = make_group();
+    core_load old_load;
+    core_load fresh;
+    int answer;
+
+    pair.push_back(cause);
+    pair.push_back(probe);
+    retrain(pair);
+    old_load = loop_load(cause, 1, from_flush);
+    old_load.new_ckpt = 1;
+    old_load.agu_hold = 1;
+    old_load.expect_launch = EXPECT_ANY;
+    group.lane[0] = old_load;
+    issue(group);
+    wait_plan();
+    wait_cycles(10);
+    old_load.agu_due = now + 1;
+    old_load.agu_hold = 0;
+    while (!old_load.agu_sent) @(cycle_done);
+    answer = old_load.agu_cycle + FLUSH_CYCLE + delay;
+
+    // the plan is empty, so the recovery is on ren_* in cycle answer
+    wait_until(answer);
+    if (now != answer) bench_fail($sformatf("bench: recovery due in cycle %0d, now %0d", answer, now));
+    recovery.recover = 1;
+    recovery.recover_ckpt = old_load.ckpt;
+    issue(recovery);
+    group = make_group();
+    fresh = loop_load(probe, agu_delay, 1);
+    fresh.new_ckpt = !same_ckpt;
+    fresh.expect_launch = EXPECT_ANY;
+    group.lane[0] = fresh;
+    issue(group);
+    drain(16);
+    cause.index--;
+
+    if (from_flush && !old_load.record.flushed)
+      bench_fail($sformatf("held_end: the wrong launch under checkpoint %02h raised no flush", old_load.ckpt));
+    if (fresh.ckpt != old_load.ckpt + CKPT_BITS'(!same_ckpt))
+      bench_fail("bench: new-path load not on the intended checkpoint");
+    if (fresh.rename_cycle != answer + 1)
+      bench_fail($sformatf("bench: new-path load renamed in cycle %0d, expected %0d", fresh.rename_cycle, answer + 1));
+    if (!fresh.record.flushed)
+      bench_fail($sformatf("held_end: wrong new-path load under checkpoint %02h (%s, recovery %0d cycles after a + 6, AGU %0d after rename) raised no flush",
+                           fresh.ckpt, from_flush ? "block flush" : "core recovery", delay, agu_delay));
+    else if (fresh.record.flush_cycle != fresh.agu_cycle + FLUSH_CYCLE)
+      bench_fail($sformatf("held_end: new-path flush in cycle %0d, expected %0d", fresh.record.flush_cycle, fresh.agu_cycle + FLUSH_CYCLE));
+  endtask
+
+  task automatic test_held_end();
+    lap_loop cause = new_loop(0, 8);
+    lap_loop probe = new_loop(1, 16);
+    lap_loop set[$];
+    int agu_delays[5] = '{5, 6, 7, 8, 12};
+    set.push_back(cause);
+    set.push_back(probe);
+    train(set);
+
+    // block flush, answer 0 to 20 cycles later, wrong load under C + 1
+    for (int delay = 0; delay <= 20; delay++) held_end_case(cause, probe, delay, 1, 0, agu_delays[delay % 5]);
+
+    // block flush, wrong load under C itself
+    for (int delay = 0; delay <= 20; delay += 4) held_end_case(cause, probe, delay, 1, 1, agu_delays[delay % 5]);
+
+    // plain core recovery to C, wrong load under C and under C + 1
+    for (int delay = 0; delay <= 20; delay += 2) begin
+      held_end_case(cause, probe, delay - FLUSH_CYCLE + 1, 0, 1, agu_delays[delay % 5]);
+      held_end_case(cause, probe, delay - FLUSH_CYCLE + 1, 0, 0, agu_delays[(delay + 1) % 5]);
+    end
+    $display("held_end: %0d flushes", flush_log.size());
+    check_counters("held checkpoint end");
+  endtask
+
+  // LAUNCH BAR AFTER A FULL-QUEUE FLUSH
+  // Sixteen loads with held AGU results keep every speculative entry busy, so the constant
+  // load has no entry and predicts from the stride table. A kill would otherwise leave its
+  // entry waiting for an anchor, and the renamed loads could not launch in any case.
+  bit [PC_BITS-1:0] blocker_pc[16];
+  core_load blockers[$];
+  bit blockers_trained;
+
+  task automatic block_speculative_table();
+    core_group group;
+    if (!blockers_trained) begin
+      for (int i = 0; i < 16; i++) begin
+        blocker_pc[i] = fresh_pc(i % BANKS);
+        group = make_group();
+        group.lane[0] = make_load(blocker_pc[i], 40'h71_0000_0000 + 40'(i * 64), 2);
+        issue(group);
+        idle(2);
+      end
+      drain(8);
+      blockers_trained = 1;
+    end
+    // ROB IDs of the blockers stay clear of the barred loads' rows
+    next_rob = 9'h0C0;
+    for (int i = 0; i < 16; i++) begin
+      group = make_group();
+      group.lane[0] = make_load(blocker_pc[i], 40'h71_0000_0000 + 40'(i * 64), 2);
+      group.lane[0].agu_hold = 1;
+      blockers.push_back(group.lane[0]);
+      issue(group);
+    end
+    wait_plan();
+  endtask
+
+  task automatic release_blockers();
+    foreach (blockers[i]) begin
+      blockers[i].agu_due = now + 1 + i;
+      blockers[i].agu_hold = 0;
+    end
+    blockers = {};
+    drain();
+  endtask
+
+  // Nine loads of one checkpoint in tracker bank 0, renamed one a cycle, launched before
+  // their AGU results, which then come three a cycle from the given cycle after the first
+  // rename. A new checkpoint is opened by the first load when asked.
+  localparam int OVERFLOW_LOADS = 9;
+  int overflow_rob[OVERFLOW_LOADS] = '{0, 5, 10, 15, 17, 20, 27, 30, 34};
+
+  task automatic overflow_group(lap_loop still, bit open_ckpt, int expect_launch, int agu_offset, output core_load loads[$]);
+    int first;
+    loads = {};
+    for (int k = 0; k < OVERFLOW_LOADS; k++) begin
+      core_group group = make_group();
+      core_load load = loop_load(still, 1);
+      load.force_rob = 1;
+      load.forced_rob = 9'h100 | ROB_BITS'(overflow_rob[k]);
+      load.new_ckpt = open_ckpt && k == 0;
+      load.agu_hold = 1;
+      load.expect_launch = expect_launch;
+      group.lane[0] = load;
+      loads.push_back(load);
+      issue(group);
+    end
+    wait_plan();
+    first = loads[0].rename_cycle;
+    foreach (loads[k]) if (tracker_bank(loads[k].rob) != 0 || loads[k].ckpt != loads[0].ckpt)
+      bench_fail("bench: overflow loads not in tracker bank 0 under one checkpoint");
+    wait_until(first + agu_offset - 1);
+    foreach (loads[k]) begin
+      loads[k].agu_due = first + agu_offset + k / 3;
+      loads[k].agu_hold = 0;
+    end
+    while (!loads[OVERFLOW_LOADS - 1].agu_sent) @(cycle_done);
+    foreach (loads[k]) if (loads[k].agu_cycle != first + agu_offset + k / 3)
+      bench_fail("bench: overflow AGU results not three a cycle");
+  endtask
+
+  function automatic int flushes_since(int start);
+    return flush_log.size() - start;
+  endfunction
+
+  task automatic recover_to(bit [CKPT_BITS-1:0] ckpt, int cycle);
+    core_group recovery = make_group();
+    wait_until(cycle);
+    if (now != cycle) bench_fail($sformatf("bench: recovery due in cycle %0d, now %0d", cycle, now));
+    recovery.recover = 1;
+    recovery.recover_ckpt = ckpt;
+    issue(recovery);
+  endtask
+
+  // drain() would wait for the held blockers
+  task automatic settle(int cycles = 12);
+    bit waiting;
+    int start = now;
+    wait_plan();
+    do begin
+      waiting = 0;
+      foreach (pending[i]) if (!pending[i].agu_hold) waiting = 1;
+      if (waiting) @(cycle_done);
+    end while (waiting && now - start < 2000);
+    wait_cycles(cycles);
+  endtask
+
+  // Overflow round under a new checkpoint, which must raise exactly one flush to it. The
+  // task returns in the cycle after the flush, where the core can answer at once.
+  task automatic overflow_flush(lap_loop still, int agu_offset, output core_load loads[$], output int flush_cycle);
+    int start = flush_log.size();
+    overflow_group(still, 1, EXPECT_RIGHT, agu_offset, loads);
+    wait_until(loads[0].agu_cycle + FLUSH_CYCLE + 1);
+    while (flushes_since(start) == 0 && now < loads[0].agu_cycle + FLUSH_DEADLINE + 1) @(cycle_done);
+    flush_cycle = now;
+    if (flushes_since(start) != 1) begin
+      bench_fail($sformatf("overflow_bar: nine right launches with AGU results three a cycle raised %0d flushes, expected 1",
+                           flushes_since(start)));
+    end else begin
+      flush_cycle = flush_log[start].cycle;
+      if (flush_log[start].ckpt != loads[0].ckpt)
+        bench_fail($sformatf("overflow_bar: flush to checkpoint %02h, expected %02h", flush_log[start].ckpt, loads[0].ckpt));
+    end
+  endtask
+
+  task automatic test_overflow_bar();
+    lap_loop still = new_loop(0, 0);
+    lap_loop other = new_loop(1, 8);
+    lap_loop set[$];
+    core_load loads[$];
+    core_load again[$];
+    core_group group;
+    int flush_cycle;
+    int start;
+    int offset;
+    bit [CKPT_BITS-1:0] barred;
+
+    set.push_back(still);
+    set.push_back(other);
+    train(set);
+
+    // the answer and the same loads three times: one flush, then nothing launches under C
+    block_speculative_table();
+    start = flush_log.size();
+    overflow_flush(still, 20, loads, flush_cycle);
+    barred = loads[0].ckpt;
+    for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+      recover_to(barred, repeat_index == 0 ? now : now + 2);
+      overflow_group(still, 0, EXPECT_NONE, 20, again);
+      wait_cycles(FLUSH_CYCLE + 4);
+      foreach (again[k]) if (again[k].ckpt != barred) bench_fail("bench: renamed load not under the barred checkpoint");
+    end
+    settle();
+    if (flushes_since(start) > 1)
+      bench_fail($sformatf("overflow_bar: the same nine loads renamed three times after a full-queue flush raised %0d flushes, expected 1",
+                           flushes_since(start)));
+
+    // the first load under another checkpoint ends the bar and launches
+    for (int i = 0; i < 3; i++) begin
+      group = make_group();
+      group.lane[0] = loop_load(still, 12);
+      group.lane[0].new_ckpt = i == 0;
+      group.lane[0].expect_launch = EXPECT_RIGHT;
+      group.lane[0].exact_latency = 1;
+      issue(group);
+      idle(2);
+    end
+    settle();
+    release_blockers();
+
+    // a recovery to an older checkpoint clears the bar, active or pending
+    for (int variant = 0; variant < 2; variant++) begin
+      block_speculative_table();
+      group = make_group();
+      group.lane[0] = make_load(fresh_pc(2), 40'h72_0000_0000 + 40'(variant * 64), 2);
+      group.lane[0].new_ckpt = 1;
+      issue(group);
+      settle();
+      start = flush_log.size();
+      overflow_flush(still, 20, loads, flush_cycle);
+      barred = loads[0].ckpt;
+      if (variant == 0) begin
+        recover_to(barred, flush_cycle + 3);
+        group = make_group();
+        group.lane[0] = loop_load(still, 12);
+        group.lane[0].expect_launch = EXPECT_NONE;
+        issue(group);
+        idle(4);
+        wait_plan();
+        recover_to(barred - 1'b1, now + 1);
+      end else begin
+        recover_to(barred - 1'b1, flush_cycle + 3);
+      end
+      for (int i = 0; i < 4; i++) begin
+        group = make_group();
+        group.lane[0] = loop_load(still, 12);
+        group.lane[0].new_ckpt = i == 0;
+        group.lane[0].expect_launch = EXPECT_RIGHT;
+        group.lane[0].exact_latency = 1;
+        issue(group);
+        idle(2);
+      end
+      settle();
+      if (group.lane[0].ckpt != barred) bench_fail("bench: loads after the older recovery not under the barred checkpoint");
+      if (flushes_since(start) != 1)
+        bench_fail($sformatf("overflow_bar: %0d flushes around a recovery to an older checkpoint, expected 1", flushes_since(start)));
+      release_blockers();
+    end
+
+    // a flush for a wrong address sets no bar
+    begin
+      lap_loop mismatch[$];
+      mismatch.push_back(other);
+      retrain(mismatch);
+    end
+    block_speculative_table();
+    start = flush_log.size();
+    group = make_group();
+    group.lane[0] = loop_load(other, 1, 1);
+    group.lane[0].new_ckpt = 1;
+    group.lane[0].agu_hold = 1;
+    group.lane[0].expect_launch = EXPECT_ANY;
+    loads = {group.lane[0]};
+    issue(group);
+    wait_plan();
+    wait_cycles(10);
+    loads[0].agu_due = now + 1;
+    loads[0].agu_hold = 0;
+    while (!loads[0].agu_sent) @(cycle_done);
+    recover_to(loads[0].ckpt, loads[0].agu_cycle + FLUSH_CYCLE + 1);
+    other.index--;
+    for (int i = 0; i < 4; i++) begin
+      group = make_group();
+      group.lane[0] = loop_load(still, 12);
+      group.lane[0].expect_launch = EXPECT_RIGHT;
+      group.lane[0].exact_latency = 1;
+      issue(group);
+      idle(2);
+    end
+    settle();
+    if (group.lane[0].ckpt != loads[0].ckpt) bench_fail("bench: loads after the mismatch flush not under its checkpoint");
+    if (!loads[0].record.flushed) bench_fail("overflow_bar: the wrong launch raised no flush");
+    if (flushes_since(start) != 1)
+      bench_fail($sformatf("overflow_bar: %0d flushes around a mismatch flush, expected 1", flushes_since(start)));
+    release_blockers();
+    check_counters("launch bar");
+  endtask
+
+  // TRACKER WRITE BUFFER UNDER THE PICK MASK
+  // Six loads of tracker bank 0, each under its own checkpoint, wait in the queue while both
+  // launch ports are held off, then launch as el_ready allows. Their AGU results come
+  // youngest first, one a cycle, so every wrong launch is older than the last flush and
+  // raises its own. A wrong load's real address is the address that the previous batch
+  // launched for its ROB ID, still in the macro row, so a lost buffer write shows as a
+  // release of a wrong launch, and for a right load as a needless flush.
+  localparam int MASK_LOADS = 6;
+
+  task automatic test_buffer_mask();
+    lap_loop walk = new_loop(2, 8);
+    lap_loop one[$];
+    int robs[MASK_LOADS] = '{0, 5, 10, 15, 17, 20};
+    bit [MASK_LOADS-1:0] wrong_masks[9] = '{6'b111111, 6'b010101, 6'b101010, 6'b100110, 6'b011001,
+                                            6'b000000, 6'b111111, 6'b001100, 6'b110011};
+    bit [ADDR_BITS-1:0] stale[MASK_LOADS];
+    bit have_stale;
+    int wrong_total = 0;
+
+    one.push_back(walk);
+    train(one);
+    for (int batch = 0; batch < 9; batch++) begin
+      core_load loads[MASK_LOADS];
+      bit [MASK_LOADS-1:0] wrong = wrong_masks[batch];
+      int start;
+      if (batch > 0) retrain(one);
+
+      // ROB IDs alternate wrap bits, with the core's pointer just behind them
+      next_rob = {batch[0], 8'hF0};
+      ready_mode = READY_FIXED;
+      ready_value = 2'b00;
+      for (int pair = 0; pair < MASK_LOADS / 2; pair++) begin
+        core_group group = make_group();
+        for (int lane = 0; lane < 2; lane++) begin
+          int k = 2 * pair + lane;
+          core_load load = loop_load(walk, 1);
+          load.force_rob = 1;
+          load.forced_rob = {~batch[0], 8'(robs[k])};
+          load.new_ckpt = 1;
+          load.agu_hold = 1;
+          if (wrong[k]) begin
+            load.address = have_stale ? stale[k] : load.address ^ 40'h100;
+            load.expect_launch = EXPECT_ANY;
+          end else begin
+            load.expect_launch = EXPECT_RIGHT;
+          end
+          loads[k] = load;
+          group.lane[lane] = load;
+        end
+        issue(group);
+      end
+      wait_plan();
+      wait_cycles(8);
+      foreach (loads[k]) if (tracker_bank(loads[k].rob) != 0) bench_fail("bench: buffer load not in tracker bank 0");
+
+      // both ports, port 0 alone, port 1 alone, and gaps
+      case (batch % 5)
+        0: ready_mode = READY_ALWAYS;
+        1: ready_value = 2'b01;
+        2: ready_value = 2'b10;
+        3: ready_mode = READY_PATTERN;
+        default: begin
+          ready_mode = READY_RANDOM;
+          ready_percent = 60;
+        end
+      endcase
+      start = now;
+      while (now - start < 100) begin
+        bit all_out = 1;
+        foreach (loads[k]) if (!launched(loads[k])) all_out = 0;
+        if (all_out) break;
+        @(cycle_done);
+      end
+      foreach (loads[k]) if (!launched(loads[k]))
+        bench_fail($sformatf("scenario not reached: buffer batch %0d load %0d did not launch", batch, k));
+      ready_mode = READY_ALWAYS;
+      for (int k = 0; k < MASK_LOADS; k++) begin
+        loads[k].agu_due = now + MASK_LOADS - k;
+        loads[k].agu_hold = 0;
+      end
+      drain(16);
+
+      foreach (loads[k]) begin
+        if (!launched(loads[k])) continue;
+        if (wrong[k] && !loads[k].record.flushed)
+          bench_fail($sformatf("buffer_mask: batch %0d, wrong launch of ROB %03h was not flushed", batch, loads[k].rob));
+        if (!wrong[k] && loads[k].record.flushed)
+          bench_fail($sformatf("buffer_mask: batch %0d, right launch of ROB %03h was flushed", batch, loads[k].rob));
+        if (wrong[k]) wrong_total++;
+        stale[k] = loads[k].record.launch_address;
+      end
+      have_stale = 1;
+    end
+    $display("buffer_mask: %0d wrong launches each flushed", wrong_total);
+    check_counters("write buffer mask");
+  endtask
+
+  // CONTEXT PREDICTIONS CHAINED THROUGH THE SPECULATIVE TABLE
+  // The load walks 24 addresses with deltas of 8 and 56, and an outer loop repeats the walk,
+  // so every context row is visited once a pass with the same history. The restart of each
+  // pass launches a wrong stride guess and flushes, and the first instances after it re-seed
+  // the entry one at a time.
+  localparam int CHAIN_LENGTH = 24;
+  localparam int CHAIN_SETTLE = 6;            // instances renamed one at a time after a restart
+
+  typedef struct {
+    int gap;                                  // cycles from the previous rename
+    int lane;                                 // 1 shares the previous instance's group
+    int agu_delay;
+    int expect_launch;
+  } chain_step_t;
+
+  function automatic bit [ADDR_BITS-1:0] chain_address(bit [ADDR_BITS-1:0] base, int i);
+    return base + ADDR_BITS'(64 * (i / 2) + 8 * (i % 2));
+  endfunction
+
+  // After a conflict the entry predicts again only through an anchor whose result resolves
+  // before the next instance passes SR: rename of the next instance at or after a + 2.
+  function automatic void chain_expect(ref chain_step_t steps[CHAIN_LENGTH], input int conflict);
+    int rename[CHAIN_LENGTH];
+    bit may_seed = 0;
+    rename[0] = 0;
+    for (int i = 1; i < CHAIN_LENGTH; i++) rename[i] = rename[i - 1] + steps[i].gap;
+    for (int i = conflict + 1; i < CHAIN_LENGTH; i++) begin
+      if (i > conflict + 1 && rename[i] >= rename[i - 1] + steps[i - 1].agu_delay + 2) may_seed = 1;
+      steps[i].expect_launch = may_seed ? EXPECT_RIGHT_IF : EXPECT_NONE;
+    end
+  endfunction
+
+  task automatic chain_pass(bit [PC_BITS-1:0] pc, bit [ADDR_BITS-1:0] base, chain_step_t steps[CHAIN_LENGTH],
+                            string label, output core_load loads[CHAIN_LENGTH]);
+    core_group group;
+    for (int i = 0; i < CHAIN_LENGTH; i++) begin
+      core_load load = make_load(pc, chain_address(base, i), steps[i].agu_delay);
+      load.expect_launch = steps[i].expect_launch;
+      loads[i] = load;
+      if (steps[i].lane == 0) begin
+        if (i > 0) begin
+          issue(group);
+          idle(steps[i].gap - 1);
+        end
+        group = make_group();
+      end
+      group.lane[steps[i].lane] = load;
+    end
+    issue(group);
+    idle(16);
+    drain(16);
+    for (int i = 1; i < CHAIN_LENGTH; i++) begin
+      if (!loads[i].accepted || !loads[i - 1].accepted || loads[i].killed) continue;
+      if (loads[i].rename_cycle - loads[i - 1].rename_cycle != steps[i].gap)
+        bench_fail($sformatf("bench: %s instance %0d renamed %0d cycles after the previous, planned %0d",
+                             label, i, loads[i].rename_cycle - loads[i - 1].rename_cycle, steps[i].gap));
+      if (loads[i].agu_cycle - loads[i].rename_cycle != steps[i].agu_delay)
+        bench_fail($sformatf("bench: %s instance %0d AGU result %0d cycles after rename, planned %0d",
+                             label, i, loads[i].agu_cycle - loads[i].rename_cycle, steps[i].agu_delay));
+    end
+  endtask
+
+  function automatic void chain_plain(ref chain_step_t steps[CHAIN_LENGTH]);
+    for (int i = 0; i < CHAIN_LENGTH; i++) begin
+      steps[i].gap = i == 0 ? 1 : 16;
+      steps[i].lane = 0;
+      steps[i].agu_delay = 8;
+      steps[i].expect_launch = EXPECT_FREE;
+    end
+  endfunction
+
+  task automatic test_context_chain();
+    bit [PC_BITS-1:0] pc = make_pc(3, 70, 91);
+    bit [ADDR_BITS-1:0] base = 40'h20_00A0_0000;
+    chain_step_t steps[CHAIN_LENGTH];
+    core_load loads[CHAIN_LENGTH];
+    lap_loop still = new_loop(1, 0);
+    lap_loop one[$];
+    int launches;
+    int start_flushes;
+
+    // warm-up passes, one instance at a time, each result trained before the next rename
+    chain_plain(steps);
+    for (int pass = 0; pass < 6; pass++) chain_pass(pc, base, steps, "warm-up", loads);
+
+    // instances four to six cycles apart at SR with AGU results 24 cycles after rename: every
+    // one after the re-seed launches its own address, the redirected ones included
+    chain_plain(steps);
+    for (int i = CHAIN_SETTLE; i < CHAIN_LENGTH - 2; i++) begin
+      steps[i].gap = 4 + i % 3;
+      steps[i].agu_delay = 24;
+      steps[i].expect_launch = EXPECT_RIGHT;
+    end
+    start_flushes = flush_log.size();
+    chain_pass(pc, base, steps, "chain", loads);
+    for (int i = start_flushes; i < flush_log.size(); i++)
+      if (flush_log[i].rob != loads[0].rob)
+        bench_fail($sformatf("context_chain: flush of ROB %03h in cycle %0d, only the restart may flush",
+                             flush_log[i].rob, flush_log[i].cycle));
+
+    // two instances in one rename group, the older redirecting: a conflict
+    chain_plain(steps);
+    for (int i = CHAIN_SETTLE; i < 16; i++) begin
+      steps[i].gap = 5;
+      steps[i].agu_delay = 24;
+      steps[i].expect_launch = i < 10 ? EXPECT_RIGHT : EXPECT_FREE;
+    end
+    steps[11].gap = 0;
+    steps[11].lane = 1;
+    steps[16].gap = 40;
+    chain_expect(steps, 10);
+    steps[10].expect_launch = EXPECT_RIGHT_IF;
+    start_flushes = flush_log.size();
+    chain_pass(pc, base, steps, "group conflict", loads);
+    if (!launched(loads[10])) bench_fail("scenario not reached: the redirect older in its rename group did not launch");
+    launches = 0;
+    for (int i = 16; i < CHAIN_LENGTH; i++) if (launched(loads[i])) launches++;
+    $display("context_chain: group conflict, %0d of %0d instances after the pause launched", launches, CHAIN_LENGTH - 16);
+    if (launches == 0) bench_fail("context_chain: the entry never re-seeded after a conflict in one rename group");
+    if (flush_log.size() - start_flushes > 1)
+      bench_fail($sformatf("context_chain: group conflict pass raised %0d flushes", flush_log.size() - start_flushes));
+
+    // one instance every cycle from a redirecting one on
+    chain_plain(steps);
+    for (int i = CHAIN_SETTLE; i < 16; i++) begin
+      steps[i].gap = i <= 10 ? 5 : 1;
+      steps[i].agu_delay = 24;
+      steps[i].expect_launch = i < 10 ? EXPECT_RIGHT : EXPECT_FREE;
+    end
+    steps[16].gap = 40;
+    chain_expect(steps, 10);
+    steps[10].expect_launch = EXPECT_RIGHT_IF;
+    start_flushes = flush_log.size();
+    chain_pass(pc, base, steps, "dense conflict", loads);
+    if (!launched(loads[10])) bench_fail("scenario not reached: the redirect followed a cycle later did not launch");
+    launches = 0;
+    for (int i = 16; i < CHAIN_LENGTH; i++) if (launched(loads[i])) launches++;
+    $display("context_chain: one a cycle, %0d of %0d instances after the pause launched", launches, CHAIN_LENGTH - 16);
+    if (launches == 0) bench_fail("context_chain: the entry never re-seeded after instances one a cycle");
+    if (flush_log.size() - start_flushes > 1)
+      bench_fail($sformatf("context_chain: dense conflict pass raised %0d flushes", flush_log.size() - start_flushes));
+
+    // a constant address: the context delta equals the stride, so dense instances keep launching
+    one.push_back(still);
+    train(one);
+    retrain(one);
+    retrain(one);
+    for (int i = 0; i < 24; i++) begin
+      core_group group = make_group();
+      int lanes = i < 12 ? 1 : 2;
+      for (int lane = 0; lane < lanes; lane++) begin
+        core_load load = loop_load(still, 20);
+        load.expect_launch = EXPECT_RIGHT;
+        group.lane[lane] = load;
+      end
+      issue(group);
+      if (lanes == 2) idle(1);
+    end
+    drain();
+    check_counters("context chain");
+  endtask
+
   // RUN
   function automatic void finish_run();
     model.summary();
-    if (model.errors == 0 && bench_errors == 0) begin
+    if (buffer_check.errors > 0) $display("tracker write buffer check: %0d overflows", buffer_check.errors);
+    if (model.errors == 0 && bench_errors == 0 && buffer_check.errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d model errors, %0d bench errors", model.errors, bench_errors);
+      $display("BENCH FAIL: %0d model errors, %0d bench errors, %0d write buffer overflows",
+               model.errors, bench_errors, buffer_check.errors);
     end
     $finish;
   endfunction
@@ -2725,6 +3320,10 @@ module lap_tb;
       "counters":     test_counters();
       "el_ready":     test_el_ready();
       "random":       test_random();
+      "held_end":     test_held_end();
+      "overflow_bar": test_overflow_bar();
+      "buffer_mask":  test_buffer_mask();
+      "context_chain": test_context_chain();
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
