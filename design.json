@@ -24,7 +24,7 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "lap_tb",
-    "files": ["model/lap_model.sv", "tb/lap_tb.sv"],
+    "files": ["model/lap_model.sv", "tb/lap_buffer_check.sv", "tb/lap_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

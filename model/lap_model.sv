@@ -2,6 +2,9 @@ package lap_model;
 
   import lap_pkg::*;
 
+  // Write-buffer overflows seen by the checker bound into the tracker
+  int buffer_overflows;
+
   // TIMING RULES
   localparam int LATENCY = 7;                 // rename to launch without contention
   localparam int FLUSH_DEADLINE = 8;          // flush no later than AGU cycle + 8

@@ -74,8 +74,6 @@ module lap_tb;
 
   lap dut (.*);
 
-  lap_buffer_check buffer_check (.clk(clk), .rst_n(rst_n));
-
   // BENCH STATE
   lap_reference model = new();
   int now;
@@ -3289,12 +3287,12 @@ module lap_tb;
   // RUN
   function automatic void finish_run();
     model.summary();
-    if (buffer_check.errors > 0) $display("tracker write buffer check: %0d overflows", buffer_check.errors);
-    if (model.errors == 0 && bench_errors == 0 && buffer_check.errors == 0) begin
+    if (lap_model::buffer_overflows > 0) $display("tracker write buffer check: %0d overflows", lap_model::buffer_overflows);
+    if (model.errors == 0 && bench_errors == 0 && lap_model::buffer_overflows == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d model errors, %0d bench errors, %0d write buffer overflows",
-               model.errors, bench_errors, buffer_check.errors);
+               model.errors, bench_errors, lap_model::buffer_overflows);
     end
     $finish;
   endfunction
