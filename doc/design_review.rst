@@ -6,7 +6,8 @@ requirements, with each fault shown by a concrete case worked through the
 plan. Nothing was simulated or laid out for the review. The table keeps each
 finding with its fix and the test or run that covers it. R15 to R20 were
 found later, while the specification was written from the fixed plan and the
-first RTL, and were worked through the same way.
+first RTL, and R21 to R24 in a second reading of the plan after the RTL
+freeze. Both were worked through the same way.
 
 Budgets that were recomputed and hold: the core near 195 by 122 um, the
 table-macro row of 165.9 um and the tracker pairs inside it, pins on every
@@ -306,3 +307,67 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
      - ``+test=stride_loops``: a trained stride-8 loop walks the same 8
        addresses for 8 passes; every pass after the first flushes at most
        once at its restart and then launches the right addresses again
+   * - R21
+     - The plan holds the last flushed checkpoint with no end. After a flush
+       to checkpoint 5 the core restores it, and a new-path load under
+       checkpoint 6 launches a wrong address. (6 - 5) mod 32 is below 16, so
+       the filter takes its mismatch for a repeat and the load retires with
+       wrong data. The IDs cannot end the hold, because old-path loads taken
+       before the core reacts carry checkpoint 6 too.
+     - high
+     - Already handled by the specification. The hold has a window of 8
+       cycles after a flush and 6 after a recovery's kill, and a load taken
+       in cycle n raises no flush before n + 11, so no new-path load reaches
+       A3 inside a window. The core's duty to answer every flush with a
+       recovery to its checkpoint, which squashes the old-path loads taken
+       meanwhile, is now stated in the interface.
+     - ``+test=held_end``: flush to C, recovery to C after 0 to 20 cycles,
+       wrong new-path launches under C and C + 1 each flush at a + 6
+   * - R22
+     - A flush for a full validation queue can repeat for ever. Nine right
+       predictions under checkpoint C in tracker bank 0, all launched before
+       their AGU results, which then come three a cycle, overflow the queue
+       and flush C. Nothing is untrained, the core renames the same loads
+       with the same timing, and the queue overflows again, so nothing under
+       C retires.
+     - high
+     - Fixed. A flush whose load found its queue full sets a launch bar on
+       its checkpoint. The core's recovery to that checkpoint makes it
+       active, loads renamed under it then predict nothing, and the first
+       load under another checkpoint ends it. An older recovery clears it.
+       No other flush of a right prediction exists, since a launch that
+       escapes the address-seen kill is compared by address.
+     - ``+test=overflow_bar``: the nine-load case answered and renamed three
+       times gives one flush; the bar ends at the next checkpoint and an
+       older recovery clears it
+   * - R23
+     - With a write-buffer mask registered a cycle early, six loads queued
+       for tracker bank 0 behind a low ``el_ready`` are picked two a cycle
+       for three cycles. The mask in the third cycle was formed when the
+       buffer held one entry, so the bank needs three places in the fourth
+       cycle and one launch address is lost. Its validation then compares an
+       old address of the row, giving a needless flush or a wrong release.
+     - high
+     - Already handled by the specification. The mask for cycle t counts the
+       picks of t - 1 that write in t, so it never lags the buffer, and two
+       places suffice.
+     - ``+test=buffer_mask`` (the six-load case with right, wrong and stale
+       addresses and several ``el_ready`` patterns), and a checker in every
+       run that fails when a buffer would hold three entries
+   * - R24
+     - The speculative entry advances by the stride at SR, but a context hit
+       at CR launches another address and is never written back. A load
+       visiting 0, 8, 64, 72, 128, 136 predicts 64 from context, while its
+       entry moves on to 16, so the next instance indexes the context table
+       with a history it never had and misses. Context prediction worked
+       only with no earlier instance in flight.
+     - medium
+     - Fixed. A context redirect writes its address back to the entry at
+       EQ. When a younger instance read the entry first, the entry goes to
+       resync with a context flag, their predictions are dropped, and the
+       entry re-seeds only from an exact anchor. Context PCs chain when
+       their instances pass SR four or more cycles apart; denser ones stop
+       predicting until a re-seed, a stated performance limit.
+     - ``+test=context_chain``: the alternating load with instances in
+       flight launches every address after warm-up; with denser instances
+       no wrong address launches

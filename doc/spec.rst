@@ -442,8 +442,12 @@ bits) and a context flag.
   greater than 0) is dropped, and the oldest lane of the key at SR in that
   cycle, or else the next instance, becomes the anchor. One that resolves
   with none sets last to the anchor's real address, clears the flag and
-  makes the entry live. A stride formula would give a wrong base
-  for a history that is not strided.
+  makes the entry live. A stride formula would give a wrong base for a
+  history that is not strided. Without the flag, after a kill or a stride
+  change, the entry re-seeds by the stride formula, so a context PC with
+  instances in flight can re-seed to a wrong base and launch wrong addresses
+  until the next flush. That costs performance only, since every wrong launch
+  is flushed, and we accept it.
 
 Early-launch queue and arbiter
 ------------------------------
@@ -1108,6 +1112,35 @@ runs show a misuse of either macro.
      - each ``el_ready`` bit toggled at random
    * - ``+test=random``
      - random traffic on every port, checked against the reference model
+   * - ``+test=held_end``
+     - a wrong new-path load under C + 1 or C, renamed in the cycle after a
+       recovery to C that answers a flush 0 to 20 cycles after it or follows
+       a plain core recovery, raises its flush exactly at a + 6 once the held
+       window has ended
+   * - ``+test=overflow_bar``
+     - nine right launches in tracker bank 0 with AGU results three a cycle
+       raise one full-queue flush; the same loads renamed three times after
+       the answering recovery launch nothing and raise no further flush until
+       a load under another checkpoint ends the bar; a recovery to an older
+       checkpoint clears the bar, and a mismatch flush sets none
+   * - ``+test=buffer_mask``
+     - six bank-0 loads queued with ``el_ready`` low launch under both ports,
+       one port and gaps, and each is released or flushed against its own
+       address although its macro row holds the previous batch's address
+   * - ``+test=context_chain``
+     - a load with deltas of 8 and 56 launches every redirected and strided
+       instance right when instances pass SR at least four cycles apart;
+       after a redirect shares its rename group with the next instance, or
+       instances come one a cycle, nothing launches until an exact re-seed
+       and nothing wrong launches; a constant-address load keeps launching
+       when its instances are dense
+
+A write-buffer check is bound into the tracker in every RTL run and fails the
+run when a bank's buffer would hold three entries. A gate-level run has no
+tracker module, so it runs without the check. The core model answers a flush
+with a recovery only in ``held_end`` and ``overflow_bar``. In the other runs
+flushes stay unanswered, which the block tolerates, because only the launch
+bar depends on the answer; those runs therefore never activate a bar.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
