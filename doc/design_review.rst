@@ -368,6 +368,8 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        entry re-seeds only from an exact anchor. Context PCs chain when
        their instances pass SR four or more cycles apart; denser ones stop
        predicting until a re-seed, a stated performance limit.
-     - ``+test=context_chain``: the alternating load with instances in
-       flight launches every address after warm-up; with denser instances
-       no wrong address launches
+     - ``+test=context_chain``: the alternating walk (24 addresses, repeated
+       by an outer loop) with instances 4 to 6 cycles apart and AGU results
+       24 cycles after rename launches every instance right after warm-up;
+       with two instances in one group, or one a cycle, nothing wrong
+       launches
