@@ -206,9 +206,10 @@ sim:
 	tb/run
 
 # CONTINUOUS INTEGRATION
-# Function checks of the sign-off command, the flow through placement with its floorplan and
-# scan check, equivalence of the placed netlist with the RTL, and the constraints of the placed
-# design against the limits.
+# Function checks of the sign-off command, the bench in the four-state simulator with the
+# write-buffer check bound into the tracker (the sign-off bench may not reach inside the block),
+# the flow through placement with its floorplan and scan check, equivalence of the placed netlist
+# with the RTL, and the constraints of the placed design against the limits.
 SIGNOFF ?= signoff
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 12
@@ -216,6 +217,7 @@ SIGNOFF_JOBS ?= 12
 .PHONY: ci
 ci: test
 	$(SIGNOFF) run signoff/lap.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
+	TB_BUILD=$(BUILD)/tb tb/run four-state
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/lap.v
 	$(SIGNOFF) run signoff/lap.toml --early $(BUILD)/place/lap.def --out $(BUILD)/signoff-early

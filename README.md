@@ -66,7 +66,7 @@ KLayout, Verilator, Yosys, rumur for the protocol models) and the four team tool
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: own script tests, sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement with its floorplan and scan check, equivalence of the placed netlist with the RTL, early sign-off of the placed design |
+| `make ci` | the test command: own script tests, sign-off function checks (lock, design, bench, coverage, mutants), the bench in the four-state simulator with the write-buffer check, the flow through placement with its floorplan and scan check, equivalence of the placed netlist with the RTL, early sign-off of the placed design |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
 | `make final` | clock tree, routing, ECO, fill, final netlist, DEF, SPEF and GDS |
 | `make signoff` | `make final`, the whole sign-off run (recorded in `runs/signoff.csv`) and the own scripts |
