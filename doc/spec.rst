@@ -552,8 +552,8 @@ of t, counting the launches in the launch registers, one drain in t and the
 picks of t - 1 to that bank. Two picks to the bank in t then still find room
 in t + 1. Because the mask counts the picks of the cycle before it is used,
 it never lags the buffer: a buffer never holds more than two entries in any
-sequence of picks, and the testbench checks that every launch's address
-reaches its bank in every cycle of every run.
+sequence of picks, which a check bound into the tracker watches in every
+testbench run of ``tb/run``.
 
 Each bank has a validation queue of two places holding rows, and its head is
 read every cycle, so the queue never stalls. In one cycle it admits two
@@ -1135,9 +1135,10 @@ runs show a misuse of either macro.
        and nothing wrong launches; a constant-address load keeps launching
        when its instances are dense
 
-A write-buffer check is bound into the tracker in every RTL run and fails the
-run when a bank's buffer would hold three entries. A gate-level run has no
-tracker module, so it runs without the check. The core model answers a flush
+A write-buffer check is bound into the tracker in every run of ``tb/run``
+(``make sim``, and the four-state runs of CI) and fails the run when a bank's
+buffer would hold three entries. The sign-off bench may not reach inside the
+block, so it builds without the check, as gate-level runs do. The core model answers a flush
 with a recovery only in ``held_end`` and ``overflow_bar``. In the other runs
 flushes stay unanswered, which the block tolerates, because only the launch
 bar depends on the answer; those runs therefore never activate a bar.
