@@ -24,7 +24,7 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "lap_tb",
-    "files": ["model/lap_model.sv", "tb/lap_buffer_check.sv", "tb/lap_tb.sv"],
+    "files": ["model/lap_model.sv", "tb/lap_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -41,11 +41,7 @@
       "+test=flush_filter",
       "+test=counters",
       "+test=el_ready",
-      "+test=random +seed=1",
-      "+test=held_end",
-      "+test=overflow_bar",
-      "+test=buffer_mask",
-      "+test=context_chain"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

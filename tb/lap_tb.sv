@@ -104,6 +104,11 @@ module lap_tb;
     return random_state[31:0];
   endfunction
 
+  function automatic void seed_random();
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    void'(random32());
+  endfunction
+
   function automatic int random_below(int limit);
     return int'(random32() % limit);
   endfunction
@@ -3284,6 +3289,24 @@ module lap_tb;
     check_counters("context chain");
   endtask
 
+  // SECOND PART OF A RUN
+  // A core reset and its clear walk empty the tables, counters and checkpoints. The bench's
+  // own loop rows, random stream and flush log start over too, so the next part renames the
+  // same loads as it would straight after boot.
+  task automatic restart_core();
+    drain();
+    ready_mode = READY_ALWAYS;
+    core_reset_left = 6;
+    wait_cycles(6);
+    wait_ready();
+    loops.delete();
+    next_row = '{16, 16, 16, 16};
+    spare_row = '{0, 0, 0, 0};
+    blockers_trained = 0;
+    flush_log.delete();
+    seed_random();
+  endtask
+
   // RUN
   function automatic void finish_run();
     model.summary();
@@ -3301,8 +3324,7 @@ module lap_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
-    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
-    void'(random32());
+    seed_random();
     $display("lap_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     boot();
     case (test_name)
@@ -3310,18 +3332,30 @@ module lap_tb;
       "latency":      test_latency();
       "reset_core":   test_reset_core();
       "reset_cfg":    test_reset_cfg();
-      "banks":        test_banks();
       "agu_sweep":    test_agu_sweep();
-      "stride_loops": test_stride_loops();
-      "recovery":     test_recovery();
-      "flush_filter": test_flush_filter();
       "counters":     test_counters();
       "el_ready":     test_el_ready();
       "random":       test_random();
-      "held_end":     test_held_end();
-      "overflow_bar": test_overflow_bar();
-      "buffer_mask":  test_buffer_mask();
-      "context_chain": test_context_chain();
+      "banks": begin
+        test_banks();
+        restart_core();
+        test_buffer_mask();
+      end
+      "stride_loops": begin
+        test_stride_loops();
+        restart_core();
+        test_context_chain();
+      end
+      "recovery": begin
+        test_recovery();
+        restart_core();
+        test_overflow_bar();
+      end
+      "flush_filter": begin
+        test_flush_filter();
+        restart_core();
+        test_held_end();
+      end
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
