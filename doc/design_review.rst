@@ -321,7 +321,7 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        A3 inside a window. The core's duty to answer every flush with a
        recovery to its checkpoint, which squashes the old-path loads taken
        meanwhile, is now stated in the interface.
-     - ``+test=held_end``: flush to C, recovery to C after 0 to 20 cycles,
+     - ``+test=flush_filter`` (second part): flush to C, recovery to C after 0 to 20 cycles,
        wrong new-path launches under C and C + 1 each flush at a + 6
    * - R22
      - A flush for a full validation queue can repeat for ever. Nine right
@@ -337,7 +337,7 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        load under another checkpoint ends it. An older recovery clears it.
        No other flush of a right prediction exists, since a launch that
        escapes the address-seen kill is compared by address.
-     - ``+test=overflow_bar``: the nine-load case answered and renamed three
+     - ``+test=recovery`` (second part): the nine-load case answered and renamed three
        times gives one flush; the bar ends at the next checkpoint and an
        older recovery clears it
    * - R23
@@ -351,9 +351,10 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
      - Already handled by the specification. The mask for cycle t counts the
        picks of t - 1 that write in t, so it never lags the buffer, and two
        places suffice.
-     - ``+test=buffer_mask`` (the six-load case with right, wrong and stale
-       addresses and several ``el_ready`` patterns), and a checker in every
-       run that fails when a buffer would hold three entries
+     - ``+test=banks`` (second part: the six-load case with right, wrong and
+       stale addresses and several ``el_ready`` patterns), and a check bound
+       into the tracker in every ``tb/run`` run that fails when a buffer
+       would hold three entries
    * - R24
      - The speculative entry advances by the stride at SR, but a context hit
        at CR launches another address and is never written back. A load
@@ -368,7 +369,7 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        entry re-seeds only from an exact anchor. Context PCs chain when
        their instances pass SR four or more cycles apart; denser ones stop
        predicting until a re-seed, a stated performance limit.
-     - ``+test=context_chain``: the alternating walk (24 addresses, repeated
+     - ``+test=stride_loops`` (second part): the alternating walk (24 addresses, repeated
        by an outer loop) with instances 4 to 6 cycles apart and AGU results
        24 cycles after rename launches every instance right after warm-up;
        with two instances in one group, or one a cycle, nothing wrong

@@ -1089,7 +1089,11 @@ runs show a misuse of either macro.
    * - ``+test=banks``
      - two launches into one tracker bank in every right and wrong
        combination, three launched loads of one bank validated in each of six
-       cycles, ROB strides of 4, 5 and 16 with ``el_ready`` dropped and raised
+       cycles, ROB strides of 4, 5 and 16 with ``el_ready`` dropped and raised;
+       then, after a core reset, six bank-0 loads queued with ``el_ready`` low
+       launch under both ports, one port and gaps, and each is released or
+       flushed against its own address although its macro row holds the
+       previous batch's address
    * - ``+test=agu_sweep``
      - AGU result 1 to 12 cycles after rename, right and wrong, queue empty
        and backed up
@@ -1097,14 +1101,30 @@ runs show a misuse of either macro.
      - strided loops at one, two and four instances a cycle with AGU results 5
        to 8 cycles after rename, back-to-back training of one PC, three
        interleaved strided loads, one last address with two histories, and a
-       recovery mid-loop
+       recovery mid-loop; then, after a core reset, a load with deltas of 8
+       and 56 launches every redirected and strided instance right when
+       instances pass SR at least four cycles apart; after a redirect shares
+       its rename group with the next instance, or instances come one a
+       cycle, nothing launches until an exact re-seed and nothing wrong
+       launches; a constant-address load keeps launching when its instances
+       are dense
    * - ``+test=recovery``
      - recovery at every offset 0 to 9 cycles after rename of a confident
        load, with ``el_ready`` high and low and with ``recover_all``; squashed
-       loads never execute and their ROB IDs are reused at once
+       loads never execute and their ROB IDs are reused at once; then, after
+       a core reset, nine right launches in tracker bank 0 with AGU results
+       three a cycle raise one full-queue flush, and the same loads renamed
+       three times after the answering recovery launch nothing and raise no
+       further flush until a load under another checkpoint ends the bar; a
+       recovery to an older checkpoint clears the bar, and a mismatch flush
+       sets none
    * - ``+test=flush_filter``
      - two wrong launches with AGU results 0 to 4 cycles apart in both age
-       orders, with and without a recovery between them
+       orders, with and without a recovery between them; then, after a core
+       reset, a wrong new-path load under C + 1 or C, renamed in the cycle
+       after a recovery to C that answers a flush 0 to 20 cycles after it or
+       follows a plain core recovery, raises its flush exactly at a + 6 once
+       the held window has ended
    * - ``+test=counters``
      - four lookups a cycle counted exactly, three dropped training requests
        a cycle for 100 cycles, single drops on alternate cycles
@@ -1112,34 +1132,13 @@ runs show a misuse of either macro.
      - each ``el_ready`` bit toggled at random
    * - ``+test=random``
      - random traffic on every port, checked against the reference model
-   * - ``+test=held_end``
-     - a wrong new-path load under C + 1 or C, renamed in the cycle after a
-       recovery to C that answers a flush 0 to 20 cycles after it or follows
-       a plain core recovery, raises its flush exactly at a + 6 once the held
-       window has ended
-   * - ``+test=overflow_bar``
-     - nine right launches in tracker bank 0 with AGU results three a cycle
-       raise one full-queue flush; the same loads renamed three times after
-       the answering recovery launch nothing and raise no further flush until
-       a load under another checkpoint ends the bar; a recovery to an older
-       checkpoint clears the bar, and a mismatch flush sets none
-   * - ``+test=buffer_mask``
-     - six bank-0 loads queued with ``el_ready`` low launch under both ports,
-       one port and gaps, and each is released or flushed against its own
-       address although its macro row holds the previous batch's address
-   * - ``+test=context_chain``
-     - a load with deltas of 8 and 56 launches every redirected and strided
-       instance right when instances pass SR at least four cycles apart;
-       after a redirect shares its rename group with the next instance, or
-       instances come one a cycle, nothing launches until an exact re-seed
-       and nothing wrong launches; a constant-address load keeps launching
-       when its instances are dense
 
 A write-buffer check is bound into the tracker in every run of ``tb/run``
 (``make sim``, and the four-state runs of CI) and fails the run when a bank's
 buffer would hold three entries. The sign-off bench may not reach inside the
 block, so it builds without the check, as gate-level runs do. The core model answers a flush
-with a recovery only in ``held_end`` and ``overflow_bar``. In the other runs
+with a recovery only in the second parts of ``flush_filter`` and
+``recovery``. In the other runs
 flushes stay unanswered, which the block tolerates, because only the launch
 bar depends on the answer; those runs therefore never activate a bar.
 
