@@ -3124,7 +3124,61 @@ module lap_tb;
       have_stale = 1;
     end
     $display("buffer_mask: %0d wrong launches each flushed", wrong_total);
+    tracker_row_checkpoints(walk, one);
     check_counters("write buffer mask");
+  endtask
+
+  // CHECKPOINTS OF NEIGHBOURING ROB IDS IN ONE TRACKER ROW
+  // Five loads on consecutive ROB IDs around tracker row 33 (ROB IDs 0x84 to 0x87), each
+  // under its own checkpoint, wait with both ports held off and then launch two a cycle. The
+  // first batch starts at 0x83 and the second at 0x84, so every ROB ID of the row goes out
+  // on port 1 beside a port 0 launch, and on port 0 before a later launch into the row. All
+  // launches are wrong and their AGU results come youngest first, so each raises a flush to
+  // its own checkpoint.
+  task automatic tracker_row_checkpoints(lap_loop walk, lap_loop one[$]);
+    for (int batch = 0; batch < 2; batch++) begin
+      core_load loads[5];
+      retrain(one);
+      next_rob = 9'h07C;
+      ready_mode = READY_FIXED;
+      ready_value = 2'b00;
+      for (int first = 0; first < 5; first += 2) begin
+        core_group group = make_group();
+        for (int lane = 0; lane < 2 && first + lane < 5; lane++) begin
+          int k = first + lane;
+          core_load load = loop_load(walk, 1);
+          load.force_rob = 1;
+          load.forced_rob = 9'h083 + ROB_BITS'(batch + k);
+          load.new_ckpt = 1;
+          load.agu_hold = 1;
+          load.address = load.address ^ 40'h100;
+          load.expect_launch = EXPECT_ANY;
+          loads[k] = load;
+          group.lane[lane] = load;
+        end
+        issue(group);
+      end
+      wait_plan();
+      wait_cycles(8);
+      ready_mode = READY_ALWAYS;
+      wait_cycles(6);
+      for (int k = 0; k < 5; k += 2) begin
+        if (!launched(loads[k])) continue;
+        if (loads[k].record.launch_port != 0 ||
+            (k < 4 && !(launched(loads[k + 1]) && loads[k + 1].record.launch_port == 1 &&
+                        loads[k + 1].record.launch_cycle == loads[k].record.launch_cycle)))
+          bench_fail($sformatf("scenario not reached: tracker row batch %0d did not launch in pairs from ROB %03h",
+                               batch, loads[k].rob));
+      end
+      for (int k = 0; k < 5; k++) begin
+        loads[k].agu_due = now + 5 - k;
+        loads[k].agu_hold = 0;
+      end
+      drain(16);
+      foreach (loads[k])
+        if (launched(loads[k]) && !loads[k].record.flushed)
+          bench_fail($sformatf("tracker row: wrong launch of ROB %03h was not flushed", loads[k].rob));
+    end
   endtask
 
   // CONTEXT PREDICTIONS CHAINED THROUGH THE SPECULATIVE TABLE
@@ -3286,7 +3340,135 @@ module lap_tb;
       if (lanes == 2) idle(1);
     end
     drain();
+    speculative_entries();
     check_counters("context chain");
+  endtask
+
+  // EVERY SPECULATIVE ENTRY IN TURN
+  // Sixteen filler PCs with constant addresses hold the table. Held instances of the fillers
+  // in entries 0 to N - 1 keep loads in flight there, so the strided load takes entry N as
+  // the lowest idle entry. The filler that lost the entry then takes it back the same way.
+  bit [PC_BITS-1:0] filler_pc[SPEC_ENTRIES];
+  int occupant[SPEC_ENTRIES];                 // filler held in each entry
+
+  function automatic core_load filler_load(int filler, int agu_delay);
+    return make_load(filler_pc[filler], 40'h74_0000_0000 + 40'(filler * 64), agu_delay);
+  endfunction
+
+  task automatic hold_entries(int first, output core_load held[$]);
+    held = {};
+    for (int k = 0; k < first; k++) begin
+      core_group group = make_group();
+      group.lane[0] = filler_load(occupant[k], 2);
+      group.lane[0].agu_hold = 1;
+      held.push_back(group.lane[0]);
+      issue(group);
+    end
+  endtask
+
+  function automatic void release_held(core_load held[$]);
+    foreach (held[i]) begin
+      held[i].agu_due = now + 1 + i;
+      held[i].agu_hold = 0;
+    end
+  endfunction
+
+  // The strided load allocates with its AGU result two cycles after rename, so it resolves
+  // with three later instances counted, and loads from the fourth on launch from the entry.
+  // Two more instances are followed by loads of another PC under a younger checkpoint, and a
+  // recovery to that checkpoint comes while those loads pass SR and the two instances' AGU
+  // results update the entry. The entry must stay live.
+  task automatic strided_in_entry(lap_loop strided, int entry);
+    core_group group;
+    core_load first;
+    core_load other;
+    core_load probe;
+    for (int k = 0; k < 14; k++) begin
+      core_load load = loop_load(strided, k == 0 ? 2 : 6);
+      load.expect_launch = k < 4 ? EXPECT_NONE : EXPECT_RIGHT;
+      if (k == 0) first = load;
+      group = make_group();
+      group.lane[0] = load;
+      issue(group);
+    end
+    settle(4);
+    if (first.agu_cycle != first.rename_cycle + 2)
+      bench_fail($sformatf("bench: entry %0d anchor AGU result %0d cycles after rename, planned 2",
+                           entry, first.agu_cycle - first.rename_cycle));
+
+    for (int k = 0; k < 2; k++) begin
+      group = make_group();
+      group.lane[0] = loop_load(strided, 8);
+      group.lane[0].expect_launch = EXPECT_RIGHT;
+      issue(group);
+    end
+    for (int k = 0; k < 10; k++) begin
+      group = make_group();
+      group.lane[0] = make_load(make_pc(0, 250, 300 + entry), 40'h75_0000_0000 + 40'(entry * 1024 + k * 64), 6);
+      group.lane[0].new_ckpt = k == 0;
+      if (k == 0) other = group.lane[0];
+      issue(group);
+    end
+    group = make_group();
+    group.recover = 1;
+    group.recover_load = other;
+    issue(group);
+    idle(2);
+    group = make_group();
+    probe = loop_load(strided, 12);
+    probe.expect_launch = EXPECT_RIGHT;
+    probe.exact_latency = 1;
+    group.lane[0] = probe;
+    issue(group);
+    settle(4);
+  endtask
+
+  task automatic speculative_entries();
+    lap_loop strided = new_loop(2, 24);
+    lap_loop one[$];
+    core_group group;
+    core_load held[$];
+
+    one.push_back(strided);
+    train(one);
+    for (int f = 0; f < SPEC_ENTRIES; f++) filler_pc[f] = make_pc(f % BANKS, 240 + f / BANKS, 150 + f);
+
+    // first instances write the fillers' stride tags
+    for (int f = 0; f < SPEC_ENTRIES; f++) begin
+      group = make_group();
+      group.lane[0] = filler_load(f, 2);
+      issue(group);
+      idle(2);
+    end
+    drain(8);
+
+    // The chain load, the constant load and the strided load hold entries 0 to 2 since the
+    // core reset, so thirteen fillers take the free entries and the last three evict those.
+    // Each filler keeps its entry busy until the next one has allocated.
+    for (int f = 0; f < SPEC_ENTRIES; f++) begin
+      group = make_group();
+      group.lane[0] = filler_load(f, 20);
+      issue(group);
+      occupant[f < SPEC_ENTRIES - 3 ? f + 3 : f - (SPEC_ENTRIES - 3)] = f;
+    end
+    drain(8);
+
+    for (int entry = 0; entry < SPEC_ENTRIES; entry++) begin
+      hold_entries(entry, held);
+      strided_in_entry(strided, entry);
+      release_held(held);
+      drain(8);
+
+      // the displaced filler takes its entry back
+      hold_entries(entry, held);
+      group = make_group();
+      group.lane[0] = filler_load(occupant[entry], 20);
+      issue(group);
+      wait_plan();
+      release_held(held);
+      drain(8);
+    end
+    $display("context_chain: strided load re-seeded and kept live in every speculative entry");
   endtask
 
   // SECOND PART OF A RUN
