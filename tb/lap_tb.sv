@@ -3340,19 +3340,29 @@ module lap_tb;
       if (lanes == 2) idle(1);
     end
     drain();
-    speculative_entries();
+    speculative_entries(pc, base);
     check_counters("context chain");
   endtask
 
   // EVERY SPECULATIVE ENTRY IN TURN
   // Sixteen filler PCs with constant addresses hold the table. Held instances of the fillers
-  // in entries 0 to N - 1 keep loads in flight there, so the strided load takes entry N as
-  // the lowest idle entry. The filler that lost the entry then takes it back the same way.
+  // in entries 0 to N - 1 keep loads in flight there, so a load of another PC that misses
+  // takes entry N as the lowest idle entry. The filler that lost the entry then takes it
+  // back the same way.
   bit [PC_BITS-1:0] filler_pc[SPEC_ENTRIES];
   int occupant[SPEC_ENTRIES];                 // filler held in each entry
+  bit [ADDR_BITS-1:0] filler_address[SPEC_ENTRIES];
+  bit [9:0] chain_rows[$];
+
+  // Other loads of the sweep must not train a context row of the chain load's walk.
+  function automatic bit chain_row(bit [PC_BITS-1:0] pc, bit [ADDR_BITS-1:0] last, longint stride);
+    bit [9:0] row = context_hash(pc, last, last - ADDR_BITS'(stride));
+    foreach (chain_rows[i]) if (chain_rows[i] == row) return 1;
+    return 0;
+  endfunction
 
   function automatic core_load filler_load(int filler, int agu_delay);
-    return make_load(filler_pc[filler], 40'h74_0000_0000 + 40'(filler * 64), agu_delay);
+    return make_load(filler_pc[filler], filler_address[filler], agu_delay);
   endfunction
 
   task automatic hold_entries(int first, output core_load held[$]);
@@ -3404,7 +3414,7 @@ module lap_tb;
     end
     for (int k = 0; k < 10; k++) begin
       group = make_group();
-      group.lane[0] = make_load(make_pc(0, 250, 300 + entry), 40'h75_0000_0000 + 40'(entry * 1024 + k * 64), 6);
+      group.lane[0] = make_load(make_pc(0, 250, 300 + entry), 40'h75_0000_0000 + 40'(entry * 1024 + k * 64), 12);
       group.lane[0].new_ckpt = k == 0;
       if (k == 0) other = group.lane[0];
       issue(group);
@@ -3423,15 +3433,80 @@ module lap_tb;
     settle(4);
   endtask
 
-  task automatic speculative_entries();
+  // The chain pass in one entry. From the re-seed on, each instance moves through the lanes
+  // beside three loads of an untrained PC, which predict nothing and take no context bank,
+  // so lanes of another key that are not their key's newest reach EQ beside every redirect.
+  int companion_count;
+
+  function automatic bit [PC_BITS-1:0] companion_pc();
+    bit [PC_BITS-1:0] pc = make_pc(companion_count % 3, 150 + (companion_count / 3) % 80, 300 + companion_count / 240);
+    companion_count++;
+    return pc;
+  endfunction
+
+  task automatic chain_in_entry(bit [PC_BITS-1:0] pc, bit [ADDR_BITS-1:0] base, int entry);
+    chain_step_t steps[CHAIN_LENGTH];
+    core_load loads[CHAIN_LENGTH];
+    int start_flushes;
+
+    chain_plain(steps);
+    for (int i = CHAIN_SETTLE; i < CHAIN_LENGTH - 2; i++) begin
+      steps[i].gap = 4 + i % 3;
+      steps[i].agu_delay = 24;
+      steps[i].expect_launch = EXPECT_RIGHT;
+    end
+    start_flushes = flush_log.size();
+    for (int i = 0; i < CHAIN_LENGTH; i++) begin
+      core_group group = make_group();
+      core_load load = make_load(pc, chain_address(base, i), steps[i].agu_delay);
+      int lane = 0;
+      load.expect_launch = steps[i].expect_launch;
+      if (steps[i].expect_launch == EXPECT_RIGHT) begin
+        bit [PC_BITS-1:0] other = companion_pc();
+        bit [ADDR_BITS-1:0] address = 40'h76_0000_0000 + 40'(companion_count * 256);
+        while (chain_row(other, address, 0)) address = address + 40'd8;
+        lane = (i / 2) % LANES;
+        for (int k = 0; k < LANES; k++) begin
+          if (k == lane) continue;
+          group.lane[k] = make_load(other, address, 3);
+          group.lane[k].agu_rank = 1;
+        end
+      end
+      group.lane[lane] = load;
+      loads[i] = load;
+      if (i > 0) idle(steps[i].gap - 1);
+      issue(group);
+    end
+    idle(16);
+    drain(16);
+
+    for (int i = 1; i < CHAIN_LENGTH; i++) begin
+      if (loads[i].rename_cycle - loads[i - 1].rename_cycle != steps[i].gap)
+        bench_fail($sformatf("bench: entry %0d chain instance %0d renamed %0d cycles after the previous, planned %0d",
+                             entry, i, loads[i].rename_cycle - loads[i - 1].rename_cycle, steps[i].gap));
+      if (loads[i].agu_cycle - loads[i].rename_cycle != steps[i].agu_delay)
+        bench_fail($sformatf("bench: entry %0d chain instance %0d AGU result %0d cycles after rename, planned %0d",
+                             entry, i, loads[i].agu_cycle - loads[i].rename_cycle, steps[i].agu_delay));
+    end
+    for (int i = start_flushes; i < flush_log.size(); i++)
+      if (flush_log[i].rob != loads[0].rob)
+        bench_fail($sformatf("context_chain: entry %0d, flush of ROB %03h in cycle %0d, only the restart may flush",
+                             entry, flush_log[i].rob, flush_log[i].cycle));
+  endtask
+
+  task automatic speculative_entries(bit [PC_BITS-1:0] chain_pc, bit [ADDR_BITS-1:0] chain_base);
     lap_loop strided = new_loop(2, 24);
     lap_loop one[$];
     core_group group;
     core_load held[$];
 
-    one.push_back(strided);
-    train(one);
-    for (int f = 0; f < SPEC_ENTRIES; f++) filler_pc[f] = make_pc(f % BANKS, 240 + f / BANKS, 150 + f);
+    for (int i = 0; i < CHAIN_LENGTH; i++)
+      chain_rows.push_back(context_hash(chain_pc, chain_address(chain_base, i), chain_address(chain_base, i) - 40'd8));
+    for (int f = 0; f < SPEC_ENTRIES; f++) begin
+      filler_pc[f] = make_pc(f % BANKS, 240 + f / BANKS, 150 + f);
+      filler_address[f] = 40'h74_0000_0000 + 40'(f * 64);
+      while (chain_row(filler_pc[f], filler_address[f], 0)) filler_address[f] = filler_address[f] + 40'd8;
+    end
 
     // first instances write the fillers' stride tags
     for (int f = 0; f < SPEC_ENTRIES; f++) begin
@@ -3442,33 +3517,58 @@ module lap_tb;
     end
     drain(8);
 
-    // The chain load, the constant load and the strided load hold entries 0 to 2 since the
-    // core reset, so thirteen fillers take the free entries and the last three evict those.
-    // Each filler keeps its entry busy until the next one has allocated.
+    // The chain load and the constant load hold entries 0 and 1 since the core reset, so
+    // fourteen fillers take the free entries and the last two evict those. Each filler keeps
+    // its entry busy until the next one has allocated.
     for (int f = 0; f < SPEC_ENTRIES; f++) begin
       group = make_group();
       group.lane[0] = filler_load(f, 20);
       issue(group);
-      occupant[f < SPEC_ENTRIES - 3 ? f + 3 : f - (SPEC_ENTRIES - 3)] = f;
+      occupant[f < SPEC_ENTRIES - 2 ? f + 2 : f - (SPEC_ENTRIES - 2)] = f;
     end
     drain(8);
 
+    // The context load takes each entry with an instance on the last address of its walk,
+    // whose AGU result two cycles after rename comes before it can launch, so the entry
+    // resolves as the end of a pass leaves it.
+    for (int entry = 0; entry < SPEC_ENTRIES; entry++) begin
+      hold_entries(entry, held);
+      group = make_group();
+      group.lane[0] = make_load(chain_pc, chain_address(chain_base, CHAIN_LENGTH - 1), 2);
+      issue(group);
+      idle(2);
+      wait_plan();
+      release_held(held);
+      drain(8);
+      chain_in_entry(chain_pc, chain_base, entry);
+      restore_filler(entry);
+    end
+
+    // The strided load trains its own rows only after the context load's passes. Its
+    // training allocates entry 0, which the filler then takes back.
+    one.push_back(strided);
+    train(one);
+    restore_filler(0);
     for (int entry = 0; entry < SPEC_ENTRIES; entry++) begin
       hold_entries(entry, held);
       strided_in_entry(strided, entry);
       release_held(held);
       drain(8);
-
-      // the displaced filler takes its entry back
-      hold_entries(entry, held);
-      group = make_group();
-      group.lane[0] = filler_load(occupant[entry], 20);
-      issue(group);
-      wait_plan();
-      release_held(held);
-      drain(8);
+      restore_filler(entry);
     end
-    $display("context_chain: strided load re-seeded and kept live in every speculative entry");
+    $display("context_chain: context load and strided load each in all 16 speculative entries");
+  endtask
+
+  // the displaced filler takes its entry back
+  task automatic restore_filler(int entry);
+    core_load held[$];
+    core_group group = make_group();
+    hold_entries(entry, held);
+    group.lane[0] = filler_load(occupant[entry], 20);
+    issue(group);
+    wait_plan();
+    release_held(held);
+    drain(8);
   endtask
 
   // SECOND PART OF A RUN
