@@ -1090,10 +1090,11 @@ runs show a misuse of either macro.
      - two launches into one tracker bank in every right and wrong
        combination, three launched loads of one bank validated in each of six
        cycles, ROB strides of 4, 5 and 16 with ``el_ready`` dropped and raised;
-       then, after a core reset, six bank-0 loads queued with ``el_ready`` low
-       launch under both ports, one port and gaps, and each is released or
-       flushed against its own address although its macro row holds the
-       previous batch's address
+       five wrong loads on neighbouring ROB IDs of tracker row 33 launched two
+       a cycle, each flushed to its own checkpoint; then, after a core reset,
+       six bank-0 loads queued with ``el_ready`` low launch under both ports,
+       one port and gaps, and each is released or flushed against its own
+       address although its macro row holds the previous batch's address
    * - ``+test=agu_sweep``
      - AGU result 1 to 12 cycles after rename, right and wrong, queue empty
        and backed up
@@ -1107,7 +1108,10 @@ runs show a misuse of either macro.
        its rename group with the next instance, or instances come one a
        cycle, nothing launches until an exact re-seed and nothing wrong
        launches; a constant-address load keeps launching when its instances
-       are dense
+       are dense; the context load's chain pass runs in each of the 16
+       speculative entries with its redirects in every lane, and a strided
+       load in each entry re-seeds with three later instances counted and
+       stays live across a younger recovery
    * - ``+test=recovery``
      - recovery at every offset 0 to 9 cycles after rename of a confident
        load, with ``el_ready`` high and low and with ``recover_all``; squashed
