@@ -88,3 +88,13 @@ Each run names the commit that made it and the record that explains it.
      - 0 (72 windows)
      - 
      - `ir-grid.rst <ir-grid.rst>`_
+   * - third whole sign-off run (``make signoff``), R22 and R24 fixed
+     - 3f60063
+     - GDS, signed-off checks
+     - +59.5
+     - 0
+     - +10.8 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows)
+     - 12,570
+     - `signoff-run3.rst <signoff-run3.rst>`_
