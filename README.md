@@ -10,53 +10,55 @@ cut to M7, at 800 MHz at the slow corner.
 
 <img src="doc/images/lap-routed.png" width="480" alt="Routed layout of the block">
 
-The picture is the routed block of commit c9b81b4 (`make picture`): table macros along the
+The picture is the routed block of commit 3f60063 (`make picture`): table macros along the
 north edge, tracker macros in the south-east, rename and flush pins on the west edge, launch pins
 on the east.
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run (`make signoff` on a clean checkout
-of commit c9b81b4, recorded in `runs/signoff.csv` and `runs/signoff-run2.rst`) passed 26 checks,
-timing in both modes at SS, TT and FF among them, and failed two: static IR drop and mutants.
-Both stand in `signoff/pending` with their figures. The RTL is frozen (`runs/rtl-freeze.rst`).
+The block is **not signed off**. The last whole sign-off run (`make signoff` on commit 3f60063,
+recorded in `runs/signoff.csv` and `runs/signoff-run3.rst`) passed 26 checks, timing in both
+modes at SS, TT and FF, DRC and LVS among them. Static IR drop stands open in
+`signoff/pending`, and mutants failed on that commit's bench. The bench of commit 0920661, which
+adds cases for the new logic and leaves the RTL as it was, passes both mutant bars in a run of
+the function checks (`runs/mutants.rst`); no whole run has been made on it. RTL changes after
+the freeze are listed with their reasons in `runs/rtl-freeze.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, `func` | 800 MHz at SS | setup slack +64.0 ps at SS | run 2 |
-| hold | met at FF, 8 ps uncertainty | hold slack +6.3 ps at FF | run 2 |
-| modes and corners | `func`, `shift` at SS and FF | setup and hold met in both modes at SS, TT and FF | run 2 |
-| configuration clock | 400 MHz, related to `clk` | met; trees 7 ps apart at SS, 5 ps at FF | run 2, own clock script |
-| lookups per cycle | 4 | 4.0 | run 2, workload |
-| launches per cycle | 2 | 2.0 | run 2, workload |
-| validations per cycle | 3 | 3.0 | run 2, workload |
-| rename to launch | at most 9 cycles | 7 | run 2, latency |
-| static IR drop | at most 3% per rail | VDD 13.1%, VSS 23.6% (missed); 8.5% and 10.7% with the grid of 91e2ef0 | run 2; `runs/ir-grid.rst` |
-| grid tracks taken | reported beside IR | M6 10.8%, M7 25.6%; 23.6% and 31.3% with the grid of 91e2ef0 | run 2, own track script |
-| cells | about 50,000 | 66,305 logic cells at queue depth 8 (missed) | run 2 |
+| clock, `func` | 800 MHz at SS | setup slack +59.5 ps at SS | run 3 |
+| hold | met at FF, 8 ps uncertainty | hold slack +10.8 ps at FF | run 3 |
+| modes and corners | `func`, `shift` at SS and FF | setup and hold met in both modes at SS, TT and FF | run 3 |
+| configuration clock | 400 MHz, related to `clk` | met; insertion 290 and 292 ps at SS, 172 and 173 ps at FF | run 3, own clock script |
+| lookups per cycle | 4 | 4.0 | run 3, workload |
+| launches per cycle | 2 | 2.0 | run 3, workload |
+| validations per cycle | 3 | 3.0 | run 3, workload |
+| rename to launch | at most 9 cycles | 7 | run 3, latency |
+| static IR drop | at most 3% per rail | VDD 8.51%, VSS 10.74% (missed) | run 3 |
+| grid tracks taken | reported beside IR | M6 23.6%, M7 31.3% | run 3, own track script |
+| cells | about 50,000 | 71,106 logic cells at queue depth 8 (missed) | run 3 |
 | early-launch queue depth | 8 to 24 | 8, nearest the cell estimate | `runs/queue-depth.rst` |
-| starting utilization | 53% | 52.9% | run 2, floorplan check |
-| outline | 1.6:1 rectangle, fixed at RTL freeze | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um | run 2 |
-| layers | signals M1 to M7, no M8, M9, V7, V8 | none above M7 | run 2, GDS layer check |
-| SLVT share | at most 25% | 0% | run 2, own Vt script |
-| scan | full scan, 16 chains | 16 chains of 48 to 704 flops, each shifted in simulation | run 2, scan shift script |
-| DRC, LVS | kit deck, no class beyond a stock block's | pass (72 of 360 windows drawn by the deck) | run 2 |
-| mutants | 26 of 30, 14 of 20 in control | 17 of 30, 12 of 20 (missed) | run 2 |
-| coverage | 90% of lines and branches | pass | run 2 |
+| starting utilization | 53%, outline fixed at RTL freeze | 52.9% at freeze; 54.8% for the current netlist in the frozen outline | run 3, floorplan check |
+| outline | 1.6:1 rectangle, fixed at RTL freeze | die 231.552 x 144.720 um (33,510 um2), core 224.640 x 140.400 um | run 3 |
+| layers | signals M1 to M7, no M8, M9, V7, V8 | none above M7 | run 3, GDS layer check |
+| SLVT share | at most 25% | 0% | run 3, own Vt script |
+| scan | full scan, 16 chains | 16 chains of 48 to 723 flops, each shifted in simulation | run 3, scan shift script |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass (72 of 360 windows drawn by the deck) | run 3 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 on the bench of 0920661; 25 of 30, 9 of 20 on run 3's bench | function checks on 0920661; run 3 |
+| coverage | 90% of lines and branches | pass | run 3; function checks on 0920661 |
 
-"Run 2" is the second whole sign-off run above. After it, commit 91e2ef0 doubled the M7 straps
-over the tracker columns and drew the M6 straps every 10 rows; its IR figures come from a
-sign-off `power,ir` run on that layout alone and are given in `runs/ir-grid.rst`. The bench
-cases added after run 2 are measured in `runs/mutants.rst`.
+"Run 3" is the third whole sign-off run above.
 
 ### Open
 
-- Static IR drop misses 3% on both rails. The tracker macros are the worst points; the grid
-  needs more sideways paths near them, and the sign-off adds the specification's per-macro power
-  to each macro's own Liberty power, so macros count 58 mW where the specification assumes 22.
-- Mutants: the bench misses the bar of the general draw.
-- The cell count is about a third over the estimate with the queue at its smallest depth.
+- Static IR drop misses 3% on both rails. The tracker macros are the worst points, and the
+  sign-off adds the specification's per-macro power to each macro's own Liberty power, so macros
+  count 58 mW where the specification assumes 22.
+- The cell count is about 42% over the estimate with the queue at its smallest depth, and the
+  current netlist starts at 54.8% in the outline frozen at 53%.
 - A load whose training requests always merge learns no new stride (review R18, open).
+- A context load whose instances pass SR less than four cycles apart stops predicting until its
+  speculative entry re-seeds exactly (a stated performance limit of the redirect rule).
 
 ## Use
 
