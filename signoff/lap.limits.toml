@@ -9,10 +9,6 @@ ir_drop_pct = 3.0
 top_layer = "M7"
 top_supply_layer = "M7"
 
-[power]
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeregfile_64x64 = 1.5
-
 [[timing.clock]]
 name = ["clk", "cfg_clk"]
 modes = ["shift"]
@@ -80,3 +76,14 @@ min = 3.0
 [[goal]]
 figure = "bench_rename_to_launch_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+min = 33490.0
+max = 33530.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61
