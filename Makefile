@@ -132,6 +132,7 @@ check: $(BUILD)/place/lap.odb
 test:
 	$(PYTHON) tests/test_kit.py
 	$(PYTHON) tests/test_check_floorplan.py
+	$(PYTHON) tests/test_handoff.py
 	$(PYTHON) tests/test_own_scripts.py --simulate '$(call sim_bench,{files},{top})'
 
 # CLOCK TREE
