@@ -42,7 +42,7 @@ NETLIST ?= $(SYNTH_NETLIST)
 export BUILD THREADS KIT LIBS_SLOW LIBS_FAST CELL_LEFS MACRO_LEFS SDC_FUNC NETLIST
 export FLOW_DIR := $(CURDIR)/flow
 
-.PHONY: kit floorplan scan pdn place cts route eco final check picture test
+.PHONY: kit floorplan scan pdn place cts route eco final handoff check picture test
 .DELETE_ON_ERROR:
 
 # Runs a stage's Tcl on the database of the one before; the log stays beside the results.
@@ -189,6 +189,76 @@ $(BUILD)/final/lap.gds: $(call content_stamp,final)
 
 final: $(BUILD)/final/lap.gds
 
+# HAND-OFF VIEWS
+# Each view is written from the final database by sessions of one corner each. The SPEF and
+# the standalone constraints come at every sign-off corner, the timing model at SS and FF.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_CORNERS := SS TT FF
+MODEL_CORNERS := SS FF
+LIBS_TYPICAL := $(call cell_libs,TT) $(MACRO_LIBS)
+corner_libs = $(if $(filter SS,$(1)),$(LIBS_SLOW),$(if $(filter FF,$(1)),$(LIBS_FAST),$(LIBS_TYPICAL)))
+HANDOFF_VIEWS = $(HANDOFF)/lap.gds $(HANDOFF)/lap.lef $(HANDOFF)/lap.v $(HANDOFF)/scan_chains.txt \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lap_$(corner).spef $(HANDOFF)/lap_func_$(corner).sdc \
+	$(HANDOFF)/lap_shift_$(corner).sdc) \
+	$(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/lap_$(corner).lib) $(HANDOFF)/timing_model_check.txt
+STAMP_FILES_handoff = $(call content_stamp,final) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/floorplan.toml \
+	$(wildcard flow/handoff/*.tcl flow/handoff/*.py) $(addprefix signoff/scripts/,liberty.py netlist.py scan_shift.py)
+$(call content_stamp,handoff): $(BUILD)/final/lap.gds
+
+# Runs one session of flow/handoff with the variables given; its log goes to the work folder.
+define run_handoff
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "== handoff $(1)"
+	@HANDOFF_DB=$(abspath $(BUILD)/final/lap.odb) $(2) $(PNR) flow/handoff/$(3).tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
+		|| { tail -40 $(HANDOFF_WORK)/$(1).log; exit 1; }
+	@! grep -E '$(CONSTRAINT_FAULTS)' $(HANDOFF_WORK)/$(1).log \
+		|| { echo "handoff $(1): a constraint matches nothing or leaves an endpoint unconstrained"; exit 1; }
+endef
+corner_session = HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(call corner_libs,$(1))" HANDOFF_SPEF=$(abspath $(HANDOFF)/lap_$(1).spef)
+
+$(HANDOFF)/lap.gds: $(call content_stamp,handoff)
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/lap.gds $@
+	$(PYTHON) flow/kit/check_gds_layers.py $@ --layermap $(LAYER_MAP) --removed $(KIT)/removed_layers.txt
+
+$(HANDOFF)/lap.lef $(HANDOFF)/lap.v &: $(call content_stamp,handoff)
+	$(call run_handoff,abstract,HANDOFF_LEF=$(abspath $(HANDOFF)/lap.lef) HANDOFF_NETLIST=$(abspath $(HANDOFF)/lap.v),abstract)
+	$(PYTHON) flow/handoff/check_lef.py $(HANDOFF)/lap.lef --netlist $(HANDOFF)/lap.v --removed $(KIT)/removed_layers.txt
+
+$(HANDOFF)/scan_chains.txt: $(HANDOFF)/lap.v
+	$(PYTHON) flow/handoff/scan_chains.py --netlist $< --liberty $(SIM_CELL_LIBS) --black-box $(MACROS) \
+		--settings flow/floorplan.toml --out $@
+
+$(HANDOFF)/lap_%.spef: $(call content_stamp,handoff)
+	$(call run_handoff,parasitics_$*,$(call corner_session,$*),parasitics)
+
+$(HANDOFF)/lap_func_%.sdc: $(HANDOFF)/lap_%.spef
+	$(call run_handoff,func_$*,$(call corner_session,$*) HANDOFF_SDC=$(SDC_FUNC) HANDOFF_OUT=$(abspath $@),constraints)
+
+$(HANDOFF)/lap_shift_%.sdc: $(HANDOFF)/lap_%.spef
+	$(call run_handoff,shift_$*,$(call corner_session,$*) HANDOFF_SDC=$(SDC_SHIFT) HANDOFF_OUT=$(abspath $@),constraints)
+
+# The model and the design's own port paths are timed on the func constraints without drivers.
+model_session = $(call corner_session,$(1)) HANDOFF_LIB=$(abspath $(HANDOFF)/lap_$(1).lib) \
+	HANDOFF_SDC=$(abspath $(HANDOFF)/lap_func_$(1).sdc) HANDOFF_MODEL_SDC=$(abspath $(HANDOFF_WORK)/model_$(1).sdc) \
+	HANDOFF_DESIGN_PATHS=$(abspath $(HANDOFF_WORK)/design_paths_$(1).txt) HANDOFF_SHELL=$(abspath $(HANDOFF_WORK)/shell_$(1).v) \
+	HANDOFF_REPORT=$(abspath $(HANDOFF_WORK)/model_check_$(1).txt)
+
+$(HANDOFF)/lap_%.lib: $(HANDOFF)/lap_func_%.sdc $(HANDOFF)/lap_%.spef
+	$(call run_handoff,model_$*,$(call model_session,$*),model)
+
+$(HANDOFF_WORK)/model_check_%.txt: $(HANDOFF)/lap_%.lib
+	$(call run_handoff,model_check_$*,$(call model_session,$*),model_check)
+
+$(HANDOFF)/timing_model_check.txt: $(foreach corner,$(MODEL_CORNERS),$(HANDOFF_WORK)/model_check_$(corner).txt)
+	cat $^ > $@
+	@cat $@
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
+
 # PICTURES
 picture: $(BUILD)/place/lap.odb
 	KIT=$(KIT) PICTURE_DEF=$(BUILD)/place/lap.def PICTURE_ROUTING=0 PICTURE_RESOLUTION=0.15 \
@@ -224,8 +294,9 @@ ci: test
 	$(SIGNOFF) run signoff/lap.toml --early $(BUILD)/place/lap.def --out $(BUILD)/signoff-early
 
 # SIGN-OFF
-# The whole flow to GDS, the whole sign-off run, then the project's own scripts. The run takes
-# about 40 minutes and up to 36 GB, so the scripts wait for it rather than run beside it.
+# The whole flow to GDS with the hand-off views, the whole sign-off run, then the project's own
+# scripts. The run takes about 40 minutes and up to 36 GB, so the scripts wait for it rather than
+# run beside it.
 SIGNOFF_OUT = $(BUILD)/signoff
 OWN = $(BUILD)/own
 OWN_SCRIPTS := signoff/scripts
@@ -240,6 +311,7 @@ SIGNOFF_RECORD ?= --record
 .PHONY: signoff own-scripts
 signoff:
 	$(MAKE) final
+	$(MAKE) handoff
 	-$(SIGNOFF) run signoff/lap.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log
 	-$(MAKE) own-scripts
 	$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(BUILD)/signoff.log --results $(OWN) --keys $(OWN_KEYS)

@@ -71,13 +71,46 @@ KLayout, Verilator, Yosys, rumur for the protocol models) and the four team tool
 | `make ci` | the test command: own script tests, sign-off function checks (lock, design, bench, coverage, mutants), the bench in the four-state simulator with the write-buffer check, the flow through placement with its floorplan and scan check, equivalence of the placed netlist with the RTL, early sign-off of the placed design |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
 | `make final` | clock tree, routing, ECO, fill, final netlist, DEF, SPEF and GDS |
-| `make signoff` | `make final`, the whole sign-off run (recorded in `runs/signoff.csv`) and the own scripts |
+| `make handoff` | the hand-off views of the final database (below) |
+| `make signoff` | `make final`, `make handoff`, the whole sign-off run (recorded in `runs/signoff.csv`) and the own scripts |
 | `make picture` | layout pictures of the placed and routed block |
 | `make sim` | every testbench run in both simulators |
 | `make model` | the protocol models (outside CI) |
 
 Build results go to `build/lap`. Stages are redone when the content of their inputs changes.
 The block is one flat level, so there is no flat timing across a hierarchy to merge.
+
+## Hand-off views
+
+`make handoff` writes the views that chip integration takes into `build/lap/handoff`, from the
+final database. Each timing view comes from a session that loads one corner only, because with
+several loaded the fast views take on slow delays. The sign-off corners are SS, TT and FF.
+
+| file | contents |
+|---|---|
+| `lap.gds` | the merged layout that sign-off reads, checked for shapes on the removed layers |
+| `lap.lef` | abstract with the outline, the signal pins on M4 and M5 at their edges, VDD and VSS on the M7 straps and M1 to M7 obstructed over the block, checked for removed layers and for a pin on every port |
+| `lap.v` | final netlist without fill, with the macros as instances of their cells and the scan chains stitched |
+| `scan_chains.txt` | each chain's clock, length, inversions and order from `scan_in` |
+| `lap_SS.spef`, `lap_TT.spef`, `lap_FF.spef` | parasitics extracted at each corner |
+| `lap_func_CORNER.sdc`, `lap_shift_CORNER.sdc` | constraints of each mode at each corner, which need no tree or helper |
+| `lap_SS.lib`, `lap_FF.lib` | timing model (mode `func`) |
+| `timing_model_check.txt` | the model's port paths beside the same paths in the design |
+
+Note the following when the views are used:
+
+- ASAP7 has one set of extraction rules, so the three SPEF files hold the same resistances and
+  capacitances.
+- The constraints in `constraints/` count port delays from a register's clock arrival, which the
+  built tree gives. The hand-off SDC has these delays as numbers for its corner, so inputs time as
+  in sign-off. Output paths lose the common-path credit of the reference register and come out
+  with less slack than in sign-off, never more.
+- `cfg_clk` is `clk` divided by two outside the block, with rising edges aligned. Each SDC states
+  this beside the clocks, which it defines on their own ports.
+- The timing model is written from the `func` constraints without their driving cells, because
+  the model would count the clock port's driver into every arc. Its setup and hold checks contain
+  the block's derates and its clock-to-output arcs do not, so the parent derates the model's
+  delays as it does its own cells.
 
 ## Layout of the repository
 
