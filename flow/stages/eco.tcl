@@ -95,6 +95,10 @@ if {[llength $misses] == 0} {
     close $report
     file copy -force $::env(STAGE_INPUT) $::env(STAGE_DIR)/lap.odb
     file copy -force [file rootname $::env(STAGE_INPUT)].def $::env(STAGE_DIR)/lap.def
+
+    # A copy keeps its source's date, which would leave it older than the stage's stamp.
+    file mtime $::env(STAGE_DIR)/lap.odb [clock seconds]
+    file mtime $::env(STAGE_DIR)/lap.def [clock seconds]
     puts "eco: nothing fails; the routed database goes on unchanged"
     exit
 }
