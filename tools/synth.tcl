@@ -48,6 +48,11 @@ set_design_rules -same_polarity
 set_reset_inputs {rst_n cfg_rst_n}
 
 # DESIGN
+# For the table of cells per unit, each unit keeps its module while logic is still optimised
+# over the borders, so the counts add up to those of the flat netlist.
+if {[info exists env(SYNTH_UNITS)]} {
+    set_keep_hierarchy -all -across
+}
 read_rtl -top lap {*}$rtl_files
 link_design
 
