@@ -39,6 +39,21 @@ include tools/tools.mk
 # The layout reads synthesis's netlist unless another is named.
 NETLIST ?= $(SYNTH_NETLIST)
 
+# CELLS PER UNIT
+# A second synthesis keeps each unit's module, with logic still optimised over the borders, so
+# that the specification's table of cells per unit adds up to the flat netlist.
+UNIT_CELLS := $(BUILD)/synth-units/reports/cells.txt
+
+$(UNIT_CELLS): $(call content_stamp,synth)
+	rm -rf $(BUILD)/synth-units
+	mkdir -p $(BUILD)/synth-units
+	SYNTH_UNITS=1 PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH) tools/synth.tcl $(BUILD)/synth-units $(THREADS) $(SDC_FUNC) $(RTL_FILES) \
+		> $(BUILD)/synth-units/synth.log 2>&1 || { tail -20 $(BUILD)/synth-units/synth.log; exit 1; }
+
+.PHONY: cell-table
+cell-table: $(UNIT_CELLS)
+	$(PYTHON) flow/cell_table.py $< --source "commit $$(git rev-parse --short HEAD)" --out doc/cell_table.rst
+
 export BUILD THREADS KIT LIBS_SLOW LIBS_FAST CELL_LEFS MACRO_LEFS SDC_FUNC NETLIST
 export FLOW_DIR := $(CURDIR)/flow
 
