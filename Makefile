@@ -299,14 +299,22 @@ sim:
 SIGNOFF ?= signoff
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 12
+CI_LAYOUT_THREADS ?= 3
 
-.PHONY: ci
-ci: test
+# The function checks and the layout share no files, so they run side by side, and their
+# threads add up to the machine's 15 cores.
+.PHONY: ci ci-function ci-layout
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function: test
 	$(SIGNOFF) run signoff/lap.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
 	TB_BUILD=$(BUILD)/tb tb/run four-state
-	$(MAKE) place
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/lap.v
-	$(SIGNOFF) run signoff/lap.toml --early $(BUILD)/place/lap.def --out $(BUILD)/signoff-early
+
+ci-layout:
+	$(MAKE) place THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/lap.v THREADS=$(CI_LAYOUT_THREADS)
+	$(SIGNOFF) run signoff/lap.toml --early $(BUILD)/place/lap.def -j $(CI_LAYOUT_THREADS) --out $(BUILD)/signoff-early
 
 # SIGN-OFF
 # The whole flow to GDS with the hand-off views, the whole sign-off run, then the project's own
