@@ -287,6 +287,14 @@ while ``CONTROL.train_enable`` is set.
   address. Otherwise it is appended. Appends that do not fit the 8-entry queue
   are dropped youngest first, and their instances are counted in
   ``TRAIN_DROPS``.
+- Pair (a + 2): a request of two or more results also holds a pair of them,
+  its newest result and an older one, and keeps the older address's offset in
+  its 4 KiB page. An appended group pairs its two youngest results. A merge
+  pairs the group's two youngest when the group is the younger and has two or
+  more results, and otherwise the group's youngest with the request's. The
+  pair counts only when both addresses lie in one 4 KiB page. At issue the
+  request sends the pair's step D, the newer address minus the older, when it
+  fits 11 signed bits.
 - Mismatch: a mismatch that raised a flush sets the clear flag on every queued
   request of its key that is not being issued. With none, it takes the
   reserved slot if the slot is free or is being issued. Otherwise it is
@@ -310,7 +318,10 @@ judged by the number of whole strides from L to R, up to 15 either way:
    * - case
      - new entry
    * - tag miss
-     - tag, last = R, stride = 0, counter = 0
+     - tag, last = R, stride = D when the request has a step, else 0, counter
+       = 0
+   * - tag hit, a step D with abs(D) <= abs(S) and D != S
+     - last = R, C = 0, S = D
    * - tag hit, R - L is 1 to 15 strides in the direction of S (with S = 0,
        R = L)
      - last = R, C + 1 saturating at 15
@@ -320,20 +331,31 @@ judged by the number of whole strides from L to R, up to 15 either way:
    * - tag hit, behind L, with C = 0 or the clear flag (a restart)
      - last = R, C = 0
    * - tag hit, otherwise
-     - last = R, C = 0, S = R - L when k = 1 and it fits 11 signed bits, else 0
+     - last = R, C = 0, S = D when the request has a step, else R - L when k =
+       1 and it fits 11 signed bits, else 0
 
-The clear flag of a flushing mismatch sets C = 0 in every case. A request
-behind L is normally older than the last instance trained, so it changes
-nothing else. Once C is clear, or with the clear flag, it is taken as a
-restart of the walk and becomes the new last address.
-The window of 15 strides covers the reordering of the testbench's loops, which
-reach 14 strides at four loads a cycle. It also bounds how long a stride of the
-wrong sign, learned from one late result, can hold an entry. We learn a stride
-only from a single result, because (R - L) / k is wrong when the merged
-results skip an instance that arrives later. A load whose results always merge
-therefore keeps the stride it has. A new stride loop with single results is
-confident after threshold + 2 training requests: the first allocates, the
-second sets the stride and each later one adds one to the counter.
+The first row that applies is taken, so a qualifying step wins over the
+stride check. The clear flag of a flushing mismatch sets C = 0 in every case.
+A request behind L is normally older than the last instance trained, so it
+changes nothing else. Once C is clear, or with the clear flag, it is taken as a
+restart of the walk and becomes the new last address. The window of 15 strides
+covers the reordering of the testbench's loops, which reach 14 strides at four
+loads a cycle. It also bounds how long a stride of the wrong sign, learned from
+one late result, can hold an entry.
+
+A merged request learns only from its step, never from (R - L) / k, because
+the merged results can skip an instance that arrives later (a stride-24 loop at
+four loads a cycle gave k = 3 with R - L = 96, which learns 32). The two
+results of a pair are in ROB order, so for a strided load D is a whole number
+of strides in the direction of the walk. It is never shorter than the true
+stride and equals it when the two results are adjacent instances. A step
+shorter than S, or as long but the other way, therefore replaces S, and once S
+is the true stride no result of the walk within 15 strides of L changes it. A
+load whose results always merge learns its stride from the first request that
+pairs two adjacent instances. A new stride loop is confident after threshold +
+2 training requests: the first allocates, the second sets the stride and each
+later one adds one to the counter. When the first request already has a step,
+one request fewer is needed.
 
 A walk over 16 or fewer elements that an outer loop repeats restarts behind L
 on every pass. Its first wrong launch of a pass flushes, and the flushing

@@ -103,24 +103,29 @@ package lap_model;
     longint stride;
     int counter;
 
-    // Results arrive in any order, so a request is judged by its whole strides from last.
-    function void train(int instances, bit [ADDR_BITS-1:0] real_address, bit clear = 0);
+    // Results arrive in any order, so a request is judged by its whole strides from last. A merged
+    // request may carry the step between two of its results (pair_step), which is never shorter
+    // than the true stride.
+    function void train(int instances, bit [ADDR_BITS-1:0] real_address, bit clear = 0,
+                        bit has_step = 0, longint step = 0);
       longint delta;
       longint steps;
       bit whole;
+      bit shorter;
       delta = longint'(real_address) - longint'(last);
       whole = stride != 0 && delta % stride == 0;
       steps = whole ? delta / stride : 0;
+      shorter = has_step && step != stride && (step < 0 ? -step : step) <= (stride < 0 ? -stride : stride);
       if (!valid) begin
         valid = 1;
         last = real_address;
-        stride = 0;
+        stride = has_step ? step : 0;
         counter = 0;
-      end else if ((stride == 0 && delta == 0) || (whole && steps >= 1 && steps <= 15)) begin
+      end else if (!shorter && ((stride == 0 && delta == 0) || (whole && steps >= 1 && steps <= 15))) begin
         if (clear) counter = 0;
         else if (counter < 15) counter++;
         last = real_address;
-      end else if (whole && steps >= -15 && steps <= 0) begin
+      end else if (!shorter && whole && steps >= -15 && steps <= 0) begin
         // A request behind last is normally older than the last instance trained. With a
         // clear counter or the clear flag it is a restart of the walk and becomes last.
         if (clear || counter == 0) begin
@@ -130,7 +135,8 @@ package lap_model;
       end else begin
         counter = 0;
         last = real_address;
-        if (instances == 1 && delta >= -1024 && delta <= 1023) stride = delta;
+        if (has_step) stride = step;
+        else if (instances == 1 && delta >= -1024 && delta <= 1023) stride = delta;
         else stride = 0;
       end
     endfunction
@@ -143,6 +149,13 @@ package lap_model;
       return last + ADDR_BITS'(stride);
     endfunction
   endclass
+
+  // STEP BETWEEN TWO RESULTS OF ONE REQUEST
+  // Only two results in one 4 KiB page give a step, and only a step that fits the stride field.
+  function automatic bit pair_step(bit [ADDR_BITS-1:0] older, bit [ADDR_BITS-1:0] newer, output longint step);
+    step = longint'(newer[11:0]) - longint'(older[11:0]);
+    return older[ADDR_BITS-1:12] == newer[ADDR_BITS-1:12] && step >= -1024 && step <= 1023;
+  endfunction
 
   // STRIDED LOOP LOAD
   class lap_loop;

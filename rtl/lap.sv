@@ -90,6 +90,8 @@ module lap #(
   logic [ADDR_BITS-1:0] train_address;
   logic [1:0] train_count;
   logic train_clear;
+  logic train_step_valid;
+  logic [STRIDE_BITS-1:0] train_step;
   logic train_accept;
   logic [AGU_PORTS-1:0] spec_agu_valid;
   logic [AGU_PORTS*KEY_BITS-1:0] spec_agu_key;
@@ -229,6 +231,8 @@ module lap #(
     .train_address      (train_address),
     .train_count        (train_count),
     .train_clear        (train_clear),
+    .train_step_valid   (train_step_valid),
+    .train_step         (train_step),
     .train_accept       (train_accept),
     .spec_agu_valid     (spec_agu_valid),
     .spec_agu_key       (spec_agu_key),
@@ -335,6 +339,8 @@ module lap #(
     .train_address       (train_address),
     .train_count         (train_count),
     .train_clear         (train_clear),
+    .train_step_valid    (train_step_valid),
+    .train_step          (train_step),
     .train_accept        (train_accept),
     .spec_agu_valid      (spec_agu_valid),
     .spec_agu_key        (spec_agu_key),

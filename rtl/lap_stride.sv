@@ -39,6 +39,8 @@ module lap_stride
   input  logic [ADDR_BITS-1:0]           train_address,
   input  logic [1:0]                     train_count,    // merged instances, 1 to 3
   input  logic                           train_clear,    // mismatch that raised a flush
+  input  logic                           train_step_valid,
+  input  logic [STRIDE_BITS-1:0]         train_step,     // between two results of the request
   output logic                           train_accept,
 
   // AGU RESULTS FOR THE SPECULATIVE TABLE
@@ -262,6 +264,8 @@ module lap_stride
   logic [ADDR_BITS-1:0]      sr_train_address;
   logic [1:0]                sr_train_count;
   logic                      sr_train_clear;
+  logic                      sr_train_step_valid;
+  logic [STRIDE_BITS-1:0]    sr_train_step;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -291,6 +295,8 @@ module lap_stride
     sr_train_address <= train_address;
     sr_train_count <= train_count;
     sr_train_clear <= train_clear;
+    sr_train_step_valid <= train_step_valid;
+    sr_train_step <= train_step;
   end
 
   // SR LOOKUP
@@ -904,6 +910,10 @@ module lap_stride
   logic                      train_restart;
   logic                      quotient_valid;
   logic [STRIDE_BITS-1:0]    quotient;
+  logic [STRIDE_BITS-1:0]    step_size;
+  logic                      step_shorter;
+  logic                      relearn;
+  logic [STRIDE_BITS-1:0]    learned_stride;
   logic [COUNTER_BITS-1:0]   new_counter;
   logic [STRIDE_BITS-1:0]    new_stride;
   logic [63:0]               new_word;
@@ -959,34 +969,33 @@ module lap_stride
   assign train_restart = train_behind & (sr_train_clear | (train_counter == '0));
 
   // NEW STRIDE
-  // Only a single result learns a stride. Merged results need not be consecutive instances, so (R - L) / k could learn a wrong one.
+  // A single result learns R - L. A merged request learns only the step between two of its results, because (R - L) / k is
+  // wrong when the merged results skip an instance that arrives later.
   assign quotient = train_difference[STRIDE_BITS-1:0];
   assign quotient_valid = (sr_train_count == 2'd1)
                         & ((train_difference[ADDR_BITS-1:STRIDE_BITS-1] == '0) | (train_difference[ADDR_BITS-1:STRIDE_BITS-1] == '1));
+  assign learned_stride = sr_train_step_valid ? sr_train_step : (quotient_valid ? quotient : '0);
+
+  // A step is never shorter than the true stride, so a shorter one, or one as long the other way, replaces the stride.
+  assign step_size = sr_train_step[STRIDE_BITS-1] ? -sr_train_step : sr_train_step;
+  assign step_shorter = sr_train_step_valid & (step_size <= stride_size) & (sr_train_step != train_stride);
+  assign relearn = step_shorter | ~(train_ahead | train_behind);
 
   always_comb begin
-    if (sr_train_clear) begin
+    if (sr_train_clear || relearn) begin
       new_counter = '0;
     end else if (train_ahead && train_counter != '1) begin
       new_counter = train_counter + 4'd1;
-    end else if (train_ahead || train_behind) begin
+    end else begin
       new_counter = train_counter;
-    end else begin
-      new_counter = '0;
     end
-    if (train_ahead || train_behind) begin
-      new_stride = train_stride;
-    end else if (quotient_valid) begin
-      new_stride = quotient;
-    end else begin
-      new_stride = '0;
-    end
-    if (train_tag_hit && train_behind && !train_restart) begin
+    new_stride = relearn ? learned_stride : train_stride;
+    if (train_tag_hit && train_behind && !train_restart && !step_shorter) begin
       new_word = {sr_train_tag, train_last, new_stride, new_counter};
     end else if (train_tag_hit) begin
       new_word = {sr_train_tag, sr_train_address, new_stride, new_counter};
     end else begin
-      new_word = {sr_train_tag, sr_train_address, 11'd0, 4'd0};
+      new_word = {sr_train_tag, sr_train_address, sr_train_step_valid ? sr_train_step : 11'd0, 4'd0};
     end
   end
 

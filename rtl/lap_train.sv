@@ -30,6 +30,8 @@ module lap_train
   output logic [ADDR_BITS-1:0]           train_address,
   output logic [1:0]                     train_count,
   output logic                           train_clear,
+  output logic                           train_step_valid,
+  output logic [STRIDE_BITS-1:0]         train_step,
   input  logic                           train_accept,
 
   // AGU RESULTS FOR THE SPECULATIVE TABLE
@@ -169,6 +171,8 @@ module lap_train
   logic [ROB_BITS-1:0]       q_rob [QD];
   logic [1:0]                q_count [QD];
   logic [QD-1:0]             q_clear;
+  logic [QD-1:0]             q_pair;         // two of its results in one 4 KiB page
+  logic [11:0]               q_pair_low [QD];  // page offset of the older one
 
   for (genvar entry = 0; entry < QD; entry++) begin : g_q_valid
     logic [QB-1:0] offset;
@@ -201,6 +205,14 @@ module lap_train
   assign train_count = reserved_valid ? 2'd1 : q_count[head];
   assign train_clear = reserved_valid | q_clear[head];
 
+  // PAIR STEP
+  // The step between two results of one request is a whole number of strides in the walk's direction, so it can teach a stride.
+  logic [12:0]               pair_difference;
+
+  assign pair_difference = {1'b0, q_addr[head][11:0]} - {1'b0, q_pair_low[head]};
+  assign train_step_valid = ~reserved_valid & q_pair[head] & ((pair_difference[12:10] == '0) | (pair_difference[12:10] == '1));
+  assign train_step = pair_difference[STRIDE_BITS-1:0];
+
   // SAME-CYCLE GROUPS
   // Results of one key in one cycle form a group, led by its oldest, that carries the youngest address.
   logic [AGU_PORTS-1:0]      request;
@@ -208,10 +220,22 @@ module lap_train
   logic [1:0]                group_size [AGU_PORTS];
   logic [ADDR_BITS-1:0]      group_addr [AGU_PORTS];
   logic [ROB_BITS-1:0]       group_rob [AGU_PORTS];
+  logic [AGU_PORTS-1:0]      group_pair;
+  logic [11:0]               group_pair_low [AGU_PORTS];
+  logic                      same_page [AGU_PORTS][AGU_PORTS];
 
   assign request = slot_valid & {AGU_PORTS{train_enable}};
 
   always_comb begin
+    for (int older = 0; older < AGU_PORTS; older++) begin
+      for (int younger = 0; younger < AGU_PORTS; younger++) begin
+        same_page[older][younger] = (younger > older) & (slot_addr[older][ADDR_BITS-1:12] == slot_addr[younger][ADDR_BITS-1:12]);
+      end
+    end
+  end
+
+  always_comb begin
+    int youngest;
     for (int slot = 0; slot < AGU_PORTS; slot++) begin
       leader[slot] = request[slot];
       for (int older = 0; older < slot; older++) begin
@@ -222,11 +246,19 @@ module lap_train
       group_size[slot] = '0;
       group_addr[slot] = slot_addr[slot];
       group_rob[slot] = slot_rob[slot];
+      group_pair[slot] = 1'b0;
+      group_pair_low[slot] = slot_addr[slot][11:0];
+      youngest = slot;
       for (int member = slot; member < AGU_PORTS; member++) begin
         if (request[member] && slot_key[member] == slot_key[slot]) begin
+          if (member != slot) begin
+            group_pair[slot] = same_page[youngest][member];
+            group_pair_low[slot] = slot_addr[youngest][11:0];
+          end
           group_size[slot] = group_size[slot] + 2'd1;
           group_addr[slot] = slot_addr[member];
           group_rob[slot] = slot_rob[member];
+          youngest = member;
         end
       end
     end
@@ -338,12 +370,17 @@ module lap_train
     logic [ROB_BITS-1:0]     rob_next;
     logic [1:0]              count_next;
     logic                    clear_next;
+    logic                    group_younger;
+    logic                    pair_next;
+    logic [11:0]             pair_low_next;
     logic [KEY_BITS-1:0]     key_q;
     logic [PC_LOW_BITS-1:0]  pc_low_q;
     logic [ADDR_BITS-1:0]    addr_q;
     logic [ROB_BITS-1:0]     rob_q;
     logic [1:0]              count_q;
     logic                    clear_q;
+    logic                    pair_q;
+    logic [11:0]             pair_low_q;
 
     always_comb begin
       append_here = 1'b0;
@@ -370,6 +407,9 @@ module lap_train
       rob_next = q_rob[entry];
       count_next = q_count[entry];
       clear_next = q_clear[entry] | mismatch_match[entry];
+      pair_next = q_pair[entry];
+      pair_low_next = q_pair_low[entry];
+      group_younger = rob_older(q_rob[entry], group_rob[source]);
       if (append_here) begin
         key_next = slot_key[source];
         pc_low_next = slot_pc_low[source];
@@ -377,11 +417,22 @@ module lap_train
         rob_next = group_rob[source];
         count_next = group_size[source];
         clear_next = 1'b0;
+        pair_next = group_pair[source];
+        pair_low_next = group_pair_low[source];
       end else if (merge_here) begin
         count_next = q_count[entry] + group_size[source];
-        if (rob_older(q_rob[entry], group_rob[source])) begin
+        if (group_younger) begin
           addr_next = group_addr[source];
           rob_next = group_rob[source];
+        end
+
+        // newest pair of results
+        if (group_younger && group_size[source] != 2'd1) begin
+          pair_next = group_pair[source];
+          pair_low_next = group_pair_low[source];
+        end else begin
+          pair_next = q_addr[entry][ADDR_BITS-1:12] == group_addr[source][ADDR_BITS-1:12];
+          pair_low_next = group_younger ? q_addr[entry][11:0] : group_addr[source][11:0];
         end
       end
     end
@@ -410,6 +461,8 @@ module lap_train
       rob_q <= rob_next;
       count_q <= count_next;
       clear_q <= clear_next;
+      pair_q <= pair_next;
+      pair_low_q <= pair_low_next;
     end
 
     assign q_key[entry] = key_q;
@@ -418,6 +471,8 @@ module lap_train
     assign q_rob[entry] = rob_q;
     assign q_count[entry] = count_q;
     assign q_clear[entry] = clear_q;
+    assign q_pair[entry] = pair_q;
+    assign q_pair_low[entry] = pair_low_q;
   end
 
   // EVENTS
