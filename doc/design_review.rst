@@ -263,17 +263,23 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        request finds R - L = 3s, not 0, clears the counter and keeps stride
        0, and the load never becomes confident.
      - medium
-     - Open. The first fix set the stride to (R - L) / k. It was withdrawn,
+     - Fixed. A first fix set the stride to (R - L) / k and was withdrawn,
        because AGU results arrive out of order and merged results can skip
        an instance: a stride-24 loop at four loads a cycle gave k = 3 with
-       R - L = 96 and learned 32. Training now learns a stride only from a
-       single result and counts a request correct when R - L is 1 to 15
-       strides ahead, so once a stride is known merged requests confirm it.
-       A load whose results merge from its second request on still never
-       learns one.
+       R - L = 96 and learned 32. A request of two or more results now keeps
+       a pair of them in ROB order, and a merged request learns the pair's
+       step D (both in one 4 KiB page, fitting 11 signed bits) instead of
+       anything from R - L. D is a whole number of strides in the walk's
+       direction and never shorter than the stride, so a step shorter than
+       S, or as long the other way, also replaces S. A request still counts
+       as correct when R - L is 1 to 15 strides ahead. The third load's
+       second request carries D = s and sets the stride, and the later ones
+       count up from there.
      - ``+test=stride_loops`` (the three-load case of R5, with AGU results 5
-       to 8 cycles after rename; after warm-up all three launch). No run has
-       the strictly regular case.
+       to 8 cycles after rename; after warm-up all three launch), and the
+       R18 strictly regular case in the same run (three strided loads with
+       one AGU result each every cycle; after warm-up all three launch
+       right)
    * - R19
      - A PC without a speculative entry predicts from the stride table. Take
        a loop of 20 strided loads renamed four a cycle, so each PC is renamed

@@ -35,6 +35,13 @@ followed the freeze, each with its reason:
   (context predictions were never written back to the speculative table), fixed in
   ``lap_tracker``, ``lap_rename``, ``lap_stride``, ``lap_context`` and ``lap_launch_queue``
   (commit f656726). Synthesis went from 67,185 to 71,396 cells.
+- review finding R18 (a load whose training results always merged kept stride 0 and never
+  became confident), fixed in ``lap_train`` and ``lap_stride`` (commit fed998a). A request of
+  two or more results keeps a pair of them, and training learns the step between the two, which
+  is exact for adjacent instances and never shorter than the stride when an instance is skipped.
+  Synthesis (``make synth``) went from 71,801 cells on 279ae4e to 73,026 on fed998a, 1,225
+  more, 116 of them flops for the queue's pairs and the SR step register. This netlist was not
+  placed, so its starting utilization is not measured.
 
 The outline stays as frozen. With the R22 and R24 netlist it starts at 54.7% (``make place``,
 build ``build/lap-r3``), 1.8 points over the frozen 52.9%. The floorplan check therefore judges
