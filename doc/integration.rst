@@ -1,0 +1,372 @@
+Syrma-LAP integration notes
+===========================
+
+Block and views
+---------------
+
+Syrma-LAP is one hard block, ``lap``, that sits beside the rename stage and
+the load pipe of each core. It holds eight ``fakeram_256x64`` and four
+``fakeregfile_64x64`` macros. We close it flat on ASAP7 with the metal stack
+cut to M7, at 800 MHz at SS (0.63 V, 100 C). ``make handoff`` writes the views
+that the chip takes (GDS, LEF, netlist, SPEF, constraints of each mode and
+corner, timing model and scan chains) from the final database into
+``build/lap/handoff``. The README describes each file in its section
+Hand-off views, and its section Status says what is signed off. The port
+rules and the registers are given in the Syrma-LAP interface, and the design
+in the Syrma-LAP specification.
+
+Outline and pins
+----------------
+
+The die is 231.552 by 144.720 um (33,510 um2) and the core runs from
+(3.456, 2.160) to (228.096, 142.560) um. Signal pins sit on the die edge, on
+M4 on the west and east edges and on M5 on the north and south edges. Places
+below are from the die's lower-left corner. Lanes and ports are placed in
+order from lane or port 0, which is the southmost on the west and east edges
+and the westmost on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 44 26 12
+
+   * - edge
+     - layer
+     - ports
+     - place (um)
+     - pins
+   * - west
+     - M4
+     - ``flush_*``
+     - y 4.3 to 9.2
+     - 15
+   * - west
+     - M4
+     - ``ren_*`` by lane, with the recovery inputs and ``ren_ready`` beside
+       lane 0
+     - y 9.5 to 97.4
+     - 256
+   * - east
+     - M4
+     - ``el_*`` by port
+     - y 4.6 to 97.2
+     - 120
+   * - south
+     - M5
+     - ``agu_*`` by port
+     - x 5.9 to 225.7
+     - 264
+   * - north
+     - M5
+     - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
+     - x 171.6 to 173.1
+     - 4
+   * - north
+     - M5
+     - ``axi_*``
+     - x 173.6 to 225.9
+     - 106
+   * - north
+     - M5
+     - ``scan_en``, ``scan_in``, ``scan_out``, above the table macros
+     - x 7.9 to 164.9
+     - 33
+
+The LEF obstructs M1 to M7 over the whole die, and the product has no layer
+above M7, so the parent routes nothing across the block. VDD and VSS are
+pins on the block's M7 straps.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+   * - ``clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+   * - ``cfg_clk``
+     - 2.5 ns, ``clk`` divided by two outside the block, rising edges aligned
+     - 10 ns, at the rate of ``clk``
+
+Each clock comes in on its own port, so the AXI4-Lite port has its clock at
+the boundary. The two clocks form one synchronous group. Paths between them
+are timed in one ``clk`` period and have no synchronizer, and each hand-off
+SDC states this beside the clock definitions.
+
+Both constraint sets define each clock on its own port with the rising edge at
+time 0, and they set no latency and no uncertainty between the two clocks. The
+block therefore assumes 0 ps of skew between the rising edges of ``clk`` and
+``cfg_clk`` at its pins. Inside the block we balance the two trees to the same
+mean arrival at SS, and the routed current layout has them 3.8 ps apart. The
+40 ps setup and 8 ps hold uncertainty are the block's own and hold no
+allowance for skew at the pins. Skew that the parent leaves between the two
+pins costs setup on the paths between the clocks in one direction and hold in
+the other, so the parent must deliver aligned edges or time those paths with
+its own skew.
+
+Port budgets are given in the Syrma-LAP interface, section Ports. In
+``constraints/`` they count from the clock's arrival at the block's own port
+registers, not from the pin, and the hand-off SDC writes them as numbers for
+its corner. The insertion delay from each clock pin to the registers is
+given by the clock tree path arcs of ``clk`` and ``cfg_clk`` in the timing
+model, and the record Third whole sign-off run (``runs/signoff-run3.rst``)
+gives the figures of that run.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are active low and synchronous to their own
+clocks, ``clk`` and ``cfg_clk``. Each is registered once at its pin before it
+fans out. ASAP7 scan flops have no asynchronous reset, so every flop resets
+synchronously and the clock must run while a reset is asserted. Either reset
+can be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - reset
+     - clock
+     - what it does alone
+   * - ``rst_n``
+     - ``clk``
+     - Clears the pipeline, the launch queue, the tracker state, the
+       speculative table, the training state and the event counters. Holds
+       ``ren_ready``, ``el_valid`` and ``flush_valid`` low and ignores AGU
+       results and recoveries, through the reset and the 256-cycle table clear
+       after it. The configuration registers keep their values.
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - Holds the AXI ready and response-valid signals low and drops a pending
+       response. CONTROL and THRESHOLD return to their defaults one edge
+       later, and the core side goes on predicting with them. The event
+       counters are not touched.
+
+The exact cycles are given in the Syrma-LAP interface, sections Resets and
+Configuration port. ``rst_n`` may be asserted only together with the core's
+own pipeline reset, which is one of the duties below.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFHx*``). The flow stitches 16 chains by
+location after the first global placement, 15 on ``clk`` and one on
+``cfg_clk``, from ``scan_in[k]`` to ``scan_out[k]``, numbered from west to
+east. ``scan_en`` high selects shift and also opens every clock gate through
+its test enable. The core holds it low in ``func``. In shift both clocks run
+at 10 ns with rising edges aligned, so ``cfg_clk`` must then run at the rate
+of ``clk`` rather than divided by two.
+
+The chains of the current layout, from ``build/lap/handoff/scan_chains.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 3, 4, 5, 6, 8, 9, 10, 11, 14, 15
+     - ``clk``
+     - 723
+     - inverted
+   * - 2, 7, 13
+     - ``clk``
+     - 722
+     - same
+   * - 12
+     - ``cfg_clk``
+     - 48
+     - same
+
+That is 10,890 flops in all. ASAP7 scan flops have a QN output only, so every
+flop inverts, and buffers on a chain can invert as well. The last column gives
+the result over the whole chain. The file lists every flop by position from
+``scan_in`` with whether its SI sees the complement of the bit shifted in, and
+``make handoff`` rewrites it for each layout.
+
+The shift constraints (``constraints/lap_shift.sdc``, and
+``lap_shift_SS.sdc``, ``lap_shift_TT.sdc`` and ``lap_shift_FF.sdc`` in the
+hand-off) set ``scan_en`` to 1 by case analysis, run both clocks at 10 ns and
+give every port 50% of the period, with the derates and uncertainty of
+``func``. In ``func`` the scan ports are timed at 625 ps against ``clk``, so
+the scan enable tree and the shift paths are also repaired at 1.25 ns. We
+sign off the block in ``func`` and ``shift`` only.
+
+Power feed
+----------
+
+The IR result assumes the following feed from the parent.
+
+- The parent's bumps lie on a 50 um lattice for each rail, and the two rails
+  are interleaved. Each VDD site is 25 um from the VSS sites in x and in y,
+  and 35 um from them on the diagonal.
+- Each bump lands on a square pad no wider than 20 um, whose via array meets
+  every M7 strap of its net under the pad.
+- The block is placed so that, from its lower-left corner, VSS sites are at
+  (9 + 50i, 5 + 50j) um and VDD sites at (34 + 50i, 30 + 50j) um.
+
+This puts a column of VSS pads over the middle of the western tracker pair
+(x = 159 um) and a column of VDD pads over the middle of the eastern one
+(x = 184 um). Rows of both nets cross the tracker band on the south edge
+(y = 5 and 30 um) and the table row on the north edge (y = 105 and 130 um).
+Every instance must land at this phase of the lattice, so the origins of two
+instances differ by whole multiples of 50 um. The figures hold for the block
+in its drawn orientation, because a mirrored or rotated instance moves the
+pads against the straps and needs a run of its own. ``make power-sources``
+writes the feed points for the sign-off into ``signoff/lap.power.toml`` from
+the power-grid stage's DEF.
+
+We hold the static drop to 3% of the supply on each rail for the block alone,
+measured from these feed points. The sign-off takes the power at TT on the
+activity of the testbench's workload run and the drop against the 0.7 V TT
+supply. In the chip the parent's own drop to the bumps adds to the block's, so
+the parent's share of the IR budget must be agreed on top of the 3%.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - rail
+     - sites
+     - current
+     - worst drop
+     - where
+   * - VDD
+     - —
+     - —
+     - —
+     - —
+   * - VSS
+     - —
+     - —
+     - —
+     - —
+
+Layers
+------
+
+The block uses M1 to M7 only. M8, M9, V7 and V8 carry nothing, and the
+hand-off LEF has pins on M4, M5 and M7 only.
+
+The layers are removed at build time by ``flow/kit/cut_stack.py``, which
+writes a seven-layer copy of the kit's technology LEF, RC settings,
+extraction rules, routing tracks and KLayout technology into
+``build/lap/kit``, with the removed layers listed in ``removed_layers.txt``
+(V7, M8, V8, M9, V9 and Pad). Every later stage reads that copy. The kit's
+DRC and LVS decks apply unchanged. ``make kit`` runs the removal alone.
+
+``flow/kit/check_gds_layers.py`` reads a GDS with KLayout and fails on any
+shape on a removed layer, in every purpose that the kit's layer map gives it.
+It runs on the final GDS in ``make final``, on the hand-off GDS in
+``make handoff`` and once more in ``make signoff``. To run it alone on the
+final GDS:
+
+.. code-block:: sh
+
+   python3 flow/kit/check_gds_layers.py build/lap/final/lap.gds \
+       --layermap $PDK_ROOT/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap \
+       --removed build/lap/kit/removed_layers.txt
+
+It prints ``PASS: no shapes on M8 M9 V7 V8 V9 in lap.gds``. Pad is not in
+the kit's layer map, so the check names it in a note and cannot check it.
+``make test`` shows the check failing on a GDS with M8 and V7 shapes.
+``flow/handoff/check_lef.py`` checks the hand-off LEF for the removed layers
+and for a pin on every port.
+
+The grid takes M6 and M7 tracks from the block's own signals.
+``flow/grid/track_share.py`` counts a track as lost where a wire would sit
+closer to a strap than the layer's wide-wire spacing. ``make pdn`` writes its
+result to ``build/lap/pdn/track_share.txt``, and the sign-off reports it
+beside the IR result.
+
+.. list-table:: Grid share of M6 and M7
+   :header-rows: 1
+
+   * - layer
+     - straps of each net
+     - straps
+     - width share
+     - track share
+   * - M6
+     - 0.288 um wide every 2.7 um, horizontal
+     - —
+     - —
+     - —
+   * - M7
+     - 0.544 um wide every 5.184 um, vertical, with a second set midway
+       between them over the tracker columns
+     - —
+     - —
+     - —
+
+Macro power
+-----------
+
+The sign-off counts each macro at its own Liberty power, at the workload
+activity given above. The kit's macro views are typical only, so these figures
+are estimates. The sign-off's power check on the current layout puts the
+macros at 36.1 mW of the block's 45.5 mW, against the 22 mW that the
+specification assumes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - specification, each
+     - sign-off, each
+     - sign-off, all
+   * - ``fakeram_256x64``
+     - 8
+     - 2.0 mW
+     - 2.29 mW
+     - 18.3 mW
+   * - ``fakeregfile_64x64``
+     - 4
+     - 1.5 mW
+     - 4.44 mW
+     - 17.8 mW
+
+Duties of the core
+------------------
+
+The block relies on the core for the rules in the Syrma-LAP interface,
+section Duties of the core: the ordering check over early-launched loads, the
+size and extension of a launch, the speculative address, one AGU result for
+every load taken, the answer to each flush, the earliest retirement of a
+launched load, the use of ``rst_n`` and the reuse of ROB and checkpoint IDs.
+The sections Early launch, Flush and Kills give the cycles on which those
+duties rest, and Resets and Configuration port give what the ports do around
+each reset.
+
+Timing model
+------------
+
+``lap_SS.lib`` and ``lap_FF.lib`` model the block in ``func`` at SS and FF.
+There is no model at TT and none of ``shift``. For those the parent times the
+netlist with the SPEF and the hand-off SDC of that mode and corner.
+
+- The model is written on the extracted parasitics of its corner from the
+  ``func`` constraints without their driving cells, because the model would
+  otherwise count the clock port's driver into every arc. The parent's own
+  drivers apply at the pins.
+- Its setup and hold checks contain the block's derates (5% on cells and
+  nets, 10% on the macros), and its clock-to-output arcs do not. The parent
+  derates the model's delays as it does its own cells.
+- The clock pins carry clock tree path arcs with the insertion delay of each
+  clock.
+- In the hand-off SDC inputs time as in sign-off. Outputs lose the
+  common-path credit of their reference register, so their slack comes out a
+  little below sign-off's, never above.
+- ``timing_model_check.txt`` sets the worst slack of each interface's port
+  paths through the model beside the same paths in the design. On the current
+  layout the model is at most 0.8 ps below the design at SS and 0.5 ps at FF,
+  and never above it.
+
+The model leaves out every path inside the block, the paths between ``clk``
+and ``cfg_clk`` among them, which the block's own sign-off covers. Every port
+is registered at its pin, so the model's arcs run between the pins and the
+port registers.

@@ -122,6 +122,6 @@ Note the following when the views are used:
 | `flow/` | kit preparation, floorplan, scan, grid, placement, clock tree, routing, ECO and final stages |
 | `tools/` | synthesis script, tool commands and router hooks |
 | `signoff/` | sign-off configuration, locked limits, pending list and own sign-off scripts |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes (`doc/integration.rst`) |
 | `runs/` | the table of runs and their records |
 | `tests/` | tests of the project's own scripts and their inputs |
