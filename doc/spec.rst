@@ -10,8 +10,8 @@ processor carries one instance.
 
 We close the block flat, as one level named ``lap`` (top module ``lap``), on
 ASAP7 with the metal stack cut to M7, at 800 MHz at SS (0.63 V, 100 C). It
-holds 12 SRAM macros and, in the first synthesis, 66,220 cells with 10,653
-flops, about a third over the 50,000 cells first estimated. One flat level
+holds 12 SRAM macros and about 73,000 cells with 11,006 flops, a planned size
+corrected from the 50,000 cells first estimated (see Size). One flat level
 keeps the west-to-east lookup traverse inside one timing graph.
 
 .. list-table:: Targets
@@ -827,8 +827,24 @@ at RTL freeze.
   east and west, so it keeps the ratio: 231.55 x 144.72 um.
 
 The estimate of 50,000 cells at 0.12 um2 would have given 448 rows
-(193.54 x 120.96 um). These figures follow the current netlist until the row
-count is frozen at RTL freeze.
+(193.54 x 120.96 um). The row count was frozen at RTL freeze with the figures
+above.
+
+Size
+~~~~
+
+The first estimate of about 50,000 cells is corrected to about 73,000. It
+counted the tables' logic but not the state that the architecture keeps in
+flops: the speculative last-address table (16 entries with their addresses,
+strides, epochs and context fields), the tracker's valid bits, checkpoints and
+write buffers, and the four-lane training queue. The table below comes from a
+synthesis of the current RTL that keeps each unit's module while it still
+optimizes across the borders, so its total equals that of the flat netlist.
+The fixes made after the freeze (``runs/rtl-freeze.rst``) added about 6,800
+cells to the 66,220 of the first synthesis. The layout adds clock and repair
+buffers on top of these counts, and the outline stays as frozen.
+
+.. include:: cell_table.rst
 
 .. list-table:: Macro placement
    :header-rows: 1
@@ -928,22 +944,34 @@ By width the regular straps take 2 x 0.544 / 5.184 = 21% of M7 and
 spacing around each strap, is measured on the layout and reported beside the
 IR result, and is kept as small as the drop allows.
 
-The static drop is at most 3% per rail, which is 18.9 mV at the SS supply of
-0.63 V. The block is one level, so that figure is measured from its own feed
-points on M7. The model:
+The static drop is at most 3% per rail. The sign-off takes the power of the
+workload run at the typical corner and judges the drop against its 0.7 V
+supply, so the limit is 21 mV. The block is one level, so that figure is
+measured from its own feed points on M7. The model:
 
-- macros at 2.0 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64``,
-  22 mW in all;
-- standard cells at the power of the workload run's activity;
-- each rail fed on a 50 um grid of the parent's bumps, VDD sites at
-  (25 + 50i, 25 + 50j) um from the die's lower-left corner and VSS sites half
-  a pitch away at (50 + 50i, 50 + 50j) um. Each site feeds the nearest M7
-  strap of its net at the site's height. In the current die that is 15 VDD
-  and 8 VSS feed points, which the power-grid stage writes for the sign-off
-  (``make power-sources``).
+- every macro at its own Liberty power at the workload's activity, which the
+  sign-off's power check reports for each instance. That is at least the
+  2.0 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64`` that the
+  requirements assume, because each clocked macro draws about 2.2 mW at
+  800 MHz from its clock pins alone;
+- standard cells at the power of the same workload run;
+- each rail fed by the parent's bumps on a 50 um lattice, the two rails
+  interleaved so that each VDD site is 25 um from the nearest VSS sites in x
+  and y (35 um diagonally);
+- each bump landing on a square pad 20 um wide whose via array meets every
+  M7 strap of its net under it. The sign-off is given points 2 um apart along
+  every such strap, over the pad's height;
+- the block placed so that, from its lower-left corner, VSS sites sit at
+  (9 + 50i, 5 + 50j) um and VDD sites at (34 + 50i, 30 + 50j) um. That is 15
+  VSS and 12 VDD sites inside the die, which the power-grid stage turns into
+  feed points (``make power-sources``).
 
-No cell is then more than 36 um from a VDD feed point or 68 um from a VSS feed
-point, so we expect the larger drop on VSS.
+The site map follows the macros, which draw most of the current. A column of
+each net's pads stands over the middle of each tracker pair, so every tracker
+lies under one net's pad and within 3 um of the other's, and a row of each
+net crosses the tracker band (VSS at y = 5 um, VDD at y = 30 um) and the
+table row (VSS at 105 um, VDD at 130 um). The site map and the pad size are
+duties of the parent, which the integration notes state.
 
 Verification
 ------------
