@@ -272,8 +272,11 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        A load whose results merge from its second request on still never
        learns one.
      - ``+test=stride_loops`` (the three-load case of R5, with AGU results 5
-       to 8 cycles after rename; after warm-up all three launch). No run has
-       the strictly regular case.
+       to 8 cycles after rename; after warm-up all three launch). Its third
+       part has the strictly regular case: three loads trained from cold by
+       one result each a cycle and one issue a cycle must each launch every
+       probe right. Until R18 is fixed that part fails, because none of the
+       three learns a stride.
    * - R19
      - A PC without a speculative entry predicts from the stride table. Take
        a loop of 20 strided loads renamed four a cycle, so each PC is renamed

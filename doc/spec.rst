@@ -1111,7 +1111,10 @@ runs show a misuse of either macro.
        are dense; the context load's chain pass runs in each of the 16
        speculative entries with its redirects in every lane, and a strided
        load in each entry re-seeds with three later instances counted and
-       stays live across a younger recovery
+       stays live across a younger recovery; then, after another core reset,
+       three new strided loads whose AGU results come one of each a cycle, in
+       program order and with one training issue a cycle, must each launch
+       every later probe right with training turned off
    * - ``+test=recovery``
      - recovery at every offset 0 to 9 cycles after rename of a confident
        load, with ``el_ready`` high and low and with ``recover_all``; squashed

@@ -2077,6 +2077,63 @@ module lap_tb;
     check_counters("strided loops");
   endtask
 
+  // R18: THREE STRIDED LOADS TRAINED FROM COLD, ONE RESULT EACH A CYCLE
+  // Three new PCs are renamed with their AGU results held, and the results then come three
+  // a cycle, one of each PC in program order, with no renames. No lookup holds a bank, so
+  // one request issues every cycle, and from the second cycle on each PC's results merge
+  // into its queued request. Training is then turned off, so the probes see the entries as
+  // the regular stream left them, and each must launch its own address.
+  task automatic regular_training();
+    lap_loop trio[$];
+    core_load held[$];
+    int launches[3];
+
+    for (int k = 0; k < 3; k++) trio.push_back(new_loop(k, 16 + 8 * k));
+    for (int i = 0; i < 24; i++) begin
+      core_group group = make_group();
+      foreach (trio[k]) begin
+        core_load load = loop_load(trio[k], 2);
+        load.agu_hold = 1;
+        load.expect_launch = EXPECT_NONE;
+        group.lane[k] = load;
+        held.push_back(load);
+      end
+      issue(group);
+    end
+    wait_plan();
+    wait_cycles(4);
+    foreach (held[i]) begin
+      held[i].agu_due = now + 1 + i / 3;
+      held[i].agu_hold = 0;
+    end
+    drain(16);
+
+    write_register(REG_CONTROL, 32'h7);
+    wait_cycles(8);
+    warm(trio);
+    for (int round = 0; round < 6; round++) begin
+      core_group group = make_group();
+      foreach (trio[k]) begin
+        core_load load = loop_load(trio[k], 12);
+        load.expect_launch = EXPECT_RIGHT;
+        load.exact_latency = k < LAUNCH_PORTS;
+        group.lane[k] = load;
+      end
+      issue(group);
+      idle(5);
+      wait_plan();
+      drain(4);
+      foreach (trio[k]) if (launched(group.lane[k])) launches[k]++;
+    end
+    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
+    $display("stride_loops: regular training from cold, %0d, %0d and %0d of 6 probes launched",
+             launches[0], launches[1], launches[2]);
+    foreach (trio[k])
+      if (launches[k] < 6)
+        bench_fail($sformatf("strided load %0d of three trained one result a cycle is not confident", k));
+    check_counters("regular training");
+  endtask
+
   // R6: RECOVERY AT EVERY OFFSET
   task automatic test_recovery();
     lap_loop victims[$];
@@ -3627,6 +3684,8 @@ module lap_tb;
         test_stride_loops();
         restart_core();
         test_context_chain();
+        restart_core();
+        regular_training();
       end
       "recovery": begin
         test_recovery();
