@@ -1398,6 +1398,7 @@ module lap_tb;
     if (launch_total == launches_start) bench_fail("scenario not reached: no launch with strided ROB IDs");
     late_port_zero(right, spare);
     tracker_rows(right[0]);
+    tracker_row_ports(right[0]);
     tracker_kills(right[1]);
     check_counters("tracker banks");
   endtask
@@ -1521,6 +1522,53 @@ module lap_tb;
     write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
     $display("banks: %0d of 64 tracker rows took two launches in one cycle", pairs);
     if (pairs < 60) bench_fail("scenario not reached: tracker row pairs did not launch together");
+  endtask
+
+  // CHECKPOINT ROWS WRITTEN FROM ONE LAUNCH PORT
+  // Each tracker row takes a right launch on one port alone under a new checkpoint, and then
+  // a wrong launch of the same ROB ID on the other port alone under the next checkpoint.
+  // Both are validated from the tracker's own state, so the flush names the checkpoint that
+  // the second launch wrote, whichever port it came from. Training is off, so the loop stays
+  // confident through its flushes.
+  task automatic tracker_row_ports(lap_loop loop);
+    lap_loop one[$];
+    int missed = 0;
+    one.push_back(loop);
+    write_register(REG_CONTROL, 32'h7);
+    ready_mode = READY_FIXED;
+    for (int row = 0; row < 64; row++) begin
+      for (int order = 0; order < 2; order++) begin
+        int target = 4 * row + (row + order) % 4;
+        ready_value = order == 0 ? 2'b10 : 2'b01;
+        warm(one);
+        for (int step = 0; step < 2; step++) begin
+          core_group group = make_group();
+          core_load load = loop_load(loop, 12, step == 1);
+          int port = (order + step + 1) % 2;
+          ready_value = 2'b01 << port;
+          wait_cycles(2);
+          load.rob_skip = (target - int'(next_rob[7:0]) + 256) % 256;
+          load.new_ckpt = 1;
+          load.agu_hold = 1;
+          load.expect_launch = step == 0 ? EXPECT_RIGHT : EXPECT_ANY;
+          load.exact_latency = 1;
+          group.lane[0] = load;
+          issue(group);
+          wait_plan();
+          wait_cycles(10);
+          if (load.rob[7:0] != target) bench_fail("bench: tracker row load not on its ROB ID");
+          if (!launched(load) || load.record.launch_port != port) missed++;
+          load.agu_due = now + 1;
+          load.agu_hold = 0;
+          drain(12);
+          if (step == 1 && !load.record.flushed)
+            bench_fail($sformatf("wrong launch of ROB %03h on port %0d raised no flush", load.rob, port));
+        end
+      end
+    end
+    ready_mode = READY_ALWAYS;
+    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
+    if (missed > 0) bench_fail($sformatf("scenario not reached: %0d tracker row loads not launched on their port", missed));
   endtask
 
   // R2: AGU ARRIVAL SWEEP
