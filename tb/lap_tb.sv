@@ -2393,6 +2393,35 @@ module lap_tb;
         group.lane[0] = load;
         issue(group);
         drain(16);
+
+        // killed again, now that the entry has been live; its next anchor resolves with three
+        // later instances counted, which re-seeds it by the stride
+        group = make_group();
+        dropped = loop_load(loop, 12);
+        dropped.new_ckpt = 1;
+        group.lane[0] = dropped;
+        issue(group);
+        idle(2);
+        group = make_group();
+        group.recover = 1;
+        group.recover_load = dropped;
+        issue(group);
+        loop.index--;
+        for (int k = 0; k < 4; k++) begin
+          group = make_group();
+          load = loop_load(loop, k == 0 ? 4 : 12);
+          load.expect_launch = EXPECT_NONE;
+          group.lane[0] = load;
+          issue(group);
+        end
+        idle(3);
+        group = make_group();
+        load = loop_load(loop, 12);
+        load.expect_launch = EXPECT_RIGHT;
+        load.exact_latency = 1;
+        group.lane[0] = load;
+        issue(group);
+        drain(16);
       end
 
       // sixteen more checkpoints, so the second pass kills at the other wrap bit
