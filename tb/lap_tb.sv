@@ -2758,6 +2758,76 @@ module lap_tb;
     end
   endtask
 
+  // THREE SINGLE RESULTS MERGED INTO ONE REQUEST
+  // The strided load has no speculative entry, so it predicts from the stride table's last
+  // address. Three of its instances in one rename group get their AGU results one a cycle,
+  // each cycle after three requests of fresh PCs, so they merge into one queued request,
+  // which must keep the youngest address. The next instance must then launch right. The
+  // second instance's ROB ID is a multiple of 16 plus 1, so the three IDs differ only in
+  // their low two bits. Each round appends five requests, so over eight rounds the merged
+  // request takes every place of an eight-entry queue.
+  task automatic merged_requests();
+    lap_loop walk = new_loop(1, 8);
+    lap_loop set[$];
+    int launches = 0;
+
+    set.push_back(walk);
+    train(set);
+    block_speculative_table();
+    for (int round = 0; round < 8; round++) begin
+      core_group group = make_group();
+      core_load merged[$];
+      core_load fresh[$];
+      core_load probe;
+      int first;
+
+      wait_plan();
+      for (int k = 0; k < 3; k++) begin
+        core_load load = loop_load(walk, 1);
+        load.agu_hold = 1;
+        load.expect_launch = EXPECT_RIGHT_IF;
+        if (k == 0) load.rob_skip = (16 - int'(next_rob[3:0])) % 16;
+        group.lane[k] = load;
+        merged.push_back(load);
+      end
+      issue(group);
+      group = make_group();
+      for (int k = 0; k < 3; k++) begin
+        core_load load = make_load(fresh_pc(k == 1 ? 3 : k), 40'h50_0000_0000 + 40'(round * 64 + k * 8), 1);
+        load.agu_hold = 1;
+        group.lane[k] = load;
+        fresh.push_back(load);
+      end
+      issue(group);
+      wait_plan();
+      if (merged[1].rob[3:0] != 4'd1) bench_fail("bench: merged instances not on their ROB IDs");
+      wait_cycles(12);
+      first = now + 2;
+      foreach (fresh[k]) begin
+        fresh[k].agu_due = first;
+        fresh[k].agu_hold = 0;
+      end
+      foreach (merged[k]) begin
+        merged[k].agu_due = first + 1 + k;
+        merged[k].agu_hold = 0;
+      end
+      wait_cycles(24);
+      foreach (merged[k]) if (merged[k].agu_cycle != first + 1 + k) bench_fail("bench: merged results not one a cycle");
+      probe = loop_load(walk, 12);
+      probe.expect_launch = EXPECT_RIGHT;
+      probe.exact_latency = 1;
+      group = make_group();
+      group.lane[0] = probe;
+      issue(group);
+      wait_plan();
+      wait_cycles(24);
+      if (launched(probe)) launches++;
+    end
+    release_blockers();
+    $display("counters: %0d of 8 loads launched after three merged results", launches);
+    check_counters("merged requests");
+  endtask
+
   // R12 AND RANDOM TRAFFIC
   task automatic random_traffic(lap_loop set[$], int cycles, int recover_percent, bit config_changes);
     for (int i = 0; i < cycles; i++) begin
@@ -3749,7 +3819,11 @@ module lap_tb;
       "reset_core":   test_reset_core();
       "reset_cfg":    test_reset_cfg();
       "agu_sweep":    test_agu_sweep();
-      "counters":     test_counters();
+      "counters": begin
+        test_counters();
+        restart_core();
+        merged_requests();
+      end
       "el_ready":     test_el_ready();
       "random":       test_random();
       "banks": begin
