@@ -3456,6 +3456,52 @@ module lap_tb;
     end
   endfunction
 
+  // CONTEXT WORDS TRAINED BESIDE ANOTHER TRAINING READ
+  // The chain load of the context_chain part warms up with a constant-address load in the
+  // next lane, whose AGU result comes two cycles after each chain result. The constant load's
+  // training read then falls in the cycle in which the chain's new context word leaves the
+  // write buffer, and reads another context bank. The chain pass must then launch every
+  // instance right, including the redirects whose rows are in context bank 3.
+  task automatic context_companion();
+    bit [PC_BITS-1:0] pc = make_pc(3, 72, 93);
+    bit [ADDR_BITS-1:0] base = 40'h20_00B0_0000;
+    lap_loop still = new_loop(1, 0);
+    lap_loop one[$];
+    chain_step_t steps[CHAIN_LENGTH];
+    core_load loads[CHAIN_LENGTH];
+    int redirects = 0;
+
+    while (context_hash(still.pc, still.base, still.base) % 4 == 3) still.base = still.base + 40'd8;
+    for (int i = 2; i < CHAIN_LENGTH; i += 2) begin
+      bit [ADDR_BITS-1:0] last = chain_address(base, i - 1);
+      if (context_hash(pc, last, last - 40'd8) % 4 == 3) redirects++;
+    end
+    if (redirects == 0) bench_fail("bench: no redirect of the chain has its context row in bank 3");
+    one.push_back(still);
+    train(one);
+
+    for (int pass = 0; pass < 6; pass++) begin
+      for (int i = 0; i < CHAIN_LENGTH; i++) begin
+        core_group group = make_group();
+        group.lane[0] = make_load(pc, chain_address(base, i), 8);
+        group.lane[1] = loop_load(still, 10);
+        issue(group);
+        idle(15);
+      end
+      drain(16);
+    end
+
+    chain_plain(steps);
+    for (int i = CHAIN_SETTLE; i < CHAIN_LENGTH - 2; i++) begin
+      steps[i].gap = 4 + i % 3;
+      steps[i].agu_delay = 24;
+      steps[i].expect_launch = EXPECT_RIGHT;
+    end
+    chain_pass(pc, base, steps, "companion", loads);
+    $display("counters: chain with a training read beside it, %0d redirects in context bank 3", redirects);
+    check_counters("context companion");
+  endtask
+
   task automatic test_context_chain();
     bit [PC_BITS-1:0] pc = make_pc(3, 70, 91);
     bit [ADDR_BITS-1:0] base = 40'h20_00A0_0000;
@@ -3823,6 +3869,7 @@ module lap_tb;
         test_counters();
         restart_core();
         merged_requests();
+        context_companion();
       end
       "el_ready":     test_el_ready();
       "random":       test_random();
