@@ -79,3 +79,48 @@ equiv: $(BUILD)/equiv/reference/lap.v $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 # A bench from a file list, in four states from X. Netlists run without their specify
 # blocks, and files without a time unit get 1 ns.
 sim_bench = $(SIM) --timescale 1ns/1ps -nospecify --seed 1 -f $(1) --top $(2)
+
+# EQUIVALENCE OF A MUTANT
+# A sign-off mutant that no test can catch is kept as a patch to rtl/ in tests/cases/mutants/,
+# and the patched copy is proved equal to the RTL from reset. The checker reads word cells on
+# the golden side only, so both references are lowered to Yosys's gate cells in the same way,
+# with an x read as 0, and their registers keep their names.
+MUTANT ?=
+MUTANT_DIR = $(BUILD)/mutants/$(MUTANT)
+MUTANT_BUDGET ?= 3000
+lower_reference = yosys -q -p '$(foreach lib,$(LIBS_SLOW),read_liberty -lib $(lib);) read_verilog -icells $(1); \
+	hierarchy -top lap; techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr $(2)'
+
+.PHONY: equiv-mutant
+equiv-mutant: $(BUILD)/equiv/reference/lap.v
+	@test -f tests/cases/mutants/$(MUTANT).patch || { echo "no tests/cases/mutants/$(MUTANT).patch"; exit 1; }
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)/copy $(MUTANT_DIR)/in
+	cp -r rtl $(MUTANT_DIR)/copy/rtl
+	patch -s -d $(MUTANT_DIR)/copy -p1 < tests/cases/mutants/$(MUTANT).patch
+	cd $(MUTANT_DIR)/copy && $(SYNTH) ref --top lap $(addprefix --lib ,$(LIBS_SLOW)) --remove-port scan_out \
+		-o ../mutant.v $(RTL_FILES) > ../reference.log 2>&1 || { tail -20 ../reference.log; exit 1; }
+	$(call lower_reference,$(BUILD)/equiv/reference/lap.v,$(MUTANT_DIR)/in/golden.v) > $(MUTANT_DIR)/lower.log 2>&1
+	$(call lower_reference,$(MUTANT_DIR)/mutant.v,$(MUTANT_DIR)/in/mutant.v) >> $(MUTANT_DIR)/lower.log 2>&1
+	cp $(BUILD)/equiv/reference/lap.v.boxes $(MUTANT_DIR)/in/boxes
+	{ echo "input_paths:"; \
+	  echo "  - ['in/golden.v', 'in/boxes']"; \
+	  echo "  - ['in/mutant.v', 'in/boxes']"; \
+	  echo "verilog_design1_top: 'lap'"; \
+	  echo "verilog_design2_top: 'lap'"; \
+	  echo "liberty_files: [$(subst ' ','$(comma) ',$(patsubst %,'%',$(LIBS_SLOW)))]"; \
+	  echo "mode: reset"; \
+	  echo "reset: {rst_n: 0, cfg_rst_n: 0}"; \
+	  echo "reset_cycles: 3"; \
+	  echo "unset_registers: coupled"; \
+	  echo "coarse_cells: false"; \
+	  echo "fine_cells: both"; \
+	  echo "clock: ['clk', 'cfg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(MUTANT_BUDGET)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; } > $(MUTANT_DIR)/job.yaml
+	cd -P $(MUTANT_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	grep "Verdict" $(MUTANT_DIR)/run.log
