@@ -1091,7 +1091,10 @@ runs show a misuse of either macro.
        combination, three launched loads of one bank validated in each of six
        cycles, ROB strides of 4, 5 and 16 with ``el_ready`` dropped and raised;
        five wrong loads on neighbouring ROB IDs of tracker row 33 launched two
-       a cycle, each flushed to its own checkpoint; then, after a core reset,
+       a cycle, each flushed to its own checkpoint; every tracker row takes a
+       right launch on one port alone and then a wrong launch of the same ROB
+       ID on the other port alone under the next checkpoint, which its flush
+       names; then, after a core reset,
        six bank-0 loads queued with ``el_ready`` low launch under both ports,
        one port and gaps, and each is released or flushed against its own
        address although its macro row holds the previous batch's address
@@ -1118,8 +1121,11 @@ runs show a misuse of either macro.
    * - ``+test=recovery``
      - recovery at every offset 0 to 9 cycles after rename of a confident
        load, with ``el_ready`` high and low and with ``recover_all``; squashed
-       loads never execute and their ROB IDs are reused at once; then, after
-       a core reset, nine right launches in tracker bank 0 with AGU results
+       loads never execute and their ROB IDs are reused at once; every
+       speculative entry is killed at its newest instance, re-anchored, and
+       killed again once live, and its next anchor then resolves with three
+       later instances counted, so the instance after it launches right; then,
+       after a core reset, nine right launches in tracker bank 0 with AGU results
        three a cycle raise one full-queue flush, and the same loads renamed
        three times after the answering recovery launch nothing and raise no
        further flush until a load under another checkpoint ends the bar; a
@@ -1134,7 +1140,13 @@ runs show a misuse of either macro.
        the held window has ended
    * - ``+test=counters``
      - four lookups a cycle counted exactly, three dropped training requests
-       a cycle for 100 cycles, single drops on alternate cycles
+       a cycle for 100 cycles, single drops on alternate cycles; then, after a
+       core reset, three single results of a strided load that has no
+       speculative entry merge into one training request in each of the eight
+       queue places, and the next instance launches the stride table's guess
+       right; the context load of ``context_chain`` warms up beside a training
+       read of another context bank in each cycle its new word drains, and then
+       launches every instance of its pass right
    * - ``+test=el_ready``
      - each ``el_ready`` bit toggled at random
    * - ``+test=random``

@@ -1,6 +1,198 @@
 Mutants and coverage on the bench
 =================================
 
+The seven survivors of the run on 0920661
+-----------------------------------------
+
+We repeated the mutant check to reproduce the survivors, with ``signoff run signoff/lap.toml
+--only lock,design,bench,mutants -j 4`` on 279ae4e, whose RTL and bench are those of 0920661. It
+drew the same mutants and gave the same result: 26 of 30 (86.7%) in the general draw and 17 of 20
+(85%) in control logic, with the same seven survivors.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 1015 s
+   PASS  mutants      2 of 2 items passed, 2437 s
+           note: survivor 94 (control): rtl/lap_tracker.sv:405: 'launch_rob[p][7:2] == 6'(row)'
+           inverted in 'entry_set[p] & (launch_rob[p][7:2] == 6'(row))', in the logic of
+           u_tracker.g_ckpt_row[46].row_write
+
+Each survivor was read in the mutated RTL of that run (``mutants/mutated.v``), and the number is
+the draw's. Four change an output and now fail a run. For the other three we found no input that
+changes an output, and ran an equivalence check of the RTL against a copy with the one change
+(below), which gave no answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 40 26
+
+   * - no.
+     - place and change
+     - what it changes
+     - answer
+   * - 9
+     - ``lap_clock_gate.sv:9``: the clock into the gate of launch-queue entry 1
+       (``u_launch_queue.g_entry[1].u_gate.u_cell``, pin CLK) inverted
+     - Entry 1's payload (address, destination, ROB ID, checkpoint, bank) is
+       written at the falling edge in the middle of the cycle in which EQ fills
+       the entry, not at the end of it. EQ fills only a free entry, and in that
+       cycle nothing reads the payload of a free entry into a register: the pick,
+       the eligibility and the launch registers are gated by the valid bit, and
+       the A1 compare only clears the valid bit of a valid entry. From the next
+       rising edge both hold the same word. With ``scan_en`` high the gate would
+       also open while the entry is valid, but the sign-off holds ``scan_en`` at
+       0 outside scan.
+     - none; believed equivalent, check without an answer (below)
+   * - 12
+     - ``lap_train.sv:382``: bit 3 of the ROB ID that training queue entry 3
+       keeps after a merge inverted (``u_train.g_entry[3].rob_next``)
+     - The ROB ID only decides, at the next merge into the same entry, whether
+       the merged group is younger. With bit 3 inverted a third result of the
+       key can lose to the second, so the request carries an older address with
+       k = 3 and the stride table's last address lags. Only a load predicted
+       from the stride table shows it.
+     - ``+test=counters``, second part (``merged_requests``): three single
+       results of a load without a speculative entry merge into one request in
+       each of the eight queue places, and the next instance must launch right.
+       It fails with ``trained load ROB 126 launched address 20000000e8,
+       expected 20000000f0``.
+   * - 22
+     - ``lap_tracker.sv:575``: bit 1 of the window loaded into the held
+       checkpoint's timer at a new flush inverted, so 8 is read as 10
+     - Only ``held_timer != 0`` is used. Every flush becomes a kill two cycles
+       after the A3 cycle that chose it, and that kill always reloads the timer
+       with 6, because its checkpoint is the held one or older (a recovery in the
+       same cycle can only make it older), or it is ``recover_all``. A newer
+       flush in between reloads the window first and is covered in the same
+       way. Between the choice and the kill the timer is 8 and 7, or 10 and 9,
+       so it is never zero in either design.
+     - none; believed equivalent, check without an answer (below)
+   * - 24
+     - ``lap_context.sv:172``: the bank compare of context bank 3's training
+       read stuck at 1 (``u_context.g_bank[3].train_here``)
+     - Bank 3 takes every training read's row as its address when no lookup
+       holds it, but its drain is still chosen by the real bank. A bank-3 word
+       that drains in a cycle with a training read of another bank is written
+       into the training read's row of bank 3 and leaves the buffer, so its own
+       row never learns.
+     - ``+test=counters``, second part (``context_companion``): the context
+       chain warms up beside a training read of another bank in each cycle its
+       new word drains, and the pass after it must launch every instance right.
+       It fails with ``trained load ROB 043 launched address 2000b00090,
+       expected 2000b000c0``.
+   * - 94
+     - ``lap_tracker.sv:405``: the row compare of one launch port in the clock
+       gate enable of tracker checkpoint row 46 inverted
+       (``u_tracker.g_ckpt_row[46].row_write``)
+     - A launch into row 46 on that port alone does not clock the row, so its
+       checkpoint is not stored, and a wrong launch validated from the tracker
+       flushes to the checkpoint of an earlier launch. Launches into other rows
+       clock row 46 for nothing. The existing cases launched into row 46 in
+       pairs, where the other port opens the gate.
+     - ``+test=banks`` (``tracker_row_ports``): every tracker row takes a right
+       launch on one port alone and then a wrong launch of the same ROB ID on
+       the other port alone under the next checkpoint. It fails with ``flush for
+       ROB 1bb to checkpoint 1e, the load's checkpoint is 1f``.
+   * - 100
+     - ``lap_stride.sv:792``: the stride-change condition of speculative entry
+       7 stuck at 1 where it selects the anchor ROB
+       (``u_stride.g_spec_entry[7].anchor_rob_next``)
+     - While entry 7 is live its anchor ROB is overwritten by the leading lane's
+       ROB ID in every cycle in which the entry is written. A live entry never
+       uses its anchor (the anchor match and the resolve both need a non-live
+       entry, and the anchor valid bit is clear while live), and every way out
+       of live writes the anchor again or clears its valid bit, which is set
+       again only together with a new anchor ROB.
+     - none; believed equivalent, check without an answer (below)
+   * - 106
+     - ``lap_stride.sv:782``: ``spec_ctx[5]`` stuck at 1 where the conflict
+       branch keeps it (``u_stride.g_spec_entry[5].ctx_next``)
+     - Entry 5's context flag is set in the cycle after the entry goes live,
+       without a conflict. After a later kill or stride change its re-seed then
+       takes only an exact anchor, so an anchor resolved with later instances
+       counted is dropped and the entry predicts nothing. The earlier hand-made
+       form (the flag always set) was caught, because it also blocked the first
+       seed after allocation.
+     - ``+test=recovery`` (``recovery_entries``): every speculative entry is
+       killed again once it has been live, and its next anchor resolves with
+       three later instances counted. It fails with ``trained load ROB 004 (pc
+       0000049d65) did not launch 7 cycles after rename``.
+
+Equivalence checks
+~~~~~~~~~~~~~~~~~~
+
+``make equiv-mutant MUTANT=N`` writes the mutant into a copy of ``rtl/`` from
+``tests/cases/mutants/N.patch`` and checks the copy against the RTL, sequentially and from both
+resets, with ``scan_en`` held at 0 and registers that no reset sets starting alike in both. The
+job and the checker's lines are in ``tools/README.rst``. The RTL against itself proves equal in
+6 s. None of the three mutants was proved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 14 58
+
+   * - no.
+     - scope
+     - verdict, time
+     - what the checker reported
+   * - 22
+     - the whole block
+     - no answer, 2,125 s (budget)
+     - The only point that differs under the pairing by name is
+       ``u_tracker.held_timer_reg[1]``, and no trace made a port differ, but no
+       relation between the two timers was found. A first attempt with the
+       golden left in word cells also ended without an answer, after 2,072 s.
+   * - 9
+     - the whole block; the launch queue alone at depth 8
+     - stopped after about 17 minutes; refuted in 2 s; no answer, 973 s
+     - We stopped the whole-block check to free its threads. The queue alone
+       was refuted by a trace that changes the queue's inputs between the
+       rising and the falling edge, which cannot happen in the block, where
+       every one of those inputs comes from a register. With the inputs
+       registered in a wrapper, no trace made a port differ, and no relation
+       was found for the payload registers of entry 1.
+   * - 100
+     - the stride unit alone (``lap_stride``), from its reset, inputs free
+     - no answer, 1,312 s (budget)
+     - Only ``anchor_rob_q`` of entry 7 differs, and no trace made a port
+       differ.
+
+We ran ``make equiv-mutant MUTANT=12`` as the bad input, with a budget of 900 s, since the bench
+catches that mutant. The make step fails, but only because the checker gave no answer after
+853 s, having found no trace that reaches the difference. The check therefore fails on a changed
+design, but it has answered "equivalent" only for an unchanged one.
+
+Mutants 9, 22 and 100 stay survivors. We believe that they change no output, for the reasons in
+the table above, and no bench run or trace of the checker showed a difference, but they are not
+proved. A proof will need hints that give the relation of the changed registers (the timer
+values 8 and 7 against 10 and 9, entry 1's payload at the two edges, entry 7's anchor while
+live) or a far longer budget.
+
+The failures quoted above come from the sign-off's own mutated RTL of the 279ae4e run
+(``mutants/mutated.v``), built in Verilator as the sign-off builds it, with the bench of 425cab2,
+and run with ``+signoff_mutant=N``. The same build ran all 50 drawn mutants through the eleven runs
+other than ``stride_loops``. A mutant that the 279ae4e run caught only in ``stride_loops`` is
+counted as caught, because the first two parts of that run are unchanged. That gives 28 of 30
+(93.3%) in the general draw and 19 of 20 (95%) in control logic, with 9, 22 and 100 left.
+
+``signoff run signoff/lap.toml --only lock,design,bench -j 3`` on 425cab2 passed 15 of 16 items.
+The eleven runs other than ``stride_loops`` pass and took 1.2 s together, and ``stride_loops``
+stops at the R18 case:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 1292 s
+           fail run/test=stride_loops: %Error: lap_model.sv:282: Assertion failed in
+           lap_model.lap_reference.fail: cycle 18187: trained load ROB 04b (pc 000001741d) did
+           not launch 7 cycles after rename
+
+The sign-off's own mutant check was not run on this bench. It needs every run to pass with no
+mutant on, and the third part of ``stride_loops`` (review R18) fails on the current RTL until R18
+is fixed, so the check would fail as a whole. It should be run again once R18's fix lands.
+
+Run on 0920661
+--------------
+
 ``signoff run signoff/lap.toml --only lock,design,bench,coverage,mutants -j 6`` (the checks that
 CI runs) on commit 0920661, with the RTL of the launch bar and the context redirect (f656726).
 Its bench holds the four cases of review R21 to R24, folded into ``flush_filter``, ``recovery``,
@@ -35,15 +227,8 @@ of tracker row 33 launched in pairs. It took 57 minutes beside the third whole r
    PASS  coverage     3 of 3 items passed, 1585 s
    PASS  mutants      2 of 2 items passed, 3412 s
 
-Survivors: 9 (inverted clock into launch-queue entry 1's gate), 12 (a merged request's ROB bit
-in training queue entry 3), 22 (the flush window constant 8 read as 10), 24 (context bank 3
-taking every training read) in the general draw; 94 (tracker checkpoint row 46's write select),
-100 (speculative entry 7's anchor ROB on a stride change) and 106 (entry 5's context flag seen
-as set in the conflict branch) in control logic. Numbers 9, 12 and 22 were judged unreachable
-before (below). Number 100 changes the anchor ROB only of a live entry, whose anchor is never
-used until it leaves live, and every way out of live sets the anchor again. Number 106 was
-applied by hand as entry 5's flag taken as set and was caught in that form, so the drawn change
-must differ; it and 24 are not understood yet. No equivalence proof was run for any survivor.
+Survivors: 9, 12, 22 and 24 in the general draw, and 94, 100 and 106 in control logic. Each is
+explained in the first section, where 12, 24, 94 and 106 now fail a run.
 
 Uncovered: the two branches of the exact re-seed in which a lane of the key is at SR in the
 same cycle as a dropped anchor (``lap_stride.sv`` lines 807 and 808).
