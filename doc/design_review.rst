@@ -276,10 +276,11 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        second request carries D = s and sets the stride, and the later ones
        count up from there.
      - ``+test=stride_loops`` (the three-load case of R5, with AGU results 5
-       to 8 cycles after rename; after warm-up all three launch), and the
-       R18 strictly regular case in the same run (three strided loads with
-       one AGU result each every cycle; after warm-up all three launch
-       right)
+       to 8 cycles after rename; after warm-up all three launch). Its third
+       part has the strictly regular case: three loads trained from cold by
+       one result each a cycle and one issue a cycle must each launch every
+       probe right. On the RTL before the pair-step rule that part fails,
+       because none of the three learns a stride.
    * - R19
      - A PC without a speculative entry predicts from the stride table. Take
        a loop of 20 strided loads renamed four a cycle, so each PC is renamed

@@ -1398,6 +1398,7 @@ module lap_tb;
     if (launch_total == launches_start) bench_fail("scenario not reached: no launch with strided ROB IDs");
     late_port_zero(right, spare);
     tracker_rows(right[0]);
+    tracker_row_ports(right[0]);
     tracker_kills(right[1]);
     check_counters("tracker banks");
   endtask
@@ -1521,6 +1522,53 @@ module lap_tb;
     write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
     $display("banks: %0d of 64 tracker rows took two launches in one cycle", pairs);
     if (pairs < 60) bench_fail("scenario not reached: tracker row pairs did not launch together");
+  endtask
+
+  // CHECKPOINT ROWS WRITTEN FROM ONE LAUNCH PORT
+  // Each tracker row takes a right launch on one port alone under a new checkpoint, and then
+  // a wrong launch of the same ROB ID on the other port alone under the next checkpoint.
+  // Both are validated from the tracker's own state, so the flush names the checkpoint that
+  // the second launch wrote, whichever port it came from. Training is off, so the loop stays
+  // confident through its flushes.
+  task automatic tracker_row_ports(lap_loop loop);
+    lap_loop one[$];
+    int missed = 0;
+    one.push_back(loop);
+    write_register(REG_CONTROL, 32'h7);
+    ready_mode = READY_FIXED;
+    for (int row = 0; row < 64; row++) begin
+      for (int order = 0; order < 2; order++) begin
+        int target = 4 * row + (row + order) % 4;
+        ready_value = order == 0 ? 2'b10 : 2'b01;
+        warm(one);
+        for (int step = 0; step < 2; step++) begin
+          core_group group = make_group();
+          core_load load = loop_load(loop, 12, step == 1);
+          int port = (order + step + 1) % 2;
+          ready_value = 2'b01 << port;
+          wait_cycles(2);
+          load.rob_skip = (target - int'(next_rob[7:0]) + 256) % 256;
+          load.new_ckpt = 1;
+          load.agu_hold = 1;
+          load.expect_launch = step == 0 ? EXPECT_RIGHT : EXPECT_ANY;
+          load.exact_latency = 1;
+          group.lane[0] = load;
+          issue(group);
+          wait_plan();
+          wait_cycles(10);
+          if (load.rob[7:0] != target) bench_fail("bench: tracker row load not on its ROB ID");
+          if (!launched(load) || load.record.launch_port != port) missed++;
+          load.agu_due = now + 1;
+          load.agu_hold = 0;
+          drain(12);
+          if (step == 1 && !load.record.flushed)
+            bench_fail($sformatf("wrong launch of ROB %03h on port %0d raised no flush", load.rob, port));
+        end
+      end
+    end
+    ready_mode = READY_ALWAYS;
+    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
+    if (missed > 0) bench_fail($sformatf("scenario not reached: %0d tracker row loads not launched on their port", missed));
   endtask
 
   // R2: AGU ARRIVAL SWEEP
@@ -2077,6 +2125,63 @@ module lap_tb;
     check_counters("strided loops");
   endtask
 
+  // R18: THREE STRIDED LOADS TRAINED FROM COLD, ONE RESULT EACH A CYCLE
+  // Three new PCs are renamed with their AGU results held, and the results then come three
+  // a cycle, one of each PC in program order, with no renames. No lookup holds a bank, so
+  // one request issues every cycle, and from the second cycle on each PC's results merge
+  // into its queued request. Training is then turned off, so the probes see the entries as
+  // the regular stream left them, and each must launch its own address.
+  task automatic regular_training();
+    lap_loop trio[$];
+    core_load held[$];
+    int launches[3];
+
+    for (int k = 0; k < 3; k++) trio.push_back(new_loop(k, 16 + 8 * k));
+    for (int i = 0; i < 24; i++) begin
+      core_group group = make_group();
+      foreach (trio[k]) begin
+        core_load load = loop_load(trio[k], 2);
+        load.agu_hold = 1;
+        load.expect_launch = EXPECT_NONE;
+        group.lane[k] = load;
+        held.push_back(load);
+      end
+      issue(group);
+    end
+    wait_plan();
+    wait_cycles(4);
+    foreach (held[i]) begin
+      held[i].agu_due = now + 1 + i / 3;
+      held[i].agu_hold = 0;
+    end
+    drain(16);
+
+    write_register(REG_CONTROL, 32'h7);
+    wait_cycles(8);
+    warm(trio);
+    for (int round = 0; round < 6; round++) begin
+      core_group group = make_group();
+      foreach (trio[k]) begin
+        core_load load = loop_load(trio[k], 12);
+        load.expect_launch = EXPECT_RIGHT;
+        load.exact_latency = k < LAUNCH_PORTS;
+        group.lane[k] = load;
+      end
+      issue(group);
+      idle(5);
+      wait_plan();
+      drain(4);
+      foreach (trio[k]) if (launched(group.lane[k])) launches[k]++;
+    end
+    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
+    $display("stride_loops: regular training from cold, %0d, %0d and %0d of 6 probes launched",
+             launches[0], launches[1], launches[2]);
+    foreach (trio[k])
+      if (launches[k] < 6)
+        bench_fail($sformatf("strided load %0d of three trained one result a cycle is not confident", k));
+    check_counters("regular training");
+  endtask
+
   // R6: RECOVERY AT EVERY OFFSET
   task automatic test_recovery();
     lap_loop victims[$];
@@ -2285,6 +2390,35 @@ module lap_tb;
         load = loop_load(every[(i + count - 1) % count], 12);
         load.expect_launch = pass == 1 && i == 0 ? EXPECT_RIGHT_IF : EXPECT_RIGHT;
         load.exact_latency = load.expect_launch == EXPECT_RIGHT;
+        group.lane[0] = load;
+        issue(group);
+        drain(16);
+
+        // killed again, now that the entry has been live; its next anchor resolves with three
+        // later instances counted, which re-seeds it by the stride
+        group = make_group();
+        dropped = loop_load(loop, 12);
+        dropped.new_ckpt = 1;
+        group.lane[0] = dropped;
+        issue(group);
+        idle(2);
+        group = make_group();
+        group.recover = 1;
+        group.recover_load = dropped;
+        issue(group);
+        loop.index--;
+        for (int k = 0; k < 4; k++) begin
+          group = make_group();
+          load = loop_load(loop, k == 0 ? 4 : 12);
+          load.expect_launch = EXPECT_NONE;
+          group.lane[0] = load;
+          issue(group);
+        end
+        idle(3);
+        group = make_group();
+        load = loop_load(loop, 12);
+        load.expect_launch = EXPECT_RIGHT;
+        load.exact_latency = 1;
         group.lane[0] = load;
         issue(group);
         drain(16);
@@ -2622,6 +2756,76 @@ module lap_tb;
                              launches, LAUNCH_QUEUE_ENTRIES));
       check_counters("queue drops");
     end
+  endtask
+
+  // THREE SINGLE RESULTS MERGED INTO ONE REQUEST
+  // The strided load has no speculative entry, so it predicts from the stride table's last
+  // address. Three of its instances in one rename group get their AGU results one a cycle,
+  // each cycle after three requests of fresh PCs, so they merge into one queued request,
+  // which must keep the youngest address. The next instance must then launch right. The
+  // second instance's ROB ID is a multiple of 16 plus 1, so the three IDs differ only in
+  // their low two bits. Each round appends five requests, so over eight rounds the merged
+  // request takes every place of an eight-entry queue.
+  task automatic merged_requests();
+    lap_loop walk = new_loop(1, 8);
+    lap_loop set[$];
+    int launches = 0;
+
+    set.push_back(walk);
+    train(set);
+    block_speculative_table();
+    for (int round = 0; round < 8; round++) begin
+      core_group group = make_group();
+      core_load merged[$];
+      core_load fresh[$];
+      core_load probe;
+      int first;
+
+      wait_plan();
+      for (int k = 0; k < 3; k++) begin
+        core_load load = loop_load(walk, 1);
+        load.agu_hold = 1;
+        load.expect_launch = EXPECT_RIGHT_IF;
+        if (k == 0) load.rob_skip = (16 - int'(next_rob[3:0])) % 16;
+        group.lane[k] = load;
+        merged.push_back(load);
+      end
+      issue(group);
+      group = make_group();
+      for (int k = 0; k < 3; k++) begin
+        core_load load = make_load(fresh_pc(k == 1 ? 3 : k), 40'h50_0000_0000 + 40'(round * 64 + k * 8), 1);
+        load.agu_hold = 1;
+        group.lane[k] = load;
+        fresh.push_back(load);
+      end
+      issue(group);
+      wait_plan();
+      if (merged[1].rob[3:0] != 4'd1) bench_fail("bench: merged instances not on their ROB IDs");
+      wait_cycles(12);
+      first = now + 2;
+      foreach (fresh[k]) begin
+        fresh[k].agu_due = first;
+        fresh[k].agu_hold = 0;
+      end
+      foreach (merged[k]) begin
+        merged[k].agu_due = first + 1 + k;
+        merged[k].agu_hold = 0;
+      end
+      wait_cycles(24);
+      foreach (merged[k]) if (merged[k].agu_cycle != first + 1 + k) bench_fail("bench: merged results not one a cycle");
+      probe = loop_load(walk, 12);
+      probe.expect_launch = EXPECT_RIGHT;
+      probe.exact_latency = 1;
+      group = make_group();
+      group.lane[0] = probe;
+      issue(group);
+      wait_plan();
+      wait_cycles(24);
+      if (launched(probe)) launches++;
+    end
+    release_blockers();
+    $display("counters: %0d of 8 loads launched after three merged results", launches);
+    check_counters("merged requests");
   endtask
 
   // R12 AND RANDOM TRAFFIC
@@ -3252,6 +3456,52 @@ module lap_tb;
     end
   endfunction
 
+  // CONTEXT WORDS TRAINED BESIDE ANOTHER TRAINING READ
+  // The chain load of the context_chain part warms up with a constant-address load in the
+  // next lane, whose AGU result comes two cycles after each chain result. The constant load's
+  // training read then falls in the cycle in which the chain's new context word leaves the
+  // write buffer, and reads another context bank. The chain pass must then launch every
+  // instance right, including the redirects whose rows are in context bank 3.
+  task automatic context_companion();
+    bit [PC_BITS-1:0] pc = make_pc(3, 72, 93);
+    bit [ADDR_BITS-1:0] base = 40'h20_00B0_0000;
+    lap_loop still = new_loop(1, 0);
+    lap_loop one[$];
+    chain_step_t steps[CHAIN_LENGTH];
+    core_load loads[CHAIN_LENGTH];
+    int redirects = 0;
+
+    while (context_hash(still.pc, still.base, still.base) % 4 == 3) still.base = still.base + 40'd8;
+    for (int i = 2; i < CHAIN_LENGTH; i += 2) begin
+      bit [ADDR_BITS-1:0] last = chain_address(base, i - 1);
+      if (context_hash(pc, last, last - 40'd8) % 4 == 3) redirects++;
+    end
+    if (redirects == 0) bench_fail("bench: no redirect of the chain has its context row in bank 3");
+    one.push_back(still);
+    train(one);
+
+    for (int pass = 0; pass < 6; pass++) begin
+      for (int i = 0; i < CHAIN_LENGTH; i++) begin
+        core_group group = make_group();
+        group.lane[0] = make_load(pc, chain_address(base, i), 8);
+        group.lane[1] = loop_load(still, 10);
+        issue(group);
+        idle(15);
+      end
+      drain(16);
+    end
+
+    chain_plain(steps);
+    for (int i = CHAIN_SETTLE; i < CHAIN_LENGTH - 2; i++) begin
+      steps[i].gap = 4 + i % 3;
+      steps[i].agu_delay = 24;
+      steps[i].expect_launch = EXPECT_RIGHT;
+    end
+    chain_pass(pc, base, steps, "companion", loads);
+    $display("counters: chain with a training read beside it, %0d redirects in context bank 3", redirects);
+    check_counters("context companion");
+  endtask
+
   task automatic test_context_chain();
     bit [PC_BITS-1:0] pc = make_pc(3, 70, 91);
     bit [ADDR_BITS-1:0] base = 40'h20_00A0_0000;
@@ -3615,7 +3865,12 @@ module lap_tb;
       "reset_core":   test_reset_core();
       "reset_cfg":    test_reset_cfg();
       "agu_sweep":    test_agu_sweep();
-      "counters":     test_counters();
+      "counters": begin
+        test_counters();
+        restart_core();
+        merged_requests();
+        context_companion();
+      end
       "el_ready":     test_el_ready();
       "random":       test_random();
       "banks": begin
@@ -3627,6 +3882,8 @@ module lap_tb;
         test_stride_loops();
         restart_core();
         test_context_chain();
+        restart_core();
+        regular_training();
       end
       "recovery": begin
         test_recovery();
