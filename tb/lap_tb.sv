@@ -154,6 +154,8 @@ module lap_tb;
     core_load recover_load;
     bit [CKPT_BITS-1:0] recover_ckpt;
     bit force_present;
+    bit recover_live;
+    int unsigned recover_pick;
   endclass
 
   typedef struct {
@@ -271,6 +273,10 @@ module lap_tb;
       ren_ckpt[i*CKPT_BITS +: CKPT_BITS] = load.ckpt;
       load.presented = 1;
       drive_lane[i] = load;
+    end
+    if (group.recover && group.recover_live) begin
+      if (live.size() > 0) group.recover_load = live[group.recover_pick % live.size()];
+      else group.recover = group.recover_all;
     end
     if (group.recover) begin
       drive_recover = 1;
@@ -2857,7 +2863,8 @@ module lap_tb;
       if (live.size() > 0 && chance(recover_percent)) begin
         group.recover = 1;
         group.recover_all = chance(10);
-        group.recover_load = live[random_below(live.size())];
+        group.recover_live = 1;
+        group.recover_pick = random32();
       end
       issue(group);
       if (config_changes && i == cycles / 2) begin
@@ -3859,41 +3866,43 @@ module lap_tb;
     seed_random();
     $display("lap_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     boot();
+    // Each test runs in a fork of its own, so that the C++ of each becomes a separate coroutine.
+    // Every task call is inlined, and one coroutine that held all tests took over 15 minutes to compile.
     case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "reset_core":   test_reset_core();
-      "reset_cfg":    test_reset_cfg();
-      "agu_sweep":    test_agu_sweep();
+      "workload":     fork test_workload(); join
+      "latency":      fork test_latency(); join
+      "reset_core":   fork test_reset_core(); join
+      "reset_cfg":    fork test_reset_cfg(); join
+      "agu_sweep":    fork test_agu_sweep(); join
       "counters": begin
-        test_counters();
+        fork test_counters(); join
         restart_core();
-        merged_requests();
-        context_companion();
+        fork merged_requests(); join
+        fork context_companion(); join
       end
-      "el_ready":     test_el_ready();
-      "random":       test_random();
+      "el_ready":     fork test_el_ready(); join
+      "random":       fork test_random(); join
       "banks": begin
-        test_banks();
+        fork test_banks(); join
         restart_core();
-        test_buffer_mask();
+        fork test_buffer_mask(); join
       end
       "stride_loops": begin
-        test_stride_loops();
+        fork test_stride_loops(); join
         restart_core();
-        test_context_chain();
+        fork test_context_chain(); join
         restart_core();
-        regular_training();
+        fork regular_training(); join
       end
       "recovery": begin
-        test_recovery();
+        fork test_recovery(); join
         restart_core();
-        test_overflow_bar();
+        fork test_overflow_bar(); join
       end
       "flush_filter": begin
-        test_flush_filter();
+        fork test_flush_filter(); join
         restart_core();
-        test_held_end();
+        fork test_held_end(); join
       end
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
