@@ -585,6 +585,8 @@ package lap_model;
     // FLUSH FROM THE BLOCK
     function void flush(bit [CKPT_BITS-1:0] ckpt, bit [ROB_BITS-1:0] rob);
       lap_load load;
+      bit right;
+      bit overflow;
       if (!powered) return;
       count[COUNT_FLUSHES]++;
       if (in_reset) begin
@@ -637,13 +639,20 @@ package lap_model;
       // A right launch is flushed only from a full validation queue, which sets a bar. A wrong
       // one that met a full queue may set one too, and a mismatch flush at or older than the
       // barred checkpoint is not named by the bar rules.
-      if (load != null && !load.wrong()) begin
+      // Both flags are worked out under the null test, because Verilator evaluates the whole condition.
+      right = 0;
+      overflow = 0;
+      if (load != null) begin
+        right = !load.wrong();
+        overflow = overflow_possible(load);
+      end
+      if (right) begin
         bar_pending = 1;
         bar_active = 0;
         bar_unsure = 0;
         bar_ckpt = ckpt;
         bars_set++;
-      end else if (load != null && overflow_possible(load)) begin
+      end else if (overflow) begin
         bar_pending = 1;
         bar_active = 0;
         bar_unsure = 1;
