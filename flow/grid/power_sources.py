@@ -57,10 +57,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--layer", default="M7")
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of one rail (um)")
-    parser.add_argument("--vdd-offset", type=float, nargs=2, default=[25.0, 25.0],
+    parser.add_argument("--vdd-offset", type=float, nargs=2, required=True,
                         help="first VDD bump site from the die's lower-left corner (um)")
-    parser.add_argument("--vss-offset", type=float, nargs=2, default=[50.0, 50.0],
-                        help="first VSS bump site, half a pitch from the VDD grid in x and y (um)")
+    parser.add_argument("--vss-offset", type=float, nargs=2, required=True,
+                        help="first VSS bump site from the die's lower-left corner (um)")
+    parser.add_argument("--pad", type=float, required=True, help="side of the square pad under each bump (um)")
+    parser.add_argument("--step", type=float, default=2.0, help="spacing of the feed points along a strap under a pad (um)")
     args = parser.parse_args()
 
     die, straps = read_def(args.def_file, args.layer)
@@ -72,14 +74,21 @@ def main():
         if not sites:
             sys.exit(f"power_sources: no {net} bump site lies inside the die")
 
-        # Each bump feeds the nearest strap of its net, at the bump's height on that strap.
+        # A bump lands on a pad whose via array meets every strap of its net under it, so each
+        # strap that the pad covers is fed along the pad's height.
         points = []
+        half = args.pad / 2
         for x, y in sites:
-            strap_x, low, high = min(straps[net], key=lambda s: (abs(s[0] - x), s[0]))
-            points.append((strap_x, min(max(y, low), high)))
+            covered = [s for s in straps[net] if abs(s[0] - x) <= half and s[1] <= y + half and s[2] >= y - half]
+            if not covered:
+                sys.exit(f"power_sources: the {net} pad at ({x}, {y}) covers no {args.layer} strap of its net")
+            for strap_x, low, high in covered:
+                bottom, top = max(low, y - half), min(high, y + half)
+                count = max(1, round((top - bottom) / args.step))
+                points += [(strap_x, bottom + (top - bottom) * (i + 0.5) / count) for i in range(count)]
         entries = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{entries}]")
-        print(f"power_sources: {net} {len(points)} points on {len(straps[net])} {args.layer} straps")
+        print(f"power_sources: {net} {len(sites)} pads of {args.pad} um, {len(points)} points on {len(straps[net])} {args.layer} straps")
 
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
 
