@@ -110,7 +110,7 @@ $(BUILD)/scan/lap.odb: $(call content_stamp,scan)
 scan: $(BUILD)/scan/lap.odb
 
 # POWER GRID
-STAMP_FILES_pdn = $(call content_stamp,scan) flow/stages/pdn.tcl flow/grid/m6_straps.tcl flow/grid/m2_caps.tcl \
+STAMP_FILES_pdn = $(call content_stamp,scan) flow/stages/pdn.tcl flow/grid/tracker_band.tcl flow/grid/m6_straps.tcl flow/grid/m2_caps.tcl \
 	flow/grid/track_share.py
 $(call content_stamp,pdn): $(BUILD)/scan/lap.odb
 
@@ -121,10 +121,12 @@ $(BUILD)/pdn/lap.odb: $(call content_stamp,pdn)
 pdn: $(BUILD)/pdn/lap.odb
 
 # IR FEED POINTS
-# The parent's bumps reach the block on its M7 straps; sign-off's IR check feeds each rail there.
+# The parent's bumps land on 20 um pads over the block's M7 straps, on a 50 um lattice per rail
+# placed so that a column of each net stands over the middle of each tracker pair.
 .PHONY: power-sources
 power-sources: $(BUILD)/pdn/lap.odb
-	$(PYTHON) flow/grid/power_sources.py $(BUILD)/pdn/lap.def --out signoff/lap.power.toml
+	$(PYTHON) flow/grid/power_sources.py $(BUILD)/pdn/lap.def --pad 20 --vss-offset 9 5 --vdd-offset 34 30 \
+		--out signoff/lap.power.toml
 
 # PLACEMENT
 STAMP_FILES_place = $(call content_stamp,pdn) flow/stages/place.tcl
