@@ -98,3 +98,13 @@ Each run names the commit that made it and the record that explains it.
      - 0 (72 windows)
      - 12,570
      - `signoff-run3.rst <signoff-run3.rst>`_
+   * - feed model, site map and tracker band, power and IR only
+     - 279ae4e and the R18 RTL
+     - GDS; power, ir, drc, lvs
+     - +37.1 (flow)
+     - 0
+     - +11.9 (flow)
+     - 0 after detailed routing
+     - see record
+     - 
+     - `ir-feed.rst <ir-feed.rst>`_
