@@ -7,7 +7,10 @@ plan. Nothing was simulated or laid out for the review. The table keeps each
 finding with its fix and the test or run that covers it. R15 to R20 were
 found later, while the specification was written from the fixed plan and the
 first RTL, and R21 to R24 in a second reading of the plan after the RTL
-freeze. Both were worked through the same way.
+freeze. Both were worked through the same way. R25 to R30 come from a review
+of the IR feed model, the bump site map and the tracker band straps, worked
+through on the built grid, the closing layout and its sign-off power and IR
+files.
 
 Budgets that were recomputed and hold: the core near 195 by 122 um, the
 table-macro row of 165.9 um and the tracker pairs inside it, pins on every
@@ -381,3 +384,97 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        24 cycles after rename launches every instance right after warm-up;
        with two instances in one group, or one a cycle, nothing wrong
        launches
+   * - R25
+     - The band straps stop 2 um inside the trackers, so they reach no row
+       above and join only the tracker M4 stripes that the grid straps beside
+       them already join. In the sign-off current files of the closing
+       layout, the 14 band straps that no pad of their own net covers carry
+       at most 0.16 mA each. On the two worst trackers, bank 1 on VDD (band
+       straps at x = 167.400 and 168.696 um) and bank 3 on VSS (190.728 and
+       192.024 um), they carry 0.011, 0.060, 0.094 and 0.007 mA, while the
+       grid straps beside them carry 2.3, 2.4, 2.0 and 2.2 mA at the top edge
+       of the tracker. The plan keeps the track share as small as the drop
+       allows, and those 14 straps take about 0.6 points of M7 without
+       lowering the drop. The run record (Feed model and tracker band for the
+       IR drop) compares attempts 2 and 3c across two netlists (279ae4e and
+       the R18 RTL), so its gains of 0.03 and 0.26 points are not the band's
+       alone.
+     - medium
+     - Open. Keep only the 9 band straps that a pad of their own net covers
+       (they carry 0.27 to 1.22 mA), or take the band out, and compare
+       against a run of the same netlist without it.
+     - ``signoff run --only power,ir`` on the changed grid, reading the
+       strap currents from ``VDD.current.csv`` and ``VSS.current.csv``, and
+       the track share from ``make pdn``
+   * - R26
+     - ``flow/grid/track_share.py`` takes the wire width of a layer from every
+       three-word ``WIDTH`` line, so on M6 and M7 of the cut kit the spacing
+       table row ``WIDTH 0.0 0.032`` sets it to 0. The keep-out is then
+       0.072 um instead of 0.072 + 0.016 um. Keep-outs are also summed strap
+       by strap, so the overlap between a band strap and its neighbours 0.104
+       um away counts twice. On the grid DEF of the closing layout the script
+       reports 23.6% of M6 and 32.5% of M7. With the 0.032 um wire counted and
+       overlapping keep-outs merged, the same DEF gives 25.3% and 33.8%, and
+       the band adds 1.0 points of M7, not the 1.2 of the run record.
+     - low
+     - Open. Read the width from the layer's own ``WIDTH`` statement and
+       merge the keep-outs along each track before summing, then update the
+       figures in the integration notes and the run record.
+     - ``build/lap/pdn/track_share.txt`` from ``make pdn``, against the
+       figures above, which were worked out from the same DEF
+   * - R27
+     - The integration notes ask for a pad "no wider than 20 um", but the
+       sign-off is fed as if every pad were 20 um wide, and a smaller pad
+       meets fewer straps. A 10 um pad at the VDD site (184, 30) meets 5 VDD
+       straps instead of 12, and the VDD feed of the block falls from 616
+       points to 152 (``flow/grid/power_sources.py --pad 10`` on the grid DEF
+       of the closing layout). Taking feed points out of a resistive grid
+       never lowers the drop. On one layout a single point per site gave
+       6.35% and 8.01% against 3.98% and 4.77% with 20 um pads (run record,
+       attempts before and 1), so a parent that follows the note can void the
+       IR figure.
+     - medium
+     - Open. The notes must ask for pads at least 20 um wide and narrower
+       than 25 um, so that the pads of the two nets stay apart, as the
+       specification's model has it.
+     - Integration notes (Power feed); ``make power-sources`` with pads of 10
+       and 20 um for the point counts
+   * - R28
+     - The integration notes hold the block to 3% from ideal feed points on
+       its M7 straps and ask for the parent's drop to the bumps to be agreed
+       on top of the 3%. The requirement shares one limit between the levels
+       because their drops add. A parent grid that drops 0.5% between a bump
+       and the via array of its pad leaves the trackers at 3.5% when the
+       block meets its own 3%, and the notes allow it.
+     - medium
+     - Open. The notes must say that the 3% is shared with the parent. The
+       parent has no part of it while the block is signed off from ideal
+       feed points, so its share has to come out of the block's limit, which
+       is a change to the locked limits, and nothing is offered on top.
+     - Integration notes (Power feed)
+   * - R29
+     - At the die edge the feed model leaves pads out. The VDD column at
+       x = 234 um lies 2.448 um east of the die, so
+       ``flow/grid/power_sources.py`` drops its three sites, although each of
+       their pads (x = 224 to 244 um) covers the VDD strap at x = 225.072 um.
+       The south row of VSS pads at y = 5 um hangs 5 um off the die, and its
+       points are clipped to the straps (y = 2.151 to 15 um), which is right.
+     - low
+     - None needed. Leaving pads out can only raise the computed drop, and
+       the worst points are the trackers, about 29 um or more from that
+       strap.
+     - ``make power-sources`` on the grid DEF of the closing layout (15 VSS
+       and 12 VDD sites, 612 and 616 points)
+   * - R30
+     - The specification, and the comment over ``make power-sources``, say
+       that a column of each net's pads stands over the middle of each
+       tracker pair. Only one net does: VSS at x = 159 um over the channel of
+       the west pair (centre 158.976 um) and VDD at x = 184 um over that of
+       the east pair (183.728 um). The nearest VDD column to the west pair is
+       at x = 134 um. The M7 row of the grid share table in the integration
+       notes also leaves out the band straps.
+     - low
+     - Open. Word both as the integration notes' Power feed section does,
+       and add the band straps to the table.
+     - Specification (Power grid and IR model); integration notes (Power
+       feed, Layers)
