@@ -122,7 +122,7 @@ pdn: $(BUILD)/pdn/lap.odb
 
 # IR FEED POINTS
 # The parent's bumps land on 20 um pads over the block's M7 straps, on a 50 um lattice per rail
-# placed so that a column of each net stands over the middle of each tracker pair.
+# placed so that VSS pads stand over the west tracker pair and VDD pads over the east one.
 .PHONY: power-sources
 power-sources: $(BUILD)/pdn/lap.odb
 	$(PYTHON) flow/grid/power_sources.py $(BUILD)/pdn/lap.def --pad 20 --vss-offset 9 5 --vdd-offset 34 30 \
@@ -150,6 +150,7 @@ test:
 	$(PYTHON) tests/test_kit.py
 	$(PYTHON) tests/test_check_floorplan.py
 	$(PYTHON) tests/test_handoff.py
+	$(PYTHON) tests/test_grid.py
 	$(PYTHON) tests/test_own_scripts.py --simulate '$(call sim_bench,{files},{top})'
 
 # CLOCK TREE

@@ -13,7 +13,7 @@ def lef_rules(path, layers):
             layer = words[1]
         elif layer in layers and words[:1] == ["PITCH"]:
             rules.setdefault(layer, {})["pitch"] = float(words[1])
-        elif layer in layers and words[:1] == ["WIDTH"] and len(words) == 3:
+        elif layer in layers and words[:1] == ["WIDTH"] and words[2:] == [";"]:
             rules.setdefault(layer, {})["width"] = float(words[1])
         elif layer in layers and words[:2] == ["WIDTH", "0.033"]:
             rules[layer]["wide_spacing"] = float(words[2])
@@ -61,13 +61,33 @@ def main():
             sys.exit(f"track_share: no straps on {layer}")
 
         # A track is lost where its wire would sit closer to a strap than the wide-wire spacing.
+        # Keep-outs of neighbouring straps overlap, so the blocked bands are merged in each
+        # stretch of the layer between the ends of straps before they are counted.
         keep_out = rule["wide_spacing"] + rule["width"] / 2
         covered = 0.0
-        blocked = 0.0
+        straps_across = []
         for _, width, x1, y1, x2, y2 in own:
-            run = (abs(y2 - y1) if vertical else abs(x2 - x1)) / units
-            covered += width / units * run
-            blocked += (width / units + 2 * keep_out) * run
+            across = x1 if vertical else y1
+            low, high = (min(y1, y2), max(y1, y2)) if vertical else (min(x1, x2), max(x1, x2))
+            covered += width / units * (high - low) / units
+            half = width / 2 + keep_out * units
+            straps_across.append((low, high, across - half, across + half))
+        ends = sorted({s[0] for s in straps_across} | {s[1] for s in straps_across})
+        blocked = 0.0
+        for low, high in zip(ends, ends[1:]):
+            spans = sorted((left, right) for start, stop, left, right in straps_across if start <= low and stop >= high)
+            if not spans:
+                continue
+            merged = 0.0
+            first, last = spans[0]
+            for left, right in spans[1:]:
+                if left > last:
+                    merged += last - first
+                    first, last = left, right
+                else:
+                    last = max(last, right)
+            merged += last - first
+            blocked += merged / units * (high - low) / units
         area = span * length / units / units
         width_share = covered / area
         track_share = min(1.0, blocked / area)
