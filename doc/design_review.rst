@@ -400,9 +400,10 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        the R18 RTL), so its gains of 0.03 and 0.26 points are not the band's
        alone.
      - medium
-     - Open. Keep only the 9 band straps that a pad of their own net covers
-       (they carry 0.27 to 1.22 mA), or take the band out, and compare
-       against a run of the same netlist without it.
+     - Open, not done for this release, whose whole run was made on the
+       band as it stands. Keep only the 9 band straps that a pad of their own
+       net covers (they carry 0.27 to 1.22 mA), or take the band out, and
+       compare against a run of the same netlist without it.
      - ``signoff run --only power,ir`` on the changed grid, reading the
        strap currents from ``VDD.current.csv`` and ``VSS.current.csv``, and
        the track share from ``make pdn``
@@ -417,11 +418,12 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        overlapping keep-outs merged, the same DEF gives 25.3% and 33.8%, and
        the band adds 1.0 points of M7, not the 1.2 of the run record.
      - low
-     - Open. Read the width from the layer's own ``WIDTH`` statement and
-       merge the keep-outs along each track before summing, then update the
-       figures in the integration notes and the run record.
-     - ``build/lap/pdn/track_share.txt`` from ``make pdn``, against the
-       figures above, which were worked out from the same DEF
+     - Fixed. The script reads the width from the layer's own ``WIDTH``
+       statement and merges the keep-outs in each stretch between strap ends.
+       The run record, the integration notes and the README give 25.3% and
+       33.8%.
+     - ``tests/test_grid.py`` (in ``make test``), which fails on the old
+       script, and the script run again on the fourth whole run's DEF
    * - R27
      - The integration notes ask for a pad "no wider than 20 um", but the
        sign-off is fed as if every pad were 20 um wide, and a smaller pad
@@ -434,9 +436,8 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        attempts before and 1), so a parent that follows the note can void the
        IR figure.
      - medium
-     - Open. The notes must ask for pads at least 20 um wide and narrower
-       than 25 um, so that the pads of the two nets stay apart, as the
-       specification's model has it.
+     - Fixed in the notes and the specification: pads at least 20 um wide
+       and narrower than 25 um, so that the pads of the two nets stay apart.
      - Integration notes (Power feed); ``make power-sources`` with pads of 10
        and 20 um for the point counts
    * - R28
@@ -447,10 +448,10 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        and the via array of its pad leaves the trackers at 3.5% when the
        block meets its own 3%, and the notes allow it.
      - medium
-     - Open. The notes must say that the 3% is shared with the parent. The
-       parent has no part of it while the block is signed off from ideal
-       feed points, so its share has to come out of the block's limit, which
-       is a change to the locked limits, and nothing is offered on top.
+     - Open. The notes now say that the 3% is shared with the parent and
+       that the parent's share must come out of the block's limit, which is
+       a change to the locked limits for the chip team to agree. The block
+       misses its own 3% already.
      - Integration notes (Power feed)
    * - R29
      - At the die edge the feed model leaves pads out. The VDD column at
@@ -474,7 +475,7 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        at x = 134 um. The M7 row of the grid share table in the integration
        notes also leaves out the band straps.
      - low
-     - Open. Word both as the integration notes' Power feed section does,
-       and add the band straps to the table.
+     - Fixed. The specification and the Makefile comment say which net's
+       column stands over which pair, and the table lists the band straps.
      - Specification (Power grid and IR model); integration notes (Power
        feed, Layers)

@@ -100,7 +100,8 @@ Both constraint sets define each clock on its own port with the rising edge at
 time 0, and they set no latency and no uncertainty between the two clocks. The
 block therefore assumes 0 ps of skew between the rising edges of ``clk`` and
 ``cfg_clk`` at its pins. Inside the block we balance the two trees to the same
-mean arrival at SS, and the routed current layout has them 3.8 ps apart. The
+mean arrival at SS, and in the fourth whole sign-off run their mean arrivals at SS
+are 266.7 and 266.6 ps. The
 40 ps setup and 8 ps hold uncertainty are the block's own and hold no
 allowance for skew at the pins. Skew that the parent leaves between the two
 pins costs setup on the paths between the clocks in one direction and hold in
@@ -112,7 +113,7 @@ Port budgets are given in the Syrma-LAP interface, section Ports. In
 registers, not from the pin, and the hand-off SDC writes them as numbers for
 its corner. The insertion delay from each clock pin to the registers is
 given by the clock tree path arcs of ``clk`` and ``cfg_clk`` in the timing
-model, and the record Third whole sign-off run (``runs/signoff-run3.rst``)
+model, and the record Fourth whole sign-off run (``runs/signoff-run4.rst``)
 gives the figures of that run.
 
 Resets
@@ -160,7 +161,7 @@ its test enable. The core holds it low in ``func``. In shift both clocks run
 at 10 ns with rising edges aligned, so ``cfg_clk`` must then run at the rate
 of ``clk`` rather than divided by two.
 
-The chains of the current layout, from ``build/lap/handoff/scan_chains.txt``:
+The chains of the layout of the fourth whole sign-off run, from ``build/lap/handoff/scan_chains.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -169,20 +170,20 @@ The chains of the current layout, from ``build/lap/handoff/scan_chains.txt``:
      - clock
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 3, 4, 5, 6, 8, 9, 10, 11, 14, 15
+   * - 0, 2, 4, 6, 8, 10, 13, 15
      - ``clk``
-     - 723
+     - 731
      - inverted
-   * - 2, 7, 13
+   * - 1, 3, 5, 7, 9, 12, 14
      - ``clk``
-     - 722
+     - 730
      - same
-   * - 12
+   * - 11
      - ``cfg_clk``
      - 48
      - same
 
-That is 10,890 flops in all. ASAP7 scan flops have a QN output only, so every
+That is 11,006 flops in all. ASAP7 scan flops have a QN output only, so every
 flop inverts, and buffers on a chain can invert as well. The last column gives
 the result over the whole chain. The file lists every flop by position from
 ``scan_in`` with whether its SI sees the complement of the bit shifted in, and
@@ -204,8 +205,10 @@ The IR result assumes the following feed from the parent.
 - The parent's bumps lie on a 50 um lattice for each rail, and the two rails
   are interleaved. Each VDD site is 25 um from the VSS sites in x and in y,
   and 35 um from them on the diagonal.
-- Each bump lands on a square pad no wider than 20 um, whose via array meets
-  every M7 strap of its net under the pad.
+- Each bump lands on a square pad at least 20 um and less than 25 um wide,
+  whose via array meets every M7 strap of its net under the pad. A smaller
+  pad meets fewer straps and voids the IR figure, and a pad of 25 um or more
+  would reach the other net's pads.
 - The block is placed so that, from its lower-left corner, VSS sites are at
   (9 + 50i, 5 + 50j) um and VDD sites at (34 + 50i, 30 + 50j) um.
 
@@ -220,11 +223,13 @@ pads against the straps and needs a run of its own. ``make power-sources``
 writes the feed points for the sign-off into ``signoff/lap.power.toml`` from
 the power-grid stage's DEF.
 
-We hold the static drop to 3% of the supply on each rail for the block alone,
-measured from these feed points. The sign-off takes the power at TT on the
-activity of the testbench's workload run and the drop against the 0.7 V TT
-supply. In the chip the parent's own drop to the bumps adds to the block's, so
-the parent's share of the IR budget must be agreed on top of the 3%.
+The limit of 3% of the supply per rail is shared between the levels, because
+their drops add. The block is judged from ideal feed points on its M7
+straps, so here it holds the whole 3%, and the parent's drop between a bump
+and its pad must come out of the block's share. That needs a lower limit for
+the block, which the chip team has to agree; the block misses its own 3%
+already. The sign-off takes the power at TT on the activity of the
+testbench's workload run and the drop against the 0.7 V TT supply.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -235,15 +240,15 @@ the parent's share of the IR budget must be agreed on top of the 3%.
      - worst drop
      - where
    * - VDD
-     - —
-     - —
-     - —
-     - —
+     - 12
+     - 65.4 mA
+     - 4.33% (30.3 mV)
+     - tracker bank 1, (167.2, 16.1) um
    * - VSS
-     - —
-     - —
-     - —
-     - —
+     - 15
+     - 65.4 mA
+     - 4.32% (30.2 mV)
+     - tracker bank 3, (191.9, 16.1) um
 
 Layers
 ------
@@ -292,23 +297,24 @@ beside the IR result.
      - track share
    * - M6
      - 0.288 um wide every 2.7 um, horizontal
-     - —
-     - —
-     - —
+     - 294
+     - 15.7%
+     - 25.3%
    * - M7
      - 0.544 um wide every 5.184 um, vertical, with a second set midway
-       between them over the tracker columns
-     - —
-     - —
-     - —
+       between them over the tracker columns and band straps in the gaps
+       over the trackers themselves
+     - 129
+     - 25.7%
+     - 33.8%
 
 Macro power
 -----------
 
 The sign-off counts each macro at its own Liberty power, at the workload
 activity given above. The kit's macro views are typical only, so these figures
-are estimates. The sign-off's power check on the current layout puts the
-macros at 36.1 mW of the block's 45.5 mW, against the 22 mW that the
+are estimates. The sign-off's power check in the fourth whole sign-off run
+puts the macros at 36.1 mW of the block's 45.8 mW, against the 22 mW that the
 specification assumes.
 
 .. list-table::

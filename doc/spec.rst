@@ -963,8 +963,9 @@ measured from its own feed points on M7. The model:
 - each rail fed by the parent's bumps on a 50 um lattice, the two rails
   interleaved so that each VDD site is 25 um from the nearest VSS sites in x
   and y (35 um diagonally);
-- each bump landing on a square pad 20 um wide whose via array meets every
-  M7 strap of its net under it. The sign-off is given points 2 um apart along
+- each bump landing on a square pad 20 um wide (at least 20 and less than
+  25 um in the chip) whose via array meets every M7 strap of its net under
+  it. The sign-off is given points 2 um apart along
   every such strap, over the pad's height;
 - the block placed so that, from its lower-left corner, VSS sites sit at
   (9 + 50i, 5 + 50j) um and VDD sites at (34 + 50i, 30 + 50j) um. That is 15
@@ -972,8 +973,9 @@ measured from its own feed points on M7. The model:
   feed points (``make power-sources``).
 
 The site map follows the macros, which draw most of the current. A column of
-each net's pads stands over the middle of each tracker pair, so every tracker
-lies under one net's pad and within 3 um of the other's, and a row of each
+VSS pads stands over the middle of the west tracker pair (x = 159 um) and one
+of VDD pads over the east pair (x = 184 um), so every tracker lies under one
+net's pad and within 3 um of the other's, and a row of each
 net crosses the tracker band (VSS at y = 5 um, VDD at y = 30 um) and the
 table row (VSS at 105 um, VDD at 130 um). The site map and the pad size are
 duties of the parent, which the integration notes state.
