@@ -1172,7 +1172,10 @@ runs show a misuse of either macro.
        stays live across a younger recovery; then, after another core reset,
        three new strided loads whose AGU results come one of each a cycle, in
        program order and with one training issue a cycle, must each launch
-       every later probe right with training turned off
+       every later probe right with training turned off; then, after a third
+       core reset, a new strided load whose AGU results come three a cycle, each
+       cycle's two youngest in one 4 KiB page, learns its stride from those
+       pairs alone and launches every later probe right
    * - ``+test=recovery``
      - recovery at every offset 0 to 9 cycles after rename of a confident
        load, with ``el_ready`` high and low and with ``recover_all``; squashed

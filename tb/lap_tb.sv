@@ -2188,6 +2188,66 @@ module lap_tb;
     check_counters("regular training");
   endtask
 
+  // STRIDE FROM SAME-CYCLE PAIRS
+  // A new strided PC is renamed with its AGU results held, and the results then come three a
+  // cycle in program order, every second cycle. Each request is a group of three, which never
+  // merges, so its only step is the pair of the group's two youngest results, and all of them
+  // lie in one 4 KiB page. Training is then turned off before the probes, because a single
+  // result would teach the stride from R - L.
+  task automatic same_cycle_pairs();
+    lap_loop walk = new_loop(0, 40);
+    lap_loop set[$];
+    core_load held[$];
+    int launches = 0;
+
+    set.push_back(walk);
+    for (int i = 0; i < 8; i++) begin
+      core_group group = make_group();
+      for (int k = 0; k < AGU_PORTS; k++) begin
+        core_load load = loop_load(walk, 2);
+        load.agu_hold = 1;
+        load.expect_launch = EXPECT_NONE;
+        group.lane[k] = load;
+        held.push_back(load);
+      end
+      issue(group);
+    end
+    wait_plan();
+    wait_cycles(4);
+    foreach (held[i]) begin
+      held[i].agu_due = now + 2 + 2 * (i / AGU_PORTS);
+      held[i].agu_hold = 0;
+    end
+    drain(16);
+    for (int i = 0; i < held.size(); i += AGU_PORTS) begin
+      longint step;
+      if (held[i + 1].agu_cycle != held[i].agu_cycle || held[i + 2].agu_cycle != held[i].agu_cycle)
+        bench_fail("bench: grouped results not in one cycle");
+      if (!pair_step(held[i + 1].address, held[i + 2].address, step) || step != walk.stride)
+        bench_fail("bench: grouped pair does not give the stride");
+    end
+
+    write_register(REG_CONTROL, 32'h7);
+    wait_cycles(8);
+    warm(set);
+    for (int round = 0; round < 6; round++) begin
+      core_group group = make_group();
+      core_load probe = loop_load(walk, 12);
+      probe.expect_launch = EXPECT_RIGHT;
+      probe.exact_latency = 1;
+      group.lane[0] = probe;
+      issue(group);
+      idle(5);
+      wait_plan();
+      drain(4);
+      if (launched(probe)) launches++;
+    end
+    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
+    $display("stride_loops: stride from same-cycle pairs, %0d of 6 probes launched", launches);
+    if (launches < 6) bench_fail("strided load trained by same-cycle pairs alone is not confident");
+    check_counters("same-cycle pairs");
+  endtask
+
   // R6: RECOVERY AT EVERY OFFSET
   task automatic test_recovery();
     lap_loop victims[$];
@@ -3893,6 +3953,8 @@ module lap_tb;
         fork test_context_chain(); join
         restart_core();
         fork regular_training(); join
+        restart_core();
+        fork same_cycle_pairs(); join
       end
       "recovery": begin
         fork test_recovery(); join
