@@ -1,6 +1,74 @@
 Mutants and coverage on the bench
 =================================
 
+The survivors of the run on b886371
+-----------------------------------
+
+The whole sign-off run on b886371 passed the mutant check with 27 of 30 (90%) in the general
+draw and 19 of 20 (95%) in control logic. It left survivors 9, 12 and 22 in the general draw and
+100 in control logic, numbered as in that draw. Survivors 9, 22 and 100 are the same changes as
+9, 22 and 100 of the run on 0920661 (below), at the lines of the current RTL, and stay as
+explained there. Survivor 12 is new:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1685 s
+           note: survivor 12 (all): rtl/lap_train.sv:232: bit 32 of 'slot_addr[older]' stuck at 1, in
+           the logic of u_train.same_page (Yosys's $memrd_v2, pin DATA, bit 32 of 40)
+
+In the sign-off's mutated RTL the change is made only where result 1 of a cycle, in ROB order, is
+compared with result 2. Two results of one PC in those places, both with address bit 32 clear
+and in one 4 KiB page, are then taken as lying in different pages, so the group gets no pair and
+its request sends no step. A merge still pairs through its own compare. The mutant passed every
+run, since the bench's strided loads could also learn their stride from a merge's step or from
+R - L of a single result, which the change leaves alone.
+
+``+test=stride_loops`` has a fourth part for it (``same_cycle_pairs``). A new load with a stride
+of 40 from 0x2000000000 is renamed 24 times with its AGU results held, and the results then come
+three a cycle in program order, every second cycle. Each request is a group of three, which
+cannot merge, so its only step is the pair of its two youngest results. Training is then turned
+off, and six probes must launch right 7 cycles after rename. The part passes on the RTL and
+fails on the mutant with:
+
+.. code-block:: text
+
+   %Error: lap_model.sv:295: Assertion failed in lap_model.lap_reference.fail: cycle 18761:
+   trained load ROB 019 (pc 000001741d) did not launch 7 cycles after rename
+
+We saw that failure in three builds of the bench, made as the sign-off makes its bench: the
+sign-off's mutated RTL of b886371 (``mutants/mutated.v``) run with ``+signoff_mutant=12``, and two
+scratch copies of the RTL in which line 232 ORs bit 32 into the older address, of that one
+compare or of every compare. Both copies pass the eleven other runs, and the mutated RTL with no
+mutant on passes ``stride_loops``. The sign-off's mutant check was not run again. The other
+mutants keep their verdicts, because the first three parts of ``stride_loops`` and the other
+eleven runs are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run on b886371
+     - with ``same_cycle_pairs``
+     - bar
+   * - mutants, general draw
+     - 27 of 30 (90%)
+     - 28 of 30 (93.3%)
+     - 85%
+   * - mutants, control logic
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
+     - 70%
+
+``signoff run signoff/lap.toml --only lock,design,bench -j 4`` on d2c14b9, which adds the case,
+passed, and the new part printed ``stride from same-cycle pairs, 6 of 6 probes launched``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  bench        16 of 16 items passed, 82 s
+
+
 The seven survivors of the run on 0920661
 -----------------------------------------
 
