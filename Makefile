@@ -110,7 +110,7 @@ $(BUILD)/scan/lap.odb: $(call content_stamp,scan)
 scan: $(BUILD)/scan/lap.odb
 
 # POWER GRID
-STAMP_FILES_pdn = $(call content_stamp,scan) flow/stages/pdn.tcl flow/grid/tracker_band.tcl flow/grid/m6_straps.tcl flow/grid/m2_caps.tcl \
+STAMP_FILES_pdn = $(call content_stamp,scan) flow/stages/pdn.tcl flow/grid/m6_straps.tcl flow/grid/m2_caps.tcl \
 	flow/grid/track_share.py
 $(call content_stamp,pdn): $(BUILD)/scan/lap.odb
 

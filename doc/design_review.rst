@@ -400,10 +400,11 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        the R18 RTL), so its gains of 0.03 and 0.26 points are not the band's
        alone.
      - medium
-     - Open, not done for this release, whose whole run was made on the
-       band as it stands. Keep only the 9 band straps that a pad of their own
-       net covers (they carry 0.27 to 1.22 mA), or take the band out, and
-       compare against a run of the same netlist without it.
+     - Fixed by taking the band out. Runs of ``--only drc`` with seeds 2
+       and 3 on the layout with the band also found 100 and 208 bent M5 and
+       M6 shapes at the copied stacks inside the trackers (at y = 6.1 and
+       14.5 um), which the default seed's windows had missed. The closing
+       layout has the grid of 279ae4e.
      - ``signoff run --only power,ir`` on the changed grid, reading the
        strap currents from ``VDD.current.csv`` and ``VSS.current.csv``, and
        the track share from ``make pdn``

@@ -302,11 +302,10 @@ beside the IR result.
      - 25.3%
    * - M7
      - 0.544 um wide every 5.184 um, vertical, with a second set midway
-       between them over the tracker columns and band straps in the gaps
-       over the trackers themselves
-     - 129
-     - 25.7%
-     - 33.8%
+       between them over the tracker columns
+     - 106
+     - 24.8%
+     - 32.8%
 
 Macro power
 -----------

@@ -926,11 +926,6 @@ therefore derived from the macro pair pitch.
   grid's straps, from the westmost to the eastmost tracker, because the
   trackers draw the most current for their area and stand furthest from the
   feed points.
-- Over each tracker a band strap stands in every gap between those straps,
-  0.104 um from its neighbours, so each net has twice the straps there. A
-  band strap takes the via stacks of the strap 0.648 um to its west and stops
-  2 um inside the tracker's top edge, because stacks copied into the rows
-  above merged with their neighbours into bent M5 and M6 shapes.
 - M6 straps: 0.288 um wide, one per net every 10 rows (2.7 um), each centred
   on a rail of its own net (VDD one row above the core edge, VSS 5 rows above
   that). They stay over the rows and stop 0.5 um short of the macros, whose

@@ -37,19 +37,12 @@ set tracker_pairs [expr {int(floor(($tracker_east - $core_west - $tracker_offset
 add_pdn_stripe -grid core -layer M7 -width $grid_m7_width -spacing $grid_m7_spacing \
     -pitch $grid_m7_pitch -offset $tracker_offset -number_of_straps $tracker_pairs -starts_with GROUND
 
-# TRACKER BAND
-# Over the trackers the current rises along the M7 straps to the rows above, and that climb is
-# most of the drop at a tracker. After pdngen, grid/tracker_band.tcl fills each gap between
-# those straps with one more, 0.104 um from its neighbours, over the trackers only.
-set band_step [expr {$grid_m7_pitch / 8}]
-
 # MACROS
 # Table and tracker supplies are M4 stripes; the M7 straps above them reach down by via stacks.
 define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_64x64} -halo {0 0 0 0}
 add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch {0.078 0.078}
 
 pdngen
-source $::env(FLOW_DIR)/grid/tracker_band.tcl
 source $::env(FLOW_DIR)/grid/m6_straps.tcl
 source $::env(FLOW_DIR)/grid/m2_caps.tcl
 check_power_grid -net VDD
