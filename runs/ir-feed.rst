@@ -8,6 +8,12 @@ with no power added on top. On the layout of commit 279ae4e that gave 45.5 mW fo
 specification's 2.0 and 1.5 mW. The static drop still missed 3% on both rails with the old feed
 model, in which each bump site fed one point of the nearest strap.
 
+The track shares in the table come from the grid script before its fix (review R26), which
+read the wire width as 0 and counted overlapping keep-outs twice; on the closing layout the fixed
+script gives 25.3% of M6 and 33.8% of M7 for attempt 3c, and 32.8% of M7 without the band.
+Attempts 2 and 3 were routed from different netlists (279ae4e and the R18 RTL), so their drops
+differ by more than the band (review R25).
+
 Every figure below comes from ``signoff run signoff/lap.toml --only power,ir`` with its own
 ``--out``, on a routed layout, and the drop is judged against the typical corner's 0.7 V (3% is
 21 mV). Timing is the flow's own report after extraction, setup at SS and hold at FF.
@@ -116,16 +122,17 @@ Attempts
   M6.AUX.3 in the deck's 72 windows), so 3c keeps the band and its stacks 2 um inside the
   trackers. LVS passed on 3b.
 
-Attempt 3c passed DRC (72 windows) and LVS, but with the stacks at the trackers' top edge gone
-the band only shortens the climb inside the trackers, and the drop came out at 4.33% on VDD and
-4.32% on VSS, the best worst-rail figure of the attempts that pass the deck. The closing layout
-keeps it. Attempt 3b's stacks above the trackers were worth 0.8 and 0.3 points more, so the
-rows just above a tracker are where the next attempt should work, with stacks drawn for those
-rows rather than copied.
+Attempt 3c passed DRC in the deck's default 72 windows and LVS, and the drop came out at 4.33%
+on VDD and 4.32% on VSS. Runs of ``--only drc`` with seeds 2 and 3 on that layout then found 100
+and 208 bent M5 and M6 shapes (M5.AUX.3, M6.AUX.3) at the copied stacks inside the trackers, at
+y = 6.1 and 14.5 um, in windows that the default seed does not draw. A review of the change also
+showed that the band straps carry little current (review R25). The band was taken out, and the
+closing layout has the grid of 279ae4e with the feed model and site map of attempt 2; its drop
+is in the fourth whole run's record (``signoff-run4.rst``).
 
-The row stays in ``signoff/pending`` with the best figure. What limits it is the tracker's own
-height: 28 um of 0.544 um straps, which is the widest M7 the kit's width table allows, carrying a
-third of the tracker's current each. A further step would need the tracker's current to leave
+The row stays in ``signoff/pending`` with the closing layout's figure. What limits it is the
+tracker's own height: 28 um of 0.544 um straps, which is the widest M7 the kit's width table
+allows, carrying a third of the tracker's current each. A further step would need the tracker's current to leave
 sideways at its own height, which M6 over the macros could give if its straps were placed on
 the macros' own supply stripes and cut around the rows' rail stacks, or pads of both nets over
 every tracker, which a checkerboard of 20 um pads at 35 um cannot give.
