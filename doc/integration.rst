@@ -100,8 +100,8 @@ Both constraint sets define each clock on its own port with the rising edge at
 time 0, and they set no latency and no uncertainty between the two clocks. The
 block therefore assumes 0 ps of skew between the rising edges of ``clk`` and
 ``cfg_clk`` at its pins. Inside the block we balance the two trees to the same
-mean arrival at SS, and in the fourth whole sign-off run their mean arrivals at SS
-are 266.7 and 266.6 ps. The
+mean arrival at SS, and in the fifth whole sign-off run their mean arrivals at SS
+are 277.2 and 277.4 ps. The
 40 ps setup and 8 ps hold uncertainty are the block's own and hold no
 allowance for skew at the pins. Skew that the parent leaves between the two
 pins costs setup on the paths between the clocks in one direction and hold in
@@ -113,7 +113,7 @@ Port budgets are given in the Syrma-LAP interface, section Ports. In
 registers, not from the pin, and the hand-off SDC writes them as numbers for
 its corner. The insertion delay from each clock pin to the registers is
 given by the clock tree path arcs of ``clk`` and ``cfg_clk`` in the timing
-model, and the record Fourth whole sign-off run (``runs/signoff-run4.rst``)
+model, and the record Fifth whole sign-off run (``runs/signoff-run5.rst``)
 gives the figures of that run.
 
 Resets
@@ -161,7 +161,7 @@ its test enable. The core holds it low in ``func``. In shift both clocks run
 at 10 ns with rising edges aligned, so ``cfg_clk`` must then run at the rate
 of ``clk`` rather than divided by two.
 
-The chains of the layout of the fourth whole sign-off run, from ``build/lap/handoff/scan_chains.txt``:
+The chains of the layout of the fifth whole sign-off run, from ``build/lap/handoff/scan_chains.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -241,13 +241,13 @@ testbench's workload run and the drop against the 0.7 V TT supply.
      - where
    * - VDD
      - 12
-     - 65.4 mA
-     - 4.33% (30.3 mV)
+     - 65.3 mA
+     - 4.37% (30.6 mV)
      - tracker bank 1, (167.2, 16.1) um
    * - VSS
      - 15
-     - 65.4 mA
-     - 4.32% (30.2 mV)
+     - 65.3 mA
+     - 4.59% (32.1 mV)
      - tracker bank 3, (191.9, 16.1) um
 
 Layers
@@ -312,8 +312,8 @@ Macro power
 
 The sign-off counts each macro at its own Liberty power, at the workload
 activity given above. The kit's macro views are typical only, so these figures
-are estimates. The sign-off's power check in the fourth whole sign-off run
-puts the macros at 36.1 mW of the block's 45.8 mW, against the 22 mW that the
+are estimates. The sign-off's power check in the fifth whole sign-off run
+puts the macros at 36.1 mW of the block's 45.7 mW, against the 22 mW that the
 specification assumes.
 
 .. list-table::

@@ -1,6 +1,22 @@
 Mutants and coverage on the bench
 =================================
 
+The fifth whole sign-off run
+----------------------------
+
+The whole sign-off run on 1494331 (``signoff-run5.rst``), whose bench has the ``stride_loops``
+part described below, passed the mutant check with 28 of 30 (93.3%) in the general draw and 19
+of 20 (95%) in control logic. Its draw is that of b886371, and survivor 12 of that run is now
+caught. The survivors are 9, 22 and 100, the same changes as in the runs below, believed to
+change no output and not proved: each proof ended without an answer.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1610 s
+           survivor 9 (all): rtl/lap_clock_gate.sv:9: u_tracker.g_bank[0].g_slot[0].u_gate.clk inverted at pin CLK of u_launch_queue.g_entry[1].u_gate.u_cell
+           survivor 22 (all): rtl/lap_tracker.sv:575: bit 1 of a constant inverted in 'end else if (|candidate) begin', in the logic of u_tracker.held_timer
+           survivor 100 (control): rtl/lap_stride.sv:798: '... leader_stride != spec_stride[entry]' stuck at 1 as the condition, in the logic of u_stride.g_spec_entry[7].anchor_rob_next
+
 The survivors of the run on b886371
 -----------------------------------
 

@@ -108,3 +108,23 @@ Each run names the commit that made it and the record that explains it.
      - see record
      - 
      - `ir-feed.rst <ir-feed.rst>`_
+   * - fourth whole sign-off run (``make signoff``), R18 fixed, band straps
+     - b886371
+     - GDS, signed-off checks, hand-off views
+     - +48.4
+     - 0
+     - +11.3 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows); seeds 2 and 3 fail at the band
+     - 12,785
+     - `signoff-run4.rst <signoff-run4.rst>`_
+   * - fifth whole sign-off run (``make signoff``), band taken out
+     - 1494331
+     - GDS, signed-off checks, hand-off views
+     - +48.4
+     - 0
+     - +9.6 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows, and seeds 2 and 3)
+     - 12,731
+     - `signoff-run5.rst <signoff-run5.rst>`_
