@@ -26,6 +26,16 @@ The 27 checks that passed are lock, size, grid, placement, structure, design, eq
 lvs, bench, macros, parasitics, electrical, corners, slack, coverage, routing, gatesim, power,
 drc, mutants, rtl, exceptions, clocks, constrained, sdc and goals.
 
+The release run, ``signoff run signoff/lap.toml --release`` on the same build with its own
+``--out``, took 42 minutes and ended as follows; the release bars allow nothing pending, so the
+open IR drop fails it:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1579 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL lap (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Timing
 ------
 
