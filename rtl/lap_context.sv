@@ -187,6 +187,7 @@ module lap_context
 
     lap_sram_256x64 u_bank (
       .clk       (clk),
+      .scan_en   (scan_en),
       .enable    (enable),
       .write     (write),
       .address   (address),

@@ -240,6 +240,7 @@ module lap_stride
 
     lap_sram_256x64 u_bank (
       .clk       (clk),
+      .scan_en   (scan_en),
       .enable    (enable),
       .write     (write),
       .address   (address),

@@ -335,6 +335,7 @@ module lap_tracker
 
     lap_regfile_64x64 u_regfile (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_enable   (queue_head_valid[b] & ~search_hit),
       .read_address  (queue_head_row[b]),
       .read_data     (read_data),
