@@ -120,13 +120,18 @@ $(BUILD)/pdn/lap.odb: $(call content_stamp,pdn)
 
 pdn: $(BUILD)/pdn/lap.odb
 
-# IR FEED POINTS
+# IR FEED POINTS AND MACRO POWER
 # The parent's bumps land on 20 um pads over the block's M7 straps, on a 50 um lattice per rail
 # placed so that VSS pads stand over the west tracker pair and VDD pads over the east one.
+# The drop is judged with each macro at no less than the specification's 2.0 mW per table bank
+# and 1.5 mW per tracker bank. With their clocks gated the least-loaded instances draw 1.067 and
+# 0.542 mW on the workload, so the gap is added to every instance, rounded up to 0.05 mW.
+MACRO_FLOOR_MW := fakeram_256x64=2.0 fakeregfile_64x64=1.5
+MACRO_MW := fakeram_256x64=0.95 fakeregfile_64x64=1.0
 .PHONY: power-sources
 power-sources: $(BUILD)/pdn/lap.odb
 	$(PYTHON) flow/grid/power_sources.py $(BUILD)/pdn/lap.def --pad 20 --vss-offset 9 5 --vdd-offset 34 30 \
-		--out signoff/lap.power.toml
+		--macro-mw $(MACRO_MW) --out signoff/lap.power.toml
 
 # PLACEMENT
 STAMP_FILES_place = $(call content_stamp,pdn) flow/stages/place.tcl
@@ -294,6 +299,20 @@ model:
 sim:
 	tb/run
 
+# Every bench run in the four-state simulator with macro models whose read word turns unknown
+# in each cycle its port is idle, as the ungated macros' did, so that logic using a word the
+# macro did not read in that cycle shows as an unknown output.
+UNREAD_WORD_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+.PHONY: unread-word
+unread-word:
+	@mkdir -p $(BUILD)/unread-word
+	@failed=0; for run in $(UNREAD_WORD_RUNS); do \
+		log=$(BUILD)/unread-word/$$(echo $$run | tr '+=,' '__-').log; \
+		if timeout 900 $(SIM) -f tests/unread_word/lap_tb.f --top lap_tb $$(echo $$run | tr ',' ' ') +period_ns=1.25 > $$log 2>&1 \
+			&& [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "PASS  $$run"; \
+		else echo "FAIL  $$run $$log"; failed=$$((failed + 1)); fi; done; \
+		echo "unread word: $$failed of $(words $(UNREAD_WORD_RUNS)) runs failed"; [ $$failed = 0 ]
+
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, the bench in the four-state simulator with the
 # write-buffer check bound into the tracker (the sign-off bench may not reach inside the block),
@@ -326,7 +345,7 @@ ci-layout:
 SIGNOFF_OUT = $(BUILD)/signoff
 OWN = $(BUILD)/own
 OWN_SCRIPTS := signoff/scripts
-OWN_KEYS := floorplan scan_shift reset_x slvt_share clock_tree ir_track_share gds_layers
+OWN_KEYS := floorplan scan_shift reset_x unread_word slvt_share clock_tree macro_power ir_track_share gds_layers
 SLVT_MAX_PCT := 25
 MACRO_MODELS := $(foreach macro,$(MACROS),model/$(macro).sv)
 SIM_CELL_LIBS := $(sort $(LIBS_SLOW) $(subst _LVT_,_SLVT_,$(call cell_libs,SS)))
@@ -354,11 +373,15 @@ own-scripts:
 	printf '%s\n' $(RTL_FILES) model/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) tb/lap_reset_x_tb.sv > $(OWN)/reset_x/files.f
 	-$(RECORD) reset_x --result $(OWN)/reset_x.txt --figure 'RESET_X' 'X-FAULT' --pass '^RESET_X PASS' --timeout 600 \
 		-- $(call sim_bench,$(OWN)/reset_x/files.f,lap_reset_x_tb)
+	-$(RECORD) unread_word --result $(OWN)/unread_word.txt --figure '^unread word: ' --pass '^unread word: 0 of' \
+		--timeout 3600 -- $(MAKE) -s --no-print-directory unread-word BUILD=$(BUILD)
 	-$(PYTHON) $(OWN_SCRIPTS)/vt_share.py $(BUILD)/final/lap.v --black-box $(MACROS) --max-pct $(SLVT_MAX_PCT) \
 		--result $(OWN)/slvt_share.txt
 	-$(PYTHON) $(OWN_SCRIPTS)/clock_tree.py --router '$(PNR)' --db $(BUILD)/final/lap.odb --spef $(BUILD)/final/lap.spef \
 		--sdc $(SDC_FUNC) --slow-libs $(LIBS_SLOW) --fast-libs $(LIBS_FAST) --work $(OWN)/clock \
 		--result $(OWN)/clock_tree.txt
+	-$(PYTHON) $(OWN_SCRIPTS)/macro_power.py --instances $(SIGNOFF_OUT)/power/instances.tsv \
+		--power-config signoff/lap.power.toml --floor $(MACRO_FLOOR_MW) --result $(OWN)/macro_power.txt
 	-$(PYTHON) $(OWN_SCRIPTS)/ir_tracks.py --report $(SIGNOFF_OUT)/report.json --def $(BUILD)/final/lap.def \
 		--lef $(KIT)/tech.lef --result $(OWN)/ir_track_share.txt
 	-$(RECORD) gds_layers --result $(OWN)/gds_layers.txt --figure '^(PASS|FAIL): ' \

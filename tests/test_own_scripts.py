@@ -100,6 +100,20 @@ with tempfile.TemporaryDirectory() as work:
     check("a sign-off report without an IR figure fails", run.returncode == 1 and "gave no ir_drop_pct" in run.stdout
           and "grid tracks M6" in run.stdout, run)
 
+    # MACRO POWER FLOOR
+    instances = work / "instances.tsv"
+    instances.write_text("instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n"
+                         "u_bank\tfakeram_256x64\t0.00095\t0.0\t0.00013\t0.00108\n"
+                         "u_file\tfakeregfile_64x64\t0.00041\t0.0\t0.00013\t0.00054\n")
+    config = work / "power.toml"
+    config.write_text("[power]\nmacro_mw.fakeram_256x64 = 0.95\nmacro_mw.fakeregfile_64x64 = 1.0\n")
+    floors = ["--floor", "fakeram_256x64=2.0", "fakeregfile_64x64=1.5"]
+    run = script("macro_power.py", "--instances", instances, "--power-config", config, *floors)
+    check("macros counted at their floors pass", run.returncode == 0, run)
+    config.write_text("[power]\nmacro_mw.fakeram_256x64 = 0.85\nmacro_mw.fakeregfile_64x64 = 1.0\n")
+    run = script("macro_power.py", "--instances", instances, "--power-config", config, *floors)
+    check("an added power 0.1 mW short fails the floor", run.returncode == 1 and "below the floor" in run.stdout, run)
+
     # SUMMARY
     run = script("summary.py", "--results", work, "--keys", "scan_shift", "absent", "--pending", work / "pending")
     check("a script that left no result fails the summary", run.returncode == 1 and "no result in" in run.stdout, run)

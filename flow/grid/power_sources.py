@@ -63,6 +63,8 @@ def main():
                         help="first VSS bump site from the die's lower-left corner (um)")
     parser.add_argument("--pad", type=float, required=True, help="side of the square pad under each bump (um)")
     parser.add_argument("--step", type=float, default=2.0, help="spacing of the feed points along a strap under a pad (um)")
+    parser.add_argument("--macro-mw", nargs="*", default=[], metavar="MACRO=MW",
+                        help="power added to every instance of a macro (mW)")
     args = parser.parse_args()
 
     die, straps = read_def(args.def_file, args.layer)
@@ -89,6 +91,16 @@ def main():
         entries = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{entries}]")
         print(f"power_sources: {net} {len(sites)} pads of {args.pad} um, {len(points)} points on {len(straps[net])} {args.layer} straps")
+
+    for entry in args.macro_mw:
+        macro, _, value = entry.partition("=")
+        try:
+            added = float(value)
+        except ValueError:
+            sys.exit(f"power_sources: --macro-mw takes MACRO=MW, not {entry}")
+        if not macro or added <= 0:
+            sys.exit(f"power_sources: --macro-mw takes MACRO=MW with MW above 0, not {entry}")
+        lines.append(f"macro_mw.{macro} = {added}")
 
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
 

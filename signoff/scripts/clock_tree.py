@@ -9,6 +9,7 @@ import subprocess
 from result import Result
 
 LINE = re.compile(r"CLOCK (\S+) (\S+) sinks (\d+) min (-?[\d.]+) mean (-?[\d.]+) max (-?[\d.]+) skew (-?[\d.]+)")
+MACRO = re.compile(r"MACRO (\S+) (\S+) (\S+) arrival (-?[\d.]+) launch (\d+) (-?[\d.]+) capture (\d+) (-?[\d.]+)")
 
 
 def main():
@@ -36,6 +37,7 @@ def main():
 
     # ONE SESSION A CORNER
     rows = {}
+    macros = {}
     for corner, libs in (("slow", args.slow_libs), ("fast", args.fast_libs)):
         report = work / f"{corner}.txt"
         report.unlink(missing_ok=True)
@@ -52,6 +54,13 @@ def main():
             result.fail(f"the {corner} corner stopped with exit {run.returncode}; see {log}")
         for line in report.read_text().splitlines():
             if line.startswith(("EARLIEST ", "LATEST ")):
+                continue
+            if line.startswith("MACRO "):
+                match = MACRO.fullmatch(line.strip())
+                if not match or match.group(3) != corner:
+                    result.fail(f"cannot read \"{line}\" in {report}")
+                name, pin, _, arrival, launched, launch, captured, capture = match.groups()
+                macros[(name, pin, corner)] = (float(arrival), int(launched), float(launch), int(captured), float(capture))
                 continue
             match = LINE.fullmatch(line.strip())
             if not match:
@@ -75,6 +84,29 @@ def main():
         offset = rows[("clk", corner)][1] - rows[("cfg_clk", corner)][1]
         print(f"mean insertion of clk less cfg_clk at {corner}: {offset:.1f} ps")
         figures.append(f"clk-cfg_clk {corner} {offset:.0f}")
+
+    # MACRO CLOCK PINS AGAINST THEIR REGISTERS
+    if not macros:
+        result.fail("no macro clock pins in the report")
+    print()
+    print("macro clock pin                                 corner  arrival  launch (n)      capture (n)   (ps)")
+    for corner in ("slow", "fast"):
+        pins = sorted(key for key in macros if key[2] == corner)
+        if not pins:
+            result.fail(f"no macro clock pins at the {corner} corner")
+        worst_launch = worst_capture = 0.0
+        for name, pin, _ in pins:
+            arrival, launched, launch, captured, capture = macros[(name, pin, corner)]
+            if launched == 0 or (pin != "wclk" and captured == 0):
+                result.fail(f"{name}/{pin} has no launching or capturing register at the {corner} corner")
+            print(f"{name + '/' + pin:47} {corner:6} {arrival:8.1f}  {launch:7.1f} ({launched:4})  "
+                  + (f"{capture:7.1f} ({captured:4})" if captured else "      - (   0)"))
+            worst_launch = max(worst_launch, arrival - launch, key=abs)
+            if captured:
+                worst_capture = max(worst_capture, arrival - capture, key=abs)
+        arrivals = [macros[key][0] for key in pins]
+        figures.append(f"macros {corner} {min(arrivals):.0f} to {max(arrivals):.0f}, "
+                       f"most {worst_launch:.0f} from launch and {worst_capture:.0f} from capture registers")
     result.passed("ps, late arrivals at register and macro clock pins: " + "; ".join(figures))
 
 

@@ -37,6 +37,67 @@ foreach clock [get_clocks *] {
     puts $out "EARLIEST $name $corner $earliest_pin"
     puts $out "LATEST $name $corner $latest_pin"
 }
+
+# MACRO CLOCK PINS
+# Each macro clock pin beside the mean arrival of the registers that launch its inputs and of
+# those that capture its outputs. The register file's read port (rclk) takes the r* inputs and
+# drives the outputs, its write port (wclk) takes the w* inputs.
+if {[info commands all_fanin] eq "" && [info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)/fanin.tcl
+}
+set register_clock {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    dict set register_clock [get_full_name [get_cells -of_objects $pin]] $pin
+}
+
+proc register_clock_pins {pins} {
+    set found {}
+    foreach pin $pins {
+        set inst [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $::register_clock $inst]} {
+            dict set found $inst [dict get $::register_clock $inst]
+        }
+    }
+    return [dict values $found]
+}
+
+proc mean_arrival {pins} {
+    if {[llength $pins] == 0} {
+        return 0.0
+    }
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro [get_cells [$inst getName]]
+    set macro_name [get_full_name $macro]
+    foreach pin_name {clk rclk wclk} {
+        set clock_pin [get_pins -quiet "$macro_name/$pin_name"]
+        if {$clock_pin eq ""} {
+            continue
+        }
+        set inputs {}
+        foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+            set name [get_property $pin lib_pin_name]
+            if {$name ni {clk rclk wclk} && ($pin_name eq "clk" || [string index $name 0] eq [string index $pin_name 0])} {
+                lappend inputs $pin
+            }
+        }
+        set outputs [expr {$pin_name eq "wclk" ? {} : [get_pins -of_objects $macro -filter "direction == output"]}]
+        set launch [register_clock_pins [all_fanin -to $inputs -flat -startpoints_only]]
+        set capture [expr {[llength $outputs] ? [register_clock_pins [all_fanout -from $outputs -flat -endpoints_only]] : {}}]
+        puts $out [format "MACRO %s %s %s arrival %.2f launch %d %.2f capture %d %.2f" $macro_name $pin_name $corner \
+            [get_property $clock_pin arrival_max_rise] [llength $launch] [mean_arrival $launch] \
+            [llength $capture] [mean_arrival $capture]]
+    }
+}
 close $out
 
 # TOOL REPORTS

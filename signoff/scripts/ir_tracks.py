@@ -64,12 +64,14 @@ def main():
         items = "; ".join(item.get("text", "") for item in check.get("items", []))[:300]
         result.fail(f"sign-off's ir check ({check.get('status')}) gave no ir_drop_pct: {items}; {tracks}")
 
-    print(f"static IR drop {figures['ir_drop_pct']}% ({figures.get('ir_drop_mv', '?')} mV), ir check {check.get('status')}")
+    # The drop is judged by sign-off alone, so it is quoted here as that check words it.
+    drop = f"{float(figures['ir_drop_pct']):.4f}%"
+    if "ir_drop_mv" in figures:
+        drop += f" ({float(figures['ir_drop_mv']):.1f} mV)"
+    print(f"static IR drop {drop}, ir check {check.get('status')}")
     for item in check.get("items", []):
         print(f"  {item.get('name')}: {item.get('text')}")
-    result.passed(f"IR drop {figures['ir_drop_pct']}% ({figures.get('ir_drop_mv', '?')} mV, "
-                  f"ir check {check.get('status')}); {tracks}")
-
+    result.report(f"IR drop {drop}, ir check {check.get('status')}; {tracks}")
 
 if __name__ == "__main__":
     main()

@@ -22,6 +22,11 @@ class Result:
         self.write("PASS", text)
         sys.exit(0)
 
+    def report(self, text):
+        """A figure that is recorded, not judged."""
+        self.write("REPORT", text)
+        sys.exit(0)
+
     def fail(self, text):
         self.write("FAIL", text)
         sys.exit(1)

@@ -25,6 +25,7 @@ def main():
 
     pending = pending_keys(pathlib.Path(args.pending))
     failed = 0
+    reported = 0
     if args.signoff_log:
         log = pathlib.Path(args.signoff_log)
         lines = log.read_text().splitlines() if log.is_file() else []
@@ -36,15 +37,17 @@ def main():
     for key in args.keys:
         path = pathlib.Path(args.results) / f"{key}.txt"
         line = path.read_text().strip() if path.is_file() else ""
-        match = re.fullmatch(rf"{re.escape(key)} (PASS|FAIL) (.*)", line)
+        match = re.fullmatch(rf"{re.escape(key)} (PASS|FAIL|REPORT) (.*)", line)
         status, figure = match.groups() if match else ("FAIL", f"no result in {path}")
         if status == "FAIL" and key in pending:
             status = "OPEN"
         failed += status == "FAIL"
-        print(f"{status:5} {key:16} {figure}")
+        reported += status == "REPORT"
+        print(f"{status:6} {key:16} {figure}")
     for key in sorted(set(pending) - set(args.keys)):
         print(f"note: signoff/pending lists {key}, which no script here reports")
-    print(f"{len(args.keys) + bool(args.signoff_log) - failed} passed or open, {failed} failed")
+    print(f"{len(args.keys) + bool(args.signoff_log) - failed - reported} passed or open, {reported} reported, "
+          f"{failed} failed")
     return 1 if failed else 0
 
 
