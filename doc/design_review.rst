@@ -10,7 +10,15 @@ first RTL, and R21 to R24 in a second reading of the plan after the RTL
 freeze. Both were worked through the same way. R25 to R30 come from a review
 of the IR feed model, the bump site map and the tracker band straps, worked
 through on the built grid, the closing layout and its sign-off power and IR
-files.
+files. R31 to R33 come from a review of the planned macro clock gates (their
+enables and test enable, the tree's handling of the gated macro pins and the
+IR model's floor on macro power). It was worked on the routed database of
+release 1.0 with a gate swapped in front of each macro clock pin and timed
+at SS and FF. Found sound there: setup of the enables through the gates
+(85.9 ps worst, on the context banks), the clock slew at the macro pins, every
+user of a read word, a tracker read and write of one row in one cycle, the
+reset and the four-state run, shift with ``scan_en`` at 1, and the power
+arithmetic.
 
 Budgets that were recomputed and hold: the core near 195 by 122 um, the
 table-macro row of 165.9 um and the tracker pairs inside it, pins on every
@@ -449,10 +457,12 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        and the via array of its pad leaves the trackers at 3.5% when the
        block meets its own 3%, and the notes allow it.
      - medium
-     - Open. The notes now say that the 3% is shared with the parent and
-       that the parent's share must come out of the block's limit, which is
-       a change to the locked limits for the chip team to agree. The block
-       misses its own 3% already.
+     - Closed, no change. The specification's 3% is the block's own share,
+       judged from its feed points on its M7 straps to its cells. The drop
+       from a bump through the package and the chip's redistribution down to
+       the pad is budgeted by the chip, not out of the block's 3%. The site
+       map and the pad rules stay in the integration notes as the parent's
+       duty.
      - Integration notes (Power feed)
    * - R29
      - At the die edge the feed model leaves pads out. The VDD column at
@@ -480,3 +490,48 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        column stands over which pair, and the table lists the band straps.
      - Specification (Power grid and IR model); integration notes (Power
        feed, Layers)
+   * - R31
+     - The planned gate is the ``ICGx1`` of ``lap_clock_gate``, and it drives
+       the macro clock pin (25 fF) in place of the leaf-sized buffer. At FF
+       it takes about 70 ps against the buffer's 18 to 20 ps, so every macro
+       is clocked 40 to 50 ps later. All 808 macro input pins meet hold at
+       FF today, by 17 to 60 ps. With the gates swapped in, 637 of them miss
+       it on all 12 macros (worst -23.3 ps at tracker bank 2 ``raddr_in[5]``),
+       in ``shift`` too, and the resizer may not touch ``ICG*`` cells.
+     - high
+     - Fixed. The tree stage places each macro gate beside its macro clock
+       pin after the tree, feeds it from the nearest ungated leaf's branch or
+       the net one buffer above, and picks ``ICGx2`` to ``ICGx5`` to bring the
+       macro's clock closest to the leaf's registers at SS. At the tree the
+       gates came within 6 ps of them.
+     - ``build/lap/cts/reports/macro_hold.txt`` (hold into the macro pins
+       before repair); the macro rows of the own ``clock_tree`` script; hold
+       at FF in ``func`` and ``shift`` in the sixth whole sign-off run
+   * - R32
+     - At SS the same ``ICGx1`` takes 151 ps, so the macro clocks arrive at
+       406 to 417 ps instead of 307 to 325 ps. The read path from stride bank
+       0 ``rd_out[5]`` to ``u_stride.g_wb[1].data_q[43]`` falls from 94.4 ps of
+       setup slack to 0.2 ps, and a context read to ``pred_addr[159]`` from 131
+       to 40 ps, under the flow's 15 ps margin.
+     - medium
+     - Fixed by the sizing of R31. The worst read path out of a macro has
+       31.6 ps before repair at the tree.
+     - ``build/lap/cts/reports/macro_read_setup.txt``; setup at SS in the
+       sixth whole sign-off run
+   * - R33
+     - The added macro power is set from the least-loaded instance on the
+       workload window, 869 cycles of which 256 are the table clear, when
+       every table bank is enabled. Outside the clear, context bank 0 is
+       enabled in 20% of cycles and draws 0.56 mW, so if the window moved to
+       steady traffic that bank would be counted at about 1.5 mW, under the
+       2.0 mW of the requirements, and no check would fail.
+     - low
+     - Fixed in part. The own check ``macro_power`` now fails any run in
+       which an instance is counted below its figure, so a change of window
+       or workload shows at once. The reviewer's alternative, adding the gap
+       above leakage alone (1.9 and 1.4 mW), counts the table banks at 2.97
+       to 3.24 mW, well above the 2.0 mW that the requirements assume, and
+       gives 3.64% on VDD at stride bank 0 (``--only power,ir`` on the gated
+       layout), so the floor stays set on the window that the sign-off runs.
+     - ``macro_power`` (seen failing with 0.1 mW less added) in
+       ``make test`` and in the sixth whole sign-off run

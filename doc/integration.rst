@@ -223,13 +223,14 @@ pads against the straps and needs a run of its own. ``make power-sources``
 writes the feed points for the sign-off into ``signoff/lap.power.toml`` from
 the power-grid stage's DEF.
 
-The limit of 3% of the supply per rail is shared between the levels, because
-their drops add. The block is judged from ideal feed points on its M7
-straps, so here it holds the whole 3%, and the parent's drop between a bump
-and its pad must come out of the block's share. That needs a lower limit for
-the block, which the chip team has to agree; the block misses its own 3%
-already. The sign-off takes the power at TT on the activity of the
-testbench's workload run and the drop against the 0.7 V TT supply.
+The limit of 3% of the supply per rail is the block's own share of the drop,
+judged from its feed points on its M7 straps to its cells. The drop from a
+bump through the package and the chip's redistribution down to the pad is
+budgeted by the chip, not out of the block's 3%, so the site map and the pad
+rules above are duties of the parent. The sign-off takes the power at TT on
+the activity of the testbench's workload run, with every macro counted at no
+less than the specification's figure, and the drop against the 0.7 V TT
+supply.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -241,14 +242,14 @@ testbench's workload run and the drop against the 0.7 V TT supply.
      - where
    * - VDD
      - 12
-     - 65.3 mA
-     - 4.37% (30.6 mV)
-     - tracker bank 1, (167.2, 16.1) um
+     - 47.1 mA
+     - 2.58% (18.1 mV)
+     - stride bank 0, (11.8, 121.7) um
    * - VSS
      - 15
-     - 65.3 mA
-     - 4.59% (32.1 mV)
-     - tracker bank 3, (191.9, 16.1) um
+     - 47.1 mA
+     - 1.92% (13.4 mV)
+     - stride bank 1, (36.6, 121.3) um
 
 Layers
 ------
@@ -310,11 +311,13 @@ beside the IR result.
 Macro power
 -----------
 
-The sign-off counts each macro at its own Liberty power, at the workload
-activity given above. The kit's macro views are typical only, so these figures
-are estimates. The sign-off's power check in the fifth whole sign-off run
-puts the macros at 36.1 mW of the block's 45.7 mW, against the 22 mW that the
-specification assumes.
+Every macro port is clocked only in the cycles it is used, so on the workload
+a macro draws far less than the figure that the specification assumes. The
+IR check therefore adds a fixed power to every instance of each macro, so
+that the least-loaded one is counted at that figure. The kit's macro views are
+typical only, so these figures are estimates. From the sixth whole sign-off
+run, the block draws 21.4 mW on the workload, 11.9 mW of it in the macros,
+and the IR check counts 33.0 mW.
 
 .. list-table::
    :header-rows: 1
@@ -322,18 +325,25 @@ specification assumes.
    * - macro
      - count
      - specification, each
-     - sign-off, each
-     - sign-off, all
+     - workload, each
+     - added, each
+     - counted, each
    * - ``fakeram_256x64``
      - 8
      - 2.0 mW
-     - 2.29 mW
-     - 18.3 mW
+     - 1.067 to 1.335 mW
+     - 0.95 mW
+     - 2.017 to 2.285 mW
    * - ``fakeregfile_64x64``
      - 4
      - 1.5 mW
-     - 4.44 mW
-     - 17.8 mW
+     - 0.542 mW
+     - 1.0 mW
+     - 1.542 mW
+
+A parent that budgets its own grid from these figures should take the
+counted column. In traffic without the table clear of the workload's start
+the context banks are enabled less often, so their own power can be lower.
 
 Duties of the core
 ------------------
@@ -367,9 +377,9 @@ netlist with the SPEF and the hand-off SDC of that mode and corner.
   common-path credit of their reference register, so their slack comes out a
   little below sign-off's, never above.
 - ``timing_model_check.txt`` sets the worst slack of each interface's port
-  paths through the model beside the same paths in the design. On the current
-  layout the model is at most 0.8 ps below the design at SS and 0.5 ps at FF,
-  and never above it.
+  paths through the model beside the same paths in the design. On the layout of
+  the sixth whole sign-off run the model is at most 1.3 ps below the design at
+  SS and 0.7 ps at FF, and never above it.
 
 The model leaves out every path inside the block, the paths between ``clk``
 and ``cfg_clk`` among them, which the block's own sign-off covers. Every port

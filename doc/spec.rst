@@ -169,6 +169,14 @@ Memories and entry fields
      - 4
      - bank = ROB[1:0] ^ ROB[3:2] ^ ROB[5:4] ^ ROB[7:6], row = ROB[7:2]
 
+Every macro port is clocked only in the cycles it is used, through a clock
+gate in its bank wrapper. A table bank's ``clk`` is gated by the bank enable
+(``ce_in``), and a tracker bank's ``rclk`` and ``wclk`` by its read and write
+enables, each with ``scan_en`` as the test enable. The enables still drive the
+macro pins as well. An idle macro sees no clock edge and keeps its last read
+word on its output, and no logic uses that word. A read word is used only in
+the cycle after its read.
+
 The hash functions are in ``lap_pkg``. PC bits are numbered within the 38-bit
 field that carries byte-address bits 39 to 2.
 
@@ -720,7 +728,14 @@ after a first global placement, 15 on ``clk`` and one on ``cfg_clk``, on
 ``lap_clock_gate`` with the test enable on ``scan_en``. In ``func`` ``scan_en`` is
 left free and timed at 50% of the period, so its buffer tree and the scan
 paths are timed and repaired at 1,250 ps. In ``shift`` ``scan_en`` is 1 by case
-analysis and both clocks run at 10 ns.
+analysis and both clocks run at 10 ns, so every macro is clocked in every shift
+cycle.
+
+The macro clock gates are placed after the tree is built. Each stands beside
+its macro clock pin and is fed from the branch of the nearest ungated leaf
+buffer, or from the net one buffer above it. Its size (``ICGx2`` to ``ICGx5``,
+since the macro pin is a 25 fF load) and its feed are chosen so that the
+macro's clock arrives closest to the mean of the registers on that leaf at SS.
 
 Timing budgets
 --------------
@@ -949,11 +964,15 @@ workload run at the typical corner and judges the drop against its 0.7 V
 supply, so the limit is 21 mV. The block is one level, so that figure is
 measured from its own feed points on M7. The model:
 
-- every macro at its own Liberty power at the workload's activity, which the
-  sign-off's power check reports for each instance. That is at least the
-  2.0 mW per ``fakeram_256x64`` and 1.5 mW per ``fakeregfile_64x64`` that the
-  requirements assume, because each clocked macro draws about 2.2 mW at
-  800 MHz from its clock pins alone;
+- every macro at no less than the 2.0 mW per ``fakeram_256x64`` and 1.5 mW
+  per ``fakeregfile_64x64`` that the requirements assume. With its clock
+  gated a macro draws less on the workload, so the sign-off adds a fixed
+  power to every instance of each macro (``[power] macro_mw``), the gap
+  between the least-loaded instance's own Liberty power and that figure,
+  rounded up to 0.05 mW. On the workload the least-loaded table bank draws
+  1.067 mW and every tracker bank 0.542 mW, so 0.95 and 1.0 mW are added
+  (``MACRO_MW`` in the Makefile). The own check ``macro_power`` fails a run in
+  which any instance is counted below its figure;
 - standard cells at the power of the same workload run;
 - each rail fed by the parent's bumps on a 50 um lattice, the two rails
   interleaved so that each VDD site is 25 um from the nearest VSS sites in x
@@ -1112,8 +1131,15 @@ and a model of the core that keeps the core's duties. The scoreboard checks
 that every launch gets one release or flush, or none when a kill covered it,
 and that no launch is on a port two cycles after its ``el_ready`` was low. Our
 macro models return an unknown word for a register-file row read in its write
-cycle and for a table read after a write or an idle cycle, so the four-state
-runs show a misuse of either macro.
+cycle and for a table read after a write, and an enabled edge with no access
+makes the word unknown too. With the macro clocks gated an idle macro sees no
+edge and keeps its last word, so ``make unread-word`` runs every bench case in
+the four-state simulator with the models of ``tests/unread_word``, which make
+the word unknown at every edge of the free-running clock at which the port is
+idle. Logic that used a word the macro did not read in that cycle then shows
+as an unknown output. The check failed on a copy of ``lap_tracker`` that takes
+the bank's read word even on a write-buffer hit (``+test=banks``, unknown
+``flush_valid`` in cycle 2197) and is one of the own scripts of ``make signoff``.
 
 .. list-table:: Testbench runs
    :header-rows: 1

@@ -136,3 +136,35 @@ allows, carrying a third of the tracker's current each. A further step would nee
 sideways at its own height, which M6 over the macros could give if its straps were placed on
 the macros' own supply stripes and cut around the rows' rail stacks, or pads of both nets over
 every tracker, which a checkerboard of 20 um pads at 35 um cannot give.
+
+Attempt 4: macro clock gates
+----------------------------
+
+Release 1.1 takes the current away instead. Each macro port is clocked only when used
+(``rtl-freeze.rst``), so on the workload a tracker bank draws 0.542 mW instead of 4.44 and a
+table bank 1.07 to 1.34 mW instead of 2.29. The grid, feed model and site map are unchanged.
+Each run below is ``--only power,ir`` with its own ``--out`` on the gated layout of 97e0c52
+(its flow, before the whole run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - power added to each macro (table, tracker)
+     - total power
+     - VDD
+     - VSS
+   * - none, own Liberty power only
+     - 21.3 mW
+     - 1.83% (12.8 mV, a clock buffer at (109.5, 103.4) um)
+     - 1.14% (8.0 mV, stride bank 1)
+   * - 0.95 and 1.0 mW, each at least 2.0 and 1.5 mW (the model)
+     - 33.0 mW
+     - 2.58% (18.1 mV, stride bank 0)
+     - 1.92% (13.4 mV, stride bank 1)
+   * - 1.9 and 1.4 mW, the gap above leakage alone (review R33)
+     - 42.2 mW
+     - 3.64% (25.5 mV, stride bank 0)
+     - 2.70% (18.9 mV, stride bank 1)
+
+With the tracker current cut, the worst points move to the stride banks in the north-west
+corner. The M6 attempt named above was not needed and was not made.

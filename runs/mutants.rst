@@ -1,6 +1,22 @@
 Mutants and coverage on the bench
 =================================
 
+The sixth whole sign-off run
+----------------------------
+
+The whole run of release 1.1 on 97e0c52 (``signoff-run6.rst``), with the macro clock gates and
+the bench of release 1.0, passed with 28 of 30 (93.3%) in the general draw and 19 of 20 (95%) in
+control logic. The survivors are again 9, 22 and 100, the same changes as below. The clock net
+of survivor 9 takes another name because the macro gates now sit on it first. The bench is
+locked for this release, so no better test was added.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1466 s
+           note: survivor 9 (all): rtl/lap_clock_gate.sv:9: u_context.g_bank[0].u_bank.u_gate.clk inverted at pin CLK of u_launch_queue.g_entry[1].u_gate.u_cell
+           note: survivor 22 (all): rtl/lap_tracker.sv:576: bit 1 of a constant inverted in 'end else if (|candidate) begin', in the logic of u_tracker.held_timer
+           note: survivor 100 (control): rtl/lap_stride.sv:799: '... leader_stride != spec_stride[entry]' stuck at 1 as the condition, in the logic of u_stride.g_spec_entry[7].anchor_rob_next
+
 The fifth whole sign-off run
 ----------------------------
 

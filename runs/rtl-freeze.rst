@@ -42,6 +42,22 @@ followed the freeze, each with its reason:
   Synthesis (``make synth``) went from 71,801 cells on 279ae4e to 73,026 on fed998a, 1,225
   more, 116 of them flops for the queue's pairs and the SR step register. This netlist was not
   placed, so its starting utilization is not measured.
+- the macro clock gates of release 1.1 (commit 82904ec), for power. The fifth whole sign-off
+  run put 36.1 of the block's 45.7 mW in the 12 macros, because the macros' Liberty charges
+  the clock energy on every edge of each clock pin and every pin took the free-running
+  ``clk``. From ``build/lap/signoff/power/instances.tsv`` of that run (mW):
+
+  .. code-block:: text
+
+     u_context.g_bank[0].u_bank.u_macro       fakeram_256x64     internal 2.153  leakage 0.129  total 2.287
+     u_stride.g_bank[0].u_bank.u_macro        fakeram_256x64     internal 2.154  leakage 0.129  total 2.295
+     u_tracker.g_bank[0].u_regfile.u_macro    fakeregfile_64x64  internal 4.306  leakage 0.129  total 4.436
+
+  The workload enables a context bank in 43 to 46% of cycles, a stride bank in 56% and each
+  tracker port in 9.6% (``activity.tcl`` of the same run, ``ce_in``, ``ren_in`` and
+  ``wen_in``). The tracker banks are also the worst IR points of that run (4.37% and 4.59%).
+  Each macro port is now clocked through a clock gate on its own enable. Synthesis went from
+  73,014 cells to 73,478 (``make cell-table``), with 16 more clock gates.
 
 The outline stays as frozen. With the R22 and R24 netlist it starts at 54.7% (``make place``,
 build ``build/lap-r3``), 1.8 points over the frozen 52.9%. The floorplan check therefore judges

@@ -128,3 +128,23 @@ Each run names the commit that made it and the record that explains it.
      - 0 (72 windows, and seeds 2 and 3)
      - 12,731
      - `signoff-run5.rst <signoff-run5.rst>`_
+   * - macro clock gates, power and IR only, three added macro powers
+     - 97e0c52 (its flow)
+     - GDS; power, ir
+     - +48.3 (flow)
+     - 0
+     - +10.5 (flow)
+     - 0 after detailed routing
+     - 
+     - 
+     - `ir-feed.rst <ir-feed.rst>`_
+   * - sixth whole sign-off run (``make signoff``), release 1.1
+     - 97e0c52
+     - GDS, signed-off checks, hand-off views
+     - +58.5
+     - 0
+     - +10.3 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows, and seeds 2 and 3)
+     - 12,725
+     - `signoff-run6.rst <signoff-run6.rst>`_

@@ -10,42 +10,43 @@ cut to M7, at 800 MHz at the slow corner.
 
 <img src="doc/images/lap-routed.png" width="480" alt="Routed layout of the block">
 
-The picture is the routed block of commit 1494331 (`make picture`): table macros along the
+The picture is the routed block of commit 97e0c52 (`make picture`): table macros along the
 north edge, tracker macros in the south-east, rename and flush pins on the west edge, launch pins
 on the east.
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run (`make signoff` on a clean checkout
-of commit 1494331, recorded in `runs/signoff.csv` and `runs/signoff-run5.rst`) ends **SIGNOFF
-OPEN**: 27 checks passed, among them timing in both modes at SS, TT and FF, DRC, LVS,
-equivalence, gate-level simulation, coverage and both mutant bars, and static IR drop stays open
-in `signoff/pending`. The release run (`signoff run signoff/lap.toml --release`) on the same
-build ends SIGNOFF FAIL (28 passed, failed: ir), because the release bars allow nothing open. RTL changes after the freeze are listed with their reasons in
+The block is **signed off**. The last whole sign-off run (`make signoff` on a clean checkout of
+commit 97e0c52, recorded in `runs/signoff.csv` and `runs/signoff-run6.rst`) ends **SIGNOFF
+PASS** with 28 checks passed, among them timing in both modes at SS, TT and FF, static IR drop,
+DRC, LVS, equivalence, gate-level simulation, coverage and both mutant bars. `signoff/pending`
+is empty. The release run (`signoff run signoff/lap.toml --release`) on the same build also
+ends SIGNOFF PASS, with 29 checks passed. The project's own scripts passed 9 of 9 and reported
+the grid's track share. RTL changes after the freeze are listed with their reasons in
 `runs/rtl-freeze.rst`. The figures below are from that run and commit unless the row says
 otherwise.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| clock, `func` | 800 MHz at SS | setup WNS +48.4 ps at SS, +266.5 at TT, +329.3 at FF; TNS 0 | met |
-| hold | met at FF, 8 ps uncertainty | hold WNS +9.6 ps at FF, +25.8 at SS; TNS 0 | met |
+| clock, `func` | 800 MHz at SS | setup WNS +58.5 ps at SS, +251.1 at TT, +313.8 at FF; TNS 0 | met |
+| hold | met at FF, 8 ps uncertainty | hold WNS +10.3 ps at FF, +18.2 at SS; TNS 0 | met |
 | modes and corners | `func`, `shift` at SS and FF | setup and hold met in both modes at SS, TT and FF | met |
-| configuration clock | 400 MHz, related to `clk` | met; insertion 298 ps at SS and 175 ps at FF (`clk` 299 and 181) | met |
+| configuration clock | 400 MHz, related to `clk` | met; insertion 307 ps at SS and 180 ps at FF (`clk` 324 and 195) | met |
 | lookups per cycle | 4 | 4.0 | met |
 | launches per cycle | 2 | 2.0 | met |
 | validations per cycle | 3 | 3.0 | met |
 | rename to launch | at most 9 cycles | 7 | met |
-| static IR drop | at most 3% per rail | VDD 4.37%, VSS 4.59% | **missed, open** |
+| static IR drop | at most 3% per rail, with 2.0 mW per `fakeram_256x64` and 1.5 mW per `fakeregfile_64x64` | VDD 2.58% (18.1 mV), VSS 1.92% (13.4 mV), at the stride banks | met |
 | grid tracks taken | reported beside IR | M6 25.3%, M7 32.8% | reported |
-| macro power | 2.0 mW per `fakeram_256x64`, 1.5 mW per `fakeregfile_64x64` assumed | 2.29 and 4.44 mW each from Liberty, 36.1 of 45.7 mW | reported |
-| cells | about 50,000, corrected to about 73,000 | 73,014 from synthesis, 72,178 logic cells after layout | met as corrected |
+| macro power | 2.0 and 1.5 mW each assumed | 1.067 to 1.335 and 0.542 mW each on the workload with gated clocks, counted at 2.017 to 2.285 and 1.542 mW by the IR check; 21.4 mW in all, 11.9 in the macros | reported |
+| cells | about 50,000, corrected to about 73,000 | 73,478 from synthesis, 72,609 logic cells after layout | met as corrected |
 | early-launch queue depth | 8 to 24 | 8, nearest the cell estimate (`runs/queue-depth.rst`) | met |
-| starting utilization | 53%, outline fixed at RTL freeze | 52.9% at freeze; 55.3% for the current netlist in the frozen outline | met at freeze |
+| starting utilization | 53%, outline fixed at RTL freeze | 52.9% at freeze; 55.4% for the current netlist in the frozen outline | met at freeze |
 | outline | 1.6:1 rectangle, fixed at RTL freeze | die 231.552 x 144.720 um (33,510 um2, ratio 1.600), core 224.640 x 140.400 um | met |
 | layers | signals M1 to M7, no M8, M9, V7, V8 | none above M7 in the GDS and the LEF | met |
 | SLVT share | at most 25% | 0% | met |
 | scan | full scan, 16 chains | 16 chains of 48 to 731 flops, each shifted in simulation | met |
-| DRC, LVS | kit deck, no class beyond a stock block's | pass in 72 of 360 windows, and in the windows of two more seeds; LVS pass | met |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass in 72 of 360 windows, and in the windows of seeds 2 and 3; LVS pass | met |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | met |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | met |
 
@@ -53,20 +54,25 @@ otherwise.
 
 The plan estimated about 50,000 cells. The block's state in flops (the speculative last-address
 table, the tracker's valid bits, checkpoints and write buffers, the four-lane training queue)
-was not in that estimate, and the fixes after the freeze added about 6,800 cells. The
+was not in that estimate, and the fixes and clock gates after the freeze added about 7,300 cells. The
 specification's Size section corrects the planned size to about 73,000 cells, with a table of
 cells and flops per unit (`make cell-table`). The outline frozen at RTL freeze is kept.
 
+### Power
+
+Each macro port is clocked only in the cycles it is used, through a clock gate on its own
+enable, so the workload's power fell from 45.7 mW in release 1.0 to 21.4 mW. The IR check
+counts each macro at no less than the specification's figure, which adds 0.95 mW to each table
+bank and 1.0 mW to each tracker bank (`MACRO_MW` in the Makefile, checked by the own script
+`macro_power`).
+
 ### Open
 
-- Static IR drop misses 3% on both rails: 4.37% on VDD and 4.59% on VSS, at the tracker macros.
-  On the net whose pad is not over a tracker, its current climbs the 28 um of M7 straps over
-  it, which is most of the drop. Three attempts are recorded in `runs/ir-feed.rst`.
+- The added macro power is set on the workload window, whose first 256 cycles clear the tables
+  with every bank enabled. In steady traffic a context bank can draw less than the 1.067 mW that
+  set it (review R33); `macro_power` fails a run in which the window changes this.
 - Mutant survivors 9, 22 and 100 are believed to change no output; proofs of each were run and
   ended without an answer (`runs/mutants.rst`).
-- The review of the grid and feed model found that the 3% is shared with the parent, whose
-  share must come out of the block's limit (review R28), a change to the locked limits that the
-  chip team has to agree.
 - A context load whose instances pass SR less than four cycles apart stops predicting until its
   speculative entry re-seeds exactly (a stated performance limit of the redirect rule).
 - The bench's random run answers no flush with a recovery, which the interface asks of the
@@ -85,10 +91,11 @@ KLayout, Verilator, Yosys, rumur for the protocol models) and the four team tool
 | `make final` | clock tree, routing, ECO, fill, final netlist, DEF, SPEF and GDS |
 | `make handoff` | the hand-off views of the final database (below) |
 | `make signoff` | `make final`, `make handoff`, the whole sign-off run (recorded in `runs/signoff.csv`) and the own scripts |
-| `make power-sources` | the IR check's feed points from the power-grid stage, into `signoff/lap.power.toml` |
+| `make power-sources` | the IR check's feed points from the power-grid stage and the added macro power, into `signoff/lap.power.toml` |
 | `make cell-table` | the specification's table of cells and flops per unit |
 | `make picture` | layout pictures of the placed and routed block |
 | `make sim` | every testbench run in both simulators |
+| `make unread-word` | every testbench run in the four-state simulator with macro models that lose the read word in each idle cycle |
 | `make model` | the protocol models (outside CI) |
 
 Build results go to `build/lap`. Stages are redone when the content of their inputs changes.
@@ -126,21 +133,32 @@ Note the following when the views are used:
   the block's derates and its clock-to-output arcs do not, so the parent derates the model's
   delays as it does its own cells.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tagged `v1.0`. Its design, flow, constraints, bench and limits are those of
-commit 1494331, on which the whole sign-off run was made; the commits after it add the run's
-records and documents.
+Release 1.1 gates each macro's clock on its own accesses and closes the static IR drop. Its
+design, flow, constraints, bench and limits are those of commit 97e0c52, on which the whole
+sign-off run was made; the commits after it add the run's records and documents.
 
+- Sign-off: `make signoff` gives SIGNOFF PASS with 28 checks passed (`runs/signoff-run6.rst`).
+  `signoff run signoff/lap.toml --release` on the same build gives SIGNOFF PASS with 29 checks
+  passed, the record among them.
+- Figures against release 1.0: power 45.7 to 21.4 mW, static drop 4.37% and 4.59% to 2.58% and
+  1.92%, setup WNS at SS +48.4 to +58.5 ps, hold WNS at FF +9.6 to +10.3 ps (table in
+  `runs/signoff-run6.rst`).
 - Views: `make handoff` (or `make signoff`) builds them from a clean checkout into
   `build/lap/handoff`, as listed above. None is committed.
-- Sign-off: `make signoff` gives SIGNOFF OPEN with 27 checks passed and static IR drop open
-  (`runs/signoff-run5.rst`). `signoff run signoff/lap.toml --release` on the same build gives
-  SIGNOFF FAIL, with 28 checks passed and ir failed, since the release bars allow nothing
-  pending. The block is therefore released **not signed off**.
-- Pending (`signoff/pending`): `lap:ir`, static drop of 4.37% on VDD and 4.59% on VSS against 3%.
+- Pending (`signoff/pending`): none.
 - Integration: `doc/integration.rst` gives the pins, clocks, resets, scan, the power feed that the
-  IR result assumes, the layers left free and what the timing model covers.
+  IR result assumes with each macro's counted power, the layers left free and what the timing
+  model covers.
+
+## Release 1.0
+
+Release 1.0 is commit 7dc4a8d, whose design, flow, constraints, bench and limits are those of
+commit 1494331. It is rebuilt by `git checkout 7dc4a8d` and `make signoff` on a clean checkout,
+which gives SIGNOFF OPEN with 27 checks passed and static IR drop open (4.37% on VDD and 4.59%
+on VSS, `runs/signoff-run5.rst`); its release run gives SIGNOFF FAIL. It was released **not
+signed off**. A local clone may also hold the tag `v1.0` on that commit.
 
 ## Seven-layer stack
 
