@@ -44,6 +44,10 @@ among them:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS lap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+``make signoff`` on a clean checkout of the release commit 03022af, which adds only records and
+documents to 97e0c52, repeated the run: SIGNOFF PASS with 28 checks passed, the same figures
+(``runs/signoff.csv`` unchanged) and the own scripts 9 of 9.
+
 Before and after
 ----------------
 

@@ -135,9 +135,11 @@ Note the following when the views are used:
 
 ## Release 1.1
 
-Release 1.1 gates each macro's clock on its own accesses and closes the static IR drop. Its
-design, flow, constraints, bench and limits are those of commit 97e0c52, on which the whole
-sign-off run was made; the commits after it add the run's records and documents.
+Release 1.1 is commit 03022af. It gates each macro's clock on its own accesses and closes the
+static IR drop. Its design, flow, constraints, bench and limits are those of commit 97e0c52, on
+which the whole sign-off run was made; the commits after it add the run's records and documents.
+`make signoff` on a clean checkout of 03022af repeated that run with the same figures and SIGNOFF
+PASS. A local clone may also hold the tag `v1.1` on that commit.
 
 - Sign-off: `make signoff` gives SIGNOFF PASS with 28 checks passed (`runs/signoff-run6.rst`).
   `signoff run signoff/lap.toml --release` on the same build gives SIGNOFF PASS with 29 checks
