@@ -466,6 +466,11 @@ The block relies on the core for the following.
 Configuration port
 ------------------
 
+The block has two revisions, which differ only in the ``ID`` and ``THRESHOLD``
+rows below. Revision 2 gives the context table a confidence threshold of its
+own, ``THRESHOLD.context_threshold``. With both fields at their reset value of
+3 it behaves exactly as revision 1.
+
 The AXI4-Lite slave runs on ``cfg_clk`` with a 12-bit byte address and 32-bit
 data. Address bits 1:0 are ignored, so any byte address inside a word selects
 that word. Below, cycle n of ``cfg_clk`` follows its rising edge n.
@@ -486,7 +491,8 @@ that word. Below, cycle n of ``cfg_clk`` follows its rising edge n.
   uses the new value at the ``clk`` edge that follows.
 - Every field lies in byte 0, so CONTROL and THRESHOLD are written only when
   ``axi_wstrb[0]`` is 1. A write with ``axi_wstrb[0]`` low gets OKAY and changes
-  nothing.
+  nothing. In revision 2 one THRESHOLD write sets both of its fields from the
+  same byte.
 - A write to ``ID``, ``STATUS``, a counter or an unmapped word gets SLVERR (2)
   and has no effect. Every mapped word reads with OKAY (0). An unmapped word
   (0x014 to 0x01C, and 0x048 upwards) reads 0 with SLVERR.
@@ -518,8 +524,9 @@ Resets at this port:
   ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low from
   cycle k until ``cfg_rst_n`` is high again, and a pending response is dropped.
   A write taken at edge k is undone by the reset and gets no response.
-- At edge k + 1 CONTROL returns to 0xF and THRESHOLD to 3, and the core side
-  uses the defaults from that edge while prediction goes on. The counters are
+- At edge k + 1 CONTROL returns to 0xF and THRESHOLD to 0x3 (0x33 in revision
+  2, both fields at 3), and the core side uses the defaults from that edge
+  while prediction goes on. The counters are
   not touched, and a clear taken before edge k still clears once.
 - If edge m is the first to see ``cfg_rst_n`` high again, a master that raises
   a valid signal in cycle m sees its handshake at edge m + 2.
@@ -539,8 +546,9 @@ Resets at this port:
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C415001
-     - block identifier
+     - see note
+     - block identifier and revision: 0x4C415001 in revision 1, 0x4C415002
+       in revision 2
    * - 0x004
      - ``CONTROL``
      - RW
@@ -552,8 +560,12 @@ Resets at this port:
    * - 0x008
      - ``THRESHOLD``
      - RW
-     - 0x3
-     - bits 3:0, confidence threshold
+     - 0x3, 0x33
+     - bits 3:0 ``threshold``: a stride hit is confident when its counter is
+       at or above it, and in revision 1 a context hit too; bits 7:4
+       ``context_threshold`` (revision 2 only, reset 3): a context hit is
+       confident when its counter is at or above it. Revision 1 reads bits
+       7:4 as 0 and ignores them on a write.
    * - 0x00C
      - ``STATUS``
      - RO

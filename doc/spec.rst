@@ -265,9 +265,12 @@ the stride table's last address (below). From it:
   and base minus stride.
 
 A lane can predict only when its stride lookup hits the tag, the speculative
-table does not hold it back, and ``CONTROL.predict_enable`` is set. A
-prediction is confident when its counter is at or above the ``THRESHOLD``
-register (default 3). A confident context hit, read only with
+table does not hold it back, and ``CONTROL.predict_enable`` is set. A stride
+prediction is confident when its counter is at or above
+``THRESHOLD.threshold`` (bits 3:0, default 3). A context hit is confident when
+its counter is at or above ``THRESHOLD.context_threshold`` (bits 7:4, default
+3) in revision 2, and at or above bits 3:0 in revision 1, which has no second
+field. A confident context hit, read only with
 ``CONTROL.context_enable`` set, overrides the stride guess and launches the
 context guess. Otherwise a confident stride hit launches the stride guess.
 Otherwise nothing is launched. Up to four confident predictions are registered
@@ -993,6 +996,130 @@ net's pad and within 3 um of the other's, and a row of each
 net crosses the tracker band (VSS at y = 5 um, VDD at y = 30 um) and the
 table row (VSS at 105 um, VDD at 130 um). The site map and the pad size are
 duties of the parent, which the integration notes state.
+
+Revision 2: context threshold ECO
+---------------------------------
+
+Release 1.1 is signed off and its layout is frozen, so revision 2 comes as a
+functional ECO on that release's final database. Revision 2 adds
+``THRESHOLD.context_threshold`` (bits 7:4), which the context compare uses in
+place of bits 3:0, and changes ``ID`` to 0x4C415002 (Configuration port in the
+interface notes). The frozen RTL, testbench, model and scripts stay as they
+are, so that ``make`` still rebuilds release 1.1's database. ``eco/`` holds the
+RTL, model and testbench changes as patches, which ``make eco-src`` applies to
+a copy under ``build/lap_eco1/src``.
+
+The patch
+~~~~~~~~~
+
+The copy is synthesized with release 1.1's script. ``flow/eco/patch.py``
+compares its netlist with release 1.1's final netlist and writes the edits,
+which the ECO stage makes on the final database. The registers that change are
+known from the RTL patch and stand in ``flow/eco/context_threshold.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - change
+     - how the ECO makes it
+   * - ``u_config.context_threshold[3:0]``
+     - new, on ``cfg_clk``, reset 3, loaded with ``axi_wdata[7:4]`` on a
+       THRESHOLD write
+     - four ``SDFHx1`` flops and their fan-in cones, copied from the new
+       netlist
+   * - ``u_config.read_data[7:4]``
+     - THRESHOLD reads bits 7:4
+     - fan-in cones copied from the new netlist
+   * - ``u_config.read_data[1:0]``
+     - ``ID`` reads ...02
+     - fan-in cones copied from the new netlist
+   * - ``u_context.pred_addr``, ``pred_redirect`` and the prediction valid
+       bits of the four lanes
+     - the override compares the word's counter with bits 7:4
+     - release 1.1's cones stay; the compare pins that ``threshold`` feeds
+       move to ``context_threshold``
+
+A copied cone runs back from the register's data pin to register, macro and
+clock-gate outputs and to input ports, which keep their names from one netlist
+to the other. Its gates are new cells with the prefix ``eco1_``, and the old
+register takes its data pin from the copy. Gates of the old cones that then
+drive nothing are removed.
+
+The override cones of the context lanes are large (the address adder and the
+forwarding muxes of four lanes) and lie on the timing-critical CR stage, and
+their new function is the old one with another register on the compare's
+threshold pins. So the ECO follows each ``threshold`` flop's QN through its
+buffers and inverters to the first logic gates, takes those whose fan-out
+reaches only ``u_context`` registers, and moves their pins to the new flop's
+QN, with an inverter where the pin saw the true value. The patch stops if a
+gate reaches both the context registers and others, because moving its pin
+would change the stride path too. In release 1.1 no gate does: every first
+gate serves the stride table, the context table or the register read alone.
+
+The four new flops take the ``cfg_clk`` leaf nets and scan enable of the
+``threshold`` flops of their bits. They join the one ``cfg_clk`` chain
+(``scan_in[12]`` to ``scan_out[12]``) just ahead of the scan flop nearest to
+``threshold[0]``, which is that flop itself, so the chain grows from 48 flops
+to 52 and no port is added.
+
+Placement, routing and repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fill is taken out. Each new cell starts at the mean place of the cells it
+connects to and is legalised with every release 1.1 cell locked. Only the nets
+whose pins changed or moved lose their wires, and incremental global and
+detailed routing lay them again. The newly read ports ``axi_wdata[7:4]`` reach
+the new flops through a single gate, as ``axi_wdata[3:0]`` reached the old ones
+before the flow's hold repair, so the ECO times the changed paths on
+extracted wires and puts ``BUFx2`` cells ahead of each changed end that misses
+the flow's 10 ps hold margin. No other path is looked at, and a setup miss on a
+changed path stops the stage. Fill is then laid again, and the stage writes
+the database, DEF, netlist, SPEF and GDS (``build/lap_eco1/final``).
+
+Estimate and goals
+~~~~~~~~~~~~~~~~~~
+
+The estimate comes from the patch before the ECO stage was run: 130 copied
+gates, four flops and one inverter added, 49 dead gates removed, and 26
+compare pins moved on 25 gates. Hold repair was expected to add one or two
+buffers on each of the four new input paths, as release 1.1 needed on
+``axi_wdata[3:0]``. Nets rerouted are those of the changed and removed cells'
+pins, about 330, plus neighbours that the detailed router rips up. The goals in
+``signoff/lap_eco1.toml`` bound the sign-off's figures from that estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - goal
+   * - ``cells_added``
+     - 135 + 4 to 8 hold buffers
+     - at most 160
+   * - ``cells_removed``
+     - 49
+     - at most 60
+   * - ``cells_resized``
+     - 0
+     - at most 10
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - about 330 with changed pins
+     - at most 660
+
+The ``[frozen]`` table of ``lap_eco1`` starts from release 1.1's final DEF and
+keeps ports, pin shapes, pin order, outline, placement and the clock tree. Its
+exceptions are what the change must add or remove: the 49 removed gates, which
+the placement item counts, and the four new flops, which the clock-tree item
+counts as new sinks.
+
+Revision 2 is signed off by its own configuration, ``signoff/lap_eco1.toml``,
+with the same limits. Its equivalence check compares the ECO's netlist with
+the resynthesized patched RTL, its bench and mutants run on the patched copy,
+and its allow list no longer has ``axi_wdata[7:4]``, which are now read.
 
 Verification
 ------------
