@@ -139,7 +139,7 @@ Release 1.1 is commit 03022af. It gates each macro's clock on its own accesses a
 static IR drop. Its design, flow, constraints, bench and limits are those of commit 97e0c52, on
 which the whole sign-off run was made; the commits after it add the run's records and documents.
 `make signoff` on a clean checkout of 03022af repeated that run with the same figures and SIGNOFF
-PASS. A local clone may also hold the tag `v1.1` on that commit.
+PASS.
 
 - Sign-off: `make signoff` gives SIGNOFF PASS with 28 checks passed (`runs/signoff-run6.rst`).
   `signoff run signoff/lap.toml --release` on the same build gives SIGNOFF PASS with 29 checks
@@ -160,7 +160,7 @@ Release 1.0 is commit 7dc4a8d, whose design, flow, constraints, bench and limits
 commit 1494331. It is rebuilt by `git checkout 7dc4a8d` and `make signoff` on a clean checkout,
 which gives SIGNOFF OPEN with 27 checks passed and static IR drop open (4.37% on VDD and 4.59%
 on VSS, `runs/signoff-run5.rst`); its release run gives SIGNOFF FAIL. It was released **not
-signed off**. A local clone may also hold the tag `v1.0` on that commit.
+signed off**.
 
 ## Seven-layer stack
 
