@@ -36,6 +36,9 @@ FORCE:
 
 include tools/tools.mk
 
+# Revision 2 is an ECO on this build's final database, in a build folder of its own.
+ECO_BUILD ?= build/lap_eco1
+
 # The layout reads synthesis's netlist unless another is named.
 NETLIST ?= $(SYNTH_NETLIST)
 
@@ -215,7 +218,11 @@ final: $(BUILD)/final/lap.gds
 # HAND-OFF VIEWS
 # Each view is written from the final database by sessions of one corner each. The SPEF and
 # the standalone constraints come at every sign-off corner, the timing model at SS and FF.
-HANDOFF = $(BUILD)/handoff
+# Integration takes revision 2, the ECO's database; HANDOFF_REVISION=1 writes release 1.1's.
+HANDOFF_REVISION ?= 2
+HANDOFF_BUILD = $(if $(filter 1,$(HANDOFF_REVISION)),$(BUILD),$(ECO_BUILD))
+HANDOFF_SOURCE = $(if $(filter 1,$(HANDOFF_REVISION)),final,rev2_final)
+HANDOFF = $(HANDOFF_BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS := SS TT FF
 MODEL_CORNERS := SS FF
@@ -225,28 +232,30 @@ HANDOFF_VIEWS = $(HANDOFF)/lap.gds $(HANDOFF)/lap.lef $(HANDOFF)/lap.v $(HANDOFF
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lap_$(corner).spef $(HANDOFF)/lap_func_$(corner).sdc \
 	$(HANDOFF)/lap_shift_$(corner).sdc) \
 	$(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/lap_$(corner).lib) $(HANDOFF)/timing_model_check.txt
-STAMP_FILES_handoff = $(call content_stamp,final) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/floorplan.toml \
-	$(wildcard flow/handoff/*.tcl flow/handoff/*.py) $(addprefix signoff/scripts/,liberty.py netlist.py scan_shift.py)
-$(call content_stamp,handoff): $(BUILD)/final/lap.gds
+STAMP_FILES_handoff_rev$(HANDOFF_REVISION) = $(call content_stamp,$(HANDOFF_SOURCE)) $(SDC_FUNC) $(SDC_SHIFT) \
+	flow/settings.tcl flow/floorplan.toml $(wildcard flow/handoff/*.tcl flow/handoff/*.py) \
+	$(addprefix signoff/scripts/,liberty.py netlist.py scan_shift.py)
+HANDOFF_STAMP = $(call content_stamp,handoff_rev$(HANDOFF_REVISION))
+$(HANDOFF_STAMP): $(HANDOFF_BUILD)/final/lap.gds
 
 # Runs one session of flow/handoff with the variables given; its log goes to the work folder.
 define run_handoff
 	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "== handoff $(1)"
-	@HANDOFF_DB=$(abspath $(BUILD)/final/lap.odb) $(2) $(PNR) flow/handoff/$(3).tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
+	@HANDOFF_DB=$(abspath $(HANDOFF_BUILD)/final/lap.odb) $(2) $(PNR) flow/handoff/$(3).tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
 		|| { tail -40 $(HANDOFF_WORK)/$(1).log; exit 1; }
 	@! grep -E '$(CONSTRAINT_FAULTS)' $(HANDOFF_WORK)/$(1).log \
 		|| { echo "handoff $(1): a constraint matches nothing or leaves an endpoint unconstrained"; exit 1; }
 endef
 corner_session = HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(call corner_libs,$(1))" HANDOFF_SPEF=$(abspath $(HANDOFF)/lap_$(1).spef)
 
-$(HANDOFF)/lap.gds: $(call content_stamp,handoff)
+$(HANDOFF)/lap.gds: $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
-	cp $(BUILD)/final/lap.gds $@
+	cp $(HANDOFF_BUILD)/final/lap.gds $@
 	$(PYTHON) flow/kit/check_gds_layers.py $@ --layermap $(LAYER_MAP) --removed $(KIT)/removed_layers.txt
 
-$(HANDOFF)/lap.lef $(HANDOFF)/lap.v &: $(call content_stamp,handoff)
+$(HANDOFF)/lap.lef $(HANDOFF)/lap.v &: $(HANDOFF_STAMP)
 	$(call run_handoff,abstract,HANDOFF_LEF=$(abspath $(HANDOFF)/lap.lef) HANDOFF_NETLIST=$(abspath $(HANDOFF)/lap.v),abstract)
 	$(PYTHON) flow/handoff/check_lef.py $(HANDOFF)/lap.lef --netlist $(HANDOFF)/lap.v --removed $(KIT)/removed_layers.txt
 
@@ -254,7 +263,7 @@ $(HANDOFF)/scan_chains.txt: $(HANDOFF)/lap.v
 	$(PYTHON) flow/handoff/scan_chains.py --netlist $< --liberty $(SIM_CELL_LIBS) --black-box $(MACROS) \
 		--settings flow/floorplan.toml --out $@
 
-$(HANDOFF)/lap_%.spef: $(call content_stamp,handoff)
+$(HANDOFF)/lap_%.spef: $(HANDOFF_STAMP)
 	$(call run_handoff,parasitics_$*,$(call corner_session,$*),parasitics)
 
 $(HANDOFF)/lap_func_%.sdc: $(HANDOFF)/lap_%.spef
@@ -282,6 +291,10 @@ $(HANDOFF)/timing_model_check.txt: $(foreach corner,$(MODEL_CORNERS),$(HANDOFF_W
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
+.PHONY: handoff-rev1
+handoff-rev1:
+	$(MAKE) handoff HANDOFF_REVISION=1
+
 # PICTURES
 picture: $(BUILD)/place/lap.odb
 	KIT=$(KIT) PICTURE_DEF=$(BUILD)/place/lap.def PICTURE_ROUTING=0 PICTURE_RESOLUTION=0.15 \
@@ -304,11 +317,14 @@ sim:
 # macro did not read in that cycle shows as an unknown output.
 UNREAD_WORD_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 .PHONY: unread-word
+UNREAD_WORD_DIR ?= $(BUILD)/unread-word
+UNREAD_WORD_SRC ?=
 unread-word:
-	@mkdir -p $(BUILD)/unread-word
+	@mkdir -p $(UNREAD_WORD_DIR)
+	@sed -E 's#^(-y )?(rtl|model|tb)(/|$$)#\1$(UNREAD_WORD_SRC)\2\3#' tests/unread_word/lap_tb.f > $(UNREAD_WORD_DIR)/lap_tb.f
 	@failed=0; for run in $(UNREAD_WORD_RUNS); do \
-		log=$(BUILD)/unread-word/$$(echo $$run | tr '+=,' '__-').log; \
-		if timeout 900 $(SIM) -f tests/unread_word/lap_tb.f --top lap_tb $$(echo $$run | tr ',' ' ') +period_ns=1.25 > $$log 2>&1 \
+		log=$(UNREAD_WORD_DIR)/$$(echo $$run | tr '+=,' '__-').log; \
+		if timeout 900 $(SIM) -f $(UNREAD_WORD_DIR)/lap_tb.f --top lap_tb $$(echo $$run | tr ',' ' ') +period_ns=1.25 > $$log 2>&1 \
 			&& [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "PASS  $$run"; \
 		else echo "FAIL  $$run $$log"; failed=$$((failed + 1)); fi; done; \
 		echo "unread word: $$failed of $(words $(UNREAD_WORD_RUNS)) runs failed"; [ $$failed = 0 ]
@@ -317,7 +333,9 @@ unread-word:
 # Function checks of the sign-off command, the bench in the four-state simulator with the
 # write-buffer check bound into the tracker (the sign-off bench may not reach inside the block),
 # the flow through placement with its floorplan and scan check, equivalence of the placed netlist
-# with the RTL, and the constraints of the placed design against the limits.
+# with the RTL, and the constraints of the placed design against the limits. Revision 2 gets its
+# lock, design and bench checks on the patched copy; its coverage, mutants and layout need the
+# ECO on a routed release 1.1, which only the whole sign-off builds.
 SIGNOFF ?= signoff
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 12
@@ -331,6 +349,8 @@ ci:
 
 ci-function: test
 	$(SIGNOFF) run signoff/lap.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
+	$(MAKE) eco-src
+	$(SIGNOFF) run signoff/lap_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(ECO_BUILD)/signoff-function
 	TB_BUILD=$(BUILD)/tb tb/run four-state
 
 ci-layout:
@@ -339,13 +359,15 @@ ci-layout:
 	$(SIGNOFF) run signoff/lap.toml --early $(BUILD)/place/lap.def -j $(CI_LAYOUT_THREADS) --out $(BUILD)/signoff-early
 
 # SIGN-OFF
-# The whole flow to GDS with the hand-off views, the whole sign-off run, then the project's own
-# scripts. The run takes about 40 minutes and up to 36 GB, so the scripts wait for it rather than
-# run beside it.
+# The whole flow to GDS, the ECO of revision 2 and the hand-off views, then the whole sign-off
+# run and the project's own scripts for release 1.1 (lap) and for revision 2 (lap_eco1). Each
+# run takes about 40 minutes and up to 36 GB, so they run one after the other, and the scripts
+# wait for them rather than run beside them.
 SIGNOFF_OUT = $(BUILD)/signoff
-OWN = $(BUILD)/own
+ECO_SIGNOFF_OUT = $(ECO_BUILD)/signoff
 OWN_SCRIPTS := signoff/scripts
 OWN_KEYS := floorplan scan_shift reset_x unread_word slvt_share clock_tree macro_power ir_track_share gds_layers
+ECO_OWN_KEYS := $(OWN_KEYS) rev1_bench
 SLVT_MAX_PCT := 25
 MACRO_MODELS := $(foreach macro,$(MACROS),model/$(macro).sv)
 SIM_CELL_LIBS := $(sort $(LIBS_SLOW) $(subst _LVT_,_SLVT_,$(call cell_libs,SS)))
@@ -356,35 +378,146 @@ SIGNOFF_RECORD ?= --record
 .PHONY: signoff own-scripts
 signoff:
 	$(MAKE) final
+	$(MAKE) eco-final
+	$(MAKE) handoff-rev1
 	$(MAKE) handoff
 	-$(SIGNOFF) run signoff/lap.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log
 	-$(MAKE) own-scripts
-	$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(BUILD)/signoff.log --results $(OWN) --keys $(OWN_KEYS)
+	-$(SIGNOFF) run signoff/lap_eco1.toml -D build=$(ECO_BUILD) -D base=$(BUILD) -j $(THREADS) $(SIGNOFF_RECORD) \
+		--out $(ECO_SIGNOFF_OUT) 2>&1 | tee $(ECO_BUILD)/signoff.log
+	-$(MAKE) own-scripts OWN_BUILD=$(ECO_BUILD) OWN_SRC=$(ECO_SRC)/ OWN_PLACED_DEF=$(ECO_BUILD)/final/lap.def
+	-$(MAKE) rev1-bench
+	@echo "== lap"
+	-$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(BUILD)/signoff.log --results $(BUILD)/own --keys $(OWN_KEYS)
+	@echo "== lap_eco1"
+	$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(ECO_BUILD)/signoff.log --results $(ECO_BUILD)/own --keys $(ECO_OWN_KEYS)
 
-# Each script reads what is built and writes one result line to $(OWN); none rebuilds anything.
+# Each script reads what is built and writes one result line to the own folder of the build that
+# it judges; none rebuilds anything. OWN_SRC is the prefix of the design's sources.
+OWN_BUILD ?= $(BUILD)
+OWN_SRC ?=
+OWN_PLACED_DEF ?= $(BUILD)/place/lap.def
+OWN = $(OWN_BUILD)/own
+OWN_FINAL = $(OWN_BUILD)/final
+OWN_SIGNOFF = $(OWN_BUILD)/signoff
+
 own-scripts:
 	@mkdir -p $(OWN)
 	-$(RECORD) floorplan --result $(OWN)/floorplan.txt --figure 'utilization' 'aspect' '^(PASS|FAIL): [0-9]+ of' \
-		-- $(CHECK_FLOORPLAN)
-	-$(PYTHON) $(OWN_SCRIPTS)/scan_shift.py --netlist $(BUILD)/final/lap.v --liberty $(SIM_CELL_LIBS) \
+		-- $(PYTHON) flow/check_floorplan.py --settings flow/floorplan.toml --flow-settings flow/settings.tcl \
+		--lef $(KIT)/tech.lef $(CELL_LEFS) $(MACRO_LEFS) --floorplan-def $(BUILD)/floorplan/lap.def $(OWN_PLACED_DEF)
+	-$(PYTHON) $(OWN_SCRIPTS)/scan_shift.py --netlist $(OWN_FINAL)/lap.v --liberty $(SIM_CELL_LIBS) \
 		--black-box $(MACROS) --settings flow/floorplan.toml --work $(OWN)/scan --files $(MACRO_MODELS) \
 		--simulate '$(call sim_bench,{files},{top})' --result $(OWN)/scan_shift.txt
 	@mkdir -p $(OWN)/reset_x
-	printf '%s\n' $(RTL_FILES) model/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) tb/lap_reset_x_tb.sv > $(OWN)/reset_x/files.f
+	printf '%s\n' $(addprefix $(OWN_SRC),$(RTL_FILES)) model/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) tb/lap_reset_x_tb.sv \
+		> $(OWN)/reset_x/files.f
 	-$(RECORD) reset_x --result $(OWN)/reset_x.txt --figure 'RESET_X' 'X-FAULT' --pass '^RESET_X PASS' --timeout 600 \
 		-- $(call sim_bench,$(OWN)/reset_x/files.f,lap_reset_x_tb)
 	-$(RECORD) unread_word --result $(OWN)/unread_word.txt --figure '^unread word: ' --pass '^unread word: 0 of' \
-		--timeout 3600 -- $(MAKE) -s --no-print-directory unread-word BUILD=$(BUILD)
-	-$(PYTHON) $(OWN_SCRIPTS)/vt_share.py $(BUILD)/final/lap.v --black-box $(MACROS) --max-pct $(SLVT_MAX_PCT) \
+		--timeout 3600 -- $(MAKE) -s --no-print-directory unread-word UNREAD_WORD_DIR=$(OWN)/unread-word \
+		UNREAD_WORD_SRC=$(OWN_SRC)
+	-$(PYTHON) $(OWN_SCRIPTS)/vt_share.py $(OWN_FINAL)/lap.v --black-box $(MACROS) --max-pct $(SLVT_MAX_PCT) \
 		--result $(OWN)/slvt_share.txt
-	-$(PYTHON) $(OWN_SCRIPTS)/clock_tree.py --router '$(PNR)' --db $(BUILD)/final/lap.odb --spef $(BUILD)/final/lap.spef \
+	-$(PYTHON) $(OWN_SCRIPTS)/clock_tree.py --router '$(PNR)' --db $(OWN_FINAL)/lap.odb --spef $(OWN_FINAL)/lap.spef \
 		--sdc $(SDC_FUNC) --slow-libs $(LIBS_SLOW) --fast-libs $(LIBS_FAST) --work $(OWN)/clock \
 		--result $(OWN)/clock_tree.txt
-	-$(PYTHON) $(OWN_SCRIPTS)/macro_power.py --instances $(SIGNOFF_OUT)/power/instances.tsv \
+	-$(PYTHON) $(OWN_SCRIPTS)/macro_power.py --instances $(OWN_SIGNOFF)/power/instances.tsv \
 		--power-config signoff/lap.power.toml --floor $(MACRO_FLOOR_MW) --result $(OWN)/macro_power.txt
-	-$(PYTHON) $(OWN_SCRIPTS)/ir_tracks.py --report $(SIGNOFF_OUT)/report.json --def $(BUILD)/final/lap.def \
+	-$(PYTHON) $(OWN_SCRIPTS)/ir_tracks.py --report $(OWN_SIGNOFF)/report.json --def $(OWN_FINAL)/lap.def \
 		--lef $(KIT)/tech.lef --result $(OWN)/ir_track_share.txt
 	-$(RECORD) gds_layers --result $(OWN)/gds_layers.txt --figure '^(PASS|FAIL): ' \
-		-- $(PYTHON) flow/kit/check_gds_layers.py $(BUILD)/final/lap.gds --layermap $(LAYER_MAP) \
+		-- $(PYTHON) flow/kit/check_gds_layers.py $(OWN_FINAL)/lap.gds --layermap $(LAYER_MAP) \
 		--removed $(KIT)/removed_layers.txt
 	$(PYTHON) $(OWN_SCRIPTS)/summary.py --results $(OWN) --keys $(OWN_KEYS)
+
+# REVISION 2: CONTEXT THRESHOLD ECO
+# The frozen design's sources stay as they are. A copy under the ECO's build folder takes the
+# patches in eco/, is synthesized as release 1.1 was, and its changed cones are brought into
+# release 1.1's final database by the ECO stage.
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES ?= eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+STAMP_FILES_rev2_src = $(ECO_PATCHES) eco/copy_design.py design.json $(wildcard rtl/*.sv tb/* model/*.sv)
+
+$(ECO_SRC)/design.json: $(call content_stamp,rev2_src)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	$(PYTHON) eco/copy_design.py design.json --root $(ECO_SRC) --out $@
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/design.json
+
+STAMP_FILES_rev2_synth = tools/synth.tcl $(SDC_FUNC) $(ECO_RTL)
+$(call content_stamp,rev2_synth): $(ECO_SRC)/design.json
+
+$(ECO_BUILD)/synth/lap.v: $(call content_stamp,rev2_synth)
+	rm -rf $(ECO_BUILD)/synth
+	mkdir -p $(ECO_BUILD)/synth
+	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH) tools/synth.tcl $(ECO_BUILD)/synth $(THREADS) $(SDC_FUNC) $(ECO_RTL) \
+		> $(ECO_BUILD)/synth/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
+
+eco-synth: $(ECO_BUILD)/synth/lap.v
+
+# The ECO stage edits release 1.1's final database and routes what it changed; the next one
+# repairs the paths that it reached, fills, and writes revision 2's final views.
+ECO_PLAN := flow/eco/context_threshold.toml
+STAMP_FILES_rev2_eco = $(call content_stamp,final) $(call content_stamp,rev2_synth) $(ECO_PLAN) flow/eco/patch.py \
+	flow/eco/changes.tcl flow/stages/functional_eco.tcl
+$(call content_stamp,rev2_eco): $(BUILD)/final/lap.gds $(ECO_BUILD)/synth/lap.v
+
+$(ECO_BUILD)/eco/lap.odb: $(call content_stamp,rev2_eco)
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
+	rm -rf $(ECO_BUILD)/eco
+	mkdir -p $(ECO_BUILD)/eco
+	$(PYTHON) flow/eco/patch.py --old $(BUILD)/final/lap.v --new $(ECO_BUILD)/synth/lap.v --plan $(ECO_PLAN) \
+		--liberty $(SIM_CELL_LIBS) --black-box $(MACROS) --tcl $(ECO_BUILD)/eco/patch.tcl --report $(ECO_BUILD)/eco/patch.txt
+	@echo "== functional eco"
+	@STAGE_DIR=$(abspath $(ECO_BUILD)/eco) STAGE_INPUT=$(abspath $(BUILD)/final/lap.odb) \
+		ECO_PATCH=$(abspath $(ECO_BUILD)/eco/patch.tcl) $(PNR) flow/stages/functional_eco.tcl \
+		> $(ECO_BUILD)/eco/log.txt 2>&1 || { tail -40 $(ECO_BUILD)/eco/log.txt; exit 1; }
+	@! grep -E '$(CONSTRAINT_FAULTS)' $(ECO_BUILD)/eco/log.txt \
+		|| { echo "functional eco: a constraint matches nothing or leaves an endpoint unconstrained"; exit 1; }
+
+STAMP_FILES_rev2_final = $(call content_stamp,rev2_eco) flow/eco/changes.tcl flow/stages/functional_eco_finish.tcl \
+	flow/final/merge_gds.py flow/kit/check_gds_layers.py
+$(call content_stamp,rev2_final): $(ECO_BUILD)/eco/lap.odb
+
+$(ECO_BUILD)/final/lap.gds: $(call content_stamp,rev2_final)
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
+	rm -rf $(ECO_BUILD)/final
+	mkdir -p $(ECO_BUILD)/final
+	@echo "== functional eco finish"
+	@STAGE_DIR=$(abspath $(ECO_BUILD)/final) STAGE_INPUT=$(abspath $(ECO_BUILD)/eco/lap.odb) \
+		ECO_PATCH=$(abspath $(ECO_BUILD)/eco/patch.tcl) ECO_START_CELLS=$(abspath $(ECO_BUILD)/eco/start_cells.tcl) \
+		$(PNR) flow/stages/functional_eco_finish.tcl > $(ECO_BUILD)/final/log.txt 2>&1 \
+		|| { tail -40 $(ECO_BUILD)/final/log.txt; exit 1; }
+	@! grep -E '$(CONSTRAINT_FAULTS)' $(ECO_BUILD)/final/log.txt \
+		|| { echo "functional eco: a constraint matches nothing or leaves an endpoint unconstrained"; exit 1; }
+	$(PYTHON) flow/final/merge_gds.py $(ECO_BUILD)/final/lap.def --tech $(KIT)/asap7.lyt --gds $(CELL_GDS) \
+		--allow-empty 'fakeram*' 'fakeregfile*' -o $@
+	$(PYTHON) flow/kit/check_gds_layers.py $@ --layermap $(LAYER_MAP) --removed $(KIT)/removed_layers.txt
+	@head -1 $(ECO_BUILD)/final/reports/eco.txt
+
+.PHONY: eco-edit eco-final
+eco-edit: $(ECO_BUILD)/eco/lap.odb
+eco-final: $(ECO_BUILD)/final/lap.gds
+
+# REVISION 1 BENCH ON REVISION 2
+# The frozen bench and model, with only the ID that revision 2 reads, run on revision 2's RTL;
+# every run must print exactly what it printed in release 1.1's sign-off run.
+REV1_BENCH = $(ECO_BUILD)/rev1-bench
+.PHONY: rev1-bench
+rev1-bench:
+	rm -rf $(REV1_BENCH)
+	mkdir -p $(REV1_BENCH)/src $(ECO_BUILD)/own
+	cp -r rtl tb model $(REV1_BENCH)/src/
+	patch -s -d $(REV1_BENCH)/src -p1 < eco/rtl.patch
+	patch -s -d $(REV1_BENCH)/src -p1 < eco/model_id.patch
+	$(PYTHON) eco/copy_design.py design.json --root $(REV1_BENCH)/src --out $(REV1_BENCH)/src/design.json
+	-$(SIGNOFF) run signoff/lap_eco1.toml -D build=$(REV1_BENCH) -D base=$(BUILD) --only bench -j $(THREADS) \
+		--out $(REV1_BENCH)/signoff > $(REV1_BENCH)/signoff.log 2>&1
+	$(PYTHON) $(OWN_SCRIPTS)/bench_compare.py $(SIGNOFF_OUT)/bench $(REV1_BENCH)/signoff/bench \
+		--report $(REV1_BENCH)/signoff/report.json --result $(ECO_BUILD)/own/rev1_bench.txt
