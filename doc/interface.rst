@@ -492,7 +492,10 @@ that word. Below, cycle n of ``cfg_clk`` follows its rising edge n.
 - Every field lies in byte 0, so CONTROL and THRESHOLD are written only when
   ``axi_wstrb[0]`` is 1. A write with ``axi_wstrb[0]`` low gets OKAY and changes
   nothing. In revision 2 one THRESHOLD write sets both of its fields from the
-  same byte.
+  same byte. Note that a write made for revision 1, with bits 7:4 at 0, sets
+  ``context_threshold`` to 0 on revision 2, and every context tag hit then
+  overrides the stride guess. Software must write 0x33 to restore the
+  defaults.
 - A write to ``ID``, ``STATUS``, a counter or an unmapped word gets SLVERR (2)
   and has no effect. Every mapped word reads with OKAY (0). An unmapped word
   (0x014 to 0x01C, and 0x048 upwards) reads 0 with SLVERR.

@@ -1069,9 +1069,12 @@ Placement, routing and repair
 Fill is taken out. Each new cell starts at the mean place of the cells it
 connects to and is legalised with every release 1.1 cell locked. Only the nets
 whose pins changed or moved lose their wires, and incremental global and
-detailed routing lay them again. The newly read ports ``axi_wdata[7:4]`` reach
-the new flops through a single gate, as ``axi_wdata[3:0]`` reached the old ones
-before the flow's hold repair, so the ECO times the changed paths on
+detailed routing lay them again. A copied cone takes a port's signal behind the
+flow's input buffer and any hold buffers ahead of it. The newly read ports
+``axi_wdata[7:4]`` had none, so each gets an input buffer (``eco1_input_*``)
+and reaches its new flop through that buffer and one gate, as
+``axi_wdata[3:0]`` reached the old ones before the flow's hold repair. The
+ECO therefore times the changed paths on
 extracted wires and puts ``BUFx2`` cells ahead of each changed end that misses
 the flow's 10 ps hold margin. No other path is looked at, and a setup miss on a
 changed path stops the stage. Fill is then laid again, and the stage writes
@@ -1082,11 +1085,16 @@ Estimate and goals
 
 The estimate comes from the patch before the ECO stage was run: 130 copied
 gates, four flops and one inverter added, 49 dead gates removed, and 26
-compare pins moved on 25 gates. Hold repair was expected to add one or two
-buffers on each of the four new input paths, as release 1.1 needed on
-``axi_wdata[3:0]``. Nets rerouted are those of the changed and removed cells'
-pins, about 330, plus neighbours that the detailed router rips up. The goals in
-``signoff/lap_eco1.toml`` bound the sign-off's figures from that estimate.
+compare pins moved on 18 gates. Hold repair was expected to add one or two
+buffers on each of the four new input paths. Nets rerouted are those of the
+changed and removed cells' pins, about 330, plus neighbours that the detailed
+router rips up. The goals in ``signoff/lap_eco1.toml`` bound the sign-off's
+figures from that estimate. The estimate missed two things, which the first
+runs showed: release 1.1 has three hold buffers on each of ``axi_wdata[3:0]``
+(two of its own and one shared), not one or two, and the newly read ports
+need input buffers of their own (``eco1_input_*``), because sign-off wants a
+buffer between every port and its logic. The table gives the measured figures
+of the sign-off run recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
