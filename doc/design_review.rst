@@ -18,7 +18,17 @@ at SS and FF. Found sound there: setup of the enables through the gates
 (85.9 ps worst, on the context banks), the clock slew at the macro pins, every
 user of a read word, a tracker read and write of one row in one cycle, the
 reset and the four-state run, shift with ``scan_en`` at 1, and the power
-arithmetic.
+arithmetic. R34 to R36 come from a review of the revision 2 ECO plan (the
+field's write, reset and mode rules, the cones it changes, the pin move, the
+scan stitching, the ``[frozen]`` table and the estimate), worked on the
+netlists of release 1.1 and of the resynthesized revision 2, on the ECO's
+patch and results, and on bench logs of both revisions. R37 was found while
+the revision 2 bench was written. Found sound in that review:
+the RTL patch against every rule of bits 3:0, that every register whose next
+state changes is either copied or reached through the moved pins, that each
+first gate behind a ``threshold`` flop serves one consumer only, the polarity
+of the moved pins, the dead-gate list, the scan chain of 52 flops with its
+inversion count, and the timing and loads of the changed paths.
 
 Budgets that were recomputed and hold: the core near 195 by 122 um, the
 table-macro row of 165.9 um and the tracker pairs inside it, pins on every
@@ -535,3 +545,59 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        layout), so the floor stays set on the window that the sign-off runs.
      - ``macro_power`` (seen failing with 0.1 mW less added) in
        ``make test`` and in the sixth whole sign-off run
+   * - R34
+     - Revision-1 software writes THRESHOLD as a whole word with bits 7:4 at
+       0 (0x3, 0x4, 0xC), as the frozen bench does. On revision 2 that loads
+       ``context_threshold`` with 0, so from the next ``clk`` edge every
+       context tag hit overrides the stride guess. The frozen bench with only
+       the new ``ID`` passes on revision 2, but ``stride_loops`` prints "31 of
+       31 loads launched through a context word" where release 1.1 printed
+       21, and the random run makes 508 launches instead of 551. Revision 2
+       behaves exactly as revision 1 only until software writes THRESHOLD.
+     - high
+     - Not changed in the design. The field is specified as written: bits
+       7:4 of THRESHOLD, read and write, reset 3, under strobe 0. The
+       reviewer's alternatives (the field in a word of its own, or 0 meaning
+       "follow bits 3:0") change that register map. The interface notes
+       now tell software to write 0x33 for the defaults, and the own check
+       ``rev1_bench`` stays in ``make signoff`` as a listed miss.
+     - ``rev1_bench`` (``make rev1-bench``); bench logs of both revisions
+   * - R35
+     - The revision 2 bench patch kept the frozen bench's restore writes,
+       ``{28'h0, THRESHOLD_DEFAULT}`` (0x03), and its write of 4 in
+       ``reset_core``. Each sets bits 7:4 to 0, so the rest of ``reset_core``,
+       ``reset_cfg`` after its register checks, the short walk of
+       ``stride_loops`` and the random run after its configuration changes
+       ran at context threshold 0, not at the defaults. The short walk
+       printed "6 of 8 launched right" where release 1.1 printed "4 of 8",
+       and every run still passed.
+     - medium
+     - Fixed in ``eco/tb.patch``: the restores write 0x33 and the write in
+       ``reset_core`` is 0x34, so only the stride field changes there.
+     - Revision 2 bench in the sign-off run of ``lap_eco1``
+   * - R36
+     - The estimate said 26 compare pins on 25 gates; the patch moves them on
+       18 (the 25 was the ECO report's count of rewired cells, which also
+       holds the six read-data pins and a scan input). It also expected one
+       or two hold buffers on each new input path, but release 1.1 needed
+       three on each of ``axi_wdata[3:0]``, and the ECO's first run added
+       nine, 144 cells against an estimate of 139 to 143.
+     - low
+     - Fixed. The specification gives 18 gates, says what the estimate
+       missed, and sets the measured figures beside it.
+     - Specification (Revision 2, Estimate and goals); ``frozen`` figures of
+       the sign-off run
+   * - R37
+     - Found while the revision 2 bench was written. The pipeline table put
+       "confidence" at CR, but the stride compare stands at SR and the context
+       compare at CR. A THRESHOLD write from 0x34 to 0x45 in mid-traffic,
+       with a load at stride counter 4 and context counter 3 whose CR is the
+       first cycle of 0x45, launched the stride guess, which neither whole
+       value gives: its SR saw bits 3:0 at 4 and its CR bits 7:4 at 4. The
+       same split holds in revision 1 with one field.
+     - low
+     - Fixed in the specification, which names the stage of each compare and
+       says which field a load straddling the write sees. The bench accepts
+       bits 3:0 from any cycle from RN to CR and checks bits 7:4 exactly at
+       CR.
+     - ``reset_cfg`` of the revision 2 bench

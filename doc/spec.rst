@@ -111,16 +111,16 @@ registers that placement may need on the traverse.
        address-seen bit of the ROB ID cleared
    * - 2
      - SR
-     - SRAM data, write-buffer forward, tag compare, speculative-table lookup
-       and advance, stride guess, context index from PC, base and base minus
-       stride
+     - SRAM data, write-buffer forward, tag compare, stride confidence,
+       speculative-table lookup and advance, stride guess, context index from
+       PC, base and base minus stride
    * - 3
      - CA
      - context bank arbitration; context SRAM address captured at the end
    * - 4
      - CR
-     - context data, tag compare, confidence, override; only confident
-       predictions are registered
+     - context data, tag compare, context confidence, override; only
+       confident predictions are registered
    * - 5
      - EQ
      - enqueue of up to four predictions
@@ -270,7 +270,11 @@ prediction is confident when its counter is at or above
 ``THRESHOLD.threshold`` (bits 3:0, default 3). A context hit is confident when
 its counter is at or above ``THRESHOLD.context_threshold`` (bits 7:4, default
 3) in revision 2, and at or above bits 3:0 in revision 1, which has no second
-field. A confident context hit, read only with
+field. The stride compare stands at SR and the context compare at CR, so a
+THRESHOLD write reaches the two compares at the same ``clk`` edge but at
+different stages of a load: a load whose SR lies before that edge and whose
+CR after it is judged with the old stride field and the new context field. A
+confident context hit, read only with
 ``CONTROL.context_enable`` set, overrides the stride guess and launches the
 context guess. Otherwise a confident stride hit launches the stride guess.
 Otherwise nothing is launched. Up to four confident predictions are registered
@@ -1298,7 +1302,17 @@ the bank's read word even on a write-buffer hit (``+test=banks``, unknown
    * - ``+test=reset_cfg``
      - ``cfg_rst_n`` alone with mismatches in flight, with launches disabled
        before it, and a write and a read together in its first cycle after,
-       while renames go on
+       while renames go on. In revision 2 (``eco/tb.patch``) also: read-back of
+       ``ID`` and of both THRESHOLD fields, writes with strobe 0 low; after a
+       core reset, two trained loads frozen with stride counter 4 and context
+       counters 2 and 3, launched under ten THRESHOLD settings (the context
+       counter between the two fields with either one higher, both
+       boundaries, every bit of each field) and with context reads off, the
+       launched address telling which guess won; a THRESHOLD write in
+       mid-traffic, checked at the first CR cycle that uses bits 7:4; a
+       configuration reset alone in mid-traffic with bits 7:4 back at 3 from
+       the first cycle of the defaults, and a read and write of THRESHOLD in
+       the first cycle after it; a core reset that keeps 0x7B
    * - ``+test=banks``
      - two launches into one tracker bank in every right and wrong
        combination, three launched loads of one bank validated in each of six
