@@ -75,6 +75,39 @@ equiv: $(BUILD)/equiv/reference/lap.v $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 		|| { tail -20 run.log; exit 1; }
 	grep "Verdict" $(EQUIV_DIR)/run.log
 
+# EQUIVALENCE OF THE ECO
+# The ECO's final netlist against the resynthesized revision 2, netlist to netlist, with the scan
+# outputs taken off both and the registers left free to pair by behaviour.
+ECO_EQUIV_NETLIST ?= $(ECO_BUILD)/final/lap.v
+ECO_EQUIV_DIR ?= $(ECO_BUILD)/equiv/netlists
+
+.PHONY: eco-equiv
+eco-equiv: $(BUILD)/equiv/reference/lap.v $(ECO_BUILD)/synth/lap.v $(ECO_EQUIV_NETLIST)
+	rm -rf $(ECO_EQUIV_DIR)
+	mkdir -p $(ECO_EQUIV_DIR)/in
+	$(PYTHON) tools/equiv_copy.py $(ECO_BUILD)/synth/lap.v $(ECO_EQUIV_DIR)/in/reference.v --top lap --port scan_out
+	$(PYTHON) tools/equiv_copy.py $(ECO_EQUIV_NETLIST) $(ECO_EQUIV_DIR)/in/netlist.v --top lap --port scan_out
+	cp $(BUILD)/equiv/reference/lap.v.boxes $(ECO_EQUIV_DIR)/in/boxes
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/boxes']"; \
+	  echo "verilog_design1_top: 'lap'"; \
+	  echo "verilog_design2_top: 'lap'"; \
+	  echo "liberty_files: [$(subst ' ','$(comma) ',$(patsubst %,'%',$(EQUIV_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'cfg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3000"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; } > $(ECO_EQUIV_DIR)/job.yaml
+	cd -P $(ECO_EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1 \
+		|| { grep "Verdict" run.log; exit 1; }
+	grep "Verdict" $(ECO_EQUIV_DIR)/run.log
+
 # BENCH RUNS
 # A bench from a file list, in four states from X. Netlists run without their specify
 # blocks, and files without a time unit get 1 ns.
