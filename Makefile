@@ -34,10 +34,10 @@ $(BUILD)/stamps/%.sha256: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
 
-include tools/tools.mk
-
 # Revision 2 is an ECO on this build's final database, in a build folder of its own.
 ECO_BUILD ?= build/lap_eco1
+
+include tools/tools.mk
 
 # The layout reads synthesis's netlist unless another is named.
 NETLIST ?= $(SYNTH_NETLIST)
@@ -367,7 +367,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 ECO_SIGNOFF_OUT = $(ECO_BUILD)/signoff
 OWN_SCRIPTS := signoff/scripts
 OWN_KEYS := floorplan scan_shift reset_x unread_word slvt_share clock_tree macro_power ir_track_share gds_layers
-ECO_OWN_KEYS := $(OWN_KEYS) rev1_bench
+ECO_OWN_KEYS := $(OWN_KEYS) eco_equiv rev1_bench
 SLVT_MAX_PCT := 25
 MACRO_MODELS := $(foreach macro,$(MACROS),model/$(macro).sv)
 SIM_CELL_LIBS := $(sort $(LIBS_SLOW) $(subst _LVT_,_SLVT_,$(call cell_libs,SS)))
@@ -386,6 +386,8 @@ signoff:
 	-$(SIGNOFF) run signoff/lap_eco1.toml -D build=$(ECO_BUILD) -D base=$(BUILD) -j $(THREADS) $(SIGNOFF_RECORD) \
 		--out $(ECO_SIGNOFF_OUT) 2>&1 | tee $(ECO_BUILD)/signoff.log
 	-$(MAKE) own-scripts OWN_BUILD=$(ECO_BUILD) OWN_SRC=$(ECO_SRC)/ OWN_PLACED_DEF=$(ECO_BUILD)/final/lap.def
+	-$(RECORD) eco_equiv --result $(ECO_BUILD)/own/eco_equiv.txt --figure 'Verdict' --pass 'Verdict: EQUIVALENT' \
+		--timeout 3600 -- $(MAKE) -s --no-print-directory eco-equiv
 	-$(MAKE) rev1-bench
 	@echo "== lap"
 	-$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(BUILD)/signoff.log --results $(BUILD)/own --keys $(OWN_KEYS)
