@@ -9,8 +9,12 @@ the load pipe of each core. It holds eight ``fakeram_256x64`` and four
 ``fakeregfile_64x64`` macros. We close it flat on ASAP7 with the metal stack
 cut to M7, at 800 MHz at SS (0.63 V, 100 C). ``make handoff`` writes the views
 that the chip takes (GDS, LEF, netlist, SPEF, constraints of each mode and
-corner, timing model and scan chains) from the final database into
-``build/lap/handoff``. The README describes each file in its section
+corner, timing model and scan chains) from the final database of revision 2,
+the ECO on release 1.1 that gives the context table its own threshold, into
+``build/lap_eco1/handoff``. ``make handoff-rev1`` writes release 1.1's views
+into ``build/lap/handoff``. The two revisions have the same outline, pins,
+macros, grid and clock tree, and differ at the ports only in the ``ID`` and
+``THRESHOLD`` registers. The README describes each file in its section
 Hand-off views, and its section Status says what is signed off. The port
 rules and the registers are given in the Syrma-LAP interface, and the design
 in the Syrma-LAP specification.
@@ -161,7 +165,7 @@ its test enable. The core holds it low in ``func``. In shift both clocks run
 at 10 ns with rising edges aligned, so ``cfg_clk`` must then run at the rate
 of ``clk`` rather than divided by two.
 
-The chains of the layout of the fifth whole sign-off run, from ``build/lap/handoff/scan_chains.txt``:
+The chains of revision 2, from ``build/lap_eco1/handoff/scan_chains.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -174,16 +178,18 @@ The chains of the layout of the fifth whole sign-off run, from ``build/lap/hando
      - ``clk``
      - 731
      - inverted
-   * - 1, 3, 5, 7, 9, 12, 14
+   * - 1, 3, 5, 7, 9, 11, 14
      - ``clk``
      - 730
      - same
-   * - 11
+   * - 12
      - ``cfg_clk``
-     - 48
+     - 52 (48 in release 1.1)
      - same
 
-That is 11,006 flops in all. ASAP7 scan flops have a QN output only, so every
+That is 11,010 flops in all, 11,006 in release 1.1. The ECO put the four
+``context_threshold`` flops into the ``cfg_clk`` chain just ahead of
+``threshold[0]``. ASAP7 scan flops have a QN output only, so every
 flop inverts, and buffers on a chain can invert as well. The last column gives
 the result over the whole chain. The file lists every flop by position from
 ``scan_in`` with whether its SI sees the complement of the bit shifted in, and
