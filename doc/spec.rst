@@ -1400,3 +1400,9 @@ netlist against the RTL. A short script in CI holds the placed design to this
 floorplan and to the scan plan (utilization, keep-outs, pin sides, macro
 orientation, chains, routing layers), and the floorplan run checks the power
 grid of both nets.
+
+For revision 2, CI applies the patches of ``eco/`` to a copy and runs the
+lock, design and bench checks of ``lap_eco1`` on it. The rest of revision 2
+(its synthesis, the ECO, coverage, mutants and every layout check) needs
+release 1.1 routed to its final database first, which takes the whole flow
+and would put CI past its 20 minutes, so only ``make signoff`` runs it.
