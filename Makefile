@@ -333,9 +333,9 @@ unread-word:
 # Function checks of the sign-off command, the bench in the four-state simulator with the
 # write-buffer check bound into the tracker (the sign-off bench may not reach inside the block),
 # the flow through placement with its floorplan and scan check, equivalence of the placed netlist
-# with the RTL, and the constraints of the placed design against the limits. Revision 2 gets its
-# lock, design and bench checks on the patched copy; its coverage, mutants and layout need the
-# ECO on a routed release 1.1, which only the whole sign-off builds.
+# with the RTL, and the constraints of the placed design against the limits. Revision 2 gets the
+# same function checks on the patched copy; its netlist and layout checks need the ECO on a
+# routed release 1.1, which only the whole sign-off builds.
 SIGNOFF ?= signoff
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 12
@@ -350,7 +350,7 @@ ci:
 ci-function: test
 	$(SIGNOFF) run signoff/lap.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
 	$(MAKE) eco-src
-	$(SIGNOFF) run signoff/lap_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(ECO_BUILD)/signoff-function
+	$(SIGNOFF) run signoff/lap_eco1.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(ECO_BUILD)/signoff-function
 	TB_BUILD=$(BUILD)/tb tb/run four-state
 
 ci-layout:

@@ -1402,7 +1402,8 @@ orientation, chains, routing layers), and the floorplan run checks the power
 grid of both nets.
 
 For revision 2, CI applies the patches of ``eco/`` to a copy and runs the
-lock, design and bench checks of ``lap_eco1`` on it. The rest of revision 2
-(its synthesis, the ECO, coverage, mutants and every layout check) needs
-release 1.1 routed to its final database first, which takes the whole flow
-and would put CI past its 20 minutes, so only ``make signoff`` runs it.
+lock, design, bench, coverage and mutant checks of ``lap_eco1`` on it. The
+rest of revision 2 (its synthesis, the ECO and every check of its netlist and
+layout) needs release 1.1 routed to its final database first, which takes the
+whole flow and would put CI past its 20 minutes, so only ``make signoff``
+runs it.
