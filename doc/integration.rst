@@ -229,6 +229,9 @@ pads against the straps and needs a run of its own. ``make power-sources``
 writes the feed points for the sign-off into ``signoff/lap.power.toml`` from
 the power-grid stage's DEF.
 
+The drop below is the same for both revisions in the seventh whole sign-off
+run.
+
 The limit of 3% of the supply per rail is the block's own share of the drop,
 judged from its feed points on its M7 straps to its cells. The drop from a
 bump through the package and the chip's redistribution down to the pad is
@@ -323,7 +326,8 @@ IR check therefore adds a fixed power to every instance of each macro, so
 that the least-loaded one is counted at that figure. The kit's macro views are
 typical only, so these figures are estimates. From the sixth whole sign-off
 run, the block draws 21.4 mW on the workload, 11.9 mW of it in the macros,
-and the IR check counts 33.0 mW.
+and the IR check counts 33.0 mW. Revision 2, in the seventh, gives the same
+macro figures and 32.96 mW counted.
 
 .. list-table::
    :header-rows: 1
@@ -383,9 +387,9 @@ netlist with the SPEF and the hand-off SDC of that mode and corner.
   common-path credit of their reference register, so their slack comes out a
   little below sign-off's, never above.
 - ``timing_model_check.txt`` sets the worst slack of each interface's port
-  paths through the model beside the same paths in the design. On the layout of
-  the sixth whole sign-off run the model is at most 1.3 ps below the design at
-  SS and 0.7 ps at FF, and never above it.
+  paths through the model beside the same paths in the design. On the layouts
+  of the seventh whole sign-off run, of either revision, the model is at most
+  1.3 ps below the design at SS and 0.7 ps at FF, and never above it.
 
 The model leaves out every path inside the block, the paths between ``clk``
 and ``cfg_clk`` among them, which the block's own sign-off covers. Every port

@@ -1106,21 +1106,27 @@ of the sign-off run recorded in ``runs/``.
    * - figure
      - estimate
      - goal
+     - measured (seventh whole run)
    * - ``cells_added``
      - 135 + 4 to 8 hold buffers
      - at most 160
+     - 144
    * - ``cells_removed``
      - 49
      - at most 60
+     - 49
    * - ``cells_resized``
      - 0
      - at most 10
+     - 0
    * - ``cells_moved``
+     - 0
      - 0
      - 0
    * - ``nets_rerouted``
      - about 330 with changed pins
      - at most 660
+     - 395
 
 The ``[frozen]`` table of ``lap_eco1`` starts from release 1.1's final DEF and
 keeps ports, pin shapes, pin order, outline, placement and the clock tree. Its
@@ -1131,7 +1137,13 @@ counts as new sinks.
 Revision 2 is signed off by its own configuration, ``signoff/lap_eco1.toml``,
 with the same limits. Its equivalence check compares the ECO's netlist with
 the resynthesized patched RTL, its bench and mutants run on the patched copy,
-and its allow list no longer has ``axi_wdata[7:4]``, which are now read.
+and its allow list no longer has ``axi_wdata[7:4]``, which are now read. The
+resynthesis builds the cones behind the context override (the speculative
+table's ``last_q`` among them) with other adders and muxes than release 1.1's
+synthesis did, and the sign-off's equivalence leaves 530 of those registers
+undecided. The own script ``eco_equiv`` (``make eco-equiv``) proves the same
+two netlists equal in the equivalence checker, and the sign-off's ``rtl``
+check compares the ECO's netlist with the patched RTL.
 
 Verification
 ------------

@@ -148,3 +148,43 @@ Each run names the commit that made it and the record that explains it.
      - 0 (72 windows, and seeds 2 and 3)
      - 12,725
      - `signoff-run6.rst <signoff-run6.rst>`_
+   * - revision 2 ECO, development: first edits, no repair
+     - before a67df2d (no repair yet)
+     - ECO stage
+     - +48.3 (flow)
+     - 0
+     - -12.9 (flow, FF)
+     - 0 after detailed routing
+     - 
+     - 
+     - `eco-rev2.rst <eco-rev2.rst>`_
+   * - revision 2 ECO, first sign-off run of ``lap_eco1`` (port buffers, names, equivalence)
+     - before a67df2d (both fixes missing)
+     - GDS, signed-off checks
+     - +58.5
+     - 0
+     - +10.3 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows)
+     - 12,733
+     - `eco-rev2.rst <eco-rev2.rst>`_
+   * - seventh whole sign-off run (``make signoff``), ``lap``
+     - 19de8fc
+     - GDS, signed-off checks, hand-off views
+     - +58.5
+     - 0
+     - +10.3 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows)
+     - 12,725
+     - `signoff-run7.rst <signoff-run7.rst>`_
+   * - seventh whole sign-off run (``make signoff``), ``lap_eco1``, release 1.2
+     - 19de8fc
+     - GDS, signed-off checks but ``equiv``, hand-off views
+     - +58.5
+     - 0
+     - +10.3 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows, and seeds 2 and 3)
+     - 12,733
+     - `signoff-run7.rst <signoff-run7.rst>`_

@@ -16,3 +16,20 @@ lap,setup_slack_ns,0.058492
 lap,synth_cells,73478
 lap,timed_endpoints,57253
 lap,wire_length_um,776116
+lap_eco1,bench_launches_per_cycle,2
+lap_eco1,bench_lookups_per_cycle,4
+lap_eco1,bench_rename_to_launch_cycles,7
+lap_eco1,bench_validations_per_cycle,3
+lap_eco1,cell_area_um2,12732.7
+lap_eco1,core_area_um2,31539.5
+lap_eco1,die_area_um2,33510.2
+lap_eco1,die_aspect,1.6
+lap_eco1,excepted_endpoints,0
+lap_eco1,exceptions,1
+lap_eco1,hold_slack_ns,0.010258
+lap_eco1,period_ns,1.25
+lap_eco1,power_mw,32.9627
+lap_eco1,setup_slack_ns,0.058494
+lap_eco1,synth_cells,73901
+lap_eco1,timed_endpoints,57273
+lap_eco1,wire_length_um,778009
