@@ -167,7 +167,10 @@ Note the following when the views are used:
 
 ## Release 1.2
 
-Release 1.2 is revision 2: `THRESHOLD` bits 7:4 become `context_threshold` (read and write,
+Release 1.2 is commit c57c1cb. Its design, flow, constraints, bench, patches and limits are those
+of commit 19de8fc, on which the whole sign-off run was made; the commits after it add the
+revision 2 checks to CI, the run's records and documents. No second run was made on c57c1cb
+itself. Release 1.2 is revision 2: `THRESHOLD` bits 7:4 become `context_threshold` (read and write,
 reset 3), against which a context hit's counter is compared, and `ID` reads 0x4C415002. It is a
 functional ECO on release 1.1's final database, whose RTL, bench, model and scripts stay as they
 were, so `make` still rebuilds release 1.1. `eco/` holds the RTL, model and bench changes as
