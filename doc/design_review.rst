@@ -23,7 +23,11 @@ field's write, reset and mode rules, the cones it changes, the pin move, the
 scan stitching, the ``[frozen]`` table and the estimate), worked on the
 netlists of release 1.1 and of the resynthesized revision 2, on the ECO's
 patch and results, and on bench logs of both revisions. R37 was found while
-the revision 2 bench was written. Found sound in that review:
+the revision 2 bench was written. R38 to R40 come from a review of the
+revision 3 plan by reading alone, against the specification and interface of
+revisions 1 and 2, revision 2's ECO scripts and record, and the frozen
+testbench. R41 on come from a review of revision 3's edit list, estimate and
+``[frozen]`` table before the ECO first ran. Found sound in the revision 2 review:
 the RTL patch against every rule of bits 3:0, that every register whose next
 state changes is either copied or reached through the moved pins, that each
 first gate behind a ``threshold`` flop serves one consumer only, the polarity
@@ -560,8 +564,10 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        reviewer's alternatives (the field in a word of its own, or 0 meaning
        "follow bits 3:0") change that register map. The interface notes
        now tell software to write 0x33 for the defaults, and the own check
-       ``rev1_bench`` stays in ``make signoff`` as a listed miss.
-     - ``rev1_bench`` (``make rev1-bench``); bench logs of both revisions
+       ``rev1_bench`` stays in ``make signoff`` as a listed miss, now
+       ``rev1_bench_rev2`` (R40). Revision 3 fixes the fault (R38).
+     - ``rev1_bench_rev2`` (``make rev1-bench-rev2``); bench logs of both
+       revisions
    * - R35
      - The revision 2 bench patch kept the frozen bench's restore writes,
        ``{28'h0, THRESHOLD_DEFAULT}`` (0x03), and its write of 4 in
@@ -601,3 +607,52 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        bits 3:0 from any cycle from RN to CR and checks bits 7:4 exactly at
        CR.
      - ``reset_cfg`` of the revision 2 bench
+   * - R38
+     - With ``context_threshold`` reset to 3, THRESHOLD reads 0x33 after
+       either reset where revision 1 read 0x3. A revision-1 driver that raises
+       the stride threshold by read-modify-write writes 0x35, so the stride
+       compare uses 5 and the context compare 3: a load at stride counter 6
+       with a context hit at counter 3 launches the context guess, where
+       revision 1 launches the stride guess. Lowering to 1 writes 0x31, and
+       context hits at counters 1 and 2 then no longer override. The frozen
+       bench reads THRESHOLD under the mask 0xF and writes whole words only,
+       so its comparison would not see this.
+     - high
+     - Fixed in the plan and in revision 3: ``context_threshold`` resets to 0
+       at a configuration reset and at start-up, and THRESHOLD reads 0x3 from
+       either reset. The claim of revision-1 behaviour is narrowed to writes
+       that keep bits 7:4 at 0. The reset-value change of
+       ``context_threshold[1:0]`` is a copied cone.
+     - Revision 3 bench case: a read-modify-write of bits 3:0 from each
+       reset, with loads whose counters lie between the old and new values,
+       and the read of 0x3 after each reset
+   * - R39
+     - Revision 2's patch generator moves pins only onto a new register's QN
+       and copies whole register cones. Revision 3 adds no register, so the
+       move stops with "1 source and 0 target registers", and copying the
+       cones of ``pred_addr``, ``pred_valid`` and ``pred_redirect`` would
+       bring in the CR stage's adders and muxes, many times revision 2's 144
+       cells. The stage also stitches scan unconditionally and fails on an
+       empty list of new registers. One moved pin (``_106968_/A``) sits behind
+       revision 2's threshold inverter, not on a QN net, so a select built on
+       QN nets gives it the wrong polarity there.
+     - medium
+     - Fixed in the scripts: a new kind of edit, a listed insertion of gates
+       on named nets, with the pins on each ``context_threshold`` QN net that
+       reach only the context registers re-pointed to the select output of
+       the same polarity (the inverter's input among them, so the pin behind
+       it keeps the true value). Stitching is skipped when no register is
+       added. Revision 2's outputs stay byte-identical.
+     - ``eco_equiv`` of revision 3's netlist against the resynthesized
+       revision 3, seen failing on a copy with one select input swapped;
+       revision 2's final DEF compared byte for byte with release 1.2's run
+   * - R40
+     - The pending row ``rev1_bench`` has no revision in its key and stays
+       for revision 2's known differences, so a wrong select in revision 3
+       that again printed "31 of 31 loads launched through a context word"
+       would be reported OPEN and the run would not fail.
+     - medium
+     - Fixed: each revision's comparison has its own key,
+       ``rev1_bench_rev2`` (listed with R34) and ``rev1_bench_rev3``, which
+       is never listed.
+     - ``rev1_bench_rev3`` seen failing once on revision 2's sources

@@ -1145,6 +1145,153 @@ undecided. The own script ``eco_equiv`` (``make eco-equiv``) proves the same
 two netlists equal in the equivalence checker, and the sign-off's ``rtl``
 check compares the ECO's netlist with the patched RTL.
 
+Revision 3: context threshold of 0
+----------------------------------
+
+Software written for revision 1 writes THRESHOLD as a whole word with bits
+7:4 at 0, and on revision 2 that makes every context tag hit confident
+(review R34). Revision 3 gives a ``context_threshold`` of 0 the meaning of
+revision 1: the context compare then uses ``threshold``. It is a second
+functional ECO, on revision 2's final database, and leaves release 1.1's and
+revision 2's sources, patches, scripts and final DEF as they were.
+
+- The context compare at CR uses ``context_threshold`` when it is non-zero,
+  else ``threshold``. The stride compare at SR uses ``threshold`` as before.
+- ``context_threshold`` resets to 0 at a configuration reset and at start-up,
+  so THRESHOLD reads 0x3 after either reset, as in revision 1, and the context
+  compare starts on a threshold of 3.
+- Read-back, byte strobe 0, the write handshake edge, first use at the next
+  ``clk`` edge, a configuration reset alone and a core reset behave as in
+  revision 2. ``ID`` reads 0x4C415003.
+
+Every write that keeps bits 7:4 at 0 therefore gives revision 1's behaviour
+from either reset and after any sequence of such writes. This covers
+whole-word writes of revision 1's fields and read-modify-writes of bits 3:0.
+A revision-1 driver that put other values into bits 7:4, which revision 1
+ignored, is not covered. Against revision 2 we give up a context threshold of
+0 beside a non-zero stride threshold (the lowest own context threshold is now
+1) and the reset value 0x33, so revision-2 software that relied on bits 7:4
+resetting to 3 must write them.
+
+.. list-table:: THRESHOLD in each revision
+   :header-rows: 1
+
+   * - revision
+     - ``ID``
+     - reads after reset
+     - context compare uses
+   * - 1
+     - 0x4C415001
+     - 0x3
+     - ``threshold``
+   * - 2
+     - 0x4C415002
+     - 0x33
+     - bits 7:4
+   * - 3
+     - 0x4C415003
+     - 0x3
+     - bits 7:4, or ``threshold`` while bits 7:4 are 0
+
+The edits
+~~~~~~~~~
+
+``eco/rev3/`` holds the RTL, model and testbench patches, which ``make
+rev3-src`` applies after revision 2's to a copy under ``build/lap_eco2/src``.
+The copy is synthesized with release 1.1's script, and ``flow/eco/patch.py``
+compares its netlist with revision 2's final netlist. The plan
+``flow/eco/context_select.toml`` names three kinds of edit.
+
+- Copied cones, as in revision 2: the reset value of
+  ``context_threshold[1:0]`` and ``ID`` bit 0 change the next state of
+  ``u_config.context_threshold[1:0]`` and ``u_config.read_data[0]``. Their
+  fan-in cones come from the new netlist, 80 gates with the prefix
+  ``eco2_``. Synthesis names a register after its kind and reset value
+  (``$_SDFFE_PP0P_``), so a register of the new netlist is matched with the
+  old one by its name up to the ``$``. The two flops keep revision 2's
+  instance names, which end in ``$_SDFFE_PP1P_``.
+- Inserted gates, a new kind of edit: a zero detect of the four
+  ``context_threshold`` flops (``AND4x1`` and ``NAND4xp25`` on their QN
+  nets) and one ``AO22x1`` select per bit between the QN nets of
+  ``threshold`` and ``context_threshold``. Both flops give only QN, so each
+  select output ``eco2_threshold_n_<bit>`` carries the inverted effective
+  threshold, the polarity of the QN net that it replaces.
+- Re-pointed pins: every gate on a ``context_threshold`` QN net whose fan-out
+  reaches only ``u_context`` registers takes its pin onto the select output
+  of its bit. These are the 25 compare pins on 17 gates that revision 2 moved
+  onto the QN nets, and the input of revision 2's inverter
+  ``eco1_threshold_inverter_1``, whose output keeps the true value for the
+  26th pin. Each pin sees the polarity it saw before. The read data of bits
+  7:4, the scan chain and the zero detect stay on the QN nets.
+
+Old gates that drive nothing after the edits are removed: 19 gates of
+revision 2's copied cones and the three hold buffers ahead of
+``context_threshold[1:0]``. No register is added, so the stage skips
+stitching, and the scan chains (the ``cfg_clk`` chain keeps 52 flops) and the
+clock tree stay as they are. Placement, routing, hold repair of the changed
+ends and the final views follow revision 2's method. The stage's scripts take
+these edits without changing what they write for revision 2, whose final DEF
+is compared byte for byte with release 1.2's run.
+
+Estimate and goals
+~~~~~~~~~~~~~~~~~~
+
+The estimate comes from the patch, before the ECO stage was run: 80 copied
+gates and six inserted ones, 22 dead gates, no resized or moved cell, and 26
+pins re-pointed on 18 gates. The copied cones read ``axi_wdata[5:4]`` behind
+revision 2's input buffers, where revision 2 needed three hold buffers, so
+hold repair is expected to add two to four. The nets whose pins change number
+about 180 (133 on new and re-pointed pins, 64 of removed cells and moved pins,
+with overlap). Revision 2's routing touched 1.2 times its estimate, so we
+expect about 220 and bound the goal at about twice the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - goal
+   * - ``cells_added``
+     - 86 + 2 to 4 hold buffers
+     - at most 100
+   * - ``cells_removed``
+     - 22
+     - at most 30
+   * - ``cells_resized``
+     - 0
+     - at most 5
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - about 180 with changed pins
+     - at most 400
+
+The ``[frozen]`` table of ``lap_eco2`` starts from revision 2's final DEF
+(``build/lap_eco1/final``, a variable of its own apart from release 1.1's
+build, which supplies the kit files) and keeps ports, pin shapes, pin order,
+outline, placement and the clock tree. Its only exceptions are the 22 removed
+gates, which the placement item counts.
+
+Timing
+~~~~~~
+
+The select adds two gate delays (the zero detect and the ``AO22``) to the
+``cfg_clk`` to ``clk`` path into the context compare, which revision 2 met with
+480 ps to spare at SS, and it opens a path of the same shape from the
+``threshold`` flops. Hold on these paths only grows. The copied cones of
+``context_threshold[1:0]`` run from ``axi_wdata[5:4]`` and get hold buffers
+where they miss the flow's 10 ps margin.
+
+Revision 3 is signed off by ``signoff/lap_eco2.toml`` with the same limits.
+Its equivalence check compares the ECO's netlist with the resynthesized
+revision 3, where the speculative table's ``last_q`` cones are expected to
+stay undecided as for revision 2, and the own script ``eco_equiv`` proves the
+two netlists equal. The frozen bench with only the new ``ID``
+(``make rev1-bench-rev3``) must print in every run what it printed in release
+1.1's sign-off run, under the key ``rev1_bench_rev3``, which is never listed
+as pending.
+
 Verification
 ------------
 

@@ -1,0 +1,96 @@
+include = ["signoff/lap.limits.toml", "signoff/lap.power.toml"]
+design = "$build/src/design.json"
+name = "lap_eco2"
+
+related_clocks = [["clk", "cfg_clk"]]
+
+[vars]
+build = "build/lap_eco2"
+base = "build/lap"
+start = "build/lap_eco1"
+
+[files]
+synth = "$build/synth/lap.v"
+def = "$build/final/lap.def"
+gds = "$build/final/lap.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lap_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lap_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after the floorplan"
+
+[platform]
+lef = [
+  "$base/kit/tech.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+[[allow]]
+what = "unread_input"
+names = [
+  "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]",
+  "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]",
+  "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
+  "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]",
+  "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]",
+]
+reason = "registers are word-aligned and every configuration field sits in the low four bits of byte 0, so the byte offset, the upper data bits and the upper byte strobes carry nothing"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
+
+[frozen]
+start = "$start/final/lap.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The gates of revision 2's copied cones that the new cones replace, and the hold buffers ahead
+# of context_threshold[1:0], which drive nothing after the patch.
+except = [
+  "eco1_078225", "eco1_083412", "eco1_083478", "eco1_083505", "eco1_083506", "eco1_083511",
+  "eco1_083516", "eco1_093042", "eco1_093043", "eco1_093044", "eco1_093045", "eco1_093046",
+  "eco1_093047", "eco1_093048", "eco1_093049", "eco1_093050", "eco1_093600", "eco1_093605",
+  "eco1_093606", "eco1_hold38918", "eco1_hold38919", "eco1_hold38920",
+]
+reason = "revision 3 is an ECO on revision 2's final layout, which removes the gates of the cones it replaces"
+
+
+# ECO GOALS
+# Bounds from the patch's own count before the ECO ran (specification, Revision 3).
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 30
+
+[[goal]]
+figure = "cells_resized"
+max = 5
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
