@@ -56,14 +56,32 @@ def is_register(design, name):
     return master in args.black_box or sequential(cells[master])
 
 
+# REGISTER NAMES
+# Synthesis appends the register's kind to its name (reset value included), so a register of the
+# new netlist is the old one with the same name up to the "$".
+old_registers = {}
+for name, (master, _) in old.instances.items():
+    if (master in cells or master in args.black_box) and is_register(old, name):
+        old_registers.setdefault(name.split("$")[0], []).append(name)
+
+
+def old_register(new_name):
+    if new_name in old.instances:
+        return new_name
+    names = old_registers.get(new_name.split("$")[0], [])
+    if len(names) > 1:
+        raise PatchError(f"register {new_name} matches {len(names)} old registers")
+    return names[0] if names else None
+
+
 # CHANGED REGISTERS
 # A register of the new netlist is copied in when the plan names it; one that the old netlist
 # lacks must be named, so that nothing new is left out.
 copied = sorted(name for name in new.instances
                 if is_register(new, name) and any(re.fullmatch(p, name) for p in plan["copy"]["registers"]))
-added_registers = [name for name in copied if name not in old.instances]
+added_registers = [name for name in copied if old_register(name) is None]
 for name, (master, _) in new.instances.items():
-    if is_register(new, name) and name not in old.instances and name not in copied:
+    if is_register(new, name) and old_register(name) is None and name not in copied:
         raise PatchError(f"register {name} is new and the plan does not name it")
 if not copied:
     raise PatchError("the plan's registers match nothing in the new netlist")
@@ -85,6 +103,8 @@ def old_net_of(new_net):
         return port_net(pin)
     if inst in added_registers:
         return None
+    if is_register(new, inst):
+        inst = old_register(inst) or inst
     if inst not in old.instances:
         raise PatchError(f"boundary cell {inst} of the new netlist is not in the old one")
     net = old_graph.pin_net.get((inst, pin))
@@ -159,7 +179,6 @@ def eco_net(new_net):
     return net_names[new_net]
 
 
-scan_pattern, scan_twin = plan["scan"]["pattern"], plan["scan"]["twin"]
 new_cells = []
 connections = []
 for inst in sorted(gates):
@@ -171,7 +190,7 @@ for inst in sorted(gates):
 
 for register in added_registers:
     master = new.instances[register][0]
-    twin, count = re.subn(scan_pattern, scan_twin, master)
+    twin, count = re.subn(plan["scan"]["pattern"], plan["scan"]["twin"], master)
     if not count:
         raise PatchError(f"{register} ({master}) has no scan twin")
     new_cells.append((register, twin))
@@ -184,7 +203,7 @@ for register in copied:
     if register in added_registers:
         continue
     new_net = eco_net(new_graph.pin_net[(register, "D")])
-    moved_data.append((register, "D", new_net))
+    moved_data.append((old_register(register), "D", new_net))
 
 
 # MOVED PINS
@@ -210,7 +229,7 @@ def endpoints(inst):
     return found
 
 
-move = plan["move"]
+move = plan.get("move", {"bits": 0})
 moved_pins = []
 inverters = []
 targets = dict(((c[0], c[1]), c[2]) for c in connections)
@@ -244,8 +263,81 @@ for bit in range(move["bits"]):
     if any(net == true_net for _, _, net in found):
         inverters.append((f"{prefix}threshold_inverter_{bit}", move["inverter"], inverted_net, true_net))
     moved_pins += found
-if not moved_pins:
+if move["bits"] and not moved_pins:
     raise PatchError("no pin of the plan's sinks is fed by the source registers")
+moved_count = len(moved_pins)
+
+
+# INSERTED GATES
+# The plan lists gates on named nets. A net of the old netlist goes by the register pin that
+# drives it (NAME[BIT] under [nets]); any other name is a new net and takes the prefix.
+def plan_net(reference):
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", reference)
+    if not match or match.group(1) not in plan.get("nets", {}):
+        if not reference.startswith(prefix):
+            raise PatchError(f"net {reference} is neither a listed net nor a new net with the prefix {prefix}")
+        return reference
+    entry = plan["nets"][match.group(1)]
+    pattern = entry["register"].format(bit=match.group(2))
+    registers = [n for names in old_registers.values() for n in names if re.fullmatch(pattern, n)]
+    if len(registers) != 1:
+        raise PatchError(f"net {reference}: {len(registers)} registers match {pattern}")
+    net = old_graph.pin_net.get((registers[0], entry["pin"]))
+    if net is None:
+        raise PatchError(f"net {reference}: {registers[0]}/{entry['pin']} is unconnected")
+    return net
+
+
+def each_bit(entry):
+    return [str(bit) for bit in range(entry["bits"])] if "bits" in entry else [""]
+
+
+inserted = []
+inserted_outputs = set()
+for entry in plan.get("insert", []):
+    for bit in each_bit(entry):
+        name = entry["name"].format(bit=bit)
+        master = entry["master"]
+        if master not in cells:
+            raise PatchError(f"{name}: no cell {master} in the libraries")
+        pins = {pin: plan_net(reference.format(bit=bit)) for pin, reference in entry["pins"].items()}
+        if sorted(pins) != sorted(cells[master].inputs + cells[master].outputs):
+            raise PatchError(f"{name}: pins {sorted(pins)} are not those of {master}")
+        for pin in cells[master].outputs:
+            if pins[pin] in old_graph.driver or pins[pin] in inserted_outputs:
+                raise PatchError(f"{name}/{pin} would drive {pins[pin]}, which has a driver")
+            inserted_outputs.add(pins[pin])
+        new_cells.append((name, master))
+        connections += [(name, pin, net) for pin, net in sorted(pins.items())]
+        inserted.append(name)
+if inserted:
+    report.append(f"gates inserted: {len(inserted)}")
+
+# RE-POINTED PINS
+# Each gate on a source net whose fan-out reaches only the plan's sinks takes its pin off that
+# net and onto the target, an inserted gate's output of the source's polarity. A buffer or an
+# inverter counts as such a gate, so the pin behind it keeps the polarity it saw.
+repoint = plan.get("repoint")
+if repoint:
+    repointed = []
+    for bit in range(repoint["bits"]):
+        source = plan_net(repoint["from"].format(bit=bit))
+        target = repoint["to"].format(bit=bit)
+        if target not in inserted_outputs:
+            raise PatchError(f"target {target} is not the output of an inserted gate")
+        for load, pin in old_graph.loads.get(source, []):
+            if load == "PORT" or is_register(old, load):
+                continue
+            reach = endpoints(load)
+            inside = {e for e in reach if re.fullmatch(repoint["sinks"], e)}
+            if inside and inside != reach:
+                raise PatchError(f"{load} feeds both the plan's sinks and others; its pin cannot move")
+            if inside:
+                repointed.append((load, pin, target))
+    if len(repointed) != repoint["pins"]:
+        raise PatchError(f"{len(repointed)} pins re-pointed where the plan expects {repoint['pins']}")
+    moved_pins += repointed
+    report.append(f"pins re-pointed: {len(repointed)}")
 for buffer, master, input_net, output_net in input_buffers:
     new_cells.append((buffer, master))
     connections.append((buffer, "A", input_net))
@@ -255,7 +347,8 @@ for inverter, master, input_net, output_net in inverters:
     new_cells.append((inverter, master))
     connections.append((inverter, "A", input_net))
     connections.append((inverter, "Y", output_net))
-report.append(f"pins moved: {len(moved_pins)}, inverters added: {len(inverters)}")
+if move["bits"]:
+    report.append(f"pins moved: {moved_count}, inverters added: {len(inverters)}")
 
 # DEAD GATES
 # Old gates that drive nothing once the data pins and moved pins have left their nets go, and
@@ -264,6 +357,11 @@ taken = {(r, p) for r, p, _ in moved_data} | {(p[0], p[1]) for p in moved_pins}
 load_count = {}
 for net, loads in old_graph.loads.items():
     load_count[net] = sum(1 for load in loads if load not in taken)
+# New cells read old nets too, and keep their drivers alive.
+new_masters = dict(new_cells)
+for name, pin, net in connections:
+    if net in load_count and pin in cells[new_masters[name]].inputs:
+        load_count[net] += 1
 dead = set()
 candidates = [old_graph.pin_net[(r, p)] for r, p in taken]
 while candidates:
@@ -295,8 +393,11 @@ added_registers = [db_name(r) for r in added_registers]
 new_cells = [(db_name(name), master) for name, master in new_cells]
 connections = [(db_name(name), pin, net) for name, pin, net in connections]
 moved_data = [(db_name(name), pin, net) for name, pin, net in moved_data]
+# Nets of the old netlist that the edits name must exist in the database.
+old_nets = sorted({net for _, _, net in connections + moved_data + moved_pins} & set(old_graph.driver))
 tcl = [
     "# Generated by flow/eco/patch.py from the frozen netlist and the resynthesized RTL.",
+    "set eco_old_nets {" + " ".join(tcl_word(n) for n in old_nets) + "}",
     "set eco_new_registers {" + " ".join(tcl_word(r) for r in added_registers) + "}",
     "set eco_cells {\n" + tcl_list(new_cells) + "\n}",
     "set eco_connections {\n" + tcl_list(connections) + "\n}",

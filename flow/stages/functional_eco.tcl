@@ -41,6 +41,11 @@ remove_fillers
 global_route -start_incremental
 
 # NEW CELLS AND NETS
+foreach name $eco_old_nets {
+    if {[$block findNet $name] eq "NULL"} {
+        error "functional eco: the patch names net $name, which the database lacks"
+    }
+}
 foreach cell $eco_cells {
     lassign $cell name master_name
     set master [$db findMaster $master_name]
@@ -123,44 +128,47 @@ proc clock_root {net} {
     }
 }
 
-set sources {}
-foreach name $eco_new_registers {
-    regsub {context_threshold} $name {threshold} old_name
-    lappend sources [find_inst $old_name]
-}
-set anchor [lindex $sources 0]
-lassign [$anchor getLocation] anchor_x anchor_y
-set nearest ""
-set nearest_distance 1e12
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $eco_new_registers [$inst getName]] >= 0} {
-        continue
+# A revision that adds no register leaves the chains and the clock tree as they are.
+if {[llength $eco_new_registers]} {
+    set sources {}
+    foreach name $eco_new_registers {
+        regsub {context_threshold} $name {threshold} old_name
+        lappend sources [find_inst $old_name]
     }
-    set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || [clock_root $clock] ne "cfg_clk"} {
-        continue
+    set anchor [lindex $sources 0]
+    lassign [$anchor getLocation] anchor_x anchor_y
+    set nearest ""
+    set nearest_distance 1e12
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $eco_new_registers [$inst getName]] >= 0} {
+            continue
+        }
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL" || [clock_root $clock] ne "cfg_clk"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $distance
+        }
     }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
-    if {$distance < $nearest_distance} {
-        set nearest $inst
-        set nearest_distance $distance
+    if {$nearest eq ""} {
+        error "functional eco: no cfg_clk scan flop to stitch into"
     }
+    set scan_input [[$nearest findITerm SI] getNet]
+    set scan_enable [[$nearest findITerm SE] getNet]
+    foreach name $eco_new_registers source $sources {
+        set inst [find_inst $name]
+        reconnect $inst CLK [[$source findITerm CLK] getNet]
+        reconnect $inst SE $scan_enable
+        reconnect $inst SI $scan_input
+        set scan_input [[$inst findITerm QN] getNet]
+    }
+    reconnect $nearest SI $scan_input
+    puts "functional eco: new registers stitched ahead of [$nearest getName]"
 }
-if {$nearest eq ""} {
-    error "functional eco: no cfg_clk scan flop to stitch into"
-}
-set scan_input [[$nearest findITerm SI] getNet]
-set scan_enable [[$nearest findITerm SE] getNet]
-foreach name $eco_new_registers source $sources {
-    set inst [find_inst $name]
-    reconnect $inst CLK [[$source findITerm CLK] getNet]
-    reconnect $inst SE $scan_enable
-    reconnect $inst SI $scan_input
-    set scan_input [[$inst findITerm QN] getNet]
-}
-reconnect $nearest SI $scan_input
-puts "functional eco: new registers stitched ahead of [$nearest getName]"
 global_connect
 
 # PLACEMENT OF THE NEW CELLS

@@ -11,8 +11,9 @@ source $::env(ECO_START_CELLS)
 # CHANGED PATHS
 # Hold and setup are judged on extracted wires, for paths through the new cells and the
 # cells whose pins moved; no other path is looked at.
+set prefix $::env(ECO_PREFIX)
 proc changed_cells {} {
-    set cells [get_cells -quiet {eco1_* *context_threshold*}]
+    set cells [get_cells -quiet [list $::prefix* *context_threshold*]]
     foreach connection $::eco_moved_pins {
         lappend cells {*}[get_cells [lindex $connection 0]]
     }
@@ -46,7 +47,7 @@ foreach {pin slack} [changed_misses min $hold_margin] {
         if {$count == $hold_limit} {
             error "functional eco: $pin still misses hold by [expr {$hold_margin - $slack}] after $count buffers"
         }
-        insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] -buffer_name eco1_hold -net_name eco1_hold
+        insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] -buffer_name ${prefix}hold -net_name ${prefix}hold
         set slack [get_property [get_pins $pin] slack_min]
     }
     puts "functional eco: $count hold buffers ahead of $pin, slack now $slack"
