@@ -76,16 +76,18 @@ equiv: $(BUILD)/equiv/reference/lap.v $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	grep "Verdict" $(EQUIV_DIR)/run.log
 
 # EQUIVALENCE OF THE ECO
-# The ECO's final netlist against the resynthesized revision 2, netlist to netlist, with the scan
-# outputs taken off both and the registers left free to pair by behaviour.
-ECO_EQUIV_NETLIST ?= $(ECO_BUILD)/final/lap.v
-ECO_EQUIV_DIR ?= $(ECO_BUILD)/equiv/netlists
+# An ECO's final netlist against its resynthesized revision (ECO_EQUIV_BUILD, revision 2 unless
+# named), netlist to netlist, with the scan outputs taken off both and the registers left free
+# to pair by behaviour.
+ECO_EQUIV_BUILD ?= $(ECO_BUILD)
+ECO_EQUIV_NETLIST ?= $(ECO_EQUIV_BUILD)/final/lap.v
+ECO_EQUIV_DIR ?= $(ECO_EQUIV_BUILD)/equiv/netlists
 
 .PHONY: eco-equiv
-eco-equiv: $(BUILD)/equiv/reference/lap.v $(ECO_BUILD)/synth/lap.v $(ECO_EQUIV_NETLIST)
+eco-equiv: $(BUILD)/equiv/reference/lap.v $(ECO_EQUIV_BUILD)/synth/lap.v $(ECO_EQUIV_NETLIST)
 	rm -rf $(ECO_EQUIV_DIR)
 	mkdir -p $(ECO_EQUIV_DIR)/in
-	$(PYTHON) tools/equiv_copy.py $(ECO_BUILD)/synth/lap.v $(ECO_EQUIV_DIR)/in/reference.v --top lap --port scan_out
+	$(PYTHON) tools/equiv_copy.py $(ECO_EQUIV_BUILD)/synth/lap.v $(ECO_EQUIV_DIR)/in/reference.v --top lap --port scan_out
 	$(PYTHON) tools/equiv_copy.py $(ECO_EQUIV_NETLIST) $(ECO_EQUIV_DIR)/in/netlist.v --top lap --port scan_out
 	cp $(BUILD)/equiv/reference/lap.v.boxes $(ECO_EQUIV_DIR)/in/boxes
 	{ echo "input_paths:"; \
