@@ -34,8 +34,10 @@ $(BUILD)/stamps/%.sha256: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
 
-# Revision 2 is an ECO on this build's final database, in a build folder of its own.
+# Revision 2 is an ECO on this build's final database, and revision 3 one on revision 2's, each
+# in a build folder of its own.
 ECO_BUILD ?= build/lap_eco1
+ECO2_BUILD ?= build/lap_eco2
 
 include tools/tools.mk
 
@@ -218,10 +220,11 @@ final: $(BUILD)/final/lap.gds
 # HAND-OFF VIEWS
 # Each view is written from the final database by sessions of one corner each. The SPEF and
 # the standalone constraints come at every sign-off corner, the timing model at SS and FF.
-# Integration takes revision 2, the ECO's database; HANDOFF_REVISION=1 writes release 1.1's.
-HANDOFF_REVISION ?= 2
-HANDOFF_BUILD = $(if $(filter 1,$(HANDOFF_REVISION)),$(BUILD),$(ECO_BUILD))
-HANDOFF_SOURCE = $(if $(filter 1,$(HANDOFF_REVISION)),final,rev2_final)
+# Integration takes revision 3, the second ECO's database; HANDOFF_REVISION=1 or 2 writes release
+# 1.1's or revision 2's.
+HANDOFF_REVISION ?= 3
+HANDOFF_BUILD = $(if $(filter 1,$(HANDOFF_REVISION)),$(BUILD),$(if $(filter 2,$(HANDOFF_REVISION)),$(ECO_BUILD),$(ECO2_BUILD)))
+HANDOFF_SOURCE = $(if $(filter 1,$(HANDOFF_REVISION)),final,rev$(HANDOFF_REVISION)_final)
 HANDOFF = $(HANDOFF_BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS := SS TT FF
@@ -291,9 +294,12 @@ $(HANDOFF)/timing_model_check.txt: $(foreach corner,$(MODEL_CORNERS),$(HANDOFF_W
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
-.PHONY: handoff-rev1
+.PHONY: handoff-rev1 handoff-rev2
 handoff-rev1:
 	$(MAKE) handoff HANDOFF_REVISION=1
+
+handoff-rev2:
+	$(MAKE) handoff HANDOFF_REVISION=2
 
 # PICTURES
 picture: $(BUILD)/place/lap.odb
@@ -333,9 +339,9 @@ unread-word:
 # Function checks of the sign-off command, the bench in the four-state simulator with the
 # write-buffer check bound into the tracker (the sign-off bench may not reach inside the block),
 # the flow through placement with its floorplan and scan check, equivalence of the placed netlist
-# with the RTL, and the constraints of the placed design against the limits. Revision 2 gets the
-# same function checks on the patched copy; its netlist and layout checks need the ECO on a
-# routed release 1.1, which only the whole sign-off builds.
+# with the RTL, and the constraints of the placed design against the limits. Revisions 2 and 3
+# get the same function checks on their patched copies; their netlist and layout checks need the
+# ECOs on a routed release 1.1, which only the whole sign-off builds.
 SIGNOFF ?= signoff
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 12
@@ -349,8 +355,9 @@ ci:
 
 ci-function: test
 	$(SIGNOFF) run signoff/lap.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
-	$(MAKE) eco-src
+	$(MAKE) rev2-src rev3-src
 	$(SIGNOFF) run signoff/lap_eco1.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(ECO_BUILD)/signoff-function
+	$(SIGNOFF) run signoff/lap_eco2.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(ECO2_BUILD)/signoff-function
 	TB_BUILD=$(BUILD)/tb tb/run four-state
 
 ci-layout:
@@ -359,15 +366,15 @@ ci-layout:
 	$(SIGNOFF) run signoff/lap.toml --early $(BUILD)/place/lap.def -j $(CI_LAYOUT_THREADS) --out $(BUILD)/signoff-early
 
 # SIGN-OFF
-# The whole flow to GDS, the ECO of revision 2 and the hand-off views, then the whole sign-off
-# run and the project's own scripts for release 1.1 (lap) and for revision 2 (lap_eco1). Each
-# run takes about 40 minutes and up to 36 GB, so they run one after the other, and the scripts
-# wait for them rather than run beside them.
+# The whole flow to GDS, the ECOs of revisions 2 and 3 and the hand-off views, then the whole
+# sign-off run and the project's own scripts for release 1.1 (lap), revision 2 (lap_eco1) and
+# revision 3 (lap_eco2). Each run takes about 40 minutes and up to 36 GB, so they run one after
+# the other, and the scripts wait for them rather than run beside them.
 SIGNOFF_OUT = $(BUILD)/signoff
-ECO_SIGNOFF_OUT = $(ECO_BUILD)/signoff
 OWN_SCRIPTS := signoff/scripts
 OWN_KEYS := floorplan scan_shift reset_x unread_word slvt_share clock_tree macro_power ir_track_share gds_layers
-ECO_OWN_KEYS := $(OWN_KEYS) eco_equiv rev1_bench
+ECO_OWN_KEYS := $(OWN_KEYS) eco_equiv rev1_bench_rev2
+ECO2_OWN_KEYS := $(OWN_KEYS) eco_equiv rev1_bench_rev3
 SLVT_MAX_PCT := 25
 MACRO_MODELS := $(foreach macro,$(MACROS),model/$(macro).sv)
 SIM_CELL_LIBS := $(sort $(LIBS_SLOW) $(subst _LVT_,_SLVT_,$(call cell_libs,SS)))
@@ -375,24 +382,36 @@ RECORD = $(PYTHON) $(OWN_SCRIPTS)/record.py
 # The whole run writes its figures to runs/signoff.csv, which is then committed.
 SIGNOFF_RECORD ?= --record
 
+# Sign-off run, own scripts and ECO equivalence of one revision. Arguments: configuration, build
+# folder, own keys, sources, further -D settings.
+define signoff_revision
+	-$(SIGNOFF) run $(1) -D build=$(2) -D base=$(BUILD) $(5) -j $(THREADS) $(SIGNOFF_RECORD) \
+		--out $(2)/signoff 2>&1 | tee $(2)/signoff.log
+	-$(MAKE) own-scripts OWN_BUILD=$(2) OWN_SRC=$(4)/ OWN_PLACED_DEF=$(2)/final/lap.def
+	-$(RECORD) eco_equiv --result $(2)/own/eco_equiv.txt --figure 'Verdict' --pass 'Verdict: EQUIVALENT' \
+		--timeout 3600 -- $(MAKE) -s --no-print-directory eco-equiv ECO_EQUIV_BUILD=$(2)
+endef
+
 .PHONY: signoff own-scripts
 signoff:
 	$(MAKE) final
-	$(MAKE) eco-final
+	$(MAKE) rev2-final
+	$(MAKE) rev3-final
 	$(MAKE) handoff-rev1
+	$(MAKE) handoff-rev2
 	$(MAKE) handoff
 	-$(SIGNOFF) run signoff/lap.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log
 	-$(MAKE) own-scripts
-	-$(SIGNOFF) run signoff/lap_eco1.toml -D build=$(ECO_BUILD) -D base=$(BUILD) -j $(THREADS) $(SIGNOFF_RECORD) \
-		--out $(ECO_SIGNOFF_OUT) 2>&1 | tee $(ECO_BUILD)/signoff.log
-	-$(MAKE) own-scripts OWN_BUILD=$(ECO_BUILD) OWN_SRC=$(ECO_SRC)/ OWN_PLACED_DEF=$(ECO_BUILD)/final/lap.def
-	-$(RECORD) eco_equiv --result $(ECO_BUILD)/own/eco_equiv.txt --figure 'Verdict' --pass 'Verdict: EQUIVALENT' \
-		--timeout 3600 -- $(MAKE) -s --no-print-directory eco-equiv
-	-$(MAKE) rev1-bench
+	$(call signoff_revision,signoff/lap_eco1.toml,$(ECO_BUILD),$(ECO_OWN_KEYS),$(ECO_SRC))
+	-$(MAKE) rev1-bench-rev2
+	$(call signoff_revision,signoff/lap_eco2.toml,$(ECO2_BUILD),$(ECO2_OWN_KEYS),$(ECO2_SRC),-D start=$(ECO_BUILD))
+	-$(MAKE) rev1-bench-rev3
 	@echo "== lap"
 	-$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(BUILD)/signoff.log --results $(BUILD)/own --keys $(OWN_KEYS)
 	@echo "== lap_eco1"
-	$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(ECO_BUILD)/signoff.log --results $(ECO_BUILD)/own --keys $(ECO_OWN_KEYS)
+	-$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(ECO_BUILD)/signoff.log --results $(ECO_BUILD)/own --keys $(ECO_OWN_KEYS)
+	@echo "== lap_eco2"
+	$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(ECO2_BUILD)/signoff.log --results $(ECO2_BUILD)/own --keys $(ECO2_OWN_KEYS)
 
 # Each script reads what is built and writes one result line to the own folder of the build that
 # it judges; none rebuilds anything. OWN_SRC is the prefix of the design's sources.
@@ -433,93 +452,112 @@ own-scripts:
 		--removed $(KIT)/removed_layers.txt
 	$(PYTHON) $(OWN_SCRIPTS)/summary.py --results $(OWN) --keys $(OWN_KEYS)
 
-# REVISION 2: CONTEXT THRESHOLD ECO
-# The frozen design's sources stay as they are. A copy under the ECO's build folder takes the
-# patches in eco/, is synthesized as release 1.1 was, and its changed cones are brought into
-# release 1.1's final database by the ECO stage.
-ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES ?= eco/rtl.patch eco/model.patch eco/tb.patch
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-STAMP_FILES_rev2_src = $(ECO_PATCHES) eco/copy_design.py design.json $(wildcard rtl/*.sv tb/* model/*.sv)
+# FUNCTIONAL ECO REVISIONS
+# The frozen design's sources stay as they are. A revision's copy under its build folder takes
+# its patches from eco/, in order, and is synthesized as release 1.1 was. The ECO stage brings
+# its changed cones into the final database of the revision before it and routes what it
+# changed; the next one repairs the paths that the change reached, fills, and writes the
+# revision's final views. Arguments: name, build folder, start build folder, start stamp,
+# patches, plan, prefix of new cells.
+define eco_revision
+STAMP_FILES_$(1)_src = $(5) eco/copy_design.py design.json $(wildcard rtl/*.sv tb/* model/*.sv)
 
-$(ECO_SRC)/design.json: $(call content_stamp,rev2_src)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
-	$(PYTHON) eco/copy_design.py design.json --root $(ECO_SRC) --out $@
+$(2)/src/design.json: $(call content_stamp,$(1)_src)
+	rm -rf $(2)/src
+	mkdir -p $(2)/src
+	cp -r rtl tb model $(2)/src/
+	for patch in $(5); do patch -s -d $(2)/src -p1 < $$$$patch || exit 1; done
+	$$(PYTHON) eco/copy_design.py design.json --root $(2)/src --out $$@
 
-.PHONY: eco-src eco-synth
-eco-src: $(ECO_SRC)/design.json
+STAMP_FILES_$(1)_synth = tools/synth.tcl $$(SDC_FUNC) $$(addprefix $(2)/src/,$$(RTL_FILES))
+$(call content_stamp,$(1)_synth): $(2)/src/design.json
 
-STAMP_FILES_rev2_synth = tools/synth.tcl $(SDC_FUNC) $(ECO_RTL)
-$(call content_stamp,rev2_synth): $(ECO_SRC)/design.json
+$(2)/synth/lap.v: $(call content_stamp,$(1)_synth)
+	rm -rf $(2)/synth
+	mkdir -p $(2)/synth
+	PLATFORM_DIR=$$(PLATFORM_DIR) $$(SYNTH) tools/synth.tcl $(2)/synth $$(THREADS) $$(SDC_FUNC) \
+		$$(addprefix $(2)/src/,$$(RTL_FILES)) > $(2)/synth/synth.log 2>&1 || { tail -20 $(2)/synth/synth.log; exit 1; }
 
-$(ECO_BUILD)/synth/lap.v: $(call content_stamp,rev2_synth)
-	rm -rf $(ECO_BUILD)/synth
-	mkdir -p $(ECO_BUILD)/synth
-	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH) tools/synth.tcl $(ECO_BUILD)/synth $(THREADS) $(SDC_FUNC) $(ECO_RTL) \
-		> $(ECO_BUILD)/synth/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
-
-eco-synth: $(ECO_BUILD)/synth/lap.v
-
-# The ECO stage edits release 1.1's final database and routes what it changed; the next one
-# repairs the paths that it reached, fills, and writes revision 2's final views.
-ECO_PLAN := flow/eco/context_threshold.toml
-STAMP_FILES_rev2_eco = $(call content_stamp,final) $(call content_stamp,rev2_synth) $(ECO_PLAN) flow/eco/patch.py \
+STAMP_FILES_$(1)_eco = $(call content_stamp,$(4)) $(call content_stamp,$(1)_synth) $(6) flow/eco/patch.py \
 	flow/eco/changes.tcl flow/stages/functional_eco.tcl
-$(call content_stamp,rev2_eco): $(BUILD)/final/lap.gds $(ECO_BUILD)/synth/lap.v
+$(call content_stamp,$(1)_eco): $(3)/final/lap.gds $(2)/synth/lap.v
 
-$(ECO_BUILD)/eco/lap.odb: $(call content_stamp,rev2_eco)
-	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
-	rm -rf $(ECO_BUILD)/eco
-	mkdir -p $(ECO_BUILD)/eco
-	$(PYTHON) flow/eco/patch.py --old $(BUILD)/final/lap.v --new $(ECO_BUILD)/synth/lap.v --plan $(ECO_PLAN) \
-		--liberty $(SIM_CELL_LIBS) --black-box $(MACROS) --tcl $(ECO_BUILD)/eco/patch.tcl --report $(ECO_BUILD)/eco/patch.txt
-	@echo "== functional eco"
-	@STAGE_DIR=$(abspath $(ECO_BUILD)/eco) STAGE_INPUT=$(abspath $(BUILD)/final/lap.odb) \
-		ECO_PATCH=$(abspath $(ECO_BUILD)/eco/patch.tcl) $(PNR) flow/stages/functional_eco.tcl \
-		> $(ECO_BUILD)/eco/log.txt 2>&1 || { tail -40 $(ECO_BUILD)/eco/log.txt; exit 1; }
-	@! grep -E '$(CONSTRAINT_FAULTS)' $(ECO_BUILD)/eco/log.txt \
+$(2)/eco/lap.odb: $(call content_stamp,$(1)_eco)
+	@test -n "$$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
+	rm -rf $(2)/eco
+	mkdir -p $(2)/eco
+	$$(PYTHON) flow/eco/patch.py --old $(3)/final/lap.v --new $(2)/synth/lap.v --plan $(6) \
+		--liberty $$(SIM_CELL_LIBS) --black-box $$(MACROS) --tcl $(2)/eco/patch.tcl --report $(2)/eco/patch.txt
+	@echo "== functional eco $(1)"
+	@STAGE_DIR=$$(abspath $(2)/eco) STAGE_INPUT=$$(abspath $(3)/final/lap.odb) \
+		ECO_PATCH=$$(abspath $(2)/eco/patch.tcl) $$(PNR) flow/stages/functional_eco.tcl \
+		> $(2)/eco/log.txt 2>&1 || { tail -40 $(2)/eco/log.txt; exit 1; }
+	@! grep -E '$$(CONSTRAINT_FAULTS)' $(2)/eco/log.txt \
 		|| { echo "functional eco: a constraint matches nothing or leaves an endpoint unconstrained"; exit 1; }
 
-STAMP_FILES_rev2_final = $(call content_stamp,rev2_eco) flow/eco/changes.tcl flow/stages/functional_eco_finish.tcl \
+STAMP_FILES_$(1)_final = $(call content_stamp,$(1)_eco) flow/eco/changes.tcl flow/stages/functional_eco_finish.tcl \
 	flow/final/merge_gds.py flow/kit/check_gds_layers.py
-$(call content_stamp,rev2_final): $(ECO_BUILD)/eco/lap.odb
+$(call content_stamp,$(1)_final): $(2)/eco/lap.odb
 
-$(ECO_BUILD)/final/lap.gds: $(call content_stamp,rev2_final)
-	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
-	rm -rf $(ECO_BUILD)/final
-	mkdir -p $(ECO_BUILD)/final
-	@echo "== functional eco finish"
-	@STAGE_DIR=$(abspath $(ECO_BUILD)/final) STAGE_INPUT=$(abspath $(ECO_BUILD)/eco/lap.odb) \
-		ECO_PATCH=$(abspath $(ECO_BUILD)/eco/patch.tcl) ECO_START_CELLS=$(abspath $(ECO_BUILD)/eco/start_cells.tcl) \
-		$(PNR) flow/stages/functional_eco_finish.tcl > $(ECO_BUILD)/final/log.txt 2>&1 \
-		|| { tail -40 $(ECO_BUILD)/final/log.txt; exit 1; }
-	@! grep -E '$(CONSTRAINT_FAULTS)' $(ECO_BUILD)/final/log.txt \
+$(2)/final/lap.gds: $(call content_stamp,$(1)_final)
+	@test -n "$$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
+	rm -rf $(2)/final
+	mkdir -p $(2)/final
+	@echo "== functional eco finish $(1)"
+	@STAGE_DIR=$$(abspath $(2)/final) STAGE_INPUT=$$(abspath $(2)/eco/lap.odb) ECO_PREFIX=$(7) \
+		ECO_PATCH=$$(abspath $(2)/eco/patch.tcl) ECO_START_CELLS=$$(abspath $(2)/eco/start_cells.tcl) \
+		$$(PNR) flow/stages/functional_eco_finish.tcl > $(2)/final/log.txt 2>&1 \
+		|| { tail -40 $(2)/final/log.txt; exit 1; }
+	@! grep -E '$$(CONSTRAINT_FAULTS)' $(2)/final/log.txt \
 		|| { echo "functional eco: a constraint matches nothing or leaves an endpoint unconstrained"; exit 1; }
-	$(PYTHON) flow/final/merge_gds.py $(ECO_BUILD)/final/lap.def --tech $(KIT)/asap7.lyt --gds $(CELL_GDS) \
-		--allow-empty 'fakeram*' 'fakeregfile*' -o $@
-	$(PYTHON) flow/kit/check_gds_layers.py $@ --layermap $(LAYER_MAP) --removed $(KIT)/removed_layers.txt
-	@head -1 $(ECO_BUILD)/final/reports/eco.txt
+	$$(PYTHON) flow/final/merge_gds.py $(2)/final/lap.def --tech $$(KIT)/asap7.lyt --gds $$(CELL_GDS) \
+		--allow-empty 'fakeram*' 'fakeregfile*' -o $$@
+	$$(PYTHON) flow/kit/check_gds_layers.py $$@ --layermap $$(LAYER_MAP) --removed $$(KIT)/removed_layers.txt
+	@head -1 $(2)/final/reports/eco.txt
 
-.PHONY: eco-edit eco-final
-eco-edit: $(ECO_BUILD)/eco/lap.odb
-eco-final: $(ECO_BUILD)/final/lap.gds
+.PHONY: $(1)-src $(1)-synth $(1)-edit $(1)-final
+$(1)-src: $(2)/src/design.json
+$(1)-synth: $(2)/synth/lap.v
+$(1)-edit: $(2)/eco/lap.odb
+$(1)-final: $(2)/final/lap.gds
+endef
 
-# REVISION 1 BENCH ON REVISION 2
-# The frozen bench and model, with only the ID that revision 2 reads, run on revision 2's RTL;
-# every run must print exactly what it printed in release 1.1's sign-off run.
-REV1_BENCH = $(ECO_BUILD)/rev1-bench
+# Revision 2 gives the context compare a threshold register of its own, on release 1.1.
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+$(eval $(call eco_revision,rev2,$(ECO_BUILD),$(BUILD),final,$(ECO_PATCHES),flow/eco/context_threshold.toml,eco1_))
+
+# Revision 3 leaves the context compare on threshold while that register is 0, on revision 2.
+ECO2_PATCHES := $(ECO_PATCHES) eco/rev3/rtl.patch eco/rev3/model.patch eco/rev3/tb.patch
+$(eval $(call eco_revision,rev3,$(ECO2_BUILD),$(ECO_BUILD),rev2_final,$(ECO2_PATCHES),flow/eco/context_select.toml,eco2_))
+
+ECO_SRC = $(ECO_BUILD)/src
+ECO2_SRC = $(ECO2_BUILD)/src
+.PHONY: eco-src eco-synth eco-edit eco-final
+eco-src: rev2-src
+eco-synth: rev2-synth
+eco-edit: rev2-edit
+eco-final: rev2-final
+
+# REVISION 1 BENCH ON LATER REVISIONS
+# The frozen bench and model, with only the ID that a revision reads, run on that revision's
+# RTL; every run must print exactly what it printed in release 1.1's sign-off run. Each
+# revision's comparison has a key of its own. Arguments: name, build folder, RTL patches, model
+# patch, configuration.
+define rev1_bench
+.PHONY: rev1-bench-$(1)
+rev1-bench-$(1):
+	rm -rf $(2)/rev1-bench
+	mkdir -p $(2)/rev1-bench/src $(2)/own
+	cp -r rtl tb model $(2)/rev1-bench/src/
+	for patch in $(3) $(4); do patch -s -d $(2)/rev1-bench/src -p1 < $$$$patch || exit 1; done
+	$$(PYTHON) eco/copy_design.py design.json --root $(2)/rev1-bench/src --out $(2)/rev1-bench/src/design.json
+	-$$(SIGNOFF) run $(5) -D build=$(2)/rev1-bench -D base=$$(BUILD) --only bench -j $$(THREADS) \
+		--out $(2)/rev1-bench/signoff > $(2)/rev1-bench/signoff.log 2>&1
+	$$(PYTHON) $$(OWN_SCRIPTS)/bench_compare.py $$(SIGNOFF_OUT)/bench $(2)/rev1-bench/signoff/bench \
+		--report $(2)/rev1-bench/signoff/report.json --key rev1_bench_$(1) --result $(2)/own/rev1_bench_$(1).txt
+endef
+$(eval $(call rev1_bench,rev2,$(ECO_BUILD),eco/rtl.patch,eco/model_id.patch,signoff/lap_eco1.toml))
+$(eval $(call rev1_bench,rev3,$(ECO2_BUILD),eco/rtl.patch eco/rev3/rtl.patch,eco/rev3/model_id.patch,signoff/lap_eco2.toml))
+
 .PHONY: rev1-bench
-rev1-bench:
-	rm -rf $(REV1_BENCH)
-	mkdir -p $(REV1_BENCH)/src $(ECO_BUILD)/own
-	cp -r rtl tb model $(REV1_BENCH)/src/
-	patch -s -d $(REV1_BENCH)/src -p1 < eco/rtl.patch
-	patch -s -d $(REV1_BENCH)/src -p1 < eco/model_id.patch
-	$(PYTHON) eco/copy_design.py design.json --root $(REV1_BENCH)/src --out $(REV1_BENCH)/src/design.json
-	-$(SIGNOFF) run signoff/lap_eco1.toml -D build=$(REV1_BENCH) -D base=$(BUILD) --only bench -j $(THREADS) \
-		--out $(REV1_BENCH)/signoff > $(REV1_BENCH)/signoff.log 2>&1
-	$(PYTHON) $(OWN_SCRIPTS)/bench_compare.py $(SIGNOFF_OUT)/bench $(REV1_BENCH)/signoff/bench \
-		--report $(REV1_BENCH)/signoff/report.json --result $(ECO_BUILD)/own/rev1_bench.txt
+rev1-bench: rev1-bench-rev2

@@ -114,19 +114,20 @@ with tempfile.TemporaryDirectory() as work:
     run = script("macro_power.py", "--instances", instances, "--power-config", config, *floors)
     check("an added power 0.1 mW short fails the floor", run.returncode == 1 and "below the floor" in run.stdout, run)
 
-    # REVISION 1 BENCH ON REVISION 2
+    # REVISION 1 BENCH ON A LATER REVISION
     for side, text in (("one", "BENCH PASS"), ("two", "BENCH PASS")):
         (work / side).mkdir()
         (work / side / "run.test=workload.log").write_text(f"FIGURE cycles 10\n- simulator report\n{text}\n")
     report = work / "bench.json"
     report.write_text(json.dumps({"checks": {"bench": {"status": "pass"}}}))
-    run = script("bench_compare.py", work / "one", work / "two", "--report", report)
+    run = script("bench_compare.py", work / "one", work / "two", "--report", report, "--key", "rev1_bench_rev3")
     check("runs that print the same pass", run.returncode == 0 and "1 of 1 runs" in run.stdout, run)
     (work / "two" / "run.test=workload.log").write_text("FIGURE cycles 11\nBENCH PASS\n")
-    run = script("bench_compare.py", work / "one", work / "two", "--report", report)
-    check("a run that prints another figure fails", run.returncode == 1 and "differ: test=workload" in run.stdout, run)
+    run = script("bench_compare.py", work / "one", work / "two", "--report", report, "--key", "rev1_bench_rev3")
+    check("a run that prints another figure fails under the revision's key",
+          run.returncode == 1 and "FAIL: rev1_bench_rev3:" in run.stdout and "differ: test=workload" in run.stdout, run)
     (work / "two" / "run.test=workload.log").unlink()
-    run = script("bench_compare.py", work / "one", work / "two", "--report", report)
+    run = script("bench_compare.py", work / "one", work / "two", "--report", report, "--key", "rev1_bench_rev3")
     check("a missing run fails", run.returncode == 1 and "is missing" in run.stdout, run)
 
     # SUMMARY

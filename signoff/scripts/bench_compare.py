@@ -15,11 +15,12 @@ def lines(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference", help="bench folder of the sign-off run of revision 1")
-    parser.add_argument("candidate", help="bench folder of the same bench on revision 2")
+    parser.add_argument("candidate", help="bench folder of the same bench on a later revision")
     parser.add_argument("--report", required=True, help="report.json of the candidate's sign-off run")
+    parser.add_argument("--key", required=True, help="the revision's own result key")
     parser.add_argument("--result")
     args = parser.parse_args()
-    result = Result("rev1_bench", args.result)
+    result = Result(args.key, args.result)
 
     reference, candidate = pathlib.Path(args.reference), pathlib.Path(args.candidate)
     if not pathlib.Path(args.report).is_file():
@@ -45,7 +46,7 @@ def main():
         first = next((i for i, (a, b) in enumerate(zip(old, new)) if a != b), min(len(old), len(new)))
         print(f"differs   {run.name} at line {first + 1}")
         print(f"    revision 1: {old[first] if first < len(old) else '(ends)'}")
-        print(f"    revision 2: {new[first] if first < len(new) else '(ends)'}")
+        print(f"    candidate:  {new[first] if first < len(new) else '(ends)'}")
         differ.append(run.name[len("run."):-len(".log")])
 
     text = f"bench {status}; {len(runs) - len(differ)} of {len(runs)} runs print the same as on revision 1"
