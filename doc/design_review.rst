@@ -656,3 +656,48 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        ``rev1_bench_rev2`` (listed with R34) and ``rev1_bench_rev3``, which
        is never listed.
      - ``rev1_bench_rev3`` seen failing once on revision 2's sources
+   * - R41
+     - Each select's A2 input hangs on a ``threshold`` QN net, which also
+       feeds the stride compare at SR through release 1.1's repair buffers
+       (``rebuffer11937`` and its loads). The selects sit near the context
+       compare, about 75 um from the ``threshold`` flops, so those nets gain
+       a long branch, and the finish stage timed only paths through new,
+       copied and re-pointed cells, which leaves the slowed stride paths
+       unseen until sign-off.
+     - medium
+     - Fixed in the scripts: a plan may name further cells whose paths are
+       timed and repaired with the changed ones (``[timing]``), and revision
+       3's plan names the ``threshold`` flops. The finish stage also reports
+       the worst paths from both threshold fields and the design-rule
+       violators.
+     - ``threshold_setup.txt`` and ``changed_setup.txt`` of the ECO's finish
+       stage; ``slack`` of the ``lap_eco2`` sign-off run
+   * - R42
+     - The estimate counted nets with a changed pin (178), but the stage
+       reroutes every net of a rewired cell, which adds the clock, scan and
+       output nets of the three copied registers and of the 17 compare gates:
+       227 nets before hold repair, about 275 with revision 2's ratio of
+       routed to ripped nets.
+     - low
+     - The specification gives both counts. The goal of 400 stays, as set
+       before the run.
+     - "nets routed anew" in the ECO stage's log; ``frozen`` figures of the
+       sign-off run
+   * - R43
+     - ``eco2_context_set`` (``NAND4xp25``, the weakest drive) feeds four
+       ``AO22`` inputs across about 20 um, so its slew may be high.
+     - low
+     - Kept, and checked: the finish stage writes the design-rule violators
+       (``design_rules.txt``), and the sign-off judges slew.
+     - ``design_rules.txt`` of the finish stage; ``electrical`` of the
+       sign-off run
+   * - R44
+     - The specification said that revision 2 met the ``cfg_clk`` to ``clk``
+       path from ``context_threshold`` into the compare with 480 ps to spare,
+       but revision 2's changed-path report lists only the ten worst paths of
+       each group, and none of them starts at ``context_threshold``.
+     - low
+     - The finish stage now writes the worst paths from the
+       ``context_threshold`` and ``threshold`` flops of each revision, and
+       the record gives their slack from that report.
+     - ``context_threshold_setup.txt`` of both revisions' finish stages

@@ -1243,7 +1243,9 @@ revision 2's input buffers, where revision 2 needed three hold buffers, so
 hold repair is expected to add two to four. The nets whose pins change number
 about 180 (133 on new and re-pointed pins, 64 of removed cells and moved pins,
 with overlap). Revision 2's routing touched 1.2 times its estimate, so we
-expect about 220 and bound the goal at about twice the estimate.
+expected about 220 and bounded the goal at about twice the estimate. The
+review before the run found that the stage reroutes every net of a rewired
+cell, 227 before hold repair, so about 275 are expected (R42).
 
 .. list-table::
    :header-rows: 1
@@ -1277,9 +1279,11 @@ Timing
 ~~~~~~
 
 The select adds two gate delays (the zero detect and the ``AO22``) to the
-``cfg_clk`` to ``clk`` path into the context compare, which revision 2 met with
-480 ps to spare at SS, and it opens a path of the same shape from the
-``threshold`` flops. Hold on these paths only grows. The copied cones of
+``cfg_clk`` to ``clk`` path into the context compare, and it opens a path of
+the same shape from the ``threshold`` flops. Hold on these paths only grows.
+The selects also load the ``threshold`` QN nets, which feed the stride compare
+at SR, so the plan has the finish stage time and repair the paths from those
+flops too (R41). The copied cones of
 ``context_threshold[1:0]`` run from ``axi_wdata[5:4]`` and get hold buffers
 where they miss the flow's 10 ps margin.
 

@@ -42,3 +42,9 @@ from = "context[{bit}]"
 to = "eco2_threshold_n_{bit}"
 sinks = 'u_context\..*'
 pins = 26
+
+# CHANGED PATHS
+# The selects load the threshold QN nets, which also feed the stride compare at SR, so paths
+# from those flops are timed and repaired with the changed ones.
+[timing]
+cells = ['u_config.threshold*']

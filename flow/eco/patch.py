@@ -404,6 +404,7 @@ tcl = [
     "set eco_data_pins {\n" + tcl_list(moved_data) + "\n}",
     "set eco_moved_pins {\n" + tcl_list(moved_pins) + "\n}",
     "set eco_dead {\n" + tcl_list([(db_name(d), old.instances[d][0]) for d in sorted(dead)]) + "\n}",
+    "set eco_timed_cells {" + " ".join(tcl_word(c) for c in plan.get("timing", {}).get("cells", [])) + "}",
 ]
 pathlib.Path(args.tcl).write_text("\n".join(tcl) + "\n")
 pathlib.Path(args.report).write_text("\n".join(report) + "\n")

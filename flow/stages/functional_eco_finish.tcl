@@ -17,6 +17,9 @@ proc changed_cells {} {
     foreach connection $::eco_moved_pins {
         lappend cells {*}[get_cells [lindex $connection 0]]
     }
+    foreach pattern $::eco_timed_cells {
+        lappend cells {*}[get_cells $pattern]
+    }
     return $cells
 }
 
@@ -108,6 +111,9 @@ read_spef -corner fast $::env(STAGE_DIR)/lap.spef
 set changed_cells [changed_cells]
 report_checks -path_delay max -through $changed_cells -group_path_count 10 -fields {slew cap} > $reports/changed_setup.txt
 report_checks -path_delay min -through $changed_cells -group_path_count 10 -fields {slew cap} > $reports/changed_hold.txt
+report_checks -path_delay max -from [get_cells *context_threshold*] -group_path_count 5 > $reports/context_threshold_setup.txt
+report_checks -path_delay max -from [get_cells u_config.threshold*] -group_path_count 5 > $reports/threshold_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/design_rules.txt
 report_checks -path_delay max -group_path_count 5 > $reports/setup.txt
 report_checks -path_delay min -group_path_count 5 > $reports/hold.txt
 report_tns
