@@ -18,12 +18,12 @@ stride = { register = 'u_config\.threshold\[{bit}\]\$.*', pin = "QN" }
 # Both flops give only QN, so the select works on inverted values and its output has the
 # polarity of the QN net that it replaces.
 [[insert]]
-name = "eco2_context_zero"
+name = "eco2_zero_detect"
 master = "AND4x1_ASAP7_75t_L"
 pins = { A = "context[0]", B = "context[1]", C = "context[2]", D = "context[3]", Y = "eco2_context_zero" }
 
 [[insert]]
-name = "eco2_context_set"
+name = "eco2_set_detect"
 master = "NAND4xp25_ASAP7_75t_L"
 pins = { A = "context[0]", B = "context[1]", C = "context[2]", D = "context[3]", Y = "eco2_context_set" }
 

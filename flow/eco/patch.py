@@ -312,6 +312,10 @@ for entry in plan.get("insert", []):
         inserted.append(name)
 if inserted:
     report.append(f"gates inserted: {len(inserted)}")
+# A netlist cannot give a cell and a net one name.
+clashes = sorted({name for name, _ in new_cells} & ({net for _, _, net in connections} | set(old_graph.driver)))
+if clashes:
+    raise PatchError(f"cells named like nets: {', '.join(clashes)}")
 
 # RE-POINTED PINS
 # Each gate on a source net whose fan-out reaches only the plan's sinks takes its pin off that
