@@ -9,13 +9,25 @@ the load pipe of each core. It holds eight ``fakeram_256x64`` and four
 ``fakeregfile_64x64`` macros. We close it flat on ASAP7 with the metal stack
 cut to M7, at 800 MHz at SS (0.63 V, 100 C). ``make handoff`` writes the views
 that the chip takes (GDS, LEF, netlist, SPEF, constraints of each mode and
-corner, timing model and scan chains) from the final database of revision 2,
-the ECO on release 1.1 that gives the context table its own threshold, into
-``build/lap_eco1/handoff``. ``make handoff-rev1`` writes release 1.1's views
-into ``build/lap/handoff``. The two revisions have the same outline, pins,
+corner, timing model and scan chains) from the final database of revision 3
+into ``build/lap_eco2/handoff``. Revision 3 is the second ECO, on revision
+2's final database, and reads a context threshold of 0 as "use the stride
+threshold". ``make handoff-rev2`` writes revision 2's views into
+``build/lap_eco1/handoff`` and ``make handoff-rev1`` release 1.1's into
+``build/lap/handoff``. The three revisions have the same outline, pins,
 macros, grid and clock tree, and differ at the ports only in the ``ID`` and
-``THRESHOLD`` registers. The README describes each file in its section
-Hand-off views, and its section Status says what is signed off. The port
+``THRESHOLD`` registers.
+
+Software written for revision 1 runs unchanged on revision 3. THRESHOLD reads
+0x3 after either reset, and any write that keeps bits 7:4 at 0 (whole-word
+writes of revision 1's fields and read-modify-writes) gives revision 1's
+behaviour. Software written for revision 2 that writes both fields keeps its
+behaviour, with two exceptions. Bits 7:4 reset to 0 and then follow bits 3:0,
+so software that changes bits 3:0 and relied on bits 7:4 staying at 3 must
+write them, and a context threshold of 0 now means the stride threshold.
+``ID`` tells the revisions apart (0x4C415003 on revision 3).
+
+The README describes each file in its section Hand-off views, and its section Status says what is signed off. The port
 rules and the registers are given in the Syrma-LAP interface, and the design
 in the Syrma-LAP specification.
 

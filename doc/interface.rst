@@ -466,10 +466,12 @@ The block relies on the core for the following.
 Configuration port
 ------------------
 
-The block has two revisions, which differ only in the ``ID`` and ``THRESHOLD``
-rows below. Revision 2 gives the context table a confidence threshold of its
-own, ``THRESHOLD.context_threshold``. With both fields at their reset value of
-3 it behaves exactly as revision 1.
+The block has three revisions, which differ only in the ``ID`` and
+``THRESHOLD`` rows below. Revision 2 gives the context table a confidence
+threshold of its own, ``THRESHOLD.context_threshold``. Revision 3 keeps that
+field but reads a value of 0 as "use ``threshold``", and resets it to 0, so
+that software written for revision 1 gets revision 1's behaviour. Integration
+takes revision 3.
 
 The AXI4-Lite slave runs on ``cfg_clk`` with a 12-bit byte address and 32-bit
 data. Address bits 1:0 are ignored, so any byte address inside a word selects
@@ -491,11 +493,12 @@ that word. Below, cycle n of ``cfg_clk`` follows its rising edge n.
   uses the new value at the ``clk`` edge that follows.
 - Every field lies in byte 0, so CONTROL and THRESHOLD are written only when
   ``axi_wstrb[0]`` is 1. A write with ``axi_wstrb[0]`` low gets OKAY and changes
-  nothing. In revision 2 one THRESHOLD write sets both of its fields from the
-  same byte. Note that a write made for revision 1, with bits 7:4 at 0, sets
-  ``context_threshold`` to 0 on revision 2, and every context tag hit then
-  overrides the stride guess. Software must write 0x33 to restore the
-  defaults.
+  nothing. In revisions 2 and 3 one THRESHOLD write sets both of its fields
+  from the same byte. On revision 3 a write with bits 7:4 at 0, as software
+  written for revision 1 makes it, leaves the context compare on
+  ``threshold``, as in revision 1. On revision 2 the same write sets the
+  context threshold to 0, and every context tag hit then overrides the stride
+  guess, so software for revision 2 must write 0x33 to restore its defaults.
 - A write to ``ID``, ``STATUS``, a counter or an unmapped word gets SLVERR (2)
   and has no effect. Every mapped word reads with OKAY (0). An unmapped word
   (0x014 to 0x01C, and 0x048 upwards) reads 0 with SLVERR.
@@ -528,7 +531,8 @@ Resets at this port:
   cycle k until ``cfg_rst_n`` is high again, and a pending response is dropped.
   A write taken at edge k is undone by the reset and gets no response.
 - At edge k + 1 CONTROL returns to 0xF and THRESHOLD to 0x3 (0x33 in revision
-  2, both fields at 3), and the core side uses the defaults from that edge
+  2, both fields at 3; 0x3 in revision 3, whose context compare then uses 3),
+  and the core side uses the defaults from that edge
   while prediction goes on. The counters are
   not touched, and a clear taken before edge k still clears once.
 - If edge m is the first to see ``cfg_rst_n`` high again, a master that raises
@@ -551,7 +555,7 @@ Resets at this port:
      - RO
      - see note
      - block identifier and revision: 0x4C415001 in revision 1, 0x4C415002
-       in revision 2
+       in revision 2, 0x4C415003 in revision 3
    * - 0x004
      - ``CONTROL``
      - RW
@@ -563,12 +567,14 @@ Resets at this port:
    * - 0x008
      - ``THRESHOLD``
      - RW
-     - 0x3, 0x33
+     - 0x3, 0x33, 0x3
      - bits 3:0 ``threshold``: a stride hit is confident when its counter is
        at or above it, and in revision 1 a context hit too; bits 7:4
-       ``context_threshold`` (revision 2 only, reset 3): a context hit is
-       confident when its counter is at or above it. Revision 1 reads bits
-       7:4 as 0 and ignores them on a write.
+       ``context_threshold`` (revisions 2 and 3): a context hit is confident
+       when its counter is at or above it. Revision 2 resets it to 3.
+       Revision 3 resets it to 0, and while it is 0 a context hit is
+       confident at or above ``threshold`` as it stands at CR. Revision 1 reads bits 7:4 as 0
+       and ignores them on a write.
    * - 0x00C
      - ``STATUS``
      - RO

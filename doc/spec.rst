@@ -1156,7 +1156,10 @@ functional ECO, on revision 2's final database, and leaves release 1.1's and
 revision 2's sources, patches, scripts and final DEF as they were.
 
 - The context compare at CR uses ``context_threshold`` when it is non-zero,
-  else ``threshold``. The stride compare at SR uses ``threshold`` as before.
+  else ``threshold``, both as they stand at CR. The stride compare at SR uses
+  ``threshold`` as it stands at SR. So a load whose SR comes before a write of
+  bits 3:0 and whose CR comes after it meets the old value in the stride
+  compare and the new one in the context compare (R37).
 - ``context_threshold`` resets to 0 at a configuration reset and at start-up,
   so THRESHOLD reads 0x3 after either reset, as in revision 1, and the context
   compare starts on a threshold of 3.
