@@ -177,7 +177,7 @@ its test enable. The core holds it low in ``func``. In shift both clocks run
 at 10 ns with rising edges aligned, so ``cfg_clk`` must then run at the rate
 of ``clk`` rather than divided by two.
 
-The chains of revision 2, from ``build/lap_eco1/handoff/scan_chains.txt``:
+The chains of revision 3, from ``build/lap_eco2/handoff/scan_chains.txt``, the same as revision 2's:
 
 .. list-table::
    :header-rows: 1
@@ -199,9 +199,9 @@ The chains of revision 2, from ``build/lap_eco1/handoff/scan_chains.txt``:
      - 52 (48 in release 1.1)
      - same
 
-That is 11,010 flops in all, 11,006 in release 1.1. The ECO put the four
-``context_threshold`` flops into the ``cfg_clk`` chain just ahead of
-``threshold[0]``. ASAP7 scan flops have a QN output only, so every
+That is 11,010 flops in all, 11,006 in release 1.1. Revision 2's ECO put the
+four ``context_threshold`` flops into the ``cfg_clk`` chain just ahead of
+``threshold[0]``, and revision 3 adds no flop. ASAP7 scan flops have a QN output only, so every
 flop inverts, and buffers on a chain can invert as well. The last column gives
 the result over the whole chain. The file lists every flop by position from
 ``scan_in`` with whether its SI sees the complement of the bit shifted in, and
@@ -241,8 +241,8 @@ pads against the straps and needs a run of its own. ``make power-sources``
 writes the feed points for the sign-off into ``signoff/lap.power.toml`` from
 the power-grid stage's DEF.
 
-The drop below is the same for both revisions in the seventh whole sign-off
-run.
+The drop below is the same for all three revisions in the eighth whole
+sign-off run.
 
 The limit of 3% of the supply per rail is the block's own share of the drop,
 judged from its feed points on its M7 straps to its cells. The drop from a
@@ -338,8 +338,8 @@ IR check therefore adds a fixed power to every instance of each macro, so
 that the least-loaded one is counted at that figure. The kit's macro views are
 typical only, so these figures are estimates. From the sixth whole sign-off
 run, the block draws 21.4 mW on the workload, 11.9 mW of it in the macros,
-and the IR check counts 33.0 mW. Revision 2, in the seventh, gives the same
-macro figures and 32.96 mW counted.
+and the IR check counts 33.0 mW. Revisions 2 and 3, in the eighth, give the
+same macro figures and 32.96 mW counted.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +400,7 @@ netlist with the SPEF and the hand-off SDC of that mode and corner.
   little below sign-off's, never above.
 - ``timing_model_check.txt`` sets the worst slack of each interface's port
   paths through the model beside the same paths in the design. On the layouts
-  of the seventh whole sign-off run, of either revision, the model is at most
+  of the eighth whole sign-off run, of each revision, the model is at most
   1.3 ps below the design at SS and 0.7 ps at FF, and never above it.
 
 The model leaves out every path inside the block, the paths between ``clk``

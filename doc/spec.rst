@@ -1256,21 +1256,27 @@ cell, 227 before hold repair, so about 275 are expected (R42).
    * - figure
      - estimate
      - goal
+     - measured (eighth whole run)
    * - ``cells_added``
      - 86 + 2 to 4 hold buffers
      - at most 100
+     - 89
    * - ``cells_removed``
      - 22
      - at most 30
+     - 22
    * - ``cells_resized``
      - 0
      - at most 5
+     - 0
    * - ``cells_moved``
+     - 0
      - 0
      - 0
    * - ``nets_rerouted``
      - about 180 with changed pins
      - at most 400
+     - 230
 
 The ``[frozen]`` table of ``lap_eco2`` starts from revision 2's final DEF
 (``build/lap_eco1/final``, a variable of its own apart from release 1.1's
