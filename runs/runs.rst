@@ -188,3 +188,43 @@ Each run names the commit that made it and the record that explains it.
      - 0 (72 windows, and seeds 2 and 3)
      - 12,733
      - `signoff-run7.rst <signoff-run7.rst>`_
+   * - revision 3 ECO, development build and pre-check of ``lap_eco2`` (cell and net named alike, then fixed)
+     - 653d1c0 and the bench patches of 5b7e355
+     - GDS, signed-off checks but ``equiv`` and ``record``, DRC seeds 2 and 3
+     - +58.5
+     - 0
+     - +10.3 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows, and seeds 2 and 3)
+     - 12,738
+     - `eco-rev3.rst <eco-rev3.rst>`_
+   * - eighth whole sign-off run (``make signoff``), ``lap``
+     - eb66347
+     - GDS, signed-off checks, hand-off views
+     - +58.5
+     - 0
+     - +10.3 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows)
+     - 12,725
+     - `signoff-run8.rst <signoff-run8.rst>`_
+   * - eighth whole sign-off run (``make signoff``), ``lap_eco1``
+     - eb66347
+     - GDS, signed-off checks but ``equiv``, hand-off views
+     - +58.5
+     - 0
+     - +10.3 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows)
+     - 12,733
+     - `signoff-run8.rst <signoff-run8.rst>`_
+   * - eighth whole sign-off run (``make signoff``), ``lap_eco2``, release 1.3
+     - eb66347
+     - GDS, signed-off checks but ``equiv``, hand-off views
+     - +58.5
+     - 0
+     - +10.3 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows, and seeds 2 and 3)
+     - 12,738
+     - `signoff-run8.rst <signoff-run8.rst>`_

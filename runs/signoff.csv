@@ -33,3 +33,20 @@ lap_eco1,setup_slack_ns,0.058494
 lap_eco1,synth_cells,73901
 lap_eco1,timed_endpoints,57273
 lap_eco1,wire_length_um,778009
+lap_eco2,bench_launches_per_cycle,2
+lap_eco2,bench_lookups_per_cycle,4
+lap_eco2,bench_rename_to_launch_cycles,7
+lap_eco2,bench_validations_per_cycle,3
+lap_eco2,cell_area_um2,12738.1
+lap_eco2,core_area_um2,31539.5
+lap_eco2,die_area_um2,33510.2
+lap_eco2,die_aspect,1.6
+lap_eco2,excepted_endpoints,0
+lap_eco2,exceptions,1
+lap_eco2,hold_slack_ns,0.010258
+lap_eco2,period_ns,1.25
+lap_eco2,power_mw,32.9631
+lap_eco2,setup_slack_ns,0.058486
+lap_eco2,synth_cells,74199
+lap_eco2,timed_endpoints,57273
+lap_eco2,wire_length_um,778761

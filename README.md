@@ -12,57 +12,64 @@ cut to M7, at 800 MHz at the slow corner.
 
 The picture is the routed block of commit 97e0c52, release 1.1 (`make picture`): table macros
 along the north edge, tracker macros in the south-east, rename and flush pins on the west edge,
-launch pins on the east. Revision 2's ECO moves no cell and adds 144 small ones, too few to show
-at this scale.
+launch pins on the east. The ECOs of revisions 2 and 3 move no cell and add 144 and 89 small
+ones, too few to show at this scale.
 
 ## Status
 
-Two revisions stand. Revision 1 (release 1.1) is **signed off**. Revision 2 (release 1.2) gives
-the context table a confidence threshold of its own (`THRESHOLD` bits 7:4, `ID` 0x4C415002) and
-is built as a functional ECO on release 1.1's final database; it is **not signed off**. The last
-whole sign-off run (`make signoff` on a clean checkout of commit 19de8fc, recorded in
-`runs/signoff.csv` and `runs/signoff-run7.rst`) gives:
+Three revisions stand. Revision 1 (release 1.1) is **signed off**. Revision 2 (release 1.2)
+gives the context table a confidence threshold of its own (`THRESHOLD` bits 7:4, `ID`
+0x4C415002) as a functional ECO on release 1.1's final database. Revision 3 (release 1.3) reads
+a context threshold of 0 as "use bits 3:0" and resets it to 0, so that software written for
+revision 1 keeps revision 1's behaviour (`ID` 0x4C415003), as a second functional ECO on
+revision 2's final database. Revisions 2 and 3 are **not signed off**. Integration takes
+revision 3. The last whole sign-off run (`make signoff` on a clean checkout of commit eb66347,
+recorded in `runs/signoff.csv` and `runs/signoff-run8.rst`) gives:
 
 - `lap` (revision 1, rebuilt to the same layout as release 1.1): **SIGNOFF PASS** with 28 checks
   passed, among them timing in both modes at SS, TT and FF, static IR drop, DRC, LVS,
   equivalence, gate-level simulation, coverage and both mutant bars. Own scripts: 9 passed or
   open, the track share reported.
-- `lap_eco1` (revision 2): **SIGNOFF OPEN** with 28 checks passed and `equiv` open. The
-  equivalence of the ECO's netlist with the resynthesized revision 2 leaves 530 registers
-  undecided; the row in `signoff/pending` begins with `tool:`, and the own script `eco_equiv`
-  stands in for it: the equivalence checker proves the same two netlists equal, and the `rtl`
-  check, which compares the final netlist with the patched RTL, passes. Own scripts: 11 passed
-  or open (the frozen bench's output on revision 2, `rev1_bench`, open), the track share
-  reported.
+- `lap_eco1` (revision 2, rebuilt to the same layout as release 1.2): **SIGNOFF OPEN** with 28
+  checks passed and `equiv` open. Own scripts: 11 passed or open (the frozen bench's output on
+  revision 2, `rev1_bench_rev2`, open), the track share reported.
+- `lap_eco2` (revision 3): **SIGNOFF OPEN** with 28 checks passed and `equiv` open. Own
+  scripts: 11 passed, the track share reported; the frozen bench with only the new `ID` prints
+  on revision 3 what it printed on release 1.1 in all 12 runs (`rev1_bench_rev3`, never listed).
+- For both ECO revisions, the equivalence of the ECO's netlist with the resynthesized revision
+  leaves the speculative table's `last_q` registers undecided (530 and 514 of 11,026). The rows in
+  `signoff/pending` begin with `tool:`, and the own script `eco_equiv` stands in for each: the
+  equivalence checker proves the same two netlists equal, and the `rtl` check, which compares
+  the final netlist with the patched RTL, passes.
 
 RTL changes after the freeze are listed with their reasons in `runs/rtl-freeze.rst`. The
 figures below are from that run; the column "of" says which revision each is of.
 
 | target | specification | measured | of | status |
 |---|---|---|---|---|
-| clock, `func` | 800 MHz at SS | setup WNS +58.5 ps at SS, +249.4 at TT, +313.6 at FF; TNS 0 (revision 1: +58.5, +251.1, +313.8) | 2 | met |
-| hold | met at FF, 8 ps uncertainty | hold WNS +10.3 ps at FF, +18.7 at SS; TNS 0 (revision 1: +10.3, +18.2) | 2 | met |
-| modes and corners | `func`, `shift` at SS and FF | setup and hold met in both modes at SS, TT and FF | 1, 2 | met |
+| clock, `func` | 800 MHz at SS | setup WNS +58.5 ps at SS, +249.2 at TT, +313.6 at FF; TNS 0 (revision 2: +58.5, +249.4, +313.6; revision 1: +58.5, +251.1, +313.8) | 3 | met |
+| hold | met at FF, 8 ps uncertainty | hold WNS +10.3 ps at FF, +17.3 at SS; TNS 0 (revision 2: +10.3, +18.7; revision 1: +10.3, +18.2) | 3 | met |
+| modes and corners | `func`, `shift` at SS and FF | setup and hold met in both modes at SS, TT and FF | 1, 2, 3 | met |
 | configuration clock | 400 MHz, related to `clk` | met; insertion 309 ps at SS and 181 ps at FF (`clk` 325 and 195) | 2 | met |
-| lookups per cycle | 4 | 4.0 | 1, 2 | met |
-| launches per cycle | 2 | 2.0 | 1, 2 | met |
-| validations per cycle | 3 | 3.0 | 1, 2 | met |
-| rename to launch | at most 9 cycles | 7 | 1, 2 | met |
-| static IR drop | at most 3% per rail, with 2.0 mW per `fakeram_256x64` and 1.5 mW per `fakeregfile_64x64` | VDD 2.58% (18.1 mV), VSS 1.92% (13.4 mV), at the stride banks | 1, 2 | met |
-| grid tracks taken | reported beside IR | M6 25.3%, M7 32.8% | 1, 2 | reported |
-| macro power | 2.0 and 1.5 mW each assumed | 1.067 to 1.335 and 0.542 mW each on the workload with gated clocks, counted at 2.017 to 2.285 and 1.542 mW by the IR check; 21.4 mW in all, 11.9 in the macros | 1, 2 | reported |
-| cells | about 50,000, corrected to about 73,000 | layout: release 1.1's 93,564 placed cells with 144 added and 49 removed by the ECO (93,659); synthesis 73,478 (revision 1) and 73,901 (revision 2), 72,609 and 73,235 without buffers and ties | 1, 2 | met as corrected |
-| ECO changes | goals bounded from the plan's estimate | 144 cells added (at most 160), 49 removed (60), 0 resized (10), 0 moved (0), 395 nets rerouted (660) | 2 | met |
-| equivalence | final netlist equal to the RTL | revision 1 proved; revision 2 `rtl` passed, `equiv` undecided on 530 registers, `eco_equiv` proved | 1, 2 | open for revision 2 |
-| early-launch queue depth | 8 to 24 | 8, nearest the cell estimate (`runs/queue-depth.rst`) | 1, 2 | met |
+| lookups per cycle | 4 | 4.0 | 1, 2, 3 | met |
+| launches per cycle | 2 | 2.0 | 1, 2, 3 | met |
+| validations per cycle | 3 | 3.0 | 1, 2, 3 | met |
+| rename to launch | at most 9 cycles | 7 | 1, 2, 3 | met |
+| static IR drop | at most 3% per rail, with 2.0 mW per `fakeram_256x64` and 1.5 mW per `fakeregfile_64x64` | VDD 2.58% (18.1 mV), VSS 1.92% (13.4 mV), at the stride banks | 1, 2, 3 | met |
+| grid tracks taken | reported beside IR | M6 25.3%, M7 32.8% | 1, 2, 3 | reported |
+| macro power | 2.0 and 1.5 mW each assumed | 1.067 to 1.335 and 0.542 mW each on the workload with gated clocks, counted at 2.017 to 2.285 and 1.542 mW by the IR check; 21.4 mW in all, 11.9 in the macros | 1, 2, 3 | reported |
+| cells | about 50,000, corrected to about 73,000 | layout: 93,726 placed cells (release 1.1's 93,564, +144 and -49 in revision 2, +89 and -22 in revision 3); synthesis 73,478, 73,901 and 74,199 (revisions 1 to 3) | 1, 2, 3 | met as corrected |
+| ECO changes | goals bounded from each plan's estimate | revision 3: 89 cells added (at most 100), 22 removed (30), 0 resized (5), 0 moved (0), 230 nets rerouted (400); revision 2: 144 (160), 49 (60), 0 (10), 0 (0), 395 (660) | 2, 3 | met |
+| equivalence | final netlist equal to the RTL | revision 1 proved; revisions 2 and 3 `rtl` passed, `equiv` undecided on 530 and 514 registers, `eco_equiv` proved | 1, 2, 3 | open for revisions 2 and 3 |
+| early-launch queue depth | 8 to 24 | 8, nearest the cell estimate (`runs/queue-depth.rst`) | 1, 2, 3 | met |
 | starting utilization | 53%, outline fixed at RTL freeze | 52.9% at freeze; 55.4% for the current netlist in the frozen outline | 1 | met at freeze |
-| outline | 1.6:1 rectangle, fixed at RTL freeze | die 231.552 x 144.720 um (33,510 um2, ratio 1.600), core 224.640 x 140.400 um | 1, 2 | met |
-| layers | signals M1 to M7, no M8, M9, V7, V8 | none above M7 in the GDS and the LEF | 1, 2 | met |
-| SLVT share | at most 25% | 0% | 1, 2 | met |
-| scan | full scan, 16 chains | 16 chains of 52 to 731 flops, each shifted in simulation (revision 1: 48 to 731) | 2 | met |
-| DRC, LVS | kit deck, no class beyond a stock block's | pass in 72 of 360 windows, and in the windows of seeds 2 and 3; LVS pass | 2 | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 1, 2 | met |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | 1, 2 | met |
+| outline | 1.6:1 rectangle, fixed at RTL freeze | die 231.552 x 144.720 um (33,510 um2, ratio 1.600), core 224.640 x 140.400 um | 1, 2, 3 | met |
+| layers | signals M1 to M7, no M8, M9, V7, V8 | none above M7 in the GDS and the LEF | 1, 2, 3 | met |
+| SLVT share | at most 25% | 0% | 1, 2, 3 | met |
+| scan | full scan, 16 chains | 16 chains of 52 to 731 flops, each shifted in simulation (revision 1: 48 to 731) | 3 | met |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass in 72 of 360 windows, and in the windows of seeds 2 and 3; LVS pass | 3 | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 1, 2, 3 | met |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | 1, 2, 3 | met |
 
 ### Planned size
 
@@ -82,15 +89,21 @@ bank and 1.0 mW to each tracker bank (`MACRO_MW` in the Makefile, checked by the
 
 ### Open
 
-- Revision 2's sign-off equivalence is undecided on the speculative table's 530 `last_q`
-  registers, between the ECO's netlist (release 1.1's synthesis with the patch) and the
-  resynthesized revision 2, which builds those cones with other adders and muxes. The row in
-  `signoff/pending` begins with `tool:`; the own script `eco_equiv` proves the two netlists equal
-  in the equivalence checker (`runs/eco-rev2.rst`).
-- Software written for revision 1 writes `THRESHOLD` as a whole word with bits 7:4 at 0, which
-  revision 2 takes as a context threshold of 0 (review R34). The frozen bench does so in two
-  runs, so with only the new `ID` it passes on revision 2 but prints other figures in
-  `stride_loops` and the random run (`rev1_bench`, open). The workload's figures are the same.
+- The sign-off equivalence of both ECO revisions is undecided on the speculative table's
+  `last_q` registers (530 for revision 2, 514 for revision 3), between the ECO's netlist and the
+  resynthesized revision, which builds those cones with other adders and muxes. Both rows in
+  `signoff/pending` begin with `tool:`; the own script `eco_equiv` proves each pair of netlists
+  equal in the equivalence checker (`runs/eco-rev2.rst`, `runs/eco-rev3.rst`). No other point is
+  undecided or differs.
+- Revision 2 takes a revision-1 `THRESHOLD` write (bits 7:4 at 0) as a context threshold of 0
+  (review R34). The frozen bench does so in two runs, so with only the new `ID` it passes on
+  revision 2 but prints other figures in `stride_loops` and the random run (`rev1_bench_rev2`,
+  listed). Revision 3 fixes this: there the same bench prints what it printed on release 1.1 in
+  every run. Revision 2's layout and record stay as released.
+- Revision 3 gives up two things of revision 2: a context threshold of 0 beside a non-zero stride
+  threshold (its lowest own context threshold is 1), and the reset value 0x33. A revision-1
+  driver that put values other than 0 into bits 7:4, which revision 1 ignored, gets revision 2's
+  rule for them.
 - The frozen bench's `stride_loops` builds a two-element PC array with one assignment pattern,
   which Verilator fills with 0 in its second element, so one case there runs with PC 0. The
   revision 2 bench patch assigns the elements one by one; the frozen bench keeps the fault.
@@ -98,7 +111,8 @@ bank and 1.0 mW to each tracker bank (`MACRO_MW` in the Makefile, checked by the
   with every bank enabled. In steady traffic a context bank can draw less than the 1.067 mW that
   set it (review R33); `macro_power` fails a run in which the window changes this.
 - Mutant survivors 9, 22 and 100 are believed to change no output; proofs of each were run and
-  ended without an answer (`runs/mutants.rst`).
+  ended without an answer (`runs/mutants.rst`). Revision 3's draw numbers the second one 23 (the
+  same change); its one mutant in the changed code (the select's condition stuck at 1) is caught.
 - A context load whose instances pass SR less than four cycles apart stops predicting until its
   speculative entry re-seeds exactly (a stated performance limit of the redirect rule).
 - The bench's random run answers no flush with a recovery, which the interface asks of the
@@ -112,15 +126,15 @@ KLayout, Verilator, Yosys, rumur for the protocol models) and the four team tool
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: own script tests, sign-off function checks (lock, design, bench, coverage, mutants) of release 1.1 and of revision 2's patched copy, the bench in the four-state simulator with the write-buffer check, the flow through placement with its floorplan and scan check, equivalence of the placed netlist with the RTL, early sign-off of the placed design |
+| `make ci` | the test command: own script tests, sign-off function checks (lock, design, bench, coverage, mutants) of release 1.1 and of the patched copies of revisions 2 and 3, the bench in the four-state simulator with the write-buffer check, the flow through placement with its floorplan and scan check, equivalence of the placed netlist with the RTL, early sign-off of the placed design |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
 | `make final` | clock tree, routing, timing ECO, fill, final netlist, DEF, SPEF and GDS of release 1.1 |
-| `make eco-src` | the patched copy of revision 2 (`eco/` applied to `rtl/`, `tb/` and `model/`) in `build/lap_eco1/src` |
-| `make eco-final` | revision 2: synthesis of the patched copy and the functional ECO on release 1.1's final database, with its netlist, DEF, SPEF and GDS |
-| `make handoff` | the hand-off views of revision 2 (below); `make handoff-rev1` writes release 1.1's |
-| `make signoff` | both layouts and both sets of views, the whole sign-off run of `lap` and of `lap_eco1` (recorded in `runs/signoff.csv`) and the own scripts of each |
-| `make eco-equiv` | the ECO's netlist against the resynthesized revision 2 in the equivalence checker |
-| `make rev1-bench` | the frozen bench with only the new `ID` on revision 2, compared line by line with release 1.1's sign-off run |
+| `make rev2-src`, `make rev3-src` | the patched copy of revision 2 (`eco/*.patch` applied to `rtl/`, `tb/` and `model/`) in `build/lap_eco1/src`, or of revision 3 (then `eco/rev3/*.patch`) in `build/lap_eco2/src` |
+| `make rev2-final`, `make rev3-final` | synthesis of the patched copy and the functional ECO on the final database of the revision before (release 1.1 for revision 2, revision 2 for revision 3), with its netlist, DEF, SPEF and GDS |
+| `make handoff` | the hand-off views of revision 3 (below); `make handoff-rev2` and `make handoff-rev1` write revision 2's and release 1.1's |
+| `make signoff` | the three layouts and sets of views, the whole sign-off run of `lap`, `lap_eco1` and `lap_eco2` (recorded in `runs/signoff.csv`) and the own scripts of each |
+| `make eco-equiv` | an ECO's netlist against its resynthesized revision in the equivalence checker (`ECO_EQUIV_BUILD=build/lap_eco2` for revision 3; revision 2 by default) |
+| `make rev1-bench-rev2`, `make rev1-bench-rev3` | the frozen bench with only the new `ID` on revision 2 or 3, compared line by line with release 1.1's sign-off run |
 | `make power-sources` | the IR check's feed points from the power-grid stage and the added macro power, into `signoff/lap.power.toml` |
 | `make cell-table` | the specification's table of cells and flops per unit |
 | `make picture` | layout pictures of the placed and routed block |
@@ -128,15 +142,19 @@ KLayout, Verilator, Yosys, rumur for the protocol models) and the four team tool
 | `make unread-word` | every testbench run in the four-state simulator with macro models that lose the read word in each idle cycle |
 | `make model` | the protocol models (outside CI) |
 
-Build results go to `build/lap` (release 1.1) and `build/lap_eco1` (revision 2). Stages are
-redone when the content of their inputs changes.
+Build results go to `build/lap` (release 1.1), `build/lap_eco1` (revision 2) and
+`build/lap_eco2` (revision 3). Stages are redone when the content of their inputs changes.
+`make ci` leaves out the revisions' synthesis and ECOs and every netlist and layout check of
+them, because each ECO needs the routed database of the release before it, which only the whole
+flow builds (about 15 minutes before any check); `make signoff` runs them.
 The block is one flat level, so there is no flat timing across a hierarchy to merge.
 
 ## Hand-off views
 
-`make handoff` writes the views that chip integration takes, those of revision 2, into
-`build/lap_eco1/handoff` from the ECO's final database; `make handoff-rev1` writes release 1.1's
-into `build/lap/handoff`. Each timing view comes from a session that loads one corner only, because with
+`make handoff` writes the views that chip integration takes, those of revision 3, into
+`build/lap_eco2/handoff` from the second ECO's final database; `make handoff-rev2` writes
+revision 2's into `build/lap_eco1/handoff` and `make handoff-rev1` release 1.1's into
+`build/lap/handoff`. Each timing view comes from a session that loads one corner only, because with
 several loaded the fast views take on slow delays. The sign-off corners are SS, TT and FF.
 
 | file | contents |
@@ -164,6 +182,39 @@ Note the following when the views are used:
   the model would count the clock port's driver into every arc. Its setup and hold checks contain
   the block's derates and its clock-to-output arcs do not, so the parent derates the model's
   delays as it does its own cells.
+
+## Release 1.3
+
+Release 1.3 is revision 3, made on commit eb66347 (design, flow, constraints, bench, patches and
+limits), on which the whole sign-off run was made. A context threshold of 0 now means "use
+`threshold`" (bits 3:0), `context_threshold` resets to 0 so that `THRESHOLD` reads 0x3 after
+either reset, and `ID` reads 0x4C415003. Software written for revision 1 keeps revision 1's
+behaviour with every write that keeps bits 7:4 at 0. It is a second functional ECO, on revision
+2's final database, whose patches, scripts and layout stay as released: `make` still rebuilds
+revision 2 to the same final DEF bytes. `eco/rev3/` holds the RTL, model and bench patches,
+applied after revision 2's; `flow/eco/context_select.toml` lists the edits, a new kind among
+them: gates inserted on named nets (a zero detect of the four `context_threshold` flops and one
+select per bit), with the 26 context compare pins on those flops re-pointed to the selects with
+their polarity. No register is added, so the scan chains and the clock tree stay as they are. The
+ECO is described in the specification's section Revision 3 and recorded in `runs/eco-rev3.rst`
+and `runs/signoff-run8.rst`.
+
+- Sign-off: `make signoff` on a clean checkout of commit eb66347 gives SIGNOFF PASS on `lap`,
+  SIGNOFF OPEN on `lap_eco1` and SIGNOFF OPEN on `lap_eco2` (28 passed each, `equiv` open as
+  above). The release run of `lap_eco2` on the same build gives SIGNOFF FAIL (`equiv` failed,
+  since the release bars allow no open item). Revision 3 is therefore released **not signed
+  off**.
+- Figures of revision 3 against revision 2: setup WNS at SS +58.5 ps (unchanged), hold WNS at FF
+  +10.3 ps (unchanged) and at SS +17.3 ps (+18.7), static drop 2.58% and 1.92% (unchanged),
+  32.96 mW counted by the IR check (unchanged); 89 cells added and 22 removed, 230 nets
+  rerouted, no cell moved or resized. The paths through the selects: from `context_threshold`
+  into the context compare +306.1 ps at SS (+480.5 in revision 2), from `threshold` +375.6 ps.
+- Views: `make handoff` builds revision 3's views into `build/lap_eco2/handoff`, with its own
+  timing model check; `make handoff-rev2` and `make handoff-rev1` build the earlier ones.
+- Pending (`signoff/pending`): `lap_eco1:equiv:registers` and `lap_eco2:equiv:registers`
+  (`tool:`), and the own script `rev1_bench_rev2`.
+- Integration: `doc/integration.rst` and `doc/interface.rst` point to revision 3 and say what
+  changes for software written for revisions 1 and 2.
 
 ## Release 1.2
 
@@ -242,10 +293,10 @@ reported beside the IR result in the table above).
 | folder | contents |
 |---|---|
 | `rtl/` | the block's RTL, one module per file (release 1.1, frozen) |
-| `eco/` | revision 2 as patches to the RTL, the reference model and the testbench |
+| `eco/` | revision 2 (`eco/*.patch`) and revision 3 (`eco/rev3/`) as patches to the RTL, the reference model and the testbench |
 | `tb/`, `model/` | testbench, reference model, macro models, protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | kit preparation, floorplan, scan, grid, placement, clock tree, routing, timing ECO and final stages, and the functional ECO of revision 2 (`flow/eco`, `flow/stages/functional_eco*.tcl`) |
+| `flow/` | kit preparation, floorplan, scan, grid, placement, clock tree, routing, timing ECO and final stages, and the functional ECOs of revisions 2 and 3 (`flow/eco` with one plan each, `flow/stages/functional_eco*.tcl`) |
 | `tools/` | synthesis script, tool commands and router hooks |
 | `signoff/` | sign-off configuration, locked limits, pending list and own sign-off scripts |
 | `doc/` | specification, interface, design review, integration notes (`doc/integration.rst`) |
