@@ -185,8 +185,9 @@ Note the following when the views are used:
 
 ## Release 1.3
 
-Release 1.3 is revision 3, made on commit eb66347 (design, flow, constraints, bench, patches and
-limits), on which the whole sign-off run was made. A context threshold of 0 now means "use
+Release 1.3 is commit 31d3d6b. Its design, flow, constraints, bench, patches and limits are those
+of commit eb66347, on which the whole sign-off run was made; the commits after it add records
+and documents. Release 1.3 is revision 3. A context threshold of 0 now means "use
 `threshold`" (bits 3:0), `context_threshold` resets to 0 so that `THRESHOLD` reads 0x3 after
 either reset, and `ID` reads 0x4C415003. Software written for revision 1 keeps revision 1's
 behaviour with every write that keeps bits 7:4 at 0. It is a second functional ECO, on revision
