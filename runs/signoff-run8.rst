@@ -218,3 +218,12 @@ Not done
 - The hold WNS at SS of revision 3 is 1.4 ps below revision 2's, on a path from ``scan_in[10]``
   that the ECO did not edit (the same end point as in revision 2). Its wires and neighbours were
   not examined; FF holds the block's hold WNS, which is unchanged.
+
+Continuous integration
+----------------------
+
+``make ci`` on a clean clone of commit 16b0731 with an empty ``HOME`` passed in 13 minutes 47
+seconds, with the function checks of revision 3's patched copy (lock, design, bench, coverage,
+mutants) beside those of release 1.1 and revision 2. It leaves out the revisions' synthesis,
+ECOs and netlist and layout checks, which need the routed databases that only ``make signoff``
+builds.

@@ -202,9 +202,10 @@ and `runs/signoff-run8.rst`.
 
 - Sign-off: `make signoff` on a clean checkout of commit eb66347 gives SIGNOFF PASS on `lap`,
   SIGNOFF OPEN on `lap_eco1` and SIGNOFF OPEN on `lap_eco2` (28 passed each, `equiv` open as
-  above). The release run of `lap_eco2` on the same build gives SIGNOFF FAIL (`equiv` failed,
-  since the release bars allow no open item). Revision 3 is therefore released **not signed
-  off**.
+  above). The release run of `lap_eco2` on the same build gives SIGNOFF FAIL with 29 passed,
+  the record among them, and `equiv` failed, since the release bars allow no open item. Revision
+  3 is therefore released **not signed off**. Its frozen bench with only the new `ID` prints
+  what release 1.1 printed in all 12 runs, and its DRC passed in seeds 2 and 3 as well.
 - Figures of revision 3 against revision 2: setup WNS at SS +58.5 ps (unchanged), hold WNS at FF
   +10.3 ps (unchanged) and at SS +17.3 ps (+18.7), static drop 2.58% and 1.92% (unchanged),
   32.96 mW counted by the IR check (unchanged); 89 cells added and 22 removed, 230 nets
