@@ -47,7 +47,9 @@ check lists 514 ``last_q`` bits and nothing else), ``rtl`` proved 10,313 of the 
 registers against the patched RTL with no difference in 64 random runs for the rest, and the own
 ``eco_equiv`` proved the ECO's netlist equal to the resynthesized one. ``rev1_bench_rev3``
 compares the frozen bench's output on revision 3 with release 1.1's and is never listed; it
-passed in all 12 runs.
+passed in all 12 runs. Before this run, revision 2's listed check was tried again with the
+sign-off command's version 1.6d (``--only equiv`` on release 1.2's build, own ``--out``): still
+530 registers undecided, in 1160 s.
 
 The release run, ``signoff run signoff/lap_eco2.toml --release`` on the same build with its own
 ``--out``, took about 34 minutes:
