@@ -7,10 +7,10 @@ SIM := poppy sim --threads $(THREADS) --build-threads $(THREADS)
 EQUIV := eqcheck
 
 # INPUTS
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifndef RTL_FILES
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(addprefix $(DESIGN_SRC),$(DESIGN_FILES))
 endif
-SDC_FUNC := constraints/lap_func.sdc
 SDC_SHIFT := constraints/lap_shift.sdc
 comma := ,
 EQUIV_LIBS := $(sort $(LIBS_SLOW) $(subst _LVT_,_SLVT_,$(LIBS_SLOW)))
