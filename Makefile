@@ -1,4 +1,17 @@
+# SPEED GRADE
+# GRADE=900 builds the 900 MHz speed grade in a folder of its own, from a patched copy of the
+# sources, with its own constraints and the flow settings of flow/grades/lap_900.tcl.
+GRADE ?=
+ifdef GRADE
+BUILD := build/lap_$(GRADE)
+DESIGN_SRC := $(BUILD)/src/
+SDC_FUNC := constraints/lap_$(GRADE)_func.sdc
+export FLOW_GRADE := lap_$(GRADE)
+endif
 BUILD ?= build/lap
+ifndef GRADE
+SDC_FUNC := constraints/lap_func.sdc
+endif
 THREADS ?= 8
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -21,8 +34,15 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt_tag)_1x_220121a.lef
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt_tag)_220121a.gds
-LIBS_SLOW := $(call cell_libs,SS) $(MACRO_LIBS)
-LIBS_FAST := $(call cell_libs,FF) $(MACRO_LIBS)
+# A speed grade opens SLVT cells to setup repair.
+GRADE_VT := $(if $(GRADE),SLVT)
+grade_libs = $(if $(GRADE_VT),$(subst _$(VT)_,_$(GRADE_VT)_,$(call cell_libs,$(1))))
+ifdef GRADE
+CELL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+endif
+LIBS_SLOW := $(call cell_libs,SS) $(call grade_libs,SS) $(MACRO_LIBS)
+LIBS_FAST := $(call cell_libs,FF) $(call grade_libs,FF) $(MACRO_LIBS)
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the sums of its files change, so that the stages behind it
@@ -42,6 +62,9 @@ ECO2_BUILD ?= build/lap_eco2
 include tools/tools.mk
 
 # The layout reads synthesis's netlist unless another is named.
+ifdef GRADE
+NETLIST := $(SYNTH_NETLIST)
+endif
 NETLIST ?= $(SYNTH_NETLIST)
 
 # CELLS PER UNIT
@@ -137,6 +160,16 @@ MACRO_MW := fakeram_256x64=0.95 fakeregfile_64x64=1.0
 power-sources: $(BUILD)/pdn/lap.odb
 	$(PYTHON) flow/grid/power_sources.py $(BUILD)/pdn/lap.def --pad 20 --vss-offset 9 5 --vdd-offset 34 30 \
 		--macro-mw $(MACRO_MW) --out signoff/lap.power.toml
+
+# The speed grade keeps release 1.1's feed points (its own pdn stage must give the same
+# straps), and judges the drop with its macros at no less than 2.25 and 1.69 mW, the 800 MHz
+# floors scaled by 900/800.
+MACRO_FLOOR_MW_900 := fakeram_256x64=2.25 fakeregfile_64x64=1.69
+MACRO_MW_900 := fakeram_256x64=1.05 fakeregfile_64x64=1.1
+.PHONY: power-sources-900
+power-sources-900: $(BUILD)/pdn/lap.odb
+	$(PYTHON) flow/grid/power_sources.py $(BUILD)/pdn/lap.def --pad 20 --vss-offset 9 5 --vdd-offset 34 30 \
+		--macro-mw $(MACRO_MW_900) --target power-sources-900 --out signoff/lap_900.power.toml
 
 # PLACEMENT
 STAMP_FILES_place = $(call content_stamp,pdn) flow/stages/place.tcl
@@ -310,6 +343,20 @@ picture: $(BUILD)/place/lap.odb
 		PICTURE_PNG=$(BUILD)/route/lap.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl; \
 		convert $(BUILD)/route/lap.png -resize 640x -colors 128 doc/images/lap-routed.png; fi
 
+# STUDY AT 900 MHZ
+# Release 1.1's routed database timed with the speed grade's constraints, one corner a session:
+# every failing endpoint by class at SS (setup) and FF (hold).
+STUDY = $(BUILD)/study-900
+study_session = STUDY_CORNER=$(1) STUDY_LIBS="$(2)" STUDY_DB=$(BUILD)/final/lap.odb STUDY_SPEF=$(BUILD)/final/lap.spef \
+	STUDY_SDC=constraints/lap_900_func.sdc STUDY_CHECK=$(3) STUDY_REPORT=$(STUDY)/$(3).txt
+.PHONY: study-900
+study-900: $(BUILD)/final/lap.gds
+	@mkdir -p $(STUDY)
+	$(call study_session,slow,$(LIBS_SLOW),setup) $(PNR) flow/study/endpoints.tcl > $(STUDY)/setup.log 2>&1
+	$(call study_session,fast,$(LIBS_FAST),hold) $(PNR) flow/study/endpoints.tcl > $(STUDY)/hold.log 2>&1
+	$(PYTHON) flow/study/endpoint_classes.py $(STUDY)/setup.txt --def $(BUILD)/final/lap.def | tee $(STUDY)/setup_classes.txt
+	head -3 $(STUDY)/hold.txt
+
 # VERIFICATION OUTSIDE SIGN-OFF
 .PHONY: model sim
 model:
@@ -431,7 +478,7 @@ own-scripts:
 		--black-box $(MACROS) --settings flow/floorplan.toml --work $(OWN)/scan --files $(MACRO_MODELS) \
 		--simulate '$(call sim_bench,{files},{top})' --result $(OWN)/scan_shift.txt
 	@mkdir -p $(OWN)/reset_x
-	printf '%s\n' $(addprefix $(OWN_SRC),$(RTL_FILES)) model/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) tb/lap_reset_x_tb.sv \
+	printf '%s\n' $(addprefix $(OWN_SRC),$(DESIGN_FILES)) model/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) tb/lap_reset_x_tb.sv \
 		> $(OWN)/reset_x/files.f
 	-$(RECORD) reset_x --result $(OWN)/reset_x.txt --figure 'RESET_X' 'X-FAULT' --pass '^RESET_X PASS' --timeout 600 \
 		-- $(call sim_bench,$(OWN)/reset_x/files.f,lap_reset_x_tb)
@@ -452,6 +499,20 @@ own-scripts:
 		--removed $(KIT)/removed_layers.txt
 	$(PYTHON) $(OWN_SCRIPTS)/summary.py --results $(OWN) --keys $(OWN_KEYS)
 
+# PATCHED COPIES
+# rtl/, tb/ and model/ copied under a build folder with patches applied in order, and a design
+# description of the copy. Arguments: name, build folder, patches, options of copy_design.
+define patched_copy
+STAMP_FILES_$(1)_src = $(3) eco/copy_design.py design.json $(wildcard rtl/*.sv tb/* model/*.sv)
+
+$(2)/src/design.json: $(call content_stamp,$(1)_src)
+	rm -rf $(2)/src
+	mkdir -p $(2)/src
+	cp -r rtl tb model $(2)/src/
+	for patch in $(3); do patch -s -d $(2)/src -p1 < $$$$patch || exit 1; done
+	$$(PYTHON) eco/copy_design.py design.json --root $(2)/src --out $$@ $(4)
+endef
+
 # FUNCTIONAL ECO REVISIONS
 # The frozen design's sources stay as they are. A revision's copy under its build folder takes
 # its patches from eco/, in order, and is synthesized as release 1.1 was. The ECO stage brings
@@ -460,14 +521,7 @@ own-scripts:
 # revision's final views. Arguments: name, build folder, start build folder, start stamp,
 # patches, plan, prefix of new cells.
 define eco_revision
-STAMP_FILES_$(1)_src = $(5) eco/copy_design.py design.json $(wildcard rtl/*.sv tb/* model/*.sv)
-
-$(2)/src/design.json: $(call content_stamp,$(1)_src)
-	rm -rf $(2)/src
-	mkdir -p $(2)/src
-	cp -r rtl tb model $(2)/src/
-	for patch in $(5); do patch -s -d $(2)/src -p1 < $$$$patch || exit 1; done
-	$$(PYTHON) eco/copy_design.py design.json --root $(2)/src --out $$@
+$(call patched_copy,$(1),$(2),$(5))
 
 STAMP_FILES_$(1)_synth = tools/synth.tcl $$(SDC_FUNC) $$(addprefix $(2)/src/,$$(RTL_FILES))
 $(call content_stamp,$(1)_synth): $(2)/src/design.json
@@ -529,6 +583,20 @@ $(eval $(call eco_revision,rev2,$(ECO_BUILD),$(BUILD),final,$(ECO_PATCHES),flow/
 # Revision 3 leaves the context compare on threshold while that register is 0, on revision 2.
 ECO2_PATCHES := $(ECO_PATCHES) eco/rev3/rtl.patch eco/rev3/model.patch eco/rev3/tb.patch
 $(eval $(call eco_revision,rev3,$(ECO2_BUILD),$(ECO_BUILD),rev2_final,$(ECO2_PATCHES),flow/eco/context_select.toml,eco2_))
+
+# SPEED GRADE 900 MHZ
+# Revision 3's sources at 900 MHz, built anew by the stages above with GRADE=900.
+GRADE_PATCHES := $(ECO2_PATCHES)
+GRADE_CLOCKS_900 := --clock clk=1.111 --clock cfg_clk=2.222
+ifdef GRADE
+$(eval $(call patched_copy,grade,$(BUILD),$(GRADE_PATCHES),$(GRADE_CLOCKS_$(GRADE))))
+$(call content_stamp,synth) $(call content_stamp,reference): $(BUILD)/src/design.json
+endif
+
+.PHONY: grade-src lap_900
+grade-src: $(BUILD)/src/design.json
+lap_900:
+	$(MAKE) final GRADE=900
 
 ECO_SRC = $(ECO_BUILD)/src
 ECO2_SRC = $(ECO2_BUILD)/src

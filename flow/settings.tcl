@@ -34,3 +34,11 @@ set detail_route_iterations 64
 # The ECO times on extracted wires and mends only what misses, so its margins are small.
 set eco_setup_margin 5
 set eco_hold_margin 5
+
+# SPEED GRADE
+# Cells that only setup repair may use, on paths that miss with the others; a speed grade's
+# own file sets them and overrides the settings above.
+set setup_only_cells {}
+if {[info exists ::env(FLOW_GRADE)]} {
+    source $::env(FLOW_DIR)/grades/$::env(FLOW_GRADE).tcl
+}

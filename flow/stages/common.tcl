@@ -31,7 +31,19 @@ set_max_fanout $max_fanout [current_design]
 check_setup -verbose
 source $::env(KIT)/setRC.tcl
 set_wire_rc -clock -layer M5
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $setup_only_cells]
 if {[info exists ::env(STAGE_INPUT)]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Setup repair alone may use the setup-only cells.
+proc repair_setup {margin} {
+    if {[llength $::setup_only_cells] > 0} {
+        unset_dont_use $::setup_only_cells
+        set_dont_use $::dont_use_cells
+    }
+    repair_timing -setup -setup_margin $margin
+    if {[llength $::setup_only_cells] > 0} {
+        set_dont_use $::setup_only_cells
+    }
 }

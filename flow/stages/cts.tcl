@@ -173,7 +173,7 @@ report_checks -path_delay min -corner fast -to [get_pins $macro_inputs] -group_p
 report_checks -path_delay max -corner slow -from [get_pins $macro_outputs] -group_path_count 10 -format end \
     > $reports/macro_read_setup.txt
 
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

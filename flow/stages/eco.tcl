@@ -127,7 +127,7 @@ if {"electrical" in $misses} {
     repair_design
 }
 if {"setup" in $misses || "clocks" in $misses} {
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_setup $eco_setup_margin
 }
 if {"hold" in $misses || "clocks" in $misses} {
     repair_timing -hold -hold_margin $eco_hold_margin

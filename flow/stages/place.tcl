@@ -25,7 +25,7 @@ report_stage global_placement
 
 # REPAIR
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

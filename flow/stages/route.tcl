@@ -14,7 +14,7 @@ report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
