@@ -130,6 +130,38 @@ with tempfile.TemporaryDirectory() as work:
     run = script("bench_compare.py", work / "one", work / "two", "--report", report, "--key", "rev1_bench_rev3")
     check("a missing run fails", run.returncode == 1 and "is missing" in run.stdout, run)
 
+    # FEED POINTS ON THE RELEASED GRID
+    def grid(name, *options):
+        subprocess.run([sys.executable, CASES / "grid_def.py", work / name, *options], check=True)
+        return work / name
+
+    released = grid("released.def")
+    feeds = grid("feeds.toml", "--power")
+
+    def feed_points(design, config=feeds):
+        return script("feed_points.py", "--power-config", config, "--reference-def", released, "--def", design,
+                      "--result", work / "feed_points.txt")
+
+    run = feed_points(grid("same.def"))
+    check("the released grid passes against itself", run.returncode == 0
+          and "16 VDD and 16 VSS feed points" in run.stdout and "straps added M6 0, M7 0" in run.stdout, run)
+    run = feed_points(grid("shifted.def", "--shift"))
+    check("a grid shifted by one strap pitch fails", run.returncode == 1
+          and "32 of 32 feed points off a same-net strap" in run.stdout, run)
+    run = feed_points(grid("narrow.def", "--narrow"))
+    check("a narrower strap on the same centre line fails", run.returncode == 1
+          and "1 of 14 released straps not kept: M7 VDD x 5.000 width 0.544" in run.stdout, run)
+    run = feed_points(grid("extra.def", "--extra"))
+    check("a strap added between released ones passes and is counted", run.returncode == 0
+          and "straps added M6 0, M7 1" in run.stdout, run)
+    run = feed_points(released, grid("past_end.toml", "--power", "--past-end"))
+    check("a feed point 0.1 um past a strap's end fails", run.returncode == 1
+          and "VDD (5.000, 29.100) nearest M7 VDD x 5.000" in run.stdout, run)
+    run = feed_points(grid("rect.def", "--rect"))
+    check("an M7 shape the check cannot read fails", run.returncode == 1 and "cannot read VDD's + RECT M7" in run.stdout, run)
+    run = feed_points(work / "none.def")
+    check("a missing DEF fails", run.returncode == 1 and "missing input" in run.stdout, run)
+
     # SUMMARY
     run = script("summary.py", "--results", work, "--keys", "scan_shift", "absent", "--pending", work / "pending")
     check("a script that left no result fails the summary", run.returncode == 1 and "no result in" in run.stdout, run)
