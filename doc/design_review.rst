@@ -26,7 +26,7 @@ patch and results, and on bench logs of both revisions. R37 was found while
 the revision 2 bench was written. R38 to R40 come from a review of the
 revision 3 plan by reading alone, against the specification and interface of
 revisions 1 and 2, revision 2's ECO scripts and record, and the frozen
-testbench. R41 on come from a review of revision 3's edit list, estimate and
+testbench. R41 to R44 come from a review of revision 3's edit list, estimate and
 ``[frozen]`` table before the ECO first ran. Found sound in the revision 2 review:
 the RTL patch against every rule of bits 3:0, that every register whose next
 state changes is either copied or reached through the moved pins, that each
@@ -44,6 +44,18 @@ Random PCs average about 2.7, so the throughput run uses conflict-free PCs
 after warming the tables. The area budget rested on the estimate of 50,000
 cells. The first synthesis later gave 66,220 at queue depth 8, which grew the
 outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
+
+R45 to R48 come from a review of the 900 MHz speed grade (Syrma-LAP
+architecture, section Speed grade: 900 MHz, and the locked limits of
+``lap_900``) by reading alone, against the requirements, the rest of the
+architecture and the kit's Liberty tables. Found sound there: the timing gap
+(release 1.1's worst path needs 1,191.5 ps, about 80 ps over 1,111), the SLVT
+figures, the port shares, which give the 800 MHz budgets again at 1,250 and
+2,500 ps, the exact 2:1 periods, the binding of the locked limits to modes,
+under which every port in ``shift`` falls to 50% of 10 ns, and the cell
+ceiling. The CI time of a second flat flow and release 1.1's skew figures at
+the port registers were not judged. The tests and runs named for R45 to R48
+are planned, and none has run yet.
 
 .. list-table::
    :header-rows: 1
@@ -701,3 +713,60 @@ outline to 224.6 by 140.4 um, and the cell estimate stands as a listed miss.
        ``context_threshold`` and ``threshold`` flops of each revision, and
        the record gives their slack from that report.
      - ``context_threshold_setup.txt`` of both revisions' finish stages
+   * - R45
+     - Port budgets count from the mean clock arrival at the block's own
+       registers, and the core balances its tree to release 1.1's insertion
+       (about 325 ps at SS). A rebuilt tree that comes out 40 ps shorter
+       clocks the block's registers 40 ps early against the core's, so the
+       rename and AGU inputs lose 40 ps of their budgets and the launch and
+       flush outputs lose 40 ps of hold at FF, where the uncertainty is 8 ps.
+       Nothing in the plan, the ``[frozen]`` keep list or the limits held
+       the insertion, so the drop-in did not follow.
+     - high
+     - Fixed in the specification: the mean insertion of ``clk`` and
+       ``cfg_clk`` at the registers stays within 10 ps of release 1.1's at SS
+       and FF, and a shorter tree is padded at its root.
+     - Planned: the own script ``clock_tree`` on ``lap_900`` with a reference
+       window of 10 ps around 325 and 195 ps (``clk``) and 309 and 181 ps
+       (``cfg_clk``) at SS and FF, seen failing on a tree with the root pad
+       removed
+   * - R46
+     - The parent connects to the block's M7 straps, whose pitch release 1.1
+       derives from the macro pair pitch (R10). A context pair moved 4 um west
+       for timing takes its channel's straps with it, so the parent's
+       connection lands between straps or on the other net. The speed grade's
+       own IR check, fed at its own points, and a ``[frozen]`` table of signal
+       pins both still pass.
+     - high
+     - Fixed in the specification: release 1.1's M6 and M7 strap centre
+       lines, widths and nets and its feed points stay, and more metal comes
+       only as straps between them. A macro moves only where every channel
+       and tracker macro keeps a VDD and a VSS strap.
+     - Planned: the own script ``feed_points``, in which every release 1.1
+       feed point lies on a strap of the same net in ``lap_900`` and every M6
+       and M7 strap of release 1.1 is kept, seen failing on a grid shifted by
+       one strap pitch
+   * - R47
+     - The plan scaled release 1.1's VDD drop of 2.58% to 2.90% without
+       saying at what power that drop was judged, so the margin of 0.1
+       points and the strap change rested on an undefined base. Had only the
+       measured 21.4 mW been counted, the 900 MHz macro floors alone would
+       put the drop near 2.98%.
+     - medium
+     - Fixed in the specification, which states the base: every macro at or
+       above its floor, 33.0 mW counted. Before the grid changes, the IR
+       check runs on release 1.1's routed database with the 900 MHz activity
+       and floors, and added strap metal is sized from that run.
+     - Planned: the IR run on release 1.1's routed database with the 900 MHz
+       activity and macro floors, recorded in ``runs/`` before any grid
+       change, then the ``ir`` check of ``lap_900`` in its sign-off run
+   * - R48
+     - 48% of 1,111 ps is 533.28 ps and 40% is 444.4 ps. The plan gave 533
+       and 444 ps, and an SDC typed from it sets delays below the locked
+       shares, which fails the ``sdc`` check.
+     - low
+     - Fixed in the constraints: ``constraints/lap_900_func.sdc`` computes
+       each delay as its share of the period rounded up to the next integer
+       picosecond (534, 489, 445, 556 and 889 ps).
+     - Planned: the ``sdc`` check of ``lap_900`` in ``--early`` and in the
+       sign-off run

@@ -16,7 +16,8 @@ threshold". ``make handoff-rev2`` writes revision 2's views into
 ``build/lap_eco1/handoff`` and ``make handoff-rev1`` release 1.1's into
 ``build/lap/handoff``. The three revisions have the same outline, pins,
 macros, grid and clock tree, and differ at the ports only in the ``ID`` and
-``THRESHOLD`` registers.
+``THRESHOLD`` registers. The 900 MHz part has views of its own (Speed grade:
+900 MHz, below).
 
 Software written for revision 1 runs unchanged on revision 3. THRESHOLD reads
 0x3 after either reset, and any write that keeps bits 7:4 at 0 (whole-word
@@ -407,3 +408,38 @@ The model leaves out every path inside the block, the paths between ``clk``
 and ``cfg_clk`` among them, which the block's own sign-off covers. Every port
 is registered at its pin, so the model's arcs run between the pins and the
 port registers.
+
+Speed grade: 900 MHz
+--------------------
+
+The 900 MHz part carries ``lap_900``, revision 3's function implemented anew
+at 900 MHz at SS. It drops into the slot of release 1.1, so the core's
+floorplan, wiring, clock tree and grid stay as they are. Against revision 3
+at 800 MHz, the core sees:
+
+- The outline, ports, pin shapes, pin layers and pin order given in Outline
+  and pins above.
+- The same power connection: release 1.1's M7 straps, with their centre lines,
+  widths and nets, and its feed points, so the site map and pad rules of
+  Power feed apply unchanged. Its IR drop is judged anew in its own
+  sign-off.
+- The same clock insertion, within 10 ps of release 1.1's mean at the
+  registers at SS and FF (Syrma-LAP specification, section Speed grade:
+  900 MHz, Clock insertion), so the core's tree needs no rebalancing.
+- ``clk`` at 1.111 ns and ``cfg_clk`` at 2.222 ns in ``func``, ``cfg_clk``
+  still ``clk`` divided by two outside the block with rising edges aligned,
+  and both at 10 ns in ``shift``.
+- Port budgets that keep their shares of the 1.111 and 2.222 ns periods,
+  counted from the clock's arrival at the port registers as before. The
+  specification's table Port delays in ``func`` gives them beside the
+  800 MHz figures.
+- The register map and ``ID`` of revision 3 (0x4C415003), so software runs
+  on both parts alike.
+
+``make handoff-900`` writes the speed grade's own views (GDS, LEF, Liberty at
+SS and FF, netlist, SPEF and the SDC of each mode and corner) from the final
+database of ``lap_900`` into ``build/lap_900/handoff``. ``make handoff`` stays
+revision 3 at 800 MHz. The two LEFs have the same outline and pins, which
+the speed grade's sign-off compares with release 1.1's, but the timing views
+differ, so the core must time each part with its own Liberty and SDC. The
+speed grade's figures come from its own runs, recorded in ``runs/``.

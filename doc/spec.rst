@@ -1305,6 +1305,229 @@ two netlists equal. The frozen bench with only the new ``ID``
 1.1's sign-off run, under the key ``rev1_bench_rev3``, which is never listed
 as pending.
 
+Speed grade: 900 MHz
+--------------------
+
+The product adds a faster part. Its block is the level ``lap_900``, revision
+3's function implemented anew at 900 MHz at SS (0.63 V, 100 C) and dropped
+into the slot of release 1.1 in the core (Syrma-LAP architecture, section
+Speed grade: 900 MHz). It keeps release 1.1's outline, ports, pin shapes and pin
+order, its clock insertion and its power connection, so the core's floorplan,
+wiring, clock tree and grid stay as they are. Macros and cells inside the
+outline may move within the rules below. Release 1.1 and revisions 2 and 3,
+with their scripts and constraints, stay as they are and keep building to the
+same results.
+
+This section gives the targets and the rules. Measured figures come from the
+speed grade's run records in ``runs/``.
+
+Function
+~~~~~~~~
+
+The sources are ``rtl/``, ``tb/`` and ``model/`` with revision 2's patches and
+then revision 3's applied in order. ``ID`` reads 0x4C415003, and the behaviour
+at the ports, cycle by cycle, is that of revision 3. Revision 3's testbench
+and model are locked and must pass as they are, with the same throughput
+(four lookups, two launches and three validations a cycle) and the same
+rename-to-launch latency of 7 cycles.
+
+We change the RTL for timing only where a path from a timing report needs it.
+Such a change is a patch of the speed grade's own, applied after revision 3's.
+It names its failing path and keeps the cycle behaviour at the ports, which
+the locked testbench shows.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+   * - ``cfg_clk``
+     - 2.222 ns, divided by two from ``clk`` outside the block, rising edges
+       aligned
+     - 10 ns
+
+The paths between the two clocks stay single-cycle paths of one ``clk``
+period. Setup uncertainty stays 40 ps and hold uncertainty 8 ps, because
+jitter and the skew margin do not shrink with the period. OCV stays 5% on
+cells and nets and 10% on the macros, whose views are typical only.
+
+The ``clk`` period less the setup uncertainty leaves 1,071 ps, and
+1,071 / 1.05 = 1,020 ps of logic and wire at SS, against 1,152 ps at 800 MHz.
+Release 1.1's worst setup path at SS has +58.5 ps at 1,250 ps, so it needs
+1,191.5 ps and misses 1,111 ps by about 80 ps.
+
+Before any new layout we time release 1.1's routed database with the 900 MHz
+constraints and sort the failing endpoints by class and slack: the SR read
+and tag compare, the recovery kill into the speculative table, the
+pick-two-oldest loop, the port paths under the tighter budgets and the
+west-to-east traverse. One plan then covers every class. It uses SLVT on the
+failing cones within the cap, cell placement and, where wire dominates, macro
+placement, and it restructures the RTL only where those cannot reach.
+
+- SLVT stays at most 25% of cells (own check ``slvt_share``). Release 1.1 uses
+  none.
+- At SS, SLVT is about 15% faster than LVT (``NAND2x1`` rise at the first
+  point of the kit's tables: 10.3 against 12.1 ps) and leaks several times
+  more, so it goes only on failing paths.
+- At FF, SLVT on short paths takes hold margin away, so hold repair uses LVT
+  delay cells.
+
+Port budgets
+~~~~~~~~~~~~
+
+The units on the other side of each port are speed-graded with the core, so
+every budget keeps its share of its clock's period. At 1,250 and 2,500 ps the
+shares give exactly the 800 MHz budgets, and the locked limits of ``lap_900``
+hold the shares.
+
+.. list-table:: Port delays in ``func``
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - share
+     - 800 MHz
+     - 900 MHz
+   * - ``ren_*`` inputs
+     - ``clk``
+     - 48%
+     - 600 ps
+     - 534 ps
+   * - ``el_*`` outputs
+     - ``clk``
+     - 44%
+     - 550 ps
+     - 489 ps
+   * - ``agu_*`` inputs
+     - ``clk``
+     - 40%
+     - 500 ps
+     - 445 ps
+   * - ``flush_*`` outputs
+     - ``clk``
+     - 50%
+     - 625 ps
+     - 556 ps
+   * - ``axi_*`` inputs and outputs
+     - ``cfg_clk``
+     - 40%
+     - 1,000 ps
+     - 889 ps
+   * - ``ren_ready``, ``el_ready``, ``rst_n``, scan ports
+     - ``clk``
+     - 50%
+     - 625 ps
+     - 556 ps
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 50%
+     - 1,250 ps
+     - 1,111 ps
+
+A delay below its share gives the block more time than the limit allows and
+fails the ``sdc`` check. ``constraints/lap_900_func.sdc`` therefore computes
+each delay from its share in integer picoseconds and rounds it up, so 48% of
+1,111 ps (533.28 ps) is set as 534 ps (R48). Drivers, loads and the counting
+of every delay from the mean clock arrival at the port registers are those of
+release 1.1. ``shift`` uses ``constraints/lap_shift.sdc`` unchanged, with every
+port at 50% of 10 ns.
+
+At every corner the clock must reach the registers on port paths within 5%
+of the period of its mean arrival. That window is 55.6 ps at 1,111 ps, against
+62.5 ps at 1,250.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The core balances its tree to release 1.1's insertion, and the port budgets
+count from the mean arrival at the block's registers. A tree 40 ps shorter
+would take 40 ps from the input budgets and 40 ps of hold at FF from the
+outputs (R45). The mean insertion of each clock at its registers therefore
+stays within 10 ps of release 1.1's at SS and at FF.
+
+.. list-table:: Release 1.1's mean insertion at the registers
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - FF
+   * - ``clk``
+     - 325 ps
+     - 195 ps
+   * - ``cfg_clk``
+     - 309 ps
+     - 181 ps
+
+A tree that comes out shorter is padded with buffers at its root. The own
+script ``clock_tree`` measures the means of ``lap_900`` against these figures.
+
+Power connection and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parent connects to the block's M7 straps, so the speed grade keeps
+release 1.1's grid where the parent meets it (R46).
+
+- Release 1.1's M6 and M7 strap centre lines, widths and nets, and its IR
+  feed points, stay.
+- More metal comes only as straps added between them, and it counts in the
+  track share.
+- A macro may move only where every channel and tracker macro still lies
+  under a VDD and a VSS strap.
+
+The own script ``feed_points`` checks that every release 1.1 feed point lands
+on a strap of the same net in ``lap_900`` and that every M6 and M7 strap of
+release 1.1 is kept.
+
+The static drop stays at most 3% per rail. The macro power floors scale with
+the clock by 900/800, and as before no macro is counted below its floor. The
+power added to each macro is set anew from the workload at 900 MHz, so that
+the least-loaded instance is counted at its floor.
+
+.. list-table:: Macro power floors
+   :header-rows: 1
+
+   * - macro
+     - 800 MHz
+     - 900 MHz
+   * - ``fakeram_256x64``
+     - 2.0 mW
+     - 2.25 mW
+   * - ``fakeregfile_64x64``
+     - 1.5 mW
+     - 1.69 mW
+
+Release 1.1's VDD drop of 2.58% was judged with every macro at or above its
+floor, 33.0 mW counted. Scaled by 900/800 it gives 2.90%, 0.1 points under
+the limit (R47). The IR check runs at the typical corner, where SLVT leakage
+adds little. Before the grid changes, we run the IR check on release 1.1's
+routed database with the 900 MHz activity and floors, record it in ``runs/``
+and size any added strap metal from that figure. The share of M6 and M7
+tracks taken by the grid is reported beside the IR result, as for release 1.1.
+
+Sign-off
+~~~~~~~~
+
+``signoff/lap_900.toml`` (name ``lap_900``, build folder ``build/lap_900``)
+includes the locked ``signoff/lap_900.limits.toml``. Equivalence is checked
+against the speed grade's own synthesis, as for any fresh implementation. Its
+``[frozen]`` table starts from release 1.1's final DEF and keeps ports, pins,
+pin order and outline, which shows the drop-in at the pins. The insertion and
+the power connection, which that table does not cover, are held by
+``clock_tree`` and ``feed_points``. CI runs the speed grade's flow through
+placement, the placed netlist's equivalence and the early sign-off, as for
+``lap``.
+
+If 900 MHz is missed after three different, well-founded attempts, the best
+figure and what limits it stay in ``signoff/pending``, and the layout with the
+best figure is still completed and signed off in every other check.
+
 Verification
 ------------
 
