@@ -7,6 +7,7 @@ BUILD := build/lap_$(GRADE)
 DESIGN_SRC := $(BUILD)/src/
 SDC_FUNC := constraints/lap_$(GRADE)_func.sdc
 export FLOW_GRADE := lap_$(GRADE)
+GRADE_SETTINGS := flow/grades/lap_$(GRADE).tcl
 endif
 BUILD ?= build/lap
 ifndef GRADE
@@ -117,7 +118,7 @@ kit: $(KIT)/tech.lef
 
 # FLOORPLAN
 STAMP_FILES_floorplan = $(call content_stamp,kit) $(NETLIST) $(SDC_FUNC) flow/floorplan.toml flow/floorplan/plan.py \
-	flow/settings.tcl flow/stages/common.tcl flow/stages/floorplan.tcl
+	flow/settings.tcl $(GRADE_SETTINGS) flow/stages/common.tcl flow/stages/floorplan.tcl
 $(call content_stamp,floorplan): $(KIT)/tech.lef $(NETLIST)
 
 $(BUILD)/floorplan/lap.odb: $(call content_stamp,floorplan)
@@ -197,7 +198,8 @@ test:
 	$(PYTHON) tests/test_own_scripts.py --simulate '$(call sim_bench,{files},{top})'
 
 # CLOCK TREE
-STAMP_FILES_cts = $(call content_stamp,place) flow/stages/cts.tcl flow/clock/balance.tcl tools/hooks/clock_tree_repair.tcl
+STAMP_FILES_cts = $(call content_stamp,place) flow/stages/cts.tcl flow/clock/balance.tcl flow/clock/root_buffer.tcl \
+	tools/hooks/clock_tree_repair.tcl
 $(call content_stamp,cts): $(BUILD)/place/lap.odb
 
 $(BUILD)/cts/lap.odb: $(call content_stamp,cts)
@@ -222,6 +224,7 @@ ECO_PARASITICS ?=
 ECO_SPEF_SLOW = $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef,$(BUILD)/eco/route.spef)
 ECO_SPEF_FAST = $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/FF.spef,$(BUILD)/eco/route.spef)
 STAMP_FILES_eco = $(call content_stamp,route) flow/stages/eco.tcl flow/stages/eco_parasitics.tcl flow/clock/balance.tcl \
+	flow/clock/root_buffer.tcl flow/clock/insertion.tcl \
 	$(if $(ECO_PARASITICS),$(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
 $(call content_stamp,eco): $(BUILD)/route/lap.odb
 
@@ -254,10 +257,10 @@ final: $(BUILD)/final/lap.gds
 # Each view is written from the final database by sessions of one corner each. The SPEF and
 # the standalone constraints come at every sign-off corner, the timing model at SS and FF.
 # Integration takes revision 3, the second ECO's database; HANDOFF_REVISION=1 or 2 writes release
-# 1.1's or revision 2's.
+# 1.1's or revision 2's, and GRADE=900 the speed grade's own.
 HANDOFF_REVISION ?= 3
-HANDOFF_BUILD = $(if $(filter 1,$(HANDOFF_REVISION)),$(BUILD),$(if $(filter 2,$(HANDOFF_REVISION)),$(ECO_BUILD),$(ECO2_BUILD)))
-HANDOFF_SOURCE = $(if $(filter 1,$(HANDOFF_REVISION)),final,rev$(HANDOFF_REVISION)_final)
+HANDOFF_BUILD = $(if $(GRADE)$(filter 1,$(HANDOFF_REVISION)),$(BUILD),$(if $(filter 2,$(HANDOFF_REVISION)),$(ECO_BUILD),$(ECO2_BUILD)))
+HANDOFF_SOURCE = $(if $(GRADE)$(filter 1,$(HANDOFF_REVISION)),final,rev$(HANDOFF_REVISION)_final)
 HANDOFF = $(HANDOFF_BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS := SS TT FF
@@ -269,7 +272,7 @@ HANDOFF_VIEWS = $(HANDOFF)/lap.gds $(HANDOFF)/lap.lef $(HANDOFF)/lap.v $(HANDOFF
 	$(HANDOFF)/lap_shift_$(corner).sdc) \
 	$(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/lap_$(corner).lib) $(HANDOFF)/timing_model_check.txt
 STAMP_FILES_handoff_rev$(HANDOFF_REVISION) = $(call content_stamp,$(HANDOFF_SOURCE)) $(SDC_FUNC) $(SDC_SHIFT) \
-	flow/settings.tcl flow/floorplan.toml $(wildcard flow/handoff/*.tcl flow/handoff/*.py) \
+	flow/settings.tcl $(GRADE_SETTINGS) flow/floorplan.toml $(wildcard flow/handoff/*.tcl flow/handoff/*.py) \
 	$(addprefix signoff/scripts/,liberty.py netlist.py scan_shift.py)
 HANDOFF_STAMP = $(call content_stamp,handoff_rev$(HANDOFF_REVISION))
 $(HANDOFF_STAMP): $(HANDOFF_BUILD)/final/lap.gds
@@ -327,7 +330,10 @@ $(HANDOFF)/timing_model_check.txt: $(foreach corner,$(MODEL_CORNERS),$(HANDOFF_W
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
-.PHONY: handoff-rev1 handoff-rev2
+.PHONY: handoff-rev1 handoff-rev2 handoff-900
+handoff-900:
+	$(MAKE) handoff GRADE=900
+
 handoff-rev1:
 	$(MAKE) handoff HANDOFF_REVISION=1
 
@@ -391,13 +397,18 @@ unread-word:
 # ECOs on a routed release 1.1, which only the whole sign-off builds.
 SIGNOFF ?= signoff
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+# The speed grade's function is revision 3's, whose coverage and mutants the line above runs.
+SIGNOFF_GRADE_CI_CHECKS ?= lock,design,bench
+GRADE_BUILD := build/lap_900
 SIGNOFF_JOBS ?= 12
 CI_LAYOUT_THREADS ?= 3
 
 # The function checks and the layout share no files, so they run side by side, and their
 # threads add up to the machine's 15 cores.
 .PHONY: ci ci-function ci-layout
+# The speed grade's patched copy is made first, because both lanes read it.
 ci:
+	$(MAKE) grade-src GRADE=900
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function: test
@@ -405,12 +416,18 @@ ci-function: test
 	$(MAKE) rev2-src rev3-src
 	$(SIGNOFF) run signoff/lap_eco1.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(ECO_BUILD)/signoff-function
 	$(SIGNOFF) run signoff/lap_eco2.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(ECO2_BUILD)/signoff-function
+	$(SIGNOFF) run signoff/lap_900.toml --only $(SIGNOFF_GRADE_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(GRADE_BUILD)/signoff-function
 	TB_BUILD=$(BUILD)/tb tb/run four-state
 
+# The speed grade's layout through placement follows release 1.1's in the same lane.
 ci-layout:
 	$(MAKE) place THREADS=$(CI_LAYOUT_THREADS)
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/lap.v THREADS=$(CI_LAYOUT_THREADS)
 	$(SIGNOFF) run signoff/lap.toml --early $(BUILD)/place/lap.def -j $(CI_LAYOUT_THREADS) --out $(BUILD)/signoff-early
+	$(MAKE) place GRADE=900 THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) equiv GRADE=900 EQUIV_NETLIST=$(GRADE_BUILD)/place/lap.v THREADS=$(CI_LAYOUT_THREADS)
+	$(SIGNOFF) run signoff/lap_900.toml --early $(GRADE_BUILD)/place/lap.def -j $(CI_LAYOUT_THREADS) \
+		--out $(GRADE_BUILD)/signoff-early
 
 # SIGN-OFF
 # The whole flow to GDS, the ECOs of revisions 2 and 3 and the hand-off views, then the whole
@@ -463,8 +480,12 @@ signoff:
 # Each script reads what is built and writes one result line to the own folder of the build that
 # it judges; none rebuilds anything. OWN_SRC is the prefix of the design's sources.
 OWN_BUILD ?= $(BUILD)
-OWN_SRC ?=
+OWN_SRC ?= $(DESIGN_SRC)
 OWN_PLACED_DEF ?= $(BUILD)/place/lap.def
+OWN_POWER_CONFIG = $(if $(GRADE),signoff/lap_$(GRADE).power.toml,signoff/lap.power.toml)
+OWN_MACRO_FLOOR = $(if $(GRADE),$(MACRO_FLOOR_MW_$(GRADE)),$(MACRO_FLOOR_MW))
+# The speed grade's tree stays within 10 ps of release 1.1's mean insertion at SS and FF.
+OWN_CLOCK_REFERENCE = $(if $(GRADE),clk=325,195 cfg_clk=309,181)
 OWN = $(OWN_BUILD)/own
 OWN_FINAL = $(OWN_BUILD)/final
 OWN_SIGNOFF = $(OWN_BUILD)/signoff
@@ -489,9 +510,9 @@ own-scripts:
 		--result $(OWN)/slvt_share.txt
 	-$(PYTHON) $(OWN_SCRIPTS)/clock_tree.py --router '$(PNR)' --db $(OWN_FINAL)/lap.odb --spef $(OWN_FINAL)/lap.spef \
 		--sdc $(SDC_FUNC) --slow-libs $(LIBS_SLOW) --fast-libs $(LIBS_FAST) --work $(OWN)/clock \
-		--result $(OWN)/clock_tree.txt
+		$(if $(OWN_CLOCK_REFERENCE),--reference $(OWN_CLOCK_REFERENCE)) --result $(OWN)/clock_tree.txt
 	-$(PYTHON) $(OWN_SCRIPTS)/macro_power.py --instances $(OWN_SIGNOFF)/power/instances.tsv \
-		--power-config signoff/lap.power.toml --floor $(MACRO_FLOOR_MW) --result $(OWN)/macro_power.txt
+		--power-config $(OWN_POWER_CONFIG) --floor $(OWN_MACRO_FLOOR) --result $(OWN)/macro_power.txt
 	-$(PYTHON) $(OWN_SCRIPTS)/ir_tracks.py --report $(OWN_SIGNOFF)/report.json --def $(OWN_FINAL)/lap.def \
 		--lef $(KIT)/tech.lef --result $(OWN)/ir_track_share.txt
 	-$(RECORD) gds_layers --result $(OWN)/gds_layers.txt --figure '^(PASS|FAIL): ' \
@@ -512,6 +533,19 @@ $(2)/src/design.json: $(call content_stamp,$(1)_src)
 	for patch in $(3); do patch -s -d $(2)/src -p1 < $$$$patch || exit 1; done
 	$$(PYTHON) eco/copy_design.py design.json --root $(2)/src --out $$@ $(4)
 endef
+
+# The speed grade's own scripts add the feed points and strap lines of release 1.1 and the
+# layers of its hand-off LEF.
+GRADE_OWN_KEYS := $(OWN_KEYS) feed_points lef_layers
+.PHONY: own-scripts-grade
+own-scripts-grade:
+	-$(MAKE) own-scripts
+	-$(PYTHON) $(OWN_SCRIPTS)/feed_points.py --power-config signoff/lap.power.toml \
+		--reference-def build/lap/final/lap.def --def $(OWN_FINAL)/lap.def --result $(OWN)/feed_points.txt
+	-$(RECORD) lef_layers --result $(OWN)/lef_layers.txt --figure '^(PASS|FAIL)' \
+		-- $(PYTHON) flow/handoff/check_lef.py $(BUILD)/handoff/lap.lef --netlist $(BUILD)/handoff/lap.v \
+		--removed $(KIT)/removed_layers.txt
+	$(PYTHON) $(OWN_SCRIPTS)/summary.py --results $(OWN) --keys $(GRADE_OWN_KEYS)
 
 # FUNCTIONAL ECO REVISIONS
 # The frozen design's sources stay as they are. A revision's copy under its build folder takes

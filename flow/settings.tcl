@@ -34,6 +34,9 @@ set detail_route_iterations 64
 # The ECO times on extracted wires and mends only what misses, so its margins are small.
 set eco_setup_margin 5
 set eco_hold_margin 5
+# Mean late insertion at SS (ps) that each clock's tree is padded up to; none for release 1.1.
+set clock_insertion {}
+set clock_insertion_tolerance 3
 
 # SPEED GRADE
 # Cells that only setup repair may use, on paths that miss with the others; a speed grade's

@@ -87,6 +87,21 @@ with tempfile.TemporaryDirectory() as work:
                  "--sdc", ROOT / "constraints/lap_func.sdc", "--slow-libs", *CELL_LIBS[:3], "--fast-libs", *CELL_LIBS[:3],
                  "--work", work / "clock", "--result", work / "clock.txt")
     check("a missing routed database fails the clock report", run.returncode == 1 and "missing input" in run.stdout, run)
+    for name in ("none.odb", "none.spef"):
+        (work / name).write_text("")
+
+    def insertion(clk, cfg_clk):
+        router = f"{shlex.quote(sys.executable)} {CASES / 'clock_report.py'} --clk {clk} --cfg-clk {cfg_clk}"
+        return script("clock_tree.py", "--router", router, "--db", work / "none.odb", "--spef", work / "none.spef",
+                      "--sdc", ROOT / "constraints/lap_func.sdc", "--slow-libs", *CELL_LIBS[:3],
+                      "--fast-libs", *CELL_LIBS[:3], "--work", work / "clock", "--result", work / "clock.txt",
+                      "--reference", "clk=325,195", "cfg_clk=309,181", "--window", "10")
+
+    run = insertion("331 190", "305 185")
+    check("a tree within 10 ps of the reference insertion passes", run.returncode == 0, run)
+    run = insertion("310 186", "294 172")
+    check("a tree 15 ps short of the reference insertion at SS fails", run.returncode == 1
+          and "clk at slow 310.0 ps against 325 ps" in run.stdout, run)
 
     # IR DROP AND TRACKS
     report = work / "report.json"

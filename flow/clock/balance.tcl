@@ -17,39 +17,14 @@ proc arrival_gap {} {
     expr {[mean_clock_arrival clk $::balance_corner] - [mean_clock_arrival cfg_clk $::balance_corner]}
 }
 
-# A trial buffer that helps no candidate is taken out again, its loads back on its input net.
-proc undo_buffer {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
+source $::env(FLOW_DIR)/clock/root_buffer.tcl
 
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 set gap [arrival_gap]
 puts [format "balance: clk minus cfg_clk %.1f ps before" $gap]
 
 for {set step 0} {$step < 12 && abs($gap) > $balance_tolerance} {incr step} {
     set late_port [expr {$gap > 0 ? "cfg_clk" : "clk"}]
-    set root [[$block findBTerm $late_port] getNet]
-    set loads {}
-    foreach iterm [$root getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    lassign [[[lindex [$root getITerms] 0] getInst] getLocation] x y
-    set inst [insert_buffer -buffer_cell [lindex $balance_cells 0] -load_pins [get_pins $loads] \
-        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-        -buffer_name clock_balance -net_name clock_balance]
-    set inst [$block findInst [get_full_name $inst]]
+    set inst [root_buffer $late_port [lindex $balance_cells 0] clock_balance]
 
     set best_cell ""
     set best_gap $gap

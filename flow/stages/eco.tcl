@@ -89,6 +89,9 @@ dict with before {
     if {$slew > 0 || $capacitance > 0} { lappend misses electrical }
     if {abs($clock_gap) > $clock_gap_limit} { lappend misses clocks }
 }
+if {[llength $clock_insertion] > 0} {
+    lappend misses insertion
+}
 
 if {[llength $misses] == 0} {
     puts $report "nothing fails, so the routed database goes on unchanged"
@@ -123,13 +126,16 @@ if {"clocks" in $misses} {
     set balance_refresh {}
     source $::env(FLOW_DIR)/clock/balance.tcl
 }
+if {"insertion" in $misses} {
+    source $::env(FLOW_DIR)/clock/insertion.tcl
+}
 if {"electrical" in $misses} {
     repair_design
 }
-if {"setup" in $misses || "clocks" in $misses} {
+if {"setup" in $misses || "clocks" in $misses || "insertion" in $misses} {
     repair_setup $eco_setup_margin
 }
-if {"hold" in $misses || "clocks" in $misses} {
+if {"hold" in $misses || "clocks" in $misses || "insertion" in $misses} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
 

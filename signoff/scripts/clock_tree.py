@@ -23,6 +23,9 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=["clk", "cfg_clk"])
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--reference", nargs="*", default=[], metavar="CLOCK=SLOW,FAST",
+                        help="mean insertion (ps) at the slow and fast corners that the tree must stay near")
+    parser.add_argument("--window", type=float, default=10.0, help="largest distance from the reference (ps)")
     parser.add_argument("--result")
     args = parser.parse_args()
     result = Result("clock_tree", args.result)
@@ -84,6 +87,26 @@ def main():
         offset = rows[("clk", corner)][1] - rows[("cfg_clk", corner)][1]
         print(f"mean insertion of clk less cfg_clk at {corner}: {offset:.1f} ps")
         figures.append(f"clk-cfg_clk {corner} {offset:.0f}")
+
+    # INSERTION AGAINST THE REFERENCE
+    outside = []
+    for entry in args.reference:
+        clock, _, values = entry.partition("=")
+        try:
+            references = dict(zip(("slow", "fast"), map(float, values.split(",")), strict=True))
+        except ValueError:
+            result.fail(f"--reference takes CLOCK=SLOW,FAST, not {entry}")
+        for corner, reference in references.items():
+            if (clock, corner) not in rows:
+                result.fail(f"no arrivals for {clock} at the {corner} corner")
+            mean = rows[(clock, corner)][1]
+            print(f"{clock} at {corner}: mean insertion {mean:.1f} ps against {reference:.1f} ps, "
+                  f"{mean - reference:+.1f} ps (window {args.window:g} ps)")
+            figures.append(f"{clock} {corner} {mean - reference:+.1f} from {reference:g}")
+            if abs(mean - reference) > args.window:
+                outside.append(f"{clock} at {corner} {mean:.1f} ps against {reference:g} ps")
+    if outside:
+        result.fail(f"mean insertion more than {args.window:g} ps from the reference: " + ", ".join(outside))
 
     # MACRO CLOCK PINS AGAINST THEIR REGISTERS
     if not macros:
