@@ -164,9 +164,10 @@ power-sources: $(BUILD)/pdn/lap.odb
 
 # The speed grade keeps release 1.1's feed points (its own pdn stage must give the same
 # straps), and judges the drop with its macros at no less than 2.25 and 1.69 mW, the 800 MHz
-# floors scaled by 900/800.
+# floors scaled by 900/800. On the workload at 900 MHz the least-loaded instances draw 1.183 and
+# 0.593 mW, so the gap is added as before, rounded up to 0.05 mW.
 MACRO_FLOOR_MW_900 := fakeram_256x64=2.25 fakeregfile_64x64=1.69
-MACRO_MW_900 := fakeram_256x64=1.05 fakeregfile_64x64=1.1
+MACRO_MW_900 := fakeram_256x64=1.1 fakeregfile_64x64=1.1
 .PHONY: power-sources-900
 power-sources-900: $(BUILD)/pdn/lap.odb
 	$(PYTHON) flow/grid/power_sources.py $(BUILD)/pdn/lap.def --pad 20 --vss-offset 9 5 --vdd-offset 34 30 \
