@@ -1,0 +1,109 @@
+900 MHz speed grade: implementation runs
+========================================
+
+The speed grade is built by release 1.1's stages with ``GRADE=900`` (``make lap_900``), into
+``build/lap_900``, at eight threads. The plan in ``lap-900-study.rst`` held at the first
+attempt, so no second or third attempt at the period was needed. The runs below each changed one
+thing that the run before showed.
+
+First layout
+------------
+
+Synthesis of revision 3's patched copy at 1,111 ps in LVT gave 74,744 cells (11,010 registers,
+16,716 um2), and estimated the clock missed by 116 ps after layout. Placement, tree,
+routing and repair then ran with SLVT open to setup repair only (commit defff38)::
+
+   global_placement         WNS   -183.8 ps  TNS  -110263.8 ps  hold    -12.2 ps  area 18387 um2
+   repaired                 WNS     37.5 ps  TNS        0.0 ps  hold    -12.1 ps  area 18231 um2
+   routed, extracted        setup    53.9 ps  TNS       0.0 ps  hold    10.4 ps
+
+The tree stage added 7,794 hold buffers, all LVT. Detailed routing left no violation. The ECO
+stage found nothing to mend. The final stage then stopped at fill (``DPL-0050: No fillers found
+for SLVTN``), because the filler placer matches each cell's implant and had LVT fillers only.
+The speed grade's settings now add the SLVT fillers.
+
+With fill, the final layout had 13.98% SLVT cells (13,196 of 94,371), but its tree was short.
+The own script ``clock_tree``, with release 1.1's insertion as reference, failed::
+
+   clk at slow: mean insertion 302.7 ps against 325.0 ps, -22.3 ps (window 10 ps)
+   clk at fast: mean insertion 178.8 ps against 195.0 ps, -16.2 ps (window 10 ps)
+   cfg_clk at slow: mean insertion 298.9 ps against 309.0 ps, -10.1 ps (window 10 ps)
+   cfg_clk at fast: mean insertion 175.9 ps against 181.0 ps, -5.1 ps (window 10 ps)
+   FAIL: clock_tree: mean insertion more than 10 ps from the reference: ...
+
+This is review R45's case on the real layout, a tree with no root pad, and it is the run in
+which the insertion script was seen failing on a layout. The tree is all LVT (BUFx4, BUFx8 and
+BUFx12f and the clock gates), so no SLVT cell shortened it; the tree builder simply placed it
+differently for the new placement.
+
+Root pads
+---------
+
+The ECO stage now pads each clock's root on extracted wires (``flow/clock/insertion.tcl``, commit
+063a1e8): one buffer at each root, sized from eleven LVT buffers to bring the mean late arrival
+at SS closest to release 1.1's::
+
+   insertion: clk 22.4 ps short of 325.0 ps before
+   insertion: clock_insertion30825 BUFx12_ASAP7_75t_L at the clk root, -0.1 ps short
+   insertion: cfg_clk 10.2 ps short of 309.0 ps before
+   insertion: clock_insertion30826 BUFx6f_ASAP7_75t_L at the cfg_clk root, -6.5 ps short
+
+Repair after the pads added 785 cells and resized 186, and 2,797 nets were routed again. The
+final layout measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - release 1.1
+     - speed grade
+     - difference
+   * - ``clk``, SS
+     - 325
+     - 329.5
+     - +4.5
+   * - ``clk``, FF
+     - 195
+     - 196.2
+     - +1.2
+   * - ``cfg_clk``, SS
+     - 309
+     - 315.8
+     - +6.8
+   * - ``cfg_clk``, FF
+     - 181
+     - 185.5
+     - +4.5
+
+Fill and extraction added about 4.5 ps at SS to what the ECO stage saw. The flow's own timing
+of the final layout reads +53.0 ps setup at SS and +10.45 ps hold at FF; SLVT is 13.87% of the
+cells (13,196 of 95,156).
+
+The drop-in
+-----------
+
+Release 1.1's stages with ``make final`` after these changes still write release 1.1's final DEF
+and netlist byte for byte (``cmp`` against the DEF and netlist built at commit 045e899). The
+speed grade's floorplan, pins and grid are release 1.1's: the ``frozen`` check of ``lap_900``
+passes on ports, pins, pin order and outline, and the own script ``feed_points`` passes on the
+600 VDD and 582 VSS feed points and on all 294 M6 and 106 M7 straps, with none added.
+
+The bench at 1,111 ps
+---------------------
+
+The first sign-off run of the speed grade failed the bench in one run, ``reset_cfg``, and the
+coverage, mutant and gate-level checks stopped or failed on the same run. The bench is revision
+3's, locked. It counts cycles as simulated time over the nominal period (``edge_cycle``), but its
+own timescale is 1ns/1ps, and half of 1.111 ns is 555.5 ps, so the simulator clocks at 1.112 ns.
+By cycle 3,360, where ``reset_cfg`` writes ``THRESHOLD`` in mid-traffic, the bench's count is
+three cycles ahead of the clock, and its expected launches fall on the wrong loads::
+
+   ERROR: ...lap_tb.sv:93: cycle 3361: bits 7:4 switched in mid-traffic: probe 61 (ROB 10d, SR in
+   cycle 3305, CR in 3307) launched 2000d00010, THRESHOLD 03 at SR and 03 at CR give the context
+   guess 2000d00018
+
+The same run passes at 1.110 and 1.112 ns, and the other eleven runs pass at 1.111 ns, in the
+four-state simulator. The design is cycle-based, so the period does not change its behaviour at
+the ports. The four items are listed in ``signoff/pending``, and the own script
+``bench_whole_ps`` runs the sign-off bench and gate-level checks of the same design and layout
+with the clocks at 1.112 and 2.224 ns.
