@@ -396,22 +396,25 @@ unread-word:
 # the flow through placement with its floorplan and scan check, equivalence of the placed netlist
 # with the RTL, and the constraints of the placed design against the limits. Revisions 2 and 3
 # get the same function checks on their patched copies; their netlist and layout checks need the
-# ECOs on a routed release 1.1, which only the whole sign-off builds.
+# ECOs on a routed release 1.1, which only the whole sign-off builds. The speed grade gets its
+# lock, design and bench checks, and its own flow through placement with equivalence and the
+# early sign-off in a lane of its own; its routing and final checks are left to the whole
+# sign-off, as release 1.1's are.
 SIGNOFF ?= signoff
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 # The speed grade's function is revision 3's, whose coverage and mutants the line above runs.
 SIGNOFF_GRADE_CI_CHECKS ?= lock,design,bench
 GRADE_BUILD := build/lap_900
-SIGNOFF_JOBS ?= 12
+SIGNOFF_JOBS ?= 9
 CI_LAYOUT_THREADS ?= 3
 
-# The function checks and the layout share no files, so they run side by side, and their
-# threads add up to the machine's 15 cores.
-.PHONY: ci ci-function ci-layout
-# The speed grade's patched copy is made first, because both lanes read it.
+# The function checks and the two layouts share no files, so they run side by side, and their
+# threads add up to the machine's 15 cores. The speed grade's patched copy is made first,
+# because two lanes read it.
+.PHONY: ci ci-function ci-layout ci-layout-900
 ci:
 	$(MAKE) grade-src GRADE=900
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 3 ci-function ci-layout ci-layout-900
 
 ci-function: test
 	$(SIGNOFF) run signoff/lap.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
@@ -421,11 +424,12 @@ ci-function: test
 	$(SIGNOFF) run signoff/lap_900.toml --only $(SIGNOFF_GRADE_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(GRADE_BUILD)/signoff-function
 	TB_BUILD=$(BUILD)/tb tb/run four-state
 
-# The speed grade's layout through placement follows release 1.1's in the same lane.
 ci-layout:
 	$(MAKE) place THREADS=$(CI_LAYOUT_THREADS)
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/lap.v THREADS=$(CI_LAYOUT_THREADS)
 	$(SIGNOFF) run signoff/lap.toml --early $(BUILD)/place/lap.def -j $(CI_LAYOUT_THREADS) --out $(BUILD)/signoff-early
+
+ci-layout-900:
 	$(MAKE) place GRADE=900 THREADS=$(CI_LAYOUT_THREADS)
 	$(MAKE) equiv GRADE=900 EQUIV_NETLIST=$(GRADE_BUILD)/place/lap.v THREADS=$(CI_LAYOUT_THREADS)
 	$(SIGNOFF) run signoff/lap_900.toml --early $(GRADE_BUILD)/place/lap.def -j $(CI_LAYOUT_THREADS) \

@@ -1331,6 +1331,16 @@ and model are locked and must pass as they are, with the same throughput
 (four lookups, two launches and three validations a cycle) and the same
 rename-to-launch latency of 7 cycles.
 
+The locked testbench turns simulated time into cycles by the nominal period,
+while its own timescale of 1 ns with 1 ps precision rounds each half of a
+1.111 ns clock (555.5 ps) to 556 ps. At 1.111 ns the clock therefore ticks at
+1.112 ns, and by cycle 3,300 the bench's count is three cycles ahead. Its
+``reset_cfg`` run, which times ``THRESHOLD`` writes against the loads around
+it, fails there, and passes at 1.110 and 1.112 ns; the eleven other runs pass
+at 1.111 ns. The sign-off items that this run fails are listed, and the own
+script ``bench_whole_ps`` runs the sign-off bench and gate-level checks of the
+same design and layout with the clocks at 1.112 and 2.224 ns.
+
 We change the RTL for timing only where a path from a timing report needs it.
 Such a change is a patch of the speed grade's own, applied after revision 3's.
 It names its failing path and keeps the cycle behaviour at the ports, which
@@ -1520,9 +1530,10 @@ against the speed grade's own synthesis, as for any fresh implementation. Its
 ``[frozen]`` table starts from release 1.1's final DEF and keeps ports, pins,
 pin order and outline, which shows the drop-in at the pins. The insertion and
 the power connection, which that table does not cover, are held by
-``clock_tree`` and ``feed_points``. CI runs the speed grade's flow through
-placement, the placed netlist's equivalence and the early sign-off, as for
-``lap``.
+``clock_tree`` and ``feed_points``. CI runs the speed grade's lock, design and
+bench checks, its flow through placement, the placed netlist's equivalence and
+the early sign-off. Its coverage and mutant checks are those of revision 3's
+sources, which CI runs for ``lap_eco2``.
 
 If 900 MHz is missed after three different, well-founded attempts, the best
 figure and what limits it stay in ``signoff/pending``, and the layout with the

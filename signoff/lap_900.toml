@@ -4,6 +4,9 @@ name = "lap_900"
 
 related_clocks = [["clk", "cfg_clk"]]
 
+# The timing audit of the final layout ran past its 60 minutes in func at SS (95,000 cells).
+patience = 2
+
 [vars]
 build = "build/lap_900"
 base = "build/lap"

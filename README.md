@@ -6,16 +6,28 @@ and a context table, launches the confident predictions on two early-issue ports
 that the load pipe writes the register file before the load's own address is known, and checks
 every launch against the AGU result, raising a flush to the load's checkpoint when it was wrong.
 The block is SystemVerilog RTL with 12 SRAM macros, closed flat on ASAP7 with the metal stack
-cut to M7, at 800 MHz at the slow corner.
+cut to M7, at 800 MHz at the slow corner. A 900 MHz speed grade of the same function, `lap_900`,
+is implemented anew in the same outline and pins.
 
-<img src="doc/images/lap-routed.png" width="480" alt="Routed layout of the block">
+<img src="doc/images/lap-routed.png" width="400" alt="Routed layout of release 1.1"> <img src="doc/images/lap-900-routed.png" width="400" alt="Routed layout of the 900 MHz speed grade">
 
-The picture is the routed block of commit 97e0c52, release 1.1 (`make picture`): table macros
-along the north edge, tracker macros in the south-east, rename and flush pins on the west edge,
-launch pins on the east. The ECOs of revisions 2 and 3 move no cell and add 144 and 89 small
-ones, too few to show at this scale.
+The left picture is the routed block of commit 97e0c52, release 1.1 (`make picture`): table
+macros along the north edge, tracker macros in the south-east, rename and flush pins on the west
+edge, launch pins on the east. The ECOs of revisions 2 and 3 move no cell and add 144 and 89
+small ones, too few to show at this scale. The right picture is the routed 900 MHz speed grade
+of commit 063a1e8 (`make picture GRADE=900`), with the same macros, pins and grid and its cells
+placed anew.
 
 ## Status
+
+The 900 MHz speed grade (`lap_900`, revision 3's function) is **not signed off**: its whole
+sign-off run with the other three names has not been made yet. A development run of its layout
+(commit 063a1e8, `runs/lap-900.rst`) met timing in both modes at SS, TT and FF with 13.9% SLVT
+cells, kept release 1.1's pins, outline, grid, feed points and clock insertion, and passed DRC,
+LVS, equivalence, IR drop and power. It failed the bench's `reset_cfg` run at 1.111 ns, a fault
+of the locked bench's cycle count under its 1 ps timescale, now listed, and its timing audit ran
+past its time-out. The section "Speed grade: 900 MHz" below gives the figures.
+
 
 Three revisions stand. Revision 1 (release 1.1) is **signed off**. Revision 2 (release 1.2)
 gives the context table a confidence threshold of its own (`THRESHOLD` bits 7:4, `ID`
@@ -89,6 +101,9 @@ bank and 1.0 mW to each tracker bank (`MACRO_MW` in the Makefile, checked by the
 
 ### Open
 
+- The 900 MHz speed grade has not had its whole sign-off run, and its locked bench fails
+  `reset_cfg` at 1.111 ns for a reason of the bench's own timescale (section "Speed grade:
+  900 MHz" below). Its bench, gate-level, coverage and mutant items of that run are listed.
 - The sign-off equivalence of both ECO revisions is undecided on the speculative table's
   `last_q` registers (530 for revision 2, 514 for revision 3), between the ECO's netlist and the
   resynthesized revision, which builds those cones with other adders and muxes. Both rows in
@@ -126,24 +141,29 @@ KLayout, Verilator, Yosys, rumur for the protocol models) and the four team tool
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: own script tests, sign-off function checks (lock, design, bench, coverage, mutants) of release 1.1 and of the patched copies of revisions 2 and 3, the bench in the four-state simulator with the write-buffer check, the flow through placement with its floorplan and scan check, equivalence of the placed netlist with the RTL, early sign-off of the placed design |
+| `make ci` | the test command: own script tests, sign-off function checks (lock, design, bench, coverage, mutants) of release 1.1 and of the patched copies of revisions 2 and 3, and lock, design and bench of the speed grade, the bench in the four-state simulator with the write-buffer check, and for release 1.1 and the speed grade the flow through placement with its floorplan and scan check, equivalence of the placed netlist with the RTL and early sign-off of the placed design |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
 | `make final` | clock tree, routing, timing ECO, fill, final netlist, DEF, SPEF and GDS of release 1.1 |
 | `make rev2-src`, `make rev3-src` | the patched copy of revision 2 (`eco/*.patch` applied to `rtl/`, `tb/` and `model/`) in `build/lap_eco1/src`, or of revision 3 (then `eco/rev3/*.patch`) in `build/lap_eco2/src` |
 | `make rev2-final`, `make rev3-final` | synthesis of the patched copy and the functional ECO on the final database of the revision before (release 1.1 for revision 2, revision 2 for revision 3), with its netlist, DEF, SPEF and GDS |
 | `make handoff` | the hand-off views of revision 3 (below); `make handoff-rev2` and `make handoff-rev1` write revision 2's and release 1.1's |
-| `make signoff` | the three layouts and sets of views, the whole sign-off run of `lap`, `lap_eco1` and `lap_eco2` (recorded in `runs/signoff.csv`) and the own scripts of each |
+| `make lap_900` | the 900 MHz speed grade from revision 3's patched copy to GDS in `build/lap_900` (any stage target with `GRADE=900`, such as `make place GRADE=900`) |
+| `make handoff-900` | the speed grade's hand-off views in `build/lap_900/handoff` |
+| `make signoff` | the four layouts and sets of views, the whole sign-off run of `lap`, `lap_eco1`, `lap_eco2` and `lap_900` (recorded in `runs/signoff.csv`) and the own scripts of each |
+| `make study-900` | release 1.1's routed database timed with the speed grade's constraints, failing endpoints by class |
+| `make bench-whole-ps GRADE=900` | the speed grade's sign-off bench and gate-level checks with the clocks at 1.112 and 2.224 ns |
 | `make eco-equiv` | an ECO's netlist against its resynthesized revision in the equivalence checker (`ECO_EQUIV_BUILD=build/lap_eco2` for revision 3; revision 2 by default) |
 | `make rev1-bench-rev2`, `make rev1-bench-rev3` | the frozen bench with only the new `ID` on revision 2 or 3, compared line by line with release 1.1's sign-off run |
-| `make power-sources` | the IR check's feed points from the power-grid stage and the added macro power, into `signoff/lap.power.toml` |
+| `make power-sources` | the IR check's feed points from the power-grid stage and the added macro power, into `signoff/lap.power.toml`; `make power-sources-900` writes the speed grade's, with release 1.1's feed points and the 900 MHz floors |
 | `make cell-table` | the specification's table of cells and flops per unit |
-| `make picture` | layout pictures of the placed and routed block |
+| `make picture` | layout pictures of the placed and routed block (`GRADE=900` for the speed grade) |
 | `make sim` | every testbench run in both simulators |
 | `make unread-word` | every testbench run in the four-state simulator with macro models that lose the read word in each idle cycle |
 | `make model` | the protocol models (outside CI) |
 
-Build results go to `build/lap` (release 1.1), `build/lap_eco1` (revision 2) and
-`build/lap_eco2` (revision 3). Stages are redone when the content of their inputs changes.
+Build results go to `build/lap` (release 1.1), `build/lap_eco1` (revision 2),
+`build/lap_eco2` (revision 3) and `build/lap_900` (the speed grade). Stages are redone when the
+content of their inputs changes.
 `make ci` leaves out the revisions' synthesis and ECOs and every netlist and layout check of
 them, because each ECO needs the routed database of the release before it, which only the whole
 flow builds (about 15 minutes before any check); `make signoff` runs them.
@@ -154,7 +174,8 @@ The block is one flat level, so there is no flat timing across a hierarchy to me
 `make handoff` writes the views that chip integration takes, those of revision 3, into
 `build/lap_eco2/handoff` from the second ECO's final database; `make handoff-rev2` writes
 revision 2's into `build/lap_eco1/handoff` and `make handoff-rev1` release 1.1's into
-`build/lap/handoff`. Each timing view comes from a session that loads one corner only, because with
+`build/lap/handoff`. `make handoff-900` writes the 900 MHz speed grade's into
+`build/lap_900/handoff`, with the same files. Each timing view comes from a session that loads one corner only, because with
 several loaded the fast views take on slow delays. The sign-off corners are SS, TT and FF.
 
 | file | contents |
@@ -182,6 +203,58 @@ Note the following when the views are used:
   the model would count the clock port's driver into every arc. Its setup and hold checks contain
   the block's derates and its clock-to-output arcs do not, so the parent derates the model's
   delays as it does its own cells.
+
+## Speed grade: 900 MHz
+
+`lap_900` is revision 3's function (`ID` 0x4C415003) at 900 MHz at SS, implemented anew to drop
+into release 1.1's slot in the core: same outline, ports, pin shapes and pin order, same M7
+straps and feed points, and the same clock insertion within 10 ps. It is built by release 1.1's
+stages with `GRADE=900` (`make lap_900`) from revision 3's patched copy, with its own constraints
+(`constraints/lap_900_func.sdc`, every port delay computed from its share of the period and
+rounded up) and the settings of `flow/grades/lap_900.tcl`: SLVT cells open to setup repair
+only, SLVT fillers, and root pads that bring each clock's mean insertion up to release 1.1's. The
+specification's section "Speed grade: 900 MHz" derives the targets; `runs/lap-900-study.rst`
+times release 1.1 at 900 MHz (1,827 endpoints failed by at most 90.7 ps, no port path, no hold
+miss; VDD drop 2.86%) and gives the plan, and `runs/lap-900.rst` records the runs. The plan held
+at the first attempt, with no RTL change, no macro move and no added strap.
+
+Figures of the development run (`signoff run signoff/lap_900.toml` on the layout of commit
+063a1e8, `build/lap_900/signoff-dev1`), against release 1.1's run 8:
+
+| figure | release 1.1 at 800 MHz | speed grade at 900 MHz |
+|---|---|---|
+| setup WNS `func` SS / TT / FF | +58.5 / +251.1 / +313.8 ps | +71.2 / +205.2 / +262.8 ps, TNS 0 |
+| setup WNS `shift` SS / TT / FF | +4,405.5 / +4,573.6 / +4,662.7 ps (revision 3 in run 8) | +4,419.1 / +4,572.2 / +4,655.4 ps |
+| hold WNS SS / TT / FF, both modes | +18.2 / not recorded / +10.3 ps | +24.7 / +16.9 / +9.4 ps |
+| mean insertion `clk` SS / FF | 325 / 195 ps | 329.5 / 196.2 ps (own `clock_tree`) |
+| mean insertion `cfg_clk` SS / FF | 309 / 181 ps | 315.8 / 185.5 ps |
+| SLVT share | 0% | 13.87% (13,196 of 95,156 cells) |
+| power counted by the IR check | 32.96 mW | 36.60 mW |
+| static drop VDD / VSS | 2.58% / 1.92% | 2.875% / 2.148% (at most 3%) |
+| grid | M6 294 straps, M7 106 | the same straps and all 1,182 feed points (own `feed_points`) |
+| cells in synthesis; placed; cell area | 73,478; 93,564; 12,724.6 um2 | 74,732; 95,156; 12,747.6 um2 |
+| DRC (default seed), LVS, equivalence, `rtl`, `frozen` | pass | pass |
+| bench, gate-level simulation | pass | 15 of 16 and 22 of 24: `reset_cfg` fails at 1.111 ns (listed, below) |
+
+The same run failed three things that stand open:
+
+- The locked bench turns simulated time into cycles by the nominal period, but under its own
+  timescale of 1 ns with 1 ps precision a 1.111 ns clock has no whole-picosecond half and ticks at
+  1.112 ns. By cycle 3,300 the count is three cycles ahead, and `reset_cfg`, which times its
+  `THRESHOLD` writes against the loads around it, fails; the other eleven runs pass. The run
+  passes at 1.110 and 1.112 ns. The bench, gate-level, coverage and mutant items that it fails
+  are listed in `signoff/pending`, and the own script `bench_whole_ps` runs the sign-off bench
+  and gate-level checks of the same design and layout with the clocks at 1.112 and 2.224 ns:
+  16 of 16 and 24 of 24 passed.
+- The timing audit in `func` at SS ran past its 60 minutes, so `sdc`, `exceptions`, `clocks` and
+  `constrained` gave no verdict. The configuration now doubles the time-outs (`patience = 2`).
+  The same checks passed on the placed layout in CI's early run.
+- The record has no `lap_900` rows until a whole run with `--record` writes them.
+
+`make handoff-900` writes the speed grade's views into `build/lap_900/handoff`, as for revision 3;
+its timing model matches the design's port paths within 1 ps at SS and FF. `make signoff` now
+builds and signs off all four names and runs the own scripts of each; that whole run has not been
+made on the speed grade yet.
 
 ## Release 1.3
 
