@@ -55,7 +55,7 @@ figures, the port shares, which give the 800 MHz budgets again at 1,250 and
 under which every port in ``shift`` falls to 50% of 10 ns, and the cell
 ceiling. The CI time of a second flat flow and release 1.1's skew figures at
 the port registers were not judged. The tests and runs named for R45 to R48
-are planned, and none has run yet.
+were run as each row says.
 
 .. list-table::
    :header-rows: 1
@@ -726,10 +726,11 @@ are planned, and none has run yet.
      - Fixed in the specification: the mean insertion of ``clk`` and
        ``cfg_clk`` at the registers stays within 10 ps of release 1.1's at SS
        and FF, and a shorter tree is padded at its root.
-     - Planned: the own script ``clock_tree`` on ``lap_900`` with a reference
-       window of 10 ps around 325 and 195 ps (``clk``) and 309 and 181 ps
-       (``cfg_clk``) at SS and FF, seen failing on a tree with the root pad
-       removed
+     - The own script ``clock_tree`` on ``lap_900`` with a window of 10 ps
+       around 325 and 195 ps (``clk``) and 309 and 181 ps (``cfg_clk``) at SS
+       and FF: failed on the first layout, whose tree had no root pad (``clk``
+       -22.3 ps at SS), and passed once the ECO stage padded the roots (+4.5 ps
+       at SS, +1.2 at FF; ``runs/lap-900.rst``)
    * - R46
      - The parent connects to the block's M7 straps, whose pitch release 1.1
        derives from the macro pair pitch (R10). A context pair moved 4 um west
@@ -742,10 +743,11 @@ are planned, and none has run yet.
        lines, widths and nets and its feed points stay, and more metal comes
        only as straps between them. A macro moves only where every channel
        and tracker macro keeps a VDD and a VSS strap.
-     - Planned: the own script ``feed_points``, in which every release 1.1
-       feed point lies on a strap of the same net in ``lap_900`` and every M6
-       and M7 strap of release 1.1 is kept, seen failing on a grid shifted by
-       one strap pitch
+     - The own script ``feed_points``, in which every release 1.1 feed point
+       lies on a strap of the same net in ``lap_900`` and every M6 and M7
+       strap of release 1.1 is kept: failed on a copy of release 1.1's grid
+       with the M7 straps shifted by one pitch (1,182 of 1,182 points off),
+       and passed on the speed grade's development layout
    * - R47
      - The plan scaled release 1.1's VDD drop of 2.58% to 2.90% without
        saying at what power that drop was judged, so the margin of 0.1
@@ -757,9 +759,9 @@ are planned, and none has run yet.
        above its floor, 33.0 mW counted. Before the grid changes, the IR
        check runs on release 1.1's routed database with the 900 MHz activity
        and floors, and added strap metal is sized from that run.
-     - Planned: the IR run on release 1.1's routed database with the 900 MHz
-       activity and macro floors, recorded in ``runs/`` before any grid
-       change, then the ``ir`` check of ``lap_900`` in its sign-off run
+     - The IR run on release 1.1's routed database with the 900 MHz
+       activity and floors gave 2.86% on VDD (``runs/lap-900-study.rst``), so
+       no strap was added; the speed grade's own development run gave 2.875%
    * - R48
      - 48% of 1,111 ps is 533.28 ps and 40% is 444.4 ps. The plan gave 533
        and 444 ps, and an SDC typed from it sets delays below the locked
@@ -768,5 +770,6 @@ are planned, and none has run yet.
      - Fixed in the constraints: ``constraints/lap_900_func.sdc`` computes
        each delay as its share of the period rounded up to the next integer
        picosecond (534, 489, 445, 556 and 889 ps).
-     - Planned: the ``sdc`` check of ``lap_900`` in ``--early`` and in the
-       sign-off run
+     - The ``sdc`` check of ``lap_900`` passed in CI's ``--early`` run on
+       the placed layout (21 of 21 items). In the development sign-off run it
+       gave no verdict, because the timing audit ran past its time-out

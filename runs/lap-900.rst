@@ -82,6 +82,15 @@ cells (13,196 of 95,156).
 The drop-in
 -----------
 
+The own script ``feed_points`` was first seen failing on a copy of release 1.1's power-grid DEF
+with its M7 straps shifted by one pitch (2.592 um), checked against the final DEF::
+
+   FAIL: 1182 of 1182 feed points off a same-net strap: VDD (43.632, 21.000) nearest M7 VSS
+   x 43.632 0.000 um away
+
+and 106 M7 straps not kept; the copy was not kept. Its test cases in ``tests/`` repeat the shift
+on a small grid.
+
 Release 1.1's stages with ``make final`` after these changes still write release 1.1's final DEF
 and netlist byte for byte (``cmp`` against the DEF and netlist built at commit 045e899). The
 speed grade's floorplan, pins and grid are release 1.1's: the ``frozen`` check of ``lap_900``

@@ -228,3 +228,33 @@ Each run names the commit that made it and the record that explains it.
      - 0 (72 windows, and seeds 2 and 3)
      - 12,738
      - `signoff-run8.rst <signoff-run8.rst>`_
+   * - study: release 1.1's routed database at 900 MHz (timing at SS and FF, IR with the 900 MHz floors)
+     - 045e899
+     - timing and IR of the released layout
+     - -90.7
+     - -100,590
+     - +10.5 (FF)
+     - not routed again
+     - not run
+     - 12,725
+     - `lap-900-study.rst <lap-900-study.rst>`_
+   * - speed grade, first layout (SLVT for setup repair only)
+     - defff38
+     - routed and extracted; fill stopped on SLVT fillers
+     - +53.9
+     - 0
+     - +10.4 (FF)
+     - 933 tracks over the adjusted capacity, all with free tracks; 0 after detailed routing
+     - not run
+     - 12,685
+     - `lap-900.rst <lap-900.rst>`_
+   * - speed grade with root pads, development sign-off run
+     - 063a1e8
+     - GDS, sign-off run (bench ``reset_cfg`` failed, timing audit timed out)
+     - +71.2
+     - 0
+     - +9.4 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows)
+     - 12,748
+     - `lap-900.rst <lap-900.rst>`_

@@ -4,6 +4,10 @@ name = "lap_eco1"
 
 related_clocks = [["clk", "cfg_clk"]]
 
+# The timing audit of the speed grade's final layout, of the same size, ran past its
+# 60 minutes in func at SS.
+patience = 2
+
 [vars]
 build = "build/lap_eco1"
 base = "build/lap"
