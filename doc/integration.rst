@@ -435,6 +435,9 @@ at 800 MHz, the core sees:
   800 MHz figures.
 - The register map and ``ID`` of revision 3 (0x4C415003), so software runs
   on both parts alike.
+- The same 16 scan chains on the same ports and clocks, but with their own
+  order, lengths and inversions, because the cells were placed anew. Test
+  patterns take the speed grade's ``scan_chains.txt``.
 
 ``make handoff-900`` writes the speed grade's own views (GDS, LEF, Liberty at
 SS and FF, netlist, SPEF and the SDC of each mode and corner) from the final
