@@ -560,7 +560,7 @@ bench-whole-ps:
 	mkdir -p $(WHOLE_PS_BUILD)/src $(OWN)
 	$(PYTHON) eco/copy_design.py design.json --root $(BUILD)/src --out $(WHOLE_PS_BUILD)/src/design.json $(WHOLE_PS_CLOCKS)
 	for folder in synth final kit; do ln -s ../$$folder $(WHOLE_PS_BUILD)/$$folder; done
-	-$(RECORD) bench_whole_ps --result $(OWN)/bench_whole_ps.txt --figure '^(PASS|FAIL|ERROR) +(bench|gatesim) ' \
+	-$(RECORD) bench_whole_ps --result $(OWN)/bench_whole_ps.txt --figure '^(PASS|FAIL|ERROR|OPEN) +(bench|gatesim) ' \
 		--pass '^SIGNOFF PARTIAL .*: 2 passed' --timeout 3600 -- $(SIGNOFF) run signoff/lap_$(GRADE).toml \
 		-D build=$(WHOLE_PS_BUILD) --only bench,gatesim -j $(THREADS) --out $(WHOLE_PS_BUILD)/signoff
 
