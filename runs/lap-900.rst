@@ -116,3 +116,37 @@ four-state simulator. The design is cycle-based, so the period does not change i
 the ports. The four items are listed in ``signoff/pending``, and the own script
 ``bench_whole_ps`` runs the sign-off bench and gate-level checks of the same design and layout
 with the clocks at 1.112 and 2.224 ns.
+
+``make bench-whole-ps GRADE=900`` on the development layout passed with the clocks at 1.112 and
+2.224 ns::
+
+   PASS: bench_whole_ps: PASS  bench        16 of 16 items passed, 167 s; PASS  gatesim      24 of 24 items passed, 561 s
+
+and was seen failing with the clocks at 1.111 and 2.222 ns (``WHOLE_PS_CLOCKS`` set so, in a
+result folder of its own)::
+
+   FAIL: bench_whole_ps: no line matching ^SIGNOFF PARTIAL .*: 2 passed: OPEN  bench        15 of 16 items passed, 263 s; OPEN  gatesim      22 of 24 items passed, 1348 s
+
+Timing audit
+------------
+
+In the development run, the timing audit behind ``sdc``, ``exceptions``, ``clocks`` and
+``constrained`` ran past its 60 minutes in ``func`` at SS, so those four checks gave no verdict;
+in ``shift`` it ended after 57 minutes. Release 1.1's layout, timed by the same version of the
+sign-off command in a later run on this machine, spent about 10 minutes on its data pins and
+then went through its ports at about 36 a minute, which also ends near the hour. Every
+configuration now doubles the time-outs (``patience = 2``). The four checks passed on the
+speed grade's placed layout in CI's early run.
+
+Continuous integration
+----------------------
+
+``make ci`` on a clean clone of commit 0f5d8e8 with an empty ``HOME`` passed in 33 minutes 57
+seconds, beside a whole sign-off run of eight threads and a bench run of four on the same
+15 cores, so the time says little about the 20-minute aim. Both layout lanes (release 1.1 and
+the speed grade, each through placement, equivalence and the early sign-off) ended after 23
+minutes, and the function lane, with the speed grade's lock, design and bench checks added to
+those of the three revisions, after 36. CI was not timed alone this session. It leaves out the
+speed grade's tree, routing, ECO and every check of the routed layout, which only the whole
+sign-off builds (about ten minutes of flow and an hour of checks), and its coverage and mutants,
+which are revision 3's and which CI runs for ``lap_eco2``.
