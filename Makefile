@@ -499,7 +499,7 @@ OWN_PLACED_DEF ?= $(BUILD)/place/lap.def
 OWN_POWER_CONFIG = $(if $(GRADE),signoff/lap_$(GRADE).power.toml,signoff/lap.power.toml)
 OWN_MACRO_FLOOR = $(if $(GRADE),$(MACRO_FLOOR_MW_$(GRADE)),$(MACRO_FLOOR_MW))
 # The speed grade's tree stays within 10 ps of release 1.1's mean insertion at SS and FF.
-OWN_CLOCK_REFERENCE = $(if $(GRADE),clk=325,195 cfg_clk=309,181)
+OWN_CLOCK_REFERENCE = $(if $(GRADE),clk=325$(comma)195 cfg_clk=309$(comma)181)
 OWN = $(OWN_BUILD)/own
 OWN_FINAL = $(OWN_BUILD)/final
 OWN_SIGNOFF = $(OWN_BUILD)/signoff
@@ -551,7 +551,8 @@ endef
 # The locked bench counts cycles as time over the nominal period, but under its own timescale
 # 1ns/1ps a 1.111 ns clock has no whole-picosecond half and runs at 1.112 ns, so reset_cfg, which
 # times writes near cycle 3,300, drifts by three cycles and fails. The sign-off bench and
-# gate-level checks of the same layout with the clocks at 1.112 and 2.224 ns stand in for it.
+# gate-level checks of the same layout with the clocks at 1.112 and 2.224 ns stand in for it,
+# under a configuration name of their own, to which the rows listed for 1.111 ns do not apply.
 WHOLE_PS_BUILD = $(BUILD)/whole-ps
 WHOLE_PS_CLOCKS ?= --clock clk=1.112 --clock cfg_clk=2.224
 .PHONY: bench-whole-ps
@@ -561,7 +562,7 @@ bench-whole-ps:
 	$(PYTHON) eco/copy_design.py design.json --root $(BUILD)/src --out $(WHOLE_PS_BUILD)/src/design.json $(WHOLE_PS_CLOCKS)
 	for folder in synth final kit; do ln -s ../$$folder $(WHOLE_PS_BUILD)/$$folder; done
 	-$(RECORD) bench_whole_ps --result $(OWN)/bench_whole_ps.txt --figure '^(PASS|FAIL|ERROR|OPEN) +(bench|gatesim) ' \
-		--pass '^SIGNOFF PARTIAL .*: 2 passed' --timeout 3600 -- $(SIGNOFF) run signoff/lap_$(GRADE).toml \
+		--pass '^SIGNOFF PARTIAL .*: 2 passed' --timeout 3600 -- $(SIGNOFF) run signoff/lap_$(GRADE)_whole_ps.toml \
 		-D build=$(WHOLE_PS_BUILD) --only bench,gatesim -j $(THREADS) --out $(WHOLE_PS_BUILD)/signoff
 
 # The speed grade's own scripts add the feed points and strap lines of release 1.1 and the
