@@ -132,11 +132,15 @@ Timing audit
 
 In the development run, the timing audit behind ``sdc``, ``exceptions``, ``clocks`` and
 ``constrained`` ran past its 60 minutes in ``func`` at SS, so those four checks gave no verdict;
-in ``shift`` it ended after 57 minutes. Release 1.1's layout, timed by the same version of the
-sign-off command in a later run on this machine, spent about 10 minutes on its data pins and
-then went through its ports at about 36 a minute, which also ends near the hour. Every
-configuration now doubles the time-outs (``patience = 2``). The four checks passed on the
-speed grade's placed layout in CI's early run.
+in ``shift`` it ended after 57 minutes. Both ran beside a CI run and the speed grade's builds.
+A whole ``make signoff`` on a clean clone of commit 00bd65d, run as a rehearsal and stopped
+during ``lap_eco1``, timed release 1.1's layout with the same version of the sign-off command on
+this machine: its audits ended after 54 minutes (``func``) and about 50 (``shift``), and ``lap``
+gave SIGNOFF PASS with 28 checks passed. Every configuration now doubles the time-outs
+(``patience = 2``). The four checks passed on the speed grade's placed layout in CI's early
+run. In the same rehearsal, on a machine loaded with CI and a bench run, ``lap_eco1``'s ``equiv``
+left 10,961 of 11,026 registers undecided after 1,587 s, under its listed row, which names 530
+from run 8; the rehearsal was stopped there.
 
 Continuous integration
 ----------------------
