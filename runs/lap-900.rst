@@ -122,10 +122,14 @@ with the clocks at 1.112 and 2.224 ns.
 
    PASS: bench_whole_ps: PASS  bench        16 of 16 items passed, 167 s; PASS  gatesim      24 of 24 items passed, 561 s
 
-and was seen failing with the clocks at 1.111 and 2.222 ns (``WHOLE_PS_CLOCKS`` set so, in a
-result folder of its own)::
+and was seen failing with the clocks at 1.111 and 2.222 ns (``WHOLE_PS_CLOCKS`` set so, in
+result folders of its own)::
 
-   FAIL: bench_whole_ps: no line matching ^SIGNOFF PARTIAL .*: 2 passed: OPEN  bench        15 of 16 items passed, 263 s; OPEN  gatesim      22 of 24 items passed, 1348 s
+   bench_whole_ps FAIL exit 1: FAIL bench 15 of 16 items passed, 186 s; FAIL gatesim 22 of 24 items passed, 888 s
+
+It runs under the configuration name ``lap_900_whole_ps``, which shares everything but the name
+with ``lap_900`` (``signoff/lap_900.common.toml``): under ``lap_900`` itself, the rows listed
+for 1.111 ns failed the run at 1.112 ns as rows under which nothing fails.
 
 Timing audit
 ------------
