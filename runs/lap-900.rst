@@ -117,10 +117,13 @@ the ports. The four items are listed in ``signoff/pending``, and the own script
 ``bench_whole_ps`` runs the sign-off bench and gate-level checks of the same design and layout
 with the clocks at 1.112 and 2.224 ns.
 
-``make bench-whole-ps GRADE=900`` on the development layout passed with the clocks at 1.112 and
-2.224 ns::
+``make bench-whole-ps GRADE=900`` on the development layout, run by ``make own-scripts-grade
+GRADE=900`` at commit dce9cdf, passed with the clocks at 1.112 and 2.224 ns::
 
-   PASS: bench_whole_ps: PASS  bench        16 of 16 items passed, 167 s; PASS  gatesim      24 of 24 items passed, 561 s
+   PASS   bench_whole_ps   PASS bench 16 of 16 items passed, 241 s; PASS gatesim 24 of 24 items passed, 1140 s
+
+The same own scripts gave 11 passed or open and the track share reported, against the
+development run's power and IR results.
 
 and was seen failing with the clocks at 1.111 and 2.222 ns (``WHOLE_PS_CLOCKS`` set so, in
 result folders of its own)::
