@@ -761,7 +761,8 @@ were run as each row says.
        and floors, and added strap metal is sized from that run.
      - The IR run on release 1.1's routed database with the 900 MHz
        activity and floors gave 2.86% on VDD (``runs/lap-900-study.rst``), so
-       no strap was added; the speed grade's own development run gave 2.875%
+       no strap was added; the speed grade's own development run gave 2.93%
+       with every macro at or above its floor
    * - R48
      - 48% of 1,111 ps is 533.28 ps and 40% is 444.4 ps. The plan gave 533
        and 444 ps, and an SDC typed from it sets delays below the locked
@@ -771,5 +772,5 @@ were run as each row says.
        each delay as its share of the period rounded up to the next integer
        picosecond (534, 489, 445, 556 and 889 ps).
      - The ``sdc`` check of ``lap_900`` passed in CI's ``--early`` run on
-       the placed layout (21 of 21 items). In the development sign-off run it
-       gave no verdict, because the timing audit ran past its time-out
+       the placed layout and in the second development sign-off run on the
+       final layout (21 of 21 items each; ``runs/lap-900.rst``)

@@ -161,3 +161,27 @@ those of the three revisions, after 36. CI was not timed alone this session. It 
 speed grade's tree, routing, ECO and every check of the routed layout, which only the whole
 sign-off builds (about ten minutes of flow and an hour of checks), and its coverage and mutants,
 which are revision 3's and which CI runs for ``lap_eco2``.
+
+Second development run
+----------------------
+
+``signoff run signoff/lap_900.toml -j 8`` at commit dce9cdf on the same layout
+(``build/lap_900/signoff-dev2``), with the doubled time-outs, the table banks' adder of 1.1 mW
+and the listed rows::
+
+   PASS  slack        36 of 36 items passed, 896 s
+   PASS  ir           2 of 2 items passed, 2670 s
+   PASS  exceptions   3 of 3 items passed, 5353 s
+   PASS  clocks       16 of 16 items passed, 5354 s
+   PASS  sdc          21 of 21 items passed, 5355 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL lap_900 (not signed off): 25 passed; failed: record; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+
+The timing audit took 89 minutes in ``func`` at SS. The record fails because ``runs/signoff.csv``
+has no ``lap_900`` rows yet, which only a whole run with ``--record`` writes. The drop rose to
+2.93% on VDD (2.19% on VSS) with 37.00 mW counted, since the table banks are now counted at no
+less than 2.25 mW (``u_stride.g_bank[0]`` holds the worst point, as at 800 MHz). The port
+registers of ``clk`` lie within 23.6 ps of the mean at SS, against the window of 55.6 ps.
+
+DRC in seeds 2 and 3 (``signoff run signoff/lap_900.toml --only drc --seed 2`` and ``--seed 3``,
+each with its own ``--out``) passed in 1,247 s and 1,251 s.

@@ -258,3 +258,13 @@ Each run names the commit that made it and the record that explains it.
      - 0 (72 windows)
      - 12,748
      - `lap-900.rst <lap-900.rst>`_
+   * - speed grade, second development sign-off run (doubled time-outs)
+     - dce9cdf
+     - sign-off run on the same layout: 25 passed, bench items listed, record without rows
+     - +71.2
+     - 0
+     - +9.4 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows, and seeds 2 and 3)
+     - 12,748
+     - `lap-900.rst <lap-900.rst>`_

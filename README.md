@@ -22,11 +22,14 @@ placed anew.
 
 The 900 MHz speed grade (`lap_900`, revision 3's function) is **not signed off**: its whole
 sign-off run with the other three names has not been made yet. A development run of its layout
-(commit 063a1e8, `runs/lap-900.rst`) met timing in both modes at SS, TT and FF with 13.9% SLVT
-cells, kept release 1.1's pins, outline, grid, feed points and clock insertion, and passed DRC,
-LVS, equivalence, IR drop and power. It failed the bench's `reset_cfg` run at 1.111 ns, a fault
-of the locked bench's cycle count under its 1 ps timescale, now listed, and its timing audit ran
-past its time-out. The section "Speed grade: 900 MHz" below gives the figures.
+(`signoff run signoff/lap_900.toml` at commit dce9cdf on the layout built at 063a1e8,
+`runs/lap-900.rst`) passed 25 checks, among them timing in both modes at SS, TT and FF with
+13.9% SLVT cells, DRC, LVS, equivalence, IR drop and the frozen pins and outline, and kept
+release 1.1's grid, feed points and clock insertion by the own scripts. Open in it: the bench's
+`reset_cfg` run at 1.111 ns, a fault of the locked bench's cycle count under its 1 ps
+timescale, with the gate-level, coverage and mutant items that stop on it (listed), and the
+record, which has no `lap_900` rows until a whole run writes them. The section "Speed grade:
+900 MHz" below gives the figures.
 
 
 Three revisions stand. Revision 1 (release 1.1) is **signed off**. Revision 2 (release 1.2)
@@ -218,8 +221,8 @@ times release 1.1 at 900 MHz (1,827 endpoints failed by at most 90.7 ps, no port
 miss; VDD drop 2.86%) and gives the plan, and `runs/lap-900.rst` records the runs. The plan held
 at the first attempt, with no RTL change, no macro move and no added strap.
 
-Figures of the development run (`signoff run signoff/lap_900.toml` on the layout of commit
-063a1e8, `build/lap_900/signoff-dev1`), against release 1.1's run 8:
+Figures of the development run (`signoff run signoff/lap_900.toml` at commit dce9cdf on the
+layout built at commit 063a1e8, `build/lap_900/signoff-dev2`), against release 1.1's run 8:
 
 | figure | release 1.1 at 800 MHz | speed grade at 900 MHz |
 |---|---|---|
@@ -229,14 +232,16 @@ Figures of the development run (`signoff run signoff/lap_900.toml` on the layout
 | mean insertion `clk` SS / FF | 325 / 195 ps | 329.5 / 196.2 ps (own `clock_tree`) |
 | mean insertion `cfg_clk` SS / FF | 309 / 181 ps | 315.8 / 185.5 ps |
 | SLVT share | 0% | 13.87% (13,196 of 95,156 cells) |
-| power counted by the IR check | 32.96 mW | 36.60 mW |
-| static drop VDD / VSS | 2.58% / 1.92% | 2.875% / 2.148% (at most 3%) |
+| power counted by the IR check | 32.96 mW | 37.00 mW |
+| static drop VDD / VSS | 2.58% / 1.92% | 2.93% / 2.19% (at most 3%) |
 | grid | M6 294 straps, M7 106 | the same straps and all 1,182 feed points (own `feed_points`) |
 | cells in synthesis; placed; cell area | 73,478; 93,564; 12,724.6 um2 | 74,732; 95,156; 12,747.6 um2 |
-| DRC (default seed), LVS, equivalence, `rtl`, `frozen` | pass | pass |
+| port register skew `clk` SS, against the window | not recorded | 23.6 ps against 55.6 ps |
+| DRC (72 of 360 windows) | pass in the default seed | pass in the default seed, 2 and 3 |
+| LVS, equivalence, `rtl`, `frozen`, `sdc`, `clocks`, `exceptions`, `constrained` | pass | pass |
 | bench, gate-level simulation | pass | 15 of 16 and 22 of 24: `reset_cfg` fails at 1.111 ns (listed, below) |
 
-The same run failed three things that stand open:
+Open in that run:
 
 - The locked bench turns simulated time into cycles by the nominal period, but under its own
   timescale of 1 ns with 1 ps precision a 1.111 ns clock has no whole-picosecond half and ticks at
@@ -246,10 +251,13 @@ The same run failed three things that stand open:
   are listed in `signoff/pending`, and the own script `bench_whole_ps` runs the sign-off bench
   and gate-level checks of the same design and layout with the clocks at 1.112 and 2.224 ns:
   16 of 16 and 24 of 24 passed.
-- The timing audit in `func` at SS ran past its 60 minutes, so `sdc`, `exceptions`, `clocks` and
-  `constrained` gave no verdict. The configuration now doubles the time-outs (`patience = 2`).
-  The same checks passed on the placed layout in CI's early run.
 - The record has no `lap_900` rows until a whole run with `--record` writes them.
+
+A first development run (`signoff-dev1`, commit 063a1e8) stopped its timing audit at the 60
+minutes that the tools then had, so `sdc`, `exceptions`, `clocks` and `constrained` gave no
+verdict; every configuration now doubles the time-outs (`patience = 2`), and the audit took 89
+minutes in the second run. The static drop of 2.93% leaves 0.07 points, with each table bank
+counted at no less than 2.25 mW.
 
 `make handoff-900` writes the speed grade's views into `build/lap_900/handoff`, as for revision 3;
 its timing model matches the design's port paths within 1 ps at SS and FF. `make signoff` now
