@@ -407,33 +407,37 @@ SIGNOFF_GRADE_CI_CHECKS ?= lock,design,bench
 GRADE_BUILD := build/lap_900
 SIGNOFF_JOBS ?= 9
 CI_LAYOUT_THREADS ?= 3
+CI_LATE_JOBS ?= 6
 
 # The function checks and the two layouts share no files, so they run side by side, and their
-# threads add up to the machine's 15 cores. The speed grade's patched copy is made first,
-# because two lanes read it.
+# threads add up to the machine's 15 cores. The patched copies are made first, because several
+# lanes read them.
 .PHONY: ci ci-function ci-layout ci-layout-900
 ci:
+	$(MAKE) rev2-src rev3-src
 	$(MAKE) grade-src GRADE=900
 	$(MAKE) -j 3 ci-function ci-layout ci-layout-900
 
 ci-function: test
 	$(SIGNOFF) run signoff/lap.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
-	$(MAKE) rev2-src rev3-src
 	$(SIGNOFF) run signoff/lap_eco1.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(ECO_BUILD)/signoff-function
-	$(SIGNOFF) run signoff/lap_eco2.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(ECO2_BUILD)/signoff-function
-	$(SIGNOFF) run signoff/lap_900.toml --only $(SIGNOFF_GRADE_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(GRADE_BUILD)/signoff-function
 	TB_BUILD=$(BUILD)/tb tb/run four-state
 
+# Each layout lane takes function checks of its own once its early run ends, so that the three
+# lanes end together.
 ci-layout:
 	$(MAKE) place THREADS=$(CI_LAYOUT_THREADS)
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/lap.v THREADS=$(CI_LAYOUT_THREADS)
 	$(SIGNOFF) run signoff/lap.toml --early $(BUILD)/place/lap.def -j $(CI_LAYOUT_THREADS) --out $(BUILD)/signoff-early
+	$(SIGNOFF) run signoff/lap_900.toml --only $(SIGNOFF_GRADE_CI_CHECKS) -j $(CI_LAYOUT_THREADS) \
+		--out $(GRADE_BUILD)/signoff-function
 
 ci-layout-900:
 	$(MAKE) place GRADE=900 THREADS=$(CI_LAYOUT_THREADS)
 	$(MAKE) equiv GRADE=900 EQUIV_NETLIST=$(GRADE_BUILD)/place/lap.v THREADS=$(CI_LAYOUT_THREADS)
 	$(SIGNOFF) run signoff/lap_900.toml --early $(GRADE_BUILD)/place/lap.def -j $(CI_LAYOUT_THREADS) \
 		--out $(GRADE_BUILD)/signoff-early
+	$(SIGNOFF) run signoff/lap_eco2.toml --only $(SIGNOFF_CI_CHECKS) -j $(CI_LATE_JOBS) --out $(ECO2_BUILD)/signoff-function
 
 # SIGN-OFF
 # The whole flow to GDS, the ECOs of revisions 2 and 3, the speed grade and the hand-off views,
@@ -559,7 +563,8 @@ WHOLE_PS_CLOCKS ?= --clock clk=1.112 --clock cfg_clk=2.224
 bench-whole-ps:
 	rm -rf $(WHOLE_PS_BUILD)
 	mkdir -p $(WHOLE_PS_BUILD)/src $(OWN)
-	$(PYTHON) eco/copy_design.py design.json --root $(BUILD)/src --out $(WHOLE_PS_BUILD)/src/design.json $(WHOLE_PS_CLOCKS)
+	$(PYTHON) eco/copy_design.py design.json --root $(BUILD)/src --out $(WHOLE_PS_BUILD)/src/design.json $(WHOLE_PS_CLOCKS) \
+		--sdc $(SDC_FUNC)
 	for folder in synth final kit; do ln -s ../$$folder $(WHOLE_PS_BUILD)/$$folder; done
 	-$(RECORD) bench_whole_ps --result $(OWN)/bench_whole_ps.txt --figure '^(PASS|FAIL|ERROR|OPEN) +(bench|gatesim) ' \
 		--pass '^SIGNOFF PARTIAL .*: 2 passed' --timeout 3600 -- $(SIGNOFF) run signoff/lap_$(GRADE)_whole_ps.toml \
@@ -653,9 +658,9 @@ $(eval $(call eco_revision,rev3,$(ECO2_BUILD),$(ECO_BUILD),rev2_final,$(ECO2_PAT
 # SPEED GRADE 900 MHZ
 # Revision 3's sources at 900 MHz, built anew by the stages above with GRADE=900.
 GRADE_PATCHES := $(ECO2_PATCHES)
-GRADE_CLOCKS_900 := --clock clk=1.111 --clock cfg_clk=2.222
+GRADE_DESIGN_900 := --clock clk=1.111 --clock cfg_clk=2.222 --sdc constraints/lap_900_func.sdc
 ifdef GRADE
-$(eval $(call patched_copy,grade,$(BUILD),$(GRADE_PATCHES),$(GRADE_CLOCKS_$(GRADE))))
+$(eval $(call patched_copy,grade,$(BUILD),$(GRADE_PATCHES),$(GRADE_DESIGN_$(GRADE))))
 $(call content_stamp,synth) $(call content_stamp,reference): $(BUILD)/src/design.json
 endif
 

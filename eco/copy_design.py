@@ -9,6 +9,7 @@ parser.add_argument("design", help="the frozen design's JSON")
 parser.add_argument("--root", required=True, help="folder of the patched copy, relative to the project")
 parser.add_argument("--out", required=True)
 parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS", help="a clock's period in the copy")
+parser.add_argument("--sdc", nargs="+", help="the flow's constraints of the copy")
 args = parser.parse_args()
 
 design = json.loads(pathlib.Path(args.design).read_text())
@@ -26,4 +27,6 @@ for setting in args.clock:
     if len(clocks) != 1 or not period:
         raise SystemExit(f"copy_design: cannot set clock {setting}")
     clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+if args.sdc:
+    design["flow"]["sdc"] = args.sdc
 pathlib.Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
