@@ -442,8 +442,9 @@ ci-layout-900:
 # SIGN-OFF
 # The whole flow to GDS, the ECOs of revisions 2 and 3, the speed grade and the hand-off views,
 # then the whole sign-off run and the project's own scripts for release 1.1 (lap), revision 2
-# (lap_eco1), revision 3 (lap_eco2) and the 900 MHz speed grade (lap_900). Each run takes about 40 minutes and up to 36 GB, so they run one after
-# the other, and the scripts wait for them rather than run beside them.
+# (lap_eco1), revision 3 (lap_eco2) and the 900 MHz speed grade (lap_900). Each whole run takes
+# an hour or more, mostly the timing audit, and up to 36 GB, so the runs go one after the other,
+# while the lighter hand-off views and own scripts of each name run beside the next run.
 SIGNOFF_OUT = $(BUILD)/signoff
 OWN_SCRIPTS := signoff/scripts
 OWN_KEYS := floorplan scan_shift reset_x unread_word slvt_share clock_tree macro_power ir_track_share gds_layers
@@ -456,14 +457,17 @@ RECORD = $(PYTHON) $(OWN_SCRIPTS)/record.py
 # The whole run writes its figures to runs/signoff.csv, which is then committed.
 SIGNOFF_RECORD ?= --record
 
-# Sign-off run, own scripts and ECO equivalence of one revision. Arguments: configuration, build
-# folder, own keys, sources, further -D settings.
-define signoff_revision
-	-$(SIGNOFF) run $(1) -D build=$(2) -D base=$(BUILD) $(5) -j $(THREADS) $(SIGNOFF_RECORD) \
+# Whole sign-off run of one revision. Arguments: configuration, build folder, further -D settings.
+define signoff_run
+	-$(SIGNOFF) run $(1) -D build=$(2) -D base=$(BUILD) $(3) -j $(THREADS) $(SIGNOFF_RECORD) \
 		--out $(2)/signoff 2>&1 | tee $(2)/signoff.log
-	-$(MAKE) own-scripts OWN_BUILD=$(2) OWN_SRC=$(4)/ OWN_PLACED_DEF=$(2)/final/lap.def
-	-$(RECORD) eco_equiv --result $(2)/own/eco_equiv.txt --figure 'Verdict' --pass 'Verdict: EQUIVALENT' \
-		--timeout 3600 -- $(MAKE) -s --no-print-directory eco-equiv ECO_EQUIV_BUILD=$(2)
+endef
+
+# Own scripts and ECO equivalence of one revision. Arguments: build folder, sources.
+define signoff_own
+	-$(MAKE) own-scripts OWN_BUILD=$(1) OWN_SRC=$(2)/ OWN_PLACED_DEF=$(1)/final/lap.def THREADS=$(SIDE_THREADS)
+	-$(RECORD) eco_equiv --result $(1)/own/eco_equiv.txt --figure 'Verdict' --pass 'Verdict: EQUIVALENT' \
+		--timeout 3600 -- $(MAKE) -s --no-print-directory eco-equiv ECO_EQUIV_BUILD=$(1) THREADS=$(SIDE_THREADS)
 endef
 
 .PHONY: signoff own-scripts
@@ -472,19 +476,8 @@ signoff:
 	$(MAKE) rev2-final
 	$(MAKE) rev3-final
 	$(MAKE) final GRADE=900
-	$(MAKE) handoff-rev1
-	$(MAKE) handoff-rev2
-	$(MAKE) handoff
-	$(MAKE) handoff-900
-	-$(SIGNOFF) run signoff/lap.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log
-	-$(MAKE) own-scripts
-	$(call signoff_revision,signoff/lap_eco1.toml,$(ECO_BUILD),$(ECO_OWN_KEYS),$(ECO_SRC))
-	-$(MAKE) rev1-bench-rev2
-	$(call signoff_revision,signoff/lap_eco2.toml,$(ECO2_BUILD),$(ECO2_OWN_KEYS),$(ECO2_SRC),-D start=$(ECO_BUILD))
-	-$(MAKE) rev1-bench-rev3
-	-$(SIGNOFF) run signoff/lap_900.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(GRADE_BUILD)/signoff 2>&1 \
-		| tee $(GRADE_BUILD)/signoff.log
-	-$(MAKE) own-scripts-grade GRADE=900
+	$(MAKE) $(BUILD)/equiv/reference/lap.v
+	$(MAKE) -j 3 signoff-side-lap signoff-side-eco1 signoff-side-eco2 signoff-side-900
 	@echo "== lap"
 	-$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(BUILD)/signoff.log --results $(BUILD)/own --keys $(OWN_KEYS)
 	@echo "== lap_eco1"
@@ -494,6 +487,43 @@ signoff:
 	@echo "== lap_900"
 	$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(GRADE_BUILD)/signoff.log --results $(GRADE_BUILD)/own \
 		--keys $(GRADE_OWN_KEYS)
+
+# The whole runs go one at a time, in this order. Each name's hand-off views, own scripts and
+# ECO equivalence run beside the next name's run, with SIDE_THREADS threads.
+SIDE_THREADS ?= 4
+.PHONY: signoff-run-lap signoff-run-eco1 signoff-run-eco2 signoff-run-900
+.PHONY: signoff-side-lap signoff-side-eco1 signoff-side-eco2 signoff-side-900
+signoff-run-lap:
+	-$(SIGNOFF) run signoff/lap.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) 2>&1 \
+		| tee $(BUILD)/signoff.log
+
+signoff-run-eco1: signoff-run-lap
+	$(call signoff_run,signoff/lap_eco1.toml,$(ECO_BUILD))
+
+signoff-run-eco2: signoff-run-eco1
+	$(call signoff_run,signoff/lap_eco2.toml,$(ECO2_BUILD),-D start=$(ECO_BUILD))
+
+signoff-run-900: signoff-run-eco2
+	-$(SIGNOFF) run signoff/lap_900.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(GRADE_BUILD)/signoff 2>&1 \
+		| tee $(GRADE_BUILD)/signoff.log
+
+signoff-side-lap: signoff-run-lap
+	-$(MAKE) handoff-rev1 THREADS=$(SIDE_THREADS)
+	-$(MAKE) own-scripts THREADS=$(SIDE_THREADS)
+
+signoff-side-eco1: signoff-run-eco1
+	-$(MAKE) handoff-rev2 THREADS=$(SIDE_THREADS)
+	$(call signoff_own,$(ECO_BUILD),$(ECO_SRC))
+	-$(MAKE) rev1-bench-rev2 THREADS=$(SIDE_THREADS)
+
+signoff-side-eco2: signoff-run-eco2
+	-$(MAKE) handoff THREADS=$(SIDE_THREADS)
+	$(call signoff_own,$(ECO2_BUILD),$(ECO2_SRC))
+	-$(MAKE) rev1-bench-rev3 THREADS=$(SIDE_THREADS)
+
+signoff-side-900: signoff-run-900
+	-$(MAKE) handoff-900 THREADS=$(SIDE_THREADS)
+	-$(MAKE) own-scripts-grade GRADE=900 THREADS=$(SIDE_THREADS)
 
 # Each script reads what is built and writes one result line to the own folder of the build that
 # it judges; none rebuilds anything. OWN_SRC is the prefix of the design's sources.

@@ -169,7 +169,10 @@ Build results go to `build/lap` (release 1.1), `build/lap_eco1` (revision 2),
 content of their inputs changes.
 `make ci` leaves out the revisions' synthesis and ECOs and every netlist and layout check of
 them, because each ECO needs the routed database of the release before it, which only the whole
-flow builds (about 15 minutes before any check); `make signoff` runs them.
+flow builds (about 15 minutes before any check); `make signoff` runs them. For the speed grade,
+CI leaves out the clock tree, routing, ECO and every check of the routed layout (about ten
+minutes of flow and an hour and a half of checks), and its coverage and mutants, which are
+revision 3's and run for `lap_eco2`.
 The block is one flat level, so there is no flat timing across a hierarchy to merge.
 
 ## Hand-off views
