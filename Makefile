@@ -407,7 +407,7 @@ SIGNOFF_GRADE_CI_CHECKS ?= lock,design,bench
 GRADE_BUILD := build/lap_900
 SIGNOFF_JOBS ?= 9
 CI_LAYOUT_THREADS ?= 3
-CI_LATE_JOBS ?= 6
+CI_LATE_JOBS ?= 9
 
 # The function checks and the two layouts share no files, so they run side by side, and their
 # threads add up to the machine's 15 cores. The patched copies are made first, because several
