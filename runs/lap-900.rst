@@ -157,7 +157,12 @@ seconds, beside a whole sign-off run of eight threads and a bench run of four on
 15 cores, so the time says little about the 20-minute aim. Both layout lanes (release 1.1 and
 the speed grade, each through placement, equivalence and the early sign-off) ended after 23
 minutes, and the function lane, with the speed grade's lock, design and bench checks added to
-those of the three revisions, after 36. CI was not timed alone this session. It leaves out the
+those of the three revisions, after 36. On a quiet machine, a clean clone of commit 627079b
+passed in 24 minutes 49 seconds: the layout lanes ended after 13.5 minutes and the function
+lane after 24.8. With the function checks spread over the lanes (commit a4e4a31: the speed
+grade's in release 1.1's lane, revision 3's at the end of the speed grade's, with six jobs) CI
+passed in 23 minutes 33 seconds, its tail being revision 3's mutants. Commit c0b28b8 gives that
+tail the nine jobs that the function lane frees. It leaves out the
 speed grade's tree, routing, ECO and every check of the routed layout, which only the whole
 sign-off builds (about ten minutes of flow and an hour of checks), and its coverage and mutants,
 which are revision 3's and which CI runs for ``lap_eco2``.
