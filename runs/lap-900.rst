@@ -162,7 +162,8 @@ passed in 24 minutes 49 seconds: the layout lanes ended after 13.5 minutes and t
 lane after 24.8. With the function checks spread over the lanes (commit a4e4a31: the speed
 grade's in release 1.1's lane, revision 3's at the end of the speed grade's, with six jobs) CI
 passed in 23 minutes 33 seconds, its tail being revision 3's mutants. Commit c0b28b8 gives that
-tail the nine jobs that the function lane frees. It leaves out the
+tail the nine jobs that the function lane frees, and passed in 22 minutes 4 seconds, two
+minutes over the 20-minute aim. It leaves out the
 speed grade's tree, routing, ECO and every check of the routed layout, which only the whole
 sign-off builds (about ten minutes of flow and an hour of checks), and its coverage and mutants,
 which are revision 3's and which CI runs for ``lap_eco2``.
