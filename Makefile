@@ -445,6 +445,7 @@ ci-layout-900:
 # (lap_eco1), revision 3 (lap_eco2) and the 900 MHz speed grade (lap_900). Each whole run takes
 # an hour or more, mostly the timing audit, and up to 36 GB, so the runs go one after the other,
 # while the lighter hand-off views and own scripts of each name run beside the next run.
+# Every summary is printed, and the target fails when any of them fails.
 SIGNOFF_OUT = $(BUILD)/signoff
 OWN_SCRIPTS := signoff/scripts
 OWN_KEYS := floorplan scan_shift reset_x unread_word slvt_share clock_tree macro_power ir_track_share gds_layers
@@ -478,15 +479,20 @@ signoff:
 	$(MAKE) final GRADE=900
 	$(MAKE) $(BUILD)/equiv/reference/lap.v
 	$(MAKE) -j 3 signoff-side-lap signoff-side-eco1 signoff-side-eco2 signoff-side-900
-	@echo "== lap"
-	-$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(BUILD)/signoff.log --results $(BUILD)/own --keys $(OWN_KEYS)
-	@echo "== lap_eco1"
-	-$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(ECO_BUILD)/signoff.log --results $(ECO_BUILD)/own --keys $(ECO_OWN_KEYS)
-	@echo "== lap_eco2"
-	-$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(ECO2_BUILD)/signoff.log --results $(ECO2_BUILD)/own --keys $(ECO2_OWN_KEYS)
-	@echo "== lap_900"
+	@status=0; \
+	echo "== lap"; \
+	$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(BUILD)/signoff.log --results $(BUILD)/own \
+		--keys $(OWN_KEYS) || status=1; \
+	echo "== lap_eco1"; \
+	$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(ECO_BUILD)/signoff.log --results $(ECO_BUILD)/own \
+		--keys $(ECO_OWN_KEYS) || status=1; \
+	echo "== lap_eco2"; \
+	$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(ECO2_BUILD)/signoff.log --results $(ECO2_BUILD)/own \
+		--keys $(ECO2_OWN_KEYS) || status=1; \
+	echo "== lap_900"; \
 	$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(GRADE_BUILD)/signoff.log --results $(GRADE_BUILD)/own \
-		--keys $(GRADE_OWN_KEYS)
+		--keys $(GRADE_OWN_KEYS) || status=1; \
+	exit $$status
 
 # The whole runs go one at a time, in this order. Each name's hand-off views, own scripts and
 # ECO equivalence run beside the next name's run, with SIDE_THREADS threads.
