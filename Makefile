@@ -691,6 +691,17 @@ $(eval $(call eco_revision,rev2,$(ECO_BUILD),$(BUILD),final,$(ECO_PATCHES),flow/
 ECO2_PATCHES := $(ECO_PATCHES) eco/rev3/rtl.patch eco/rev3/model.patch eco/rev3/tb.patch
 $(eval $(call eco_revision,rev3,$(ECO2_BUILD),$(ECO_BUILD),rev2_final,$(ECO2_PATCHES),flow/eco/context_select.toml,eco2_))
 
+# Revision 4 mends revision 3's training, speculative-table, context-hash and reset-output faults.
+# Its patches apply after revision 3's, and its bench adds one run per mended fault.
+REV4_BUILD ?= build/lap_rev4
+REV4_SRC = $(REV4_BUILD)/src
+REV4_PATCHES := $(ECO2_PATCHES) eco/rev4/rtl.patch eco/rev4/model.patch eco/rev4/tb.patch
+REV4_TESTS :=
+$(eval $(call patched_copy,rev4,$(REV4_BUILD),$(REV4_PATCHES),$(if $(REV4_TESTS),--test $(REV4_TESTS))))
+
+.PHONY: rev4-src
+rev4-src: $(REV4_SRC)/design.json
+
 # SPEED GRADE 900 MHZ
 # Revision 3's sources at 900 MHz, built anew by the stages above with GRADE=900.
 GRADE_PATCHES := $(ECO2_PATCHES)
