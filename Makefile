@@ -1,18 +1,17 @@
-# SPEED GRADE
-# GRADE=900 builds the 900 MHz speed grade in a folder of its own, from a patched copy of the
-# sources, with its own constraints and the flow settings of flow/grades/lap_900.tcl.
+# LEVELS BUILT ANEW
+# GRADE=900 builds the 900 MHz speed grade, and REVISION=4 revision 4 at 800 MHz, each in a folder
+# of its own from a patched copy of the sources, with the flow settings of flow/levels/.
 GRADE ?=
-ifdef GRADE
-BUILD := build/lap_$(GRADE)
+REVISION ?=
+LEVEL := $(if $(GRADE),$(GRADE),$(if $(REVISION),rev$(REVISION)))
+ifneq ($(LEVEL),)
+BUILD := build/lap_$(LEVEL)
 DESIGN_SRC := $(BUILD)/src/
-SDC_FUNC := constraints/lap_$(GRADE)_func.sdc
-export FLOW_GRADE := lap_$(GRADE)
-GRADE_SETTINGS := flow/grades/lap_$(GRADE).tcl
+export FLOW_LEVEL := lap_$(LEVEL)
+LEVEL_SETTINGS := flow/levels/lap_$(LEVEL).tcl
 endif
 BUILD ?= build/lap
-ifndef GRADE
-SDC_FUNC := constraints/lap_func.sdc
-endif
+SDC_FUNC := $(if $(GRADE),constraints/lap_$(GRADE)_func.sdc,constraints/lap_func.sdc)
 THREADS ?= 8
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -63,7 +62,7 @@ ECO2_BUILD ?= build/lap_eco2
 include tools/tools.mk
 
 # The layout reads synthesis's netlist unless another is named.
-ifdef GRADE
+ifneq ($(LEVEL),)
 NETLIST := $(SYNTH_NETLIST)
 endif
 NETLIST ?= $(SYNTH_NETLIST)
@@ -118,7 +117,7 @@ kit: $(KIT)/tech.lef
 
 # FLOORPLAN
 STAMP_FILES_floorplan = $(call content_stamp,kit) $(NETLIST) $(SDC_FUNC) flow/floorplan.toml flow/floorplan/plan.py \
-	flow/settings.tcl $(GRADE_SETTINGS) flow/stages/common.tcl flow/stages/floorplan.tcl
+	flow/settings.tcl $(LEVEL_SETTINGS) flow/stages/common.tcl flow/stages/floorplan.tcl
 $(call content_stamp,floorplan): $(KIT)/tech.lef $(NETLIST)
 
 $(BUILD)/floorplan/lap.odb: $(call content_stamp,floorplan)
@@ -257,11 +256,11 @@ final: $(BUILD)/final/lap.gds
 # HAND-OFF VIEWS
 # Each view is written from the final database by sessions of one corner each. The SPEF and
 # the standalone constraints come at every sign-off corner, the timing model at SS and FF.
-# Integration takes revision 3, the second ECO's database; HANDOFF_REVISION=1 or 2 writes release
-# 1.1's or revision 2's, and GRADE=900 the speed grade's own.
-HANDOFF_REVISION ?= 3
-HANDOFF_BUILD = $(if $(GRADE)$(filter 1,$(HANDOFF_REVISION)),$(BUILD),$(if $(filter 2,$(HANDOFF_REVISION)),$(ECO_BUILD),$(ECO2_BUILD)))
-HANDOFF_SOURCE = $(if $(GRADE)$(filter 1,$(HANDOFF_REVISION)),final,rev$(HANDOFF_REVISION)_final)
+# Integration takes revision 4, laid out anew in build/lap_rev4. HANDOFF_REVISION=1, 2 or 3 writes
+# release 1.1's or an ECO revision's views, and GRADE=900 the speed grade's own.
+HANDOFF_REVISION ?= 4
+HANDOFF_BUILD = $(if $(LEVEL)$(filter 1,$(HANDOFF_REVISION)),$(BUILD),$(if $(filter 2,$(HANDOFF_REVISION)),$(ECO_BUILD),$(ECO2_BUILD)))
+HANDOFF_SOURCE = $(if $(LEVEL)$(filter 1,$(HANDOFF_REVISION)),final,rev$(HANDOFF_REVISION)_final)
 HANDOFF = $(HANDOFF_BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS := SS TT FF
@@ -273,7 +272,7 @@ HANDOFF_VIEWS = $(HANDOFF)/lap.gds $(HANDOFF)/lap.lef $(HANDOFF)/lap.v $(HANDOFF
 	$(HANDOFF)/lap_shift_$(corner).sdc) \
 	$(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/lap_$(corner).lib) $(HANDOFF)/timing_model_check.txt
 STAMP_FILES_handoff_rev$(HANDOFF_REVISION) = $(call content_stamp,$(HANDOFF_SOURCE)) $(SDC_FUNC) $(SDC_SHIFT) \
-	flow/settings.tcl $(GRADE_SETTINGS) flow/floorplan.toml $(wildcard flow/handoff/*.tcl flow/handoff/*.py) \
+	flow/settings.tcl $(LEVEL_SETTINGS) flow/floorplan.toml $(wildcard flow/handoff/*.tcl flow/handoff/*.py) \
 	$(addprefix signoff/scripts/,liberty.py netlist.py scan_shift.py)
 HANDOFF_STAMP = $(call content_stamp,handoff_rev$(HANDOFF_REVISION))
 $(HANDOFF_STAMP): $(HANDOFF_BUILD)/final/lap.gds
@@ -328,12 +327,20 @@ $(HANDOFF)/timing_model_check.txt: $(foreach corner,$(MODEL_CORNERS),$(HANDOFF_W
 	cat $^ > $@
 	@cat $@
 
+ifeq ($(LEVEL)$(HANDOFF_REVISION),4)
+handoff:
+	$(MAKE) handoff REVISION=4
+else
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
+endif
 
-.PHONY: handoff-rev1 handoff-rev2 handoff-900
+.PHONY: handoff-rev1 handoff-rev2 handoff-rev3 handoff-900
 handoff-900:
 	$(MAKE) handoff GRADE=900
+
+handoff-rev3:
+	$(MAKE) handoff HANDOFF_REVISION=3
 
 handoff-rev1:
 	$(MAKE) handoff HANDOFF_REVISION=1
@@ -342,7 +349,7 @@ handoff-rev2:
 	$(MAKE) handoff HANDOFF_REVISION=2
 
 # PICTURES
-PICTURE_NAME = $(if $(GRADE),lap-$(GRADE)-routed,lap-routed)
+PICTURE_NAME = $(if $(LEVEL),lap-$(LEVEL)-routed,lap-routed)
 picture: $(BUILD)/place/lap.odb
 	KIT=$(KIT) PICTURE_DEF=$(BUILD)/place/lap.def PICTURE_ROUTING=0 PICTURE_RESOLUTION=0.15 \
 		PICTURE_PNG=$(BUILD)/place/lap.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
@@ -394,63 +401,63 @@ unread-word:
 # Function checks of the sign-off command, the bench in the four-state simulator with the
 # write-buffer check bound into the tracker (the sign-off bench may not reach inside the block),
 # the flow through placement with its floorplan and scan check, equivalence of the placed netlist
-# with the RTL, and the constraints of the placed design against the limits. Revisions 2 and 3
-# get the same function checks on their patched copies; their netlist and layout checks need the
-# ECOs on a routed release 1.1, which only the whole sign-off builds. The speed grade gets its
-# lock, design and bench checks, and its own flow through placement with equivalence and the
-# early sign-off in a lane of its own; its routing and final checks are left to the whole
-# sign-off, as release 1.1's are.
+# with the RTL, and the constraints of the placed design against the limits, for release 1.1,
+# revision 4 and the speed grade. The speed grade's function is revision 3's, whose locked bench
+# runs here; its coverage and mutants ran with revision 3's own checks. The routing and final
+# checks of every level are left to the whole sign-off.
 SIGNOFF ?= signoff
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
-# The speed grade's function is revision 3's, whose coverage and mutants the line above runs.
 SIGNOFF_GRADE_CI_CHECKS ?= lock,design,bench
 GRADE_BUILD := build/lap_900
-SIGNOFF_JOBS ?= 9
+SIGNOFF_JOBS ?= 6
 CI_LAYOUT_THREADS ?= 3
-CI_LATE_JOBS ?= 9
+CI_LATE_JOBS ?= 6
 
-# The function checks and the two layouts share no files, so they run side by side, and their
+# The function checks and the three layouts share no files, so they run side by side, and their
 # threads add up to the machine's 15 cores. The patched copies are made first, because several
 # lanes read them.
-.PHONY: ci ci-function ci-layout ci-layout-900
+.PHONY: ci ci-function ci-layout ci-layout-900 ci-layout-rev4
 ci:
-	$(MAKE) rev2-src rev3-src
+	$(MAKE) rev4-src REVISION=4
 	$(MAKE) grade-src GRADE=900
-	$(MAKE) -j 3 ci-function ci-layout ci-layout-900
+	$(MAKE) -j 4 ci-function ci-layout ci-layout-900 ci-layout-rev4
 
 ci-function: test
 	$(SIGNOFF) run signoff/lap.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
-	$(SIGNOFF) run signoff/lap_eco1.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(ECO_BUILD)/signoff-function
 	TB_BUILD=$(BUILD)/tb tb/run four-state
+	$(SIGNOFF) run signoff/lap_900.toml --only $(SIGNOFF_GRADE_CI_CHECKS) -j $(SIGNOFF_JOBS) \
+		--out $(GRADE_BUILD)/signoff-function
 
-# Each layout lane takes function checks of its own once its early run ends, so that the three
-# lanes end together.
 ci-layout:
 	$(MAKE) place THREADS=$(CI_LAYOUT_THREADS)
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/place/lap.v THREADS=$(CI_LAYOUT_THREADS)
 	$(SIGNOFF) run signoff/lap.toml --early $(BUILD)/place/lap.def -j $(CI_LAYOUT_THREADS) --out $(BUILD)/signoff-early
-	$(SIGNOFF) run signoff/lap_900.toml --only $(SIGNOFF_GRADE_CI_CHECKS) -j $(CI_LAYOUT_THREADS) \
-		--out $(GRADE_BUILD)/signoff-function
 
 ci-layout-900:
 	$(MAKE) place GRADE=900 THREADS=$(CI_LAYOUT_THREADS)
 	$(MAKE) equiv GRADE=900 EQUIV_NETLIST=$(GRADE_BUILD)/place/lap.v THREADS=$(CI_LAYOUT_THREADS)
 	$(SIGNOFF) run signoff/lap_900.toml --early $(GRADE_BUILD)/place/lap.def -j $(CI_LAYOUT_THREADS) \
 		--out $(GRADE_BUILD)/signoff-early
-	$(SIGNOFF) run signoff/lap_eco2.toml --only $(SIGNOFF_CI_CHECKS) -j $(CI_LATE_JOBS) --out $(ECO2_BUILD)/signoff-function
+
+# Revision 4's function checks follow its early run and take the threads that the other lanes
+# free by then.
+ci-layout-rev4:
+	$(MAKE) place REVISION=4 THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) equiv REVISION=4 EQUIV_NETLIST=$(REV4_BUILD)/place/lap.v THREADS=$(CI_LAYOUT_THREADS)
+	$(SIGNOFF) run signoff/lap_rev4.toml --early $(REV4_BUILD)/place/lap.def -j $(CI_LAYOUT_THREADS) \
+		--out $(REV4_BUILD)/signoff-early
+	$(SIGNOFF) run signoff/lap_rev4.toml --only $(SIGNOFF_CI_CHECKS) -j $(CI_LATE_JOBS) --out $(REV4_BUILD)/signoff-function
 
 # SIGN-OFF
-# The whole flow to GDS, the ECOs of revisions 2 and 3, the speed grade and the hand-off views,
-# then the whole sign-off run and the project's own scripts for release 1.1 (lap), revision 2
-# (lap_eco1), revision 3 (lap_eco2) and the 900 MHz speed grade (lap_900). Each whole run takes
-# an hour or more, mostly the timing audit, and up to 36 GB, so the runs go one after the other,
-# while the lighter hand-off views and own scripts of each name run beside the next run.
-# Every summary is printed, and the target fails when any of them fails.
+# The whole flow to GDS of release 1.1 (lap), revision 4 (lap_rev4) and the 900 MHz speed grade
+# (lap_900), their hand-off views, the whole sign-off run of each and its own scripts. Each whole
+# run takes an hour or more, mostly the timing audit, and up to 36 GB, so the runs go one after
+# the other, while the lighter hand-off views and own scripts of each name run beside the next
+# run. Every summary is printed, and the target fails when any of them fails. The ECOs of
+# revisions 2 and 3 are no longer built here; their sign-off stands at release 1.3.
 SIGNOFF_OUT = $(BUILD)/signoff
 OWN_SCRIPTS := signoff/scripts
 OWN_KEYS := floorplan scan_shift reset_x unread_word slvt_share clock_tree macro_power ir_track_share gds_layers
-ECO_OWN_KEYS := $(OWN_KEYS) eco_equiv rev1_bench_rev2
-ECO2_OWN_KEYS := $(OWN_KEYS) eco_equiv rev1_bench_rev3
 SLVT_MAX_PCT := 25
 MACRO_MODELS := $(foreach macro,$(MACROS),model/$(macro).sv)
 SIM_CELL_LIBS := $(sort $(LIBS_SLOW) $(subst _LVT_,_SLVT_,$(call cell_libs,SS)))
@@ -464,52 +471,34 @@ define signoff_run
 		--out $(2)/signoff 2>&1 | tee $(2)/signoff.log
 endef
 
-# Own scripts and ECO equivalence of one revision. Arguments: build folder, sources.
-define signoff_own
-	-$(MAKE) own-scripts OWN_BUILD=$(1) OWN_SRC=$(2)/ OWN_PLACED_DEF=$(1)/final/lap.def THREADS=$(SIDE_THREADS)
-	-$(RECORD) eco_equiv --result $(1)/own/eco_equiv.txt --figure 'Verdict' --pass 'Verdict: EQUIVALENT' \
-		--timeout 3600 -- $(MAKE) -s --no-print-directory eco-equiv ECO_EQUIV_BUILD=$(1) THREADS=$(SIDE_THREADS)
-endef
+summary = $(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(1)/signoff.log --results $(1)/own --keys $(2)
 
 .PHONY: signoff own-scripts
 signoff:
 	$(MAKE) final
-	$(MAKE) rev2-final
-	$(MAKE) rev3-final
+	$(MAKE) final REVISION=4
 	$(MAKE) final GRADE=900
 	$(MAKE) $(BUILD)/equiv/reference/lap.v
-	$(MAKE) -j 3 signoff-side-lap signoff-side-eco1 signoff-side-eco2 signoff-side-900
+	$(MAKE) -j 3 signoff-side-lap signoff-side-rev4 signoff-side-900
 	@status=0; \
-	echo "== lap"; \
-	$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(BUILD)/signoff.log --results $(BUILD)/own \
-		--keys $(OWN_KEYS) || status=1; \
-	echo "== lap_eco1"; \
-	$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(ECO_BUILD)/signoff.log --results $(ECO_BUILD)/own \
-		--keys $(ECO_OWN_KEYS) || status=1; \
-	echo "== lap_eco2"; \
-	$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(ECO2_BUILD)/signoff.log --results $(ECO2_BUILD)/own \
-		--keys $(ECO2_OWN_KEYS) || status=1; \
-	echo "== lap_900"; \
-	$(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(GRADE_BUILD)/signoff.log --results $(GRADE_BUILD)/own \
-		--keys $(GRADE_OWN_KEYS) || status=1; \
+	echo "== lap"; $(call summary,$(BUILD),$(OWN_KEYS)) || status=1; \
+	echo "== lap_rev4"; $(call summary,$(REV4_BUILD),$(REV4_OWN_KEYS)) || status=1; \
+	echo "== lap_900"; $(call summary,$(GRADE_BUILD),$(GRADE_OWN_KEYS)) || status=1; \
 	exit $$status
 
-# The whole runs go one at a time, in this order. Each name's hand-off views, own scripts and
-# ECO equivalence run beside the next name's run, with SIDE_THREADS threads.
+# The whole runs go one at a time, in this order. Each name's hand-off views and own scripts run
+# beside the next name's run, with SIDE_THREADS threads.
 SIDE_THREADS ?= 4
-.PHONY: signoff-run-lap signoff-run-eco1 signoff-run-eco2 signoff-run-900
-.PHONY: signoff-side-lap signoff-side-eco1 signoff-side-eco2 signoff-side-900
+.PHONY: signoff-run-lap signoff-run-rev4 signoff-run-900
+.PHONY: signoff-side-lap signoff-side-rev4 signoff-side-900
 signoff-run-lap:
 	-$(SIGNOFF) run signoff/lap.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) 2>&1 \
 		| tee $(BUILD)/signoff.log
 
-signoff-run-eco1: signoff-run-lap
-	$(call signoff_run,signoff/lap_eco1.toml,$(ECO_BUILD))
+signoff-run-rev4: signoff-run-lap
+	$(call signoff_run,signoff/lap_rev4.toml,$(REV4_BUILD))
 
-signoff-run-eco2: signoff-run-eco1
-	$(call signoff_run,signoff/lap_eco2.toml,$(ECO2_BUILD),-D start=$(ECO_BUILD))
-
-signoff-run-900: signoff-run-eco2
+signoff-run-900: signoff-run-rev4
 	-$(SIGNOFF) run signoff/lap_900.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(GRADE_BUILD)/signoff 2>&1 \
 		| tee $(GRADE_BUILD)/signoff.log
 
@@ -517,19 +506,13 @@ signoff-side-lap: signoff-run-lap
 	-$(MAKE) handoff-rev1 THREADS=$(SIDE_THREADS)
 	-$(MAKE) own-scripts THREADS=$(SIDE_THREADS)
 
-signoff-side-eco1: signoff-run-eco1
-	-$(MAKE) handoff-rev2 THREADS=$(SIDE_THREADS)
-	$(call signoff_own,$(ECO_BUILD),$(ECO_SRC))
-	-$(MAKE) rev1-bench-rev2 THREADS=$(SIDE_THREADS)
-
-signoff-side-eco2: signoff-run-eco2
-	-$(MAKE) handoff THREADS=$(SIDE_THREADS)
-	$(call signoff_own,$(ECO2_BUILD),$(ECO2_SRC))
-	-$(MAKE) rev1-bench-rev3 THREADS=$(SIDE_THREADS)
+signoff-side-rev4: signoff-run-rev4
+	-$(MAKE) handoff REVISION=4 THREADS=$(SIDE_THREADS)
+	-$(MAKE) own-scripts-level REVISION=4 THREADS=$(SIDE_THREADS)
 
 signoff-side-900: signoff-run-900
 	-$(MAKE) handoff-900 THREADS=$(SIDE_THREADS)
-	-$(MAKE) own-scripts-grade GRADE=900 THREADS=$(SIDE_THREADS)
+	-$(MAKE) own-scripts-level GRADE=900 THREADS=$(SIDE_THREADS)
 
 # Each script reads what is built and writes one result line to the own folder of the build that
 # it judges; none rebuilds anything. OWN_SRC is the prefix of the design's sources.
@@ -538,8 +521,8 @@ OWN_SRC ?= $(DESIGN_SRC)
 OWN_PLACED_DEF ?= $(BUILD)/place/lap.def
 OWN_POWER_CONFIG = $(if $(GRADE),signoff/lap_$(GRADE).power.toml,signoff/lap.power.toml)
 OWN_MACRO_FLOOR = $(if $(GRADE),$(MACRO_FLOOR_MW_$(GRADE)),$(MACRO_FLOOR_MW))
-# The speed grade's tree stays within 10 ps of release 1.1's mean insertion at SS and FF.
-OWN_CLOCK_REFERENCE = $(if $(GRADE),clk=325$(comma)195 cfg_clk=309$(comma)181)
+# A level built anew keeps its tree within 10 ps of release 1.1's mean insertion at SS and FF.
+OWN_CLOCK_REFERENCE = $(if $(LEVEL),clk=325$(comma)195 cfg_clk=309$(comma)181)
 OWN = $(OWN_BUILD)/own
 OWN_FINAL = $(OWN_BUILD)/final
 OWN_SIGNOFF = $(OWN_BUILD)/signoff
@@ -606,19 +589,21 @@ bench-whole-ps:
 		--pass '^SIGNOFF PARTIAL .*: 2 passed' --timeout 3600 -- $(SIGNOFF) run signoff/lap_$(GRADE)_whole_ps.toml \
 		-D build=$(WHOLE_PS_BUILD) --only bench,gatesim -j $(THREADS) --out $(WHOLE_PS_BUILD)/signoff
 
-# The speed grade's own scripts add the feed points and strap lines of release 1.1 and the
-# layers of its hand-off LEF.
+# The own scripts of a level built anew add the feed points and strap lines of release 1.1 and
+# the layers of its hand-off LEF, and the speed grade's its bench at whole picoseconds.
+LEVEL_OWN_KEYS = $(OWN_KEYS) feed_points lef_layers $(if $(GRADE),bench_whole_ps)
 GRADE_OWN_KEYS := $(OWN_KEYS) feed_points lef_layers bench_whole_ps
-.PHONY: own-scripts-grade
-own-scripts-grade:
+REV4_OWN_KEYS := $(OWN_KEYS) feed_points lef_layers
+.PHONY: own-scripts-level
+own-scripts-level:
 	-$(MAKE) own-scripts
 	-$(PYTHON) $(OWN_SCRIPTS)/feed_points.py --power-config signoff/lap.power.toml \
 		--reference-def build/lap/final/lap.def --def $(OWN_FINAL)/lap.def --result $(OWN)/feed_points.txt
 	-$(RECORD) lef_layers --result $(OWN)/lef_layers.txt --figure '^(PASS|FAIL)' \
 		-- $(PYTHON) flow/handoff/check_lef.py $(BUILD)/handoff/lap.lef --netlist $(BUILD)/handoff/lap.v \
 		--removed $(KIT)/removed_layers.txt
-	-$(MAKE) bench-whole-ps
-	$(PYTHON) $(OWN_SCRIPTS)/summary.py --results $(OWN) --keys $(GRADE_OWN_KEYS)
+	$(if $(GRADE),-$(MAKE) bench-whole-ps)
+	$(PYTHON) $(OWN_SCRIPTS)/summary.py --results $(OWN) --keys $(LEVEL_OWN_KEYS)
 
 # FUNCTIONAL ECO REVISIONS
 # The frozen design's sources stay as they are. A revision's copy under its build folder takes
@@ -692,15 +677,20 @@ ECO2_PATCHES := $(ECO_PATCHES) eco/rev3/rtl.patch eco/rev3/model.patch eco/rev3/
 $(eval $(call eco_revision,rev3,$(ECO2_BUILD),$(ECO_BUILD),rev2_final,$(ECO2_PATCHES),flow/eco/context_select.toml,eco2_))
 
 # Revision 4 mends revision 3's training, speculative-table, context-hash and reset-output faults.
-# Its patches apply after revision 3's, and its bench adds one run per mended fault.
-REV4_BUILD ?= build/lap_rev4
+# Its patches apply after revision 3's, and its bench adds one run per mended fault. It is laid
+# out anew with REVISION=4, so its copy and stamps stay in its own folder.
+REV4_BUILD := build/lap_rev4
 REV4_SRC = $(REV4_BUILD)/src
 REV4_PATCHES := $(ECO2_PATCHES) eco/rev4/rtl.patch eco/rev4/model.patch eco/rev4/tb.patch
 REV4_TESTS :=
-$(eval $(call patched_copy,rev4,$(REV4_BUILD),$(REV4_PATCHES),$(if $(REV4_TESTS),--test $(REV4_TESTS))))
-
 .PHONY: rev4-src
+ifeq ($(LEVEL),rev4)
+$(eval $(call patched_copy,rev4,$(REV4_BUILD),$(REV4_PATCHES),$(if $(REV4_TESTS),--test $(REV4_TESTS))))
 rev4-src: $(REV4_SRC)/design.json
+else
+rev4-src:
+	$(MAKE) rev4-src REVISION=4
+endif
 
 # SPEED GRADE 900 MHZ
 # Revision 3's sources at 900 MHz, built anew by the stages above with GRADE=900.
@@ -708,6 +698,8 @@ GRADE_PATCHES := $(ECO2_PATCHES)
 GRADE_DESIGN_900 := --clock clk=1.111 --clock cfg_clk=2.222 --sdc constraints/lap_900_func.sdc
 ifdef GRADE
 $(eval $(call patched_copy,grade,$(BUILD),$(GRADE_PATCHES),$(GRADE_DESIGN_$(GRADE))))
+endif
+ifneq ($(LEVEL),)
 $(call content_stamp,synth) $(call content_stamp,reference): $(BUILD)/src/design.json
 endif
 

@@ -38,10 +38,10 @@ set eco_hold_margin 5
 set clock_insertion {}
 set clock_insertion_tolerance 3
 
-# SPEED GRADE
-# Cells that only setup repair may use, on paths that miss with the others; a speed grade's
-# own file sets them and overrides the settings above.
+# LEVELS BUILT ANEW
+# Cells that only setup repair may use, on paths that miss with the others. The file of a level
+# built anew (the speed grade, revision 4) overrides the settings above.
 set setup_only_cells {}
-if {[info exists ::env(FLOW_GRADE)]} {
-    source $::env(FLOW_DIR)/grades/$::env(FLOW_GRADE).tcl
+if {[info exists ::env(FLOW_LEVEL)]} {
+    source $::env(FLOW_DIR)/levels/$::env(FLOW_LEVEL).tcl
 }
