@@ -343,8 +343,12 @@ Where requests meet
        its read. Lanes on other rows are not predicted and count in
        ``BANK_DROPS``.
    * - two or more lanes on one context bank at CA
-     - The lowest lane gets the bank and a lane on the winner's row shares
-       its read. A lane that loses keeps its stride guess.
+     - A lane claims its context bank at CA when it could predict at SR (tag
+       hit, not held back by the speculative table, not barred,
+       ``predict_enable`` set), ``context_enable`` is set and no kill covers
+       it at CA, whether or not it is confident. The lowest lane gets the
+       bank and a lane on the winner's row shares its read. A lane that loses
+       keeps its stride guess.
    * - a training request and a lookup on one stride bank
      - The lookup wins. A training read takes a bank that no lane uses in
        that cycle, or shares the read of the winning lane when it is on the
@@ -363,8 +367,10 @@ Where requests meet
        whose buffer could overflow.
    * - three AGU results on one tracker bank in one cycle
      - Results that need a bank read are admitted to the bank's two-place
-       validation queue in AGU port order, two when its second place is free
-       after that cycle's read, otherwise one. A result that finds no room
+       validation queue in AGU port order. A bank reads one queued row a
+       cycle, so it admits two results in a cycle when no result admitted
+       earlier is left unread after that cycle, and one otherwise. A result
+       that finds no room
        raises a flush to its checkpoint in cycle a + 6 and is not released,
        even when its prediction was right.
    * - a flush and a recovery in one cycle
@@ -492,16 +498,18 @@ that word. Below, cycle n of ``cfg_clk`` follows its rising edge n.
 - A register changes at its write handshake edge, and the core logic first
   uses the new value at the ``clk`` edge that follows.
 - Every field lies in byte 0, so CONTROL and THRESHOLD are written only when
-  ``axi_wstrb[0]`` is 1. A write with ``axi_wstrb[0]`` low gets OKAY and changes
-  nothing. In revisions 2 and 3 one THRESHOLD write sets both of its fields
+  ``axi_wstrb[0]`` is 1. A write to CONTROL or THRESHOLD with ``axi_wstrb[0]``
+  low gets OKAY and changes nothing. In revisions 2 and 3 one THRESHOLD
+  write sets both of its fields
   from the same byte. On revision 3 a write with bits 7:4 at 0, as software
   written for revision 1 makes it, leaves the context compare on
   ``threshold``, as in revision 1. On revision 2 the same write sets the
   context threshold to 0, and every context tag hit then overrides the stride
   guess, so software for revision 2 must write 0x33 to restore its defaults.
 - A write to ``ID``, ``STATUS``, a counter or an unmapped word gets SLVERR (2)
-  and has no effect. Every mapped word reads with OKAY (0). An unmapped word
-  (0x014 to 0x01C, and 0x048 upwards) reads 0 with SLVERR.
+  whatever its strobes, and has no effect. Every mapped word reads with OKAY
+  (0). An unmapped word (0x014 to 0x01C, and 0x048 upwards) reads 0 with
+  SLVERR.
 - A read and a write taken at the same edge to the same register: the read
   returns the value before the write.
 
@@ -529,12 +537,15 @@ Resets at this port:
 - If edge k is the first to see ``cfg_rst_n`` low, ``axi_awready``,
   ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low from
   cycle k until ``cfg_rst_n`` is high again, and a pending response is dropped.
-  A write taken at edge k is undone by the reset and gets no response.
+  A write taken at edge k gets no response, but it acts as any write until
+  the defaults return at edge k + 1. The core logic therefore uses a CONTROL
+  or THRESHOLD value written at edge k in the two ``clk`` cycles between
+  edges k and k + 1.
 - At edge k + 1 CONTROL returns to 0xF and THRESHOLD to 0x3 (0x33 in revision
   2, both fields at 3; 0x3 in revision 3, whose context compare then uses 3),
   and the core side uses the defaults from that edge
   while prediction goes on. The counters are
-  not touched, and a clear taken before edge k still clears once.
+  not touched, and a clear taken at or before edge k still clears once.
 - If edge m is the first to see ``cfg_rst_n`` high again, a master that raises
   a valid signal in cycle m sees its handshake at edge m + 2.
 - The port keeps working through a core reset. ``STATUS.ready`` reads 0 while
@@ -591,7 +602,9 @@ Resets at this port:
      - RO
      - 0
      - lanes that got stride-table data, shared reads included; counted in
-       cycle 2 for a load on ``ren_*`` in cycle 0
+       cycle 2 for a load on ``ren_*`` in cycle 0. A lane that a kill removes
+       at RN takes no stride bank and counts in neither ``LOOKUPS`` nor
+       ``BANK_DROPS``.
    * - 0x024
      - ``BANK_DROPS``
      - RO
