@@ -116,7 +116,9 @@ registers that placement may need on the traverse.
        PC, base and base minus stride
    * - 3
      - CA
-     - context bank arbitration; context SRAM address captured at the end
+     - context bank arbitration among the lanes that could predict at SR and
+       are not killed at CA, confident or not, with ``context_enable`` set;
+       context SRAM address captured at the end
    * - 4
      - CR
      - context data, tag compare, context confidence, override; only
@@ -143,7 +145,8 @@ winner's row shares its read because it needs the same word, and a training
 read may share it too. Lanes on other rows of that bank are dropped, which
 means they are not predicted, and are counted in ``BANK_DROPS``. Lookups
 therefore always win over training. Stride banks are arbitrated at RN and
-context banks at CA by the same rule.
+context banks at CA by the same rule. A lane that a kill removes at RN takes
+no stride bank and counts in neither ``LOOKUPS`` nor ``BANK_DROPS``.
 
 Memories and entry fields
 -------------------------
@@ -243,14 +246,15 @@ row and a 64-bit word.
 - A training operation forms its word at SR (stride) or CR (context) and
   writes it into the buffer at the end of that cycle. A word for an index
   already in the buffer replaces that entry's word, so an index is held at
-  most once.
+  most once. A new word takes the lowest-numbered entry that is free at the
+  start of the cycle.
 - Lookups and training operations compare their index with every valid entry
   in the cycle their data returns, and a hit takes the buffered word in place
   of the macro output.
 - Each bank drains at most one entry a cycle, the lowest-numbered entry for
   that bank, and only in a cycle that the bank does not serve otherwise. The
   entry that this cycle's training operation merges into is not drained in
-  that cycle.
+  that cycle, and the bank drains its next entry instead.
 
 Prediction
 ----------
@@ -290,8 +294,8 @@ Architectures" (Klauser, Austin, Grunwald and Calder, PACT 1998) uses in
 section 1, after Jacobsen et al. That paper names the estimator without its
 update rule, so the rule above is our own.
 
-Every AGU result becomes a training request with its PC and real address,
-while ``CONTROL.train_enable`` is set.
+An AGU result in cycle a becomes a training request with its PC and real
+address when ``CONTROL.train_enable`` is set in its insert cycle, a + 2.
 
 - Intake (cycle a + 1): the results are registered and put in program order
   by ROB age.
@@ -299,9 +303,10 @@ while ``CONTROL.train_enable`` is set.
   its youngest address and an instance count k equal to its size. A group
   merges into the newest queued request of its key when the sum of the counts
   stays at 3 or less and that request is not being issued, keeping the younger
-  address. Otherwise it is appended. Appends that do not fit the 8-entry queue
-  are dropped youngest first, and their instances are counted in
-  ``TRAIN_DROPS``.
+  address. Otherwise it is appended, and the groups of one insert cycle are
+  appended in the order of their oldest results. Appends that do not fit the
+  8-entry queue are dropped youngest first, and their instances are counted
+  in ``TRAIN_DROPS``.
 - Pair (a + 2): a request of two or more results also holds a pair of them,
   its newest result and an older one, and keeps the older address's offset in
   its 4 KiB page. An appended group pairs its two youngest results. A merge
@@ -310,12 +315,15 @@ while ``CONTROL.train_enable`` is set.
   pair counts only when both addresses lie in one 4 KiB page. At issue the
   request sends the pair's step D, the newer address minus the older, when it
   fits 11 signed bits.
-- Mismatch: a mismatch that raised a flush sets the clear flag on every queued
-  request of its key that is not being issued. With none, it takes the
-  reserved slot if the slot is free or is being issued. Otherwise it is
-  dropped and counted, unless the slot already holds that key.
+- Mismatch: a mismatch that raised a flush sets the clear flag on every
+  request of its key queued at the start of the flush cycle and not being
+  issued. With none, it takes the reserved slot if the slot is free or is
+  being issued. Otherwise it is dropped and counted, unless the slot already
+  holds that key. While ``train_enable`` is clear a flushing mismatch trains
+  nothing and is not counted.
 - Issue: the reserved slot first, then the queue head, one request a cycle,
-  when the stride unit accepts it.
+  when the stride unit accepts it. While the slot holds a request, the queue
+  head waits.
 
 A request is accepted at RN when a bank is free for its read, or the winner's
 row is its own, and the stride write buffer has two free entries, or one with
@@ -419,8 +427,11 @@ bits) and a context flag.
   flushes about once every threshold + 1 training requests. We accept this as
   a performance limit.
 - Resync: an entry that is not live predicts nothing. Neither does a lane
-  whose table stride differs from the entry's. That entry goes to resync and
-  takes the new stride.
+  whose table stride differs from the entry's. That entry goes to resync,
+  takes the new stride and is anchored on the oldest lane of its key at SR.
+  An entry in resync keeps its anchor and takes the table stride of the
+  oldest lane of its key at SR, when that lane hits the tag, in every cycle
+  but the one in which it goes live.
 - Allocation: at most one a cycle, for the oldest live lane that leads its
   key, misses here and hits the stride table. The victim is the
   lowest-numbered free entry, else the lowest-numbered entry with in-flight
@@ -433,12 +444,15 @@ bits) and a context flag.
   flight, whatever the training latency. An anchor result in cycle a matches at
   a + 2 and resolves at a + 3, so loads on ``ren_*`` from cycle a + 2 predict
   from the live entry.
-- One anchor resolves a cycle, from the lowest AGU port. An anchor matched on
-  another port in that cycle is dropped, and so is one whose since count
-  passes 63. The next instance then becomes the anchor.
+- One anchor resolves a cycle, the oldest by ROB ID. Another anchor matched
+  in that cycle is dropped, and so is one whose since count passes 63. The
+  first instance at SR after the cycle of the drop (from a + 3 for a dropped
+  match) then becomes the anchor.
 - Kill: an entry whose newest checkpoint is at or younger than a kill goes to
-  resync, and its anchor, since count and in-flight count are cleared. The next
-  surviving instance becomes the anchor.
+  resync, and its anchor, since count and in-flight count are cleared. The
+  kill wins over the lanes of the key at SR in its cycle. Those it does not
+  remove predict from the entry as it stood but neither anchor nor advance
+  it. The first instance at SR after that cycle becomes the anchor.
 - The in-flight count goes up by one for each instance at SR and down by one
   for each AGU result of the key, saturating at 0 and 63. It serves
   replacement only.
@@ -446,10 +460,11 @@ bits) and a context flag.
   hit at CR can launch another address. A lane that predicts from a live entry
   therefore carries the entry's number, its epoch (below) and a newest flag
   (it is the entry's newest lane in its group) to EQ. Its prediction is a
-  redirect when it launches the context guess and the context delta differs
-  from the stride. A redirect at EQ in cycle e, of a lane that was at SR in
-  e - 3, acts on its entry when the entry is live, is not killed in e and
-  still has the lane's epoch:
+  redirect when its context guess is confident and the context delta differs
+  from the stride, whether or not ``CONTROL.launch_enable`` lets it into the
+  queue. A redirect at EQ in cycle e, of a lane that was at SR in e - 3, acts
+  on its entry when the entry is live, is not killed in e and still has the
+  lane's epoch:
 
   - Write-back: when no younger instance of the key has passed SR (the lane
     was its group's newest, and no lane of the key is at SR in e - 2, e - 1
@@ -461,7 +476,9 @@ bits) and a context flag.
     entry goes to resync, its context flag is set and its epoch advances.
     The oldest lane of the key at SR in that cycle, or else the next
     instance, becomes its anchor, and later instances predict nothing until
-    the entry re-seeds.
+    the entry re-seeds. The lanes of the key at SR in cycle e took the entry
+    while it was live, so they predict as usual, and their predictions count
+    in ``PREDICTIONS`` and are dropped at EQ.
 
   A context PC therefore chains its predictions when its instances pass SR at
   least four cycles apart, however many are in flight. Denser instances of a
@@ -593,9 +610,11 @@ sequence of picks, which a check bound into the tracker watches in every
 testbench run of ``tb/run``.
 
 Each bank has a validation queue of two places holding rows, and its head is
-read every cycle, so the queue never stalls. In one cycle it admits two
-requests when its second place is free after that cycle's read, otherwise
-one. Requests to one bank in one cycle are admitted in AGU port order. A
+read every cycle, so the queue never stalls. It therefore admits two requests
+in a cycle when no request admitted earlier is left unread after that cycle,
+and one otherwise. An AGU result that a kill covers at A1 takes no place, and
+a place once taken is kept until its read. Requests to one bank in one cycle
+are admitted in AGU port order. A
 request that finds no room is marked as a mismatch at A1, so it becomes a
 flush to its checkpoint at a + 6 and is never released. A correct prediction
 is flushed only in this case.
@@ -722,9 +741,11 @@ Clocks, modes, scan and clock gating
 boundary. The two clocks have a fixed phase, so paths between them are timed
 as single-cycle paths of one ``clk`` period and need no synchronizer. The tree
 builder balances each clock alone, so after the tree the flow adds sized
-buffers at the root of whichever clock arrives earlier until the mean
-arrivals of the two agree at SS. Event counters live on ``clk`` and are
-read over that path.
+buffers at the root of whichever clock arrives earlier to bring the mean
+arrivals of the two together at SS. The later stages move them apart again,
+and in revision 3's layout the mean insertion at the registers is 325 ps on
+``clk`` and 309 ps on ``cfg_clk`` at SS, and 195 and 181 ps at FF. Event
+counters live on ``clk`` and are read over that path.
 
 The modes are ``func`` and ``shift``. Every flop is a scan flop. Synthesis maps
 registers to ``DFFHQNx1`` to ``DFFHQNx3`` only, and after the floorplan the
