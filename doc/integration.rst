@@ -116,22 +116,21 @@ SDC states this beside the clock definitions.
 Both constraint sets define each clock on its own port with the rising edge at
 time 0, and they set no latency and no uncertainty between the two clocks. The
 block therefore assumes 0 ps of skew between the rising edges of ``clk`` and
-``cfg_clk`` at its pins. Inside the block we balance the two trees to the same
-mean arrival at SS, and in the fifth whole sign-off run their mean arrivals at SS
-are 277.2 and 277.4 ps. The
+``cfg_clk`` at its pins. Inside the block, in revision 3's layout, the mean
+insertion from pin to registers is 325 ps on ``clk`` and 309 ps on
+``cfg_clk`` at SS, and 195 and 181 ps at FF. The
 40 ps setup and 8 ps hold uncertainty are the block's own and hold no
 allowance for skew at the pins. Skew that the parent leaves between the two
 pins costs setup on the paths between the clocks in one direction and hold in
-the other, so the parent must deliver aligned edges or time those paths with
-its own skew.
+the other. The timing model leaves those paths out, so the parent must keep
+that skew within the slack that the block's own sign-off leaves on them.
 
 Port budgets are given in the Syrma-LAP interface, section Ports. In
 ``constraints/`` they count from the clock's arrival at the block's own port
 registers, not from the pin, and the hand-off SDC writes them as numbers for
 its corner. The insertion delay from each clock pin to the registers is
 given by the clock tree path arcs of ``clk`` and ``cfg_clk`` in the timing
-model, and the record Fifth whole sign-off run (``runs/signoff-run5.rst``)
-gives the figures of that run.
+model.
 
 Resets
 ------
@@ -159,9 +158,11 @@ can be asserted alone.
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - Holds the AXI ready and response-valid signals low and drops a pending
-       response. CONTROL and THRESHOLD return to their defaults one edge
-       later, and the core side goes on predicting with them. The event
-       counters are not touched.
+       response. A write taken at the first edge that sees the reset gets no
+       response but takes effect until CONTROL and THRESHOLD return to their
+       defaults one edge later, and the core side goes on predicting with
+       the defaults. The reset does not touch the event counters, so a clear taken at
+       that edge still clears them.
 
 The exact cycles are given in the Syrma-LAP interface, sections Resets and
 Configuration port. ``rst_n`` may be asserted only together with the core's
