@@ -62,17 +62,17 @@ figures below are from that run; the column "of" says which revision each is of.
 
 | target | specification | measured | of | status |
 |---|---|---|---|---|
-| clock, `func` | 800 MHz at SS | setup WNS +58.5 ps at SS, +249.2 at TT, +313.6 at FF; TNS 0 (revision 2: +58.5, +249.4, +313.6; revision 1: +58.5, +251.1, +313.8) | 3 | met |
-| hold | met at FF, 8 ps uncertainty | hold WNS +10.3 ps at FF, +17.3 at SS; TNS 0 (revision 2: +10.3, +18.7; revision 1: +10.3, +18.2) | 3 | met |
-| modes and corners | `func`, `shift` at SS and FF | setup and hold met in both modes at SS, TT and FF | 1, 2, 3 | met |
-| configuration clock | 400 MHz, related to `clk` | met; insertion 309 ps at SS and 181 ps at FF (`clk` 325 and 195) | 2 | met |
+| clock, `func` | 800 MHz at SS | setup WNS +58.5 ps at SS, +249.2 at TT, +313.6 at FF; TNS 0 (revision 2: +58.5, +249.4, +313.6; revision 1: +58.5, +251.1, +313.8) | 3 | met, estimate |
+| hold | met at FF, 8 ps uncertainty | hold WNS +10.3 ps at FF, +17.3 at SS; TNS 0 (revision 2: +10.3, +18.7; revision 1: +10.3, +18.2) | 3 | met, estimate |
+| modes and corners | `func`, `shift` at SS and FF | setup and hold met in both modes at SS, TT and FF | 1, 2, 3 | met, estimate |
+| configuration clock | 400 MHz, related to `clk` | met; insertion 309 ps at SS and 181 ps at FF (`clk` 325 and 195) | 2 | met, estimate |
 | lookups per cycle | 4 | 4.0 | 1, 2, 3 | met |
 | launches per cycle | 2 | 2.0 | 1, 2, 3 | met |
 | validations per cycle | 3 | 3.0 | 1, 2, 3 | met |
 | rename to launch | at most 9 cycles | 7 | 1, 2, 3 | met |
 | static IR drop | at most 3% per rail, with 2.0 mW per `fakeram_256x64` and 1.5 mW per `fakeregfile_64x64` | VDD 2.58% (18.1 mV), VSS 1.92% (13.4 mV), at the stride banks | 1, 2, 3 | met |
 | grid tracks taken | reported beside IR | M6 25.3%, M7 32.8% | 1, 2, 3 | reported |
-| macro power | 2.0 and 1.5 mW each assumed | 1.067 to 1.335 and 0.542 mW each on the workload with gated clocks, counted at 2.017 to 2.285 and 1.542 mW by the IR check; 21.4 mW in all, 11.9 in the macros | 1, 2, 3 | reported |
+| macro power | 2.0 and 1.5 mW each assumed | 1.067 to 1.335 and 0.542 mW each on the workload with gated clocks, counted at 2.017 to 2.285 and 1.542 mW by the IR check; 21.4 mW in all, 11.9 in the macros | 1, 2, 3 | reported, estimate |
 | cells | about 50,000, corrected to about 73,000 | layout: 93,726 placed cells (release 1.1's 93,564, +144 and -49 in revision 2, +89 and -22 in revision 3); synthesis 73,478, 73,901 and 74,199 (revisions 1 to 3) | 1, 2, 3 | met as corrected |
 | ECO changes | goals bounded from each plan's estimate | revision 3: 89 cells added (at most 100), 22 removed (30), 0 resized (5), 0 moved (0), 230 nets rerouted (400); revision 2: 144 (160), 49 (60), 0 (10), 0 (0), 395 (660) | 2, 3 | met |
 | equivalence | final netlist equal to the RTL | revision 1 proved; revisions 2 and 3 `rtl` passed, `equiv` undecided on 530 and 514 registers, `eco_equiv` proved | 1, 2, 3 | open for revisions 2 and 3 |
@@ -82,9 +82,13 @@ figures below are from that run; the column "of" says which revision each is of.
 | layers | signals M1 to M7, no M8, M9, V7, V8 | none above M7 in the GDS and the LEF | 1, 2, 3 | met |
 | SLVT share | at most 25% | 0% | 1, 2, 3 | met |
 | scan | full scan, 16 chains | 16 chains of 52 to 731 flops, each shifted in simulation (revision 1: 48 to 731) | 3 | met |
-| DRC, LVS | kit deck, no class beyond a stock block's | pass in 72 of 360 windows, and in the windows of seeds 2 and 3; LVS pass | 3 | met |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass in 72 of 360 windows, and in the windows of seeds 2 and 3; LVS pass | 3 | met, estimate |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 1, 2, 3 | met |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | 1, 2, 3 | met |
+
+Rows marked "estimate" rest on the SRAM macros' typical-only or abstract views. Their timing and
+power views have one typical operating condition, which sign-off reads at SS and FF with a 10%
+derate, and in the GDS the macros are empty cells.
 
 ### Planned size
 
