@@ -270,7 +270,8 @@ corner_libs = $(if $(filter SS,$(1)),$(LIBS_SLOW),$(if $(filter FF,$(1)),$(LIBS_
 HANDOFF_VIEWS = $(HANDOFF)/lap.gds $(HANDOFF)/lap.lef $(HANDOFF)/lap.v $(HANDOFF)/scan_chains.txt \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lap_$(corner).spef $(HANDOFF)/lap_func_$(corner).sdc \
 	$(HANDOFF)/lap_shift_$(corner).sdc) \
-	$(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/lap_$(corner).lib) $(HANDOFF)/timing_model_check.txt
+	$(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/lap_$(corner).lib) $(HANDOFF)/timing_model_check.txt \
+	$(HANDOFF)/clock_crossings.txt
 STAMP_FILES_handoff_rev$(HANDOFF_REVISION) = $(call content_stamp,$(HANDOFF_SOURCE)) $(SDC_FUNC) $(SDC_SHIFT) \
 	flow/settings.tcl $(LEVEL_SETTINGS) flow/floorplan.toml $(wildcard flow/handoff/*.tcl flow/handoff/*.py) \
 	$(addprefix signoff/scripts/,liberty.py netlist.py scan_shift.py)
@@ -331,6 +332,16 @@ ifeq ($(LEVEL)$(HANDOFF_REVISION),4)
 handoff:
 	$(MAKE) handoff REVISION=4
 else
+# The paths between the two clocks, which the model leaves out, give the skew that the parent may
+# leave between the clock pins.
+$(HANDOFF_WORK)/clock_crossings_%.txt: $(HANDOFF)/lap_func_%.sdc $(HANDOFF)/lap_%.spef
+	$(call run_handoff,clock_crossings_$*,$(call corner_session,$*) HANDOFF_SDC=$(abspath $(HANDOFF)/lap_func_$*.sdc) \
+		HANDOFF_REPORT=$(abspath $@),clock_crossings)
+
+$(HANDOFF)/clock_crossings.txt: $(foreach corner,$(MODEL_CORNERS),$(HANDOFF_WORK)/clock_crossings_$(corner).txt)
+	cat $^ > $@
+	@cat $@
+
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 endif

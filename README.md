@@ -198,6 +198,7 @@ several loaded the fast views take on slow delays. The sign-off corners are SS, 
 | `lap_func_CORNER.sdc`, `lap_shift_CORNER.sdc` | constraints of each mode at each corner, which need no tree or helper |
 | `lap_SS.lib`, `lap_FF.lib` | timing model (mode `func`) |
 | `timing_model_check.txt` | the model's port paths beside the same paths in the design |
+| `clock_crossings.txt` | worst setup and hold slack of the paths between `clk` and `cfg_clk` at SS and FF, which the model leaves out, and the skew between the two pins that they allow |
 
 Note the following when the views are used:
 
