@@ -10,10 +10,97 @@ diff --git a/rtl/lap_config.sv b/rtl/lap_config.sv
    localparam logic [3:0] THRESHOLD_DEFAULT = 4'd3;
    localparam logic [1:0] RESP_OKAY = 2'b00;
    localparam logic [1:0] RESP_SLVERR = 2'b10;
+diff --git a/rtl/lap_pkg.sv b/rtl/lap_pkg.sv
+--- a/rtl/lap_pkg.sv
++++ b/rtl/lap_pkg.sv
+@@ -69,7 +69,7 @@
+   localparam int KEY_BITS = 19;            // stride bank, row and tag
+   localparam int PC_LOW_BITS = 19;         // PC[20:2], enough for the context hash and tag
+   localparam int SPEC_ENTRIES = 16;
+-  localparam int INFLIGHT_BITS = 6;
++  localparam int INFLIGHT_BITS = 8;        // instances in flight, at most 256 in the ROB
+   localparam int TRAIN_QUEUE_DEPTH = 8;
+   localparam int WRITE_BUFFER_DEPTH = 4;
+ 
 diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
 --- a/rtl/lap_stride.sv
 +++ b/rtl/lap_stride.sv
-@@ -755,12 +755,14 @@
+@@ -91,12 +91,13 @@
+ 
+   localparam int WB = WRITE_BUFFER_DEPTH;
+   localparam int SE = SPEC_ENTRIES;
++  localparam int INSTANCE_BITS = INFLIGHT_BITS + 1;   // a since count plus the lanes of one cycle
+ 
+-  // Signed stride times a small count, extended to an address
++  // Signed stride times an instance count, extended to an address
+   function automatic logic [ADDR_BITS-1:0] stride_times(input logic [STRIDE_BITS-1:0] stride,
+-                                                        input logic [6:0] count);
+-    logic signed [17:0] product;
+-    product = 18'($signed(stride)) * $signed({11'd0, count});
++                                                        input logic [INSTANCE_BITS-1:0] count);
++    logic signed [STRIDE_BITS+INSTANCE_BITS-1:0] product;
++    product = (STRIDE_BITS+INSTANCE_BITS)'($signed(stride)) * $signed({STRIDE_BITS'(0), count});
+     return ADDR_BITS'(product);
+   endfunction
+ 
+@@ -451,10 +452,10 @@
+     logic                   resync_hit;
+     logic                   stride_changed;
+ 
+-    assign spec_base = spec_last_lane[lane] + stride_times(spec_stride_lane[lane], 7'(sr_rank[lane]));
+-    assign spec_guess[lane] = spec_last_lane[lane] + stride_times(spec_stride_lane[lane], 7'(sr_rank[lane]) + 7'd1);
+-    assign table_base = table_last[lane] + stride_times(table_stride[lane], 7'(sr_rank[lane]));
+-    assign table_guess = table_last[lane] + stride_times(table_stride[lane], 7'(sr_rank[lane]) + 7'd1);
++    assign spec_base = spec_last_lane[lane] + stride_times(spec_stride_lane[lane], INSTANCE_BITS'(sr_rank[lane]));
++    assign spec_guess[lane] = spec_last_lane[lane] + stride_times(spec_stride_lane[lane], INSTANCE_BITS'(sr_rank[lane]) + 1'b1);
++    assign table_base = table_last[lane] + stride_times(table_stride[lane], INSTANCE_BITS'(sr_rank[lane]));
++    assign table_guess = table_last[lane] + stride_times(table_stride[lane], INSTANCE_BITS'(sr_rank[lane]) + 1'b1);
+ 
+     assign lane_base[lane] = lane_spec_live[lane] ? spec_base : table_base;
+     assign lane_guess[lane] = lane_spec_live[lane] ? spec_guess[lane] : table_guess;
+@@ -625,16 +626,17 @@
+ 
+   // ANCHOR RESOLUTION
+   // The anchor's real address plus one stride for every later instance gives the exact last address.
++  // The anchor and the instances counted after it sit in the ROB together, so the since count stays below 256.
+   logic                      resolve_valid;
+   logic [ADDR_BITS-1:0]      resolve_last;
+-  logic [6:0]                resolve_instances;
++  logic [INSTANCE_BITS-1:0]  resolve_instances;
+ 
+   assign resolve_valid = pending_valid
+                        & spec_valid[pending_entry]
+                        & ~spec_live[pending_entry]
+                        & spec_anchor_valid[pending_entry]
+                        & ~entry_killed[pending_entry];
+-  assign resolve_instances = 7'(spec_since[pending_entry]) + 7'(entry_lane_count[pending_entry]);
++  assign resolve_instances = INSTANCE_BITS'(spec_since[pending_entry]) + INSTANCE_BITS'(entry_lane_count[pending_entry]);
+   assign resolve_last = pending_address + stride_times(spec_stride[pending_entry], resolve_instances);
+ 
+   // ALLOCATION
+@@ -707,8 +709,8 @@
+     logic                     leader_tag_hit;
+     logic [STRIDE_BITS-1:0]   leader_stride;
+     logic [ROB_BITS-1:0]      leader_rob;
+-    logic [7:0]               count_sum;
+-    logic [6:0]               since_sum;
++    logic [INFLIGHT_BITS+1:0] count_sum;
++    logic [INFLIGHT_BITS-1:0] since_sum;
+     logic                     write;
+     logic                     valid_next;
+     logic                     live_next;
+@@ -738,8 +740,8 @@
+     assign leader_tag_hit = sr_tag_hit[entry_leader[entry]];
+     assign leader_stride = table_stride[entry_leader[entry]];
+     assign leader_rob = sr_rob[entry_leader[entry]];
+-    assign count_sum = 8'(spec_count[entry]) + 8'(entry_lane_count[entry]) - 8'(agu_decrement[entry]);
+-    assign since_sum = 7'(spec_since[entry]) + 7'(entry_lane_count[entry]);
++    assign count_sum = (INFLIGHT_BITS+2)'(spec_count[entry]) + (INFLIGHT_BITS+2)'(entry_lane_count[entry]) - (INFLIGHT_BITS+2)'(agu_decrement[entry]);
++    assign since_sum = spec_since[entry] + INFLIGHT_BITS'(entry_lane_count[entry]);
+ 
+     always_comb begin
+       valid_next = spec_valid[entry];
+@@ -755,12 +757,14 @@
        epoch_next = spec_epoch[entry];
        ctx_next = spec_ctx[entry];
  
@@ -28,7 +115,29 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
        end else if (alloc_here) begin
          valid_next = 1'b1;
          live_next = 1'b0;
-@@ -908,6 +910,7 @@
+@@ -774,9 +778,9 @@
+         anchor_rob_next = sr_rob[alloc_lane];
+         since_next = INFLIGHT_BITS'(key_lanes[alloc_lane] - 3'd1);
+       end else if (spec_valid[entry]) begin
+-        if (count_sum[7]) begin
++        if (count_sum[INFLIGHT_BITS+1]) begin
+           count_next = '0;
+-        end else if (count_sum[6]) begin
++        end else if (count_sum[INFLIGHT_BITS]) begin
+           count_next = '1;
+         end else begin
+           count_next = count_sum[INFLIGHT_BITS-1:0];
+@@ -829,8 +833,7 @@
+             anchor_valid_next = 1'b0;
+             since_next = '0;
+           end else if (spec_anchor_valid[entry] && any_lane) begin
+-            anchor_valid_next = ~since_sum[6];
+-            since_next = since_sum[INFLIGHT_BITS-1:0];
++            since_next = since_sum;
+           end else if (any_lane) begin
+             anchor_valid_next = 1'b1;
+             anchor_rob_next = leader_rob;
+@@ -908,6 +911,7 @@
    logic                      train_multiple;
    logic                      train_ahead;
    logic                      train_behind;
@@ -36,7 +145,7 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
    logic                      train_restart;
    logic                      quotient_valid;
    logic [STRIDE_BITS-1:0]    quotient;
-@@ -937,8 +940,8 @@
+@@ -937,8 +941,8 @@
  
    // ORDER-FREE STRIDE CHECK
    // AGU results reach training in any order, so k merged results need not be the k instances after the last one trained.
@@ -47,7 +156,7 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
    assign train_near = (train_difference[ADDR_BITS-1:14] == '0) | (train_difference[ADDR_BITS-1:14] == '1);
    assign train_distance = train_difference[ADDR_BITS-1] ? 15'(-train_difference[14:0]) : train_difference[14:0];
    assign stride_size = train_stride[STRIDE_BITS-1] ? -train_stride : train_stride;
-@@ -965,9 +968,12 @@
+@@ -965,9 +969,12 @@
    assign train_ahead = train_multiple & (train_difference[ADDR_BITS-1] == train_stride[STRIDE_BITS-1]);
    assign train_behind = ~train_ahead & (train_multiple | train_repeat);
  
@@ -63,7 +172,7 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
  
    // NEW STRIDE
    // A single result learns R - L. A merged request learns only the step between two of its results, because (R - L) / k is
-@@ -980,7 +986,7 @@
+@@ -980,7 +987,7 @@
    // A step is never shorter than the true stride, so a shorter one, or one as long the other way, replaces the stride.
    assign step_size = sr_train_step[STRIDE_BITS-1] ? -sr_train_step : sr_train_step;
    assign step_shorter = sr_train_step_valid & (step_size <= stride_size) & (sr_train_step != train_stride);
@@ -72,7 +181,7 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
  
    always_comb begin
      if (sr_train_clear || relearn) begin
-@@ -991,7 +997,7 @@
+@@ -991,7 +998,7 @@
        new_counter = train_counter;
      end
      new_stride = relearn ? learned_stride : train_stride;
