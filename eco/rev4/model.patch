@@ -25,3 +25,38 @@ diff --git a/model/lap_model.sv b/model/lap_model.sv
          if (clear || counter == 0) begin
            counter = 0;
            last = real_address;
+@@ -318,6 +320,7 @@
+     // counters
+     longint count[COUNTERS];
+     longint releases_open;
++    longint mismatch_flushes;                 // flushes that may train, all but right launches
+     longint lookups_open;                     // lanes killed in their rename cycle
+     longint train_slack_low;                  // results near a train_enable change
+     longint train_slack_high;
+@@ -359,6 +362,7 @@
+     function void clear_counts();
+       foreach (count[i]) count[i] = 0;
+       releases_open = 0;
++      mismatch_flushes = 0;
+       lookups_open = 0;
+       train_slack_low = 0;
+       train_slack_high = 0;
+@@ -760,6 +764,9 @@
+         right = !load.wrong();
+         overflow = overflow_possible(load);
+       end
++      // A right launch is flushed only for a full validation queue, and such a flush is no
++      // mismatch, so it never reaches training.
++      if (!right) mismatch_flushes++;
+       if (right) begin
+         bar_pending = 1;
+         bar_active = 0;
+@@ -897,7 +904,7 @@
+         // dropped instances, and flushing mismatches that found the reserved slot taken
+         COUNT_TRAIN_DROPS: begin
+           low = 0;
+-          high = count[COUNT_TRAIN_REQUESTS] + train_slack_high + count[COUNT_FLUSHES];
++          high = count[COUNT_TRAIN_REQUESTS] + train_slack_high + mismatch_flushes;
+         end
+         default: ;
+       endcase

@@ -190,3 +190,17 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
        new_word = {sr_train_tag, train_last, new_stride, new_counter};
      end else if (train_tag_hit) begin
        new_word = {sr_train_tag, sr_train_address, new_stride, new_counter};
+diff --git a/rtl/lap_tracker.sv b/rtl/lap_tracker.sv
+--- a/rtl/lap_tracker.sv
++++ b/rtl/lap_tracker.sv
+@@ -632,7 +632,9 @@
+   assign flush_overflow = flush_overflow_q;
+   assign flush_ckpt = flush_ckpt_q;
+   assign flush_rob = flush_rob_q;
+-  assign train_flush_valid = flush_valid_q;
++
++  // A flush for a full validation queue may name a right prediction, so only a mismatch flush trains.
++  assign train_flush_valid = flush_valid_q & ~flush_overflow_q;
+   assign train_flush_pc = flush_pc_q;
+   assign train_flush_addr = flush_addr_q;
+ 
