@@ -25,7 +25,49 @@ diff --git a/model/lap_model.sv b/model/lap_model.sv
          if (clear || counter == 0) begin
            counter = 0;
            last = real_address;
-@@ -318,6 +320,7 @@
+@@ -167,6 +169,23 @@
+     endfunction
+   endclass
+ 
++  // CONTEXT ROW OF A HISTORY
++  // PC bits 9:0 against address bits 12:3 of last and of the address before it, the latter
++  // with its halves swapped. The high half of last is folded in once more, so that a history
++  // with previous equal to last still reaches a row for every value of last[12:3].
++  function automatic int context_index(bit [PC_BITS-1:0] pc, bit [ADDR_BITS-1:0] last,
++                                       bit [ADDR_BITS-1:0] previous);
++    bit [4:0] last_high;
++    bit [4:0] last_low;
++    bit [4:0] previous_high;
++    bit [4:0] previous_low;
++    last_high = last[12:8];
++    last_low = last[7:3];
++    previous_high = previous[12:8];
++    previous_low = previous[7:3];
++    return int'({pc[9:5] ^ last_high ^ previous_low, pc[4:0] ^ last_low ^ previous_high ^ last_high});
++  endfunction
++
+   // CONTEXT TABLE UNDER THE TRAINING RULE
+   // Rows are indexed and tagged as in the block, so histories that alias meet here too. A
+   // cleared row has tag 0, delta 0 and counter 0.
+@@ -180,7 +199,7 @@
+       bit [ADDR_BITS-1:0] previous;
+       int index;
+       previous = entry.last - ADDR_BITS'(entry.stride);
+-      index = int'(context_hash(pc, entry.last, previous));
++      index = context_index(pc, entry.last, previous);
+       hit = entry.valid && tag[index] == context_tag(pc, entry.last);
+       row_delta = delta[index];
+       row_counter = counter[index];
+@@ -195,7 +214,7 @@
+       int index;
+       if (!entry.valid || entry.behind(real_address)) return;
+       lookup(pc, entry, hit, row_delta, row_counter);
+-      index = int'(context_hash(pc, entry.last, entry.last - ADDR_BITS'(entry.stride)));
++      index = context_index(pc, entry.last, entry.last - ADDR_BITS'(entry.stride));
+       step = longint'(real_address) - longint'(entry.last);
+       if (hit && row_delta == step) begin
+         if (counter[index] < 15) counter[index]++;
+@@ -318,6 +337,7 @@
      // counters
      longint count[COUNTERS];
      longint releases_open;
@@ -33,7 +75,7 @@ diff --git a/model/lap_model.sv b/model/lap_model.sv
      longint lookups_open;                     // lanes killed in their rename cycle
      longint train_slack_low;                  // results near a train_enable change
      longint train_slack_high;
-@@ -359,6 +362,7 @@
+@@ -359,6 +379,7 @@
      function void clear_counts();
        foreach (count[i]) count[i] = 0;
        releases_open = 0;
@@ -41,7 +83,7 @@ diff --git a/model/lap_model.sv b/model/lap_model.sv
        lookups_open = 0;
        train_slack_low = 0;
        train_slack_high = 0;
-@@ -760,6 +764,9 @@
+@@ -760,6 +781,9 @@
          right = !load.wrong();
          overflow = overflow_possible(load);
        end
@@ -51,7 +93,7 @@ diff --git a/model/lap_model.sv b/model/lap_model.sv
        if (right) begin
          bar_pending = 1;
          bar_active = 0;
-@@ -897,7 +904,7 @@
+@@ -897,7 +921,7 @@
          // dropped instances, and flushing mismatches that found the reserved slot taken
          COUNT_TRAIN_DROPS: begin
            low = 0;

@@ -13,7 +13,20 @@ diff --git a/rtl/lap_config.sv b/rtl/lap_config.sv
 diff --git a/rtl/lap_pkg.sv b/rtl/lap_pkg.sv
 --- a/rtl/lap_pkg.sv
 +++ b/rtl/lap_pkg.sv
-@@ -69,7 +69,7 @@
+@@ -45,10 +45,11 @@
+   endfunction
+ 
+   // Context-table index and tag from PC, last address and the address before it
++  // The last term keeps the index one-to-one in last[12:3] when previous equals last, as for a stride of 0.
+   function automatic logic [9:0] context_hash(input logic [PC_BITS-1:0] pc,
+                                               input logic [ADDR_BITS-1:0] last,
+                                               input logic [ADDR_BITS-1:0] previous);
+-    return pc[9:0] ^ last[12:3] ^ {previous[7:3], previous[12:8]};
++    return pc[9:0] ^ last[12:3] ^ {previous[7:3], previous[12:8]} ^ {5'd0, last[12:8]};
+   endfunction
+ 
+   function automatic logic [TAG_BITS-1:0] context_tag(input logic [PC_BITS-1:0] pc,
+@@ -69,7 +70,7 @@
    localparam int KEY_BITS = 19;            // stride bank, row and tag
    localparam int PC_LOW_BITS = 19;         // PC[20:2], enough for the context hash and tag
    localparam int SPEC_ENTRIES = 16;
