@@ -1,6 +1,15 @@
 diff --git a/model/lap_model.sv b/model/lap_model.sv
 --- a/model/lap_model.sv
 +++ b/model/lap_model.sv
+@@ -12,7 +12,7 @@
+   localparam int HOLD_CYCLES = 8;
+   localparam int SEEN_LIMIT = 2;              // no launch later than AGU cycle + 2
+   localparam int KILL_WINDOW = 1;             // killed load may launch in the cycle after the kill
+-  localparam int RESET_LAG = 2;               // reset registered once, outputs registered
++  localparam int RESET_LAG = 1;               // reset registered once, and it masks ren_ready, el_valid and flush_valid
+   localparam int READY_AFTER_RESET = 257;     // first cycle with rst_n high + 257
+   localparam int VALIDATION_QUEUE_DEPTH = 2;
+   localparam int LAUNCH_QUEUE_ENTRIES = 8;    // the specification's queue depth
 @@ -28,7 +28,7 @@
    localparam logic [11:0] REG_STATUS = 12'h00C;
    localparam logic [11:0] REG_CLEAR = 12'h010;

@@ -10,6 +10,23 @@ diff --git a/rtl/lap_config.sv b/rtl/lap_config.sv
    localparam logic [3:0] THRESHOLD_DEFAULT = 4'd3;
    localparam logic [1:0] RESP_OKAY = 2'b00;
    localparam logic [1:0] RESP_SLVERR = 2'b10;
+diff --git a/rtl/lap_launch_queue.sv b/rtl/lap_launch_queue.sv
+--- a/rtl/lap_launch_queue.sv
++++ b/rtl/lap_launch_queue.sv
+@@ -347,9 +347,11 @@
+   // PORT AND TRACKER WRITE
+ 
+   // A launch on el_* in the cycle after a recovery may carry a killed load; it
+-  // still goes out, but it makes no tracker entry.
++  // still goes out, but it makes no tracker entry. The registered reset masks
++  // el_valid, which a pick at the edge that first samples rst_n low would
++  // otherwise raise in reset.
+   always_comb begin
+-    el_valid = launch_valid;
++    el_valid = launch_valid & {LAUNCH_PORTS{~reset}};
+     for (int p = 0; p < LAUNCH_PORTS; p++) begin
+       el_addr[p*ADDR_BITS +: ADDR_BITS] = launch_addr[p];
+       el_prd[p*PRD_BITS +: PRD_BITS] = launch_prd[p];
 diff --git a/rtl/lap_pkg.sv b/rtl/lap_pkg.sv
 --- a/rtl/lap_pkg.sv
 +++ b/rtl/lap_pkg.sv
@@ -35,6 +52,41 @@ diff --git a/rtl/lap_pkg.sv b/rtl/lap_pkg.sv
    localparam int TRAIN_QUEUE_DEPTH = 8;
    localparam int WRITE_BUFFER_DEPTH = 4;
  
+diff --git a/rtl/lap_rename.sv b/rtl/lap_rename.sv
+--- a/rtl/lap_rename.sv
++++ b/rtl/lap_rename.sv
+@@ -55,6 +55,7 @@
+   logic [PRD_BITS-1:0]            lane_prd [LANES];
+   logic [ROB_BITS-1:0]            lane_rob [LANES];
+   logic [CKPT_BITS-1:0]           lane_ckpt [LANES];
++  logic                           ready_q;
+   logic                           recover;
+   logic                           flush_older;
+   logic [CKPT_BITS-1:0]           kill_ckpt_next;
+@@ -72,16 +73,20 @@
+     if (reset) begin
+       init_active <= 1'b1;
+       init_row <= '0;
+-      ren_ready <= 1'b0;
++      ready_q <= 1'b0;
+     end else if (init_active) begin
+       init_row <= init_row + 8'd1;
+       init_active <= (init_row != 8'hff);
+-      ren_ready <= (init_row == 8'hff);
++      ready_q <= (init_row == 8'hff);
+     end else begin
+-      ren_ready <= 1'b1;
++      ready_q <= 1'b1;
+     end
+   end
+ 
++  // The registered reset also masks ren_ready, because the ready flop still holds 1 in the cycle after the edge that first
++  // samples rst_n low.
++  assign ren_ready = ready_q & ~reset;
++
+   // LANE REGISTERS
+   always_ff @(posedge clk) begin
+     if (reset) begin
 diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
 --- a/rtl/lap_stride.sv
 +++ b/rtl/lap_stride.sv
@@ -206,7 +258,14 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
 diff --git a/rtl/lap_tracker.sv b/rtl/lap_tracker.sv
 --- a/rtl/lap_tracker.sv
 +++ b/rtl/lap_tracker.sv
-@@ -632,7 +632,9 @@
+@@ -628,11 +628,15 @@
+     flush_addr_q <= chosen.addr;
+   end
+ 
+-  assign flush_valid = flush_valid_q;
++  // The registered reset masks the port, because a flush loaded at the edge that first samples rst_n low would
++  // otherwise be driven in reset.
++  assign flush_valid = flush_valid_q & ~reset;
    assign flush_overflow = flush_overflow_q;
    assign flush_ckpt = flush_ckpt_q;
    assign flush_rob = flush_rob_q;
