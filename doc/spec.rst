@@ -182,9 +182,12 @@ field that carries byte-address bits 39 to 2.
 
 - Stride hash: PC[9:0] ^ PC[19:10] ^ PC[29:20]. Stride tag: PC[18:10] ^
   PC[37:29]. Bank, row and tag together form the 19-bit key of a load.
-- Context hash: PC[9:0] ^ base[12:3] ^ {previous[7:3], previous[12:8]}, where
-  previous is base minus stride. Context tag: PC[18:10] ^ base[21:13]. Only
-  PC[20:2] is carried past RN for these.
+- Context hash: PC[9:0] ^ base[12:3] ^ {previous[7:3], previous[12:8]} ^
+  {5'b0, base[12:8]}, where previous is base minus stride. With previous equal
+  to base, as for a load of stride 0, the index is PC[9:0] ^ {b_hi ^ b_lo,
+  b_lo} with b_hi = base[12:8] and b_lo = base[7:3], which is one-to-one in
+  base[12:3], so such a load can reach all 1,024 rows. Context tag: PC[18:10]
+  ^ base[21:13]. Only PC[20:2] is carried past RN for these.
 
 .. list-table:: Stride entry
    :header-rows: 1
@@ -310,8 +313,8 @@ while ``CONTROL.train_enable`` is set.
   pair counts only when both addresses lie in one 4 KiB page. At issue the
   request sends the pair's step D, the newer address minus the older, when it
   fits 11 signed bits.
-- Mismatch: a mismatch that raised a flush sets the clear flag on every queued
-  request of its key that is not being issued. With none, it takes the
+- Mismatch: a flush for an address mismatch sets the clear flag on every
+  queued request of its key that is not being issued. With none, it takes the
   reserved slot if the slot is free or is being issued. Otherwise it is
   dropped and counted, unless the slot already holds that key.
 - Issue: the reserved slot first, then the queue head, one request a cycle,
@@ -343,20 +346,27 @@ judged by the number of whole strides from L to R, up to 15 either way:
    * - tag hit, R - L is 0 to 15 strides against the direction of S (behind),
        C > 0 and no clear flag
      - unchanged
-   * - tag hit, behind L, with C = 0 or the clear flag (a restart)
+   * - tag hit, behind L with the clear flag, or with C = 0 when R - L is 0 or
+       2 to 15 strides behind (a restart)
      - last = R, C = 0
-   * - tag hit, otherwise
+   * - tag hit, otherwise (exactly one stride behind with C = 0 and no clear
+       flag comes here)
      - last = R, C = 0, S = D when the request has a step, else R - L when k =
        1 and it fits 11 signed bits, else 0
 
 The first row that applies is taken, so a qualifying step wins over the
 stride check. The clear flag of a flushing mismatch sets C = 0 in every case.
 A request behind L is normally older than the last instance trained, so it
-changes nothing else. Once C is clear, or with the clear flag, it is taken as a
-restart of the walk and becomes the new last address. The window of 15 strides
+changes nothing else. With the clear flag, or once C is clear, it is taken as a
+restart of the walk and becomes the new last address. The exception is a
+request exactly one stride behind with C clear and no clear flag, which
+relearns the stride. A late result can teach a stride of the wrong sign (when
+a loop's first three results arrive as 1, 0, 2, result 0 teaches -S), and
+every later in-order result then lies exactly one stride behind L, so a
+restart there would keep the wrong stride for good. The window of 15 strides
 covers the reordering of the testbench's loops, which reach 14 strides at four
-loads a cycle. It also bounds how long a stride of the wrong sign, learned from
-one late result, can hold an entry.
+loads a cycle. It also bounds how long a stride of the wrong sign with C above
+0 can hold an entry.
 
 A merged request learns only from its step, never from (R - L) / k, because
 the merged results can skip an instance that arrives later (a stride-24 loop at
@@ -371,6 +381,46 @@ pairs two adjacent instances. A new stride loop is confident after threshold +
 2 training requests: the first allocates, the second sets the stride and each
 later one adds one to the counter. When the first request already has a step,
 one request fewer is needed.
+
+When the results of a loop's first three instances (0, 1 and 2) arrive out of
+order and the later ones in order, each as a request of its own, the table
+gives the counts below at THRESHOLD 2. They hold for any stride that fits the
+stride field (a multiple that does not fit teaches 0, with the same count),
+and were worked for -40, +40 and +8. In the worst order the entry keeps a
+stride of the wrong sign with C = 1 until a result lies 16 strides from L,
+outside the window. Such a loop is therefore confident after at most
+threshold + 18 training requests (20 at THRESHOLD 2), for any threshold of 2
+or more.
+
+.. list-table:: First three results out of order, THRESHOLD 2
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - arrival order
+     - requests
+     - effect of each result in turn
+   * - 0, 1, 2
+     - 4
+     - 0 allocates, 1 teaches S, 2 and 3 add to C
+   * - 0, 2, 1
+     - 7
+     - 0 allocates, 2 teaches 2S, 1 teaches -S, 3 restarts two strides
+       behind, 4 relearns S one stride behind, 5 and 6 add to C
+   * - 1, 0, 2
+     - 6
+     - 1 allocates, 0 teaches -S, 2 restarts, 3 relearns S, 4 and 5 add to C
+   * - 1, 2, 0
+     - 5
+     - 1 allocates, 2 teaches S, 0 restarts two strides behind, 3 and 4 add
+       to C
+   * - 2, 0, 1
+     - 5
+     - 2 allocates, 0 teaches -2S, 1 relearns S, 3 and 4 add to C
+   * - 2, 1, 0
+     - 20
+     - 2 allocates, 1 teaches -S, 0 adds to C, 3 to 15 lie behind with C = 1
+       and change nothing, 16 lies outside the window and teaches 16S (0 when
+       it does not fit), 17 relearns S, 18 and 19 add to C
 
 A walk over 16 or fewer elements that an outer loop repeats restarts behind L
 on every pass. Its first wrong launch of a pass flushes, and the flushing
@@ -404,8 +454,8 @@ A loop load has several instances between rename and its AGU result, so stride
 prediction cannot wait for training. A table of 16 entries in flops, fully
 associative on the key, holds a speculative last address for each hot PC.
 Each entry holds valid, live, key, last address, stride, an in-flight count
-(6 bits, saturating), the checkpoint of its newest instance, an anchor (valid
-and ROB ID), the count of instances since the anchor (6 bits), an epoch (2
+(8 bits, saturating), the checkpoint of its newest instance, an anchor (valid
+and ROB ID), the count of instances since the anchor (8 bits), an epoch (2
 bits) and a context flag.
 
 - Live hit: a lane's base is last + rank x stride and its guess last + (rank +
@@ -434,13 +484,18 @@ bits) and a context flag.
   a + 2 and resolves at a + 3, so loads on ``ren_*`` from cycle a + 2 predict
   from the live entry.
 - One anchor resolves a cycle, from the lowest AGU port. An anchor matched on
-  another port in that cycle is dropped, and so is one whose since count
-  passes 63. The next instance then becomes the anchor.
+  another port in that cycle is dropped, and the next instance then becomes
+  the anchor.
+- The since count needs no saturation, and no anchor is dropped for it. Every
+  instance it counts was taken on ``ren_*`` no later than the cycle of the
+  anchor's AGU result, while the anchor still held its ROB entry, so the
+  256-entry ROB bounds it to 255. The resolve adds at most four lanes of its
+  own cycle, in 9 bits.
 - Kill: an entry whose newest checkpoint is at or younger than a kill goes to
-  resync, and its anchor, since count and in-flight count are cleared. The next
-  surviving instance becomes the anchor.
+  resync, and its anchor, since count, in-flight count and context flag are
+  cleared. The next surviving instance becomes the anchor.
 - The in-flight count goes up by one for each instance at SR and down by one
-  for each AGU result of the key, saturating at 0 and 63. It serves
+  for each AGU result of the key, saturating at 0 and 255. It serves
   replacement only.
 - Redirect: the entry advances by the stride at SR, but a confident context
   hit at CR can launch another address. A lane that predicts from a live entry
@@ -473,15 +528,18 @@ bits) and a context flag.
   while the entry's context flag is set, or when an older lane of its group
   at EQ redirects on the same entry. Such drops are not counted in
   ``QUEUE_DROPS``; the predictions are still counted in ``PREDICTIONS``.
-- Context flag: set by a conflict, cleared at allocation and by a re-seed.
-  While it is set, the anchor rule re-seeds only exactly: an anchor result
-  that resolves with later instances counted (since + lanes this cycle
-  greater than 0) is dropped, and the oldest lane of the key at SR in that
-  cycle, or else the next instance, becomes the anchor. One that resolves
-  with none sets last to the anchor's real address, clears the flag and
-  makes the entry live. A stride formula would give a wrong base for a
-  history that is not strided. Without the flag, after a kill or a stride
-  change, the entry re-seeds by the stride formula, so a context PC with
+- Context flag: set by a conflict, and cleared at allocation, by a kill that
+  reaches the entry and by an exact re-seed. While it is set, the anchor rule
+  re-seeds only exactly: an anchor result that resolves with later instances
+  counted (since + lanes this cycle greater than 0) is dropped, and the oldest
+  lane of the key at SR in that cycle, or else the next instance, becomes the
+  anchor. One that resolves with none sets last to the anchor's real address,
+  clears the flag and makes the entry live. A stride formula would give a
+  wrong base for a history that is not strided. A wrong redirect is flushed,
+  and the kill of that flush clears the flag, so a strided loop whose base
+  met a confident context row re-seeds by the stride formula and goes on
+  being predicted. After any kill, and after a stride change without the
+  flag, the entry re-seeds by the stride formula, so a context PC with
   instances in flight can re-seed to a wrong base and launch wrong addresses
   until the next flush. That costs performance only, since every wrong launch
   is flushed, and we accept it.
@@ -562,7 +620,8 @@ a + 6.
        loaded at the end
    * - a + 6
      - port
-     - ``flush_*``, and the flushing PC and address to the training slot
+     - ``flush_*``, and for an address mismatch the flushing PC and address to
+       training
 
 The tracker keeps a valid bit, a checkpoint and an address-seen bit for each of
 the 256 ROB indices in flops, and the predicted address in the register-file
@@ -602,9 +661,10 @@ is flushed only in this case.
 
 Launch bar after a full-queue flush. A flush whose load found its validation
 queue full (its winner at A3 carries no address mismatch) may name a right
-prediction, so nothing is untrained by it. The core answers it by restoring
-the checkpoint and renaming the same loads, which can meet the same queue
-with the same timing and flush again without end. The block therefore
+prediction, so it does not reach training. It sets no clear flag, takes no
+reserved slot and is not counted in ``TRAIN_DROPS``. The core answers it by
+restoring the checkpoint and renaming the same loads, which can meet the same
+queue with the same timing and flush again without end. The block therefore
 launches nothing under that checkpoint on the new path:
 
 - Such a flush on ``flush_*`` in cycle f sets a pending bar on ``flush_ckpt``,
@@ -682,7 +742,9 @@ Core reset (``rst_n``) alone:
 
 - clears the pipeline, queue, arbiter, tracker valid, checkpoint and seen
   state, the speculative table, training state and event counters;
-- holds ``ren_ready`` low and suppresses ``el_valid`` and ``flush_valid``;
+- holds ``ren_ready``, ``el_valid`` and ``flush_valid`` low from the first
+  cycle with the registered reset high, because that register masks all
+  three;
 - ignores AGU results and recoveries;
 - leaves the configuration registers as they are.
 
@@ -1304,6 +1366,52 @@ two netlists equal. The frozen bench with only the new ``ID``
 (``make rev1-bench-rev3``) must print in every run what it printed in release
 1.1's sign-off run, under the key ``rev1_bench_rev3``, which is never listed
 as pending.
+
+Revision 4: mended training, speculative table, context hash and reset outputs
+------------------------------------------------------------------------------
+
+Revision 4 mends six faults of revision 3 at their causes and adds no feature.
+``ID`` reads 0x4C415004, and every rule that the table below does not name is
+that of revision 3. ``eco/rev4/`` holds the RTL, model and testbench patches,
+which ``make rev4-src`` applies after revision 3's to a copy under
+``build/lap_rev4/src``. Its sign-off configuration is ``signoff/lap_rev4.toml``.
+The sections above state each new rule where the old one stood.
+
+.. list-table:: Rules that revision 4 changes
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - rule
+     - revisions 1 to 3
+     - revision 4
+   * - context flag of a speculative entry
+     - set by a conflict, cleared at allocation and by an exact re-seed, kept
+       through kills
+     - also cleared by a kill that reaches the entry, so the entry re-seeds
+       by the stride formula once a flushed redirect is answered
+   * - stride training, a result behind L with C = 0 and no clear flag
+     - a restart (last = R, S kept) at 0 to 15 strides behind
+     - a restart at 0 or 2 to 15 strides behind, and exactly one stride
+       behind relearns S as in the "otherwise" row; with the clear flag, 0
+       to 15 strides behind still restarts
+   * - since and in-flight counts of a speculative entry
+     - 6 bits, an anchor dropped when its since count passes 63, the
+       in-flight count saturating at 63
+     - 8 bits, no anchor dropped for its since count (the ROB bounds it to
+       255), the in-flight count saturating at 255
+   * - flush for a full validation queue
+     - trains as a flushing mismatch (clear flag or reserved slot, counted in
+       ``TRAIN_DROPS`` when dropped)
+     - does not reach training
+   * - context hash
+     - PC[9:0] ^ base[12:3] ^ {previous[7:3], previous[12:8]}, 32 rows per PC
+       when previous equals base
+     - the same ^ {5'b0, base[12:8]}, one-to-one in base[12:3] when previous
+       equals base
+   * - ``ren_ready``, ``el_valid`` and ``flush_valid`` in core reset, with c
+       the first cycle with ``rst_n`` low
+     - low from c + 2
+     - low from c + 1, masked by the registered reset
 
 Speed grade: 900 MHz
 --------------------
