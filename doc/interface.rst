@@ -155,7 +155,8 @@ the 10 ns period.
      - ``clk``
      - west
      - 625 ps
-     - the block takes loads this cycle (register output)
+     - the block takes loads this cycle (register output masked by the
+       registered core reset)
    * - ``flush_valid``
      - out
      - 1
@@ -263,10 +264,11 @@ Rename
 
 Lane i transfers in a cycle when ``ren_valid[i]`` and ``ren_ready`` are both
 high. The core need not hold a lane that was not taken, and such a load is
-simply not predicted. ``ren_ready`` is a register output. It is low during core
-reset and during the 256-cycle table clear that follows, and high otherwise.
-If cycle t is the first cycle in which ``rst_n`` is high after a reset,
-``ren_ready`` is high from cycle t + 257.
+simply not predicted. ``ren_ready`` is a register output masked by the
+registered core reset. It is low during core reset from the cycle after the
+first with ``rst_n`` low (see Resets) and during the 256-cycle table clear that
+follows, and high otherwise. If cycle t is the first cycle in which ``rst_n``
+is high after a reset, ``ren_ready`` is high from cycle t + 257.
 
 A load taken in cycle 0 is on ``el_*`` in cycle 7 when no older prediction
 waits in the queue and ``el_ready`` allows it, and later by the time it
@@ -366,7 +368,8 @@ Where requests meet
        validation queue in AGU port order, two when its second place is free
        after that cycle's read, otherwise one. A result that finds no room
        raises a flush to its checkpoint in cycle a + 6 and is not released,
-       even when its prediction was right.
+       even when its prediction was right. That flush trains nothing, so the
+       load stays as confident as before.
    * - a flush and a recovery in one cycle
      - One kill at the older of the two checkpoints (everything with
        ``ren_recover_all``) acts from the next cycle and is held as above.
@@ -419,12 +422,17 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset.
 
-- Core reset: while ``rst_n`` is low and during the table clear that follows
-  it (up to cycle t + 256, with t the first cycle in which ``rst_n`` is high),
-  ``ren_ready`` is low, ``el_valid`` and ``flush_valid`` are low, and AGU
-  results and recoveries are ignored. The first cycle that takes loads,
-  AGU results and recoveries is t + 257. The configuration registers keep their
-  values, the event counters are cleared and ``STATUS.ready`` reads 0.
+- Core reset: ``rst_n`` is registered at the pin, and the register masks
+  ``ren_ready``, ``el_valid`` and ``flush_valid``. With c the first cycle in
+  which ``rst_n`` is low, the three still follow the cycle before in cycle c,
+  and they are low from cycle c + 1 while ``rst_n`` is low and during the
+  table clear that follows it (up to cycle t + 256, with t the first cycle in
+  which ``rst_n`` is high). A load, AGU result or recovery taken in cycle c is
+  discarded by the reset, and later ones are ignored until cycle t + 257, the
+  first that takes them. The configuration registers keep their values, the
+  event counters are cleared and ``STATUS.ready`` reads 0. Revisions 1 to 3
+  have no mask, so there the three follow their registers in cycle c + 1 too
+  and are low from c + 2.
 - Configuration reset: from the first ``cfg_clk`` cycle that sees ``cfg_rst_n``
   low until it is high again, ``axi_awready``, ``axi_wready``, ``axi_arready``,
   ``axi_bvalid`` and ``axi_rvalid`` are low. The registers return to their
@@ -466,12 +474,14 @@ The block relies on the core for the following.
 Configuration port
 ------------------
 
-The block has three revisions, which differ only in the ``ID`` and
+The block has four revisions. Revisions 1 to 3 differ only in the ``ID`` and
 ``THRESHOLD`` rows below. Revision 2 gives the context table a confidence
 threshold of its own, ``THRESHOLD.context_threshold``. Revision 3 keeps that
 field but reads a value of 0 as "use ``threshold``", and resets it to 0, so
-that software written for revision 1 gets revision 1's behaviour. Integration
-takes revision 3.
+that software written for revision 1 gets revision 1's behaviour. Revision 4
+keeps revision 3's registers with its own ``ID`` and mends revision 3's
+training, speculative table, context hash and reset outputs (specification,
+section Revision 4). Integration takes revision 3.
 
 The AXI4-Lite slave runs on ``cfg_clk`` with a 12-bit byte address and 32-bit
 data. Address bits 1:0 are ignored, so any byte address inside a word selects
@@ -493,9 +503,9 @@ that word. Below, cycle n of ``cfg_clk`` follows its rising edge n.
   uses the new value at the ``clk`` edge that follows.
 - Every field lies in byte 0, so CONTROL and THRESHOLD are written only when
   ``axi_wstrb[0]`` is 1. A write with ``axi_wstrb[0]`` low gets OKAY and changes
-  nothing. In revisions 2 and 3 one THRESHOLD write sets both of its fields
-  from the same byte. On revision 3 a write with bits 7:4 at 0, as software
-  written for revision 1 makes it, leaves the context compare on
+  nothing. In revisions 2 to 4 one THRESHOLD write sets both of its fields
+  from the same byte. On revisions 3 and 4 a write with bits 7:4 at 0, as
+  software written for revision 1 makes it, leaves the context compare on
   ``threshold``, as in revision 1. On revision 2 the same write sets the
   context threshold to 0, and every context tag hit then overrides the stride
   guess, so software for revision 2 must write 0x33 to restore its defaults.
@@ -531,7 +541,8 @@ Resets at this port:
   cycle k until ``cfg_rst_n`` is high again, and a pending response is dropped.
   A write taken at edge k is undone by the reset and gets no response.
 - At edge k + 1 CONTROL returns to 0xF and THRESHOLD to 0x3 (0x33 in revision
-  2, both fields at 3; 0x3 in revision 3, whose context compare then uses 3),
+  2, both fields at 3; 0x3 in revisions 3 and 4, whose context compare then
+  uses 3),
   and the core side uses the defaults from that edge
   while prediction goes on. The counters are
   not touched, and a clear taken before edge k still clears once.
@@ -555,7 +566,7 @@ Resets at this port:
      - RO
      - see note
      - block identifier and revision: 0x4C415001 in revision 1, 0x4C415002
-       in revision 2, 0x4C415003 in revision 3
+       in revision 2, 0x4C415003 in revision 3, 0x4C415004 in revision 4
    * - 0x004
      - ``CONTROL``
      - RW
@@ -567,12 +578,12 @@ Resets at this port:
    * - 0x008
      - ``THRESHOLD``
      - RW
-     - 0x3, 0x33, 0x3
+     - 0x3, 0x33, 0x3, 0x3
      - bits 3:0 ``threshold``: a stride hit is confident when its counter is
        at or above it, and in revision 1 a context hit too; bits 7:4
-       ``context_threshold`` (revisions 2 and 3): a context hit is confident
+       ``context_threshold`` (revisions 2 to 4): a context hit is confident
        when its counter is at or above it. Revision 2 resets it to 3.
-       Revision 3 resets it to 0, and while it is 0 a context hit is
+       Revisions 3 and 4 reset it to 0, and while it is 0 a context hit is
        confident at or above ``threshold`` as it stands at CR. Revision 1 reads bits 7:4 as 0
        and ignores them on a write.
    * - 0x00C
@@ -642,5 +653,6 @@ Resets at this port:
      - 0
      - of the results counted in ``TRAIN_REQUESTS``, those dropped by a full
        queue (a merged group counts its size), plus one for each dropped
-       flushing mismatch, which ``TRAIN_REQUESTS`` does not count; a + 3 for
-       dropped instances
+       flush of an address mismatch, which ``TRAIN_REQUESTS`` does not count
+       (revisions 1 to 3 also count a dropped flush for a full validation
+       queue); a + 3 for dropped instances
