@@ -10,10 +10,101 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
      write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
      release_blockers();
      check_counters("context threshold");
-@@ -4263,6 +4263,79 @@
+@@ -4263,6 +4263,170 @@
      drain(8);
    endtask
  
++  // NO-ROOM FLUSH AGAINST A BRANCH RECOVERY
++  // Seven instances one at a time leave the counter at 5. Three more in one rename group, in one
++  // tracker bank, under checkpoints C, C and C + 1, launch right and get their AGU results in
++  // one cycle, the youngest on the last AGU port, so it finds the validation queue full and is
++  // flushed. The core answers with a recovery to C + 1 and renames that instance again, which
++  // anchors the entry. Once the entry is live, an instance under C + 2 must launch. In the
++  // second variant a branch recovery to C + 1 replaces the flush.
++  task automatic test_no_room_flush();
++    write_register(REG_THRESHOLD, 32'h2);
++    write_register(REG_CONTROL, 32'hB);
++    for (int branch = 0; branch < 2; branch++) begin
++      lap_loop loop = new_loop(branch, 8);
++      core_load trio[3];
++      core_load again;
++      core_load probe;
++      core_group group;
++      int start;
++      int due;
++      bit [CKPT_BITS-1:0] younger;
++      string label = branch ? "branch recovery" : "no-room flush";
++
++      for (int i = 0; i < 7; i++) begin
++        group = make_group();
++        group.lane[0] = loop_load(loop, 8);
++        group.lane[0].expect_launch = EXPECT_RIGHT_IF;
++        issue(group);
++        idle(12);
++      end
++      drain(8);
++
++      group = make_group();
++      for (int k = 0; k < 3; k++) begin
++        trio[k] = loop_load(loop, 1);
++        trio[k].agu_hold = 1;
++        trio[k].same_tracker_bank = k > 0;
++        trio[k].new_ckpt = k == 2;
++        trio[k].expect_launch = EXPECT_RIGHT;
++        group.lane[k] = trio[k];
++      end
++      issue(group);
++      wait_plan();
++      wait_cycles(12);
++      younger = trio[2].ckpt;
++      foreach (trio[k]) if (!launched(trio[k]))
++        bench_fail($sformatf("scenario not reached: no_room_flush: instance %0d of the rename group did not launch", k));
++      if (tracker_bank(trio[1].rob) != tracker_bank(trio[0].rob) || tracker_bank(trio[2].rob) != tracker_bank(trio[0].rob))
++        bench_fail("bench: no_room_flush: the rename group is not in one tracker bank");
++      start = flush_log.size();
++      due = now + 1;
++      while (due % AGU_PORTS != 0) due++;
++      for (int k = 0; k < 3 - branch; k++) begin
++        trio[k].agu_due = due;
++        trio[k].agu_hold = 0;
++      end
++      wait_until(due + FLUSH_CYCLE + 1);
++      if (!branch) begin
++        if (flushes_since(start) != 1 || flush_log[start].rob != trio[2].rob || flush_log[start].cycle != due + FLUSH_CYCLE)
++          bench_fail($sformatf("scenario not reached: no_room_flush: %0d flushes after three results in one tracker bank, expected one for ROB %03h in cycle %0d",
++                               flushes_since(start), trio[2].rob, due + FLUSH_CYCLE));
++      end else if (flushes_since(start) != 0) begin
++        bench_fail($sformatf("scenario not reached: no_room_flush: %0d flushes after two results in one tracker bank", flushes_since(start)));
++      end
++      recover_to(younger, now);
++      loop.index--;
++
++      // the squashed instance anchors the entry; its result comes before it could launch
++      group = make_group();
++      again = loop_load(loop, 4);
++      again.expect_launch = EXPECT_NONE;
++      group.lane[0] = again;
++      issue(group);
++      idle(10);
++      group = make_group();
++      probe = loop_load(loop, 12);
++      probe.new_ckpt = 1;
++      probe.expect_launch = EXPECT_RIGHT;
++      probe.exact_latency = 1;
++      group.lane[0] = probe;
++      issue(group);
++      drain(8);
++      if (again.ckpt != younger || probe.ckpt != younger + 1'b1)
++        bench_fail("bench: no_room_flush: loads after the recovery not under their checkpoints");
++      $display("no_room_flush: %s, instance under the next checkpoint launched %0d", label, launched(probe));
++      if (!launched(probe))
++        bench_fail($sformatf("no_room_flush: after a %s the instance under checkpoint %02h did not launch; a no-room flush must not untrain the load, so its counter stands and the instance launches",
++                             label, probe.ckpt));
++    end
++    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
++    write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
++  endtask
++
 +  // CONTROL OUTPUTS UNDER THE REGISTERED CORE RESET
 +  // The block registers rst_n at the pin, so from the cycle after the first with rst_n low
 +  // ren_ready, el_valid and flush_valid must be low.
@@ -90,7 +181,7 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
    // SECOND PART OF A RUN
    // A core reset and its clear walk empty the tables, counters and checkpoints. The bench's
    // own loop rows, random stream and flush log start over too, so the next part renames the
-@@ -4306,7 +4379,11 @@
+@@ -4306,7 +4470,11 @@
      case (test_name)
        "workload":     fork test_workload(); join
        "latency":      fork test_latency(); join
@@ -103,10 +194,19 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
        "reset_cfg": begin
          fork test_reset_cfg(); join
          fork test_context_threshold(); join
-@@ -4344,6 +4421,7 @@
+@@ -4338,12 +4506,16 @@
+         fork test_recovery(); join
+         restart_core();
+         fork test_overflow_bar(); join
++        restart_core();
++        fork test_no_room_flush(); join
+       end
+       "flush_filter": begin
+         fork test_flush_filter(); join
          restart_core();
          fork test_held_end(); join
        end
++      "no_room_flush":     fork test_no_room_flush(); join
 +      "reset_outputs":     fork test_reset_outputs(); join
        default:        bench_fail($sformatf("unknown test %s", test_name));
      endcase
