@@ -10,7 +10,7 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
      write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
      release_blockers();
      check_counters("context threshold");
-@@ -4263,6 +4263,170 @@
+@@ -4263,6 +4263,228 @@
      drain(8);
    endtask
  
@@ -105,6 +105,64 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
 +    write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
 +  endtask
 +
++  // POINTER CHAIN OF A STRIDE-0 LOAD
++  // One PC walks the nodes A, X, B and Y again and again, one instance at a time, with hops too
++  // long for the stride field, so its stride stays 0 and its counter at 0. The speculative table
++  // is held by blockers, so each instance looks up the context row of its previous node. A and
++  // B differ in base[12:3] but have the same base[12:8] ^ base[7:3] and the same context tag.
++  // Each transition is confident once its row has trained threshold + 1 times, so from that pass
++  // on every instance launches, those from A and B included.
++  task automatic test_stride_zero_chain();
++    bit [PC_BITS-1:0] pc = make_pc(2, 120, 57);
++    bit [ADDR_BITS-1:0] nodes[4] = '{40'h55_0000_0100, 40'h55_0000_1200, 40'h55_0000_0008, 40'h55_0000_2C48};
++    int passes;
++    int aliased = 0;
++    int aliased_launches = 0;
++    core_load loads[$];
++
++    for (int k = 0; k < 4; k++) begin
++      if (context_tag(pc, nodes[k]) == 0) bench_fail("bench: stride_zero_chain: a node has context tag 0");
++      for (int m = 0; m < k; m++)
++        if (nodes[k][12:3] == nodes[m][12:3]) bench_fail("bench: stride_zero_chain: two nodes share base[12:3]");
++    end
++    if (context_tag(pc, nodes[0]) != context_tag(pc, nodes[2]) ||
++        (nodes[0][12:8] ^ nodes[0][7:3]) != (nodes[2][12:8] ^ nodes[2][7:3]))
++      bench_fail("bench: stride_zero_chain: nodes A and B do not fold together");
++
++    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
++    write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
++    passes = model.threshold + 4;
++    block_speculative_table();
++    for (int i = 0; i <= 4 * passes; i++) begin
++      core_group group = make_group();
++      core_load load = make_load(pc, nodes[i % 4], 8);
++      load.expect_launch = EXPECT_RIGHT_IF;
++      group.lane[0] = load;
++      loads.push_back(load);
++      issue(group);
++      idle(15);
++    end
++    settle(16);
++    release_blockers();
++
++    // instance i looks up the row of node (i - 1) % 4 on pass (i - 1) / 4
++    for (int i = 1; i < loads.size(); i++) begin
++      int pass = (i - 1) / 4;
++      int from = (i - 1) % 4;
++      if (pass <= model.threshold) continue;
++      if (!launched(loads[i]))
++        bench_fail($sformatf("stride_zero_chain: ROB %03h, renamed in cycle %0d from node %010h to %010h on pass %0d, did not launch; the context index must keep all ten bits of base when previous equals base, so each transition becomes confident",
++                             loads[i].rob, loads[i].rename_cycle, nodes[from], nodes[i % 4], pass));
++      if (from == 0 || from == 2) begin
++        aliased++;
++        if (launched(loads[i])) aliased_launches++;
++      end
++    end
++    $display("stride_zero_chain: %0d of %0d instances from the two folding nodes launched after %0d passes",
++             aliased_launches, aliased, model.threshold + 1);
++    $display("FIGURE stride_zero_chain_launches %0d", aliased_launches);
++  endtask
++
 +  // CONTROL OUTPUTS UNDER THE REGISTERED CORE RESET
 +  // The block registers rst_n at the pin, so from the cycle after the first with rst_n low
 +  // ren_ready, el_valid and flush_valid must be low.
@@ -181,7 +239,7 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
    // SECOND PART OF A RUN
    // A core reset and its clear walk empty the tables, counters and checkpoints. The bench's
    // own loop rows, random stream and flush log start over too, so the next part renames the
-@@ -4306,7 +4470,11 @@
+@@ -4306,7 +4528,11 @@
      case (test_name)
        "workload":     fork test_workload(); join
        "latency":      fork test_latency(); join
@@ -194,7 +252,16 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
        "reset_cfg": begin
          fork test_reset_cfg(); join
          fork test_context_threshold(); join
-@@ -4338,12 +4506,16 @@
+@@ -4317,6 +4543,8 @@
+         restart_core();
+         fork merged_requests(); join
+         fork context_companion(); join
++        restart_core();
++        fork test_stride_zero_chain(); join
+       end
+       "el_ready":     fork test_el_ready(); join
+       "random":       fork test_random(); join
+@@ -4338,12 +4566,17 @@
          fork test_recovery(); join
          restart_core();
          fork test_overflow_bar(); join
@@ -207,6 +274,7 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
          fork test_held_end(); join
        end
 +      "no_room_flush":     fork test_no_room_flush(); join
++      "stride_zero_chain": fork test_stride_zero_chain(); join
 +      "reset_outputs":     fork test_reset_outputs(); join
        default:        bench_fail($sformatf("unknown test %s", test_name));
      endcase
