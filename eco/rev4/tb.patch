@@ -10,10 +10,132 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
      write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
      release_blockers();
      check_counters("context threshold");
-@@ -4263,6 +4263,228 @@
+@@ -4263,6 +4263,350 @@
      drain(8);
    endtask
  
++  // LOOP STREAM WITH EVERY FLUSH ANSWERED
++  // Rate instances of one loop every gap cycles, each AGU result latency cycles after its rename
++  // (first_delays gives the first ones). The core answers every flush in the next cycle with a
++  // recovery to its checkpoint and renames the squashed instances again, from the oldest. A new
++  // checkpoint opens every ckpt_every instances, or with 0 only at the first. At step recover_at
++  // the core recovers to that first checkpoint and goes on from the oldest squashed instance
++  // under a new one. Instances at positions free_from to free_to may launch any address.
++  function automatic int loop_position(lap_loop loop, core_load load);
++    return int'((longint'(load.address) - longint'(loop.base)) / loop.stride);
++  endfunction
++
++  task automatic loop_stream(lap_loop loop, int rate, int gap, int steps, int latency, int ckpt_every,
++                             int recover_at, int first_delays[$], int free_from, int free_to,
++                             output core_load loads[$]);
++    bit squashed[$];
++    int answered;
++    int start_index = loop.index;
++    int since_ckpt = 0;
++    bit open_ckpt = 1;
++    bit waiting;
++    int quiet = 0;
++    loads = {};
++    wait_plan();
++    answered = flush_log.size();
++    for (int step = 0; step < steps || waiting || quiet < FLUSH_DEADLINE + 2; step++) begin
++      core_group group = make_group();
++      int oldest = -1;
++      if (flush_log.size() > answered) begin
++        answered = flush_log.size();
++        group.recover = 1;
++        group.recover_ckpt = flush_log[answered - 1].ckpt;
++      end else if (step == recover_at) begin
++        group.recover = 1;
++        group.recover_ckpt = loads[0].ckpt;
++        open_ckpt = 1;
++      end else if (step < steps && step % gap == 0) begin
++        for (int lane = 0; lane < rate; lane++) begin
++          int index = loop.index;
++          core_load load = loop_load(loop, index - start_index < first_delays.size() ? first_delays[index - start_index] : latency);
++          load.expect_launch = (index >= free_from && index <= free_to) ? EXPECT_FREE : EXPECT_RIGHT_IF;
++          if (lane == 0 && (open_ckpt || (ckpt_every > 0 && since_ckpt >= ckpt_every))) begin
++            load.new_ckpt = 1;
++            open_ckpt = 0;
++            since_ckpt = 0;
++          end
++          since_ckpt++;
++          group.lane[lane] = load;
++          loads.push_back(load);
++          squashed.push_back(1'b0);
++        end
++      end
++      issue(group);
++      wait_plan();
++
++      // squashed instances are renamed again
++      foreach (loads[i]) begin
++        if (!loads[i].killed || squashed[i]) continue;
++        squashed[i] = 1'b1;
++        if (oldest < 0 || loop_position(loop, loads[i]) < oldest) oldest = loop_position(loop, loads[i]);
++      end
++      if (oldest >= 0) loop.index = oldest;
++
++      // after the last step, until every result has come and its flush could have followed
++      waiting = 0;
++      foreach (loads[i]) if (!loads[i].killed && !loads[i].agu_sent) waiting = 1;
++      quiet = (step < steps || waiting) ? 0 : quiet + 1;
++    end
++  endtask
++
++  // FIRST RESULTS OF A NEW LOOP IN EVERY ORDER
++  // A new PC, one instance every 6 cycles, AGU results 14 cycles after rename except the first
++  // three, which arrive 20, 23 and 26 cycles after the first rename in each of the six orders.
++  // Confidence takes threshold + 2 requests, and the window of 15 strides bounds a stride of
++  // the wrong sign, so every instance from the 28th on must launch.
++  localparam int ORDER_INSTANCES = 48;
++  localparam int ORDER_PREDICTED = 28;
++
++  task automatic test_result_order();
++    longint strides[3] = '{-40, 40, 8};
++    int ranks[6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
++    int unpredicted = 0;
++    write_register(REG_THRESHOLD, 32'h2);
++    write_register(REG_CONTROL, 32'hB);
++    foreach (strides[s]) begin
++      foreach (ranks[o]) begin
++        lap_loop loop = new_loop((s * 6 + o) % BANKS, strides[s]);
++        int delays[$];
++        core_load loads[$];
++        int total = 0;
++        int launches = 0;
++        int first_launch = -1;
++        string order = $sformatf("%0d-%0d-%0d", ranks[o][0], ranks[o][1], ranks[o][2]);
++        for (int j = 0; j < 3; j++) delays.push_back(20 + 3 * ranks[o][j] - 6 * j);
++        loop_stream(loop, 1, 6, 6 * ORDER_INSTANCES, 14, 4, -1, delays, 1, 0, loads);
++        drain(8);
++        for (int j = 0; j < 3; j++)
++          if (loads[j].agu_cycle != loads[0].rename_cycle + 20 + 3 * ranks[o][j])
++            bench_fail($sformatf("bench: result_order: first result %0d in cycle %0d, planned %0d",
++                                 j, loads[j].agu_cycle, loads[0].rename_cycle + 20 + 3 * ranks[o][j]));
++        foreach (loads[i]) begin
++          int position = loop_position(loop, loads[i]);
++          if (!loads[i].accepted || loads[i].killed) continue;
++          if (launched(loads[i]) && (first_launch < 0 || position < first_launch)) first_launch = position;
++          if (position < ORDER_PREDICTED) continue;
++          total++;
++          if (launched(loads[i])) launches++;
++        end
++        $display("result_order: stride %0d, arrival ranks %s, first launch %s, %0d of %0d from instance %0d launched",
++                 strides[s], order, first_launch < 0 ? "none" : $sformatf("at instance %0d", first_launch),
++                 launches, total, ORDER_PREDICTED);
++        if (launches < total || total < ORDER_INSTANCES - ORDER_PREDICTED) begin
++          unpredicted++;
++          bench_fail($sformatf("result_order: stride %0d, first results in arrival ranks %s: %0d of %0d instances from instance %0d launched; a loop must be predicted after a bounded number of training requests whatever the order of its first results",
++                               strides[s], order, launches, total, ORDER_PREDICTED));
++        end
++      end
++    end
++    $display("FIGURE result_order_unpredicted %0d", unpredicted);
++    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
++    write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
++  endtask
++
 +  // NO-ROOM FLUSH AGAINST A BRANCH RECOVERY
 +  // Seven instances one at a time leave the counter at 5. Three more in one rename group, in one
 +  // tracker bank, under checkpoints C, C and C + 1, launch right and get their AGU results in
@@ -239,7 +361,7 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
    // SECOND PART OF A RUN
    // A core reset and its clear walk empty the tables, counters and checkpoints. The bench's
    // own loop rows, random stream and flush log start over too, so the next part renames the
-@@ -4306,7 +4528,11 @@
+@@ -4306,17 +4650,27 @@
      case (test_name)
        "workload":     fork test_workload(); join
        "latency":      fork test_latency(); join
@@ -252,7 +374,15 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
        "reset_cfg": begin
          fork test_reset_cfg(); join
          fork test_context_threshold(); join
-@@ -4317,6 +4543,8 @@
+       end
+-      "agu_sweep":    fork test_agu_sweep(); join
++      "agu_sweep": begin
++        fork test_agu_sweep(); join
++        restart_core();
++        fork test_result_order(); join
++      end
+       "counters": begin
+         fork test_counters(); join
          restart_core();
          fork merged_requests(); join
          fork context_companion(); join
@@ -261,7 +391,7 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
        end
        "el_ready":     fork test_el_ready(); join
        "random":       fork test_random(); join
-@@ -4338,12 +4566,17 @@
+@@ -4338,12 +4692,18 @@
          fork test_recovery(); join
          restart_core();
          fork test_overflow_bar(); join
@@ -273,6 +403,7 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
          restart_core();
          fork test_held_end(); join
        end
++      "result_order":      fork test_result_order(); join
 +      "no_room_flush":     fork test_no_room_flush(); join
 +      "stride_zero_chain": fork test_stride_zero_chain(); join
 +      "reset_outputs":     fork test_reset_outputs(); join
