@@ -10,7 +10,7 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
      write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
      release_blockers();
      check_counters("context threshold");
-@@ -4263,6 +4263,350 @@
+@@ -4263,6 +4263,396 @@
      drain(8);
    endtask
  
@@ -132,6 +132,52 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
 +      end
 +    end
 +    $display("FIGURE result_order_unpredicted %0d", unpredicted);
++    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
++    write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
++  endtask
++
++  // RE-SEED AFTER A KILL WITH MANY INSTANCES IN FLIGHT
++  // A trained loop runs 150 cycles under a new checkpoint, one, two or three instances a cycle
++  // with AGU results 70, 40 or 25 cycles after rename, and a recovery to that checkpoint squashes
++  // the instances in flight. The loop then goes on from the oldest squashed instance under
++  // another checkpoint for 600 cycles, with about 70 instances in flight. The entry must
++  // re-seed: at one a cycle every instance of the last 300 cycles launches, and at two or three
++  // a cycle at least one a cycle does.
++  task automatic test_inflight_reseed();
++    int rates[3] = '{1, 2, 3};
++    int latencies[3] = '{70, 40, 25};
++    int empty[$];
++    write_register(REG_THRESHOLD, 32'h2);
++    write_register(REG_CONTROL, 32'hB);
++    foreach (rates[c]) begin
++      lap_loop loop = new_loop(c, 8);
++      core_load loads[$];
++      int last_cycle = 0;
++      int late = 0;
++      int late_launches = 0;
++      int wanted;
++
++      loop_stream(loop, 1, 12, 120, 8, 0, -1, empty, 1, 0, loads);
++      drain(8);
++      agu_spread_banks = rates[c] > 1;
++      loop_stream(loop, rates[c], 1, 751, latencies[c], 0, 150, empty, 1, 0, loads);
++      drain(8);
++      agu_spread_banks = 0;
++
++      foreach (loads[i]) if (loads[i].accepted && loads[i].rename_cycle > last_cycle) last_cycle = loads[i].rename_cycle;
++      foreach (loads[i]) begin
++        if (!loads[i].accepted || loads[i].rename_cycle <= last_cycle - 300) continue;
++        late++;
++        if (launched(loads[i])) late_launches++;
++      end
++      wanted = rates[c] == 1 ? late : 300;
++      $display("inflight_reseed: %0d a cycle, AGU after %0d cycles, %0d of %0d instances of the last 300 cycles launched",
++               rates[c], latencies[c], late_launches, late);
++      if (late_launches < wanted)
++        bench_fail($sformatf("inflight_reseed: %0d a cycle with AGU results %0d cycles after rename, %0d of %0d instances of the last 300 cycles after a kill launched, expected at least %0d; the entry must re-seed whatever the number of instances in flight",
++                             rates[c], latencies[c], late_launches, late, wanted));
++      if (c == 0) $display("FIGURE inflight_reseed_late_launches %0d", late_launches);
++    end
 +    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
 +    write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
 +  endtask
@@ -361,7 +407,7 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
    // SECOND PART OF A RUN
    // A core reset and its clear walk empty the tables, counters and checkpoints. The bench's
    // own loop rows, random stream and flush log start over too, so the next part renames the
-@@ -4306,17 +4650,27 @@
+@@ -4306,17 +4696,27 @@
      case (test_name)
        "workload":     fork test_workload(); join
        "latency":      fork test_latency(); join
@@ -391,10 +437,12 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
        end
        "el_ready":     fork test_el_ready(); join
        "random":       fork test_random(); join
-@@ -4338,12 +4692,18 @@
+@@ -4338,12 +4738,21 @@
          fork test_recovery(); join
          restart_core();
          fork test_overflow_bar(); join
++        restart_core();
++        fork test_inflight_reseed(); join
 +        restart_core();
 +        fork test_no_room_flush(); join
        end
@@ -404,6 +452,7 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
          fork test_held_end(); join
        end
 +      "result_order":      fork test_result_order(); join
++      "inflight_reseed":   fork test_inflight_reseed(); join
 +      "no_room_flush":     fork test_no_room_flush(); join
 +      "stride_zero_chain": fork test_stride_zero_chain(); join
 +      "reset_outputs":     fork test_reset_outputs(); join
