@@ -10,7 +10,7 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
      write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
      release_blockers();
      check_counters("context threshold");
-@@ -4263,6 +4263,396 @@
+@@ -4263,6 +4263,500 @@
      drain(8);
    endtask
  
@@ -80,6 +80,110 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
 +      waiting = 0;
 +      foreach (loads[i]) if (!loads[i].killed && !loads[i].agu_sent) waiting = 1;
 +      quiet = (step < steps || waiting) ? 0 : quiet + 1;
++    end
++  endtask
++
++  // CONTEXT REDIRECT IN A DENSE STRIDED LOOP
++  // The loop is trained one instance at a time, and in one pass a context row is planted at
++  // base B with delta 24 (three strides). After recover_all it re-seeds from B - 96 and then
++  // runs one instance a cycle through B. The instance after B launches the context guess B + 24
++  // while younger instances have passed SR, and its flush is answered. The loop must launch
++  // every instance of the last 300 cycles, as it does in the pass without the row.
++  function automatic bit context_row_shared(bit [PC_BITS-1:0] pc, bit [ADDR_BITS-1:0] base);
++    for (int k = -40; k <= 700; k++) begin
++      bit [ADDR_BITS-1:0] other = base + ADDR_BITS'(longint'(k) * 8);
++      if (k == 0) continue;
++      if (context_hash(pc, other, other - 40'd8) == context_hash(pc, base, base - 40'd8) &&
++          context_tag(pc, other) == context_tag(pc, base))
++        return 1;
++    end
++    return 0;
++  endfunction
++
++  task automatic test_context_flag_kill();
++    int empty[$];
++    for (int planted = 0; planted < 2; planted++) begin
++      lap_loop loop = new_loop(planted + 1, 8);
++      bit [ADDR_BITS-1:0] row_base;
++      core_load loads[$];
++      core_group group;
++      int last_cycle = 0;
++      int late = 0;
++      int late_launches = 0;
++      int early = 0;
++      int early_launches = 0;
++      int redirects = 0;
++      string label = planted ? "planted row" : "no row";
++
++      while (context_row_shared(loop.pc, loop.address(10))) loop.base = loop.base + 40'd8;
++      row_base = loop.address(10);
++      write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
++      write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
++
++      // ten instances one at a time; the threshold drops to 0 once they have trained
++      for (int i = 0; i < 10; i++) begin
++        group = make_group();
++        group.lane[0] = loop_load(loop, 14);
++        group.lane[0].expect_launch = EXPECT_RIGHT_IF;
++        issue(group);
++        idle(17);
++      end
++      drain(8);
++      write_register(REG_THRESHOLD, 32'h0);
++
++      // B, then B + 24, each result before its launch could go out
++      if (planted) begin
++        group = make_group();
++        group.lane[0] = loop_load(loop, 2);
++        issue(group);
++        idle(17);
++        group = make_group();
++        group.lane[0] = make_load(loop.pc, row_base + 40'd24, 2);
++        issue(group);
++        idle(17);
++        drain(8);
++      end
++
++      // the entry re-seeds exactly from B - 96
++      group = make_group();
++      group.recover = 1;
++      group.recover_all = 1;
++      issue(group);
++      loop.index = -2;
++      for (int i = 0; i < 3; i++) begin
++        group = make_group();
++        group.lane[0] = loop_load(loop, 14);
++        group.lane[0].expect_launch = EXPECT_RIGHT_IF;
++        issue(group);
++        idle(17);
++      end
++      drain(8);
++
++      loop_stream(loop, 1, 1, 600, 14, 4, -1, empty, 11, 11, loads);
++      drain(16);
++
++      foreach (loads[i]) if (loads[i].accepted && loads[i].rename_cycle > last_cycle) last_cycle = loads[i].rename_cycle;
++      foreach (loads[i]) begin
++        if (!loads[i].accepted) continue;
++        if (loads[i].rename_cycle > last_cycle - 300) begin
++          late++;
++          if (launched(loads[i])) late_launches++;
++        end else begin
++          early++;
++          if (launched(loads[i])) early_launches++;
++        end
++        if (launched(loads[i]) && loads[i].address == row_base + 40'd8 && loads[i].record.launch_address == row_base + 40'd24)
++          redirects++;
++      end
++      $display("context_flag_kill: %s, %0d of %0d instances launched in the first 300 cycles, %0d of %0d in the last 300",
++               label, early_launches, early, late_launches, late);
++      if (planted && redirects == 0)
++        bench_fail("scenario not reached: context_flag_kill: the instance after B did not launch the context guess B + 24");
++      if (late_launches < late)
++        bench_fail($sformatf("context_flag_kill: %s, %0d of %0d instances of the last 300 cycles launched; a strided loop must go on being predicted after a context redirect's flush, as it is with the context flag clear",
++                             label, late_launches, late));
++      if (planted) $display("FIGURE context_flag_kill_late_launches %0d", late_launches);
++      write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
 +    end
 +  endtask
 +
@@ -407,7 +511,7 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
    // SECOND PART OF A RUN
    // A core reset and its clear walk empty the tables, counters and checkpoints. The bench's
    // own loop rows, random stream and flush log start over too, so the next part renames the
-@@ -4306,17 +4696,27 @@
+@@ -4306,17 +4800,27 @@
      case (test_name)
        "workload":     fork test_workload(); join
        "latency":      fork test_latency(); join
@@ -437,7 +541,14 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
        end
        "el_ready":     fork test_el_ready(); join
        "random":       fork test_random(); join
-@@ -4338,12 +4738,21 @@
+@@ -4333,17 +4837,29 @@
+         fork regular_training(); join
+         restart_core();
+         fork same_cycle_pairs(); join
++        restart_core();
++        fork test_context_flag_kill(); join
+       end
+       "recovery": begin
          fork test_recovery(); join
          restart_core();
          fork test_overflow_bar(); join
@@ -451,6 +562,7 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
          restart_core();
          fork test_held_end(); join
        end
++      "context_flag_kill": fork test_context_flag_kill(); join
 +      "result_order":      fork test_result_order(); join
 +      "inflight_reseed":   fork test_inflight_reseed(); join
 +      "no_room_flush":     fork test_no_room_flush(); join
