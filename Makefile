@@ -688,15 +688,15 @@ ECO2_PATCHES := $(ECO_PATCHES) eco/rev3/rtl.patch eco/rev3/model.patch eco/rev3/
 $(eval $(call eco_revision,rev3,$(ECO2_BUILD),$(ECO_BUILD),rev2_final,$(ECO2_PATCHES),flow/eco/context_select.toml,eco2_))
 
 # Revision 4 mends revision 3's training, speculative-table, context-hash and reset-output faults.
-# Its patches apply after revision 3's, and its bench adds one run per mended fault. It is laid
-# out anew with REVISION=4, so its copy and stamps stay in its own folder.
+# Its patches apply after revision 3's, and its bench adds a test for each mended fault to the
+# run of its area. It is laid out anew with REVISION=4, so its copy and stamps stay in its own
+# folder.
 REV4_BUILD := build/lap_rev4
 REV4_SRC = $(REV4_BUILD)/src
 REV4_PATCHES := $(ECO2_PATCHES) eco/rev4/rtl.patch eco/rev4/model.patch eco/rev4/tb.patch
-REV4_TESTS :=
 .PHONY: rev4-src
 ifeq ($(LEVEL),rev4)
-$(eval $(call patched_copy,rev4,$(REV4_BUILD),$(REV4_PATCHES),$(if $(REV4_TESTS),--test $(REV4_TESTS))))
+$(eval $(call patched_copy,rev4,$(REV4_BUILD),$(REV4_PATCHES)))
 rev4-src: $(REV4_SRC)/design.json
 else
 rev4-src:

@@ -10,7 +10,6 @@ parser.add_argument("--root", required=True, help="folder of the patched copy, r
 parser.add_argument("--out", required=True)
 parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS", help="a clock's period in the copy")
 parser.add_argument("--sdc", nargs="+", help="the flow's constraints of the copy")
-parser.add_argument("--test", nargs="+", default=[], help="bench runs that the copy adds (plusargs)")
 args = parser.parse_args()
 
 design = json.loads(pathlib.Path(args.design).read_text())
@@ -28,11 +27,6 @@ for setting in args.clock:
     if len(clocks) != 1 or not period:
         raise SystemExit(f"copy_design: cannot set clock {setting}")
     clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
-runs = design["bench"]["plusargs"]
-for plusargs in args.test:
-    if plusargs in runs:
-        raise SystemExit(f"copy_design: the bench already runs {plusargs}")
-    runs.append(plusargs)
 if args.sdc:
     design["flow"]["sdc"] = args.sdc
 pathlib.Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
