@@ -10,7 +10,7 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
      write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
      release_blockers();
      check_counters("context threshold");
-@@ -4263,6 +4263,500 @@
+@@ -4263,6 +4263,621 @@
      drain(8);
    endtask
  
@@ -508,10 +508,131 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
 +    reset_outputs_watch = 0;
 +  endtask
 +
++  // DENSE LOOPS IN EVERY SPECULATIVE ENTRY
++  // Sixteen strided loops hold the sixteen entries and run round-robin, one instance a cycle
++  // in all, with AGU results 40 cycles after rename, so two later instances of a PC are in
++  // flight when its anchor's result comes. A recovery kills every entry, and later every walk
++  // drops from a stride of 16 to 8, which sends each live entry to resync by a stride change
++  // alone. Either way every entry must re-seed by the stride formula, and every instance of
++  // the last 160 cycles must launch its own address 7 cycles after rename. A kill clears the
++  // context flag and a stride change keeps it, so only the second case shows a flag that is
++  // set where it must be clear.
++  localparam int RESEED_LATENCY = 40;
++  localparam int RESEED_STEPS = 320;
++  localparam int RESEED_CHECKED = 160;
++
++  task automatic reseed_stream(lap_loop set[$], int recover_at, string label, output int launches);
++    core_load loads[$];
++    core_load opened;
++    int total[SPEC_ENTRIES];
++    int launched_count[SPEC_ENTRIES];
++    int fewest = RESEED_CHECKED;
++    int turn = 0;
++    int start_flushes = flush_log.size();
++
++    for (int step = 0; step < RESEED_STEPS; step++) begin
++      core_group group = make_group();
++      if (step == recover_at) begin
++        group.recover = 1;
++        group.recover_ckpt = opened.ckpt;
++      end else begin
++        core_load load = loop_load(set[turn % set.size()], RESEED_LATENCY);
++        load.new_ckpt = step == recover_at - 32;
++        load.expect_launch = step >= RESEED_STEPS - RESEED_CHECKED ? EXPECT_RIGHT : EXPECT_RIGHT_IF;
++        load.exact_latency = load.expect_launch == EXPECT_RIGHT;
++        if (load.new_ckpt) opened = load;
++        group.lane[0] = load;
++        loads.push_back(load);
++        turn++;
++      end
++      issue(group);
++      wait_plan();
++
++      // each loop goes on from its oldest squashed instance
++      if (step == recover_at) begin
++        foreach (set[j]) begin
++          int oldest = -1;
++          foreach (loads[i]) begin
++            if (!loads[i].killed || loads[i].pc != set[j].pc) continue;
++            if (oldest < 0 || loop_position(set[j], loads[i]) < oldest) oldest = loop_position(set[j], loads[i]);
++          end
++          if (oldest < 0) bench_fail($sformatf("scenario not reached: dense_reseed: the recovery squashed no instance of loop %0d", j));
++          else set[j].index = oldest;
++        end
++      end
++    end
++    drain(16);
++
++    // density
++    foreach (loads[i]) begin
++      if (!loads[i].accepted) bench_fail($sformatf("bench: dense_reseed: %s, instance %0d not taken", label, i));
++      if (i > 0 && loads[i].rename_cycle - loads[i - 1].rename_cycle > 2)
++        bench_fail($sformatf("bench: dense_reseed: %s, instance %0d renamed %0d cycles after the previous",
++                             label, i, loads[i].rename_cycle - loads[i - 1].rename_cycle));
++      if (!loads[i].killed && loads[i].agu_cycle - loads[i].rename_cycle != RESEED_LATENCY)
++        bench_fail($sformatf("bench: dense_reseed: %s, instance %0d AGU result %0d cycles after rename, planned %0d",
++                             label, i, loads[i].agu_cycle - loads[i].rename_cycle, RESEED_LATENCY));
++    end
++
++    // every loop in the last cycles
++    foreach (total[j]) begin
++      total[j] = 0;
++      launched_count[j] = 0;
++    end
++    foreach (loads[i]) begin
++      if (loads[i].expect_launch != EXPECT_RIGHT) continue;
++      foreach (set[j]) begin
++        if (set[j].pc != loads[i].pc) continue;
++        total[j]++;
++        if (launched(loads[i])) launched_count[j]++;
++      end
++    end
++    launches = 0;
++    foreach (set[j]) begin
++      launches += launched_count[j];
++      if (launched_count[j] < fewest) fewest = launched_count[j];
++      if (total[j] == 0 || launched_count[j] < total[j])
++        bench_fail($sformatf("dense_reseed: after %s, loop %0d (PC %010h) launched %0d of its %0d instances of the last %0d cycles; its entry must re-seed by the stride formula with instances in flight, and its later instances launch",
++                             label, j, set[j].pc, launched_count[j], total[j], RESEED_CHECKED));
++    end
++    $display("dense_reseed: after %s, %0d of %0d instances of the last %0d cycles launched, at least %0d of each loop",
++             label, launches, RESEED_CHECKED, RESEED_CHECKED, fewest);
++    if (flush_log.size() != start_flushes)
++      bench_fail($sformatf("dense_reseed: %0d flushes after %s, where every launch is right", flush_log.size() - start_flushes, label));
++  endtask
++
++  task automatic test_dense_reseed();
++    lap_loop set[$];
++    int launches[2];
++    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
++    write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
++    for (int j = 0; j < SPEC_ENTRIES; j++) set.push_back(new_loop(j % BANKS, 16));
++    train(set);
++
++    reseed_stream(set, 80, "a recovery", launches[0]);
++
++    // One instance of each loop at half the stride teaches the table the new stride. Its AGU
++    // result in the next cycle comes before it could launch.
++    foreach (set[j]) begin
++      core_group group = make_group();
++      set[j].base = set[j].address(set[j].index - 1) + 40'd8;
++      set[j].stride = 8;
++      set[j].index = 0;
++      group.lane[0] = loop_load(set[j], 1);
++      group.lane[0].expect_launch = EXPECT_NONE;
++      issue(group);
++      idle(1);
++    end
++    drain(8);
++
++    reseed_stream(set, -1, "a stride change", launches[1]);
++    $display("FIGURE dense_reseed_launches %0d", launches[0] + launches[1]);
++  endtask
++
    // SECOND PART OF A RUN
    // A core reset and its clear walk empty the tables, counters and checkpoints. The bench's
    // own loop rows, random stream and flush log start over too, so the next part renames the
-@@ -4306,17 +4800,27 @@
+@@ -4306,17 +4921,27 @@
      case (test_name)
        "workload":     fork test_workload(); join
        "latency":      fork test_latency(); join
@@ -541,7 +662,7 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
        end
        "el_ready":     fork test_el_ready(); join
        "random":       fork test_random(); join
-@@ -4333,17 +4837,29 @@
+@@ -4333,17 +4958,32 @@
          fork regular_training(); join
          restart_core();
          fork same_cycle_pairs(); join
@@ -556,6 +677,8 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
 +        fork test_inflight_reseed(); join
 +        restart_core();
 +        fork test_no_room_flush(); join
++        restart_core();
++        fork test_dense_reseed(); join
        end
        "flush_filter": begin
          fork test_flush_filter(); join
@@ -568,6 +691,7 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
 +      "no_room_flush":     fork test_no_room_flush(); join
 +      "stride_zero_chain": fork test_stride_zero_chain(); join
 +      "reset_outputs":     fork test_reset_outputs(); join
++      "dense_reseed":      fork test_dense_reseed(); join
        default:        bench_fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
