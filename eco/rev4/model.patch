@@ -52,7 +52,7 @@ diff --git a/model/lap_model.sv b/model/lap_model.sv
 +    last_low = last[7:3];
 +    previous_high = previous[12:8];
 +    previous_low = previous[7:3];
-+    return int'({pc[9:5] ^ last_high ^ previous_low, pc[4:0] ^ last_low ^ previous_high ^ last_high});
++    return int'({pc[9:5] ^ last_high ^ previous_low ^ last_low, pc[4:0] ^ last_low ^ previous_high});
 +  endfunction
 +
    // CONTEXT TABLE UNDER THE TRAINING RULE

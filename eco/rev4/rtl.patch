@@ -39,7 +39,7 @@ diff --git a/rtl/lap_pkg.sv b/rtl/lap_pkg.sv
                                                input logic [ADDR_BITS-1:0] last,
                                                input logic [ADDR_BITS-1:0] previous);
 -    return pc[9:0] ^ last[12:3] ^ {previous[7:3], previous[12:8]};
-+    return pc[9:0] ^ last[12:3] ^ {previous[7:3], previous[12:8]} ^ {5'd0, last[12:8]};
++    return pc[9:0] ^ last[12:3] ^ {previous[7:3], previous[12:8]} ^ {last[7:3], 5'd0};
    endfunction
  
    function automatic logic [TAG_BITS-1:0] context_tag(input logic [PC_BITS-1:0] pc,
@@ -108,7 +108,15 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
      return ADDR_BITS'(product);
    endfunction
  
-@@ -451,10 +452,10 @@
+@@ -396,6 +397,7 @@
+   logic [INFLIGHT_BITS-1:0]  spec_since [SE];
+   logic [1:0]                spec_epoch [SE];
+   logic [SE-1:0]             spec_ctx;         // re-seed exactly
++  logic [SE-1:0]             spec_strided;     // stride confident at the last SR
+   logic [SE-1:0]             touch_q1;         // an instance at SR one and two cycles ago
+   logic [SE-1:0]             touch_q2;
+ 
+@@ -451,10 +453,10 @@
      logic                   resync_hit;
      logic                   stride_changed;
  
@@ -123,7 +131,7 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
  
      assign lane_base[lane] = lane_spec_live[lane] ? spec_base : table_base;
      assign lane_guess[lane] = lane_spec_live[lane] ? spec_guess[lane] : table_guess;
-@@ -625,16 +626,17 @@
+@@ -625,16 +627,17 @@
  
    // ANCHOR RESOLUTION
    // The anchor's real address plus one stride for every later instance gives the exact last address.
@@ -143,7 +151,7 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
    assign resolve_last = pending_address + stride_times(spec_stride[pending_entry], resolve_instances);
  
    // ALLOCATION
-@@ -707,8 +709,8 @@
+@@ -707,8 +710,8 @@
      logic                     leader_tag_hit;
      logic [STRIDE_BITS-1:0]   leader_stride;
      logic [ROB_BITS-1:0]      leader_rob;
@@ -154,7 +162,7 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
      logic                     write;
      logic                     valid_next;
      logic                     live_next;
-@@ -738,8 +740,8 @@
+@@ -738,8 +741,8 @@
      assign leader_tag_hit = sr_tag_hit[entry_leader[entry]];
      assign leader_stride = table_stride[entry_leader[entry]];
      assign leader_rob = sr_rob[entry_leader[entry]];
@@ -165,22 +173,24 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
  
      always_comb begin
        valid_next = spec_valid[entry];
-@@ -755,12 +757,14 @@
+@@ -755,12 +758,16 @@
        epoch_next = spec_epoch[entry];
        ctx_next = spec_ctx[entry];
  
-+      // A kill also ends an exact re-seed, so a redirect that was flushed leaves the entry to the stride formula.
++      // A kill ends an exact re-seed of a load with a confident stride, so a strided loop whose
++      // redirect was flushed re-seeds by the stride formula. Any other load keeps the flag, since
++      // the formula would give its history a wrong base.
        if (entry_killed[entry]) begin
          live_next = 1'b0;
          anchor_valid_next = 1'b0;
          count_next = '0;
          since_next = '0;
          epoch_next = spec_epoch[entry] + 2'd1;
-+        ctx_next = 1'b0;
++        ctx_next = spec_ctx[entry] & ~spec_strided[entry];
        end else if (alloc_here) begin
          valid_next = 1'b1;
          live_next = 1'b0;
-@@ -774,9 +778,9 @@
+@@ -774,9 +781,9 @@
          anchor_rob_next = sr_rob[alloc_lane];
          since_next = INFLIGHT_BITS'(key_lanes[alloc_lane] - 3'd1);
        end else if (spec_valid[entry]) begin
@@ -192,7 +202,7 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
            count_next = '1;
          end else begin
            count_next = count_sum[INFLIGHT_BITS-1:0];
-@@ -829,8 +833,7 @@
+@@ -829,8 +836,7 @@
              anchor_valid_next = 1'b0;
              since_next = '0;
            end else if (spec_anchor_valid[entry] && any_lane) begin
@@ -202,7 +212,22 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
            end else if (any_lane) begin
              anchor_valid_next = 1'b1;
              anchor_rob_next = leader_rob;
-@@ -908,6 +911,7 @@
+@@ -854,8 +860,14 @@
+         spec_live[entry] <= 1'b0;
+         spec_anchor_valid[entry] <= 1'b0;
+         spec_ctx[entry] <= 1'b0;
++        spec_strided[entry] <= 1'b0;
+         epoch_q <= '0;
+       end else begin
++        if (alloc_here) begin
++          spec_strided[entry] <= lane_confident[alloc_lane];
++        end else if (any_lane) begin
++          spec_strided[entry] <= lane_confident[entry_leader[entry]] & leader_tag_hit;
++        end
+         spec_valid[entry] <= valid_next;
+         spec_live[entry] <= live_next;
+         spec_anchor_valid[entry] <= anchor_valid_next;
+@@ -908,6 +920,7 @@
    logic                      train_multiple;
    logic                      train_ahead;
    logic                      train_behind;
@@ -210,7 +235,7 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
    logic                      train_restart;
    logic                      quotient_valid;
    logic [STRIDE_BITS-1:0]    quotient;
-@@ -937,8 +941,8 @@
+@@ -937,8 +950,8 @@
  
    // ORDER-FREE STRIDE CHECK
    // AGU results reach training in any order, so k merged results need not be the k instances after the last one trained.
@@ -221,7 +246,7 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
    assign train_near = (train_difference[ADDR_BITS-1:14] == '0) | (train_difference[ADDR_BITS-1:14] == '1);
    assign train_distance = train_difference[ADDR_BITS-1] ? 15'(-train_difference[14:0]) : train_difference[14:0];
    assign stride_size = train_stride[STRIDE_BITS-1] ? -train_stride : train_stride;
-@@ -965,9 +969,12 @@
+@@ -965,9 +978,12 @@
    assign train_ahead = train_multiple & (train_difference[ADDR_BITS-1] == train_stride[STRIDE_BITS-1]);
    assign train_behind = ~train_ahead & (train_multiple | train_repeat);
  
@@ -237,7 +262,7 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
  
    // NEW STRIDE
    // A single result learns R - L. A merged request learns only the step between two of its results, because (R - L) / k is
-@@ -980,7 +987,7 @@
+@@ -980,7 +996,7 @@
    // A step is never shorter than the true stride, so a shorter one, or one as long the other way, replaces the stride.
    assign step_size = sr_train_step[STRIDE_BITS-1] ? -sr_train_step : sr_train_step;
    assign step_shorter = sr_train_step_valid & (step_size <= stride_size) & (sr_train_step != train_stride);
@@ -246,7 +271,7 @@ diff --git a/rtl/lap_stride.sv b/rtl/lap_stride.sv
  
    always_comb begin
      if (sr_train_clear || relearn) begin
-@@ -991,7 +998,7 @@
+@@ -991,7 +1007,7 @@
        new_counter = train_counter;
      end
      new_stride = relearn ? learned_stride : train_stride;
