@@ -57,6 +57,15 @@ ceiling. The CI time of a second flat flow and release 1.1's skew figures at
 the port registers were not judged. The tests and runs named for R45 to R48
 were run as each row says.
 
+R49 to R55 come from cases run at the ports of revision 3 after its release,
+with every input legal under the interface, at queue depths 8 and 24. R56 to
+R62 come from a review of revision 4's rules by reading, against the
+specification and the interface, in which each case was then run in
+simulation on copies of revisions 3 and 4 and the training rules were worked
+in a small model that is not part of the project. The bench tests named in
+these rows fail on the revision before the fix and pass on revision 4, in
+the sign-off bench of ``lap_rev4`` (``runs/lap-rev4.rst``).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -774,3 +783,143 @@ were run as each row says.
      - The ``sdc`` check of ``lap_900`` passed in CI's ``--early`` run on
        the placed layout and in the second development sign-off run on the
        final layout (21 of 21 items each; ``runs/lap-900.rst``)
+   * - R49
+     - THRESHOLD 0. A trained stride-8 loop whose base B meets a context row
+       with delta 24 launches B + 24; younger instances have passed SR, so
+       the redirect is a conflict and sets the context flag. The launch is
+       flushed and answered, but the flag makes the entry re-seed only
+       exactly, which a loop renamed every cycle never does: 11 launches in
+       the first 300 cycles, none in the next 300.
+     - high
+     - Fixed in revision 4: a kill clears the flag of an entry whose stride
+       was confident at its last SR, so the loop re-seeds by the formula.
+     - ``context_flag_kill`` in ``stride_loops``: revision 3 launched 0 of
+       the last 300, revision 4 all 300
+   * - R50
+     - A new stride -40 loop whose first results arrive as 1, 0, 2: result 0
+       teaches +40, and every later in-order result lies one stride behind
+       L with C = 0, a restart that keeps the wrong sign. None of 60
+       instances launches; arrival orders 0, 2, 1 and 1, 0, 2 fail alike.
+     - high
+     - Fixed in revision 4: a result exactly one stride behind L with C = 0
+       and no clear flag relearns the stride. A walk repeated by an outer
+       loop still restarts (R20).
+     - ``result_order`` in ``agu_sweep``, six orders at -40, +40 and +8: two
+       orders never predicted in revision 3, all 18 cases in revision 4
+   * - R51
+     - After a kill, a loop with more than 63 instances in flight (one a
+       cycle at AGU latency 70) drops each new anchor when its 6-bit since
+       count passes 63, so the entry never re-seeds: 0 of 600 launch.
+     - high
+     - Fixed in revision 4: since and in-flight counts of 8 bits; the
+       256-entry ROB bounds the since count to 255, so no anchor is dropped
+       for it.
+     - ``inflight_reseed`` in ``recovery`` at one, two and three a cycle:
+       none launched in revision 3, 300 of 300, 600 of 600 and 600 of 900
+       in revision 4
+   * - R52
+     - A load that finds its validation queue full is flushed with a right
+       prediction, and the flush trains as a flushing mismatch, clearing the
+       load's counter: the next instance does not launch.
+     - medium
+     - Fixed in revision 4: a no-room flush does not reach training.
+     - ``no_room_flush`` in ``recovery``, against a branch recovery in its
+       place: revision 3 did not launch the probe, revision 4 does
+   * - R53
+     - For a stride-0 load previous equals base, and the context hash folds
+       to 32 rows per PC. Nodes 0x5500000100 and 0x5500000008 of one PC
+       share a row and tag, so each pass rewrites the other's delta and
+       neither becomes confident at a threshold above 0.
+     - medium
+     - Fixed in revision 4: the hash adds base[7:3] to the upper index half
+       and is one-to-one in base[12:3] when previous equals base (R60).
+     - ``stride_zero_chain`` in ``counters``: the six transitions from the
+       two nodes did not launch in revision 3 and launch in revision 4
+   * - R54
+     - ``ren_ready``, ``el_valid`` and ``flush_valid`` are registers cleared
+       at the edge that ends c + 1, so in cycle c + 1 of a core reset a load
+       offered on ``ren_*`` is taken and lost, and a launch or flush is
+       driven.
+     - medium
+     - Fixed in revision 4: each is masked by the registered reset, so all
+       three are low from c + 1; in cycle c they follow the cycle before.
+     - ``reset_outputs`` in ``reset_core``, resets of 2 to 6 cycles: all
+       five failed in revision 3 and pass in revision 4
+   * - R55
+     - ``make signoff`` ignored the summaries of three of its names, so a
+       failing revision left the target passing.
+     - medium
+     - Fixed in the Makefile: every summary runs and the target fails when
+       any fails.
+     - Seen failing on missing logs (exit 1) and in the whole sign-off run
+   * - R56
+     - With the kill clearing every context flag, a dense pointer chase
+       (stride counter at 0, confident context rows) re-seeds by the stride
+       formula after one unrelated kill, launches from a wrong base, conflicts
+       and is flushed, and the flush's kill clears the flag again: a flush
+       every 38 cycles for as long as the chase runs, where revision 3 raised
+       none.
+     - high
+     - Fixed in revision 4 before release: the kill clears the flag only of
+       an entry whose stride was confident at its last SR (a strided bit per
+       entry).
+     - The review's case as a bench test in ``stride_loops``
+       (``runs/lap-rev4.rst``)
+   * - R57
+     - A loop whose results arrive in blocks of four as 2, 3, 1, 0, each a
+       request of its own, alternates a restart two strides behind with a
+       relearn one stride behind and never leaves C = 0: 0 of 96 launch in
+       revision 4, 62 in revision 3. Over the periodic block orders of sizes
+       2 to 5 each revision predicts 67 of 148, six of them different.
+     - medium
+     - None in revision 4: the order of single results is not carried by
+       the requests, and a step in ROB order would need a new store in the
+       training unit. Stated as a performance limit in the specification.
+     - Review model and simulation only; no bench test
+   * - R58
+     - Results swapped in pairs for as long as a loop runs (1, 0, 3, 2 and
+       so on) keep C at 0 in revisions 3 and 4 alike, and the specification
+       said the 15-stride window covers reordering.
+     - medium
+     - None, as R57; the specification now states that the rule is free of
+       order only for a loop's first results.
+     - Review simulation only
+   * - R59
+     - A kill in e + 1 or e + 2 after a conflict in e clears the flag, and a
+       lane that took the stale base at SR in e - 1 then launches it instead
+       of being dropped at EQ; it is flushed, which also squashes the right
+       redirect.
+     - low
+     - None: performance only, every such launch is validated. The
+       specification states the window.
+     - Review simulation only
+   * - R60
+     - The first revision 4 hash (adding base[12:8] to the lower half) puts
+       every stride-0 node aligned to 32 bytes in one context bank, where
+       each context training read loses to the next lookup: 65 of 80 context
+       updates dropped and no right launch, against 8 of 81 and 11 in
+       revision 3.
+     - medium
+     - Fixed in revision 4 before release: base[7:3] goes to the upper half,
+       so the bank takes base[4:3] ^ base[9:8].
+     - The review's case as a bench test in ``counters``
+       (``runs/lap-rev4.rst``)
+   * - R61
+     - The speculative table allocates an entry to a new key in the cycle in
+       which the old key's anchor result matches (a + 2); the pending resolve
+       then sets the new key's last address from the old anchor, and eight
+       instances launch wrong addresses. The fault is in revisions 1 to 4.
+     - low
+     - None in revision 4, which adds no change beyond its listed mends:
+       performance only, every such launch is validated and flushed. The
+       fix is to keep an entry with an anchor match out of the victims.
+     - Review simulation only; open
+   * - R62
+     - A walk of 2 or 3 elements repeated by an outer loop launches nothing
+       after its first pass at THRESHOLD 3 in revisions 3 and 4, while R20
+       claimed recovery for 16 or fewer.
+     - low
+     - Fixed in the specification: a pass gives at most n - 1 requests ahead
+       of L, so walks of threshold or fewer elements are not predicted after
+       their first restart.
+     - Review simulation only

@@ -186,10 +186,12 @@ field that carries byte-address bits 39 to 2.
 - Stride hash: PC[9:0] ^ PC[19:10] ^ PC[29:20]. Stride tag: PC[18:10] ^
   PC[37:29]. Bank, row and tag together form the 19-bit key of a load.
 - Context hash: PC[9:0] ^ base[12:3] ^ {previous[7:3], previous[12:8]} ^
-  {5'b0, base[12:8]}, where previous is base minus stride. With previous equal
-  to base, as for a load of stride 0, the index is PC[9:0] ^ {b_hi ^ b_lo,
-  b_lo} with b_hi = base[12:8] and b_lo = base[7:3], which is one-to-one in
-  base[12:3], so such a load can reach all 1,024 rows. Context tag: PC[18:10]
+  {base[7:3], 5'b0}, where previous is base minus stride. With previous equal
+  to base, as for a load of stride 0, the index is PC[9:0] ^ {b_hi, b_lo ^
+  b_hi} with b_hi = base[12:8] and b_lo = base[7:3], which is one-to-one in
+  base[12:3], so such a load can reach all 1,024 rows. Its bank, index bits
+  1:0, then takes base[4:3] ^ base[9:8], so nodes aligned to 32 bytes or more
+  still spread over the four context banks. Context tag: PC[18:10]
   ^ base[21:13]. Only PC[20:2] is carried past RN for these.
 
 .. list-table:: Stride entry
@@ -376,6 +378,14 @@ covers the reordering of the testbench's loops, which reach 14 strides at four
 loads a cycle. It also bounds how long a stride of the wrong sign with C above
 0 can hold an entry.
 
+The rule is free of order only for the first results of a loop. A reorder
+that repeats for as long as the loop runs, each result a request of its own,
+can keep C at 0: results swapped in pairs (1, 0, 3, 2 and so on) restart on
+every other request, and blocks of four that arrive as 2, 3, 1, 0 relearn the
+stride with alternating sign. Such a load is not predicted. We accept this as
+a performance limit. Mending it would need the order of single results, which
+the requests do not carry.
+
 A merged request learns only from its step, never from (R - L) / k, because
 the merged results can skip an instance that arrives later (a stride-24 loop at
 four loads a cycle gave k = 3 with R - L = 96, which learns 32). The two
@@ -435,6 +445,8 @@ on every pass. Its first wrong launch of a pass flushes, and the flushing
 mismatch moves L back to the start of the walk, so the later instances of the
 pass train ahead of it again and the load is confident after threshold more
 instances. Without the restart rule such a load would stop launching for good.
+A pass gives at most n - 1 requests ahead of L, so a walk of threshold or
+fewer elements is not predicted after its first restart.
 
 Context training runs on the same request when k = 1, the clear flag is not
 set, the stride tag hits and the request is not behind L. The row is indexed
@@ -464,7 +476,7 @@ associative on the key, holds a speculative last address for each hot PC.
 Each entry holds valid, live, key, last address, stride, an in-flight count
 (8 bits, saturating), the checkpoint of its newest instance, an anchor (valid
 and ROB ID), the count of instances since the anchor (8 bits), an epoch (2
-bits) and a context flag.
+bits), a context flag and a strided bit.
 
 - Live hit: a lane's base is last + rank x stride and its guess last + (rank +
   1) x stride, where rank is the number of older lanes of the same key in the
@@ -503,8 +515,9 @@ bits) and a context flag.
   256-entry ROB bounds it to 255. The resolve adds at most four lanes of its
   own cycle, in 9 bits.
 - Kill: an entry whose newest checkpoint is at or younger than a kill goes to
-  resync, and its anchor, since count, in-flight count and context flag are
-  cleared. The kill wins over the lanes of the key at SR in its cycle. Those
+  resync, and its anchor, since count and in-flight count are cleared, and
+  its context flag too when its stride was confident at its last SR (below).
+  The kill wins over the lanes of the key at SR in its cycle. Those
   it does not remove predict from the entry as it stood but neither anchor
   nor advance it. The first instance at SR after that cycle becomes the
   anchor.
@@ -533,7 +546,9 @@ bits) and a context flag.
     instance, becomes its anchor, and later instances predict nothing until
     the entry re-seeds. The lanes of the key at SR in cycle e took the entry
     while it was live, so they predict as usual, and their predictions count
-    in ``PREDICTIONS`` and are dropped at EQ.
+    in ``PREDICTIONS`` and are dropped at EQ. A kill in e + 1 or e + 2 that
+    clears the flag ends these drops, and a surviving lane of that window
+    launches from its stale base and is flushed if wrong.
 
   A context PC therefore chains its predictions when its instances pass SR at
   least four cycles apart, however many are in flight. Denser instances of a
@@ -552,14 +567,19 @@ bits) and a context flag.
   lane of the key at SR in that cycle, or else the next instance, becomes the
   anchor. One that resolves with none sets last to the anchor's real address,
   clears the flag and makes the entry live. A stride formula would give a
-  wrong base for a history that is not strided. A wrong redirect is flushed,
-  and the kill of that flush clears the flag, so a strided loop whose base
-  met a confident context row re-seeds by the stride formula and goes on
-  being predicted. After any kill, and after a stride change without the
-  flag, the entry re-seeds by the stride formula, so a context PC with
-  instances in flight can re-seed to a wrong base and launch wrong addresses
-  until the next flush. That costs performance only, since every wrong launch
-  is flushed, and we accept it.
+  wrong base for a history that is not strided.
+- Strided bit: each entry records whether the lane that led its key at the
+  last SR had a confident stride prediction (at allocation, the allocating
+  lane's). A kill that reaches an entry with the bit set clears its context
+  flag. A wrong redirect of a strided loop is flushed, and the kill of that
+  flush clears the flag, so the loop re-seeds by the stride formula and goes
+  on being predicted. An entry without the bit keeps the flag through kills,
+  because a pointer chase whose dense instances re-seeded by the formula
+  would launch from a wrong base, conflict and flush again after every kill.
+  After a kill or a stride change without the flag, the entry re-seeds by the
+  stride formula, so a context PC with instances in flight can re-seed to a
+  wrong base and launch wrong addresses, each flushed. That costs performance
+  only, and we accept it.
 
 Early-launch queue and arbiter
 ------------------------------
@@ -1408,8 +1428,9 @@ The sections above state each new rule where the old one stood.
    * - context flag of a speculative entry
      - set by a conflict, cleared at allocation and by an exact re-seed, kept
        through kills
-     - also cleared by a kill that reaches the entry, so the entry re-seeds
-       by the stride formula once a flushed redirect is answered
+     - also cleared by a kill that reaches the entry when its stride was
+       confident at its last SR (a strided bit per entry), so a strided loop
+       re-seeds by the stride formula once a flushed redirect is answered
    * - stride training, a result behind L with C = 0 and no clear flag
      - a restart (last = R, S kept) at 0 to 15 strides behind
      - a restart at 0 or 2 to 15 strides behind, and exactly one stride
@@ -1427,12 +1448,26 @@ The sections above state each new rule where the old one stood.
    * - context hash
      - PC[9:0] ^ base[12:3] ^ {previous[7:3], previous[12:8]}, 32 rows per PC
        when previous equals base
-     - the same ^ {5'b0, base[12:8]}, one-to-one in base[12:3] when previous
-       equals base
+     - the same ^ {base[7:3], 5'b0}, one-to-one in base[12:3] when previous
+       equals base, with aligned nodes spread over the four banks
    * - ``ren_ready``, ``el_valid`` and ``flush_valid`` in core reset, with c
        the first cycle with ``rst_n`` low
      - low from c + 2
      - low from c + 1, masked by the registered reset
+
+Revision 4 is laid out anew, with ``REVISION=4``, by release 1.1's stages,
+constraints and LVT cells from its synthesized patched copy, in the outline,
+ports, pin shapes and pin order of release 1.1's final layout, which the
+``[frozen]`` table of ``lap_rev4`` holds. The floorplan, macro places, grid and
+feed points come from the same settings as release 1.1's. The ECO stage pads
+each clock root up to release 1.1's mean insertion at SS (325 ps on ``clk``
+and 309 ps on ``cfg_clk``), and the own script ``clock_tree`` holds both means
+within 10 ps of release 1.1's at SS and FF. A new layout was chosen over a
+third functional ECO because the mends widen the speculative table's counts
+and change its next-state cones, far beyond the 89 and 144 cells that the
+earlier ECOs added. The ECO
+scripts of revisions 2 and 3 stay in the tree but are no longer built; they
+last ran at release 1.3 (commit 31d3d6b).
 
 Speed grade: 900 MHz
 --------------------
@@ -1926,6 +1961,51 @@ with a recovery only in the second parts of ``flush_filter`` and
 flushes stay unanswered, which the block tolerates, because only the launch
 bar depends on the answer; those runs therefore never activate a bar.
 
+Revision 4's bench (``eco/rev4/tb.patch``) adds its tests to the ends of the
+runs above, because the design allows no more than twelve runs. Each can also
+run alone with its own ``+test`` name.
+
+.. list-table:: Tests that revision 4 adds
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - test
+     - in run
+     - checks
+   * - ``context_flag_kill``
+     - ``stride_loops``
+     - a strided loop whose base meets a confident context row goes on
+       launching after the flushed redirect is answered
+   * - ``pointer_chase_kill``
+     - ``stride_loops``
+     - a dense pointer chase raises no flush after an unrelated kill
+   * - ``result_order``
+     - ``agu_sweep``
+     - a new loop is predicted whatever the order of its first three
+       results, at strides -40, +40 and +8
+   * - ``inflight_reseed``
+     - ``recovery``
+     - an entry re-seeds after a kill with up to about 70 instances in flight
+   * - ``no_room_flush``
+     - ``recovery``
+     - a no-room flush leaves the load's counter standing
+   * - ``dense_reseed``
+     - ``recovery``
+     - sixteen dense loops, one in each speculative entry, launch again
+       after a kill and after a stride change
+   * - ``stride_zero_chain``
+     - ``counters``
+     - two stride-0 nodes that revision 3 mapped to one context row both
+       become confident
+   * - ``aligned_chain``
+     - ``counters``
+     - stride-0 nodes aligned to 256 bytes train and launch through all four
+       context banks
+   * - ``reset_outputs``
+     - ``reset_core``
+     - ``ren_ready``, ``el_valid`` and ``flush_valid`` are low from the cycle
+       after ``rst_n`` first falls
+
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1936,9 +2016,7 @@ floorplan and to the scan plan (utilization, keep-outs, pin sides, macro
 orientation, chains, routing layers), and the floorplan run checks the power
 grid of both nets.
 
-For revision 2, CI applies the patches of ``eco/`` to a copy and runs the
-lock, design, bench, coverage and mutant checks of ``lap_eco1`` on it. The
-rest of revision 2 (its synthesis, the ECO and every check of its netlist and
-layout) needs release 1.1 routed to its final database first, which takes the
-whole flow and would put CI past its 20 minutes, so only ``make signoff``
-runs it.
+CI runs these for release 1.1, for revision 4 on its patched copy (with its
+coverage and mutant checks) and for the speed grade. Revisions 2 and 3
+are ECOs on routed databases; their checks ran at release 1.3 and are no
+longer part of CI or of ``make signoff``.
