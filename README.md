@@ -148,43 +148,42 @@ KLayout, Verilator, Yosys, rumur for the protocol models) and the four team tool
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: own script tests, sign-off function checks (lock, design, bench, coverage, mutants) of release 1.1 and of the patched copies of revisions 2 and 3, and lock, design and bench of the speed grade, the bench in the four-state simulator with the write-buffer check, and for release 1.1 and the speed grade the flow through placement with its floorplan and scan check, equivalence of the placed netlist with the RTL and early sign-off of the placed design |
+| `make ci` | the test command: own script tests, sign-off function checks (lock, design, bench, coverage, mutants) of release 1.1 and of revision 4's patched copy, and lock, design and bench of the speed grade, the bench in the four-state simulator with the write-buffer check, and for release 1.1, revision 4 and the speed grade the flow through placement with its floorplan and scan check, equivalence of the placed netlist with the RTL and early sign-off of the placed design |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
 | `make final` | clock tree, routing, timing ECO, fill, final netlist, DEF, SPEF and GDS of release 1.1 |
-| `make rev2-src`, `make rev3-src` | the patched copy of revision 2 (`eco/*.patch` applied to `rtl/`, `tb/` and `model/`) in `build/lap_eco1/src`, or of revision 3 (then `eco/rev3/*.patch`) in `build/lap_eco2/src` |
-| `make rev2-final`, `make rev3-final` | synthesis of the patched copy and the functional ECO on the final database of the revision before (release 1.1 for revision 2, revision 2 for revision 3), with its netlist, DEF, SPEF and GDS |
-| `make handoff` | the hand-off views of revision 3 (below); `make handoff-rev2` and `make handoff-rev1` write revision 2's and release 1.1's |
+| `make rev4-src` | the patched copy of revision 4 (`eco/*.patch`, `eco/rev3/*.patch` and `eco/rev4/*.patch` applied in order to `rtl/`, `tb/` and `model/`) in `build/lap_rev4/src`; `make rev2-src` and `make rev3-src` write revision 2's and 3's in `build/lap_eco1/src` and `build/lap_eco2/src` |
+| `make final REVISION=4` | revision 4 laid out anew to GDS in `build/lap_rev4` (any stage target with `REVISION=4`, such as `make place REVISION=4`) |
+| `make rev2-final`, `make rev3-final` | the functional ECOs of revisions 2 and 3 on the final database of the revision before, as released; no longer part of `make signoff` or CI |
+| `make handoff` | the hand-off views of revision 4 (below); `make handoff-rev1` writes release 1.1's, and `make handoff-rev2` and `make handoff-rev3` the ECO revisions' |
 | `make lap_900` | the 900 MHz speed grade from revision 3's patched copy to GDS in `build/lap_900` (any stage target with `GRADE=900`, such as `make place GRADE=900`) |
 | `make handoff-900` | the speed grade's hand-off views in `build/lap_900/handoff` |
-| `make signoff` | the four layouts and sets of views, the whole sign-off run of `lap`, `lap_eco1`, `lap_eco2` and `lap_900` (recorded in `runs/signoff.csv`) and the own scripts of each |
+| `make signoff` | the three layouts and sets of views, the whole sign-off run of `lap`, `lap_rev4` and `lap_900` (recorded in `runs/signoff.csv`) and the own scripts of each; it fails when any of them fails |
 | `make study-900` | release 1.1's routed database timed with the speed grade's constraints, failing endpoints by class |
 | `make bench-whole-ps GRADE=900` | the speed grade's sign-off bench and gate-level checks with the clocks at 1.112 and 2.224 ns |
 | `make eco-equiv` | an ECO's netlist against its resynthesized revision in the equivalence checker (`ECO_EQUIV_BUILD=build/lap_eco2` for revision 3; revision 2 by default) |
 | `make rev1-bench-rev2`, `make rev1-bench-rev3` | the frozen bench with only the new `ID` on revision 2 or 3, compared line by line with release 1.1's sign-off run |
 | `make power-sources` | the IR check's feed points from the power-grid stage and the added macro power, into `signoff/lap.power.toml`; `make power-sources-900` writes the speed grade's, with release 1.1's feed points and the 900 MHz floors |
 | `make cell-table` | the specification's table of cells and flops per unit |
-| `make picture` | layout pictures of the placed and routed block (`GRADE=900` for the speed grade) |
+| `make picture` | layout pictures of the placed and routed block (`REVISION=4` or `GRADE=900` for those levels) |
 | `make sim` | every testbench run in both simulators |
 | `make unread-word` | every testbench run in the four-state simulator with macro models that lose the read word in each idle cycle |
 | `make model` | the protocol models (outside CI) |
 
-Build results go to `build/lap` (release 1.1), `build/lap_eco1` (revision 2),
-`build/lap_eco2` (revision 3) and `build/lap_900` (the speed grade). Stages are redone when the
-content of their inputs changes.
-`make ci` leaves out the revisions' synthesis and ECOs and every netlist and layout check of
-them, because each ECO needs the routed database of the release before it, which only the whole
-flow builds (about 15 minutes before any check); `make signoff` runs them. For the speed grade,
-CI leaves out the clock tree, routing, ECO and every check of the routed layout (about ten
-minutes of flow and an hour and a half of checks), and its coverage and mutants, which are
-revision 3's and run for `lap_eco2`.
+Build results go to `build/lap` (release 1.1), `build/lap_rev4` (revision 4), `build/lap_900`
+(the speed grade), and `build/lap_eco1` and `build/lap_eco2` (revisions 2 and 3). Stages are
+redone when the content of their inputs changes. For every level `make ci` leaves out the clock
+tree, routing, ECO and every check of the routed layout, which `make signoff` runs. It also
+leaves out the speed grade's coverage and mutants, which are revision 3's and ran for
+`lap_eco2` at release 1.3. The ECOs of revisions 2 and 3, their own scripts (`eco_equiv`,
+`rev1_bench_rev2`, `rev1_bench_rev3`) and their sign-off runs are in neither `make ci` nor
+`make signoff`; they last ran at release 1.3 (commit 31d3d6b) and still run there.
 The block is one flat level, so there is no flat timing across a hierarchy to merge.
 
 ## Hand-off views
 
-`make handoff` writes the views that chip integration takes, those of revision 3, into
-`build/lap_eco2/handoff` from the second ECO's final database; `make handoff-rev2` writes
-revision 2's into `build/lap_eco1/handoff` and `make handoff-rev1` release 1.1's into
-`build/lap/handoff`. `make handoff-900` writes the 900 MHz speed grade's into
+`make handoff` writes the views that chip integration takes, those of revision 4, into
+`build/lap_rev4/handoff`; `make handoff-rev1` writes release 1.1's into `build/lap/handoff`, and
+`make handoff-rev2` and `make handoff-rev3` the ECO revisions' into their build folders. `make handoff-900` writes the 900 MHz speed grade's into
 `build/lap_900/handoff`, with the same files. Each timing view comes from a session that loads one corner only, because with
 several loaded the fast views take on slow delays. The sign-off corners are SS, TT and FF.
 
@@ -222,7 +221,7 @@ into release 1.1's slot in the core: same outline, ports, pin shapes and pin ord
 straps and feed points, and the same clock insertion within 10 ps. It is built by release 1.1's
 stages with `GRADE=900` (`make lap_900`) from revision 3's patched copy, with its own constraints
 (`constraints/lap_900_func.sdc`, every port delay computed from its share of the period and
-rounded up) and the settings of `flow/grades/lap_900.tcl`: SLVT cells open to setup repair
+rounded up) and the settings of `flow/levels/lap_900.tcl`: SLVT cells open to setup repair
 only, SLVT fillers, and root pads that bring each clock's mean insertion up to release 1.1's. The
 specification's section "Speed grade: 900 MHz" derives the targets; `runs/lap-900-study.rst`
 times release 1.1 at 900 MHz (1,827 endpoints failed by at most 90.7 ps, no port path, no hold
@@ -384,10 +383,10 @@ reported beside the IR result in the table above).
 | folder | contents |
 |---|---|
 | `rtl/` | the block's RTL, one module per file (release 1.1, frozen) |
-| `eco/` | revision 2 (`eco/*.patch`) and revision 3 (`eco/rev3/`) as patches to the RTL, the reference model and the testbench |
+| `eco/` | revision 2 (`eco/*.patch`), revision 3 (`eco/rev3/`) and revision 4 (`eco/rev4/`) as patches to the RTL, the reference model and the testbench |
 | `tb/`, `model/` | testbench, reference model, macro models, protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | kit preparation, floorplan, scan, grid, placement, clock tree, routing, timing ECO and final stages, and the functional ECOs of revisions 2 and 3 (`flow/eco` with one plan each, `flow/stages/functional_eco*.tcl`) |
+| `flow/` | kit preparation, floorplan, scan, grid, placement, clock tree, routing, timing ECO and final stages, the settings of the levels built anew (`flow/levels/`), and the functional ECOs of revisions 2 and 3 (`flow/eco` with one plan each, `flow/stages/functional_eco*.tcl`) |
 | `tools/` | synthesis script, tool commands and router hooks |
 | `signoff/` | sign-off configuration, locked limits, pending list and own sign-off scripts |
 | `doc/` | specification, interface, design review, integration notes (`doc/integration.rst`) |
