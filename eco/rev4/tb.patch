@@ -10,7 +10,7 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
      write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
      release_blockers();
      check_counters("context threshold");
-@@ -4263,6 +4263,621 @@
+@@ -4263,6 +4263,828 @@
      drain(8);
    endtask
  
@@ -629,10 +629,217 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
 +    $display("FIGURE dense_reseed_launches %0d", launches[0] + launches[1]);
 +  endtask
 +
++  // NODE WALK WITH EVERY FLUSH ANSWERED
++  // One PC walks the nodes in turn, one instance every gap steps, each AGU result latency cycles
++  // after its rename, with a new checkpoint every four instances. The core answers every flush
++  // in the next cycle with a recovery to its checkpoint and renames the squashed instances
++  // again, from the oldest. From step kill_at, in the first step with no flush to answer, the
++  // core recovers for a reason of its own to the checkpoint of the instance renamed six
++  // earlier. Instances renamed after that recovery may launch only their own address.
++  task automatic node_walk(bit [PC_BITS-1:0] pc, bit [ADDR_BITS-1:0] nodes[$], int gap, int latency, int steps,
++                           int kill_at, output core_load loads[$], output int kill_cycle,
++                           output int squashed_by_kill);
++    int positions[$];
++    bit squashed[$];
++    int position = 0;
++    int answered;
++    int opened = 0;
++    bit killed = 0;
++    bit waiting;
++    int quiet = 0;
++    loads = {};
++    kill_cycle = -1;
++    squashed_by_kill = 0;
++    wait_plan();
++    answered = flush_log.size();
++    for (int step = 0; step < steps || waiting || quiet < FLUSH_DEADLINE + 2; step++) begin
++      core_group group = make_group();
++      bit kill_step = 0;
++      int oldest = -1;
++      if (flush_log.size() > answered) begin
++        answered = flush_log.size();
++        group.recover = 1;
++        group.recover_ckpt = flush_log[answered - 1].ckpt;
++      end else if (kill_at >= 0 && step >= kill_at && !killed) begin
++        int back = 0;
++        for (int i = loads.size() - 1; i >= 0 && group.recover_load == null; i--) begin
++          if (loads[i].killed) continue;
++          back++;
++          if (back == 6) group.recover_load = loads[i];
++        end
++        group.recover = 1;
++        kill_step = 1;
++        killed = 1;
++      end else if (step < steps && step % gap == 0) begin
++        core_load load = make_load(pc, nodes[position % nodes.size()], latency);
++        load.expect_launch = killed ? EXPECT_RIGHT_IF : EXPECT_FREE;
++        load.new_ckpt = opened % 4 == 0;
++        opened++;
++        group.lane[0] = load;
++        loads.push_back(load);
++        positions.push_back(position);
++        squashed.push_back(1'b0);
++        position++;
++      end
++      issue(group);
++      wait_plan();
++      if (kill_step) kill_cycle = now - 1;
++
++      // squashed instances are renamed again
++      foreach (loads[i]) begin
++        if (!loads[i].killed || squashed[i]) continue;
++        squashed[i] = 1'b1;
++        if (kill_step) squashed_by_kill++;
++        if (oldest < 0 || positions[i] < oldest) oldest = positions[i];
++      end
++      if (oldest >= 0) position = oldest;
++
++      waiting = 0;
++      foreach (loads[i]) if (!loads[i].killed && !loads[i].agu_sent) waiting = 1;
++      quiet = (step < steps || waiting) ? 0 : quiet + 1;
++    end
++  endtask
++
++  // DENSE POINTER CHASE THROUGH AN UNRELATED KILL
++  // One PC walks seven nodes 0x1_1040 apart, again and again. The hops are too long for the
++  // stride field, so its stride stays 0 with the counter at 0, and only the context rows can
++  // predict it. Six passes, one instance every 16 cycles, train every row, and the last pass
++  // must launch all seven nodes right. The walk then runs one instance a cycle with AGU results
++  // 14 cycles after rename. Its first redirect meets younger instances, so the entry sets its
++  // context flag and nothing launches until an exact re-seed. A recovery to the checkpoint of
++  // the instance renamed six earlier then reaches the entry. The load's stride was not
++  // confident, so the entry keeps the flag through that kill, and from then on no instance may
++  // launch a wrong address or raise a flush.
++  localparam int CHASE_NODES = 7;
++  localparam int CHASE_PASSES = 6;
++  localparam int CHASE_STEPS = 600;
++  localparam int CHASE_KILL_STEP = 150;
++  localparam int CHASE_QUIET = 100;
++
++  task automatic test_chase_kill();
++    bit [PC_BITS-1:0] pc = make_pc(2, 121, 59);
++    bit [ADDR_BITS-1:0] nodes[$];
++    core_load trained[$];
++    core_load loads[$];
++    int last_pass = 0;
++    int kill_cycle;
++    int squashed_by_kill;
++    int flushes_before = 0;
++    int flushes_after = 0;
++    int launches_before = 0;
++    int launches_quiet = 0;
++    int launches_after = 0;
++    int renamed_after = 0;
++
++    for (int k = 0; k < CHASE_NODES; k++) begin
++      nodes.push_back(40'h30_0000_0000 + ADDR_BITS'(k) * 40'h1_1040);
++      if (context_tag(pc, nodes[k]) == 0) bench_fail("bench: chase_kill: a node has context tag 0");
++    end
++    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
++    write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
++
++    // training passes
++    for (int i = 0; i < CHASE_NODES * CHASE_PASSES; i++) begin
++      core_group group = make_group();
++      core_load load = make_load(pc, nodes[i % CHASE_NODES], 8);
++      group.lane[0] = load;
++      trained.push_back(load);
++      issue(group);
++      idle(15);
++    end
++    drain(16);
++    for (int i = CHASE_NODES * (CHASE_PASSES - 1); i < trained.size(); i++)
++      if (launched(trained[i]) && !trained[i].record.wrong()) last_pass++;
++    if (last_pass < CHASE_NODES)
++      bench_fail($sformatf("scenario not reached: chase_kill: %0d of %0d nodes of the last training pass launched right",
++                           last_pass, CHASE_NODES));
++
++    // dense walk
++    node_walk(pc, nodes, 1, 14, CHASE_STEPS, CHASE_KILL_STEP, loads, kill_cycle, squashed_by_kill);
++    drain(16);
++
++    foreach (flush_log[i]) begin
++      if (flush_log[i].cycle < loads[0].rename_cycle) continue;
++      if (flush_log[i].cycle <= kill_cycle + 1) flushes_before++;
++      else flushes_after++;
++    end
++    foreach (loads[i]) begin
++      if (!loads[i].accepted) continue;
++      if (loads[i].rename_cycle > kill_cycle) begin
++        renamed_after++;
++        if (launched(loads[i])) launches_after++;
++      end else if (launched(loads[i])) begin
++        launches_before++;
++        if (loads[i].rename_cycle >= kill_cycle - CHASE_QUIET) launches_quiet++;
++      end
++    end
++    $display("chase_kill: dense walk, %0d launches and %0d flushes before the recovery in cycle %0d, which squashed %0d instances; after it %0d instances, %0d launches and %0d flushes up to cycle %0d",
++             launches_before, flushes_before, kill_cycle, squashed_by_kill, renamed_after, launches_after,
++             flushes_after, now);
++    if (launches_before == 0 || launches_quiet > 0 || squashed_by_kill == 0)
++      bench_fail($sformatf("scenario not reached: chase_kill: %0d launches in the dense walk, %0d of them in the %0d cycles before the recovery, which squashed %0d instances",
++                           launches_before, launches_quiet, CHASE_QUIET, squashed_by_kill));
++    if (flushes_after > 0)
++      bench_fail($sformatf("chase_kill: %0d flushes in the %0d cycles after a recovery in cycle %0d; the kill must leave the context flag of a load whose stride is not confident, so its entry re-seeds only exactly and launches no wrong address",
++                           flushes_after, now - kill_cycle, kill_cycle));
++    $display("FIGURE chase_kill_flushes %0d", flushes_after);
++  endtask
++
++  // STRIDE-0 CHASE OVER ALIGNED NODES
++  // One PC walks seven nodes 0x1_1100 apart, each aligned to 256 bytes, so base[7:3] is 0 at
++  // every node. One instance every 16 cycles with AGU results 14 cycles after rename puts the
++  // context training read of each instance at CA in the cycle of the next instance's lookup at
++  // CA, which wins its bank, and every flush is answered. The context hash spreads such nodes
++  // over the four banks, so their rows train and the context launches take over: from pass
++  // threshold + 2 on, at least a pass's worth of instances must launch right.
++  localparam int ALIGNED_PASSES = 12;
++  localparam int ALIGNED_GAP = 16;
++
++  task automatic test_aligned_chain();
++    bit [PC_BITS-1:0] pc = make_pc(2, 123, 63);
++    bit [ADDR_BITS-1:0] nodes[$];
++    core_load loads[$];
++    int kill_cycle;
++    int squashed;
++    int pass_cycles = ALIGNED_GAP * CHASE_NODES;
++    int from_pass;
++    int right = 0;
++    int wrong = 0;
++    int late_right = 0;
++
++    for (int k = 0; k < CHASE_NODES; k++) begin
++      nodes.push_back(40'h30_0000_0000 + ADDR_BITS'(k) * 40'h1_1100);
++      if (context_tag(pc, nodes[k]) == 0) bench_fail("bench: aligned_chain: a node has context tag 0");
++    end
++    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
++    write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
++    from_pass = model.threshold + 2;
++
++    node_walk(pc, nodes, ALIGNED_GAP, 14, pass_cycles * ALIGNED_PASSES, -1, loads, kill_cycle, squashed);
++    drain(16);
++
++    foreach (loads[i]) begin
++      if (!launched(loads[i])) continue;
++      if (loads[i].record.wrong()) begin
++        wrong++;
++      end else begin
++        right++;
++        if (loads[i].rename_cycle >= loads[0].rename_cycle + from_pass * pass_cycles) late_right++;
++      end
++    end
++    $display("aligned_chain: %0d instances, %0d launched right and %0d wrong, %0d flushes; %0d right launches from pass %0d on",
++             loads.size(), right, wrong, flush_log.size(), late_right, from_pass);
++    if (late_right < CHASE_NODES)
++      bench_fail($sformatf("aligned_chain: %0d right launches from pass %0d of %0d on, expected at least %0d; 256-byte-aligned nodes of a stride-0 load must reach more than one context bank, or each training read loses its bank to the next lookup",
++                           late_right, from_pass, ALIGNED_PASSES, CHASE_NODES));
++    $display("FIGURE aligned_chain_right_launches %0d", late_right);
++    check_counters("aligned chain");
++  endtask
++
    // SECOND PART OF A RUN
    // A core reset and its clear walk empty the tables, counters and checkpoints. The bench's
    // own loop rows, random stream and flush log start over too, so the next part renames the
-@@ -4306,17 +4921,27 @@
+@@ -4306,17 +5128,29 @@
      case (test_name)
        "workload":     fork test_workload(); join
        "latency":      fork test_latency(); join
@@ -659,10 +866,12 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
          fork context_companion(); join
 +        restart_core();
 +        fork test_stride_zero_chain(); join
++        restart_core();
++        fork test_aligned_chain(); join
        end
        "el_ready":     fork test_el_ready(); join
        "random":       fork test_random(); join
-@@ -4333,17 +4958,32 @@
+@@ -4333,17 +5167,36 @@
          fork regular_training(); join
          restart_core();
          fork same_cycle_pairs(); join
@@ -679,6 +888,8 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
 +        fork test_no_room_flush(); join
 +        restart_core();
 +        fork test_dense_reseed(); join
++        restart_core();
++        fork test_chase_kill(); join
        end
        "flush_filter": begin
          fork test_flush_filter(); join
@@ -692,6 +903,8 @@ diff --git a/tb/lap_tb.sv b/tb/lap_tb.sv
 +      "stride_zero_chain": fork test_stride_zero_chain(); join
 +      "reset_outputs":     fork test_reset_outputs(); join
 +      "dense_reseed":      fork test_dense_reseed(); join
++      "chase_kill":        fork test_chase_kill(); join
++      "aligned_chain":     fork test_aligned_chain(); join
        default:        bench_fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
