@@ -863,8 +863,8 @@ the sign-off bench of ``lap_rev4`` (``runs/lap-rev4.rst``).
      - Fixed in revision 4 before release: the kill clears the flag only of
        an entry whose stride was confident at its last SR (a strided bit per
        entry).
-     - The review's case as a bench test in ``stride_loops``
-       (``runs/lap-rev4.rst``)
+     - ``chase_kill`` in ``recovery``: 12 flushes, every launch wrong, with
+       the first revision 4 RTL; no flush with the fix
    * - R57
      - A loop whose results arrive in blocks of four as 2, 3, 1, 0, each a
        request of its own, alternates a restart two strides behind with a
@@ -902,8 +902,8 @@ the sign-off bench of ``lap_rev4`` (``runs/lap-rev4.rst``).
      - medium
      - Fixed in revision 4 before release: base[7:3] goes to the upper half,
        so the bank takes base[4:3] ^ base[9:8].
-     - The review's case as a bench test in ``counters``
-       (``runs/lap-rev4.rst``)
+     - ``aligned_chain`` in ``counters``: no right launch from pass 5 on
+       with the first revision 4 hash, 10 with the fix (at least 7 asked)
    * - R61
      - The speculative table allocates an entry to a new key in the cycle in
        which the old key's anchor result matches (a + 2); the pending resolve

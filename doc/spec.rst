@@ -1976,9 +1976,6 @@ run alone with its own ``+test`` name.
      - ``stride_loops``
      - a strided loop whose base meets a confident context row goes on
        launching after the flushed redirect is answered
-   * - ``pointer_chase_kill``
-     - ``stride_loops``
-     - a dense pointer chase raises no flush after an unrelated kill
    * - ``result_order``
      - ``agu_sweep``
      - a new loop is predicted whatever the order of its first three
@@ -1993,6 +1990,9 @@ run alone with its own ``+test`` name.
      - ``recovery``
      - sixteen dense loops, one in each speculative entry, launch again
        after a kill and after a stride change
+   * - ``chase_kill``
+     - ``recovery``
+     - a dense pointer chase raises no flush after an unrelated kill
    * - ``stride_zero_chain``
      - ``counters``
      - two stride-0 nodes that revision 3 mapped to one context row both
