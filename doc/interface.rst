@@ -487,7 +487,7 @@ field but reads a value of 0 as "use ``threshold``", and resets it to 0, so
 that software written for revision 1 gets revision 1's behaviour. Revision 4
 keeps revision 3's registers with its own ``ID`` and mends revision 3's
 training, speculative table, context hash and reset outputs (specification,
-section Revision 4). Integration takes revision 3.
+section Revision 4). Integration takes revision 4.
 
 The AXI4-Lite slave runs on ``cfg_clk`` with a 12-bit byte address and 32-bit
 data. Address bits 1:0 are ignored, so any byte address inside a word selects

@@ -268,3 +268,33 @@ Each run names the commit that made it and the record that explains it.
      - 0 (72 windows, and seeds 2 and 3)
      - 12,748
      - `lap-900.rst <lap-900.rst>`_
+   * - revision 4, trial layout of the unmended function
+     - 0434435
+     - sign-off run stopped in its timing audit, 23 passed
+     - +2.8 (routed, before ECO)
+     - 0
+     - +10.3 (routed)
+     - 0 after detailed routing
+     - 0 (72 windows)
+     - not kept
+     - `lap-rev4.rst <lap-rev4.rst>`_
+   * - revision 4, first mended layout
+     - f08690a
+     - development sign-off run: 29 passed, record without rows
+     - +26.1
+     - 0
+     - +9.6 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows)
+     - 12,964
+     - `lap-rev4.rst <lap-rev4.rst>`_
+   * - revision 4, second mended layout (review fixes)
+     - 421b7f6
+     - development sign-off run: 29 passed, record without rows
+     - +29.5
+     - 0
+     - +9.3 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows)
+     - 13,204
+     - `lap-rev4.rst <lap-rev4.rst>`_
