@@ -1993,6 +1993,10 @@ run alone with its own ``+test`` name.
    * - ``chase_kill``
      - ``recovery``
      - a dense pointer chase raises no flush after an unrelated kill
+   * - ``chase_entries``
+     - ``recovery``
+     - sixteen dense pointer chases, one in each speculative entry, raise no
+       flush after a kill that reaches every entry
    * - ``stride_zero_chain``
      - ``counters``
      - two stride-0 nodes that revision 3 mapped to one context row both

@@ -1,6 +1,34 @@
 Mutants and coverage on the bench
 =================================
 
+Revision 4
+----------
+
+Revision 4's bench (``eco/rev4/tb.patch``) adds a test for each mended fault. The first run of
+the mutant check on the mended RTL, with a bench that had none of those tests yet, left survivor
+106 in control logic (``spec_ctx[5]`` stuck at 1 in the conflict's next state). It was caught as
+soon as the tests were merged, though only in the entries where ``result_order``'s loops happen
+to land, so ``dense_reseed`` now runs a dense loop in each of the 16 entries through a kill and
+a stride change, and catches a stuck flag in any entry (shown on copies with each entry forced).
+
+The development run of the layout of commit 421b7f6 drew another control mutant numbered 106,
+the strided bit of entry 13 stuck at 1, and it survived: the bench then had no pointer chase
+that met a kill, and ``chase_kill``, added next, runs in one entry. ``chase_entries`` runs a
+dense pointer chase in each of the 16 entries through one kill and requires no flush after it.
+On 16 copies with the bit of one entry forced to 1 it failed in each, and ``chase_kill`` alone
+failed only in entry 0. With it, ``signoff run signoff/lap_rev4.toml --only mutants`` gave 28 of
+30 and 19 of 20, with survivors 9, 23 and 100.
+
+Survivor 23 is the change that earlier runs numbered 22 (a constant bit of the tracker's
+``held_timer``). For survivor 100 (the stride-change condition stuck at 1 in entry 7's
+``anchor_rob_next``), the stored anchor ROB is read only by the anchor match, which needs the
+entry to be not live with a valid anchor, and every way into that state (allocation, stride
+change, conflict, the re-anchor after a dropped exact re-seed, a new anchor while none is valid)
+writes the register with the same value in both designs, while a kill or an anchor drop clears
+the valid bit. A copy of the mutant with a shadow of the original register, run through all 12
+bench runs, differed from it on up to about 14,500 cycles of a run and in no cycle of an anchor
+match. This is an argument and a simulation, not a proof; the check's own proof stays undecided.
+
 The sixth whole sign-off run
 ----------------------------
 
