@@ -298,3 +298,13 @@ Each run names the commit that made it and the record that explains it.
      - 0 (72 windows)
      - 13,204
      - `lap-rev4.rst <lap-rev4.rst>`_
+   * - ninth whole sign-off run (``lap``, ``lap_rev4``, ``lap_900``)
+     - d5e6e19
+     - sign-off: PASS, PASS (29 passed), OPEN with listed bench items
+     - +29.5 (``lap_rev4``)
+     - 0
+     - +9.3 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows)
+     - 13,204
+     - `signoff-run9.rst <signoff-run9.rst>`_

@@ -16,6 +16,23 @@ lap,setup_slack_ns,0.058492
 lap,synth_cells,73478
 lap,timed_endpoints,57253
 lap,wire_length_um,776116
+lap_900,bench_launches_per_cycle,2
+lap_900,bench_lookups_per_cycle,4
+lap_900,bench_rename_to_launch_cycles,7
+lap_900,bench_validations_per_cycle,3
+lap_900,cell_area_um2,12747.6
+lap_900,core_area_um2,31539.5
+lap_900,die_area_um2,33510.2
+lap_900,die_aspect,1.6
+lap_900,excepted_endpoints,0
+lap_900,exceptions,1
+lap_900,hold_slack_ns,0.009441
+lap_900,period_ns,1.111
+lap_900,power_mw,36.9989
+lap_900,setup_slack_ns,0.071202
+lap_900,synth_cells,74732
+lap_900,timed_endpoints,57273
+lap_900,wire_length_um,753292
 lap_eco1,bench_launches_per_cycle,2
 lap_eco1,bench_lookups_per_cycle,4
 lap_eco1,bench_rename_to_launch_cycles,7
@@ -50,3 +67,27 @@ lap_eco2,setup_slack_ns,0.058486
 lap_eco2,synth_cells,74199
 lap_eco2,timed_endpoints,57273
 lap_eco2,wire_length_um,778761
+lap_rev4,bench_aligned_chain_right_launches,10
+lap_rev4,bench_chase_kill_flushes,0
+lap_rev4,bench_context_flag_kill_late_launches,300
+lap_rev4,bench_dense_reseed_launches,320
+lap_rev4,bench_inflight_reseed_late_launches,300
+lap_rev4,bench_launches_per_cycle,2
+lap_rev4,bench_lookups_per_cycle,4
+lap_rev4,bench_rename_to_launch_cycles,7
+lap_rev4,bench_result_order_unpredicted,0
+lap_rev4,bench_stride_zero_chain_launches,6
+lap_rev4,bench_validations_per_cycle,3
+lap_rev4,cell_area_um2,13203.6
+lap_rev4,core_area_um2,31539.5
+lap_rev4,die_area_um2,33510.2
+lap_rev4,die_aspect,1.6
+lap_rev4,excepted_endpoints,0
+lap_rev4,exceptions,1
+lap_rev4,hold_slack_ns,0.009281
+lap_rev4,period_ns,1.25
+lap_rev4,power_mw,33.2442
+lap_rev4,setup_slack_ns,0.029494
+lap_rev4,synth_cells,73618
+lap_rev4,timed_endpoints,57673
+lap_rev4,wire_length_um,823158
