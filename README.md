@@ -6,85 +6,78 @@ and a context table, launches the confident predictions on two early-issue ports
 that the load pipe writes the register file before the load's own address is known, and checks
 every launch against the AGU result, raising a flush to the load's checkpoint when it was wrong.
 The block is SystemVerilog RTL with 12 SRAM macros, closed flat on ASAP7 with the metal stack
-cut to M7, at 800 MHz at the slow corner. A 900 MHz speed grade of the same function, `lap_900`,
-is implemented anew in the same outline and pins.
+cut to M7, at 800 MHz at the slow corner. Integration takes revision 4, laid out anew in release
+1.1's outline and pins. A 900 MHz speed grade of revision 3's function, `lap_900`, is implemented
+anew in the same outline and pins.
 
-<img src="doc/images/lap-routed.png" width="400" alt="Routed layout of release 1.1"> <img src="doc/images/lap-900-routed.png" width="400" alt="Routed layout of the 900 MHz speed grade">
+<img src="doc/images/lap-rev4-routed.png" width="400" alt="Routed layout of revision 4"> <img src="doc/images/lap-900-routed.png" width="400" alt="Routed layout of the 900 MHz speed grade">
 
-The left picture is the routed block of commit 97e0c52, release 1.1 (`make picture`): table
-macros along the north edge, tracker macros in the south-east, rename and flush pins on the west
-edge, launch pins on the east. The ECOs of revisions 2 and 3 move no cell and add 144 and 89
-small ones, too few to show at this scale. The right picture is the routed 900 MHz speed grade
-of commit 063a1e8 (`make picture GRADE=900`), with the same macros, pins and grid and its cells
-placed anew.
+The left picture is the routed revision 4 of commit 421b7f6 (`make picture REVISION=4`), the
+same layout that the last whole sign-off run rebuilt: table macros along the north edge, tracker
+macros in the south-east, rename and flush pins on the west edge, launch pins on the east. The
+right picture is the routed 900 MHz speed grade of commit 063a1e8 (`make picture GRADE=900`),
+with the same macros, pins and grid and its cells placed anew.
 
 ## Status
 
-The 900 MHz speed grade (`lap_900`, revision 3's function) is **not signed off**: its whole
-sign-off run with the other three names has not been made yet. A development run of its layout
-(`signoff run signoff/lap_900.toml` at commit dce9cdf on the layout built at 063a1e8,
-`runs/lap-900.rst`) passed 25 checks, among them timing in both modes at SS, TT and FF with
-13.9% SLVT cells, DRC, LVS, equivalence, IR drop and the frozen pins and outline, and kept
-release 1.1's grid, feed points and clock insertion by the own scripts. Open in it: the bench's
-`reset_cfg` run at 1.111 ns, a fault of the locked bench's cycle count under its 1 ps
-timescale, with the gate-level, coverage and mutant items that stop on it (listed), and the
-record, which has no `lap_900` rows until a whole run writes them. The section "Speed grade:
-900 MHz" below gives the figures.
+Revision 4 (`ID` 0x4C415004) is **signed off**. It mends six faults of revision 3: a context
+redirect that stopped a dense strided loop for good, a loop whose first results arrived out of
+order and was never predicted, a loop with more than 63 instances in flight that never re-seeded
+after a kill, a no-room flush that untrained its load, a context hash that folded stride-0 loads
+to 32 rows, and `ren_ready`, `el_valid` and `flush_valid` driven in the second cycle of a core
+reset. The specification's section Revision 4 gives the new rules, and the review table
+(`doc/design_review.rst`, R49 to R62) each case with its test. Revision 4 is laid out anew by
+release 1.1's stages in release 1.1's outline, ports, pin shapes, pin order, macro places and
+grid, with its clock insertion within 10 ps of release 1.1's (`runs/lap-rev4.rst`).
 
-
-Three revisions stand. Revision 1 (release 1.1) is **signed off**. Revision 2 (release 1.2)
-gives the context table a confidence threshold of its own (`THRESHOLD` bits 7:4, `ID`
-0x4C415002) as a functional ECO on release 1.1's final database. Revision 3 (release 1.3) reads
-a context threshold of 0 as "use bits 3:0" and resets it to 0, so that software written for
-revision 1 keeps revision 1's behaviour (`ID` 0x4C415003), as a second functional ECO on
-revision 2's final database. Revisions 2 and 3 are **not signed off**. Integration takes
-revision 3. The last whole sign-off run (`make signoff` on a clean checkout of commit eb66347,
-recorded in `runs/signoff.csv` and `runs/signoff-run8.rst`) gives:
+The last whole sign-off run (`make signoff` on a clean checkout of commit d5e6e19, recorded in
+`runs/signoff.csv` and `runs/signoff-run9.rst`) exited 0 and gives:
 
 - `lap` (revision 1, rebuilt to the same layout as release 1.1): **SIGNOFF PASS** with 28 checks
-  passed, among them timing in both modes at SS, TT and FF, static IR drop, DRC, LVS,
-  equivalence, gate-level simulation, coverage and both mutant bars. Own scripts: 9 passed or
-  open, the track share reported.
-- `lap_eco1` (revision 2, rebuilt to the same layout as release 1.2): **SIGNOFF OPEN** with 28
-  checks passed and `equiv` open. Own scripts: 11 passed or open (the frozen bench's output on
-  revision 2, `rev1_bench_rev2`, open), the track share reported.
-- `lap_eco2` (revision 3): **SIGNOFF OPEN** with 28 checks passed and `equiv` open. Own
-  scripts: 11 passed, the track share reported; the frozen bench with only the new `ID` prints
-  on revision 3 what it printed on release 1.1 in all 12 runs (`rev1_bench_rev3`, never listed).
-- For both ECO revisions, the equivalence of the ECO's netlist with the resynthesized revision
-  leaves the speculative table's `last_q` registers undecided (530 and 514 of 11,026). The rows in
-  `signoff/pending` begin with `tool:`, and the own script `eco_equiv` stands in for each: the
-  equivalence checker proves the same two netlists equal, and the `rtl` check, which compares
-  the final netlist with the patched RTL, passes.
+  passed. Own scripts: 9 passed, the track share reported.
+- `lap_rev4` (revision 4): **SIGNOFF PASS** with 29 checks passed, among them timing in both
+  modes at SS, TT and FF, static IR drop, DRC, LVS, equivalence with its own RTL, gate-level
+  simulation, coverage, both mutant bars and the frozen outline and pins of release 1.1. Own
+  scripts: 11 passed (the feed points, the hand-off LEF's layers and the insertion window among
+  them), the track share reported.
+- `lap_900` (the speed grade): **SIGNOFF OPEN** with 25 checks passed and the bench, gate-level,
+  coverage and mutant items of the locked bench's `reset_cfg` run open, as listed (section
+  "Speed grade: 900 MHz" below). Own scripts: 12 passed, the track share reported.
 
-RTL changes after the freeze are listed with their reasons in `runs/rtl-freeze.rst`. The
-figures below are from that run; the column "of" says which revision each is of.
+Commit 5018782 adds one bench test (`chase_entries`) after that run. On commit 49a2f04, which
+holds it, the bench, gate-level, coverage and mutant checks of `lap_rev4` on the same layout
+passed (`runs/signoff-run9.rst`); the rest of the sign-off is that run's. Revisions 2 and 3
+(releases 1.2 and 1.3) were functional ECOs on release 1.1's database and were released **not
+signed off**, with their `equiv` rows listed; their layouts and checks are no longer built, and
+they run at release 1.3's commit 31d3d6b.
+
+RTL changes after the freeze are listed with their reasons in `runs/rtl-freeze.rst`. The figures
+below are from the ninth run; the column "of" says which revision each is of.
 
 | target | specification | measured | of | status |
 |---|---|---|---|---|
-| clock, `func` | 800 MHz at SS | setup WNS +58.5 ps at SS, +249.2 at TT, +313.6 at FF; TNS 0 (revision 2: +58.5, +249.4, +313.6; revision 1: +58.5, +251.1, +313.8) | 3 | met, estimate |
-| hold | met at FF, 8 ps uncertainty | hold WNS +10.3 ps at FF, +17.3 at SS; TNS 0 (revision 2: +10.3, +18.7; revision 1: +10.3, +18.2) | 3 | met, estimate |
-| modes and corners | `func`, `shift` at SS and FF | setup and hold met in both modes at SS, TT and FF | 1, 2, 3 | met, estimate |
-| configuration clock | 400 MHz, related to `clk` | met; insertion 309 ps at SS and 181 ps at FF (`clk` 325 and 195) | 2 | met, estimate |
-| lookups per cycle | 4 | 4.0 | 1, 2, 3 | met |
-| launches per cycle | 2 | 2.0 | 1, 2, 3 | met |
-| validations per cycle | 3 | 3.0 | 1, 2, 3 | met |
-| rename to launch | at most 9 cycles | 7 | 1, 2, 3 | met |
-| static IR drop | at most 3% per rail, with 2.0 mW per `fakeram_256x64` and 1.5 mW per `fakeregfile_64x64` | VDD 2.58% (18.1 mV), VSS 1.92% (13.4 mV), at the stride banks | 1, 2, 3 | met |
-| grid tracks taken | reported beside IR | M6 25.3%, M7 32.8% | 1, 2, 3 | reported |
-| macro power | 2.0 and 1.5 mW each assumed | 1.067 to 1.335 and 0.542 mW each on the workload with gated clocks, counted at 2.017 to 2.285 and 1.542 mW by the IR check; 21.4 mW in all, 11.9 in the macros | 1, 2, 3 | reported, estimate |
-| cells | about 50,000, corrected to about 73,000 | layout: 93,726 placed cells (release 1.1's 93,564, +144 and -49 in revision 2, +89 and -22 in revision 3); synthesis 73,478, 73,901 and 74,199 (revisions 1 to 3) | 1, 2, 3 | met as corrected |
-| ECO changes | goals bounded from each plan's estimate | revision 3: 89 cells added (at most 100), 22 removed (30), 0 resized (5), 0 moved (0), 230 nets rerouted (400); revision 2: 144 (160), 49 (60), 0 (10), 0 (0), 395 (660) | 2, 3 | met |
-| equivalence | final netlist equal to the RTL | revision 1 proved; revisions 2 and 3 `rtl` passed, `equiv` undecided on 530 and 514 registers, `eco_equiv` proved | 1, 2, 3 | open for revisions 2 and 3 |
-| early-launch queue depth | 8 to 24 | 8, nearest the cell estimate (`runs/queue-depth.rst`) | 1, 2, 3 | met |
-| starting utilization | 53%, outline fixed at RTL freeze | 52.9% at freeze; 55.4% for the current netlist in the frozen outline | 1 | met at freeze |
-| outline | 1.6:1 rectangle, fixed at RTL freeze | die 231.552 x 144.720 um (33,510 um2, ratio 1.600), core 224.640 x 140.400 um | 1, 2, 3 | met |
-| layers | signals M1 to M7, no M8, M9, V7, V8 | none above M7 in the GDS and the LEF | 1, 2, 3 | met |
-| SLVT share | at most 25% | 0% | 1, 2, 3 | met |
-| scan | full scan, 16 chains | 16 chains of 52 to 731 flops, each shifted in simulation (revision 1: 48 to 731) | 3 | met |
-| DRC, LVS | kit deck, no class beyond a stock block's | pass in 72 of 360 windows, and in the windows of seeds 2 and 3; LVS pass | 3 | met, estimate |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 1, 2, 3 | met |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | 1, 2, 3 | met |
+| clock, `func` | 800 MHz at SS | setup WNS +29.5 ps at SS, +230.1 at TT, +297.7 at FF; TNS 0 (revision 1: +58.5, +251.1, +313.8) | 4 | met, estimate |
+| hold | met at FF, 8 ps uncertainty | hold WNS +9.3 ps at FF, +22.5 at SS; TNS 0 (revision 1: +10.3, +18.2) | 4 | met, estimate |
+| modes and corners | `func`, `shift` at SS and FF | setup and hold met in both modes at SS, TT and FF | 1, 4 | met, estimate |
+| configuration clock | 400 MHz, related to `clk` | met; insertion 311 ps at SS and 183 ps at FF (`clk` 331 and 204; release 1.1 325, 195, 309 and 181) | 4 | met, estimate |
+| lookups per cycle | 4 | 4.0 | 1, 4 | met |
+| launches per cycle | 2 | 2.0 | 1, 4 | met |
+| validations per cycle | 3 | 3.0 | 1, 4 | met |
+| rename to launch | at most 9 cycles | 7 | 1, 4 | met |
+| static IR drop | at most 3% per rail, with 2.0 mW per `fakeram_256x64` and 1.5 mW per `fakeregfile_64x64` | VDD 2.58% (18.1 mV), VSS 1.92% (13.4 mV), at the stride banks | 1, 4 | met |
+| grid tracks taken | reported beside IR | M6 25.3%, M7 32.8% | 1, 4 | reported |
+| macro power | 2.0 and 1.5 mW each assumed | 1.067 to 1.335 and 0.542 mW each on the workload with gated clocks, counted at 2.017 to 2.285 and 1.542 mW by the IR check; 33.24 mW counted in all | 1, 4 | reported, estimate |
+| cells | about 50,000, corrected to about 73,000 | synthesis 73,618 (revision 1: 73,478); layout 99,369 placed cells (93,564) | 1, 4 | met as corrected |
+| equivalence | final netlist equal to the RTL | proved for revisions 1 and 4 | 1, 4 | met |
+| early-launch queue depth | 8 to 24 | 8, nearest the cell estimate (`runs/queue-depth.rst`) | 1, 4 | met |
+| starting utilization | 53%, outline fixed at RTL freeze | 52.9% at freeze; 55.6% for revision 4's netlist in the frozen outline | 1, 4 | met at freeze |
+| outline | 1.6:1 rectangle, fixed at RTL freeze | die 231.552 x 144.720 um (33,510 um2, ratio 1.600), core 224.640 x 140.400 um | 1, 4 | met |
+| layers | signals M1 to M7, no M8, M9, V7, V8 | none above M7 in the GDS and the LEF | 1, 4 | met |
+| SLVT share | at most 25% | 0% | 1, 4 | met |
+| scan | full scan, 16 chains | 16 chains of 52 to 736 flops, each shifted in simulation (revision 1: 48 to 731) | 4 | met |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass in 72 of 360 windows; LVS pass | 1, 4 | met, estimate |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in the run; 28 of 30, 19 of 20 on commit 49a2f04 | 4 | met |
+| coverage | 90% of lines and branches | 99.84% of lines, 99.71% of branches | 4 | met |
 
 Rows marked "estimate" rest on the SRAM macros' typical-only or abstract views. Their timing and
 power views have one typical operating condition, which sign-off reads at SS and FF with a 10%
@@ -108,35 +101,38 @@ bank and 1.0 mW to each tracker bank (`MACRO_MW` in the Makefile, checked by the
 
 ### Open
 
-- The 900 MHz speed grade has not had its whole sign-off run, and its locked bench fails
-  `reset_cfg` at 1.111 ns for a reason of the bench's own timescale (section "Speed grade:
-  900 MHz" below). Its bench, gate-level, coverage and mutant items of that run are listed.
-- The sign-off equivalence of both ECO revisions is undecided on the speculative table's
-  `last_q` registers (530 for revision 2, 514 for revision 3), between the ECO's netlist and the
-  resynthesized revision, which builds those cones with other adders and muxes. Both rows in
-  `signoff/pending` begin with `tool:`; the own script `eco_equiv` proves each pair of netlists
-  equal in the equivalence checker (`runs/eco-rev2.rst`, `runs/eco-rev3.rst`). No other point is
-  undecided or differs.
-- Revision 2 takes a revision-1 `THRESHOLD` write (bits 7:4 at 0) as a context threshold of 0
-  (review R34). The frozen bench does so in two runs, so with only the new `ID` it passes on
-  revision 2 but prints other figures in `stride_loops` and the random run (`rev1_bench_rev2`,
-  listed). Revision 3 fixes this: there the same bench prints what it printed on release 1.1 in
-  every run. Revision 2's layout and record stay as released.
-- Revision 3 gives up two things of revision 2: a context threshold of 0 beside a non-zero stride
-  threshold (its lowest own context threshold is 1), and the reset value 0x33. A revision-1
-  driver that put values other than 0 into bits 7:4, which revision 1 ignored, gets revision 2's
-  rule for them.
-- The frozen bench's `stride_loops` builds a two-element PC array with one assignment pattern,
-  which Verilator fills with 0 in its second element, so one case there runs with PC 0. The
-  revision 2 bench patch assigns the elements one by one; the frozen bench keeps the fault.
+- The 900 MHz speed grade is revision 3's function without revision 4's mends, and its locked
+  bench fails `reset_cfg` at 1.111 ns for a reason of the bench's own timescale (section "Speed
+  grade: 900 MHz" below). Its bench, gate-level, coverage and mutant items are listed, and the
+  own script `bench_whole_ps` runs them at 1.112 ns.
+- Revision 4's rule for a result one stride behind relearns the stride, which predicts a loop
+  whatever the order of its first three results, but a reorder that repeats for as long as the
+  loop runs can keep its counter at 0: results in blocks of four arriving as 2, 3, 1, 0 (which
+  revision 3 predicted) or swapped in pairs (which neither does). Mending it would need the order
+  of single results, which the training requests do not carry (review R57, R58).
+- An entry of the speculative table allocated in the cycle in which its old key's anchor result
+  matches takes that anchor's re-seed, and the new key launches wrong addresses until they are
+  flushed. The fault is in revisions 1 to 4 and costs performance only; revision 4 takes no
+  change beyond its listed mends (review R61).
+- A walk of threshold or fewer elements repeated by an outer loop is not predicted after its
+  first pass, and a kill within two cycles after a conflict lets a stale base launch and be
+  flushed; both are stated performance limits (R59, R62).
+- A context load whose instances pass SR less than four cycles apart stops predicting until its
+  speculative entry re-seeds exactly (a stated performance limit of the redirect rule).
+- Revision 4's setup margin at SS is +29.5 ps, half of release 1.1's, and its `clk` tree is 8.9 ps
+  above release 1.1's mean at FF, inside the 10 ps window.
+- The sign-off equivalence of the ECO revisions 2 and 3 stays undecided on the speculative
+  table's `last_q` registers (530 and 514), listed with `tool:` and stood in for by `eco_equiv`
+  at release 1.3; the rows stay in `signoff/pending` for those releases.
 - The added macro power is set on the workload window, whose first 256 cycles clear the tables
   with every bank enabled. In steady traffic a context bank can draw less than the 1.067 mW that
   set it (review R33); `macro_power` fails a run in which the window changes this.
-- Mutant survivors 9, 22 and 100 are believed to change no output; proofs of each were run and
-  ended without an answer (`runs/mutants.rst`). Revision 3's draw numbers the second one 23 (the
-  same change); its one mutant in the changed code (the select's condition stuck at 1) is caught.
-- A context load whose instances pass SR less than four cycles apart stops predicting until its
-  speculative entry re-seeds exactly (a stated performance limit of the redirect rule).
+- Mutant survivors 9, 23 and 100 are believed to change no output; proofs of each were run and
+  ended without an answer, and for 100 an argument and a shadow-register simulation are recorded
+  (`runs/mutants.rst`).
+- The frozen bench's `stride_loops` builds a two-element PC array with one assignment pattern,
+  which Verilator fills with 0 in its second element, so one case there runs with PC 0. The
+  revision 2 bench patch assigns the elements one by one; the frozen bench keeps the fault.
 - The bench's random run answers no flush with a recovery, which the interface asks of the
   core; only the launch bar depends on the answer, and the directed cases cover it.
 
@@ -228,27 +224,27 @@ times release 1.1 at 900 MHz (1,827 endpoints failed by at most 90.7 ps, no port
 miss; VDD drop 2.86%) and gives the plan, and `runs/lap-900.rst` records the runs. The plan held
 at the first attempt, with no RTL change, no macro move and no added strap.
 
-Figures of the development run (`signoff run signoff/lap_900.toml` at commit dce9cdf on the
-layout built at commit 063a1e8, `build/lap_900/signoff-dev2`), against release 1.1's run 8:
+Figures of the ninth whole sign-off run (commit d5e6e19, `runs/signoff-run9.rst`), which rebuilt
+the layout of the development runs to the same figures, against release 1.1's:
 
 | figure | release 1.1 at 800 MHz | speed grade at 900 MHz |
 |---|---|---|
 | setup WNS `func` SS / TT / FF | +58.5 / +251.1 / +313.8 ps | +71.2 / +205.2 / +262.8 ps, TNS 0 |
-| setup WNS `shift` SS / TT / FF | +4,405.5 / +4,573.6 / +4,662.7 ps (revision 3 in run 8) | +4,419.1 / +4,572.2 / +4,655.4 ps |
-| hold WNS SS / TT / FF, both modes | +18.2 / not recorded / +10.3 ps | +24.7 / +16.9 / +9.4 ps |
-| mean insertion `clk` SS / FF | 325 / 195 ps | 329.5 / 196.2 ps (own `clock_tree`) |
-| mean insertion `cfg_clk` SS / FF | 309 / 181 ps | 315.8 / 185.5 ps |
+| setup WNS `shift` SS / TT / FF | +4,407.8 / +4,575.4 / +4,665.6 ps | +4,419.1 / +4,572.2 / +4,655.4 ps |
+| hold WNS SS / TT / FF, both modes | +18.2 / +15.2 / +10.3 ps | +24.7 / +16.9 / +9.4 ps |
+| mean insertion `clk` SS / FF (own `clock_tree`) | 324 / 195 ps (325 / 195 at release) | 329 / 196 ps |
+| mean insertion `cfg_clk` SS / FF | 307 / 180 ps (309 / 181 at release) | 316 / 186 ps |
 | SLVT share | 0% | 13.87% (13,196 of 95,156 cells) |
 | power counted by the IR check | 32.96 mW | 37.00 mW |
 | static drop VDD / VSS | 2.58% / 1.92% | 2.93% / 2.19% (at most 3%) |
 | grid | M6 294 straps, M7 106 | the same straps and all 1,182 feed points (own `feed_points`) |
 | cells in synthesis; placed; cell area | 73,478; 93,564; 12,724.6 um2 | 74,732; 95,156; 12,747.6 um2 |
-| port register skew `clk` SS, against the window | not recorded | 23.6 ps against 55.6 ps |
-| DRC (72 of 360 windows) | pass in the default seed | pass in the default seed, 2 and 3 |
+| port register skew `clk` SS, against the window | 21.3 ps against 62.5 ps | 23.6 ps against 55.6 ps |
+| DRC (72 of 360 windows) | pass in the default seed | pass in the default seed, and in seeds 2 and 3 in the development runs |
 | LVS, equivalence, `rtl`, `frozen`, `sdc`, `clocks`, `exceptions`, `constrained` | pass | pass |
 | bench, gate-level simulation | pass | 15 of 16 and 22 of 24: `reset_cfg` fails at 1.111 ns (listed, below) |
 
-Open in that run:
+Open in that run (SIGNOFF OPEN, 25 passed):
 
 - The locked bench turns simulated time into cycles by the nominal period, but under its own
   timescale of 1 ns with 1 ps precision a 1.111 ns clock has no whole-picosecond half and ticks at
@@ -258,7 +254,6 @@ Open in that run:
   are listed in `signoff/pending`, and the own script `bench_whole_ps` runs the sign-off bench
   and gate-level checks of the same design and layout with the clocks at 1.112 and 2.224 ns:
   16 of 16 and 24 of 24 passed.
-- The record has no `lap_900` rows until a whole run with `--record` writes them.
 
 A first development run (`signoff-dev1`, commit 063a1e8) stopped its timing audit at the 60
 minutes that the tools then had, so `sdc`, `exceptions`, `clocks` and `constrained` gave no
@@ -266,10 +261,9 @@ verdict; every configuration now doubles the time-outs (`patience = 2`), and the
 minutes in the second run. The static drop of 2.93% leaves 0.07 points, with each table bank
 counted at no less than 2.25 mW.
 
-`make handoff-900` writes the speed grade's views into `build/lap_900/handoff`, as for revision 3;
-its timing model matches the design's port paths within 1 ps at SS and FF. `make signoff` now
-builds and signs off all four names and runs the own scripts of each; that whole run has not been
-made on the speed grade yet.
+`make handoff-900` writes the speed grade's views into `build/lap_900/handoff`, as for revision 4;
+its timing model matches the design's port paths within 1 ps at SS and FF. Its `--release` run
+has not been made.
 
 ## Release 1.3
 
@@ -299,11 +293,11 @@ and `runs/signoff-run8.rst`.
   32.96 mW counted by the IR check (unchanged); 89 cells added and 22 removed, 230 nets
   rerouted, no cell moved or resized. The paths through the selects: from `context_threshold`
   into the context compare +306.1 ps at SS (+480.5 in revision 2), from `threshold` +375.6 ps.
-- Views: `make handoff` builds revision 3's views into `build/lap_eco2/handoff`, with its own
+- Views: at that commit `make handoff` builds revision 3's views into `build/lap_eco2/handoff`, with its own
   timing model check; `make handoff-rev2` and `make handoff-rev1` build the earlier ones.
 - Pending (`signoff/pending`): `lap_eco1:equiv:registers` and `lap_eco2:equiv:registers`
   (`tool:`), and the own script `rev1_bench_rev2`.
-- Integration: `doc/integration.rst` and `doc/interface.rst` point to revision 3 and say what
+- Integration: at that commit `doc/integration.rst` and `doc/interface.rst` point to revision 3 and say what
   changes for software written for revisions 1 and 2.
 
 ## Release 1.2
@@ -329,7 +323,7 @@ Revision 2 and recorded in `runs/eco-rev2.rst` and `runs/signoff-run7.rst`.
 - Figures of revision 2 against release 1.1: setup WNS at SS +58.5 ps (unchanged), hold WNS at
   FF +10.3 ps (unchanged), static drop 2.58% and 1.92% (unchanged), 32.96 mW counted by the IR
   check (unchanged); 144 cells added and 49 removed, 395 nets rerouted, no cell moved.
-- Views: `make handoff` builds revision 2's views into `build/lap_eco1/handoff`, with its own
+- Views: at that commit `make handoff` builds revision 2's views into `build/lap_eco1/handoff`, with its own
   timing model check; `make handoff-rev1` builds release 1.1's.
 - Pending (`signoff/pending`): `lap_eco1:equiv:registers` (`tool:`) and the own script
   `rev1_bench`.
