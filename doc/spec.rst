@@ -825,8 +825,11 @@ as single-cycle paths of one ``clk`` period and need no synchronizer. The tree
 builder balances each clock alone, so after the tree the flow adds sized
 buffers at the root of whichever clock arrives earlier to bring the mean
 arrivals of the two together at SS. The later stages move them apart again,
-and in revision 3's layout the mean insertion at the registers is 325 ps on
-``clk`` and 309 ps on ``cfg_clk`` at SS, and 195 and 181 ps at FF. Event
+and in release 1.1's layout, which revisions 2 and 3 keep, the mean insertion
+at the registers is 325 ps on ``clk`` and 309 ps on ``cfg_clk`` at SS, and 195
+and 181 ps at FF. The layouts built anew (revision 4 and the speed grade) are
+padded at the ECO stage to stay within 10 ps of these; revision 4's are 331,
+311, 204 and 183 ps in the ninth whole sign-off run. Event
 counters live on ``clk`` and are read over that path.
 
 The modes are ``func`` and ``shift``. Every flop is a scan flop. Synthesis maps
