@@ -105,4 +105,11 @@ layout passed all four checks: bench 16 of 16, gate-level 24 of 24, and mutants 
 20 with survivors 9, 23 and 100. The rest of that commit's sign-off is this run's, since the RTL,
 constraints and layout are the same.
 
-Not run here: the ``--release`` runs, and the ECO revisions' checks, which stand at release 1.3.
+The two ``tool:`` rows of the ECO revisions were tried again beside this run's records, with
+``signoff run signoff/lap_eco1.toml --only equiv`` and ``signoff/lap_eco2.toml --only equiv`` (own
+``--out`` each, four threads) on revisions 2 and 3 rebuilt in the main tree this session: still
+530 and 514 of 11,026 registers undecided, all the speculative table's ``last_q``, in 1,592 s and
+1,548 s. The rows stay.
+
+Not run here: the ``--release`` runs, and the ECO revisions' other checks, which stand at release
+1.3.
