@@ -118,3 +118,5 @@ Continuous integration
 779 s: release 1.1, revision 4 and the speed grade each placed, proved equal and run early, with
 the function checks of release 1.1 and revision 4 and the speed grade's lock, design and bench.
 The ECO revisions' function checks left CI with this change.
+``make ci`` on a clean clone of commit 4b1f212 (the bench with ``chase_entries``), in the same way,
+passed in 667 s. The commits after it change records only.
