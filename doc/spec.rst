@@ -561,13 +561,14 @@ bits), a context flag and a strided bit.
   at EQ redirects on the same entry. Such drops are not counted in
   ``QUEUE_DROPS``; the predictions are still counted in ``PREDICTIONS``.
 - Context flag: set by a conflict, and cleared at allocation, by a kill that
-  reaches the entry and by an exact re-seed. While it is set, the anchor rule
-  re-seeds only exactly: an anchor result that resolves with later instances
-  counted (since + lanes this cycle greater than 0) is dropped, and the oldest
-  lane of the key at SR in that cycle, or else the next instance, becomes the
-  anchor. One that resolves with none sets last to the anchor's real address,
-  clears the flag and makes the entry live. A stride formula would give a
-  wrong base for a history that is not strided.
+  reaches the entry while its strided bit is set and by an exact re-seed.
+  While it is set, the anchor rule re-seeds only exactly: an anchor result
+  that resolves with later instances counted (since + lanes this cycle
+  greater than 0) is dropped, and the oldest lane of the key at SR in that
+  cycle, or else the next instance, becomes the anchor. One that resolves
+  with none sets last to the anchor's real address, clears the flag and makes
+  the entry live. A stride formula would give a wrong base for a history that
+  is not strided.
 - Strided bit: each entry records whether the lane that led its key at the
   last SR had a confident stride prediction (at allocation, the allocating
   lane's). A kill that reaches an entry with the bit set clears its context
