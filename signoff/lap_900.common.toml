@@ -52,7 +52,7 @@ names = [
   "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]",
   "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]",
 ]
-reason = "registers are word-aligned and every configuration field sits in the low four bits of byte 0, so the byte offset, the upper data bits and the upper byte strobes carry nothing"
+reason = "registers are word-aligned and every configuration field sits in byte 0, so the byte offset, the upper data bits and the upper byte strobes carry nothing"
 
 [[allow]]
 what = "constant_output"
