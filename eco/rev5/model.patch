@@ -1,6 +1,6 @@
 diff -ruN a/model/lap_model.sv b/model/lap_model.sv
---- a/model/lap_model.sv	2026-12-22 18:01:01.500258381 +0000
-+++ b/model/lap_model.sv	2026-12-22 18:01:01.503530368 +0000
+--- a/model/lap_model.sv	2026-12-22 18:44:38.871246804 +0000
++++ b/model/lap_model.sv	2026-12-22 18:44:38.878836889 +0000
 @@ -28,7 +28,7 @@
    localparam logic [11:0] REG_STATUS = 12'h00C;
    localparam logic [11:0] REG_CLEAR = 12'h010;
@@ -19,7 +19,7 @@ diff -ruN a/model/lap_model.sv b/model/lap_model.sv
        longint delta;
        longint steps;
        bit whole;
-@@ -134,15 +134,20 @@
+@@ -134,15 +134,22 @@
          if (clear) counter = 0;
          else if (counter < 15) counter++;
          last = real_address;
@@ -37,19 +37,21 @@ diff -ruN a/model/lap_model.sv b/model/lap_model.sv
 +        counter = 0;
 +        last = real_address;
 +        if (steps == -1) stride = turned(stride);
-+      end else if (!shorter && !has_step && instances == 1 && stride != 0 && delta == 0 && counter == 0) begin
++      end else if (!shorter && !has_step && instances == 1 && counter == 0 && whole && steps == -1) begin
++        // a stride of the wrong sign puts every later result of the walk one stride behind
++        last = real_address;
 +        stride = turned(stride);
 +      end else if (!shorter && whole && steps >= -15 && steps <= 0) begin
 +        // older than the last instance trained, so nothing changes
 +      end else if (!shorter && !has_step && !clear && instances == 1 && (counter < threshold || counter == 0) &&
 +                   whole && steps >= -31 && steps <= -16) begin
-+        counter = 0;
++        counter = 1;
 +        last = real_address;
 +        stride = turned(stride);
        end else begin
          counter = 0;
          last = real_address;
-@@ -152,6 +157,11 @@
+@@ -152,6 +159,11 @@
        end
      endfunction
  

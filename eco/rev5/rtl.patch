@@ -1,6 +1,6 @@
 diff -ruN a/rtl/lap.sv b/rtl/lap.sv
---- a/rtl/lap.sv	2026-12-22 18:01:01.466736282 +0000
-+++ b/rtl/lap.sv	2026-12-22 18:01:01.472371451 +0000
+--- a/rtl/lap.sv	2026-12-22 18:44:38.814824377 +0000
++++ b/rtl/lap.sv	2026-12-22 18:44:38.828194201 +0000
 @@ -262,6 +262,7 @@
      .eq_spec_entry      (pred_spec_entry),
      .eq_spec_epoch      (pred_spec_epoch),
@@ -10,8 +10,8 @@ diff -ruN a/rtl/lap.sv b/rtl/lap.sv
      .ca_train_valid     (ca_train_valid),
      .ca_train_bank      (ca_train_bank),
 diff -ruN a/rtl/lap_config.sv b/rtl/lap_config.sv
---- a/rtl/lap_config.sv	2026-12-22 18:01:01.466086514 +0000
-+++ b/rtl/lap_config.sv	2026-12-22 18:01:01.472290970 +0000
+--- a/rtl/lap_config.sv	2026-12-22 18:44:38.814584607 +0000
++++ b/rtl/lap_config.sv	2026-12-22 18:44:38.828027208 +0000
 @@ -57,7 +57,7 @@
    localparam logic [11:0] ADDR_COUNTERS = 12'h020;
    localparam int COUNTERS = 10;
@@ -22,8 +22,8 @@ diff -ruN a/rtl/lap_config.sv b/rtl/lap_config.sv
    localparam logic [1:0] RESP_OKAY = 2'b00;
    localparam logic [1:0] RESP_SLVERR = 2'b10;
 diff -ruN a/rtl/lap_stride.sv b/rtl/lap_stride.sv
---- a/rtl/lap_stride.sv	2026-12-22 18:01:01.467423932 +0000
-+++ b/rtl/lap_stride.sv	2026-12-22 18:01:01.473515717 +0000
+--- a/rtl/lap_stride.sv	2026-12-22 18:44:38.817373568 +0000
++++ b/rtl/lap_stride.sv	2026-12-22 18:44:38.829738818 +0000
 @@ -74,6 +74,7 @@
    input  logic [LANES*4-1:0]             eq_spec_entry,
    input  logic [LANES*2-1:0]             eq_spec_epoch,
@@ -226,8 +226,8 @@ diff -ruN a/rtl/lap_stride.sv b/rtl/lap_stride.sv
    logic                      train_behind;
 -  logic                      relearn_behind;
    logic                      train_restart;
++  logic                      quiet_turn;
 +  logic                      restart_turn;
-+  logic                      repeat_turn;
 +  logic                      wide_near;
 +  logic [15:0]               wide_distance;
 +  logic [15:0]               far_multiple [16:31];
@@ -236,7 +236,7 @@ diff -ruN a/rtl/lap_stride.sv b/rtl/lap_stride.sv
    logic                      quotient_valid;
    logic [STRIDE_BITS-1:0]    quotient;
    logic [STRIDE_BITS-1:0]    step_size;
-@@ -978,25 +1055,65 @@
+@@ -978,35 +1055,82 @@
    assign train_ahead = train_multiple & (train_difference[ADDR_BITS-1] == train_stride[STRIDE_BITS-1]);
    assign train_behind = ~train_ahead & (train_multiple | train_repeat);
  
@@ -248,20 +248,19 @@ diff -ruN a/rtl/lap_stride.sv b/rtl/lap_stride.sv
 -  assign train_restart = train_behind & ~relearn_behind & (sr_train_clear | (train_counter == '0));
 +  // A result behind the last address is normally older than the last one trained and changes
 +  // nothing. With the flushing mismatch's clear flag it is a walk that starts again, and becomes
-+  // the new last address. A flushed result exactly one stride behind turns the stride round,
-+  // because a confident stride of the wrong sign flushes every instance of its walk there.
-+  assign train_restart = train_behind & sr_train_clear;
++  // the new last address. A result exactly one stride behind, flushed or with a clear counter,
++  // also turns the stride round: a stride of the wrong sign puts every later result of the walk
++  // there, confident or not.
++  assign quiet_turn = train_behind & step_match[1] & (train_counter == '0) & (sr_train_count == 2'd1)
++                    & ~sr_train_clear & ~sr_train_step_valid;
++  assign train_restart = (train_behind & sr_train_clear) | quiet_turn;
 +  assign restart_turn = train_restart & step_match[1];
-+
-+  // A single result on the last address with a clear counter is a short walk that an outer loop
-+  // repeats, and a stride of the wrong sign would leave every result of the walk behind it.
-+  assign repeat_turn = train_repeat & (train_counter == '0) & (train_stride != '0) & (sr_train_count == 2'd1)
-+                     & ~sr_train_clear & ~sr_train_step_valid;
 +
 +  // FAR BEHIND
 +  // A single result 16 to 31 strides behind an unconfident stride means a stride of the wrong sign,
-+  // learned from results that arrived out of order, so the stride turns round. Behind a confident
-+  // stride it is an outer loop starting the walk again, and the flush that follows restarts it.
++  // learned from results that arrived out of order, so the stride turns round and the result counts
++  // once for it. Behind a confident stride it is an outer loop starting the walk again, and the
++  // flush that follows restarts it.
 +  assign wide_near = (train_difference[ADDR_BITS-1:15] == '0) | (train_difference[ADDR_BITS-1:15] == '1);
 +  assign wide_distance = train_difference[ADDR_BITS-1] ? 16'(-train_difference[15:0]) : train_difference[15:0];
 +
@@ -311,15 +310,20 @@ diff -ruN a/rtl/lap_stride.sv b/rtl/lap_stride.sv
 +  assign relearn = step_shorter | ~(train_ahead | train_behind);
  
    always_comb begin
-     if (sr_train_clear || relearn) begin
-@@ -1006,7 +1123,13 @@
+-    if (sr_train_clear || relearn) begin
++    if (train_flip) begin
++      new_counter = 4'd1;
++    end else if (sr_train_clear || relearn) begin
+       new_counter = '0;
+     end else if (train_ahead && train_counter != '1) begin
+       new_counter = train_counter + 4'd1;
      end else begin
        new_counter = train_counter;
      end
 -    new_stride = relearn ? learned_stride : train_stride;
 +    if (relearn) begin
 +      new_stride = learned_stride;
-+    end else if (restart_turn || repeat_turn) begin
++    end else if (restart_turn) begin
 +      new_stride = -train_stride;
 +    end else begin
 +      new_stride = train_stride;
