@@ -1,6 +1,6 @@
 diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
---- a/tb/lap_tb.sv	2026-12-22 17:14:30.108587156 +0000
-+++ b/tb/lap_tb.sv	2026-12-22 17:14:30.113200208 +0000
+--- a/tb/lap_tb.sv	2026-12-22 18:18:59.256753154 +0000
++++ b/tb/lap_tb.sv	2026-12-22 18:18:59.265713198 +0000
 @@ -1646,7 +1646,7 @@
      write_register(REG_CONTROL, 32'h7);
      check_probes(probes, "read-modify-write after configuration reset", boundaries);
@@ -10,7 +10,7 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
      write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
      release_blockers();
      check_counters("context threshold");
-@@ -4436,6 +4436,135 @@
+@@ -4436,6 +4436,226 @@
      end
    endtask
  
@@ -143,10 +143,101 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
 +    $display("FIGURE context_held_redirect_late_launches %0d", lowest);
 +  endtask
 +
++  // ARRAY WALK REPEATED BY AN OUTER LOOP
++  // One instance at a time, each AGU result 14 cycles after its rename and the next rename three
++  // cycles after that result, the first cycle in which a lookup sees its training. From the
++  // second pass on the first instance launches past the end of the walk and is flushed, and the
++  // core recovers and renames it again. The flush restarts a walk of 16 or fewer elements, so
++  // threshold + 1 instances of a pass go unpredicted. A longer walk relearns R - L and then the
++  // stride, which costs one instance more. Every other instance must launch its own address.
++  localparam int OUTER_GAP = 17;
++  localparam int OUTER_LATENCY = 14;
++  localparam int OUTER_PASSES = 3;
++
++  task automatic outer_pass(lap_loop walk, int length, output core_load loads[$]);
++    bit squashed[$];
++    int answered;
++    int next_rename = 0;
++    bit waiting = 0;
++    int quiet = 0;
++    loads = {};
++    walk.index = 0;
++    wait_plan();
++    answered = flush_log.size();
++    for (int step = 0; walk.index < length || waiting || quiet < FLUSH_DEADLINE + 2; step++) begin
++      core_group group = make_group();
++      int oldest = -1;
++      if (flush_log.size() > answered) begin
++        answered = flush_log.size();
++        group.recover = 1;
++        group.recover_ckpt = flush_log[answered - 1].ckpt;
++      end else if (walk.index < length && step >= next_rename) begin
++        core_load load = loop_load(walk, OUTER_LATENCY);
++        load.expect_launch = walk.index == 1 ? EXPECT_FREE : EXPECT_RIGHT_IF;
++        load.new_ckpt = loads.size() == 0;
++        group.lane[0] = load;
++        loads.push_back(load);
++        squashed.push_back(1'b0);
++        next_rename = step + OUTER_GAP;
++      end
++      issue(group);
++      wait_plan();
++
++      // squashed instances are renamed again
++      foreach (loads[i]) begin
++        if (!loads[i].killed || squashed[i]) continue;
++        squashed[i] = 1'b1;
++        if (oldest < 0 || loop_position(walk, loads[i]) < oldest) oldest = loop_position(walk, loads[i]);
++      end
++      if (oldest >= 0) walk.index = oldest;
++
++      waiting = 0;
++      foreach (loads[i]) if (!loads[i].killed && !loads[i].agu_sent) waiting = 1;
++      quiet = (walk.index < length || waiting) ? 0 : quiet + 1;
++    end
++  endtask
++
++  task automatic test_outer_walk();
++    int lengths[6] = '{8, 17, 20, 24, 32, 40};
++    int most_unpredicted = 0;
++    write_register(REG_THRESHOLD, 32'h2);
++    write_register(REG_CONTROL, 32'hB);
++    foreach (lengths[w]) begin
++      int length = lengths[w];
++      lap_loop walk = new_loop(w % BANKS, 8);
++      int allowed = model.threshold + (length > 16 ? 2 : 1);
++      string rights = "";
++      string wrongs = "";
++      for (int pass = 0; pass < OUTER_PASSES; pass++) begin
++        core_load loads[$];
++        int flushes = flush_log.size();
++        int right = 0;
++        int wrong = 0;
++        outer_pass(walk, length, loads);
++        foreach (loads[i]) begin
++          if (!launched(loads[i])) continue;
++          if (loads[i].record.wrong()) wrong++;
++          else if (!loads[i].killed) right++;
++        end
++        rights = {rights, $sformatf(" %0d", right)};
++        wrongs = {wrongs, $sformatf(" %0d", wrong)};
++        if (pass == 0) continue;
++        if (length - right > most_unpredicted) most_unpredicted = length - right;
++        if (length - right > allowed || wrong > 1 || flush_log.size() - flushes > 1)
++          bench_fail($sformatf("outer_walk: walk of %0d, pass %0d: %0d launched their own address, %0d wrong, %0d flushes; a walk that an outer loop repeats restarts behind last and must launch again after threshold more instances, with at most %0d unpredicted",
++                               length, pass, right, wrong, flush_log.size() - flushes, allowed));
++      end
++      $display("outer_walk: walk of %0d, right launches by pass%s, wrong launches by pass%s", length, rights, wrongs);
++    end
++    $display("FIGURE outer_walk_most_unpredicted %0d", most_unpredicted);
++    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
++    write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
++  endtask
++
    // FIRST RESULTS OF A NEW LOOP IN EVERY ORDER
    // A new PC, one instance every 6 cycles, AGU results 14 cycles after rename except the first
    // three, which arrive 20, 23 and 26 cycles after the first rename in each of the six orders.
-@@ -4489,6 +4618,73 @@
+@@ -4489,6 +4709,73 @@
      write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
    endtask
  
@@ -220,7 +311,7 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
    // RE-SEED AFTER A KILL WITH MANY INSTANCES IN FLIGHT
    // A trained loop runs 150 cycles under a new checkpoint, one, two or three instances a cycle
    // with AGU results 70, 40 or 25 cycles after rename, and a recovery to that checkpoint squashes
-@@ -5260,6 +5456,161 @@
+@@ -5260,6 +5547,161 @@
      $display("FIGURE chase_entries_flushes %0d", flushes_after);
    endtask
  
@@ -382,7 +473,7 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
    // STRIDE-0 CHASE OVER ALIGNED NODES
    // One PC walks seven nodes 0x1_1100 apart, each aligned to 256 bytes, so base[7:3] is 0 at
    // every node. One instance every 16 cycles with AGU results 14 cycles after rename puts the
-@@ -5367,6 +5718,8 @@
+@@ -5367,6 +5809,8 @@
          fork test_agu_sweep(); join
          restart_core();
          fork test_result_order(); join
@@ -391,16 +482,18 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
        end
        "counters": begin
          fork test_counters(); join
-@@ -5395,6 +5748,8 @@
+@@ -5395,6 +5839,10 @@
          fork same_cycle_pairs(); join
          restart_core();
          fork test_context_flag_kill(); join
 +        restart_core();
 +        fork test_context_held_redirect(); join
++        restart_core();
++        fork test_outer_walk(); join
        end
        "recovery": begin
          fork test_recovery(); join
-@@ -5410,6 +5765,8 @@
+@@ -5410,6 +5858,8 @@
          fork test_chase_kill(); join
          restart_core();
          fork test_chase_entries(); join
@@ -409,13 +502,14 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
        end
        "flush_filter": begin
          fork test_flush_filter(); join
-@@ -5426,6 +5783,9 @@
+@@ -5426,6 +5876,10 @@
        "chase_kill":        fork test_chase_kill(); join
        "chase_entries":     fork test_chase_entries(); join
        "aligned_chain":     fork test_aligned_chain(); join
 +      "context_held_redirect": fork test_context_held_redirect(); join
 +      "repeated_reorder":  fork test_repeated_reorder(); join
 +      "anchor_match_victim": fork test_anchor_match_victim(); join
++      "outer_walk":        fork test_outer_walk(); join
        default:        bench_fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
