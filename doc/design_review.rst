@@ -64,7 +64,14 @@ specification and the interface, in which each case was then run in
 simulation on copies of revisions 3 and 4 and the training rules were worked
 in a small model that is not part of the project. The bench tests named in
 these rows fail on the revision before the fix and pass on revision 4, in
-the sign-off bench of ``lap_rev4`` (``runs/lap-rev4.rst``).
+the sign-off bench of ``lap_rev4`` (``runs/lap-rev4.rst``), except R57, R58
+and R61, which revision 5 fixes.
+
+R63 comes from a case run at the ports of revision 4 after its release. R64
+to R69 come from a review of revision 5's draft rules by reading, with each
+case worked in the same small model, and from the bench runs of the drafts.
+Their tests fail on revision 4 or on the draft named and pass on revision 5
+(``runs/lap-rev5.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -872,18 +879,21 @@ the sign-off bench of ``lap_rev4`` (``runs/lap-rev4.rst``).
        revision 4, 62 in revision 3. Over the periodic block orders of sizes
        2 to 5 each revision predicts 67 of 148, six of them different.
      - medium
-     - None in revision 4: the order of single results is not carried by
-       the requests, and a step in ROB order would need a new store in the
-       training unit. Stated as a performance limit in the specification.
-     - Review model and simulation only; no bench test
+     - Fixed in revision 5: a result behind L without the clear flag changes
+       nothing at any C, and the one-stride-behind relearn is gone, so 1 and
+       0 no longer move L or S.
+     - ``repeated_reorder`` in ``agu_sweep``: no launch from instance 48 on
+       in revision 4, 48 of 48 in revision 5
    * - R58
      - Results swapped in pairs for as long as a loop runs (1, 0, 3, 2 and
        so on) keep C at 0 in revisions 3 and 4 alike, and the specification
        said the 15-stride window covers reordering.
      - medium
-     - None, as R57; the specification now states that the rule is free of
-       order only for a loop's first results.
-     - Review simulation only
+     - Fixed in revision 5: a single result 16 to 31 strides behind an
+       unconfident stride turns it round, so the swapped pairs lie behind a
+       stride of the wrong sign only until one lies 16 strides back.
+     - ``repeated_reorder`` in ``agu_sweep``, stride 24 and -40: no launch
+       from instance 48 on in revision 4, 48 of 48 in revision 5
    * - R59
      - A kill in e + 1 or e + 2 after a conflict in e clears the flag, and a
        lane that took the stale base at SR in e - 1 then launches it instead
@@ -910,10 +920,11 @@ the sign-off bench of ``lap_rev4`` (``runs/lap-rev4.rst``).
        then sets the new key's last address from the old anchor, and eight
        instances launch wrong addresses. The fault is in revisions 1 to 4.
      - low
-     - None in revision 4, which adds no change beyond its listed mends:
-       performance only, every such launch is validated and flushed. The
-       fix is to keep an entry with an anchor match out of the victims.
-     - Review simulation only; open
+     - Fixed in revision 5: an entry whose anchor result matches on any AGU
+       port in this cycle is no victim.
+     - ``anchor_match_victim`` in ``recovery``, with the new key's first
+       instance in cycles a - 1, a and a + 1: six wrong launches in revision
+       4 at a, none in revision 5
    * - R62
      - A walk of 2 or 3 elements repeated by an outer loop launches nothing
        after its first pass at THRESHOLD 3 in revisions 3 and 4, while R20
@@ -923,3 +934,92 @@ the sign-off bench of ``lap_rev4`` (``runs/lap-rev4.rst``).
        of L, so walks of threshold or fewer elements are not predicted after
        their first restart.
      - Review simulation only
+   * - R63
+     - A context redirect of a dense strided loop that conflicts and never
+       launches (``launch_enable`` low, or held in the queue behind
+       ``el_ready`` low until its AGU result came) sets the context flag, and
+       with no flush no kill clears it: the loop is never re-seeded, and 0 of
+       600 instances launch after launches are allowed again.
+     - high
+     - Fixed in revision 5: a conflict records its redirect's ROB ID and a
+       12-bit fold of its address, and when that instance's AGU result shows
+       another address, a strided entry clears its flag, as the kill of a
+       flushed redirect would.
+     - ``context_held_redirect`` in ``stride_loops``, both holds: 0 of 300
+       instances of the last 300 cycles launch in revision 4, 300 in
+       revision 5
+   * - R64
+     - A first draft of the R63 fix let a strided entry re-seed by the stride
+       formula while its flag is set. A strided loop that the context table
+       redirects on purpose then re-seeds after a dense conflict from a base
+       that misses its jump, and launches a wrong address.
+     - medium
+     - Not taken; the redirect check clears the flag only when the redirect
+       was wrong, so a right redirect keeps the exact re-seed.
+     - ``context_chain`` in ``stride_loops``: fails with the draft (ROB 0a4
+       launched 2000a001a0 for 2000a00200), passes in revision 5
+   * - R65
+     - A first draft of the R58 fix turned the stride round on any single
+       result 16 to 31 strides behind, which is where a walk of 17 to 32
+       elements restarts when an outer loop repeats it: a 20-element walk
+       launched 0 to 2 right per pass, against 15 to 18 in revision 4.
+     - medium
+     - Fixed in revision 5: the turn applies only while C is below
+       THRESHOLD or 0, so a confident walk relearns as before and the flush
+       of its first wrong launch restarts it.
+     - ``outer_walk`` in ``stride_loops``, walks of 8 to 40 elements
+   * - R66
+     - A second draft shortened S by up to three strides on a single result
+       that is no whole number of strides from L. A walk that ends in a jump
+       (stride 16, then +24) then learns 8, every element of the next pass
+       lies behind L, and the load never trains again.
+     - medium
+     - Not taken; a result that is no whole number of strides away relearns
+       S = R - L as in revision 4.
+     - The probe set-up check of ``reset_cfg``: probes end at stride 8 and
+       counter 0 with the draft, at stride 16 and counter 4 in revision 5
+   * - R67
+     - Not every reorder that repeats is predicted. In the model at
+       THRESHOLD 2, 2 of the 24 orders of blocks of 4 stay unpredicted, 12 of
+       120 of 5, 95 of 720 of 6 and 659 of 5,040 of 7 (revision 3: 13, 64,
+       376 and 2,746). Of the orders of 6 and 7 that revision 3 predicts,
+       revision 5 loses 10 and 68, such as 0, 3, 5, 1, 2, 4. Short walks
+       repeated by an outer loop whose first results arrive as 0, 2, 1 keep
+       a stride of the wrong sign for good (walks of 10 and 16 in the model),
+       which revision 4 predicted.
+     - low
+     - None: performance only, and every rule tried that kept those orders
+       lost a walk with a jump (R66) or a restart (R70). Stated as a
+       performance limit in the specification.
+     - Review model only
+   * - R68
+     - A dense strided loop that the context table redirects on purpose (a
+       skip every fourth element) re-seeds by the stride formula after any
+       kill that reaches it, because its strided bit clears the flag. The
+       base then misses the skips, the launch is flushed, and each flush's
+       kill repeats it. Revision 4 does the same.
+     - low
+     - None in revision 5, which adds no change beyond its mends: a right
+       redirect now keeps the flag, so only a kill starts the flushes.
+       Performance only.
+     - Review reading only; not reproduced in simulation
+   * - R69
+     - The redirect check compares a 12-bit fold of the addresses, so a wrong
+       redirect whose address folds to the real address's 12 bits passes,
+       and the flag then waits for a kill or an exact re-seed, as in revision
+       4.
+     - low
+     - None: performance only; a full compare would add 28 flops an entry.
+     - Review reading only
+   * - R70
+     - A third draft turned the stride round on a single result on L with C
+       clear, for a short walk whose first results taught the wrong sign. A
+       flushed instance that the core renames again brings exactly that
+       result right after the flush's restart, so a walk of 8 repeated by an
+       outer loop lost every other pass (4, 0 and 5 right launches).
+     - medium
+     - Not taken; a result one stride behind with C clear turns the stride
+       instead, as in revision 4, and a result two or more strides behind
+       no longer moves L.
+     - ``outer_walk`` in ``stride_loops``: fails with the draft, passes in
+       revision 5

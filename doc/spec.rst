@@ -354,37 +354,97 @@ judged by the number of whole strides from L to R, up to 15 either way:
        R = L)
      - last = R, C + 1 saturating at 15
    * - tag hit, R - L is 0 to 15 strides against the direction of S (behind),
-       C > 0 and no clear flag
+       with the clear flag (a restart)
+     - last = R, C = 0, and S = -S when R - L is exactly one stride behind
+   * - tag hit, k = 1, no step, C = 0, R - L exactly one stride behind
+     - last = R, S = -S
+   * - tag hit, behind L without the clear flag
      - unchanged
-   * - tag hit, behind L with the clear flag, or with C = 0 when R - L is 0 or
-       2 to 15 strides behind (a restart)
-     - last = R, C = 0
-   * - tag hit, otherwise (exactly one stride behind with C = 0 and no clear
-       flag comes here)
+   * - tag hit, k = 1, no step, no clear flag, S != 0, C below THRESHOLD or
+       0, R - L is 16 to 31 strides behind
+     - last = R, C = 1, S = -S
+   * - tag hit, otherwise
      - last = R, C = 0, S = D when the request has a step, else R - L when k =
        1 and it fits 11 signed bits, else 0
 
 The first row that applies is taken, so a qualifying step wins over the
 stride check. The clear flag of a flushing mismatch sets C = 0 in every case.
-A request behind L is normally older than the last instance trained, so it
-changes nothing else. With the clear flag, or once C is clear, it is taken as a
-restart of the walk and becomes the new last address. The exception is a
-request exactly one stride behind with C clear and no clear flag, which
-relearns the stride. A late result can teach a stride of the wrong sign (when
-a loop's first three results arrive as 1, 0, 2, result 0 teaches -S), and
-every later in-order result then lies exactly one stride behind L, so a
-restart there would keep the wrong stride for good. The window of 15 strides
-covers the reordering of the testbench's loops, which reach 14 strides at four
-loads a cycle. It also bounds how long a stride of the wrong sign with C above
-0 can hold an entry.
+Turning S round takes -1024 to itself, since 11 bits hold no +1024.
 
-The rule is free of order only for the first results of a loop. A reorder
-that repeats for as long as the loop runs, each result a request of its own,
-can keep C at 0: results swapped in pairs (1, 0, 3, 2 and so on) restart on
-every other request, and blocks of four that arrive as 2, 3, 1, 0 relearn the
-stride with alternating sign. Such a load is not predicted. We accept this as
-a performance limit. Mending it would need the order of single results, which
-the requests do not carry.
+A request behind L is normally older than the last instance trained, so it
+changes nothing, whatever C is. With the clear flag it is taken as a restart of
+the walk and becomes the new last address. A single result exactly one stride
+behind with C clear turns S round, because a stride of the wrong sign puts
+every later result of a walk there; one further behind does not move L, so a
+result that arrives two or more strides late cannot set up that case. The window of 15 strides covers the
+reordering of the testbench's loops, which reach 14 strides at four loads a
+cycle.
+
+A late result can also teach a stride of the wrong sign with L where the later
+results of the walk lie two or more strides behind it (when a loop's first
+three results arrive as 1, 0, 2, result 0 teaches -S). They change nothing
+until one lies 16 strides behind, which turns the stride round and counts as
+the first result for it (C = 1). A stride of the wrong sign that is confident
+launches wrong addresses instead, and the flushed result exactly one stride
+behind L turns it round. A result 16 to 31 strides behind a confident stride
+is taken as an outer loop starting the walk again, not as a wrong sign, and
+relearns S as before; the flush of its first wrong launch then restarts the
+walk.
+
+Two reorders that repeat for as long as a loop runs, each result a request of
+its own, show the rules at THRESHOLD 2. Blocks of four that arrive as 2, 3, 1,
+0 are confident after 6 requests, since 1 and 0 lie two and three strides
+behind and change nothing. Results swapped in pairs (1, 0, 3, 2 and so on) are
+confident after 19: 0 teaches -S, 2 to 15 lie behind, 17 turns S round with C
+= 1, 16 lies behind, and 19 adds to C.
+
+Not every reorder that repeats is predicted. We worked the rules in a small
+model outside the project, one request a result, with a confident wrong
+guess flushing, at THRESHOLD 2 and strides 24, -40 and 8, over every order of
+a block of n results repeated over 96 instances. Orders left unpredicted at
+some stride:
+
+.. list-table:: Repeating block orders left unpredicted, THRESHOLD 2 (model)
+   :header-rows: 1
+
+   * - block size n
+     - orders
+     - revision 3
+     - revision 4
+     - revision 5
+   * - 2 and 3
+     - 8
+     - 4
+     - 4
+     - 0
+   * - 4
+     - 24
+     - 13
+     - 12
+     - 2
+   * - 5
+     - 120
+     - 64
+     - 64
+     - 12
+   * - 6
+     - 720
+     - 376
+     - 371
+     - 95
+   * - 7
+     - 5,040
+     - 2,746
+     - 2,657
+     - 659
+
+Of the orders of 6 and 7 that revision 3 predicts, revision 5 leaves 10 and 68
+unpredicted (0, 3, 5, 1, 2, 4 is one, where the stride keeps being relearned
+as 2S, 3S or -3S). Up to blocks of 5 it loses none. A walk of 16 or fewer
+elements repeated by an outer loop whose first results arrive as 0, 2, 1 keeps
+its stride of the wrong sign, since no later result lies one stride or 16
+strides behind L, where revision 4's restart at C = 0 recovered it. We accept
+both as performance limits.
 
 A merged request learns only from its step, never from (R - L) / k, because
 the merged results can skip an instance that arrives later (a stride-24 loop at
@@ -404,11 +464,10 @@ When the results of a loop's first three instances (0, 1 and 2) arrive out of
 order and the later ones in order, each as a request of its own, the table
 gives the counts below at THRESHOLD 2. They hold for any stride that fits the
 stride field (a multiple that does not fit teaches 0, with the same count),
-and were worked for -40, +40 and +8. In the worst order the entry keeps a
-stride of the wrong sign with C = 1 until a result lies 16 strides from L,
-outside the window. Such a loop is therefore confident after at most
-threshold + 18 training requests (20 at THRESHOLD 2), for any threshold of 2
-or more.
+and were worked for -40, +40 and +8. In the worst orders the entry keeps a
+stride of the wrong sign until a result lies 16 strides behind L and turns it
+round. Such a loop is therefore confident after at most threshold + 17
+training requests (19 at THRESHOLD 2), for any threshold of 2 or more.
 
 .. list-table:: First three results out of order, THRESHOLD 2
    :header-rows: 1
@@ -421,24 +480,24 @@ or more.
      - 4
      - 0 allocates, 1 teaches S, 2 and 3 add to C
    * - 0, 2, 1
-     - 7
-     - 0 allocates, 2 teaches 2S, 1 teaches -S, 3 restarts two strides
-       behind, 4 relearns S one stride behind, 5 and 6 add to C
+     - 19
+     - 0 allocates, 2 teaches 2S, 1 teaches -S, 3 to 16 lie behind and change
+       nothing, 17 lies 16 strides behind and turns S round with C = 1, 18
+       adds to C
    * - 1, 0, 2
-     - 6
-     - 1 allocates, 0 teaches -S, 2 restarts, 3 relearns S, 4 and 5 add to C
+     - 18
+     - 1 allocates, 0 teaches -S, 2 to 15 lie behind, 16 turns S round with C
+       = 1, 17 adds to C
    * - 1, 2, 0
      - 5
-     - 1 allocates, 2 teaches S, 0 restarts two strides behind, 3 and 4 add
-       to C
+     - 1 allocates, 2 teaches S, 0 lies behind, 3 and 4 add to C
    * - 2, 0, 1
      - 5
-     - 2 allocates, 0 teaches -2S, 1 relearns S, 3 and 4 add to C
+     - 2 allocates, 0 teaches -2S, 1 teaches S, 3 and 4 add to C
    * - 2, 1, 0
-     - 20
-     - 2 allocates, 1 teaches -S, 0 adds to C, 3 to 15 lie behind with C = 1
-       and change nothing, 16 lies outside the window and teaches 16S (0 when
-       it does not fit), 17 relearns S, 18 and 19 add to C
+     - 18
+     - 2 allocates, 1 teaches -S, 0 adds to C, 3 to 15 lie behind with C = 1,
+       16 turns S round with C = 1, 17 adds to C
 
 A walk over 16 or fewer elements that an outer loop repeats restarts behind L
 on every pass. Its first wrong launch of a pass flushes, and the flushing
@@ -497,8 +556,10 @@ bits), a context flag and a strided bit.
 - Allocation: at most one a cycle, for the oldest live lane that leads its
   key, misses here and hits the stride table. The victim is the
   lowest-numbered free entry, else the lowest-numbered entry with in-flight
-  count 0 that this cycle does not touch, kill or resolve, else none. A new
-  entry starts in resync, anchored on that lane.
+  count 0 that this cycle does not touch, kill or resolve and whose anchor no
+  AGU result matches in this cycle, else none. A new entry starts in resync,
+  anchored on that lane. An entry whose anchor matches resolves in the next
+  cycle, so taken now it would go live from the old key's anchor address.
 - Anchor: one instance whose real address will come back. Later instances
   count in the since count. When the anchor's AGU result arrives (key and ROB
   match), last = anchor address + (since + lanes this cycle) x stride and the
@@ -560,22 +621,36 @@ bits), a context flag and a strided bit.
   while the entry's context flag is set, or when an older lane of its group
   at EQ redirects on the same entry. Such drops are not counted in
   ``QUEUE_DROPS``; the predictions are still counted in ``PREDICTIONS``.
-- Context flag: set by a conflict, and cleared at allocation, by a kill that
-  reaches the entry while its strided bit is set and by an exact re-seed.
-  While it is set, the anchor rule re-seeds only exactly: an anchor result
-  that resolves with later instances counted (since + lanes this cycle
-  greater than 0) is dropped, and the oldest lane of the key at SR in that
-  cycle, or else the next instance, becomes the anchor. One that resolves
-  with none sets last to the anchor's real address, clears the flag and makes
-  the entry live. A stride formula would give a wrong base for a history that
-  is not strided.
+- Context flag: set by a conflict, and cleared at allocation, by an exact
+  re-seed and, while the entry's strided bit is set, by a kill that reaches
+  the entry or a failed redirect check (below). While it is set, the anchor
+  rule re-seeds only exactly: an anchor result that resolves with later
+  instances counted (since + lanes this cycle greater than 0) is dropped, and
+  the oldest lane of the key at SR in that cycle, or else the next instance,
+  becomes the anchor. One that resolves with none sets last to the anchor's
+  real address, clears the flag and makes the entry live. A stride formula
+  would give a wrong base for a history that is not strided.
+- Redirect check: a conflict also records the redirect's ROB ID and a 12-bit
+  fold of its address (bits 11:0 ^ 23:12 ^ 35:24 ^ 39:36). When the AGU result
+  of that instance arrives (key and ROB match), the check ends, and it fails
+  when the fold of the real address differs. A later conflict replaces the
+  check, and a kill or an allocation ends it. A redirect is checked this way
+  whether or not it launched, so a wrong redirect that never went out
+  (``launch_enable`` low, dropped for a full queue, or held in the queue
+  until its AGU result came) clears the flag of a strided loop as the kill of
+  a flushed one does. A wrong redirect whose address folds to the real
+  address's 12 bits passes the check, and the flag then waits for a kill or
+  an exact re-seed.
 - Strided bit: each entry records whether the lane that led its key at the
   last SR had a confident stride prediction (at allocation, the allocating
   lane's). A kill that reaches an entry with the bit set clears its context
-  flag. A wrong redirect of a strided loop is flushed, and the kill of that
-  flush clears the flag, so the loop re-seeds by the stride formula and goes
-  on being predicted. An entry without the bit keeps the flag through kills,
-  because a pointer chase whose dense instances re-seeded by the formula
+  flag, and so does a failed redirect check. A wrong redirect of a strided
+  loop is either flushed, and the kill of that flush clears the flag, or
+  never launched, and its check clears it. Either way the loop re-seeds by
+  the stride formula and goes on being predicted. A right redirect leaves the
+  flag set, so a strided loop that the context table redirects on purpose
+  keeps re-seeding exactly. An entry without the bit keeps the flag through
+  kills and checks, because a pointer chase whose dense instances re-seeded by the formula
   would launch from a wrong base, conflict and flush again after every kill.
   After a kill or a stride change without the flag, the entry re-seeds by the
   stride formula, so a context PC with instances in flight can re-seed to a
@@ -1420,7 +1495,8 @@ Revision 4 mends six faults of revision 3 at their causes and adds no feature.
 that of revision 3. ``eco/rev4/`` holds the RTL, model and testbench patches,
 which ``make rev4-src`` applies after revision 3's to a copy under
 ``build/lap_rev4/src``. Its sign-off configuration is ``signoff/lap_rev4.toml``.
-The sections above state each new rule where the old one stood.
+The sections above state the rules of revision 5, which keeps every rule of
+this table but the one for a result behind L.
 
 .. list-table:: Rules that revision 4 changes
    :header-rows: 1
@@ -1472,6 +1548,58 @@ and change its next-state cones, far beyond the 89 and 144 cells that the
 earlier ECOs added. The ECO
 scripts of revisions 2 and 3 stay in the tree but are no longer built; they
 last ran at release 1.3 (commit 31d3d6b).
+
+Revision 5: context flag, reordered results and victim choice
+--------------------------------------------------------------
+
+Revision 5 mends three faults of revision 4 at their causes and adds no
+feature. ``ID`` reads 0x4C415005, and every rule that the table below does not
+name is that of revision 4. ``eco/rev5/`` holds the RTL, model and testbench
+patches, which ``make rev5-src`` applies after revision 4's to a copy under
+``build/lap_rev5/src``. Its sign-off configuration is ``signoff/lap_rev5.toml``.
+The sections above state each new rule where the old one stood.
+
+.. list-table:: Rules that revision 5 changes
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - rule
+     - revision 4
+     - revision 5
+   * - context flag of a strided entry
+     - cleared by a kill, so a conflict whose redirect never launched (no
+       flush, no kill) keeps a dense strided loop from re-seeding
+     - also cleared when the redirect check finds that the redirect was
+       wrong, whether or not it launched
+   * - stride training, a single result behind L without the clear flag
+     - 0 or 2 to 15 strides behind with C = 0 restarts (last = R), exactly
+       one stride behind with C = 0 relearns S = R - L, 16 or more strides
+       behind relearns S = R - L
+     - 0 to 15 strides behind changes nothing at any C, except exactly one
+       stride behind with C = 0, which still turns S round; 16 to 31 strides
+       behind turns S round with C = 1 while C is below THRESHOLD or 0
+   * - stride training, a flushed result exactly one stride behind L
+     - a restart
+     - a restart that also turns S round
+   * - victim of an allocation
+     - may be an entry whose anchor result matches in that cycle, which then
+       goes live from the old key's anchor
+     - never an entry whose anchor result matches in that cycle
+
+The training change trades speed for order: the first-three orders 0, 2, 1
+and 1, 0, 2 now take 19 and 18 requests at THRESHOLD 2, where revision 4 took
+7 and 6, and stay within the bound of threshold + 17. In return far more loops
+whose results keep arriving in a repeating reorder are predicted, among them
+pairs swapped, which neither revision 3 nor revision 4 predicted, and blocks
+arriving as 2, 3, 1, 0, which revision 4 lost. The redirect check costs each
+speculative entry 21 flops (a valid bit, the ROB ID and the fold).
+
+Revision 5 is laid out anew, with ``REVISION=5``, exactly as revision 4 was
+(same stages, constraints, settings, outline, ports, pin shapes and pin order,
+held by the ``[frozen]`` table of ``lap_rev5``, and clock insertion padded to
+release 1.1's). Revision 4's layout is no longer built by ``make signoff`` or
+CI; its flow settings and sign-off configuration stay in the tree and last ran
+in the ninth whole sign-off run (commit d5e6e19).
 
 Speed grade: 900 MHz
 --------------------
@@ -2014,6 +2142,34 @@ run alone with its own ``+test`` name.
      - ``ren_ready``, ``el_valid`` and ``flush_valid`` are low from the cycle
        after ``rst_n`` first falls
 
+Revision 5's bench (``eco/rev5/tb.patch``) adds its tests in the same way.
+
+.. list-table:: Tests that revision 5 adds
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - test
+     - in run
+     - checks
+   * - ``context_held_redirect``
+     - ``stride_loops``
+     - a dense strided loop whose confident context row redirects while
+       launches are held (``launch_enable`` low, or ``el_ready`` low on both
+       ports) for 60 cycles launches every instance of the last 300 cycles
+   * - ``repeated_reorder``
+     - ``agu_sweep``
+     - blocks of four arriving as 2, 3, 1, 0 and pairs swapped, at strides 24
+       and -40, launch every instance from the 48th of 96 on
+   * - ``anchor_match_victim``
+     - ``recovery``
+     - a new key allocated in the cycle in which the old key's anchor result
+       matches, or one cycle either side, launches nothing before its own
+       first AGU result
+   * - ``outer_walk``
+     - ``stride_loops``
+     - walks of 8 to 40 elements that an outer loop repeats are predicted
+       again in every pass
+
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2024,7 +2180,7 @@ floorplan and to the scan plan (utilization, keep-outs, pin sides, macro
 orientation, chains, routing layers), and the floorplan run checks the power
 grid of both nets.
 
-CI runs these for release 1.1, for revision 4 on its patched copy (with its
+CI runs these for release 1.1, for revision 5 on its patched copy (with its
 coverage and mutant checks) and for the speed grade. Revisions 2 and 3
 are ECOs on routed databases; their checks ran at release 1.3 and are no
 longer part of CI or of ``make signoff``.
