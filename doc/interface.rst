@@ -480,14 +480,16 @@ The block relies on the core for the following.
 Configuration port
 ------------------
 
-The block has four revisions. Revisions 1 to 3 differ only in the ``ID`` and
+The block has five revisions. Revisions 1 to 3 differ only in the ``ID`` and
 ``THRESHOLD`` rows below. Revision 2 gives the context table a confidence
 threshold of its own, ``THRESHOLD.context_threshold``. Revision 3 keeps that
 field but reads a value of 0 as "use ``threshold``", and resets it to 0, so
 that software written for revision 1 gets revision 1's behaviour. Revision 4
 keeps revision 3's registers with its own ``ID`` and mends revision 3's
 training, speculative table, context hash and reset outputs (specification,
-section Revision 4). Integration takes revision 4.
+section Revision 4). Revision 5 keeps them too, with its own ``ID``, and mends
+revision 4's context flag, training and victim choice (specification, section
+Revision 5). Integration takes revision 5.
 
 The AXI4-Lite slave runs on ``cfg_clk`` with a 12-bit byte address and 32-bit
 data. Address bits 1:0 are ignored, so any byte address inside a word selects
@@ -577,7 +579,8 @@ Resets at this port:
      - RO
      - see note
      - block identifier and revision: 0x4C415001 in revision 1, 0x4C415002
-       in revision 2, 0x4C415003 in revision 3, 0x4C415004 in revision 4
+       in revision 2, 0x4C415003 in revision 3, 0x4C415004 in revision 4,
+       0x4C415005 in revision 5
    * - 0x004
      - ``CONTROL``
      - RW
