@@ -308,3 +308,53 @@ Each run names the commit that made it and the record that explains it.
      - 0 (72 windows)
      - 13,204
      - `signoff-run9.rst <signoff-run9.rst>`_
+   * - revision 5, first draft layout
+     - not committed (draft patches)
+     - development sign-off run stopped after 15 passed; bench failed three runs
+     - +28.0 (routed, before ECO)
+     - 0
+     - +11.4 (routed)
+     - 0 after detailed routing
+     - not checked
+     - not kept
+     - `lap-rev5.rst <lap-rev5.rst>`_
+   * - revision 5, second draft layout
+     - not committed (draft patches)
+     - routed; bench failed two runs
+     - +11.1 (routed, before ECO)
+     - 0
+     - +10.1 (routed)
+     - 0 after detailed routing
+     - not checked
+     - not kept
+     - `lap-rev5.rst <lap-rev5.rst>`_
+   * - revision 5, third draft layout
+     - not committed (draft patches)
+     - final: setup missed after the ECO
+     - -6.75 (final)
+     - -23.8 (routed)
+     - +11.3 (routed)
+     - 0 after detailed routing
+     - not checked
+     - not kept
+     - `lap-rev5.rst <lap-rev5.rst>`_
+   * - revision 5, final RTL layout
+     - e544c3f
+     - final (flow reports)
+     - +43.7 (final)
+     - 0
+     - +10.8 (final)
+     - 0 after detailed routing
+     - not checked
+     - not kept
+     - `lap-rev5.rst <lap-rev5.rst>`_
+   * - tenth whole sign-off run (``lap``, ``lap_rev5``; ``lap_900`` stopped unfinished)
+     - f579e90
+     - sign-off: PASS, PASS (29 passed); own ``clock_tree`` of ``lap_rev5`` failed by 0.5 ps
+     - +50.7 (``lap_rev5``)
+     - 0
+     - +10.4 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows)
+     - 13,512
+     - `signoff-run10.rst <signoff-run10.rst>`_

@@ -91,3 +91,32 @@ lap_rev4,setup_slack_ns,0.029494
 lap_rev4,synth_cells,73618
 lap_rev4,timed_endpoints,57673
 lap_rev4,wire_length_um,823158
+lap_rev5,bench_aligned_chain_right_launches,10
+lap_rev5,bench_anchor_match_victim_launches,0
+lap_rev5,bench_chase_entries_flushes,0
+lap_rev5,bench_chase_kill_flushes,0
+lap_rev5,bench_context_flag_kill_late_launches,300
+lap_rev5,bench_context_held_redirect_late_launches,300
+lap_rev5,bench_dense_reseed_launches,320
+lap_rev5,bench_inflight_reseed_late_launches,300
+lap_rev5,bench_launches_per_cycle,2
+lap_rev5,bench_lookups_per_cycle,4
+lap_rev5,bench_outer_walk_most_unpredicted,4
+lap_rev5,bench_rename_to_launch_cycles,7
+lap_rev5,bench_repeated_reorder_unpredicted,0
+lap_rev5,bench_result_order_unpredicted,0
+lap_rev5,bench_stride_zero_chain_launches,6
+lap_rev5,bench_validations_per_cycle,3
+lap_rev5,cell_area_um2,13512.5
+lap_rev5,core_area_um2,31539.5
+lap_rev5,die_area_um2,33510.2
+lap_rev5,die_aspect,1.6
+lap_rev5,excepted_endpoints,0
+lap_rev5,exceptions,1
+lap_rev5,hold_slack_ns,0.010439
+lap_rev5,period_ns,1.25
+lap_rev5,power_mw,33.1297
+lap_rev5,setup_slack_ns,0.050732
+lap_rev5,synth_cells,78887
+lap_rev5,timed_endpoints,59433
+lap_rev5,wire_length_um,807197
