@@ -10,9 +10,11 @@ the load pipe of each core. It holds eight ``fakeram_256x64`` and four
 cut to M7, at 800 MHz at SS (0.63 V, 100 C). ``make handoff`` writes the views
 that the chip takes (GDS, LEF, netlist, SPEF, constraints of each mode and
 corner, timing model, scan chains and the slack between the two clocks) from
-the final database of revision 4 into ``build/lap_rev4/handoff``. Revision 4
-has revision 3's registers and mends six faults of its prediction, training
-and reset outputs (Syrma-LAP specification, section Revision 4). It is laid
+the final database of revision 5 into ``build/lap_rev5/handoff``. Revision 5
+has revision 3's registers, takes revision 4's mends of six faults of its
+prediction, training and reset outputs, and mends three more in its context
+flag, training and victim choice (Syrma-LAP specification, sections Revision 4
+and Revision 5). It is laid
 out anew in release 1.1's outline, ports, pin shapes, pin order, macro places
 and grid, with its clock insertion within 10 ps of release 1.1's, so it drops
 into the same slot. Its cells, scan chains and timing views are its own.
@@ -21,20 +23,21 @@ and ``make handoff-rev2`` and ``make handoff-rev3`` those of the ECO
 revisions, which share release 1.1's layout. The 900 MHz part has views of
 its own (Speed grade: 900 MHz, below).
 
-At the ports, revision 4 differs from revision 3 in the ``ID`` and in three
-outputs during core reset: ``ren_ready``, ``el_valid`` and ``flush_valid``
-are low from the cycle after the first cycle with ``rst_n`` low, one cycle
-earlier than in revision 3. Its other changes alter which loads are predicted,
-not the port protocol.
+At the ports, revisions 4 and 5 differ from revision 3 in the ``ID`` and in
+three outputs during core reset: ``ren_ready``, ``el_valid`` and
+``flush_valid`` are low from the cycle after the first cycle with ``rst_n``
+low, one cycle earlier than in revision 3. Their other changes alter which
+loads are predicted, not the port protocol.
 
-Software written for revision 1 runs unchanged on revisions 3 and 4. THRESHOLD reads
+Software written for revision 1 runs unchanged on revisions 3 to 5. THRESHOLD reads
 0x3 after either reset, and any write that keeps bits 7:4 at 0 (whole-word
 writes of revision 1's fields and read-modify-writes) gives revision 1's
 behaviour. Software written for revision 2 that writes both fields keeps its
 behaviour, with two exceptions. Bits 7:4 reset to 0 and then follow bits 3:0,
 so software that changes bits 3:0 and relied on bits 7:4 staying at 3 must
 write them, and a context threshold of 0 now means the stride threshold.
-``ID`` tells the revisions apart (0x4C415003 on revision 3, 0x4C415004 on revision 4).
+``ID`` tells the revisions apart (0x4C415003 on revision 3, 0x4C415004 on revision 4,
+0x4C415005 on revision 5).
 
 The README describes each file in its section Hand-off views, and its section Status says what is signed off. The port
 rules and the registers are given in the Syrma-LAP interface, and the design
@@ -124,18 +127,18 @@ SDC states this beside the clock definitions.
 Both constraint sets define each clock on its own port with the rising edge at
 time 0, and they set no latency and no uncertainty between the two clocks. The
 block therefore assumes 0 ps of skew between the rising edges of ``clk`` and
-``cfg_clk`` at its pins. Inside the block, in revision 4's layout, the mean
-insertion from pin to register and macro clock pins is 331 ps on ``clk`` and
-311 ps on ``cfg_clk`` at SS, and 204 and 183 ps at FF (release 1.1's are 325,
+``cfg_clk`` at its pins. Inside the block, in revision 5's layout, the mean
+insertion from pin to register and macro clock pins is 336 ps on ``clk`` and
+312 ps on ``cfg_clk`` at SS, and 199 and 185 ps at FF (release 1.1's are 325,
 309, 195 and 181 ps). The
 40 ps setup and 8 ps hold uncertainty are the block's own and hold no
 allowance for skew at the pins. Skew that the parent leaves between the two
 pins costs setup on the paths between the clocks in one direction and hold in
 the other. The timing model leaves those paths out, so the parent must keep
 that skew within the slack that the block's own sign-off leaves on them,
-which ``clock_crossings.txt`` in the hand-off gives. In revision 4's layout
-``cfg_clk`` may arrive up to 53.1 ps later or 73.5 ps earlier than ``clk`` at
-SS, and 34.8 ps later or 22.0 ps earlier at FF. These are the worst hold
+which ``clock_crossings.txt`` in the hand-off gives. In revision 5's layout
+``cfg_clk`` may arrive up to 68.4 ps later or 67.8 ps earlier than ``clk`` at
+SS, and 34.2 ps later or 29.3 ps earlier at FF. These are the worst hold
 slacks from ``clk`` to ``cfg_clk`` and from ``cfg_clk`` to ``clk``, and the
 setup slacks in the same directions are larger.
 
@@ -193,7 +196,7 @@ its test enable. The core holds it low in ``func``. In shift both clocks run
 at 10 ns with rising edges aligned, so ``cfg_clk`` must then run at the rate
 of ``clk`` rather than divided by two.
 
-The chains of revision 4, from ``build/lap_rev4/handoff/scan_chains.txt``:
+The chains of revision 5, from ``build/lap_rev5/handoff/scan_chains.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -202,23 +205,25 @@ The chains of revision 4, from ``build/lap_rev4/handoff/scan_chains.txt``:
      - clock
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0 to 2, 4 to 10, 12, 14, 15
+   * - 0, 2, 3, 5, 6, 8, 9, 11, 13, 15
      - ``clk``
-     - 736
-     - same
-   * - 3, 11
-     - ``clk``
-     - 735
+     - 759
      - inverted
-   * - 13
+   * - 1, 4, 7, 10, 14
+     - ``clk``
+     - 760
+     - same
+   * - 12
      - ``cfg_clk``
      - 52 (48 in release 1.1)
      - same
 
-That is 11,090 flops in all, against 11,010 in revisions 2 and 3 and 11,006 in
-release 1.1: revision 4 widens the speculative table's two counts by two bits
-in each of 16 entries and adds a strided bit to each, and keeps revision 2's
-four ``context_threshold`` flops in the ``cfg_clk`` chain. The cells were
+That is 11,442 flops in all, against 11,090 in revision 4, 11,010 in
+revisions 2 and 3 and 11,006 in release 1.1: revision 4 widens the
+speculative table's two counts by two bits in each of 16 entries and adds a
+strided bit to each, revision 5 adds a redirect check of 21 flops to each,
+and both keep revision 2's four ``context_threshold`` flops in the ``cfg_clk``
+chain. The cells were
 placed anew, so the order, lengths and inversions differ from release 1.1's,
 and the ``cfg_clk`` chain is number 13. ASAP7 scan flops have a QN output only, so every
 flop inverts, and buffers on a chain can invert as well. The last column gives
@@ -260,8 +265,8 @@ pads against the straps and needs a run of its own. ``make power-sources``
 writes the feed points for the sign-off into ``signoff/lap.power.toml`` from
 the power-grid stage's DEF.
 
-The drop below is revision 4's in the ninth whole sign-off run. Release 1.1's
-in the same run differs by less than 0.01 points.
+The drop below is revision 5's in the tenth whole sign-off run. Release 1.1's
+in the same run is 2.58% and 1.92%.
 
 The limit of 3% of the supply per rail is the block's own share of the drop,
 judged from its feed points on its M7 straps to its cells. The drop from a
@@ -282,13 +287,13 @@ supply.
      - where
    * - VDD
      - 12
-     - 47.5 mA
-     - 2.58% (18.1 mV)
+     - 47.3 mA
+     - 2.60% (18.2 mV)
      - stride bank 0, (11.8, 121.7) um
    * - VSS
      - 15
-     - 47.5 mA
-     - 1.92% (13.4 mV)
+     - 47.3 mA
+     - 1.94% (13.6 mV)
      - stride bank 1, (36.6, 121.3) um
 
 Layers
@@ -357,8 +362,8 @@ IR check therefore adds a fixed power to every instance of each macro, so
 that the least-loaded one is counted at that figure. The kit's macro views are
 typical only, so these figures are estimates. From the sixth whole sign-off
 run, the block draws 21.4 mW on the workload, 11.9 mW of it in the macros,
-and the IR check counts 33.0 mW. Revision 4, in the ninth, gives the same
-macro figures and 33.24 mW counted.
+and the IR check counts 33.0 mW. Revision 5, in the tenth, gives the same
+macro figures within 0.001 mW and 33.13 mW counted.
 
 .. list-table::
    :header-rows: 1
@@ -418,9 +423,9 @@ netlist with the SPEF and the hand-off SDC of that mode and corner.
   common-path credit of their reference register, so their slack comes out a
   little below sign-off's, never above.
 - ``timing_model_check.txt`` sets the worst slack of each interface's port
-  paths through the model beside the same paths in the design. On the layouts
-  of revision 4 in the ninth whole sign-off run, the model is at most 0.6 ps
-  below the design at SS and 0.5 ps at FF, and never above it.
+  paths through the model beside the same paths in the design. On revision
+  5's layout, the model is at most 0.7 ps below the design at SS and 0.6 ps
+  at FF, and never above it.
 
 The model leaves out every path inside the block, the paths between ``clk``
 and ``cfg_clk`` among them, which the block's own sign-off covers and
@@ -432,9 +437,9 @@ Speed grade: 900 MHz
 --------------------
 
 The 900 MHz part carries ``lap_900``, revision 3's function implemented anew
-at 900 MHz at SS, without revision 4's mends. It drops into the slot of
-release 1.1, so the core's floorplan, wiring, clock tree and grid stay as
-they are. Against revision 4 at 800 MHz, the core sees:
+at 900 MHz at SS, without the mends of revisions 4 and 5. It drops into the
+slot of release 1.1, so the core's floorplan, wiring, clock tree and grid stay
+as they are. Against revision 5 at 800 MHz, the core sees:
 
 - The outline, ports, pin shapes, pin layers and pin order given in Outline
   and pins above.
@@ -452,9 +457,9 @@ they are. Against revision 4 at 800 MHz, the core sees:
   counted from the clock's arrival at the port registers as before. The
   specification's table Port delays in ``func`` gives them beside the
   800 MHz figures.
-- The register map of revisions 3 and 4 with revision 3's ``ID``
+- The register map of revisions 3 to 5 with revision 3's ``ID``
   (0x4C415003), so software runs on both parts alike, and revision 3's
-  behaviour in the cases that revision 4 mends, among them ``ren_ready``,
+  behaviour in the cases that revisions 4 and 5 mend, among them ``ren_ready``,
   ``el_valid`` and ``flush_valid`` still high in the second cycle of a core
   reset.
 - The same 16 scan chains on the same ports and clocks, but with their own
@@ -464,7 +469,7 @@ they are. Against revision 4 at 800 MHz, the core sees:
 ``make handoff-900`` writes the speed grade's own views (GDS, LEF, Liberty at
 SS and FF, netlist, SPEF and the SDC of each mode and corner) from the final
 database of ``lap_900`` into ``build/lap_900/handoff``. ``make handoff`` writes
-revision 4's at 800 MHz. The two LEFs have the same outline and pins, which
+revision 5's at 800 MHz. The two LEFs have the same outline and pins, which
 the speed grade's sign-off compares with release 1.1's, but the timing views
 differ, so the core must time each part with its own Liberty and SDC. The
 speed grade's figures come from its own runs, recorded in ``runs/``.

@@ -903,9 +903,11 @@ buffers at the root of whichever clock arrives earlier to bring the mean
 arrivals of the two together at SS. The later stages move them apart again,
 and in release 1.1's layout, which revisions 2 and 3 keep, the mean insertion
 at the registers is 325 ps on ``clk`` and 309 ps on ``cfg_clk`` at SS, and 195
-and 181 ps at FF. The layouts built anew (revision 4 and the speed grade) are
-padded at the ECO stage to stay within 10 ps of these; revision 4's are 331,
-311, 204 and 183 ps in the ninth whole sign-off run. Event
+and 181 ps at FF. The layouts built anew (revisions 4 and 5 and the speed
+grade) are padded at the ECO stage to stay within 10 ps of these; revision 4's
+are 331, 311, 204 and 183 ps in the ninth whole sign-off run, and revision 5's
+336, 312, 199 and 185 ps in the tenth, its ``clk`` at SS 0.5 ps outside the
+window. Event
 counters live on ``clk`` and are read over that path.
 
 The modes are ``func`` and ``shift``. Every flop is a scan flop. Synthesis maps

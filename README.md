@@ -6,13 +6,13 @@ and a context table, launches the confident predictions on two early-issue ports
 that the load pipe writes the register file before the load's own address is known, and checks
 every launch against the AGU result, raising a flush to the load's checkpoint when it was wrong.
 The block is SystemVerilog RTL with 12 SRAM macros, closed flat on ASAP7 with the metal stack
-cut to M7, at 800 MHz at the slow corner. Integration takes revision 4, laid out anew in release
+cut to M7, at 800 MHz at the slow corner. Integration takes revision 5, laid out anew in release
 1.1's outline and pins. A 900 MHz speed grade of revision 3's function, `lap_900`, is implemented
 anew in the same outline and pins.
 
-<img src="doc/images/lap-rev4-routed.png" width="400" alt="Routed layout of revision 4"> <img src="doc/images/lap-900-routed.png" width="400" alt="Routed layout of the 900 MHz speed grade">
+<img src="doc/images/lap-rev5-routed.png" width="400" alt="Routed layout of revision 5"> <img src="doc/images/lap-900-routed.png" width="400" alt="Routed layout of the 900 MHz speed grade">
 
-The left picture is the routed revision 4 of commit 421b7f6 (`make picture REVISION=4`), the
+The left picture is the routed revision 5 of commit e544c3f (`make picture REVISION=5`), the
 same layout that the last whole sign-off run rebuilt: table macros along the north edge, tracker
 macros in the south-east, rename and flush pins on the west edge, launch pins on the east. The
 right picture is the routed 900 MHz speed grade of commit 063a1e8 (`make picture GRADE=900`),
@@ -20,64 +20,67 @@ with the same macros, pins and grid and its cells placed anew.
 
 ## Status
 
-Revision 4 (`ID` 0x4C415004) is **signed off**. It mends six faults of revision 3: a context
-redirect that stopped a dense strided loop for good, a loop whose first results arrived out of
-order and was never predicted, a loop with more than 63 instances in flight that never re-seeded
-after a kill, a no-room flush that untrained its load, a context hash that folded stride-0 loads
-to 32 rows, and `ren_ready`, `el_valid` and `flush_valid` driven in the second cycle of a core
-reset. The specification's section Revision 4 gives the new rules, and the review table
-(`doc/design_review.rst`, R49 to R62) each case with its test. Revision 4 is laid out anew by
+Revision 5 (`ID` 0x4C415005) is **not yet signed off**: its sign-off run gives SIGNOFF PASS, but the
+own script `clock_tree` misses its window by 0.5 ps (below). It mends three faults of revision 4: a context
+redirect that never launched (launches disabled, or held in the queue behind `el_ready` until
+its AGU result came) stopped a dense strided loop until a recovery, loops whose results keep
+arriving in a repeating reorder (blocks of four as 2, 3, 1, 0, or pairs swapped) were never
+predicted, and an entry allocated in the cycle in which its old key's anchor result matched went
+live from that anchor. The specification's section Revision 5 gives the new rules, and the
+review table (`doc/design_review.rst`, R57, R58, R61 and R63 to R70) each case with its test,
+the drafts that were not taken and the limits that remain. Revision 5 is laid out anew by
 release 1.1's stages in release 1.1's outline, ports, pin shapes, pin order, macro places and
-grid, with its clock insertion within 10 ps of release 1.1's (`runs/lap-rev4.rst`).
+grid, with its clock insertion within 10 ps of release 1.1's (`runs/lap-rev5.rst`). Revision 4
+(`ID` 0x4C415004) was signed off in the ninth whole run (commit d5e6e19); its layout still
+builds with `REVISION=4`, but `make signoff` and CI no longer run it.
 
-The last whole sign-off run (`make signoff` on a clean checkout of commit d5e6e19, recorded in
-`runs/signoff.csv` and `runs/signoff-run9.rst`) exited 0 and gives:
+The last whole sign-off run (`make signoff` on a clean checkout of commit f579e90, recorded in
+`runs/signoff.csv` and `runs/signoff-run10.rst`) rebuilt all three layouts and gives:
 
 - `lap` (revision 1, rebuilt to the same layout as release 1.1): **SIGNOFF PASS** with 28 checks
-  passed. Own scripts: 9 passed, the track share reported.
-- `lap_rev4` (revision 4): **SIGNOFF PASS** with 29 checks passed, among them timing in both
+  passed. Own scripts: 8 passed, the track share reported.
+- `lap_rev5` (revision 5): **SIGNOFF PASS** with 29 checks passed, among them timing in both
   modes at SS, TT and FF, static IR drop, DRC, LVS, equivalence with its own RTL, gate-level
   simulation, coverage, both mutant bars and the frozen outline and pins of release 1.1. Own
-  scripts: 11 passed (the feed points, the hand-off LEF's layers and the insertion window among
-  them), the track share reported.
-- `lap_900` (the speed grade): **SIGNOFF OPEN** with 25 checks passed and the bench, gate-level,
-  coverage and mutant items of the locked bench's `reset_cfg` run open, as listed (section
-  "Speed grade: 900 MHz" below). Own scripts: 12 passed, the track share reported.
+  scripts: 9 passed (the feed points and the hand-off LEF's layers among them), the track share
+  reported, and `clock_tree` failed: the mean insertion of `clk` at SS is 335.5 ps, 10.5 ps above
+  release 1.1's 325 ps against a window of 10 ps. It is listed in `signoff/pending`.
+- `lap_900` (the speed grade): the session ended during its sign-off run, which was stopped
+  unfinished. Its sources and settings are those of the ninth run (commit d5e6e19), which gave
+  **SIGNOFF OPEN** with 25 checks passed and the bench, gate-level, coverage and mutant items of
+  the locked bench's `reset_cfg` run open, as listed (section "Speed grade: 900 MHz" below).
 
-Commit 5018782 adds one bench test (`chase_entries`) after that run. On commit 49a2f04, which
-holds it, the bench, gate-level, coverage and mutant checks of `lap_rev4` on the same layout
-passed (`runs/signoff-run9.rst`); the rest of the sign-off is that run's. Revisions 2 and 3
-(releases 1.2 and 1.3) were functional ECOs on release 1.1's database and were released **not
-signed off**, with their `equiv` rows listed; their layouts and checks are no longer built, and
-they run at release 1.3's commit 31d3d6b.
+Revisions 2 and 3 (releases 1.2 and 1.3) were functional ECOs on release 1.1's database and
+were released **not signed off**, with their `equiv` rows listed; their layouts and checks are
+no longer built, and they run at release 1.3's commit 31d3d6b.
 
 RTL changes after the freeze are listed with their reasons in `runs/rtl-freeze.rst`. The figures
-below are from the ninth run; the column "of" says which revision each is of.
+below are from the tenth run; the column "of" says which revision each is of.
 
 | target | specification | measured | of | status |
 |---|---|---|---|---|
-| clock, `func` | 800 MHz at SS | setup WNS +29.5 ps at SS, +230.1 at TT, +297.7 at FF; TNS 0 (revision 1: +58.5, +251.1, +313.8) | 4 | met, estimate |
-| hold | met at FF, 8 ps uncertainty | hold WNS +9.3 ps at FF, +22.5 at SS; TNS 0 (revision 1: +10.3, +18.2) | 4 | met, estimate |
-| modes and corners | `func`, `shift` at SS and FF | setup and hold met in both modes at SS, TT and FF | 1, 4 | met, estimate |
-| configuration clock | 400 MHz, related to `clk` | met; insertion 311 ps at SS and 183 ps at FF (`clk` 331 and 204; release 1.1 325, 195, 309 and 181) | 4 | met, estimate |
-| lookups per cycle | 4 | 4.0 | 1, 4 | met |
-| launches per cycle | 2 | 2.0 | 1, 4 | met |
-| validations per cycle | 3 | 3.0 | 1, 4 | met |
-| rename to launch | at most 9 cycles | 7 | 1, 4 | met |
-| static IR drop | at most 3% per rail, with 2.0 mW per `fakeram_256x64` and 1.5 mW per `fakeregfile_64x64` | VDD 2.58% (18.1 mV), VSS 1.92% (13.4 mV), at the stride banks | 1, 4 | met |
-| grid tracks taken | reported beside IR | M6 25.3%, M7 32.8% | 1, 4 | reported |
-| macro power | 2.0 and 1.5 mW each assumed | 1.067 to 1.335 and 0.542 mW each on the workload with gated clocks, counted at 2.017 to 2.285 and 1.542 mW by the IR check; 33.24 mW counted in all | 1, 4 | reported, estimate |
-| cells | about 50,000, corrected to about 73,000 | synthesis 73,618 (revision 1: 73,478); layout 99,369 placed cells (93,564) | 1, 4 | met as corrected |
-| equivalence | final netlist equal to the RTL | proved for revisions 1 and 4 | 1, 4 | met |
-| early-launch queue depth | 8 to 24 | 8, nearest the cell estimate (`runs/queue-depth.rst`) | 1, 4 | met |
-| starting utilization | 53%, outline fixed at RTL freeze | 52.9% at freeze; 55.6% for revision 4's netlist in the frozen outline | 1, 4 | met at freeze |
-| outline | 1.6:1 rectangle, fixed at RTL freeze | die 231.552 x 144.720 um (33,510 um2, ratio 1.600), core 224.640 x 140.400 um | 1, 4 | met |
-| layers | signals M1 to M7, no M8, M9, V7, V8 | none above M7 in the GDS and the LEF | 1, 4 | met |
-| SLVT share | at most 25% | 0% | 1, 4 | met |
-| scan | full scan, 16 chains | 16 chains of 52 to 736 flops, each shifted in simulation (revision 1: 48 to 731) | 4 | met |
-| DRC, LVS | kit deck, no class beyond a stock block's | pass in 72 of 360 windows; LVS pass | 1, 4 | met, estimate |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in the run; 28 of 30, 19 of 20 on commit 49a2f04 | 4 | met |
-| coverage | 90% of lines and branches | 99.84% of lines, 99.71% of branches | 4 | met |
+| clock, `func` | 800 MHz at SS | setup WNS +50.7 ps at SS, +249.3 at TT, +312.6 at FF; TNS 0 (revision 1: +58.5, +251.1, +313.8) | 5 | met, estimate |
+| hold | met at FF, 8 ps uncertainty | hold WNS +10.4 ps at FF, +24.8 at SS; TNS 0 (revision 1: +10.3, +18.2) | 5 | met, estimate |
+| modes and corners | `func`, `shift` at SS and FF | setup and hold met in both modes at SS, TT and FF | 1, 5 | met, estimate |
+| configuration clock | 400 MHz, related to `clk` | met; insertion 312 ps at SS and 185 ps at FF (`clk` 336 and 199; release 1.1 325, 195, 309 and 181); `clk` at SS 0.5 ps outside the 10 ps window, listed | 5 | met, estimate; window missed |
+| lookups per cycle | 4 | 4.0 | 1, 5 | met |
+| launches per cycle | 2 | 2.0 | 1, 5 | met |
+| validations per cycle | 3 | 3.0 | 1, 5 | met |
+| rename to launch | at most 9 cycles | 7 | 1, 5 | met |
+| static IR drop | at most 3% per rail, with 2.0 mW per `fakeram_256x64` and 1.5 mW per `fakeregfile_64x64` | VDD 2.60% (18.2 mV), VSS 1.94% (13.6 mV), at the stride banks (revision 1: 2.58%, 1.92%) | 5 | met |
+| grid tracks taken | reported beside IR | M6 25.3%, M7 32.8% | 1, 5 | reported |
+| macro power | 2.0 and 1.5 mW each assumed | 1.067 to 1.334 and 0.542 mW each on the workload with gated clocks, counted at 2.017 to 2.284 and 1.542 mW by the IR check; 33.13 mW counted in all | 5 | reported, estimate |
+| cells | about 50,000, corrected to about 73,000 | synthesis 78,887 (revision 4: 73,618, revision 1: 73,478); layout 100,490 placed cells (93,564) | 1, 5 | revision 5 8% over the corrected figure |
+| equivalence | final netlist equal to the RTL | proved for revisions 1 and 5 | 1, 5 | met |
+| early-launch queue depth | 8 to 24 | 8, nearest the cell estimate (`runs/queue-depth.rst`) | 1, 5 | met |
+| starting utilization | 53%, outline fixed at RTL freeze | 52.9% at freeze; 57.5% for revision 5's netlist in the frozen outline | 1, 5 | met at freeze |
+| outline | 1.6:1 rectangle, fixed at RTL freeze | die 231.552 x 144.720 um (33,510 um2, ratio 1.600), core 224.640 x 140.400 um | 1, 5 | met |
+| layers | signals M1 to M7, no M8, M9, V7, V8 | none above M7 in the GDS and the LEF | 1, 5 | met |
+| SLVT share | at most 25% | 0% | 1, 5 | met |
+| scan | full scan, 16 chains | 16 chains of 52 to 760 flops, each shifted in simulation (revision 1: 48 to 731) | 5 | met |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass in 72 of 360 windows; LVS pass | 1, 5 | met, estimate |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 5 | met |
+| coverage | 90% of lines and branches | 99.85% of lines, 99.72% of branches | 5 | met |
 
 Rows marked "estimate" rest on the SRAM macros' typical-only or abstract views. Their timing and
 power views have one typical operating condition, which sign-off reads at SS and FF with a 10%
@@ -101,26 +104,38 @@ bank and 1.0 mW to each tracker bank (`MACRO_MW` in the Makefile, checked by the
 
 ### Open
 
-- The 900 MHz speed grade is revision 3's function without revision 4's mends, and its locked
+- The 900 MHz speed grade is revision 3's function without the mends of revisions 4 and 5, and its locked
   bench fails `reset_cfg` at 1.111 ns for a reason of the bench's own timescale (section "Speed
   grade: 900 MHz" below). Its bench, gate-level, coverage and mutant items are listed, and the
   own script `bench_whole_ps` runs them at 1.112 ns.
-- Revision 4's rule for a result one stride behind relearns the stride, which predicts a loop
-  whatever the order of its first three results, but a reorder that repeats for as long as the
-  loop runs can keep its counter at 0: results in blocks of four arriving as 2, 3, 1, 0 (which
-  revision 3 predicted) or swapped in pairs (which neither does). Mending it would need the order
-  of single results, which the training requests do not carry (review R57, R58).
-- An entry of the speculative table allocated in the cycle in which its old key's anchor result
-  matches takes that anchor's re-seed, and the new key launches wrong addresses until they are
-  flushed. The fault is in revisions 1 to 4 and costs performance only; revision 4 takes no
-  change beyond its listed mends (review R61).
+- Not every reorder that repeats for as long as a loop runs is predicted. In a rule model outside
+  the project, at THRESHOLD 2, revision 5 leaves 2 of 24 orders of blocks of 4 unpredicted, 12 of
+  120 of 5, 95 of 720 of 6 and 659 of 5,040 of 7 (revision 3: 13, 64, 376 and 2,746); 10 and 68
+  of those of 6 and 7 were predicted by revision 3. A walk of 16 or fewer elements repeated by an
+  outer loop whose first results arrive as 0, 2, 1 keeps a stride of the wrong sign, which
+  revision 4 recovered. Both cost performance only and are stated limits (review R67).
+- A dense strided loop that the context table redirects on purpose re-seeds by the stride
+  formula after a kill and is flushed again after each kill, as in revision 4 (review R68, found
+  by reading, not reproduced). The redirect check compares a 12-bit fold, so a wrong redirect
+  that folds to the real address's bits still leaves the flag set until a kill (R69).
 - A walk of threshold or fewer elements repeated by an outer loop is not predicted after its
   first pass, and a kill within two cycles after a conflict lets a stale base launch and be
   flushed; both are stated performance limits (R59, R62).
 - A context load whose instances pass SR less than four cycles apart stops predicting until its
   speculative entry re-seeds exactly (a stated performance limit of the redirect rule).
-- Revision 4's setup margin at SS is +29.5 ps, half of release 1.1's, and its `clk` tree is 8.9 ps
-  above release 1.1's mean at FF, inside the 10 ps window.
+- Revision 5's `clk` tree is 10.5 ps above release 1.1's mean insertion at SS, 0.5 ps outside the
+  10 ps window of the own script `clock_tree` (listed in `signoff/pending`). The ECO stage padded
+  the root to 330.5 ps by its own estimate, and its hold buffers and the final extraction added
+  5 ps. Aiming the pad below the target by that drift, or leaving the root unpadded (it was
+  9.3 ps short before), is the next layout step; it has not been run.
+- Revision 5 has 78,887 cells in synthesis, 8% over the corrected figure of about 73,000: the
+  redirect check adds 21 flops and their compares to each of 16 speculative entries, and the
+  training rows add the far-stride compares.
+- Mutants 17 and 90 survive on the redirect check (its fold compare stuck at "differs", and its
+  "seen" term stuck at 0, which only leaves a check armed): no test yet has a right redirect
+  whose own AGU result arrives before the next anchor resolves, or a ROB ID reused while a
+  check is armed. The bars are met with 27 of 30 and 18 of 20. Survivors 9, 24 and 101 are the
+  same clock-gate, held-timer and stride-change mutations as the earlier runs' 9, 23 and 100.
 - The sign-off equivalence of the ECO revisions 2 and 3 stays undecided on the speculative
   table's `last_q` registers (530 and 514), listed with `tool:` and stood in for by `eco_equiv`
   at release 1.3; the rows stay in `signoff/pending` for those releases.
@@ -144,41 +159,42 @@ KLayout, Verilator, Yosys, rumur for the protocol models) and the four team tool
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: own script tests, sign-off function checks (lock, design, bench, coverage, mutants) of release 1.1 and of revision 4's patched copy, and lock, design and bench of the speed grade, the bench in the four-state simulator with the write-buffer check, and for release 1.1, revision 4 and the speed grade the flow through placement with its floorplan and scan check, equivalence of the placed netlist with the RTL and early sign-off of the placed design |
+| `make ci` | the test command: own script tests, sign-off function checks (lock, design, bench, coverage, mutants) of release 1.1 and of revision 5's patched copy, and lock, design and bench of the speed grade, the bench in the four-state simulator with the write-buffer check, and for release 1.1, revision 5 and the speed grade the flow through placement with its floorplan and scan check, equivalence of the placed netlist with the RTL and early sign-off of the placed design |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
 | `make final` | clock tree, routing, timing ECO, fill, final netlist, DEF, SPEF and GDS of release 1.1 |
-| `make rev4-src` | the patched copy of revision 4 (`eco/*.patch`, `eco/rev3/*.patch` and `eco/rev4/*.patch` applied in order to `rtl/`, `tb/` and `model/`) in `build/lap_rev4/src`; `make rev2-src` and `make rev3-src` write revision 2's and 3's in `build/lap_eco1/src` and `build/lap_eco2/src` |
-| `make final REVISION=4` | revision 4 laid out anew to GDS in `build/lap_rev4` (any stage target with `REVISION=4`, such as `make place REVISION=4`) |
+| `make rev5-src` | the patched copy of revision 5 (`eco/*.patch`, `eco/rev3/*.patch`, `eco/rev4/*.patch` and `eco/rev5/*.patch` applied in order to `rtl/`, `tb/` and `model/`) in `build/lap_rev5/src`; `make rev4-src` writes revision 4's in `build/lap_rev4/src`, and `make rev2-src` and `make rev3-src` revision 2's and 3's in `build/lap_eco1/src` and `build/lap_eco2/src` |
+| `make final REVISION=5` | revision 5 laid out anew to GDS in `build/lap_rev5` (any stage target with `REVISION=5`, such as `make place REVISION=5`); `REVISION=4` builds revision 4's layout, which neither `make ci` nor `make signoff` runs |
 | `make rev2-final`, `make rev3-final` | the functional ECOs of revisions 2 and 3 on the final database of the revision before, as released; no longer part of `make signoff` or CI |
-| `make handoff` | the hand-off views of revision 4 (below); `make handoff-rev1` writes release 1.1's, and `make handoff-rev2` and `make handoff-rev3` the ECO revisions' |
+| `make handoff` | the hand-off views of revision 5 (below); `make handoff HANDOFF_REVISION=4` writes revision 4's; `make handoff-rev1` writes release 1.1's, and `make handoff-rev2` and `make handoff-rev3` the ECO revisions' |
 | `make lap_900` | the 900 MHz speed grade from revision 3's patched copy to GDS in `build/lap_900` (any stage target with `GRADE=900`, such as `make place GRADE=900`) |
 | `make handoff-900` | the speed grade's hand-off views in `build/lap_900/handoff` |
-| `make signoff` | the three layouts and sets of views, the whole sign-off run of `lap`, `lap_rev4` and `lap_900` (recorded in `runs/signoff.csv`) and the own scripts of each; it fails when any of them fails |
+| `make signoff` | the three layouts and sets of views, the whole sign-off run of `lap`, `lap_rev5` and `lap_900` (recorded in `runs/signoff.csv`) and the own scripts of each; it fails when any of them fails |
 | `make study-900` | release 1.1's routed database timed with the speed grade's constraints, failing endpoints by class |
 | `make bench-whole-ps GRADE=900` | the speed grade's sign-off bench and gate-level checks with the clocks at 1.112 and 2.224 ns |
 | `make eco-equiv` | an ECO's netlist against its resynthesized revision in the equivalence checker (`ECO_EQUIV_BUILD=build/lap_eco2` for revision 3; revision 2 by default) |
 | `make rev1-bench-rev2`, `make rev1-bench-rev3` | the frozen bench with only the new `ID` on revision 2 or 3, compared line by line with release 1.1's sign-off run |
 | `make power-sources` | the IR check's feed points from the power-grid stage and the added macro power, into `signoff/lap.power.toml`; `make power-sources-900` writes the speed grade's, with release 1.1's feed points and the 900 MHz floors |
 | `make cell-table` | the specification's table of cells and flops per unit |
-| `make picture` | layout pictures of the placed and routed block (`REVISION=4` or `GRADE=900` for those levels) |
+| `make picture` | layout pictures of the placed and routed block (`REVISION=5` or `GRADE=900` for those levels) |
 | `make sim` | every testbench run in both simulators |
 | `make unread-word` | every testbench run in the four-state simulator with macro models that lose the read word in each idle cycle |
 | `make model` | the protocol models (outside CI) |
 
-Build results go to `build/lap` (release 1.1), `build/lap_rev4` (revision 4), `build/lap_900`
+Build results go to `build/lap` (release 1.1), `build/lap_rev5` (revision 5), `build/lap_rev4` (revision 4), `build/lap_900`
 (the speed grade), and `build/lap_eco1` and `build/lap_eco2` (revisions 2 and 3). Stages are
 redone when the content of their inputs changes. For every level `make ci` leaves out the clock
 tree, routing, ECO and every check of the routed layout, which `make signoff` runs. It also
 leaves out the speed grade's coverage and mutants, which are revision 3's and ran for
 `lap_eco2` at release 1.3. The ECOs of revisions 2 and 3, their own scripts (`eco_equiv`,
 `rev1_bench_rev2`, `rev1_bench_rev3`) and their sign-off runs are in neither `make ci` nor
-`make signoff`; they last ran at release 1.3 (commit 31d3d6b) and still run there.
+`make signoff`; they last ran at release 1.3 (commit 31d3d6b) and still run there. Revision 4's
+layout and sign-off (`signoff/lap_rev4.toml`) last ran in the ninth whole run at commit d5e6e19.
 The block is one flat level, so there is no flat timing across a hierarchy to merge.
 
 ## Hand-off views
 
-`make handoff` writes the views that chip integration takes, those of revision 4, into
-`build/lap_rev4/handoff`; `make handoff-rev1` writes release 1.1's into `build/lap/handoff`, and
+`make handoff` writes the views that chip integration takes, those of revision 5, into
+`build/lap_rev5/handoff`; `make handoff-rev1` writes release 1.1's into `build/lap/handoff`, and
 `make handoff-rev2` and `make handoff-rev3` the ECO revisions' into their build folders. `make handoff-900` writes the 900 MHz speed grade's into
 `build/lap_900/handoff`, with the same files. Each timing view comes from a session that loads one corner only, because with
 several loaded the fast views take on slow delays. The sign-off corners are SS, TT and FF.
@@ -234,7 +250,7 @@ the layout of the development runs to the same figures, against release 1.1's:
 | hold WNS SS / TT / FF, both modes | +18.2 / +15.2 / +10.3 ps | +24.7 / +16.9 / +9.4 ps |
 | mean insertion `clk` SS / FF (own `clock_tree`) | 324 / 195 ps (325 / 195 at release) | 329 / 196 ps |
 | mean insertion `cfg_clk` SS / FF | 307 / 180 ps (309 / 181 at release) | 316 / 186 ps |
-| SLVT share | 0% | 13.87% (13,196 of 95,156 cells) |
+| SLVT share | at most 25% | 0% | 1, 5 | met |
 | power counted by the IR check | 32.96 mW | 37.00 mW |
 | static drop VDD / VSS | 2.58% / 1.92% | 2.93% / 2.19% (at most 3%) |
 | grid | M6 294 straps, M7 106 | the same straps and all 1,182 feed points (own `feed_points`) |
@@ -261,7 +277,7 @@ verdict; every configuration now doubles the time-outs (`patience = 2`), and the
 minutes in the second run. The static drop of 2.93% leaves 0.07 points, with each table bank
 counted at no less than 2.25 mW.
 
-`make handoff-900` writes the speed grade's views into `build/lap_900/handoff`, as for revision 4;
+`make handoff-900` writes the speed grade's views into `build/lap_900/handoff`, as for revision 5;
 its timing model matches the design's port paths within 1 ps at SS and FF. Its `--release` run
 has not been made.
 
@@ -377,7 +393,7 @@ reported beside the IR result in the table above).
 | folder | contents |
 |---|---|
 | `rtl/` | the block's RTL, one module per file (release 1.1, frozen) |
-| `eco/` | revision 2 (`eco/*.patch`), revision 3 (`eco/rev3/`) and revision 4 (`eco/rev4/`) as patches to the RTL, the reference model and the testbench |
+| `eco/` | revision 2 (`eco/*.patch`), revision 3 (`eco/rev3/`), revision 4 (`eco/rev4/`) and revision 5 (`eco/rev5/`) as patches to the RTL, the reference model and the testbench |
 | `tb/`, `model/` | testbench, reference model, macro models, protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | kit preparation, floorplan, scan, grid, placement, clock tree, routing, timing ECO and final stages, the settings of the levels built anew (`flow/levels/`), and the functional ECOs of revisions 2 and 3 (`flow/eco` with one plan each, `flow/stages/functional_eco*.tcl`) |
