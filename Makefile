@@ -1,5 +1,5 @@
 # LEVELS BUILT ANEW
-# GRADE=900 builds the 900 MHz speed grade, and REVISION=4 or 5 that revision at 800 MHz, each in a folder
+# GRADE=900 builds the 900 MHz speed grade, and REVISION=4, 5 or 6 that revision at 800 MHz, each in a folder
 # of its own from a patched copy of the sources, with the flow settings of flow/levels/.
 GRADE ?=
 REVISION ?=
@@ -256,10 +256,10 @@ final: $(BUILD)/final/lap.gds
 # HAND-OFF VIEWS
 # Each view is written from the final database by sessions of one corner each. The SPEF and
 # the standalone constraints come at every sign-off corner, the timing model at SS and FF.
-# Integration takes revision 5, laid out anew in build/lap_rev5. HANDOFF_REVISION=1, 2 or 3 writes
-# release 1.1's or an ECO revision's views, 4 revision 4's, and GRADE=900 the speed grade's own.
-HANDOFF_REVISION ?= 5
-HANDOFF_ANEW := $(if $(LEVEL),,$(filter 4 5,$(HANDOFF_REVISION)))
+# Integration takes revision 6, laid out anew in build/lap_rev6. HANDOFF_REVISION=1, 2 or 3 writes
+# release 1.1's or an ECO revision's views, 4 or 5 that revision's, and GRADE=900 the speed grade's own.
+HANDOFF_REVISION ?= 6
+HANDOFF_ANEW := $(if $(LEVEL),,$(filter 4 5 6,$(HANDOFF_REVISION)))
 HANDOFF_BUILD = $(if $(LEVEL)$(filter 1,$(HANDOFF_REVISION)),$(BUILD),$(if $(filter 2,$(HANDOFF_REVISION)),$(ECO_BUILD),$(ECO2_BUILD)))
 HANDOFF_SOURCE = $(if $(LEVEL)$(filter 1,$(HANDOFF_REVISION)),final,rev$(HANDOFF_REVISION)_final)
 HANDOFF = $(HANDOFF_BUILD)/handoff
@@ -428,11 +428,11 @@ CI_LATE_JOBS ?= 6
 # The function checks and the three layouts share no files, so they run side by side, and their
 # threads add up to the machine's 15 cores. The patched copies are made first, because several
 # lanes read them.
-.PHONY: ci ci-function ci-layout ci-layout-900 ci-layout-rev5
+.PHONY: ci ci-function ci-layout ci-layout-900 ci-layout-rev6
 ci:
-	$(MAKE) rev5-src REVISION=5
+	$(MAKE) rev6-src REVISION=6
 	$(MAKE) grade-src GRADE=900
-	$(MAKE) -j 4 ci-function ci-layout ci-layout-900 ci-layout-rev5
+	$(MAKE) -j 4 ci-function ci-layout ci-layout-900 ci-layout-rev6
 
 ci-function: test
 	$(SIGNOFF) run signoff/lap.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
@@ -451,23 +451,24 @@ ci-layout-900:
 	$(SIGNOFF) run signoff/lap_900.toml --early $(GRADE_BUILD)/place/lap.def -j $(CI_LAYOUT_THREADS) \
 		--out $(GRADE_BUILD)/signoff-early
 
-# Revision 5's function checks follow its early run and take the threads that the other lanes
+# Revision 6's function checks follow its early run and take the threads that the other lanes
 # free by then.
-ci-layout-rev5:
-	$(MAKE) place REVISION=5 THREADS=$(CI_LAYOUT_THREADS)
-	$(MAKE) equiv REVISION=5 EQUIV_NETLIST=$(REV5_BUILD)/place/lap.v THREADS=$(CI_LAYOUT_THREADS)
-	$(SIGNOFF) run signoff/lap_rev5.toml --early $(REV5_BUILD)/place/lap.def -j $(CI_LAYOUT_THREADS) \
-		--out $(REV5_BUILD)/signoff-early
-	$(SIGNOFF) run signoff/lap_rev5.toml --only $(SIGNOFF_CI_CHECKS) -j $(CI_LATE_JOBS) --out $(REV5_BUILD)/signoff-function
+ci-layout-rev6:
+	$(MAKE) place REVISION=6 THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) equiv REVISION=6 EQUIV_NETLIST=$(REV6_BUILD)/place/lap.v THREADS=$(CI_LAYOUT_THREADS)
+	$(SIGNOFF) run signoff/lap_rev6.toml --early $(REV6_BUILD)/place/lap.def -j $(CI_LAYOUT_THREADS) \
+		--out $(REV6_BUILD)/signoff-early
+	$(SIGNOFF) run signoff/lap_rev6.toml --only $(SIGNOFF_CI_CHECKS) -j $(CI_LATE_JOBS) --out $(REV6_BUILD)/signoff-function
 
 # SIGN-OFF
-# The whole flow to GDS of release 1.1 (lap), revision 5 (lap_rev5) and the 900 MHz speed grade
+# The whole flow to GDS of release 1.1 (lap), revision 6 (lap_rev6) and the 900 MHz speed grade
 # (lap_900), their hand-off views, the whole sign-off run of each and its own scripts. Each whole
 # run takes an hour or more, mostly the timing audit, and up to 36 GB, so the runs go one after
 # the other, while the lighter hand-off views and own scripts of each name run beside the next
 # run. Every summary is printed, and the target fails when any of them fails. The ECOs of
-# revisions 2 and 3 are no longer built here; their sign-off stands at release 1.3. Revision 4's
-# layout still builds with REVISION=4 and signoff/lap_rev4.toml, but is no longer run here.
+# revisions 2 and 3 are no longer built here; their sign-off stands at release 1.3. The layouts of
+# revisions 4 and 5 still build with REVISION=4 or 5 and their own configurations, but are no longer
+# run here.
 SIGNOFF_OUT = $(BUILD)/signoff
 OWN_SCRIPTS := signoff/scripts
 OWN_KEYS := floorplan scan_shift reset_x unread_word slvt_share clock_tree macro_power ir_track_share gds_layers
@@ -489,29 +490,29 @@ summary = $(PYTHON) $(OWN_SCRIPTS)/summary.py --signoff-log $(1)/signoff.log --r
 .PHONY: signoff own-scripts
 signoff:
 	$(MAKE) final
-	$(MAKE) final REVISION=5
+	$(MAKE) final REVISION=6
 	$(MAKE) final GRADE=900
 	$(MAKE) $(BUILD)/equiv/reference/lap.v
-	$(MAKE) -j 3 signoff-side-lap signoff-side-rev5 signoff-side-900
+	$(MAKE) -j 3 signoff-side-lap signoff-side-rev6 signoff-side-900
 	@status=0; \
 	echo "== lap"; $(call summary,$(BUILD),$(OWN_KEYS)) || status=1; \
-	echo "== lap_rev5"; $(call summary,$(REV5_BUILD),$(LEVEL_OWN_KEYS)) || status=1; \
+	echo "== lap_rev6"; $(call summary,$(REV6_BUILD),$(LEVEL_OWN_KEYS)) || status=1; \
 	echo "== lap_900"; $(call summary,$(GRADE_BUILD),$(GRADE_OWN_KEYS)) || status=1; \
 	exit $$status
 
 # The whole runs go one at a time, in this order. Each name's hand-off views and own scripts run
 # beside the next name's run, with SIDE_THREADS threads.
 SIDE_THREADS ?= 4
-.PHONY: signoff-run-lap signoff-run-rev5 signoff-run-900
-.PHONY: signoff-side-lap signoff-side-rev5 signoff-side-900
+.PHONY: signoff-run-lap signoff-run-rev6 signoff-run-900
+.PHONY: signoff-side-lap signoff-side-rev6 signoff-side-900
 signoff-run-lap:
 	-$(SIGNOFF) run signoff/lap.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) 2>&1 \
 		| tee $(BUILD)/signoff.log
 
-signoff-run-rev5: signoff-run-lap
-	$(call signoff_run,signoff/lap_rev5.toml,$(REV5_BUILD))
+signoff-run-rev6: signoff-run-lap
+	$(call signoff_run,signoff/lap_rev6.toml,$(REV6_BUILD))
 
-signoff-run-900: signoff-run-rev5
+signoff-run-900: signoff-run-rev6
 	-$(SIGNOFF) run signoff/lap_900.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(GRADE_BUILD)/signoff 2>&1 \
 		| tee $(GRADE_BUILD)/signoff.log
 
@@ -519,9 +520,9 @@ signoff-side-lap: signoff-run-lap
 	-$(MAKE) handoff-rev1 THREADS=$(SIDE_THREADS)
 	-$(MAKE) own-scripts THREADS=$(SIDE_THREADS)
 
-signoff-side-rev5: signoff-run-rev5
-	-$(MAKE) handoff REVISION=5 THREADS=$(SIDE_THREADS)
-	-$(MAKE) own-scripts-level REVISION=5 THREADS=$(SIDE_THREADS)
+signoff-side-rev6: signoff-run-rev6
+	-$(MAKE) handoff REVISION=6 THREADS=$(SIDE_THREADS)
+	-$(MAKE) own-scripts-level REVISION=6 THREADS=$(SIDE_THREADS)
 
 signoff-side-900: signoff-run-900
 	-$(MAKE) handoff-900 THREADS=$(SIDE_THREADS)
@@ -718,6 +719,21 @@ rev5-src: $(REV5_SRC)/design.json
 else
 rev5-src:
 	$(MAKE) rev5-src REVISION=5
+endif
+
+# Revision 6 mends revision 5's redirect check, which missed a group with several redirects and a
+# redirect whose result came first, and orders single training results by ROB ID. Its patches apply
+# after revision 5's, and it is laid out anew with REVISION=6.
+REV6_BUILD := build/lap_rev6
+REV6_SRC = $(REV6_BUILD)/src
+REV6_PATCHES := $(REV5_PATCHES) eco/rev6/rtl.patch eco/rev6/model.patch eco/rev6/tb.patch
+.PHONY: rev6-src
+ifeq ($(LEVEL),rev6)
+$(eval $(call patched_copy,rev6,$(REV6_BUILD),$(REV6_PATCHES)))
+rev6-src: $(REV6_SRC)/design.json
+else
+rev6-src:
+	$(MAKE) rev6-src REVISION=6
 endif
 
 # SPEED GRADE 900 MHZ

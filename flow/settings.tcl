@@ -37,6 +37,9 @@ set eco_hold_margin 5
 # Mean late insertion at SS (ps) that each clock's tree is padded up to; none for release 1.1.
 set clock_insertion {}
 set clock_insertion_tolerance 3
+# Gap between the clocks' mean arrivals at SS (ps) past which the ECO balances the two trees; it
+# is what the tree stage reaches on estimated wires, so that a balanced block is left alone.
+set clock_gap_limit 5.0
 
 # LEVELS BUILT ANEW
 # Cells that only setup repair may use, on paths that miss with the others. The file of a level

@@ -79,9 +79,7 @@ puts $report [format_figures "routed, extracted" $before]
 
 # MISSES
 # Fanout is reported but not repaired here, because only the flow limits it. A gap between the
-# clocks' mean arrivals counts once it is past what the tree stage reaches on estimated wires,
-# so that a balanced block is left alone.
-set clock_gap_limit 5.0
+# clocks' mean arrivals counts once it is past clock_gap_limit (flow settings).
 set misses {}
 dict with before {
     if {$setup < 0} { lappend misses setup }
