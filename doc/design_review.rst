@@ -73,6 +73,11 @@ case worked in the same small model, and from the bench runs of the drafts.
 Their tests fail on revision 4 or on the draft named and pass on revision 5
 (``runs/lap-rev5.rst``).
 
+R71 to R73 come from cases run at the ports of revision 5 after its release,
+at queue depths 8 and 24. R74 comes from reading revision 6's rules, with the
+orders worked in the same small model. The tests of R71 to R73 fail on
+revision 5 and pass on revision 6 (``runs/lap-rev6.rst``).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -988,10 +993,11 @@ Their tests fail on revision 4 or on the draft named and pass on revision 5
        a stride of the wrong sign for good (walks of 10 and 16 in the model),
        which revision 4 predicted.
      - low
-     - None: performance only, and every rule tried that kept those orders
-       lost a walk with a jump (R66) or a restart (R70). Stated as a
-       performance limit in the specification.
-     - Review model only
+     - Fixed in revision 6 (R73): training orders single results by ROB ID,
+       and in the model no order of blocks up to 7 is lost that revision 4
+       predicts, and short walks whose first results arrive as 0, 2, 1 are
+       predicted.
+     - Review model only; ``reordered_walk`` in ``agu_sweep`` for the walks
    * - R68
      - A dense strided loop that the context table redirects on purpose (a
        skip every fourth element) re-seeds by the stride formula after any
@@ -1023,3 +1029,55 @@ Their tests fail on revision 4 or on the draft named and pass on revision 5
        no longer moves L.
      - ``outer_walk`` in ``stride_loops``: fails with the draft, passes in
        revision 5
+   * - R71
+     - Two lanes of one group redirect on one strided entry (both confident
+       context guesses wrong, launches held low). The redirect check records
+       the OR of their ROB IDs and of their address folds, which named the
+       instance at B + 40 with the fold of B + 40, so the check passed, the
+       flag stayed set and no instance launched in the 600 cycles after
+       launches were allowed again.
+     - high
+     - Fixed in revision 6: the check records the oldest redirecting lane's
+       ROB ID and fold.
+     - ``grouped_redirects`` in ``recovery``: first launch never and 0 of
+       600 instances of the last 300 cycles in revision 5, 1 cycle after
+       CONTROL 0xF and 600 of 600 in revision 6
+   * - R72
+     - A redirect whose own AGU result reached the table before its EQ (a
+       result three cycles after rename) armed a check that no later result
+       could end, so the flag waited until the ROB ID came round again, 253
+       cycles later.
+     - medium
+     - Fixed in revision 6: the table keeps the last two cycles' results and
+       judges a redirect at EQ from them and from that cycle's own.
+     - ``early_result_redirect`` in ``recovery``: first launch 251 cycles
+       after the results slow in revision 5, 7 in revision 6 (as without the
+       row)
+   * - R73
+     - Training judged a single result ahead of or behind L by its address,
+       so arrival order was read as program order. A walk of 8 to 16
+       elements repeated 12 times whose first results arrive as 0, 2, 1 (or
+       2, 1, 0) launched no right address in revision 5. Blocks of six
+       arriving as 0, 3, 5, 1, 2, 4 launched none (revision 4: 84 of 96), and
+       a loop whose first two results arrive as 1, 0 first launched at
+       instance 22 (revision 4: 8).
+     - high
+     - Fixed in revision 6: the stride unit keeps, for the last 16 loads
+       trained, the ROB ID of the instance that set L, and judges each
+       request older or younger by ROB ID; revision 5's turns of the stride
+       are gone.
+     - ``reordered_walk``, ``block_reorder`` and ``first_pair_swapped`` in
+       ``agu_sweep``: in revision 5 no right launch in any pass, none of 83
+       instances from 13 on, and a first launch at instance 22; in revision 6
+       8, 10, 10, 10, 13 right launches a pass for the walk of 16, all 83,
+       and a first launch at 7
+   * - R74
+     - Revision 6 reads a request by address when no ROB ID is kept for its
+       load (16 other loads trained since) or the kept ID is equal. A load
+       that trains among many others therefore meets revision 3's reading
+       again, in which a result 0 to 15 strides behind L changes nothing
+       whatever its order. In the model, whose flush squashes nothing, 4
+       orders of blocks of 7 stay unpredicted.
+     - low
+     - None: performance only. Stated in the specification.
+     - Review reading and model only

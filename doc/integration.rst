@@ -10,11 +10,12 @@ the load pipe of each core. It holds eight ``fakeram_256x64`` and four
 cut to M7, at 800 MHz at SS (0.63 V, 100 C). ``make handoff`` writes the views
 that the chip takes (GDS, LEF, netlist, SPEF, constraints of each mode and
 corner, timing model, scan chains and the slack between the two clocks) from
-the final database of revision 5 into ``build/lap_rev5/handoff``. Revision 5
+the final database of revision 6 into ``build/lap_rev6/handoff``. Revision 6
 has revision 3's registers, takes revision 4's mends of six faults of its
-prediction, training and reset outputs, and mends three more in its context
-flag, training and victim choice (Syrma-LAP specification, sections Revision 4
-and Revision 5). It is laid
+prediction, training and reset outputs and revision 5's of three more in its
+context flag, training and victim choice, and mends its redirect check and the
+order in which training reads results (Syrma-LAP specification, sections
+Revision 4 to Revision 6). It is laid
 out anew in release 1.1's outline, ports, pin shapes, pin order, macro places
 and grid, with its clock insertion within 10 ps of release 1.1's, so it drops
 into the same slot. Its cells, scan chains and timing views are its own.
@@ -23,13 +24,13 @@ and ``make handoff-rev2`` and ``make handoff-rev3`` those of the ECO
 revisions, which share release 1.1's layout. The 900 MHz part has views of
 its own (Speed grade: 900 MHz, below).
 
-At the ports, revisions 4 and 5 differ from revision 3 in the ``ID`` and in
+At the ports, revisions 4 to 6 differ from revision 3 in the ``ID`` and in
 three outputs during core reset: ``ren_ready``, ``el_valid`` and
 ``flush_valid`` are low from the cycle after the first cycle with ``rst_n``
 low, one cycle earlier than in revision 3. Their other changes alter which
 loads are predicted, not the port protocol.
 
-Software written for revision 1 runs unchanged on revisions 3 to 5. THRESHOLD reads
+Software written for revision 1 runs unchanged on revisions 3 to 6. THRESHOLD reads
 0x3 after either reset, and any write that keeps bits 7:4 at 0 (whole-word
 writes of revision 1's fields and read-modify-writes) gives revision 1's
 behaviour. Software written for revision 2 that writes both fields keeps its
@@ -37,7 +38,7 @@ behaviour, with two exceptions. Bits 7:4 reset to 0 and then follow bits 3:0,
 so software that changes bits 3:0 and relied on bits 7:4 staying at 3 must
 write them, and a context threshold of 0 now means the stride threshold.
 ``ID`` tells the revisions apart (0x4C415003 on revision 3, 0x4C415004 on revision 4,
-0x4C415005 on revision 5).
+0x4C415005 on revision 5, 0x4C415006 on revision 6).
 
 The README describes each file in its section Hand-off views, and its section Status says what is signed off. The port
 rules and the registers are given in the Syrma-LAP interface, and the design
@@ -437,9 +438,9 @@ Speed grade: 900 MHz
 --------------------
 
 The 900 MHz part carries ``lap_900``, revision 3's function implemented anew
-at 900 MHz at SS, without the mends of revisions 4 and 5. It drops into the
+at 900 MHz at SS, without the mends of revisions 4 to 6. It drops into the
 slot of release 1.1, so the core's floorplan, wiring, clock tree and grid stay
-as they are. Against revision 5 at 800 MHz, the core sees:
+as they are. Against revision 6 at 800 MHz, the core sees:
 
 - The outline, ports, pin shapes, pin layers and pin order given in Outline
   and pins above.
@@ -457,9 +458,9 @@ as they are. Against revision 5 at 800 MHz, the core sees:
   counted from the clock's arrival at the port registers as before. The
   specification's table Port delays in ``func`` gives them beside the
   800 MHz figures.
-- The register map of revisions 3 to 5 with revision 3's ``ID``
+- The register map of revisions 3 to 6 with revision 3's ``ID``
   (0x4C415003), so software runs on both parts alike, and revision 3's
-  behaviour in the cases that revisions 4 and 5 mend, among them ``ren_ready``,
+  behaviour in the cases that revisions 4 to 6 mend, among them ``ren_ready``,
   ``el_valid`` and ``flush_valid`` still high in the second cycle of a core
   reset.
 - The same 16 scan chains on the same ports and clocks, but with their own
@@ -469,7 +470,7 @@ as they are. Against revision 5 at 800 MHz, the core sees:
 ``make handoff-900`` writes the speed grade's own views (GDS, LEF, Liberty at
 SS and FF, netlist, SPEF and the SDC of each mode and corner) from the final
 database of ``lap_900`` into ``build/lap_900/handoff``. ``make handoff`` writes
-revision 5's at 800 MHz. The two LEFs have the same outline and pins, which
+revision 6's at 800 MHz. The two LEFs have the same outline and pins, which
 the speed grade's sign-off compares with release 1.1's, but the timing views
 differ, so the core must time each part with its own Liberty and SDC. The
 speed grade's figures come from its own runs, recorded in ``runs/``.

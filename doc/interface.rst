@@ -580,7 +580,7 @@ Resets at this port:
      - see note
      - block identifier and revision: 0x4C415001 in revision 1, 0x4C415002
        in revision 2, 0x4C415003 in revision 3, 0x4C415004 in revision 4,
-       0x4C415005 in revision 5
+       0x4C415005 in revision 5, 0x4C415006 in revision 6
    * - 0x004
      - ``CONTROL``
      - RW

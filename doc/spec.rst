@@ -305,7 +305,7 @@ address when ``CONTROL.train_enable`` is set in its insert cycle, a + 2.
 - Intake (cycle a + 1): the results are registered and put in program order
   by ROB age.
 - Insert (a + 2): results of one key in the cycle form a group, which carries
-  its youngest address and an instance count k equal to its size. A group
+  its youngest address and ROB ID and an instance count k equal to its size. A group
   merges into the newest queued request of its key when the sum of the counts
   stays at 3 or less and that request is not being issued, keeping the younger
   address. Otherwise it is appended, and the groups of one insert cycle are
@@ -334,75 +334,85 @@ A request is accepted at RN when a bank is free for its read, or the winner's
 row is its own, and the stride write buffer has two free entries, or one with
 no training operation at SR. It then reads both tables like a lookup.
 
-Stride training of a request with k instances and real address R, on an entry
-with last address L, stride S and counter C. AGU results arrive in any order,
-so the k merged results need not be the k instances after the one that set L,
-and a request can also be older than that instance. A request is therefore
-judged by the number of whole strides from L to R, up to 15 either way:
+Stride training of a request with k instances, real address R and ROB ID r,
+on an entry with last address L, stride S and counter C. AGU results arrive in
+any order, so a request can be older in program order than the instance that
+set L, and the k merged results need not be the k instances after it. The ROB
+IDs decide which. For each of the last 16 loads it trained, the stride unit
+keeps the ROB ID of the instance that set L, in an order table of flops keyed
+by stride bank, row and tag. A request carries the ID of its youngest result,
+and a flushing mismatch that of the flushed load.
+
+- A request is older when r is older than the kept ID (``rob_older``). With
+  the clear flag it never is, since its flush squashed every later instance.
+- An equal ID is read by address, as below. A recovery can hand the ID to a
+  new load, and a squashed load that is renamed again brings its result a
+  second time.
+- A kept ID leaves the reckoning once the newest load at RN (taken and not
+  killed) is 256 or more IDs past it, or with ``ren_recover_all``, because its
+  instance has then retired or been squashed. Every request is then younger.
+- A load without a kept ID (never stored, or replaced since) is read by
+  address: a request 0 to 15 whole strides behind L counts as older.
+- A request that sets L (younger, or a tag miss) stores its ID. A new load
+  takes a free entry, else one that has left the reckoning, else the next in
+  turn.
+
+Distances are counted in whole strides from L to R, up to 15 either way:
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 44 44
 
-   * - case
+   * - order
+     - case
      - new entry
-   * - tag miss
+   * - any
+     - tag miss
      - tag, last = R, stride = D when the request has a step, else 0, counter
        = 0
-   * - tag hit, a step D with abs(D) <= abs(S) and D != S
+   * - younger
+     - a step D with abs(D) <= abs(S) and D != S
      - last = R, C = 0, S = D
-   * - tag hit, R - L is 1 to 15 strides in the direction of S (with S = 0,
-       R = L)
+   * - younger
+     - R - L is 1 to 15 strides in the direction of S (with S = 0, R = L)
      - last = R, C + 1 saturating at 15
-   * - tag hit, R - L is 0 to 15 strides against the direction of S (behind),
-       with the clear flag (a restart)
-     - last = R, C = 0, and S = -S when R - L is exactly one stride behind
-   * - tag hit, k = 1, no step, C = 0, R - L exactly one stride behind
-     - last = R, S = -S
-   * - tag hit, behind L without the clear flag
-     - unchanged
-   * - tag hit, k = 1, no step, no clear flag, S != 0, C below THRESHOLD or
-       0, R - L is 16 to 31 strides behind
-     - last = R, C = 1, S = -S
-   * - tag hit, otherwise
+   * - younger
+     - R - L is 0 to 15 strides against the direction of S (behind)
+     - last = R, C = 0 (a restart)
+   * - younger
+     - otherwise
      - last = R, C = 0, S = D when the request has a step, else R - L when k =
        1 and it fits 11 signed bits, else 0
+   * - older
+     - R - L is 0 to 15 strides behind, or R = L, and no step as in the
+       second row
+     - unchanged
+   * - older
+     - otherwise
+     - C = 0, S = D when the request has a step, else L - R when k = 1 and
+       abs(R - L) <= 1023; last unchanged
 
 The first row that applies is taken, so a qualifying step wins over the
-stride check. The clear flag of a flushing mismatch sets C = 0 in every case.
-Turning S round takes -1024 to itself, since 11 bits hold no +1024.
+stride check. The clear flag of a flushing mismatch sets C = 0 in every row.
 
-A request behind L is normally older than the last instance trained, so it
-changes nothing, whatever C is. With the clear flag it is taken as a restart of
-the walk and becomes the new last address. A single result exactly one stride
-behind with C clear turns S round, because a stride of the wrong sign puts
-every later result of a walk there; one further behind does not move L, so a
-result that arrives two or more strides late cannot set up that case. The window of 15 strides covers the
-reordering of the testbench's loops, which reach 14 strides at four loads a
-cycle.
-
-A late result can also teach a stride of the wrong sign with L where the later
-results of the walk lie two or more strides behind it (when a loop's first
-three results arrive as 1, 0, 2, result 0 teaches -S). They change nothing
-until one lies 16 strides behind, which turns the stride round and counts as
-the first result for it (C = 1). A stride of the wrong sign that is confident
-launches wrong addresses instead, and the flushed result exactly one stride
-behind L turns it round. A result 16 to 31 strides behind a confident stride
-is taken as an outer loop starting the walk again, not as a wrong sign, and
-relearns S as before; the flush of its first wrong launch then restarts the
-walk.
+An older request that agrees with S lies behind L and changes nothing. One
+that does not shows that S is wrong, so, as a younger mismatch does, it clears
+C and teaches its distance back to L, which is the younger end. When a loop's
+first results arrive as 0, 2, 1, result 2 teaches 2S and result 1 then teaches
+S. A younger request behind L is a walk that starts again, at a new last
+address with the same stride. The window of 15 strides covers the reordering
+of the testbench's loops, which reach 14 strides at four loads a cycle.
 
 Two reorders that repeat for as long as a loop runs, each result a request of
 its own, show the rules at THRESHOLD 2. Blocks of four that arrive as 2, 3, 1,
-0 are confident after 6 requests, since 1 and 0 lie two and three strides
-behind and change nothing. Results swapped in pairs (1, 0, 3, 2 and so on) are
-confident after 19: 0 teaches -S, 2 to 15 lie behind, 17 turns S round with C
-= 1, 16 lies behind, and 19 adds to C.
+0 are confident after 6 requests, since 1 and 0 lie behind and change nothing.
+Results swapped in pairs (1, 0, 3, 2 and so on) are confident after 5: 0
+teaches S, 3 adds to C, 2 lies behind and 5 adds to C.
 
-Not every reorder that repeats is predicted. We worked the rules in a small
-model outside the project, one request a result, with a confident wrong
-guess flushing, at THRESHOLD 2 and strides 24, -40 and 8, over every order of
-a block of n results repeated over 96 instances. Orders left unpredicted at
-some stride:
+We worked the rules in a small model outside the project, one request a
+result, with a confident wrong guess flushing, at THRESHOLD 2 and strides 24,
+-40 and 8, over every order of a block of n results repeated over 96
+instances. Orders left unpredicted at some stride:
 
 .. list-table:: Repeating block orders left unpredicted, THRESHOLD 2 (model)
    :header-rows: 1
@@ -412,39 +422,44 @@ some stride:
      - revision 3
      - revision 4
      - revision 5
+     - revision 6
    * - 2 and 3
      - 8
      - 4
      - 4
+     - 0
      - 0
    * - 4
      - 24
      - 13
      - 12
      - 2
+     - 0
    * - 5
      - 120
      - 64
      - 64
      - 12
+     - 0
    * - 6
      - 720
      - 376
      - 371
      - 95
+     - 0
    * - 7
      - 5,040
      - 2,746
      - 2,657
      - 659
+     - 4
 
-Of the orders of 6 and 7 that revision 3 predicts, revision 5 leaves 10 and 68
-unpredicted (0, 3, 5, 1, 2, 4 is one, where the stride keeps being relearned
-as 2S, 3S or -3S). Up to blocks of 5 it loses none. A walk of 16 or fewer
-elements repeated by an outer loop whose first results arrive as 0, 2, 1 keeps
-its stride of the wrong sign, since no later result lies one stride or 16
-strides behind L, where revision 4's restart at C = 0 recovered it. We accept
-both as performance limits.
+The four orders of 7 that revision 6 leaves (0, 2, 4, 6, 1, 3, 5 is one) are
+unpredicted only in that model, whose flush squashes nothing: the even results
+teach 2S and confidence, and the flush of an odd one moves L back to it. In the
+core the flush squashes the younger instances, which are renamed again. Without
+flushes the model predicts every order up to blocks of 7, after at most 17
+requests. Revision 6 predicts every order that revision 4 predicts.
 
 A merged request learns only from its step, never from (R - L) / k, because
 the merged results can skip an instance that arrives later (a stride-24 loop at
@@ -464,10 +479,8 @@ When the results of a loop's first three instances (0, 1 and 2) arrive out of
 order and the later ones in order, each as a request of its own, the table
 gives the counts below at THRESHOLD 2. They hold for any stride that fits the
 stride field (a multiple that does not fit teaches 0, with the same count),
-and were worked for -40, +40 and +8. In the worst orders the entry keeps a
-stride of the wrong sign until a result lies 16 strides behind L and turns it
-round. Such a loop is therefore confident after at most threshold + 17
-training requests (19 at THRESHOLD 2), for any threshold of 2 or more.
+and were worked for -40, +40 and +8. Such a loop is confident after at most
+threshold + 3 training requests.
 
 .. list-table:: First three results out of order, THRESHOLD 2
    :header-rows: 1
@@ -480,37 +493,36 @@ training requests (19 at THRESHOLD 2), for any threshold of 2 or more.
      - 4
      - 0 allocates, 1 teaches S, 2 and 3 add to C
    * - 0, 2, 1
-     - 19
-     - 0 allocates, 2 teaches 2S, 1 teaches -S, 3 to 16 lie behind and change
-       nothing, 17 lies 16 strides behind and turns S round with C = 1, 18
-       adds to C
+     - 5
+     - 0 allocates, 2 teaches 2S, 1 (older) teaches S, 3 and 4 add to C
    * - 1, 0, 2
-     - 18
-     - 1 allocates, 0 teaches -S, 2 to 15 lie behind, 16 turns S round with C
-       = 1, 17 adds to C
+     - 4
+     - 1 allocates, 0 (older) teaches S, 2 and 3 add to C
    * - 1, 2, 0
      - 5
-     - 1 allocates, 2 teaches S, 0 lies behind, 3 and 4 add to C
+     - 1 allocates, 2 teaches S, 0 (older) lies behind, 3 and 4 add to C
    * - 2, 0, 1
      - 5
-     - 2 allocates, 0 teaches -2S, 1 teaches S, 3 and 4 add to C
+     - 2 allocates, 0 (older) teaches 2S, 1 (older) teaches S, 3 and 4 add to
+       C
    * - 2, 1, 0
-     - 18
-     - 2 allocates, 1 teaches -S, 0 adds to C, 3 to 15 lie behind with C = 1,
-       16 turns S round with C = 1, 17 adds to C
+     - 5
+     - 2 allocates, 1 (older) teaches S, 0 (older) lies behind, 3 and 4 add to
+       C
 
-A walk over 16 or fewer elements that an outer loop repeats restarts behind L
-on every pass. Its first wrong launch of a pass flushes, and the flushing
-mismatch moves L back to the start of the walk, so the later instances of the
-pass train ahead of it again and the load is confident after threshold more
-instances. Without the restart rule such a load would stop launching for good.
-A pass gives at most n - 1 requests ahead of L, so a walk of threshold or
-fewer elements is not predicted after its first restart.
+A walk that an outer loop repeats restarts behind L on every pass. Its first
+wrong launch of a pass flushes, and the flushing mismatch moves L back to the
+start of the walk, so the later instances of the pass train ahead of it again
+and the load is confident after threshold more instances. A walk of up to 16
+elements whose pass starts without a flush restarts the same way, being
+younger and behind L. A pass gives at most n - 1 requests ahead of L, so a
+walk of threshold or fewer elements is not predicted after its first restart.
 
 Context training runs on the same request when k = 1, the clear flag is not
-set, the stride tag hits and the request is not behind L. The row is indexed
-from the entry's history before the update (PC, L and L - S). A tag hit with
-R - L equal to the delta adds one to the counter. Anything else writes the tag,
+set, the stride tag hits and the request is younger (above) and not behind L.
+The row is indexed from the entry's history before the update (PC, L and
+L - S). A tag hit with R - L equal to the delta adds one to the counter.
+Anything else writes the tag,
 delta = R - L (0 when it does not fit 24 signed bits) and a cleared counter.
 The context read happens at CA under the same bank and buffer rules, and when
 they fail the context update is dropped.
@@ -631,10 +643,15 @@ bits), a context flag and a strided bit.
   real address, clears the flag and makes the entry live. A stride formula
   would give a wrong base for a history that is not strided.
 - Redirect check: a conflict also records the redirect's ROB ID and a 12-bit
-  fold of its address (bits 11:0 ^ 23:12 ^ 35:24 ^ 39:36). When the AGU result
-  of that instance arrives (key and ROB match), the check ends, and it fails
-  when the fold of the real address differs. A later conflict replaces the
-  check, and a kill or an allocation ends it. A redirect is checked this way
+  fold of its address (bits 11:0 ^ 23:12 ^ 35:24 ^ 39:36). When several lanes
+  of the group redirect on the entry, it records the oldest of them, the
+  first break from the stride. When the AGU result of that instance arrives
+  (key and ROB match), the check ends, and it fails when the fold of the real
+  address differs. A result can reach the table up to two cycles before the
+  redirect's EQ, or in that cycle, so the table keeps the last two cycles'
+  results and judges such a redirect at EQ: a wrong one fails at once, and no
+  check is left waiting. A later conflict replaces the check, and a kill or an
+  allocation ends it. A redirect is checked this way
   whether or not it launched, so a wrong redirect that never went out
   (``launch_enable`` low, dropped for a full queue, or held in the queue
   until its AGU result came) clears the flag of a strided loop as the kill of
@@ -1497,8 +1514,8 @@ Revision 4 mends six faults of revision 3 at their causes and adds no feature.
 that of revision 3. ``eco/rev4/`` holds the RTL, model and testbench patches,
 which ``make rev4-src`` applies after revision 3's to a copy under
 ``build/lap_rev4/src``. Its sign-off configuration is ``signoff/lap_rev4.toml``.
-The sections above state the rules of revision 5, which keeps every rule of
-this table but the one for a result behind L.
+The sections above state the rules of revision 6, which keeps every rule of
+this table but the training rows, which it orders by ROB ID.
 
 .. list-table:: Rules that revision 4 changes
    :header-rows: 1
@@ -1559,7 +1576,7 @@ feature. ``ID`` reads 0x4C415005, and every rule that the table below does not
 name is that of revision 4. ``eco/rev5/`` holds the RTL, model and testbench
 patches, which ``make rev5-src`` applies after revision 4's to a copy under
 ``build/lap_rev5/src``. Its sign-off configuration is ``signoff/lap_rev5.toml``.
-The sections above state each new rule where the old one stood.
+Revision 6 replaces its training rows and mends its redirect check (below).
 
 .. list-table:: Rules that revision 5 changes
    :header-rows: 1
@@ -1594,7 +1611,7 @@ and 1, 0, 2 now take 19 and 18 requests at THRESHOLD 2, where revision 4 took
 whose results keep arriving in a repeating reorder are predicted, among them
 pairs swapped, which neither revision 3 nor revision 4 predicted, and blocks
 arriving as 2, 3, 1, 0, which revision 4 lost. The redirect check costs each
-speculative entry 21 flops (a valid bit, the ROB ID and the fold).
+speculative entry 22 flops (a valid bit, the ROB ID and the fold).
 
 Revision 5 is laid out anew, with ``REVISION=5``, exactly as revision 4 was
 (same stages, constraints, settings, outline, ports, pin shapes and pin order,
@@ -1602,6 +1619,55 @@ held by the ``[frozen]`` table of ``lap_rev5``, and clock insertion padded to
 release 1.1's). Revision 4's layout is no longer built by ``make signoff`` or
 CI; its flow settings and sign-off configuration stay in the tree and last ran
 in the ninth whole sign-off run (commit d5e6e19).
+
+Revision 6: redirect check and training order
+---------------------------------------------
+
+Revision 6 mends two faults of revision 5 at their causes and adds no
+feature. ``ID`` reads 0x4C415006, and every rule that the table below does not
+name is that of revision 5. ``eco/rev6/`` holds the RTL, model and testbench
+patches, which ``make rev6-src`` applies after revision 5's to a copy under
+``build/lap_rev6/src``. Its sign-off configuration is ``signoff/lap_rev6.toml``.
+The sections above state the rules of revision 6.
+
+.. list-table:: Rules that revision 6 changes
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - rule
+     - revision 5
+     - revision 6
+   * - redirect check, several lanes of one group redirecting on one entry
+     - the OR of their ROB IDs and address folds, which can name no redirect
+     - the oldest redirecting lane's ROB ID and fold
+   * - redirect check, the redirect's own AGU result at or before its EQ
+     - never seen, so the flag waits for a recovery or for the ROB ID to come
+       round again
+     - judged at EQ from that cycle's results and the two before
+   * - stride training, order of a request against L
+     - by address: 0 to 15 strides behind L is older
+     - by ROB ID against the kept ID of the instance that set L; by address
+       only without a kept ID or with an equal one
+   * - stride training, a younger request behind L
+     - read as older: unchanged, or the stride turned round one stride behind
+       at C = 0 or 16 to 31 strides behind
+     - a restart (last = R, C = 0)
+   * - stride training, an older request not behind L
+     - read as younger: counts, restarts or relearns by address
+     - C = 0, S = L - R or the step, last unchanged
+   * - stride training, a flushed result one stride behind L
+     - a restart that also turns S round
+     - a restart
+   * - context training
+     - a single result not behind L
+     - a single younger result not behind L
+
+The first-three orders 0, 2, 1 and 1, 0, 2 are confident after 5 and 4
+requests at THRESHOLD 2 (revision 5: 19 and 18, revision 4: 7 and 6), and 2,
+1, 0 after 5 (revisions 4 and 5: 18 to 20). The order table costs 480 flops
+(16 entries of a valid bit, a window bit, the 19-bit key and the ROB ID), the
+two cycles of results for the redirect check 222, and the ROB IDs that travel
+with a request and the newest load's ID 31 more.
 
 Speed grade: 900 MHz
 --------------------
@@ -2172,6 +2238,41 @@ Revision 5's bench (``eco/rev5/tb.patch``) adds its tests in the same way.
      - walks of 8 to 40 elements that an outer loop repeats are predicted
        again in every pass
 
+Revision 6's bench (``eco/rev6/tb.patch``) adds its tests in the same way.
+
+.. list-table:: Tests that revision 6 adds
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - test
+     - in run
+     - checks
+   * - ``grouped_redirects``
+     - ``recovery``
+     - two wrong context redirects in one group on one strided entry, while
+       ``launch_enable`` is low for 60 cycles, leave the loop launching as
+       soon after launches are allowed as one does, and every instance of the
+       last 300 cycles
+   * - ``early_result_redirect``
+     - ``recovery``
+     - a wrong redirect whose own AGU result comes before its EQ leaves the
+       loop launching as soon after the results slow as without the row, and
+       every instance of the last 300 cycles
+   * - ``reordered_walk``
+     - ``agu_sweep``
+     - walks of 16 (THRESHOLD 3), 8 and 12 (THRESHOLD 2, stride -40) repeated
+       12 times, whose first results arrive as 0, 2, 1 or 2, 1, 0, launch at
+       least n - threshold - 3 right addresses in every pass after the first,
+       with at most one flush a pass
+   * - ``block_reorder``
+     - ``agu_sweep``
+     - blocks of six arriving as 0, 3, 5, 1, 2, 4 at strides 24, -40 and 8
+       launch every instance from the 13th of 96 on
+   * - ``first_pair_swapped``
+     - ``agu_sweep``
+     - a loop whose first two results arrive as 1, 0, at strides 40, -40 and
+       8, launches every instance from the seventh on
+
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2182,7 +2283,7 @@ floorplan and to the scan plan (utilization, keep-outs, pin sides, macro
 orientation, chains, routing layers), and the floorplan run checks the power
 grid of both nets.
 
-CI runs these for release 1.1, for revision 5 on its patched copy (with its
+CI runs these for release 1.1, for revision 6 on its patched copy (with its
 coverage and mutant checks) and for the speed grade. Revisions 2 and 3
 are ECOs on routed databases; their checks ran at release 1.3 and are no
 longer part of CI or of ``make signoff``.
