@@ -1,6 +1,6 @@
 diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
---- a/tb/lap_tb.sv	2026-12-22 23:55:53.408341887 +0000
-+++ b/tb/lap_tb.sv	2026-12-22 23:55:53.412711112 +0000
+--- a/tb/lap_tb.sv	2026-12-23 01:03:24.655216644 +0000
++++ b/tb/lap_tb.sv	2026-12-23 01:03:24.661047429 +0000
 @@ -1646,7 +1646,7 @@
      write_register(REG_CONTROL, 32'h7);
      check_probes(probes, "read-modify-write after configuration reset", boundaries);
@@ -10,7 +10,7 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
      write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
      release_blockers();
      check_counters("context threshold");
-@@ -4565,6 +4565,182 @@
+@@ -4565,6 +4565,340 @@
      $display("FIGURE context_held_redirect_late_launches %0d", lowest);
    endtask
  
@@ -190,10 +190,168 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
 +    write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
 +  endtask
 +
++  // RIGHT REDIRECTS IN A DENSE STRIDED WALK
++  // The walk steps by 8 and skips two elements before every sixth, so the step into element 6k
++  // is 24. Three strides keep the stride table confident, and one slow pass at THRESHOLD 0 leaves
++  // a context row with delta 24 at every skip. In each dense pass, one instance every other cycle
++  // with results 14 cycles after rename, the context guess of element 6 is right and conflicts,
++  // because element 7 is at SR one cycle before that EQ. A right redirect leaves the context flag
++  // set, so no anchor re-seeds the entry until the walk pauses. Each anchor result in the walk
++  // comes with seven or more later instances counted and a skip among them, so a re-seed by the
++  // stride formula would lie 16 short and launch wrong addresses.
++  // The second pass steps the ROB ID by 16 from element 7 on, so element 38 carries the ROB ID of
++  // element 6 at another address. The check of element 6 ended with its own result, so the result
++  // of element 38 must leave the flag set too.
++  localparam int SKIP_PERIOD = 6;
++  localparam int SKIP_REDIRECT = 6;                // element whose redirect conflicts
++  localparam int SKIP_SINGLES = 4;                 // elements renamed one at a time after the restart
++  localparam int SKIP_DENSE_END = 52;              // last element renamed every other cycle
++  localparam int SKIP_ELEMENTS = 56;
++  localparam int SKIP_LATENCY = 14;
++  localparam int SKIP_PAUSE = 31;                  // cycles from the last dense rename to the next
++  localparam int SKIP_ROB_STEP = 16;               // 32 steps bring the ROB ID round
++
++  function automatic bit [ADDR_BITS-1:0] skip_address(bit [ADDR_BITS-1:0] base, int i);
++    return base + ADDR_BITS'(8 * i + 16 * (i / SKIP_PERIOD));
++  endfunction
++
++  // Cycles from the rename of element i - 1 to that of element i
++  function automatic int skip_gap(int i);
++    if (i >= SKIP_SINGLES && i <= SKIP_DENSE_END) return 2;
++    if (i == SKIP_DENSE_END + 1) return SKIP_PAUSE;
++    return 18;
++  endfunction
++
++  function automatic bit [11:0] skip_fold(bit [ADDR_BITS-1:0] address);
++    return address[11:0] ^ address[23:12] ^ address[35:24] ^ 12'(address[39:36]);
++  endfunction
++
++  // The row of each skip must not share its index with another history that the walk trains.
++  // The restart from element 0 adds two: the end of the walk, and element 0 with the stride
++  // relearned back from the end. The first result of the warm-up adds element 0 at stride 0.
++  function automatic bit skip_rows_alias(bit [PC_BITS-1:0] pc, bit [ADDR_BITS-1:0] base);
++    bit [ADDR_BITS-1:0] last[$];
++    bit [ADDR_BITS-1:0] previous[$];
++    bit [ADDR_BITS-1:0] first = skip_address(base, 0);
++    for (int i = 0; i < SKIP_ELEMENTS; i++) begin
++      last.push_back(skip_address(base, i));
++      previous.push_back(skip_address(base, i) - 40'd8);
++    end
++    last.push_back(first);
++    previous.push_back(first);
++    last.push_back(first);
++    previous.push_back(skip_address(base, SKIP_ELEMENTS - 1));
++    for (int j = SKIP_PERIOD - 1; j < SKIP_ELEMENTS; j += SKIP_PERIOD)
++      foreach (last[k])
++        if (k != j && context_hash(pc, last[k], previous[k]) == context_hash(pc, last[j], previous[j])) return 1;
++    return 0;
++  endfunction
++
++  // Results come two cycles after rename, before a launch could go out, and each trains alone.
++  task automatic skip_warm_up(bit [PC_BITS-1:0] pc, bit [ADDR_BITS-1:0] base);
++    for (int i = 0; i < SKIP_ELEMENTS; i++) begin
++      core_group group = make_group();
++      group.lane[0] = make_load(pc, skip_address(base, i), 2);
++      issue(group);
++      idle(15);
++    end
++    drain(8);
++  endtask
++
++  task automatic skip_pass(bit [PC_BITS-1:0] pc, bit [ADDR_BITS-1:0] base, bit wrap);
++    string label = wrap ? "ROB ID round" : "plain ROB IDs";
++    core_load loads[$];
++    core_group group;
++    int start_flushes;
++    int dense = 0;
++    int dense_launches = 0;
++    int wrong = 0;
++    int flushes;
++    bit redirected;
++    bit ordered = 1;
++
++    // restart from element 0 after a kill, so the entry re-seeds exactly
++    group = make_group();
++    group.recover = 1;
++    group.recover_all = 1;
++    issue(group);
++    start_flushes = flush_log.size();
++    for (int i = 0; i < SKIP_ELEMENTS; i++) begin
++      core_load load = make_load(pc, skip_address(base, i), SKIP_LATENCY);
++      load.expect_launch = i > SKIP_DENSE_END + 1 ? EXPECT_RIGHT : EXPECT_RIGHT_IF;
++      if (wrap && i > SKIP_REDIRECT && i <= SKIP_DENSE_END) load.rob_skip = SKIP_ROB_STEP - 1;
++      loads.push_back(load);
++      group = make_group();
++      group.lane[0] = load;
++      issue(group);
++      if (i + 1 < SKIP_ELEMENTS) idle(skip_gap(i + 1) - 1);
++    end
++    drain(16);
++    flushes = flush_log.size() - start_flushes;
++
++    // the plan as run, unless a flush squashed part of it
++    foreach (loads[i]) begin
++      if (flushes > 0) break;
++      if (!loads[i].accepted || loads[i].killed) begin
++        bench_fail($sformatf("bench: right_redirect: %s, element %0d was not renamed or was squashed", label, i));
++        continue;
++      end
++      if (loads[i].agu_cycle - loads[i].rename_cycle != SKIP_LATENCY)
++        bench_fail($sformatf("bench: right_redirect: %s, element %0d AGU result %0d cycles after rename, planned %0d",
++                             label, i, loads[i].agu_cycle - loads[i].rename_cycle, SKIP_LATENCY));
++      if (i > 0 && loads[i].rename_cycle - loads[i - 1].rename_cycle != skip_gap(i))
++        bench_fail($sformatf("bench: right_redirect: %s, element %0d renamed %0d cycles after the previous, planned %0d",
++                             label, i, loads[i].rename_cycle - loads[i - 1].rename_cycle, skip_gap(i)));
++      if (i > 0 && !rob_older(loads[i - 1].rob, loads[i].rob)) ordered = 0;
++    end
++    if (!ordered) bench_fail($sformatf("bench: right_redirect: %s, ROB IDs out of age order", label));
++    if (wrap && flushes == 0 && (loads[SKIP_REDIRECT + 32].rob != loads[SKIP_REDIRECT].rob ||
++                 skip_fold(loads[SKIP_REDIRECT + 32].address) == skip_fold(loads[SKIP_REDIRECT].address)))
++      bench_fail($sformatf("bench: right_redirect: element %0d has ROB %03h and fold %03h, element %0d ROB %03h and fold %03h",
++                           SKIP_REDIRECT + 32, loads[SKIP_REDIRECT + 32].rob, skip_fold(loads[SKIP_REDIRECT + 32].address),
++                           SKIP_REDIRECT, loads[SKIP_REDIRECT].rob, skip_fold(loads[SKIP_REDIRECT].address)));
++
++    redirected = launched(loads[SKIP_REDIRECT]) && !loads[SKIP_REDIRECT].record.wrong();
++    foreach (loads[i]) begin
++      if (launched(loads[i]) && loads[i].record.wrong()) wrong++;
++      if (i <= SKIP_REDIRECT || i > SKIP_DENSE_END) continue;
++      dense++;
++      if (launched(loads[i])) dense_launches++;
++    end
++    $display("right_redirect: %s, element %0d launched its context guess (%0d), %0d of %0d dense elements after it launched, %0d wrong launches, %0d flushes",
++             label, SKIP_REDIRECT, redirected, dense_launches, dense, wrong, flushes);
++    if (!redirected)
++      bench_fail($sformatf("scenario not reached: right_redirect: %s, element %0d did not launch the context guess %010h",
++                           label, SKIP_REDIRECT, skip_address(base, SKIP_REDIRECT)));
++    if (wrong == 0 && dense_launches > 0)
++      bench_fail($sformatf("scenario not reached: right_redirect: %s, %0d dense elements after element %0d launched, so its redirect did not conflict",
++                           label, dense_launches, SKIP_REDIRECT));
++    if (wrong > 0 || flushes > 0)
++      bench_fail($sformatf("right_redirect: %s, %0d wrong launches and %0d flushes; a right redirect leaves the context flag of a strided loop set, so the dense walk re-seeds only exactly and launches no wrong address",
++                           label, wrong, flushes));
++  endtask
++
++  task automatic test_right_redirect();
++    bit [PC_BITS-1:0] pc = make_pc(2, 74, 95);
++    bit [ADDR_BITS-1:0] base = 40'h20_00C0_0000;
++    int tries = 0;
++    while (skip_rows_alias(pc, base) && tries < 64) begin
++      base = base + 40'h40;
++      tries++;
++    end
++    if (tries == 64) bench_fail("bench: right_redirect: no base keeps the rows of the skips apart");
++    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
++    write_register(REG_THRESHOLD, 32'h0);
++    skip_warm_up(pc, base);
++    skip_pass(pc, base, 0);
++    skip_pass(pc, base, 1);
++    write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
++  endtask
++
    // ARRAY WALK REPEATED BY AN OUTER LOOP
    // One instance at a time, each AGU result 14 cycles after its rename and the next rename three
    // cycles after that result, the first cycle in which a lookup sees its training. From the
-@@ -4776,6 +4952,251 @@
+@@ -4776,6 +5110,251 @@
      write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
    endtask
  
@@ -445,7 +603,7 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
    // RE-SEED AFTER A KILL WITH MANY INSTANCES IN FLIGHT
    // A trained loop runs 150 cycles under a new checkpoint, one, two or three instances a cycle
    // with AGU results 70, 40 or 25 cycles after rename, and a recovery to that checkpoint squashes
-@@ -5811,6 +6232,12 @@
+@@ -5811,6 +6390,12 @@
          fork test_result_order(); join
          restart_core();
          fork test_repeated_reorder(); join
@@ -458,7 +616,7 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
        end
        "counters": begin
          fork test_counters(); join
-@@ -5860,6 +6287,10 @@
+@@ -5860,6 +6445,12 @@
          fork test_chase_entries(); join
          restart_core();
          fork test_anchor_match_victim(); join
@@ -466,15 +624,18 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
 +        fork test_grouped_redirects(); join
 +        restart_core();
 +        fork test_early_result_redirect(); join
++        restart_core();
++        fork test_right_redirect(); join
        end
        "flush_filter": begin
          fork test_flush_filter(); join
-@@ -5880,6 +6311,11 @@
+@@ -5880,6 +6471,12 @@
        "repeated_reorder":  fork test_repeated_reorder(); join
        "anchor_match_victim": fork test_anchor_match_victim(); join
        "outer_walk":        fork test_outer_walk(); join
 +      "grouped_redirects": fork test_grouped_redirects(); join
 +      "early_result_redirect": fork test_early_result_redirect(); join
++      "right_redirect":    fork test_right_redirect(); join
 +      "reordered_walk":    fork test_reordered_walk(); join
 +      "block_reorder":     fork test_block_reorder(); join
 +      "first_pair_swapped": fork test_first_pair_swapped(); join
