@@ -41,6 +41,10 @@ set clock_insertion_tolerance 3
 # is what the tree stage reaches on estimated wires, so that a balanced block is left alone.
 set clock_gap_limit 5.0
 
+# PLACEMENT
+# Port buffers are held as they are, so that repair cannot take one out.
+set keep_port_buffers 0
+
 # LEVELS BUILT ANEW
 # Cells that only setup repair may use, on paths that miss with the others. The file of a level
 # built anew (the speed grade, revision 4) overrides the settings above.

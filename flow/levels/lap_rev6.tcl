@@ -9,3 +9,8 @@ set clock_insertion {clk 325 cfg_clk 309}
 # within 5 ps takes cfg_clk past that window, so the ECO balances them only past 20 ps, and
 # sign-off times the paths between the clocks.
 set clock_gap_limit 20.0
+
+# PORT BUFFERS
+# Setup repair at placement removed the buffer of ren_valid[0], which sign-off requires, so the
+# port buffers are kept.
+set keep_port_buffers 1

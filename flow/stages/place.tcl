@@ -18,6 +18,13 @@ proc report_stage {name} {
 # PORT BUFFERS
 # Every switching port gets its own buffer, so that the port sees one known load and driver.
 buffer_ports -inputs -outputs
+if {$keep_port_buffers} {
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+            set_dont_touch [get_cells -of_objects $pin]
+        }
+    }
+}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
