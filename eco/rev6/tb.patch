@@ -1,6 +1,6 @@
 diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
---- a/tb/lap_tb.sv	2026-12-23 01:03:24.655216644 +0000
-+++ b/tb/lap_tb.sv	2026-12-23 01:03:24.661047429 +0000
+--- a/tb/lap_tb.sv	2026-12-23 03:50:44.613681657 +0000
++++ b/tb/lap_tb.sv	2026-12-23 03:50:44.619210706 +0000
 @@ -1646,7 +1646,7 @@
      write_register(REG_CONTROL, 32'h7);
      check_probes(probes, "read-modify-write after configuration reset", boundaries);
@@ -10,7 +10,67 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
      write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
      release_blockers();
      check_counters("context threshold");
-@@ -4565,6 +4565,340 @@
+@@ -3269,6 +3269,59 @@
+     check_counters("merged requests");
+   endtask
+ 
++  // UNALIGNED WALK THROUGH EVERY QUEUE ENTRY
++  // Two-byte loads from an odd base, so every address has bit 0 set. Their results come one a
++  // cycle in program order, so each request appends while the one ahead of it trains, and 24 of
++  // them go three times round the queue. A request that lost bit 0 on the way would teach a
++  // stride of one, so the probes would launch the wrong bytes.
++  task automatic test_odd_walk();
++    lap_loop walk = new_loop(2, 2);
++    lap_loop set[$];
++    core_load held[$];
++    int launches = 0;
++
++    walk.base = walk.base + 1'b1;
++    set.push_back(walk);
++    for (int i = 0; i < 24; i++) begin
++      core_group group = make_group();
++      core_load load = loop_load(walk, 2);
++      load.agu_hold = 1;
++      load.expect_launch = EXPECT_NONE;
++      group.lane[0] = load;
++      held.push_back(load);
++      issue(group);
++    end
++    wait_plan();
++    wait_cycles(4);
++    foreach (held[i]) begin
++      held[i].agu_due = now + 1 + i;
++      held[i].agu_hold = 0;
++    end
++    drain(16);
++    for (int i = 1; i < held.size(); i++)
++      if (held[i].agu_cycle != held[i - 1].agu_cycle + 1) bench_fail("bench: odd walk results not one a cycle");
++
++    write_register(REG_CONTROL, 32'h7);
++    wait_cycles(8);
++    warm(set);
++    for (int round = 0; round < 6; round++) begin
++      core_group group = make_group();
++      core_load probe = loop_load(walk, 12);
++      probe.expect_launch = EXPECT_RIGHT;
++      probe.exact_latency = 1;
++      group.lane[0] = probe;
++      issue(group);
++      idle(5);
++      wait_plan();
++      drain(4);
++      if (launched(probe)) launches++;
++    end
++    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
++    $display("FIGURE odd_walk_launches %0d", launches);
++    if (launches < 6) bench_fail("walk from an odd base trained one result a cycle is not confident");
++    check_counters("odd walk");
++  endtask
++
+   // R12 AND RANDOM TRAFFIC
+   task automatic random_traffic(lap_loop set[$], int cycles, int recover_percent, bit config_changes);
+     for (int i = 0; i < cycles; i++) begin
+@@ -4565,6 +4618,340 @@
      $display("FIGURE context_held_redirect_late_launches %0d", lowest);
    endtask
  
@@ -351,7 +411,7 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
    // ARRAY WALK REPEATED BY AN OUTER LOOP
    // One instance at a time, each AGU result 14 cycles after its rename and the next rename three
    // cycles after that result, the first cycle in which a lookup sees its training. From the
-@@ -4776,6 +5110,251 @@
+@@ -4776,6 +5163,251 @@
      write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
    endtask
  
@@ -603,7 +663,7 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
    // RE-SEED AFTER A KILL WITH MANY INSTANCES IN FLIGHT
    // A trained loop runs 150 cycles under a new checkpoint, one, two or three instances a cycle
    // with AGU results 70, 40 or 25 cycles after rename, and a recovery to that checkpoint squashes
-@@ -5811,6 +6390,12 @@
+@@ -5811,6 +6443,12 @@
          fork test_result_order(); join
          restart_core();
          fork test_repeated_reorder(); join
@@ -616,7 +676,16 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
        end
        "counters": begin
          fork test_counters(); join
-@@ -5860,6 +6445,12 @@
+@@ -5821,6 +6459,8 @@
+         fork test_stride_zero_chain(); join
+         restart_core();
+         fork test_aligned_chain(); join
++        restart_core();
++        fork test_odd_walk(); join
+       end
+       "el_ready":     fork test_el_ready(); join
+       "random":       fork test_random(); join
+@@ -5860,6 +6500,12 @@
          fork test_chase_entries(); join
          restart_core();
          fork test_anchor_match_victim(); join
@@ -629,7 +698,12 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
        end
        "flush_filter": begin
          fork test_flush_filter(); join
-@@ -5880,6 +6471,12 @@
+@@ -5876,10 +6522,17 @@
+       "chase_kill":        fork test_chase_kill(); join
+       "chase_entries":     fork test_chase_entries(); join
+       "aligned_chain":     fork test_aligned_chain(); join
++      "odd_walk":          fork test_odd_walk(); join
+       "context_held_redirect": fork test_context_held_redirect(); join
        "repeated_reorder":  fork test_repeated_reorder(); join
        "anchor_match_victim": fork test_anchor_match_victim(); join
        "outer_walk":        fork test_outer_walk(); join
