@@ -1,6 +1,6 @@
 diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
---- a/tb/lap_tb.sv	2026-12-23 03:50:44.613681657 +0000
-+++ b/tb/lap_tb.sv	2026-12-23 03:50:44.619210706 +0000
+--- a/tb/lap_tb.sv	2026-12-23 04:03:10.276520783 +0000
++++ b/tb/lap_tb.sv	2026-12-23 04:03:10.282900848 +0000
 @@ -1646,7 +1646,7 @@
      write_register(REG_CONTROL, 32'h7);
      check_probes(probes, "read-modify-write after configuration reset", boundaries);
@@ -70,10 +70,56 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
    // R12 AND RANDOM TRAFFIC
    task automatic random_traffic(lap_loop set[$], int cycles, int recover_percent, bit config_changes);
      for (int i = 0; i < cycles; i++) begin
-@@ -4565,6 +4618,340 @@
-     $display("FIGURE context_held_redirect_late_launches %0d", lowest);
-   endtask
+@@ -4443,17 +4496,21 @@
+   // launches are allowed again the loop must launch every instance of the last 300 cycles, as
+   // it does in the pass without the row. The conflict itself shows as fewer PREDICTIONS in the
+   // walk than in the pass without the row, because the entry predicts nothing until it re-seeds.
++  // With holders, other PCs first take the lowest speculative entries and only the CONTROL case
++  // runs, so the planted pass lands in entry holders + 1.
+   localparam int HELD_CYCLES = 60;
+   localparam int HELD_WALK = 420;
+   localparam int HELD_PREDICTION_GAP = 8;
  
+-  task automatic test_context_held_redirect();
++  task automatic test_context_held_redirect(int holders = 0);
+     int empty[$];
+     int lowest = -1;
+-    for (int by_ready = 0; by_ready < 2; by_ready++) begin
++    if (holders > 0) hold_lowest_entries(holders);
++    for (int by_ready = 0; by_ready < (holders > 0 ? 1 : 2); by_ready++) begin
+       string hold = "CONTROL.launch_enable low";
+       logic [31:0] predictions[2];
+       if (by_ready) hold = "el_ready low";
++      if (holders > 0) hold = $sformatf("%s, entries %0d and %0d", hold, holders, holders + 1);
+       for (int planted = 0; planted < 2; planted++) begin
+         lap_loop loop = new_loop(2 * by_ready + planted, 8);
+         bit [ADDR_BITS-1:0] row_base;
+@@ -4562,7 +4619,365 @@
+         write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
+       end
+     end
+-    $display("FIGURE context_held_redirect_late_launches %0d", lowest);
++    if (holders == 0) $display("FIGURE context_held_redirect_late_launches %0d", lowest);
++  endtask
++
++  // Every speculative entry stays valid until a core reset, and a new one takes the lowest free
++  // entry, so after a core reset these PCs hold entries 0 to count - 1 in order.
++  task automatic hold_lowest_entries(int count);
++    lap_loop holders[$];
++    for (int k = 0; k < count; k++) holders.push_back(new_loop(k % BANKS, 64));
++
++    // stride tags, then one allocation each
++    for (int pass = 0; pass < 2; pass++) begin
++      foreach (holders[k]) begin
++        core_group group = make_group();
++        group.lane[0] = loop_load(holders[k], 2);
++        issue(group);
++        idle(2);
++      end
++      drain(8);
++    end
++  endtask
++
 +  // TWO REDIRECTS IN ONE GROUP, AND A REDIRECT WHOSE RESULT CAME FIRST
 +  // The loop of PC 6_dabc_4e0d walks from X at stride 8 and B = X + 80. A row planted at
 +  // (B, B - 8) gives delta 24 and, for two rows, one at (B + 24, B + 16) gives delta 16, so in a
@@ -262,6 +308,8 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
 +  // The second pass steps the ROB ID by 16 from element 7 on, so element 38 carries the ROB ID of
 +  // element 6 at another address. The check of element 6 ended with its own result, so the result
 +  // of element 38 must leave the flag set too.
++  // With holders, other PCs first take speculative entries 0 to holders - 1, so the walk runs in
++  // entry holders and its checks there end with results on AGU port 0.
 +  localparam int SKIP_PERIOD = 6;
 +  localparam int SKIP_REDIRECT = 6;                // element whose redirect conflicts
 +  localparam int SKIP_SINGLES = 4;                 // elements renamed one at a time after the restart
@@ -391,7 +439,7 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
 +                           label, wrong, flushes));
 +  endtask
 +
-+  task automatic test_right_redirect();
++  task automatic test_right_redirect(int holders = 0);
 +    bit [PC_BITS-1:0] pc = make_pc(2, 74, 95);
 +    bit [ADDR_BITS-1:0] base = 40'h20_00C0_0000;
 +    int tries = 0;
@@ -402,16 +450,18 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
 +    if (tries == 64) bench_fail("bench: right_redirect: no base keeps the rows of the skips apart");
 +    write_register(REG_CONTROL, {28'h0, CONTROL_DEFAULT});
 +    write_register(REG_THRESHOLD, 32'h0);
++    if (holders > 0) begin
++      hold_lowest_entries(holders);
++      $display("right_redirect: walk in speculative entry %0d", holders);
++    end
 +    skip_warm_up(pc, base);
 +    skip_pass(pc, base, 0);
 +    skip_pass(pc, base, 1);
 +    write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
-+  endtask
-+
+   endtask
+ 
    // ARRAY WALK REPEATED BY AN OUTER LOOP
-   // One instance at a time, each AGU result 14 cycles after its rename and the next rename three
-   // cycles after that result, the first cycle in which a lookup sees its training. From the
-@@ -4776,6 +5163,251 @@
+@@ -4776,6 +5191,251 @@
      write_register(REG_THRESHOLD, {24'h0, THRESHOLD_RESET});
    endtask
  
@@ -663,7 +713,7 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
    // RE-SEED AFTER A KILL WITH MANY INSTANCES IN FLIGHT
    // A trained loop runs 150 cycles under a new checkpoint, one, two or three instances a cycle
    // with AGU results 70, 40 or 25 cycles after rename, and a recovery to that checkpoint squashes
-@@ -5811,6 +6443,12 @@
+@@ -5811,6 +6471,12 @@
          fork test_result_order(); join
          restart_core();
          fork test_repeated_reorder(); join
@@ -676,16 +726,20 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
        end
        "counters": begin
          fork test_counters(); join
-@@ -5821,6 +6459,8 @@
+@@ -5821,6 +6487,12 @@
          fork test_stride_zero_chain(); join
          restart_core();
          fork test_aligned_chain(); join
 +        restart_core();
 +        fork test_odd_walk(); join
++        restart_core();
++        fork test_right_redirect(2); join
++        restart_core();
++        fork test_context_held_redirect(SPEC_ENTRIES - 2); join
        end
        "el_ready":     fork test_el_ready(); join
        "random":       fork test_random(); join
-@@ -5860,6 +6500,12 @@
+@@ -5860,6 +6532,12 @@
          fork test_chase_entries(); join
          restart_core();
          fork test_anchor_match_victim(); join
@@ -698,7 +752,7 @@ diff -ruN a/tb/lap_tb.sv b/tb/lap_tb.sv
        end
        "flush_filter": begin
          fork test_flush_filter(); join
-@@ -5876,10 +6522,17 @@
+@@ -5876,10 +6554,17 @@
        "chase_kill":        fork test_chase_kill(); join
        "chase_entries":     fork test_chase_entries(); join
        "aligned_chain":     fork test_aligned_chain(); join
