@@ -128,18 +128,18 @@ SDC states this beside the clock definitions.
 Both constraint sets define each clock on its own port with the rising edge at
 time 0, and they set no latency and no uncertainty between the two clocks. The
 block therefore assumes 0 ps of skew between the rising edges of ``clk`` and
-``cfg_clk`` at its pins. Inside the block, in revision 5's layout, the mean
-insertion from pin to register and macro clock pins is 336 ps on ``clk`` and
-312 ps on ``cfg_clk`` at SS, and 199 and 185 ps at FF (release 1.1's are 325,
-309, 195 and 181 ps). The
+``cfg_clk`` at its pins. Inside the block, in revision 6's layout (commit
+8300de7), the mean insertion from pin to register and macro clock pins is 326 ps
+on ``clk`` and 314 ps on ``cfg_clk`` at SS, and 198 and 180 ps at FF (release
+1.1's are 325, 309, 195 and 181 ps). The
 40 ps setup and 8 ps hold uncertainty are the block's own and hold no
 allowance for skew at the pins. Skew that the parent leaves between the two
 pins costs setup on the paths between the clocks in one direction and hold in
 the other. The timing model leaves those paths out, so the parent must keep
 that skew within the slack that the block's own sign-off leaves on them,
-which ``clock_crossings.txt`` in the hand-off gives. In revision 5's layout
-``cfg_clk`` may arrive up to 68.4 ps later or 67.8 ps earlier than ``clk`` at
-SS, and 34.2 ps later or 29.3 ps earlier at FF. These are the worst hold
+which ``clock_crossings.txt`` in the hand-off gives. In revision 6's layout
+``cfg_clk`` may arrive up to 45.1 ps later or 90.3 ps earlier than ``clk`` at
+SS, and 30.8 ps later or 33.9 ps earlier at FF. These are the worst hold
 slacks from ``clk`` to ``cfg_clk`` and from ``cfg_clk`` to ``clk``, and the
 setup slacks in the same directions are larger.
 
@@ -197,7 +197,8 @@ its test enable. The core holds it low in ``func``. In shift both clocks run
 at 10 ns with rising edges aligned, so ``cfg_clk`` must then run at the rate
 of ``clk`` rather than divided by two.
 
-The chains of revision 5, from ``build/lap_rev5/handoff/scan_chains.txt``:
+The chains of revision 6, from ``build/lap_rev6/handoff/scan_chains.txt``
+(commit 8300de7):
 
 .. list-table::
    :header-rows: 1
@@ -206,27 +207,28 @@ The chains of revision 5, from ``build/lap_rev5/handoff/scan_chains.txt``:
      - clock
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 3, 5, 6, 8, 9, 11, 13, 15
+   * - 0, 1, 3, 4, 5, 6, 8, 9, 10, 12, 14, 15
      - ``clk``
-     - 759
-     - inverted
-   * - 1, 4, 7, 10, 14
-     - ``clk``
-     - 760
+     - 808
      - same
-   * - 12
+   * - 2, 7, 13
+     - ``clk``
+     - 809
+     - inverted
+   * - 11
      - ``cfg_clk``
      - 52 (48 in release 1.1)
      - same
 
-That is 11,442 flops in all, against 11,090 in revision 4, 11,010 in
-revisions 2 and 3 and 11,006 in release 1.1: revision 4 widens the
+That is 12,175 flops in all, against 11,442 in revision 5, 11,090 in revision
+4, 11,010 in revisions 2 and 3 and 11,006 in release 1.1: revision 4 widens the
 speculative table's two counts by two bits in each of 16 entries and adds a
-strided bit to each, revision 5 adds a redirect check of 21 flops to each,
-and both keep revision 2's four ``context_threshold`` flops in the ``cfg_clk``
-chain. The cells were
+strided bit to each, revision 5 adds a redirect check of 22 flops to each,
+revision 6 adds the training order table (480 flops), two cycles of AGU results
+for the redirect check (222) and 31 more for ROB IDs, and all keep revision 2's
+four ``context_threshold`` flops in the ``cfg_clk`` chain. The cells were
 placed anew, so the order, lengths and inversions differ from release 1.1's,
-and the ``cfg_clk`` chain is number 13. ASAP7 scan flops have a QN output only, so every
+and the ``cfg_clk`` chain is number 11. ASAP7 scan flops have a QN output only, so every
 flop inverts, and buffers on a chain can invert as well. The last column gives
 the result over the whole chain. The file lists every flop by position from
 ``scan_in`` with whether its SI sees the complement of the bit shifted in, and
@@ -266,8 +268,9 @@ pads against the straps and needs a run of its own. ``make power-sources``
 writes the feed points for the sign-off into ``signoff/lap.power.toml`` from
 the power-grid stage's DEF.
 
-The drop below is revision 5's in the tenth whole sign-off run. Release 1.1's
-in the same run is 2.58% and 1.92%.
+The drop below is revision 6's in the eleventh whole sign-off run (the layout
+of commit 805e89c; commit 8300de7 keeps its port buffers and has not been
+through the IR check). Release 1.1's in the same run is 2.58% and 1.92%.
 
 The limit of 3% of the supply per rail is the block's own share of the drop,
 judged from its feed points on its M7 straps to its cells. The drop from a
@@ -288,13 +291,13 @@ supply.
      - where
    * - VDD
      - 12
-     - 47.3 mA
-     - 2.60% (18.2 mV)
+     - 48.2 mA
+     - 2.62% (18.3 mV)
      - stride bank 0, (11.8, 121.7) um
    * - VSS
      - 15
-     - 47.3 mA
-     - 1.94% (13.6 mV)
+     - 48.2 mA
+     - 1.95% (13.6 mV)
      - stride bank 1, (36.6, 121.3) um
 
 Layers
@@ -363,8 +366,8 @@ IR check therefore adds a fixed power to every instance of each macro, so
 that the least-loaded one is counted at that figure. The kit's macro views are
 typical only, so these figures are estimates. From the sixth whole sign-off
 run, the block draws 21.4 mW on the workload, 11.9 mW of it in the macros,
-and the IR check counts 33.0 mW. Revision 5, in the tenth, gives the same
-macro figures within 0.001 mW and 33.13 mW counted.
+and the IR check counts 33.0 mW. Revision 6, in the eleventh, gives the same
+macro figures within 0.001 mW and 33.72 mW counted.
 
 .. list-table::
    :header-rows: 1

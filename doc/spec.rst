@@ -920,11 +920,13 @@ buffers at the root of whichever clock arrives earlier to bring the mean
 arrivals of the two together at SS. The later stages move them apart again,
 and in release 1.1's layout, which revisions 2 and 3 keep, the mean insertion
 at the registers is 325 ps on ``clk`` and 309 ps on ``cfg_clk`` at SS, and 195
-and 181 ps at FF. The layouts built anew (revisions 4 and 5 and the speed
+and 181 ps at FF. The layouts built anew (revisions 4 to 6 and the speed
 grade) are padded at the ECO stage to stay within 10 ps of these; revision 4's
-are 331, 311, 204 and 183 ps in the ninth whole sign-off run, and revision 5's
-336, 312, 199 and 185 ps in the tenth, its ``clk`` at SS 0.5 ps outside the
-window. Event
+are 331, 311, 204 and 183 ps in the ninth whole sign-off run, revision 5's 336,
+312, 199 and 185 ps in the tenth (its ``clk`` at SS 0.5 ps outside the window),
+and revision 6's 326, 314, 198 and 180 ps in the layout of commit 8300de7. Since
+release 1.1's own trees are 16 ps apart at SS, revision 6's ECO balances the
+two only past 20 ps. Event
 counters live on ``clk`` and are read over that path.
 
 The modes are ``func`` and ``shift``. Every flop is a scan flop. Synthesis maps
@@ -1668,6 +1670,13 @@ requests at THRESHOLD 2 (revision 5: 19 and 18, revision 4: 7 and 6), and 2,
 (16 entries of a valid bit, a window bit, the 19-bit key and the ROB ID), the
 two cycles of results for the redirect check 222, and the ROB IDs that travel
 with a request and the newest load's ID 31 more.
+
+Revision 6 is laid out anew, with ``REVISION=6``, as revision 5 was, except
+that its port buffers are kept through repair and its ECO balances the two
+clock trees only past 20 ps (``flow/levels/lap_rev6.tcl``). Revision 5's layout
+is no longer built by ``make signoff`` or CI; its flow settings and sign-off
+configuration stay in the tree and last ran in the tenth whole sign-off run
+(commit f579e90).
 
 Speed grade: 900 MHz
 --------------------

@@ -97,8 +97,8 @@ works out its next state for both outcomes and ``train_accept`` selects at the f
 accept is the last input of each entry's update. At global placement the worst slack went from
 -151.9 to -13.8 ps. The restructured queue and the old one ran side by side on 2,000,000 random
 cycles (result density, merges, drops, mismatches, accepts and train_enable all varied) with
-identical outputs, and a copy with the head's merge exclusion removed was caught within 74
-cycles.
+identical outputs, and a copy with the head's merge exclusion removed differed 74 cycles after
+the first results came.
 
 The third layout met timing, but its clock insertion failed the own ``clock_tree`` check on
 both clocks: ``clk`` at SS 314.0 ps (11.0 below release 1.1's 325) and ``cfg_clk`` 319.1 ps
@@ -114,4 +114,6 @@ check gives::
    cfg_clk fast 181; clk slow +8.7 from 325; clk fast +5.0 from 195; cfg_clk slow -7.3 from 309;
    cfg_clk fast -0.5 from 181
 
-That is the layout that the whole sign-off run rebuilds (``runs/signoff-run11.rst``).
+That is the layout that the eleventh whole sign-off run rebuilt (``runs/signoff-run11.rst``),
+which then found a port without its buffer; the layout that keeps the port buffers (commit
+8300de7) is recorded there.

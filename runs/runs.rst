@@ -358,3 +358,53 @@ Each run names the commit that made it and the record that explains it.
      - 0 (72 windows)
      - 13,512
      - `signoff-run10.rst <signoff-run10.rst>`_
+   * - revision 6, first draft layout
+     - not committed (draft patches)
+     - final (flow reports)
+     - +2.54 (final)
+     - 0
+     - +9.7 (final)
+     - 0 after detailed routing
+     - not checked
+     - not kept
+     - `lap-rev6.rst <lap-rev6.rst>`_
+   * - revision 6, second draft layout
+     - not committed (draft patches)
+     - final: setup missed
+     - -71.25 (final)
+     - -13,965.3 (routed)
+     - +1.5 (final)
+     - 0 after detailed routing
+     - not checked
+     - not kept
+     - `lap-rev6.rst <lap-rev6.rst>`_
+   * - revision 6, queue with both issue outcomes, ``clk`` aimed at 320 ps
+     - not committed
+     - final; own ``clock_tree`` failed (``clk`` 314.0, ``cfg_clk`` 319.1 ps)
+     - +31.15 (final)
+     - 0
+     - +10.0 (final)
+     - 0 after detailed routing
+     - not checked
+     - not kept
+     - `lap-rev6.rst <lap-rev6.rst>`_
+   * - eleventh whole sign-off run (``lap``, ``lap_rev6``, ``lap_900``)
+     - 805e89c
+     - sign-off: PASS, FAIL (27 passed; ``electrical`` and ``mutants`` failed), OPEN (25 passed)
+     - +41.4 (``lap_rev6``)
+     - 0
+     - +10.4 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows)
+     - 14,399
+     - `signoff-run11.rst <signoff-run11.rst>`_
+   * - revision 6 with port buffers kept
+     - 8300de7
+     - final (flow reports); own ``clock_tree`` passed; ``--only electrical,slack`` passed
+     - +40.9 (final)
+     - 0
+     - +11.7 (final)
+     - 0 after detailed routing
+     - not checked
+     - not kept
+     - `signoff-run11.rst <signoff-run11.rst>`_

@@ -6,81 +6,99 @@ and a context table, launches the confident predictions on two early-issue ports
 that the load pipe writes the register file before the load's own address is known, and checks
 every launch against the AGU result, raising a flush to the load's checkpoint when it was wrong.
 The block is SystemVerilog RTL with 12 SRAM macros, closed flat on ASAP7 with the metal stack
-cut to M7, at 800 MHz at the slow corner. Integration takes revision 5, laid out anew in release
+cut to M7, at 800 MHz at the slow corner. Integration takes revision 6, laid out anew in release
 1.1's outline and pins. A 900 MHz speed grade of revision 3's function, `lap_900`, is implemented
 anew in the same outline and pins.
 
-<img src="doc/images/lap-rev5-routed.png" width="400" alt="Routed layout of revision 5"> <img src="doc/images/lap-900-routed.png" width="400" alt="Routed layout of the 900 MHz speed grade">
+<img src="doc/images/lap-rev6-routed.png" width="400" alt="Routed layout of revision 6"> <img src="doc/images/lap-900-routed.png" width="400" alt="Routed layout of the 900 MHz speed grade">
 
-The left picture is the routed revision 5 of commit e544c3f (`make picture REVISION=5`), the
-same layout that the last whole sign-off run rebuilt: table macros along the north edge, tracker
-macros in the south-east, rename and flush pins on the west edge, launch pins on the east. The
-right picture is the routed 900 MHz speed grade of commit 063a1e8 (`make picture GRADE=900`),
-with the same macros, pins and grid and its cells placed anew.
+The left picture is the routed revision 6 of the eleventh whole sign-off run (commit 805e89c,
+`make picture REVISION=6`): table macros along the north edge, tracker macros in the south-east,
+rename and flush pins on the west edge, launch pins on the east. The right picture is the routed
+900 MHz speed grade of commit 063a1e8 (`make picture GRADE=900`), with the same macros, pins and
+grid and its cells placed anew.
 
 ## Status
 
-Revision 5 (`ID` 0x4C415005) is **not yet signed off**: its sign-off run gives SIGNOFF PASS, but the
-own script `clock_tree` misses its window by 0.5 ps (below). It mends three faults of revision 4: a context
-redirect that never launched (launches disabled, or held in the queue behind `el_ready` until
-its AGU result came) stopped a dense strided loop until a recovery, loops whose results keep
-arriving in a repeating reorder (blocks of four as 2, 3, 1, 0, or pairs swapped) were never
-predicted, and an entry allocated in the cycle in which its old key's anchor result matched went
-live from that anchor. The specification's section Revision 5 gives the new rules, and the
-review table (`doc/design_review.rst`, R57, R58, R61 and R63 to R70) each case with its test,
-the drafts that were not taken and the limits that remain. Revision 5 is laid out anew by
-release 1.1's stages in release 1.1's outline, ports, pin shapes, pin order, macro places and
-grid, with its clock insertion within 10 ps of release 1.1's (`runs/lap-rev5.rst`). Revision 4
-(`ID` 0x4C415004) was signed off in the ninth whole run (commit d5e6e19); its layout still
-builds with `REVISION=4`, but `make signoff` and CI no longer run it.
+Revision 6 (`ID` 0x4C415006) is **not yet signed off**: its whole sign-off run failed two checks, both mended since (below). It mends two faults of revision 5 at their
+causes. The redirect check took the OR of every redirect of a group on one entry, which could
+name no redirect, and never saw a redirect whose own AGU result came before its EQ, so a dense
+strided loop stopped predicting. Training judged whether a single result came before or after
+the last one trained from its address, so arrival order was read as program order: walks
+repeated by an outer loop whose first results arrived as 0, 2, 1 were never predicted, blocks
+arriving as 0, 3, 5, 1, 2, 4 were lost, and a first pair arriving as 1, 0 was slow. Revision 6
+records the oldest redirect and judges early results at EQ, and orders single results by their
+ROB IDs against the kept ROB ID of the instance that set the last address. The specification's
+section Revision 6 gives the new rules, and the review table (`doc/design_review.rst`, R71 to
+R74) each case with its test. Revision 6 is laid out anew by release 1.1's stages in release
+1.1's outline, ports, pin shapes, pin order, macro places and grid, with its clock insertion
+within 10 ps of release 1.1's (`runs/lap-rev6.rst`). Revision 5 (`ID` 0x4C415005) ran its last
+whole sign-off in the tenth run (commit f579e90), with SIGNOFF PASS and its `clk` insertion
+0.5 ps outside the own window; revision 4 was signed off in the ninth (commit d5e6e19). Both
+layouts still build with `REVISION=5` and `REVISION=4`, but `make signoff` and CI no longer run
+them.
 
-The last whole sign-off run (`make signoff` on a clean checkout of commit f579e90, recorded in
-`runs/signoff.csv` and `runs/signoff-run10.rst`) rebuilt all three layouts and gives:
+The last whole sign-off run (`make signoff` on a clean checkout of commit 805e89c, recorded in
+`runs/signoff.csv` and `runs/signoff-run11.rst`) rebuilt all three layouts and gives:
 
 - `lap` (revision 1, rebuilt to the same layout as release 1.1): **SIGNOFF PASS** with 28 checks
   passed. Own scripts: 8 passed, the track share reported.
-- `lap_rev5` (revision 5): **SIGNOFF PASS** with 29 checks passed, among them timing in both
+- `lap_rev6` (revision 6): **SIGNOFF FAIL** with 27 checks passed, among them timing in both
   modes at SS, TT and FF, static IR drop, DRC, LVS, equivalence with its own RTL, gate-level
-  simulation, coverage, both mutant bars and the frozen outline and pins of release 1.1. Own
-  scripts: 9 passed (the feed points and the hand-off LEF's layers among them), the track share
-  reported, and `clock_tree` failed: the mean insertion of `clk` at SS is 335.5 ps, 10.5 ps above
-  release 1.1's 325 ps against a window of 10 ps. It is listed in `signoff/pending`.
-- `lap_900` (the speed grade): the session ended during its sign-off run, which was stopped
-  unfinished. Its sources and settings are those of the ninth run (commit d5e6e19), which gave
-  **SIGNOFF OPEN** with 25 checks passed and the bench, gate-level, coverage and mutant items of
-  the locked bench's `reset_cfg` run open, as listed (section "Speed grade: 900 MHz" below).
+  simulation, coverage, the control mutants and the frozen outline and pins of release 1.1. Two
+  failed. `electrical`: setup repair at placement had taken out the input buffer of
+  `ren_valid[0]`. `mutants`: 24 of 30 caught, against at least 85%. Own scripts: 10 passed
+  (`clock_tree` among them, `clk` +8.7 ps and `cfg_clk` -7.3 ps from release 1.1's insertion at
+  SS), the track share reported.
+- `lap_900` (the speed grade): **SIGNOFF OPEN** with 25 checks passed and the bench, gate-level, coverage and mutant
+  items of the locked bench's `reset_cfg` run open, as listed (section "Speed grade: 900 MHz"
+  below); its sources and settings are those of the ninth run.
+
+After that run, commit 8300de7 keeps revision 6's port buffers through repair, and the bench gains
+tests for the surviving mutants (below). Those changes have had the partial runs below, not a
+whole sign-off run; the next step is a whole run of `lap_rev6` on the current commit.
+
+- `signoff run signoff/lap_rev6.toml --only electrical,slack` on the layout of commit 8300de7:
+  both passed (13 of 13 electrical items, the buffer of `ren_valid[0]` kept; setup +50.2 ps and
+  hold +11.0 ps). That layout's own `clock_tree` passes (`clk` +1.0 ps and `cfg_clk` +4.9 ps from
+  release 1.1's insertion at SS) and its flow reports give setup +40.9 ps and hold +11.7 ps.
+- `signoff run signoff/lap_rev6.toml --only bench,coverage,mutants` on a clean checkout of commit
+  42e9dcd, whose bench adds `odd_walk` and entry-placed redirect tests for the survivors: bench (16 of 16), coverage (99.86% of lines, 99.74% of branches) and mutants passed, the
+  mutants with 26 of 30 and 16 of 20 caught. `gatesim` has not run with the new tests; the bench
+  passes all 12 runs in the four-state simulator.
 
 Revisions 2 and 3 (releases 1.2 and 1.3) were functional ECOs on release 1.1's database and
 were released **not signed off**, with their `equiv` rows listed; their layouts and checks are
 no longer built, and they run at release 1.3's commit 31d3d6b.
 
 RTL changes after the freeze are listed with their reasons in `runs/rtl-freeze.rst`. The figures
-below are from the tenth run; the column "of" says which revision each is of.
+below are from the eleventh run; the column "of" says which revision each is of.
 
 | target | specification | measured | of | status |
 |---|---|---|---|---|
-| clock, `func` | 800 MHz at SS | setup WNS +50.7 ps at SS, +249.3 at TT, +312.6 at FF; TNS 0 (revision 1: +58.5, +251.1, +313.8) | 5 | met, estimate |
-| hold | met at FF, 8 ps uncertainty | hold WNS +10.4 ps at FF, +24.8 at SS; TNS 0 (revision 1: +10.3, +18.2) | 5 | met, estimate |
-| modes and corners | `func`, `shift` at SS and FF | setup and hold met in both modes at SS, TT and FF | 1, 5 | met, estimate |
-| configuration clock | 400 MHz, related to `clk` | met; insertion 312 ps at SS and 185 ps at FF (`clk` 336 and 199; release 1.1 325, 195, 309 and 181); `clk` at SS 0.5 ps outside the 10 ps window, listed | 5 | met, estimate; window missed |
-| lookups per cycle | 4 | 4.0 | 1, 5 | met |
-| launches per cycle | 2 | 2.0 | 1, 5 | met |
-| validations per cycle | 3 | 3.0 | 1, 5 | met |
-| rename to launch | at most 9 cycles | 7 | 1, 5 | met |
-| static IR drop | at most 3% per rail, with 2.0 mW per `fakeram_256x64` and 1.5 mW per `fakeregfile_64x64` | VDD 2.60% (18.2 mV), VSS 1.94% (13.6 mV), at the stride banks (revision 1: 2.58%, 1.92%) | 5 | met |
-| grid tracks taken | reported beside IR | M6 25.3%, M7 32.8% | 1, 5 | reported |
-| macro power | 2.0 and 1.5 mW each assumed | 1.067 to 1.334 and 0.542 mW each on the workload with gated clocks, counted at 2.017 to 2.284 and 1.542 mW by the IR check; 33.13 mW counted in all | 5 | reported, estimate |
-| cells | about 50,000, corrected to about 73,000 | synthesis 78,887 (revision 4: 73,618, revision 1: 73,478); layout 100,490 placed cells (93,564) | 1, 5 | revision 5 8% over the corrected figure |
-| equivalence | final netlist equal to the RTL | proved for revisions 1 and 5 | 1, 5 | met |
-| early-launch queue depth | 8 to 24 | 8, nearest the cell estimate (`runs/queue-depth.rst`) | 1, 5 | met |
-| starting utilization | 53%, outline fixed at RTL freeze | 52.9% at freeze; 57.5% for revision 5's netlist in the frozen outline | 1, 5 | met at freeze |
-| outline | 1.6:1 rectangle, fixed at RTL freeze | die 231.552 x 144.720 um (33,510 um2, ratio 1.600), core 224.640 x 140.400 um | 1, 5 | met |
-| layers | signals M1 to M7, no M8, M9, V7, V8 | none above M7 in the GDS and the LEF | 1, 5 | met |
-| SLVT share | at most 25% | 0% | 1, 5 | met |
-| scan | full scan, 16 chains | 16 chains of 52 to 760 flops, each shifted in simulation (revision 1: 48 to 731) | 5 | met |
-| DRC, LVS | kit deck, no class beyond a stock block's | pass in 72 of 360 windows; LVS pass | 1, 5 | met, estimate |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 5 | met |
-| coverage | 90% of lines and branches | 99.85% of lines, 99.72% of branches | 5 | met |
+| clock, `func` | 800 MHz at SS | setup WNS +41.4 ps at SS, +235.1 at TT, +300.4 at FF; TNS 0 (revision 1: +58.5, +251.1, +313.8) | 6 | met, estimate |
+| hold | met at FF, 8 ps uncertainty | hold WNS +10.4 ps at FF, +22.6 at SS; TNS 0 | 6 | met, estimate |
+| modes and corners | `func`, `shift` at SS and FF | setup and hold met in both modes at SS, TT and FF | 1, 6 | met, estimate |
+| configuration clock | 400 MHz, related to `clk` | met; insertion 302 ps at SS and 181 ps at FF (`clk` 334 and 200; release 1.1 325, 195, 309 and 181), within the 10 ps window | 6 | met, estimate |
+| lookups per cycle | 4 | 4.0 | 1, 6 | met |
+| launches per cycle | 2 | 2.0 | 1, 6 | met |
+| validations per cycle | 3 | 3.0 | 1, 6 | met |
+| rename to launch | at most 9 cycles | 7 | 1, 6 | met |
+| static IR drop | at most 3% per rail, with 2.0 mW per `fakeram_256x64` and 1.5 mW per `fakeregfile_64x64` | VDD 2.62% (18.3 mV), VSS 1.95% (13.6 mV) (revision 1: 2.58%, 1.92%) | 6 | met |
+| grid tracks taken | reported beside IR | M6 25.3%, M7 32.8% | 1, 6 | reported |
+| macro power | 2.0 and 1.5 mW each assumed | 1.067 to 1.335 and 0.542 mW each on the workload with gated clocks, counted at 2.017 to 2.285 and 1.542 mW by the IR check; 33.72 mW counted in all | 6 | reported, estimate |
+| cells | about 50,000, corrected to about 73,000 | synthesis 81,422 (revision 5: 78,887, revision 1: 73,478); layout 107,214 placed cells (93,564) | 1, 6 | revision 6 12% over the corrected figure |
+| equivalence | final netlist equal to the RTL | proved for revisions 1 and 6 | 1, 6 | met |
+| early-launch queue depth | 8 to 24 | 8, nearest the cell estimate (`runs/queue-depth.rst`) | 1, 6 | met |
+| starting utilization | 53%, outline fixed at RTL freeze | 52.9% at freeze; 59.3% for revision 6's netlist in the frozen outline | 1, 6 | met at freeze |
+| outline | 1.6:1 rectangle, fixed at RTL freeze | die 231.552 x 144.720 um (33,510 um2, ratio 1.600), core 224.640 x 140.400 um | 1, 6 | met |
+| layers | signals M1 to M7, no M8, M9, V7, V8 | none above M7 in the GDS and the LEF | 1, 6 | met |
+| SLVT share | at most 25% | 0% | 1, 6 | met |
+| scan | full scan, 16 chains | 16 chains of 52 to 809 flops, each shifted in simulation (revision 1: 48 to 731) | 6 | met |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass in 72 of 360 windows; LVS pass | 1, 6 | met, estimate |
+| port buffers | a buffer on every switching port | `ren_valid[0]` without one in the run's layout; kept in the layout of 8300de7 | 6 | failed in the run, fixed after it |
+| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 16 of 20 | 6 | failed in the run, 26 of 30 and 16 of 20 with the tests added after it (`--only` run) |
+| coverage | 90% of lines and branches | 99.86% of lines, 99.74% of branches | 6 | met |
 
 Rows marked "estimate" rest on the SRAM macros' typical-only or abstract views. Their timing and
 power views have one typical operating condition, which sign-off reads at SS and FF with a 10%
@@ -104,47 +122,45 @@ bank and 1.0 mW to each tracker bank (`MACRO_MW` in the Makefile, checked by the
 
 ### Open
 
-- The 900 MHz speed grade is revision 3's function without the mends of revisions 4 and 5, and its locked
-  bench fails `reset_cfg` at 1.111 ns for a reason of the bench's own timescale (section "Speed
-  grade: 900 MHz" below). Its bench, gate-level, coverage and mutant items are listed, and the
-  own script `bench_whole_ps` runs them at 1.112 ns.
-- Not every reorder that repeats for as long as a loop runs is predicted. In a rule model outside
-  the project, at THRESHOLD 2, revision 5 leaves 2 of 24 orders of blocks of 4 unpredicted, 12 of
-  120 of 5, 95 of 720 of 6 and 659 of 5,040 of 7 (revision 3: 13, 64, 376 and 2,746); 10 and 68
-  of those of 6 and 7 were predicted by revision 3. A walk of 16 or fewer elements repeated by an
-  outer loop whose first results arrive as 0, 2, 1 keeps a stride of the wrong sign, which
-  revision 4 recovered. Both cost performance only and are stated limits (review R67).
+- Revision 6 is not signed off. Its whole run failed `electrical` and `mutants` (above); the
+  layout with the port buffers kept and the bench with the new tests have had the partial runs
+  above only. A whole sign-off run of `lap_rev6` on the current commit is the next step.
+- Mutant survivors of revision 6's draw: 13, 19, 9 and 25 of 30, and 90, 92, 102 and 105 of the
+  control 20. 13 (queue entry 3's append from AGU slot 2 taking slot 0's pair offset) cannot
+  show: slot 2 always holds the youngest result of its cycle, so its group is never a pair
+  (argued, not proved). 19 (the fold compare of AGU port 0 against entry 2 stuck at
+  "differs") survives the entry-2 test that killed the same mutation written into the RTL, so
+  the instance that sign-off mutates is not yet reached. 9 and 25 are the clock-gate and
+  held-timer mutations of the earlier runs. The control survivors are on the redirect check
+  (90: "seen" stuck at 0; 105: an early result's fold compare), the training queue (92) and the
+  stride-change re-anchoring (102); no test was written for them this time.
+- The 900 MHz speed grade is revision 3's function without the mends of revisions 4 to 6, and its
+  locked bench fails `reset_cfg` at 1.111 ns for a reason of the bench's own timescale (section
+  "Speed grade: 900 MHz" below). Its bench, gate-level, coverage and mutant items are listed, and
+  the own script `bench_whole_ps` runs them at 1.112 ns.
+- Training reads a result by its address when no ROB ID is kept for its load (16 other loads
+  trained since) or the kept one is equal, as revision 3 did (review R74). In a rule model
+  outside the project whose flush squashes nothing, 4 orders of blocks of 7 stay unpredicted;
+  without flushes none up to blocks of 7. Performance only, stated in the specification.
 - A dense strided loop that the context table redirects on purpose re-seeds by the stride
-  formula after a kill and is flushed again after each kill, as in revision 4 (review R68, found
-  by reading, not reproduced). The redirect check compares a 12-bit fold, so a wrong redirect
-  that folds to the real address's bits still leaves the flag set until a kill (R69).
+  formula after a kill and is flushed again after each kill (review R68, found by reading, not
+  reproduced). The redirect check compares a 12-bit fold, so a wrong redirect that folds to the
+  real address's bits still leaves the flag set until a kill (R69).
 - A walk of threshold or fewer elements repeated by an outer loop is not predicted after its
   first pass, and a kill within two cycles after a conflict lets a stale base launch and be
   flushed; both are stated performance limits (R59, R62).
 - A context load whose instances pass SR less than four cycles apart stops predicting until its
   speculative entry re-seeds exactly (a stated performance limit of the redirect rule).
-- Revision 5's `clk` tree is 10.5 ps above release 1.1's mean insertion at SS, 0.5 ps outside the
-  10 ps window of the own script `clock_tree` (listed in `signoff/pending`). The ECO stage padded
-  the root to 330.5 ps by its own estimate, and its hold buffers and the final extraction added
-  5 ps. Aiming the pad below the target by that drift, or leaving the root unpadded (it was
-  9.3 ps short before), is the next layout step; it has not been run.
-- Revision 5 has 78,887 cells in synthesis, 8% over the corrected figure of about 73,000: the
-  redirect check adds 21 flops and their compares to each of 16 speculative entries, and the
-  training rows add the far-stride compares.
-- Mutants 17 and 90 survive on the redirect check (its fold compare stuck at "differs", and its
-  "seen" term stuck at 0, which only leaves a check armed): no test yet has a right redirect
-  whose own AGU result arrives before the next anchor resolves, or a ROB ID reused while a
-  check is armed. The bars are met with 27 of 30 and 18 of 20. Survivors 9, 24 and 101 are the
-  same clock-gate, held-timer and stride-change mutations as the earlier runs' 9, 23 and 100.
+- Revision 6 has 81,422 cells in synthesis, 12% over the corrected figure of about 73,000. Against
+  revision 5 (78,887) it adds the order table (480 flops), the two cycles of AGU results for the
+  redirect check (222 flops) and the training queue's next state for both issue outcomes;
+  revision 5 had added the redirect check, 22 flops in each of 16 speculative entries.
 - The sign-off equivalence of the ECO revisions 2 and 3 stays undecided on the speculative
   table's `last_q` registers (530 and 514), listed with `tool:` and stood in for by `eco_equiv`
-  at release 1.3; the rows stay in `signoff/pending` for those releases.
+  at release 1.3. Revision 2's row was tried again with the current sign-off (1.6d) on a rebuilt revision 2 (`--only equiv`): the same 530 registers stayed undecided after 39 minutes. Revision 3's row was not tried again.
 - The added macro power is set on the workload window, whose first 256 cycles clear the tables
   with every bank enabled. In steady traffic a context bank can draw less than the 1.067 mW that
   set it (review R33); `macro_power` fails a run in which the window changes this.
-- Mutant survivors 9, 23 and 100 are believed to change no output; proofs of each were run and
-  ended without an answer, and for 100 an argument and a shadow-register simulation are recorded
-  (`runs/mutants.rst`).
 - The frozen bench's `stride_loops` builds a two-element PC array with one assignment pattern,
   which Verilator fills with 0 in its second element, so one case there runs with PC 0. The
   revision 2 bench patch assigns the elements one by one; the frozen bench keeps the fault.
@@ -159,28 +175,28 @@ KLayout, Verilator, Yosys, rumur for the protocol models) and the four team tool
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: own script tests, sign-off function checks (lock, design, bench, coverage, mutants) of release 1.1 and of revision 5's patched copy, and lock, design and bench of the speed grade, the bench in the four-state simulator with the write-buffer check, and for release 1.1, revision 5 and the speed grade the flow through placement with its floorplan and scan check, equivalence of the placed netlist with the RTL and early sign-off of the placed design |
+| `make ci` | the test command: own script tests, sign-off function checks (lock, design, bench, coverage, mutants) of release 1.1 and of revision 6's patched copy, and lock, design and bench of the speed grade, the bench in the four-state simulator with the write-buffer check, and for release 1.1, revision 6 and the speed grade the flow through placement with its floorplan and scan check, equivalence of the placed netlist with the RTL and early sign-off of the placed design |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
 | `make final` | clock tree, routing, timing ECO, fill, final netlist, DEF, SPEF and GDS of release 1.1 |
-| `make rev5-src` | the patched copy of revision 5 (`eco/*.patch`, `eco/rev3/*.patch`, `eco/rev4/*.patch` and `eco/rev5/*.patch` applied in order to `rtl/`, `tb/` and `model/`) in `build/lap_rev5/src`; `make rev4-src` writes revision 4's in `build/lap_rev4/src`, and `make rev2-src` and `make rev3-src` revision 2's and 3's in `build/lap_eco1/src` and `build/lap_eco2/src` |
-| `make final REVISION=5` | revision 5 laid out anew to GDS in `build/lap_rev5` (any stage target with `REVISION=5`, such as `make place REVISION=5`); `REVISION=4` builds revision 4's layout, which neither `make ci` nor `make signoff` runs |
+| `make rev6-src` | the patched copy of revision 6 (`eco/*.patch`, `eco/rev3/*.patch`, `eco/rev4/*.patch`, `eco/rev5/*.patch` and `eco/rev6/*.patch` applied in order to `rtl/`, `tb/` and `model/`) in `build/lap_rev6/src`; `make rev5-src` and `make rev4-src` write revision 5's and 4's in `build/lap_rev5/src` and `build/lap_rev4/src`, and `make rev2-src` and `make rev3-src` revision 2's and 3's in `build/lap_eco1/src` and `build/lap_eco2/src` |
+| `make final REVISION=6` | revision 6 laid out anew to GDS in `build/lap_rev6` (any stage target with `REVISION=6`, such as `make place REVISION=6`); `REVISION=5` and `REVISION=4` build revision 5's and 4's layouts, which neither `make ci` nor `make signoff` runs |
 | `make rev2-final`, `make rev3-final` | the functional ECOs of revisions 2 and 3 on the final database of the revision before, as released; no longer part of `make signoff` or CI |
-| `make handoff` | the hand-off views of revision 5 (below); `make handoff HANDOFF_REVISION=4` writes revision 4's; `make handoff-rev1` writes release 1.1's, and `make handoff-rev2` and `make handoff-rev3` the ECO revisions' |
+| `make handoff` | the hand-off views of revision 6 (below); `make handoff HANDOFF_REVISION=5` or `4` writes revision 5's or 4's; `make handoff-rev1` writes release 1.1's, and `make handoff-rev2` and `make handoff-rev3` the ECO revisions' |
 | `make lap_900` | the 900 MHz speed grade from revision 3's patched copy to GDS in `build/lap_900` (any stage target with `GRADE=900`, such as `make place GRADE=900`) |
 | `make handoff-900` | the speed grade's hand-off views in `build/lap_900/handoff` |
-| `make signoff` | the three layouts and sets of views, the whole sign-off run of `lap`, `lap_rev5` and `lap_900` (recorded in `runs/signoff.csv`) and the own scripts of each; it fails when any of them fails |
+| `make signoff` | the three layouts and sets of views, the whole sign-off run of `lap`, `lap_rev6` and `lap_900` (recorded in `runs/signoff.csv`) and the own scripts of each; it fails when any of them fails |
 | `make study-900` | release 1.1's routed database timed with the speed grade's constraints, failing endpoints by class |
 | `make bench-whole-ps GRADE=900` | the speed grade's sign-off bench and gate-level checks with the clocks at 1.112 and 2.224 ns |
 | `make eco-equiv` | an ECO's netlist against its resynthesized revision in the equivalence checker (`ECO_EQUIV_BUILD=build/lap_eco2` for revision 3; revision 2 by default) |
 | `make rev1-bench-rev2`, `make rev1-bench-rev3` | the frozen bench with only the new `ID` on revision 2 or 3, compared line by line with release 1.1's sign-off run |
 | `make power-sources` | the IR check's feed points from the power-grid stage and the added macro power, into `signoff/lap.power.toml`; `make power-sources-900` writes the speed grade's, with release 1.1's feed points and the 900 MHz floors |
 | `make cell-table` | the specification's table of cells and flops per unit |
-| `make picture` | layout pictures of the placed and routed block (`REVISION=5` or `GRADE=900` for those levels) |
+| `make picture` | layout pictures of the placed and routed block (`REVISION=6` or `GRADE=900` for those levels) |
 | `make sim` | every testbench run in both simulators |
 | `make unread-word` | every testbench run in the four-state simulator with macro models that lose the read word in each idle cycle |
 | `make model` | the protocol models (outside CI) |
 
-Build results go to `build/lap` (release 1.1), `build/lap_rev5` (revision 5), `build/lap_rev4` (revision 4), `build/lap_900`
+Build results go to `build/lap` (release 1.1), `build/lap_rev6` (revision 6), `build/lap_rev5` and `build/lap_rev4` (revisions 5 and 4), `build/lap_900`
 (the speed grade), and `build/lap_eco1` and `build/lap_eco2` (revisions 2 and 3). Stages are
 redone when the content of their inputs changes. For every level `make ci` leaves out the clock
 tree, routing, ECO and every check of the routed layout, which `make signoff` runs. It also
@@ -188,13 +204,14 @@ leaves out the speed grade's coverage and mutants, which are revision 3's and ra
 `lap_eco2` at release 1.3. The ECOs of revisions 2 and 3, their own scripts (`eco_equiv`,
 `rev1_bench_rev2`, `rev1_bench_rev3`) and their sign-off runs are in neither `make ci` nor
 `make signoff`; they last ran at release 1.3 (commit 31d3d6b) and still run there. Revision 4's
-layout and sign-off (`signoff/lap_rev4.toml`) last ran in the ninth whole run at commit d5e6e19.
+layout and sign-off (`signoff/lap_rev4.toml`) last ran in the ninth whole run at commit d5e6e19,
+and revision 5's (`signoff/lap_rev5.toml`) in the tenth at commit f579e90.
 The block is one flat level, so there is no flat timing across a hierarchy to merge.
 
 ## Hand-off views
 
-`make handoff` writes the views that chip integration takes, those of revision 5, into
-`build/lap_rev5/handoff`; `make handoff-rev1` writes release 1.1's into `build/lap/handoff`, and
+`make handoff` writes the views that chip integration takes, those of revision 6, into
+`build/lap_rev6/handoff`; `make handoff-rev1` writes release 1.1's into `build/lap/handoff`, and
 `make handoff-rev2` and `make handoff-rev3` the ECO revisions' into their build folders. `make handoff-900` writes the 900 MHz speed grade's into
 `build/lap_900/handoff`, with the same files. Each timing view comes from a session that loads one corner only, because with
 several loaded the fast views take on slow delays. The sign-off corners are SS, TT and FF.
@@ -277,7 +294,7 @@ verdict; every configuration now doubles the time-outs (`patience = 2`), and the
 minutes in the second run. The static drop of 2.93% leaves 0.07 points, with each table bank
 counted at no less than 2.25 mW.
 
-`make handoff-900` writes the speed grade's views into `build/lap_900/handoff`, as for revision 5;
+`make handoff-900` writes the speed grade's views into `build/lap_900/handoff`, as for revision 6;
 its timing model matches the design's port paths within 1 ps at SS and FF. Its `--release` run
 has not been made.
 
@@ -393,7 +410,7 @@ reported beside the IR result in the table above).
 | folder | contents |
 |---|---|
 | `rtl/` | the block's RTL, one module per file (release 1.1, frozen) |
-| `eco/` | revision 2 (`eco/*.patch`), revision 3 (`eco/rev3/`), revision 4 (`eco/rev4/`) and revision 5 (`eco/rev5/`) as patches to the RTL, the reference model and the testbench |
+| `eco/` | revision 2 (`eco/*.patch`), revision 3 (`eco/rev3/`), revision 4 (`eco/rev4/`), revision 5 (`eco/rev5/`) and revision 6 (`eco/rev6/`) as patches to the RTL, the reference model and the testbench |
 | `tb/`, `model/` | testbench, reference model, macro models, protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | kit preparation, floorplan, scan, grid, placement, clock tree, routing, timing ECO and final stages, the settings of the levels built anew (`flow/levels/`), and the functional ECOs of revisions 2 and 3 (`flow/eco` with one plan each, `flow/stages/functional_eco*.tcl`) |
