@@ -75,7 +75,9 @@ Gate-level simulation has not run with the new tests.
 -----------
 
 ``SIGNOFF OPEN lap_900 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim``, the
-same as in the ninth run: the locked bench's ``reset_cfg`` run at 1.111 ns, as listed.
+same as in the ninth run: the locked bench's ``reset_cfg`` run at 1.111 ns, as listed. Its hand-off
+views and own scripts were still running at the end of the session and were stopped, so the call
+gave no exit status and no own-script summary for ``lap_900``.
 
 Listed ``tool:`` rows
 ---------------------
