@@ -2281,6 +2281,21 @@ Revision 6's bench (``eco/rev6/tb.patch``) adds its tests in the same way.
      - ``agu_sweep``
      - a loop whose first two results arrive as 1, 0, at strides 40, -40 and
        8, launches every instance from the seventh on
+   * - ``redirect_checks``
+     - ``recovery``
+     - sixteen strided loads, one in each speculative entry, with training
+       off: a right and a wrong context redirect whose own AGU result comes
+       on each of the three slots after its EQ, in each entry, and in each
+       rename lane two cycles or one before its EQ or in that cycle; the next
+       instance launches its stale guess right after a wrong redirect and
+       launches nothing after a right one
+   * - ``pair_merges``
+     - ``counters``
+     - a new load trained by one merged request, either an older result
+       merged into a younger one or the pair of AGU slots 1 and 2 merged as
+       the younger group, in each of the eight queue entries with the queue
+       head issuing or held by lookups, takes the request's step as its
+       stride and launches its next instance right
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
