@@ -2281,6 +2281,20 @@ Revision 6's bench (``eco/rev6/tb.patch``) adds its tests in the same way.
      - ``agu_sweep``
      - a loop whose first two results arrive as 1, 0, at strides 40, -40 and
        8, launches every instance from the seventh on
+   * - ``right_redirect``
+     - ``recovery``, and ``counters`` in speculative entry 2
+     - a right context redirect on a strided entry, whose own AGU result
+       comes after its EQ, leaves the context flag set, so the dense walk
+       after it launches no wrong address and raises no flush
+   * - ``odd_walk``
+     - ``counters``
+     - a two-byte walk from an odd base, trained one result a cycle, launches
+       6 of 6 later instances right
+   * - ``context_held_redirect``
+     - ``counters``, in speculative entries 14 and 15
+     - revision 5's test, with ``launch_enable`` held low, while the lower
+       fourteen entries are held by other loads, so its loop takes entries 14
+       and 15
    * - ``redirect_checks``
      - ``recovery``
      - sixteen strided loads, one in each speculative entry, with training
