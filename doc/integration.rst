@@ -128,8 +128,8 @@ SDC states this beside the clock definitions.
 Both constraint sets define each clock on its own port with the rising edge at
 time 0, and they set no latency and no uncertainty between the two clocks. The
 block therefore assumes 0 ps of skew between the rising edges of ``clk`` and
-``cfg_clk`` at its pins. Inside the block, in revision 6's layout (commit
-8300de7), the mean insertion from pin to register and macro clock pins is 326 ps
+``cfg_clk`` at its pins. Inside the block, in revision 6's layout (twelfth
+whole sign-off run, commit f7c87dc), the mean insertion from pin to register and macro clock pins is 326 ps
 on ``clk`` and 314 ps on ``cfg_clk`` at SS, and 198 and 180 ps at FF (release
 1.1's are 325, 309, 195 and 181 ps). The
 40 ps setup and 8 ps hold uncertainty are the block's own and hold no
@@ -198,7 +198,7 @@ at 10 ns with rising edges aligned, so ``cfg_clk`` must then run at the rate
 of ``clk`` rather than divided by two.
 
 The chains of revision 6, from ``build/lap_rev6/handoff/scan_chains.txt``
-(commit 8300de7):
+(twelfth whole sign-off run, commit f7c87dc):
 
 .. list-table::
    :header-rows: 1
@@ -268,9 +268,8 @@ pads against the straps and needs a run of its own. ``make power-sources``
 writes the feed points for the sign-off into ``signoff/lap.power.toml`` from
 the power-grid stage's DEF.
 
-The drop below is revision 6's in the eleventh whole sign-off run (the layout
-of commit 805e89c; commit 8300de7 keeps its port buffers and has not been
-through the IR check). Release 1.1's in the same run is 2.58% and 1.92%.
+The drop below is revision 6's in the twelfth whole sign-off run (commit
+f7c87dc). Release 1.1's in the same run is 2.58% and 1.92%.
 
 The limit of 3% of the supply per rail is the block's own share of the drop,
 judged from its feed points on its M7 straps to its cells. The drop from a
@@ -291,14 +290,14 @@ supply.
      - where
    * - VDD
      - 12
-     - 48.2 mA
+     - 48.4 mA
      - 2.62% (18.3 mV)
      - stride bank 0, (11.8, 121.7) um
    * - VSS
      - 15
-     - 48.2 mA
-     - 1.95% (13.6 mV)
-     - stride bank 1, (36.6, 121.3) um
+     - 48.4 mA
+     - 1.96% (13.7 mV)
+     - stride bank 3, (78.0, 121.3) um
 
 Layers
 ------
@@ -366,8 +365,8 @@ IR check therefore adds a fixed power to every instance of each macro, so
 that the least-loaded one is counted at that figure. The kit's macro views are
 typical only, so these figures are estimates. From the sixth whole sign-off
 run, the block draws 21.4 mW on the workload, 11.9 mW of it in the macros,
-and the IR check counts 33.0 mW. Revision 6, in the eleventh, gives the same
-macro figures within 0.001 mW and 33.72 mW counted.
+and the IR check counts 33.0 mW. Revision 6, in the twelfth, gives the same
+macro figures within 0.001 mW and 33.88 mW counted.
 
 .. list-table::
    :header-rows: 1

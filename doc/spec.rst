@@ -924,7 +924,7 @@ and 181 ps at FF. The layouts built anew (revisions 4 to 6 and the speed
 grade) are padded at the ECO stage to stay within 10 ps of these; revision 4's
 are 331, 311, 204 and 183 ps in the ninth whole sign-off run, revision 5's 336,
 312, 199 and 185 ps in the tenth (its ``clk`` at SS 0.5 ps outside the window),
-and revision 6's 326, 314, 198 and 180 ps in the layout of commit 8300de7. Since
+and revision 6's 326, 314, 198 and 180 ps in the twelfth. Since
 release 1.1's own trees are 16 ps apart at SS, revision 6's ECO balances the
 two only past 20 ps. Event
 counters live on ``clk`` and are read over that path.

@@ -115,5 +115,6 @@ check gives::
    cfg_clk fast -0.5 from 181
 
 That is the layout that the eleventh whole sign-off run rebuilt (``runs/signoff-run11.rst``),
-which then found a port without its buffer; the layout that keeps the port buffers (commit
-8300de7) is recorded there.
+which then found a port without its buffer. The layout that keeps the port buffers (commit
+8300de7) is recorded there, and the twelfth whole run rebuilt it to the same flow figures and
+signed it off (``runs/signoff-run12.rst``).

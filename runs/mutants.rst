@@ -1,6 +1,19 @@
 Mutants and coverage on the bench
 =================================
 
+Revision 6
+----------
+
+Revision 6's draw has 30 mutants from all of the RTL and 20 from control logic. With the bench of
+commit 42e9dcd (the twelfth whole run) 26 and 16 were caught, with survivors 9,
+13, 19 and 25 and control 90, 92, 102 and 105. Commit 01d4794 adds ``redirect_checks`` and
+``pair_merges``, which catch 13, 19, 90, 92 and 105; ``signoff run signoff/lap_rev6.toml --only
+bench,coverage,mutants`` on a clean checkout of commit 243f01a gave 28 of 30 (93.3%) and 19 of
+20 (95%). The survivors are 9 and 25, the clock-gate and held-timer changes explained below,
+and 102, the stride-change condition of entry 7's anchor ROB ID stuck at 1, which is the change
+of survivor 100 below at revision 6's line. ``runs/signoff-run12.rst`` gives the traces and the
+argument for 102, which is not a proof.
+
 Revision 4
 ----------
 

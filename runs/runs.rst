@@ -408,3 +408,23 @@ Each run names the commit that made it and the record that explains it.
      - not checked
      - not kept
      - `signoff-run11.rst <signoff-run11.rst>`_
+   * - twelfth whole sign-off run (``lap``, ``lap_rev6``, ``lap_900``)
+     - f7c87dc
+     - sign-off: PASS, PASS (29 passed), OPEN (25 passed)
+     - +50.2 (``lap_rev6``)
+     - 0
+     - +11.0 (FF)
+     - 0 after detailed routing
+     - 0 (72 windows)
+     - 14,357
+     - `signoff-run12.rst <signoff-run12.rst>`_
+   * - revision 6 bench with ``redirect_checks`` and ``pair_merges``
+     - 243f01a
+     - ``--only bench,coverage,mutants`` and ``--only gatesim`` on the twelfth run's layout: passed, mutants 28 of 30 and 19 of 20
+     - as the twelfth run
+     - 0
+     - as the twelfth run
+     - as the twelfth run
+     - not checked
+     - 14,357
+     - `signoff-run12.rst <signoff-run12.rst>`_

@@ -61,9 +61,10 @@ Of the 30 mutants drawn from all of the RTL, 24 were caught; the bar is 85%. The
   kills the fold-compare mutation on every entry but not on entry 2 alone. Commit 42e9dcd places ``right_redirect`` in entry 2 and ``context_held_redirect`` in entries
   14 and 15 (``counters`` run). Written into the RTL, each mutation fails that run; in the
   check's own draw 3 is caught and 19 still survives.
-- 13: queue entry 3's append from AGU slot 2 takes slot 0's pair offset. Slot 2 always holds the
-  youngest result of its cycle, so its group has one member, never a pair, and the entry's pair
-  offset is read only with a pair: no test can show it (argued, not proved).
+- 13: taken here as queue entry 3's append from AGU slot 2 with slot 0's pair offset, and argued
+  to be unobservable. That reading was wrong: the change forces bit 0 of the pair source, so a
+  pair on slots 1 and 2 takes slot 0's offset, and ``pair_merges`` shows it
+  (``runs/signoff-run12.rst``).
 - 9 and 25: the clock-gate and held-timer mutations that survived earlier runs (``runs/mutants.rst``).
 
 ``signoff run signoff/lap_rev6.toml --only bench,coverage,mutants`` on a clean checkout of commit

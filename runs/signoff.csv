@@ -134,6 +134,7 @@ lap_rev6,bench_grouped_redirects_first_launch_cycles,1
 lap_rev6,bench_inflight_reseed_late_launches,300
 lap_rev6,bench_launches_per_cycle,2
 lap_rev6,bench_lookups_per_cycle,4
+lap_rev6,bench_odd_walk_launches,6
 lap_rev6,bench_outer_walk_most_unpredicted,4
 lap_rev6,bench_rename_to_launch_cycles,7
 lap_rev6,bench_reordered_walk_most_unpredicted,6
@@ -141,16 +142,16 @@ lap_rev6,bench_repeated_reorder_unpredicted,0
 lap_rev6,bench_result_order_unpredicted,0
 lap_rev6,bench_stride_zero_chain_launches,6
 lap_rev6,bench_validations_per_cycle,3
-lap_rev6,cell_area_um2,14398.7
+lap_rev6,cell_area_um2,14356.8
 lap_rev6,core_area_um2,31539.5
 lap_rev6,die_area_um2,33510.2
 lap_rev6,die_aspect,1.6
 lap_rev6,excepted_endpoints,0
 lap_rev6,exceptions,1
-lap_rev6,hold_slack_ns,0.010399
+lap_rev6,hold_slack_ns,0.010989
 lap_rev6,period_ns,1.25
-lap_rev6,power_mw,33.7233
-lap_rev6,setup_slack_ns,0.041403
+lap_rev6,power_mw,33.8843
+lap_rev6,setup_slack_ns,0.050205
 lap_rev6,synth_cells,81422
 lap_rev6,timed_endpoints,63146
-lap_rev6,wire_length_um,874907
+lap_rev6,wire_length_um,861465

@@ -12,7 +12,7 @@ anew in the same outline and pins.
 
 <img src="doc/images/lap-rev6-routed.png" width="400" alt="Routed layout of revision 6"> <img src="doc/images/lap-900-routed.png" width="400" alt="Routed layout of the 900 MHz speed grade">
 
-The left picture is the routed revision 6 of the eleventh whole sign-off run (commit 805e89c,
+The left picture is the routed revision 6 of the twelfth whole sign-off run (commit f7c87dc,
 `make picture REVISION=6`): table macros along the north edge, tracker macros in the south-east,
 rename and flush pins on the west edge, launch pins on the east. The right picture is the routed
 900 MHz speed grade of commit 063a1e8 (`make picture GRADE=900`), with the same macros, pins and
@@ -20,74 +20,70 @@ grid and its cells placed anew.
 
 ## Status
 
-Revision 6 (`ID` 0x4C415006) is **not yet signed off**: its whole sign-off run failed two checks, both mended since (below). It mends two faults of revision 5 at their
-causes. The redirect check took the OR of every redirect of a group on one entry, which could
-name no redirect, and never saw a redirect whose own AGU result came before its EQ, so a dense
-strided loop stopped predicting. Training judged whether a single result came before or after
-the last one trained from its address, so arrival order was read as program order: walks
-repeated by an outer loop whose first results arrived as 0, 2, 1 were never predicted, blocks
-arriving as 0, 3, 5, 1, 2, 4 were lost, and a first pair arriving as 1, 0 was slow. Revision 6
-records the oldest redirect and judges early results at EQ, and orders single results by their
-ROB IDs against the kept ROB ID of the instance that set the last address. The specification's
-section Revision 6 gives the new rules, and the review table (`doc/design_review.rst`, R71 to
-R74) each case with its test. Revision 6 is laid out anew by release 1.1's stages in release
-1.1's outline, ports, pin shapes, pin order, macro places and grid, with its clock insertion
-within 10 ps of release 1.1's (`runs/lap-rev6.rst`). Revision 5 (`ID` 0x4C415005) ran its last
-whole sign-off in the tenth run (commit f579e90), with SIGNOFF PASS and its `clk` insertion
-0.5 ps outside the own window; revision 4 was signed off in the ninth (commit d5e6e19). Both
-layouts still build with `REVISION=5` and `REVISION=4`, but `make signoff` and CI no longer run
-them.
+Revision 6 (`ID` 0x4C415006) is **signed off**: SIGNOFF PASS in the twelfth whole sign-off run
+(commit f7c87dc). It mends two faults of revision 5 at their causes. The redirect check took the
+OR of every redirect of a group on one entry, which could name no redirect, and never saw a
+redirect whose own AGU result came before its EQ, so a dense strided loop stopped predicting.
+Training judged whether a single result came before or after the last one trained from its
+address, so arrival order was read as program order: walks repeated by an outer loop whose
+first results arrived as 0, 2, 1 were never predicted, blocks arriving as 0, 3, 5, 1, 2, 4 were
+lost, and a first pair arriving as 1, 0 was slow. Revision 6 records the oldest redirect and
+judges early results at EQ, and orders single results by their ROB IDs against the kept ROB ID
+of the instance that set the last address. The specification's section Revision 6 gives the new
+rules, and the review table (`doc/design_review.rst`, R71 to R74) each case with its test.
+Revision 6 is laid out anew by release 1.1's stages in release 1.1's outline, ports, pin shapes,
+pin order, macro places and grid, with its clock insertion within 10 ps of release 1.1's
+(`runs/lap-rev6.rst`). Revision 5 (`ID` 0x4C415005) ran its last whole sign-off in the tenth run
+(commit f579e90), with SIGNOFF PASS and its `clk` insertion 0.5 ps outside the own window;
+revision 4 was signed off in the ninth (commit d5e6e19). Both layouts still build with
+`REVISION=5` and `REVISION=4`, but `make signoff` and CI no longer run them.
 
-The last whole sign-off run (`make signoff` on a clean checkout of commit 805e89c, recorded in
-`runs/signoff.csv` and `runs/signoff-run11.rst`) rebuilt all three layouts and gives:
+The last whole sign-off run (`make signoff` on a clean checkout of commit f7c87dc, recorded in
+`runs/signoff.csv` and `runs/signoff-run12.rst`) rebuilt all three layouts and gives:
 
 - `lap` (revision 1, rebuilt to the same layout as release 1.1): **SIGNOFF PASS** with 28 checks
   passed. Own scripts: 8 passed, the track share reported.
-- `lap_rev6` (revision 6): **SIGNOFF FAIL** with 27 checks passed, among them timing in both
-  modes at SS, TT and FF, static IR drop, DRC, LVS, equivalence with its own RTL, gate-level
-  simulation, coverage, the control mutants and the frozen outline and pins of release 1.1. Two
-  failed. `electrical`: setup repair at placement had taken out the input buffer of
-  `ren_valid[0]`. `mutants`: 24 of 30 caught, against at least 85%. Own scripts: 10 passed
-  (`clock_tree` among them, `clk` +8.7 ps and `cfg_clk` -7.3 ps from release 1.1's insertion at
-  SS), the track share reported.
-- `lap_900` (the speed grade): **SIGNOFF OPEN** with 25 checks passed and the bench, gate-level, coverage and mutant
-  items of the locked bench's `reset_cfg` run open, as listed (section "Speed grade: 900 MHz"
-  below); its sources and settings are those of the ninth run.
+- `lap_rev6` (revision 6): **SIGNOFF PASS** with 29 checks passed: timing in both modes at SS,
+  TT and FF, electrical, static IR drop, DRC, LVS, equivalence with its own RTL, gate-level
+  simulation, coverage, mutants (26 of 30 and 16 of 20) and the frozen outline and pins of
+  release 1.1 among them. Own scripts: 10 passed (`clock_tree` among them, `clk` +1.0 ps and
+  `cfg_clk` +4.9 ps from release 1.1's insertion at SS), the track share reported.
+- `lap_900` (the speed grade): **SIGNOFF OPEN** with 25 checks passed and the bench, gate-level,
+  coverage and mutant items of the locked bench's `reset_cfg` run open, as listed (section
+  "Speed grade: 900 MHz" below); its sources and settings are those of the ninth run, whose
+  figures it gave again. Own scripts: 11 passed (`bench_whole_ps` among them, its bench and
+  gate-level runs at 1.112 ns passing), the track share reported.
 
-After that run, commit 8300de7 keeps revision 6's port buffers through repair, and the bench gains
-tests for the surviving mutants (below). Those changes have had the partial runs below, not a
-whole sign-off run; the next step is a whole run of `lap_rev6` on the current commit.
+After that run, commit 01d4794 adds two tests to revision 6's bench, `redirect_checks` and
+`pair_merges`, that catch five of the run's eight mutant survivors. The bench change has had
+these partial runs, not a whole run; the layout and every other check are those of the run.
 
-- `signoff run signoff/lap_rev6.toml --only electrical,slack` on the layout of commit 8300de7:
-  both passed (13 of 13 electrical items, the buffer of `ren_valid[0]` kept; setup +50.2 ps and
-  hold +11.0 ps). That layout's own `clock_tree` passes (`clk` +1.0 ps and `cfg_clk` +4.9 ps from
-  release 1.1's insertion at SS) and its flow reports give setup +40.9 ps and hold +11.7 ps.
 - `signoff run signoff/lap_rev6.toml --only bench,coverage,mutants` on a clean checkout of commit
-  42e9dcd, whose bench adds `odd_walk` and entry-placed redirect tests for the survivors: bench (16 of 16), coverage (99.86% of lines, 99.74% of branches) and mutants passed, the
-  mutants with 26 of 30 and 16 of 20 caught. `gatesim` has not run with the new tests; the bench
-  passes all 12 runs in the four-state simulator.
+  243f01a with the run's layout: bench (16 of 16), coverage (99.86% of lines, 99.74% of
+  branches) and mutants passed, the mutants with 28 of 30 and 19 of 20 caught.
+- `--only gatesim` on the same checkout and layout: 24 of 24 items passed.
 
 Revisions 2 and 3 (releases 1.2 and 1.3) were functional ECOs on release 1.1's database and
 were released **not signed off**, with their `equiv` rows listed; their layouts and checks are
 no longer built, and they run at release 1.3's commit 31d3d6b.
 
 RTL changes after the freeze are listed with their reasons in `runs/rtl-freeze.rst`. The figures
-below are from the eleventh run; the column "of" says which revision each is of.
+below are from the twelfth run; the column "of" says which revision each is of.
 
 | target | specification | measured | of | status |
 |---|---|---|---|---|
-| clock, `func` | 800 MHz at SS | setup WNS +41.4 ps at SS, +235.1 at TT, +300.4 at FF; TNS 0 (revision 1: +58.5, +251.1, +313.8) | 6 | met, estimate |
-| hold | met at FF, 8 ps uncertainty | hold WNS +10.4 ps at FF, +22.6 at SS; TNS 0 | 6 | met, estimate |
+| clock, `func` | 800 MHz at SS | setup WNS +50.2 ps at SS, +234.3 at TT, +300.6 at FF; TNS 0 (revision 1: +58.5, +251.1, +313.8) | 6 | met, estimate |
+| hold | met at FF, 8 ps uncertainty | hold WNS +11.0 ps at FF, +25.5 at SS; TNS 0 (revision 1: +10.3, +18.2) | 6 | met, estimate |
 | modes and corners | `func`, `shift` at SS and FF | setup and hold met in both modes at SS, TT and FF | 1, 6 | met, estimate |
-| configuration clock | 400 MHz, related to `clk` | met; insertion 302 ps at SS and 181 ps at FF (`clk` 334 and 200; release 1.1 325, 195, 309 and 181), within the 10 ps window | 6 | met, estimate |
+| configuration clock | 400 MHz, related to `clk` | met; insertion 314 ps at SS and 180 ps at FF (`clk` 326 and 198; release 1.1 325, 195, 309 and 181), within the 10 ps window | 6 | met, estimate |
 | lookups per cycle | 4 | 4.0 | 1, 6 | met |
 | launches per cycle | 2 | 2.0 | 1, 6 | met |
 | validations per cycle | 3 | 3.0 | 1, 6 | met |
 | rename to launch | at most 9 cycles | 7 | 1, 6 | met |
-| static IR drop | at most 3% per rail, with 2.0 mW per `fakeram_256x64` and 1.5 mW per `fakeregfile_64x64` | VDD 2.62% (18.3 mV), VSS 1.95% (13.6 mV) (revision 1: 2.58%, 1.92%) | 6 | met |
+| static IR drop | at most 3% per rail, with 2.0 mW per `fakeram_256x64` and 1.5 mW per `fakeregfile_64x64` | VDD 2.62% (18.3 mV), VSS 1.96% (13.7 mV) (revision 1: 2.58%, 1.92%) | 6 | met |
 | grid tracks taken | reported beside IR | M6 25.3%, M7 32.8% | 1, 6 | reported |
-| macro power | 2.0 and 1.5 mW each assumed | 1.067 to 1.335 and 0.542 mW each on the workload with gated clocks, counted at 2.017 to 2.285 and 1.542 mW by the IR check; 33.72 mW counted in all | 6 | reported, estimate |
-| cells | about 50,000, corrected to about 73,000 | synthesis 81,422 (revision 5: 78,887, revision 1: 73,478); layout 107,214 placed cells (93,564) | 1, 6 | revision 6 12% over the corrected figure |
+| macro power | 2.0 and 1.5 mW each assumed | 1.067 to 1.335 and 0.542 mW each on the workload with gated clocks, counted at 2.017 to 2.285 and 1.542 mW by the IR check; 33.88 mW counted in all | 6 | reported, estimate |
+| cells | about 50,000, corrected to about 73,000 | synthesis 81,422 (revision 5: 78,887, revision 1: 73,478); layout 106,105 placed cells (93,564) | 1, 6 | revision 6 12% over the corrected figure |
 | equivalence | final netlist equal to the RTL | proved for revisions 1 and 6 | 1, 6 | met |
 | early-launch queue depth | 8 to 24 | 8, nearest the cell estimate (`runs/queue-depth.rst`) | 1, 6 | met |
 | starting utilization | 53%, outline fixed at RTL freeze | 52.9% at freeze; 59.3% for revision 6's netlist in the frozen outline | 1, 6 | met at freeze |
@@ -96,8 +92,8 @@ below are from the eleventh run; the column "of" says which revision each is of.
 | SLVT share | at most 25% | 0% | 1, 6 | met |
 | scan | full scan, 16 chains | 16 chains of 52 to 809 flops, each shifted in simulation (revision 1: 48 to 731) | 6 | met |
 | DRC, LVS | kit deck, no class beyond a stock block's | pass in 72 of 360 windows; LVS pass | 1, 6 | met, estimate |
-| port buffers | a buffer on every switching port | `ren_valid[0]` without one in the run's layout; kept in the layout of 8300de7 | 6 | failed in the run, fixed after it |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 16 of 20 | 6 | failed in the run, 26 of 30 and 16 of 20 with the tests added after it (`--only` run) |
+| port buffers | a buffer on every switching port | every switching port buffered (13 of 13 electrical items) | 1, 6 | met |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 in the run; 28 of 30, 19 of 20 with the tests added after it (`--only` run) | 6 | met |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.74% of branches | 6 | met |
 
 Rows marked "estimate" rest on the SRAM macros' typical-only or abstract views. Their timing and
@@ -122,18 +118,12 @@ bank and 1.0 mW to each tracker bank (`MACRO_MW` in the Makefile, checked by the
 
 ### Open
 
-- Revision 6 is not signed off. Its whole run failed `electrical` and `mutants` (above); the
-  layout with the port buffers kept and the bench with the new tests have had the partial runs
-  above only. A whole sign-off run of `lap_rev6` on the current commit is the next step.
-- Mutant survivors of revision 6's draw: 13, 19, 9 and 25 of 30, and 90, 92, 102 and 105 of the
-  control 20. 13 (queue entry 3's append from AGU slot 2 taking slot 0's pair offset) cannot
-  show: slot 2 always holds the youngest result of its cycle, so its group is never a pair
-  (argued, not proved). 19 (the fold compare of AGU port 0 against entry 2 stuck at
-  "differs") survives the entry-2 test that killed the same mutation written into the RTL, so
-  the instance that sign-off mutates is not yet reached. 9 and 25 are the clock-gate and
-  held-timer mutations of the earlier runs. The control survivors are on the redirect check
-  (90: "seen" stuck at 0; 105: an early result's fold compare), the training queue (92) and the
-  stride-change re-anchoring (102); no test was written for them this time.
+- The bench of commit 01d4794 (`redirect_checks`, `pair_merges`) has had the partial runs above,
+  not a whole sign-off run.
+- Mutant survivors of revision 6's draw with that bench: 9 and 25 of 30, the clock-gate and
+  held-timer changes of the earlier runs, and 102 of the control 20, the stride-change condition
+  of entry 7's anchor ROB ID stuck at 1. 102 changes the register only while the entry is live,
+  when nothing reads it (argued and simulated, not proved: `runs/signoff-run12.rst`).
 - The 900 MHz speed grade is revision 3's function without the mends of revisions 4 to 6, and its
   locked bench fails `reset_cfg` at 1.111 ns for a reason of the bench's own timescale (section
   "Speed grade: 900 MHz" below). Its bench, gate-level, coverage and mutant items are listed, and
@@ -157,7 +147,9 @@ bank and 1.0 mW to each tracker bank (`MACRO_MW` in the Makefile, checked by the
   revision 5 had added the redirect check, 22 flops in each of 16 speculative entries.
 - The sign-off equivalence of the ECO revisions 2 and 3 stays undecided on the speculative
   table's `last_q` registers (530 and 514), listed with `tool:` and stood in for by `eco_equiv`
-  at release 1.3. Revision 2's row was tried again with the current sign-off (1.6d) on a rebuilt revision 2 (`--only equiv`): the same 530 registers stayed undecided after 39 minutes. Revision 3's row was not tried again.
+  at release 1.3. Both rows were tried again with the current sign-off (1.6d) on rebuilt revisions (`--only
+  equiv`, at commit 513feef): the same 530 and 514 registers stayed undecided after 39 and 36
+  minutes.
 - The added macro power is set on the workload window, whose first 256 cycles clear the tables
   with every bank enabled. In steady traffic a context bank can draw less than the 1.067 mW that
   set it (review R33); `macro_power` fails a run in which the window changes this.
@@ -258,7 +250,8 @@ miss; VDD drop 2.86%) and gives the plan, and `runs/lap-900.rst` records the run
 at the first attempt, with no RTL change, no macro move and no added strap.
 
 Figures of the ninth whole sign-off run (commit d5e6e19, `runs/signoff-run9.rst`), which rebuilt
-the layout of the development runs to the same figures, against release 1.1's:
+the layout of the development runs to the same figures, against release 1.1's. The twelfth run
+(commit f7c87dc) rebuilt it once more and gave the same figures and verdict.
 
 | figure | release 1.1 at 800 MHz | speed grade at 900 MHz |
 |---|---|---|
