@@ -139,7 +139,7 @@ open items are the locked bench's ``reset_cfg`` run at 1.111 ns, as listed (``cy
                   passed, 948 s
 
 and the track share reported. Release 1.1's own scripts gave 8 passed and the track share
-reported. The call ended with exit status 0 after 4 h 21 min, with the partial runs below beside it.
+reported. The call ended with exit status 0 after 4 h 21 min, with the partial runs of this record beside it.
 
 Listed ``tool:`` rows
 ---------------------
